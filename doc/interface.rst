@@ -1,0 +1,865 @@
+=====================================================
+Congestion notification manager: interface
+=====================================================
+
+This document gives what is seen at the ports and registers of the congestion notification manager, the top ``cnm``
+and its port partition ``cnm_port``, fully enough to verify the block from them. The operation behind the ports is in
+the specification. A cycle is one period of ``clk`` unless ``reg_clk`` is named, and every signal is sampled on the
+rising edge of its clock.
+
+Transfers
+=========
+
+The lookup, cut and notification interfaces are valid and ready interfaces. A transfer takes place in every cycle in
+which valid and ready are both high. The block holds ``notify_tx_valid`` and ``notify_tx_data`` stable until the
+transfer. It does not require its own sources to hold valid, so a lookup or a received notification may be withdrawn
+before it is accepted. The shared-buffer events are valid only and are never refused.
+
+The register port is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``,
+``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. The block raises ``reg_ack`` with
+``reg_rdata`` valid and stable for a read. The master then drops ``reg_req``, and the block drops ``reg_ack``. The
+master raises the next request only after ``reg_ack`` is low. ``reg_rdata`` after a write is not defined. Every access
+is acknowledged, including those to unmapped words.
+
+Ports of ``cnm``
+================
+
+In the names below p runs from 0 to 7. Budgets are input or output delays outside the block, as a share of the
+clock's period. Minimum input and output delays are 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output
+is loaded with 4 fF. No path runs combinationally from an input to an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - ``clk``
+     -
+     - north, centre
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - north, centre
+     - core reset, active low
+   * - ``enq{p}_valid``
+     - in
+     - 1
+     - ``clk``
+     - 40%
+     - port p's edge
+     - enqueue event valid
+   * - ``enq{p}_event``
+     - in
+     - 14
+     - ``clk``
+     - 40%
+     - port p's edge
+     - enqueue event (format below)
+   * - ``deq{p}_valid``
+     - in
+     - 1
+     - ``clk``
+     - 40%
+     - port p's edge
+     - dequeue event valid
+   * - ``deq{p}_event``
+     - in
+     - 14
+     - ``clk``
+     - 40%
+     - port p's edge
+     - dequeue event
+   * - ``lookup{p}_valid``
+     - in
+     - 1
+     - ``clk``
+     - 45%
+     - port p's edge
+     - packet-head lookup valid
+   * - ``lookup{p}_head``
+     - in
+     - 9
+     - ``clk``
+     - 45%
+     - port p's edge
+     - packet head (format below)
+   * - ``lookup{p}_ready``
+     - out
+     - 1
+     - ``clk``
+     - 45%
+     - port p's edge
+     - lookup accepted when high with valid
+   * - ``lookup{p}_resp_valid``
+     - out
+     - 1
+     - ``clk``
+     - 45%
+     - port p's edge
+     - answer valid, L cycles after acceptance
+   * - ``lookup{p}_admit``
+     - out
+     - 1
+     - ``clk``
+     - 45%
+     - port p's edge
+     - 1 admit, 0 hold, valid with ``lookup{p}_resp_valid``
+   * - ``notify_tx_valid``
+     - out
+     - 1
+     - ``clk``
+     - 55%
+     - east, spine
+     - outgoing notification valid
+   * - ``notify_tx_data``
+     - out
+     - 64
+     - ``clk``
+     - 55%
+     - east, spine
+     - outgoing notification
+   * - ``notify_tx_ready``
+     - in
+     - 1
+     - ``clk``
+     - 55%
+     - east, spine
+     - crossbar ready
+   * - ``notify_rx_valid``
+     - in
+     - 1
+     - ``clk``
+     - 55%
+     - east, spine
+     - received notification valid
+   * - ``notify_rx_data``
+     - in
+     - 64
+     - ``clk``
+     - 55%
+     - east, spine
+     - received notification
+   * - ``notify_rx_ready``
+     - out
+     - 1
+     - ``clk``
+     - 55%
+     - east, spine
+     - receive buffer ready, from a flop
+   * - ``reg_clk``
+     - in
+     - 1
+     - ``reg_clk``
+     -
+     - west, spine
+     - register-port clock, 10 ns
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - west, spine
+     - register-port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - 4 ns
+     - west, spine
+     - request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 4 ns
+     - west, spine
+     - 1 write, 0 read
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - 4 ns
+     - west, spine
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - 4 ns
+     - west, spine
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - 4 ns
+     - west, spine
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - 4 ns
+     - west, spine
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - 40% of 10 ns in ``shift``
+     - west
+     - scan enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 37
+     - both
+     - 40% of 10 ns in ``shift``
+     - west
+     - chain inputs: [4p+3:4p] port p, [35:32] top core chains, [36] top ``reg_clk`` chain
+   * - ``scan_out``
+     - out
+     - 37
+     - both
+     - 40% of 10 ns in ``shift``
+     - west
+     - chain outputs, same order; 0 in the RTL before scan insertion
+
+Ports of ``cnm_port``
+=====================
+
+The partition has the same lookup and event signals without the port number on its outer edge, and the spine
+interface on its inner edge. Its budgets are the partition's own, shares of the ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - 50%
+     - synchronous reset from the spine's reset stage, registered once inside
+   * - ``enq_valid``, ``deq_valid``
+     - in
+     - 1 each
+     - 45%
+     - event valid
+   * - ``enq_event``, ``deq_event``
+     - in
+     - 14 each
+     - 45%
+     - event
+   * - ``lookup_valid``
+     - in
+     - 1
+     - 50%
+     - lookup valid
+   * - ``lookup_head``
+     - in
+     - 9
+     - 50%
+     - packet head
+   * - ``lookup_ready``
+     - out
+     - 1
+     - 50%
+     - from a flop
+   * - ``lookup_resp_valid``, ``lookup_admit``
+     - out
+     - 1 each
+     - 50%
+     - from flops
+   * - ``req_pending``
+     - out
+     - 1
+     - 85%
+     - request flop
+   * - ``req_info``
+     - out
+     - 32
+     - 85%
+     - request (format below), from flops
+   * - ``req_grant``
+     - in
+     - 1
+     - 80%
+     - same-cycle grant, used unregistered
+   * - ``expire_valid``
+     - in
+     - 1
+     - 50%
+     - one-cycle pulse: a group's suppression has ended
+   * - ``expire_group``
+     - in
+     - 7
+     - 50%
+     - the group, valid with ``expire_valid``
+   * - ``cut_valid``
+     - in
+     - 1
+     - 50%
+     - cut valid
+   * - ``cut_ready``
+     - out
+     - 1
+     - 50%
+     - from a flop
+   * - ``cut_info``
+     - in
+     - 16
+     - 50%
+     - cut (format below)
+   * - ``cfg_sel``, ``cfg_valid``, ``cfg_write``
+     - in
+     - 1 each
+     - 50%
+     - configuration bus access
+   * - ``cfg_addr``
+     - in
+     - 8
+     - 50%
+     - local word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - 50%
+     - write data
+   * - ``cfg_rvalid``
+     - out
+     - 1
+     - 50%
+     - one-cycle pulse answering every access, read or write
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - 50%
+     - read data with ``cfg_rvalid``, 0 for a write
+   * - ``scan_en``
+     - in
+     - 1
+     - 40% of 10 ns in ``shift``
+     - scan enable
+   * - ``scan_in``
+     - in
+     - 4
+     - 40% of 10 ns in ``shift``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - 40% of 10 ns in ``shift``
+     - chain outputs, 0 in the RTL before scan insertion
+
+Formats
+=======
+
+Events and heads
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Event (``enq_event``, ``deq_event``)
+     - Head (``lookup_head``)
+   * - flit count, 0 to 15
+     - [3:0]
+     -
+   * - destination group
+     - [10:4]
+     - [8:2]
+   * - VC
+     - [13:11]
+     -
+   * - traffic class
+     -
+     - [1:0]
+
+The class of VC v is v[2:1], so VCs 0 and 1 are class 0, 2 and 3 class 1, 4 and 5 class 2, and 6 and 7 class 3. An
+event with a flit count of 0 changes no counter but still names the latest enqueue.
+
+Request
+-------
+
+.. list-table:: ``req_info``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [6:0]
+     - group of the latest enqueue on the chosen counter
+   * - [8:7]
+     - class of the VC of that enqueue
+   * - [10:9]
+     - severity: bit 0 set when the count is at or above GROUP_HIGH, bit 1 set when the VC of that enqueue is congested
+   * - [13:11]
+     - VC of that enqueue
+   * - [25:14]
+     - counter value
+   * - [31:26]
+     - VC level, bits [15:10] of that VC's counter
+
+``req_info`` is valid while ``req_pending`` is high. It may change from cycle to cycle while the request waits, and
+the grant takes the value of its own cycle.
+
+Notification
+------------
+
+The same format is used on ``notify_tx_data`` and ``notify_rx_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:61]
+     - target port. The sender writes its own source port, and the crossbar may rewrite it. On receive it selects the
+       partition that takes the cut.
+   * - [60:58]
+     - source tile, from TILE_ID
+   * - [57:55]
+     - source port, the granted partition's index
+   * - [54:48]
+     - group
+   * - [47:46]
+     - class
+   * - [45:44]
+     - severity
+   * - [43:41]
+     - VC
+   * - [40:29]
+     - counter value
+   * - [28:23]
+     - VC level
+   * - [22:16]
+     - sequence number, per tile, 0 for the first notification after reset and one more for each one sent
+   * - [15:0]
+     - timestamp, the top's free-running cycle counter in the grant cycle
+
+Fields [54:23] are ``req_info`` [31:0] of the granted request in a different order.
+
+Cut
+---
+
+.. list-table:: ``cut_info``, taken from a received notification
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Source
+   * - [6:0]
+     - group
+     - rx [54:48]
+   * - [8:7]
+     - class
+     - rx [47:46]
+   * - [10:9]
+     - severity
+     - rx [45:44]
+   * - [15:11]
+     - top five bits of the counter value
+     - rx [40:36]
+
+The partition cuts entry (group, class) and keeps the last accepted ``cut_info`` in LAST_CUT. Severity and count are
+recorded only.
+
+Configuration bus
+-----------------
+
+An access is one cycle with ``cfg_valid`` and ``cfg_sel`` high. The partition answers every access with exactly one
+``cfg_rvalid`` pulse, one or two cycles later for a plain register. An entry command is answered after its bank cycle,
+which waits for the end of SRAM initialization. The top issues the next access to a partition only after the answer,
+and for a broadcast write it selects all eight partitions at once and waits for all eight answers.
+
+Lookups
+=======
+
+A lookup accepted in cycle c is answered in cycle c + L with ``lookup_resp_valid`` high for one cycle, in order of
+acceptance. L is fixed by the design, at most 7 (5 in the specification's pipeline). ``lookup_admit`` is 1 when the
+12-bit sample of the injection gate's LFSR is at most the window of entry (group, class). The LFSR, its seed and its
+sample are defined in the specification. It advances once for each accepted lookup of that port, so a testbench that
+keeps its own copy can predict every answer.
+
+The window is the one defined in the specification: the stored word restored to the current tick, with every cut already
+in the cut table applied at its arrival tick. The tick is the one current in some cycle of the lookup's pipeline, so
+when the tick advances during a lookup either window may be used. A cut that finds the cut queue empty and a free slot
+in its bank's table is in the table at the latest 8 cycles after its acceptance on ``cut_*``, which is 10 cycles after
+its notification was accepted on ``notify_rx``. A cut behind others in the queue, or behind an earlier cut to the same
+entry, enters later. Lookups accepted before the cut is in the table may answer with or without it. The cut itself is
+applied at the tick current when it was accepted on ``cut_*``. At the top that is a few cycles after the
+notification's acceptance on ``notify_rx``, or later when the cut queue is full, so a testbench allows the ticks of
+that span.
+
+``lookup_ready`` is low in reset, during the 256 cycles of SRAM initialization, for one cycle for each update write or
+forced read, and for the bank cycle of each register access to an entry. In every other cycle it is high.
+
+Top registers
+=============
+
+Register-port word addresses. Unmapped words read 0 and ignore writes. RC marks a 32-bit event counter that wraps,
+whose read returns its value and whose write of any value clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - TILE_ID
+     - RW
+     - 0
+     - [2:0] source tile written into notifications
+   * - 0x001
+     - SUPPRESS_INTERVAL
+     - RW
+     - 1000
+     - [15:0] cycles a notified group stays suppressed, 0 acting as 1
+   * - 0x002
+     - CONTROL
+     - RW
+     - 1
+     - [0] notification enable. When 0 nothing is sent, and suppressed requests are still dropped.
+   * - 0x003
+     - STATUS
+     - RO
+     - 0
+     - [15:0] the top's free-running cycle counter
+   * - 0x010
+     - NOTIFY_SENT
+     - RC
+     - 0
+     - notifications written to the output buffer
+   * - 0x011
+     - NOTIFY_DROPPED
+     - RC
+     - 0
+     - grants that cleared a suppressed request
+   * - 0x012
+     - NOTIFY_RECEIVED
+     - RC
+     - 0
+     - notifications accepted on ``notify_rx``
+   * - 0x013
+     - EXPIRE_BROADCASTS
+     - RC
+     - 0
+     - expiry broadcasts sent
+   * - 0x020 to 0x023
+     - SUPPRESSED[k]
+     - RO
+     - 0
+     - bit j is the suppressed bit of group 32k + j
+   * - 0x030
+     - RX_LAST_LOW
+     - RO
+     - 0
+     - [31:0] of the last accepted notification
+   * - 0x031
+     - RX_LAST_HIGH
+     - RO
+     - 0
+     - [63:32] of the last accepted notification
+   * - 0x100 (p + 1) + a
+     - port p, register a
+     -
+     -
+     - forwarded to partition p's register a (a = 0x00 to 0xFF)
+   * - 0x900 + a
+     - all ports, register a
+     - WO
+     -
+     - written to register a in all eight partitions; reads return 0
+
+Partition registers
+===================
+
+Local addresses on the configuration bus (``cfg_addr``). Unmapped words read 0 and ignore writes, and both are
+answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - VC_HIGH
+     - RW
+     - 0x0800
+     - [15:0] VC counter high threshold
+   * - 0x01
+     - VC_LOW
+     - RW
+     - 0x0600
+     - [15:0] VC counter low threshold
+   * - 0x02
+     - GROUP_HIGH
+     - RW
+     - 0x200
+     - [11:0] group counter high threshold
+   * - 0x03
+     - GROUP_LOW
+     - RW
+     - 0x180
+     - [11:0] group counter low threshold
+   * - 0x04
+     - CUT_CONFIG
+     - RW
+     - 0x01000002
+     - [3:0] shift, 0 acting as 1; [27:16] floor
+   * - 0x05
+     - RESTORE_CONFIG
+     - RW
+     - 0x00FF0010
+     - [7:0] step per tick, 0 acting as 1; [31:16] prescale, one tick every prescale + 1 cycles
+   * - 0x06
+     - ECC_INJECT
+     - RW
+     - 0
+     - [31:0] codeword bits flipped on the next bank write that is not an initialization write; clears itself after
+       that write
+   * - 0x07
+     - STATUS
+     - RO, W1C
+     - 0
+     - [0] init_done (RO); [1] a VC counter saturated, [2] a group counter saturated, [3] an uncorrectable word was
+       read (sticky, write 1 to clear)
+   * - 0x08
+     - ENTRY_ADDR
+     - RW
+     - 0
+     - [8:0] entry {group, class}
+   * - 0x09
+     - ENTRY_DATA
+     - RW
+     - 0
+     - written: [25:0] word for an entry write (window [25:14], timestamp [13:0]). After an entry read: [25:0]
+       corrected stored word, [26] entry marked below full, [27] word uncorrectable.
+   * - 0x0A
+     - ENTRY_COMMAND
+     - WO
+     -
+     - [0] = 1 writes ENTRY_DATA[25:0] to the entry, [0] = 0 reads the entry into ENTRY_DATA; answered after the bank
+       cycle
+   * - 0x0B
+     - TIMESTAMP
+     - RO
+     - 0
+     - [13:0] current tick
+   * - 0x0C
+     - LAST_CUT
+     - RO
+     - 0
+     - [15:0] last ``cut_info`` accepted
+   * - 0x10
+     - LOOKUPS
+     - RC
+     - 0
+     - lookups accepted
+   * - 0x11
+     - ADMITS
+     - RC
+     - 0
+     - lookups answered admit
+   * - 0x12
+     - UPDATE_WRITES
+     - RC
+     - 0
+     - update write cycles: cut writes, scrub writes, entry writes by register
+   * - 0x13
+     - FORCED_READS
+     - RC
+     - 0
+     - read cycles forced by a full or aged cut table
+   * - 0x14
+     - CUTS
+     - RC
+     - 0
+     - cuts accepted on ``cut_*``
+   * - 0x15
+     - RESTORES
+     - RC
+     - 0
+     - entries unmarked by the sweep
+   * - 0x16
+     - ECC_CORRECTED
+     - RC
+     - 0
+     - single-bit errors corrected on any read
+   * - 0x17
+     - ECC_UNCORRECTABLE
+     - RC
+     - 0
+     - double-bit errors detected on any read
+   * - 0x18
+     - COUNTER_ERRORS
+     - RC
+     - 0
+     - saturation events of any counter
+   * - 0x19
+     - GRANTS
+     - RC
+     - 0
+     - grants received, sent or dropped
+   * - 0x1A
+     - AGED_EVENTS
+     - RC
+     - 0
+     - quarter boundaries at which ageing unmarked at least one entry
+   * - 0x20 to 0x27
+     - VC_COUNT[v]
+     - RO
+     - 0
+     - [15:0] occupancy of VC v; [16] congested
+   * - 0x40 to 0x8F
+     - GROUP_COUNT[i]
+     - RO
+     - 0
+     - for i below ``CNM_GROUP_COUNTERS``: [11:0] count, [18:12] group of the latest enqueue, [21:19] its VC,
+       [24] congested, [25] notified; 0 otherwise
+
+An entry write marks the entry when the written window is below 4,095 and unmarks it otherwise, and clears its old
+bit. An entry read reports the word as stored, corrected, without the restore to the current tick.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests meet on one address or resource, or says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - lookup and cut on one entry
+     - The lookup answers with every cut in the cut table, each applied at its arrival tick and restored to the
+       lookup's tick. A lookup that meets the cut's write in flight takes the written value. Between a cut's
+       acceptance and its entry into the table (the window given under Lookups) the order is free.
+   * - lookup and sweep or ageing on one entry
+     - No effect on the answer. The sweep and ageing unmark only entries whose restored window is already 4,095.
+   * - two cuts on one entry
+     - Applied in order of acceptance, each at its own arrival tick, the second to the result of the first. The second
+       waits in the cut queue until the first is written, and may hold ``cut_ready`` low once the queue is full.
+   * - cut waiting in the cut table
+     - Lookups of the entry see it. It is written after a read in an idle cycle of its bank, after a lookup of the same
+       entry, or after a forced read when the table is full or the cut has waited across two quarter boundaries.
+   * - cut on an entry whose word is uncorrectable
+     - The word counts as window 4,095, so the cut result is cut(4,095) at the arrival tick.
+   * - two ports requesting one group in one cycle
+     - Round robin grants one, which is sent. The other sees the group suppressed from the next cycle and gets a
+       dropped grant, so the group is sent once per interval.
+   * - request for a group whose expiry broadcast is pending
+     - The group stays suppressed until its broadcast, so the request is dropped until the cycle after the broadcast
+       is chosen.
+   * - two groups expiring in one cycle
+     - Both stay suppressed, and they are broadcast one per cycle in round-robin order over the groups.
+   * - grant while ``notify_tx_ready`` is low
+     - No grant is sent while the output buffer's registered occupancy is 4. Suppressed requests are still dropped.
+   * - register write and event increment on an RC counter in one cycle
+     - The write wins, and the counter reads 0 afterwards.
+   * - W1C write and hardware set of a STATUS bit in one cycle
+     - The set wins, and the bit stays 1.
+   * - ECC_INJECT write and the bank write that consumes the mask, in one cycle
+     - The register write wins: the new mask is held for the next write.
+   * - threshold write and counter update
+     - The new thresholds apply from the next compare. The congested flag keeps its state inside the new band.
+   * - CUT_CONFIG or RESTORE_CONFIG write and waiting cuts
+     - The values current when a window is computed are used, for ages that began before the write too.
+   * - SUPPRESS_INTERVAL or TILE_ID write and grants
+     - Applies to grants after the write. Expiry times already set are kept.
+   * - entry write by register and a cut on that entry
+     - The order is free: the cut is applied to the written word, or the written word replaces the cut's result.
+       Software writes entries while no cuts arrive.
+   * - entry read by register and a cut waiting on that entry
+     - The order is free: the word is read before or after the cut.
+   * - broadcast write (0x900 + a) and per-port state
+     - All eight partitions are written before the acknowledge.
+
+Resets
+======
+
+No port accepts a transfer while the logic behind it is in reset. ``lookup_ready``, ``cut_ready`` and
+``notify_rx_ready`` are low while the core is in reset, and ``lookup_ready`` and ``cut_ready`` also during SRAM
+initialization. ``notify_tx_valid``, ``lookup_resp_valid``, ``req_pending``, ``expire_valid`` and ``cfg_rvalid`` are
+low in core reset. ``reg_ack`` is low while the register domain is in reset. The core logic enters reset four edges
+after the first edge that samples ``rst_n`` low, so a transfer accepted in those cycles is then lost.
+
+Core reset alone
+----------------
+
+``rst_n`` low resets every core register, restarts SRAM initialization and loses every window. Transfers already
+accepted and not yet answered are lost: lookups get no answer, cuts and received notifications are dropped, and the
+notifications in the output buffer are lost, ``notify_tx_valid`` falling without a transfer. Counters, thresholds,
+suppression and all other registers return to their reset values, including those written by an access that was
+already acknowledged.
+
+The register side is not reset. A register access that the core had not finished waits without an acknowledge until the
+core is out of reset. The core then starts idle, and a request still high is performed anew, so the master receives
+exactly one acknowledge for it. The read data of a read that was in progress when the core reset began is not defined,
+and the master repeats such a read.
+
+The core leaves reset four edges after the first edge that samples ``rst_n`` high. Events presented in the cycle after
+that edge are the first counted. Lookups, cuts and entry access wait 256 more cycles for SRAM initialization.
+
+Register reset alone
+--------------------
+
+``reg_rst_n`` low drops ``reg_ack`` and clears the register side's handshake. The core finishes any access it has
+already taken, which may or may not have taken effect as seen by the master, and then waits for the request to fall.
+After the reset the register side forwards no new request until it has seen that the core is idle and has seen the
+request low. The first access after the reset is acknowledged normally, only later by the time the core needs to finish
+the old access. No core state is reset.
+
+Both resets together
+--------------------
+
+Both sides start idle. The register side forwards its first request once the synchronized idle indication of the core
+has been seen, which is after the core's reset has ended. Entry accesses are answered after SRAM initialization.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - The pin may be missed at the first edge (1 cycle). The reset then passes four registers without a reset of
+       their own, two synchronizer stages, the spine stage and the partition or top stage, which hold any value at
+       power-up. Eight cycles fill that path with reset (4) and hold every core register in reset for at least one
+       edge with the whole path asserted (1), including the clock-gated groups, whose gates open in reset. The other
+       two cycles are margin.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - The pin may be missed at the first edge (1 cycle), the two-stage synchronizer must fill with reset (2), and
+       every register-side register, including the synchronizers of the acknowledge and of the core's idle
+       indication, must see one edge in reset (1). The 40 ns also exceed by far the three ``clk`` cycles the core
+       needs to see the request fall.

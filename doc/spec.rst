@@ -1,0 +1,761 @@
+====================================================
+Congestion notification manager: specification
+====================================================
+
+The congestion notification manager (CNM) watches the shared buffer of one router tile, tells the other tiles of the
+switch which destination groups are congested here, and paces the packet heads that this tile injects toward groups
+that other tiles report as congested. A tile has eight ports, so the block is eight identical port partitions
+(``cnm_port``, instances ``u_port0`` to ``u_port7``) placed in two rows on either side of a horizontal spine of shared
+logic (the top, ``cnm``). The switch carries eight tiles, so the die carries eight of these blocks.
+
+Data flows in two loops. Each port counts the flits that enter and leave the shared buffer, and when a destination
+group crosses its threshold the port raises a request. The top grants one request per cycle, suppresses repeats of a
+group for a programmable interval, and sends a 64-bit notification to the tile crossbar. In the other direction,
+notifications that arrive from other tiles are routed to the port they name, which cuts the rate window of that group
+and traffic class. Each packet head that the port wants to inject is looked up in the window table and is admitted with
+a probability proportional to the window. Windows grow back by a programmable step per tick.
+
+The block's requirements set its function, timing and floorplan, and the memory error detection and correction follows
+the EDAC of *High-Reliability 8051 Design and Implementation and Reliability Evaluation*. Ports, register maps, formats
+and the outcome of every conflict are given in the interface specification. This document gives the operation, the
+pipelines and the physical plan.
+
+Levels, clocks and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - partition
+     - ``cnm_port``
+     - ``u_port0`` to ``u_port7`` in ``cnm``
+     - 24,000 and two ``fakeram7_256x32``
+   * - top
+     - ``cnm``
+     - one
+     - 16,000 of its own
+
+The partition is hardened once and placed eight times. It is instantiated with no parameter override, and its sizing
+constant ``CNM_GROUP_COUNTERS`` lives in the shared define file, so that both levels read the same value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - A0 period
+     - B0 period
+     - Domain
+   * - core
+     - ``clk``
+     - 1.2195 ns (820 MHz)
+     - 1.1765 ns (850 MHz)
+     - everything but the register-port interface
+   * - register port
+     - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``clk``
+
+There are two modes. In ``func`` both clocks run at their own periods. In ``shift`` the input ``scan_en`` is 1 and both
+clocks run at 10 ns. Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Setup is signed off at SS
+(0.63 V, 100 C) and hold at FF (0.77 V, 0 C) and at SS, with 5% early and late derates on cells and nets and 10% on the
+SRAM instances, whose Liberty view is typical only. Every figure that rests on that view is an estimate.
+
+Every flop is clocked on the rising edge. Resets are synchronous and active low, because no ASAP7 scan flop has an
+asynchronous reset, and datapath registers whose contents are qualified by a valid bit have no reset.
+
+Partition
+=========
+
+All partition logic runs on ``clk``. Every input is registered at the partition boundary except ``req_grant``, which
+is part of the one-cycle grant loop, and ``rst_n``, which is registered as the partition's own reset stage. Every output
+leaves from a flop. In the pipeline tables below, edge 1 is the first rising edge at which the input is sampled.
+
+Occupancy tracker
+-----------------
+
+Enqueue and dequeue events are valid-only and cannot be refused. An event carries a VC, a destination group and a flit
+count of 0 to 15. Occupancy is kept as eight 16-bit VC counters and ``CNM_GROUP_COUNTERS`` 12-bit group counters
+(64 planned, 48 to 80 allowed). Group g uses counter g mod ``CNM_GROUP_COUNTERS``, computed in the input stage, so
+groups beyond the count share counters. An enqueue and a dequeue that hit one counter in the same cycle are applied
+together as a net change. A counter saturates at 0 and at full scale (65,535 for a VC, 4,095 for a group). Each
+saturation sets the sticky bit of its kind in the partition's STATUS register and counts once in COUNTER_ERRORS.
+
+Each group counter also stores the group and the VC of its latest enqueue. They name the group, the VC and the traffic
+class of a notification. The class of a VC is its upper two bits (VC 0 and 1 are class 0, VC 6 and 7 are class 3).
+
+.. list-table:: Tracker pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Register written
+   * - 1
+     - event input registers, with the counter index
+   * - 2
+     - VC and group counters, congested flags, latest group and VC
+
+Detector
+--------
+
+Every counter is compared against a pair of programmable thresholds, one pair for the VC counters and one for the group
+counters. A counter becomes congested when it reaches the high threshold and stays congested until it falls below the
+low threshold:
+
+.. code-block:: text
+
+   congested_next = (count_next >= high) ? 1 : (count_next < low) ? 0 : congested
+
+The flag is computed from the counter's next value, so it is registered in the same edge as the count.
+
+Each group counter has a notified bit. It is set at the edge that ends a grant cycle (``req_grant`` high, whether the
+top sends or drops the request) for the counter that the presented request names. It is cleared when the counter leaves
+congestion, or when ``expire_valid`` names the group stored in that counter.
+
+The hottest counter is the congested, not yet notified group counter with the largest count, ties going to the lowest
+counter index. It is found by a two-stage maximum tree. The first stage keeps, for each of eight slices of eight
+counters, the winner and the runner-up. The second stage writes the request flop ``req_pending`` and ``req_info``. While
+a request waits for its grant, ``req_info`` follows the current hottest counter, and the grant takes the one presented
+in its cycle.
+
+A grant must not leave a bubble. At the grant edge itself the request flop loads the best remaining candidate with the
+granted counter excluded, so a port that holds several congested groups presents a new one in the cycle after each
+grant, sent or dropped. Until the notified bit has reached the first stage, the second stage replaces a slice winner
+equal to the counter granted in this cycle or the previous one by that slice's runner-up.
+
+``req_info`` carries the stored group, the class and VC of the latest enqueue on the chosen counter, the counter value,
+a severity and the level of that VC. Severity bit 0 is set when the count is at or above the group high threshold (it
+is clear in the hysteresis band), and bit 1 when the VC of the latest enqueue is congested. The VC level is bits
+[15:10] of that VC's counter.
+
+.. list-table:: Detector pipeline, continuing the tracker's
+   :header-rows: 1
+
+   * - Edge
+     - Register written
+   * - 3
+     - first maximum stage (winner and runner-up for each slice)
+   * - 4
+     - ``req_pending`` and ``req_info``
+   * - grant edge
+     - notified bit of the granted counter, and the request flop reloaded without it
+
+Window engine
+-------------
+
+The window engine keeps a rate window and a timestamp for each of 128 groups and four traffic classes (512 entries) in
+two ``fakeram7_256x32`` banks. Entry e = {group, class} lies in bank class[0] at address {group, class[1]}. A stored
+word holds 26 data bits (window in [25:14], 12 bits, and timestamp in [13:0]) and 6 check bits in [31:26].
+
+Each partition keeps its own 14-bit tick counter, which advances once every prescale + 1 cycles (RESTORE_CONFIG). The
+age of a word is (now - timestamp) mod 2^14 ticks.
+
+A 512-bit map marks the entries whose window is below 4,095. An unmarked entry reads as window 4,095 whatever its
+stored word, so an entry at full needs neither a read nor a write.
+
+Window arithmetic
+~~~~~~~~~~~~~~~~~
+
+With step = max(RESTORE_CONFIG.step, 1), shift = max(CUT_CONFIG.shift, 1) and floor = CUT_CONFIG.floor:
+
+.. code-block:: text
+
+   restored(w, age) = min(4095, w + step * age)
+   cut(w)           = w                                  if w < floor
+                      max(floor, w - (w >> shift))       otherwise
+
+The restore is a catch-up. It adds one step for every whole tick that has passed since the word's timestamp, so a
+restore done late gives the same window as one done on time, and no write is needed for it. A cut is applied at its
+arrival tick t, the tick current in the cycle in which it is accepted on ``cut_*``. The cut queue and the cut table
+carry that tick with the cut, so the result does not depend on how long the cut waits. For a stored word (w, ts) the new
+word is (cut(restored(w, t - ts)), t), and the entry becomes marked. A cut to an unmarked entry uses w = 4,095 and needs
+no read. Register values are read when a computation is made, so a change of step or shift applies to every later
+computation, including ages that began before the change.
+
+Worked example (design review case S4): step 100 and shift 1. An entry reads 2,000 at tick 100, when a
+cut arrives, and the bank stays busy until tick 110. The cut gives 1,000 at tick 100, which is restored to 2,000 at tick
+110. Restoring first and cutting at the late read would give (2,000 + 1,000) / 2 = 1,500, so the result would depend on
+bank idle time.
+
+Ageing
+~~~~~~
+
+A second 512-bit map, ``old``, bounds the age of every marked entry, so the 14-bit age never wraps. At each quarter
+boundary of the tick (the tick advances to a value whose bits [11:0] are 0), every entry that is marked and old is
+unmarked, and then ``old`` takes the value of the map. AGED_EVENTS counts the boundaries at which at least one entry
+was unmarked this way. A write of an entry (cut or register) clears its old bit, and so does the acceptance of a cut
+to the entry. A write or an acceptance in the cycle of a boundary leaves the old bit clear.
+
+An entry is therefore unmarked by ageing between 4,096 and 8,192 ticks after its last write. Since step is at least 1,
+its restored window is 4,095 by then, so ageing changes no window. A marked entry is never older than 8,192 ticks,
+well inside the 16,384 of the tick counter.
+
+Worked example (design review case S1): step 1. Entry (group 5, class 0) is cut from 4,095 to 2,048 at tick 0, and
+lookups of group 6, class 0 then keep bank 0 busy in every cycle. The window is 2,048 + 2,047 = 4,095 from tick 2,047.
+The entry becomes old at tick 4,096 and is unmarked at tick 8,192, so a lookup at tick 16,389 reads 4,095. Without
+ageing the 14-bit age at that tick would be 5 and the window 2,053.
+
+Cut table and bank use
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cuts arrive on ``cut_valid`` and ``cut_ready`` into a four-entry cut queue, each with its arrival tick. From the queue a
+cut enters the cut table of its bank, which has eight entries, each with the entry address, the arrival tick and, once
+known, the post-cut word. An entry has at most one slot in the table. A second cut to an entry waits at the head of the
+cut queue until the first has been written, and then takes the written word by forwarding, so cuts to one entry are
+applied in order of arrival, each at its own arrival tick.
+
+Each update takes exactly one bank cycle, its write. Its read uses a cycle in which the bank is idle, or the word that a
+lookup of the same entry has just read. Only two events force a read cycle: a full table in that bank, and a table
+entry that has waited across two quarter boundaries. A forced read holds ``lookup_ready`` low for one cycle and counts
+in FORCED_READS. Every update write (cut, scrub, entry write by register) holds ``lookup_ready`` low for its cycle,
+one signal for both banks, and counts in UPDATE_WRITES.
+
+Writes to one entry are serialized. A lookup checks the cut table. A lookup of an entry with a cut waiting answers with
+the cut applied at its arrival tick and restored to now, and a lookup that meets a write in flight takes the written
+value. A lookup therefore answers with every cut that has entered the table and every restore that is due.
+
+Sweep
+~~~~~
+
+In idle bank cycles a pointer walks the addresses. It reads only marked entries with no cut waiting, computes the
+restored window, and unmarks the entry when it is 4,095 (RESTORES counts these). The sweep writes nothing, and it keeps
+the number of marked entries low, so that more cuts find their entry unmarked and need no read.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The stored 32-bit word is an extended Hamming (32,26) code, as in the EDAC of the reference above. Bits [25:0] hold the
+data bits d0 to d25 and bits [31:26] the check bits c0 to c5.
+
+Data bit dk takes the k-th Hamming position that is not a power of two, so d0 to d25 sit at positions 3, 5, 6, 7, 9,
+10, 11, 12, 13, 14, 15, 17, 18, ..., 31 in order. Check bit ci (i = 0 to 4) sits at position 2^i and is the XOR of
+every data bit whose position has bit i set. Check bit c5 is the overall parity, the XOR of d0 to d25 and c0 to c4, so
+the whole 32-bit word has even parity. Each row of the H matrix is then a 32-bit mask over the stored word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check bit
+     - Stored bit
+     - Hamming position
+     - Data mask over [25:0]
+     - Syndrome mask over [31:0]
+   * - c0
+     - 26
+     - 1
+     - 0x2AAAD5B
+     - 0x06AAAD5B
+   * - c1
+     - 27
+     - 2
+     - 0x333366D
+     - 0x0B33366D
+   * - c2
+     - 28
+     - 4
+     - 0x3C3C78E
+     - 0x13C3C78E
+   * - c3
+     - 29
+     - 8
+     - 0x3FC07F0
+     - 0x23FC07F0
+   * - c4
+     - 30
+     - 16
+     - 0x3FFF800
+     - 0x43FFF800
+   * - c5
+     - 31
+     - overall
+     - 0x1A65CB7
+     - 0xFFFFFFFF
+
+Encoding sets ci to the parity of data AND its data mask. Decoding forms the syndrome s = {s4..s0}, si being the parity
+of the word AND the syndrome mask of ci, and the overall parity p of all 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - s
+     - Meaning
+     - Action
+   * - 0
+     - 0
+     - no error
+     - data used as read
+   * - 1
+     - 0
+     - c5 flipped
+     - data used as read, counted as corrected
+   * - 1
+     - power of two 2^i
+     - ci flipped
+     - data used as read, counted as corrected
+   * - 1
+     - other value
+     - the data bit at Hamming position s flipped
+     - that bit inverted, counted as corrected
+   * - 0
+     - not 0
+     - two bits flipped
+     - uncorrectable
+
+For example, data 0x0000001 (d0 alone, at position 3) is stored as 0x8C000001, with c0, c1 and c5 set. The
+initialization word, data 0x3FFC000 (window 4,095, timestamp 0), happens to have all six check bits 0 and is stored as
+0x03FFC000.
+
+Reads are corrected before use. ECC_CORRECTED and ECC_UNCORRECTABLE count every corrected and every uncorrectable read,
+whatever the reader (lookup, update, sweep or register). An uncorrectable word is treated as window 4,095, so its heads
+are admitted. The entry is unmarked and rewritten with its reset word (4,095, now) by a scrub write, and the sticky
+uncorrectable bit in STATUS is set. A corrected word is not rewritten.
+
+ECC_INJECT holds a 32-bit mask. The next write to either bank, other than the initialization writes, stores its
+codeword XOR the mask, and the register then clears itself. The testbench uses it to reach the decoder through the
+ports.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After reset the engine writes the word (4,095, tick 0) at all 256 addresses of both banks in 256 cycles, with
+``lookup_ready`` and ``cut_ready`` low, and clears the map and the old map. STATUS.init_done rises after the last write.
+Register access to entries also waits for it. Events are counted from the first cycle after reset, because the tracker
+and the detector do not use the SRAMs.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register written
+   * - 1
+     - lookup input register (head accepted when ``lookup_valid`` and ``lookup_ready`` are high)
+   * - 2
+     - bank read (the SRAM registers the word)
+   * - 3
+     - corrected word, map bit and cut-table match
+   * - 4
+     - window (pending cut, restore to now) and compare with the sample
+   * - 5
+     - ``lookup_resp_valid`` and ``lookup_admit``
+
+The answer appears a fixed number of cycles L after acceptance, in order of acceptance. The plan above gives L = 5,
+and the limit is 7.
+
+Injection gate
+--------------
+
+The gate takes a 12-bit sample of a 16-bit LFSR for each accepted lookup and admits the head when the sample is at most
+the window, so window 4,095 always admits and a cut window admits a proportional share. The LFSR has the polynomial
+x^16 + x^14 + x^13 + x^11 + 1 in Fibonacci form, shifting right, and is set to 0xACE1 by reset:
+
+.. code-block:: text
+
+   sample   = lfsr[11:0]
+   feedback = lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5]
+   lfsr     = {feedback, lfsr[15:1]}
+
+The sample is taken before the LFSR advances, and the LFSR advances once for each accepted lookup. The first lookup
+after reset therefore uses sample 0xCE1 and the second 0x670.
+
+Partition registers
+-------------------
+
+A register block on the configuration bus holds the thresholds, the cut and restore settings, the error-injection mask,
+the entry access registers, status, and the event counters (lookups, admits, update writes, forced reads, cuts,
+restores, ageing events, ECC corrections and failures, counter errors, grants). The map and the access rules are in the
+interface specification. An entry access by register takes one bank cycle with ``lookup_ready`` low, and an entry write
+counts as an update write.
+
+Top
+===
+
+Arbiter and suppression table
+-----------------------------
+
+The suppression table keeps, for each of the 128 groups, a suppressed bit, an expired bit and a 16-bit expiry time. In
+every cycle each port's ``req_pending`` is qualified by the suppressed bit of the group on its ``req_info``, which is a
+128-to-1 select of one bit. A round-robin arbiter picks one unsuppressed request when CONTROL[0] is set and the output
+buffer's registered occupancy is below 4, and returns ``req_grant`` in the same cycle. The pointer then moves past the
+winner. A request whose group is suppressed also gets ``req_grant`` in that cycle, which clears it without an output
+slot and counts in NOTIFY_DROPPED.
+
+The winner's group becomes suppressed at the end of the grant cycle, with expiry = time + max(interval, 1) modulo 2^16.
+A second port holding the same group is therefore seen as suppressed from the next cycle, and the group is sent once
+per interval. When time equals a suppressed group's expiry, the group becomes expired but stays suppressed. One expired
+group per cycle is chosen in round-robin order over the groups and broadcast on ``expire_valid`` and ``expire_group``
+(registered), and only then do its suppressed and expired bits clear. The ports clear the notified bits of the counters
+that store that group, so a lasting congestion is reported again after every interval.
+
+Worked example (design review case S3): interval 1,000, group 3 granted at time 0. Software writes 500, and group 9 is
+granted at time 500. Both expire at time 1,000. Group 3 is broadcast first and group 9 one cycle later, and each stays
+suppressed until its own broadcast.
+
+The grant loop (request flop, table lookup, arbitration, grant back to the request flop and the notified bits) is the
+block's critical path by architecture. Its budget is given under the floorplan below.
+
+Builder
+-------
+
+The grant writes the formatted notification straight into a four-entry output buffer, whose head drives
+``notify_tx_valid`` and ``notify_tx_data``. Because the arbiter grants only while the registered occupancy leaves room
+for the grant in flight, no notification is lost when ``notify_tx_ready`` falls. The sequence number advances by one for
+each notification sent, and starts at 0 after reset. The timestamp field is the top's free-running 16-bit cycle counter
+in the grant cycle.
+
+Receive router
+--------------
+
+Notifications from ``notify_rx_valid`` and ``notify_rx_data`` enter a two-entry buffer with a registered
+``notify_rx_ready``. The head is routed by its target-port field to that partition's cut interface and popped when that
+``cut_ready`` is high. A busy port stalls the link only when its cut queue is full. NOTIFY_RECEIVED counts accepted
+notifications, and RX_LAST_LOW and RX_LAST_HIGH keep the last one.
+
+Registers and register port
+---------------------------
+
+The register port is a four-phase request and acknowledge interface on ``reg_clk``. The register side registers the
+inputs, and the request crosses to ``clk`` through a two-stage synchronizer, with address and data taken as qualified
+data, stable while the request is high. The core side performs the access on a top register or on a partition's
+configuration bus, then raises its acknowledge with the read data held. The acknowledge crosses back through a
+synchronizer, and ``reg_rdata`` is captured from the held data when the synchronized acknowledge rises.
+
+After a reset of the register domain, the register side forwards no request until it has seen, through a synchronizer,
+that the core side is idle and has seen the request low. Without this rule, an access that the core took before the
+reset would acknowledge the first access after it (design review case S5).
+
+Words 0x000 to 0x0FF are top registers. Words 0x100 x (p + 1) to 0x100 x (p + 1) + 0xFF are port p's, and words 0x900
+to 0x9FF write the same register in all eight ports. The top drives each partition's configuration bus and waits for
+every answer before the next access.
+
+Resets and reset pipeline
+-------------------------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous pins, each taken through a two-stage reset synchronizer in its own
+domain. The core reset then passes through one register stage in the spine for each column of two partitions, and one
+register stage inside each partition. The top's own core logic gets a spine stage and a top stage of its own, so that
+every core register leaves reset at the same edge.
+
+.. list-table:: Core reset, counted from the first edge that samples ``rst_n`` high
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - first synchronizer stage high
+   * - 2
+     - synchronizer output high
+   * - 3
+     - spine stages high
+   * - 4
+     - partition and top stages high: every core register leaves reset
+   * - 5
+     - first counted events registered (presented in the cycle after edge 4)
+   * - 4 + 256
+     - last initialization write, then ``lookup_ready`` and ``cut_ready`` may rise
+
+While a domain is in reset, no port backed by it accepts a transfer: ``lookup_ready``, ``cut_ready`` and
+``notify_rx_ready`` are low in reset and during initialization, and ``reg_ack`` is low while the register domain is in
+reset. The minimum reset lengths and the effect of each reset alone are given in the interface specification.
+
+Latency and throughput
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Bound
+     - How it is met
+   * - enqueue at the pin to ``notify_tx_valid``
+     - 12 cycles
+     - input register (edge 1), counter and flag (2), first maximum stage (3), request (4), grant in the first cycle
+       that round robin allows, at most 7 cycles of wait with all eight ports requesting, and the output buffer
+       written by the grant (5 + wait). That is 12 at full contention, for an enqueue that makes a group its port's
+       hottest. A dropped grant adds no delay, because the request flop reloads at the grant edge.
+   * - packet head accepted to admit or hold
+     - 7 cycles
+     - input register, bank read, correction, window and compare, output register: 5 cycles
+   * - lookups
+     - one per port per cycle outside update writes
+     - update reads use idle bank cycles or a lookup's own read. Only update writes, and reads forced by a full or aged
+       cut table, hold ``lookup_ready``.
+   * - notifications
+     - one per cycle for the tile
+     - one grant per cycle, suppression checked in the grant cycle, a suppressed request cleared without a slot, and
+       a new request presented in the cycle after each grant
+
+The sustained workload run of the testbench prints four figures, which the top's limits hold as goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Definition
+   * - ``notify_latency_cycles``
+     - at most 12
+     - largest delay from an enqueue to its notification over the run, including phases in which all eight ports
+       request in the same cycle
+   * - ``lookup_latency_cycles``
+     - at most 7
+     - largest delay from acceptance to answer
+   * - ``lookup_rate_pct``
+     - at least 100
+     - accepted lookups x 100 over the cycles in which a lookup was offered less the update writes, with every port
+       offering a lookup in every cycle. Update writes are read from UPDATE_WRITES and checked against the cuts,
+       scrubs and entry writes of the testbench's own model. Forced reads are not subtracted. The run includes phases
+       with a single traffic class per port.
+   * - ``notify_rate_pct``
+     - at least 100
+     - notifications sent x 100 over the cycles of a phase in which every port holds requests for distinct groups and
+       ``notify_tx_ready`` is high, with a suppression interval longer than the phase
+
+Scan and clock gating
+=====================
+
+Every flop becomes a scan flop (``SDFHx1_ASAP7_75t_R``, which has only QN, so chains invert) in the project's own flow
+scripts. Each partition has four chains of at most 1,000 flops, which pass straight through to top scan ports
+(``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` for port p). The top has four core-clock chains (bits 35 to 32) and
+one ``reg_clk`` chain (bit 36), and no chain mixes clocks or ends on the first stage of a synchronizer.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``cnm_clock_gate``, with ``scan_en`` on the test enable, on
+every register group with an enable: counter banks, detector stages, the window pipeline, register blocks and the
+suppression table. A gated group with a synchronous reset has its gate enabled during reset.
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle. Ports 0 to 3 sit in the north row from west to east, ports 4 to 7 in the south row, with
+the spine between the rows. Port pins of the partitions face the die edge (ports 0 to 3 north, 4 to 7 south), the
+notification links leave on the east edge, centred on the spine, and the register port and scan pins on the west edge.
+
+.. list-table:: Partition orientation
+   :header-rows: 1
+
+   * - Instances
+     - Orientation
+   * - ``u_port0``, ``u_port1``
+     - R0
+   * - ``u_port2``, ``u_port3``
+     - MY
+   * - ``u_port4``, ``u_port5``
+     - MX
+   * - ``u_port6``, ``u_port7``
+     - R180
+
+The outer pins then face the die edge and the grant-loop corner of every copy faces the die's north-south centre line.
+The spine holds the top's cells, with the arbiter at the centre, the register block at the west end, the builder and
+receive router at the east end, and the suppression table between the arbiter and the builder.
+
+Partition outline
+-----------------
+
+The sizes below rest on the estimate of the size table, not on a synthesis. Utilization is the cell area over the
+area left for cells, which is the outline less the SRAMs and their halos. OpenROAD's own report counts the SRAMs as
+cells and reads higher, as the last row shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - cell area (estimate)
+     - 24,000 cells at 0.104 um² on average (about 4,000 scan flops at 0.365 um², the rest at 0.052 um²)
+     - 2,500 um²
+   * - SRAM area
+     - 2 x 8.36 x 42.0 um
+     - 702.2 um²
+   * - SRAMs with their pin-side halos
+     - 2 x (8.36 + 5) x 42.0 um
+     - 1,122 um²
+   * - area for cells at 56%
+     - 2,500 / 0.56
+     - 4,464 um²
+   * - outline area
+     - 4,464 + 1,122
+     - 5,586 um²
+   * - width
+     - window part about 35 um plus tracker and detector about 45 um
+     - 80.0 um
+   * - height
+     - 5,586 / 80 = 69.8 um, rounded up to 260 rows of 0.27 um
+     - 70.2 um
+   * - utilization
+     - 2,500 / (80.0 x 70.2 - 1,122)
+     - 55.6%
+   * - utilization with the SRAMs counted as cells
+     - (2,500 + 702) / (80.0 x 70.2)
+     - 57.0%
+
+Inside the partition the data flows from the outer edge to the spine edge. The occupancy tracker and the detector fill
+the east part (in R0) and end at the loop corner, the spine-side corner nearest the centre line. The window engine and
+injection gate take the west part, about 35 um wide, next to their lookup pins. The two SRAMs stand back to back in that
+part, flush with the outer edge, with their pin edges (M4, the left edge in R0) facing the logic on either side and a
+5 um halo on each pin side for the hold buffers of the SRAM inputs. They take 2 x 8.36 + 2 x 5 = 26.7 um of the 35 um,
+and 42 um of the 70.2 um height, which leaves 28.2 um between the SRAMs and the spine edge for the lookup pipeline.
+
+Die and spine
+-------------
+
+Channels between partitions are 5 um (the limit is 10 um) and carry no cells, because rows that short get no taps.
+A 4 um margin at the die edge holds the port buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - die width
+     - 4 + 4 x 80.0 + 3 x 5 + 4
+     - 343.0 um
+   * - die height at 2:1
+     - 343.0 / 2
+     - 171.5 um
+   * - spine height
+     - 171.5 - 2 x 4 - 2 x 70.2
+     - 23.1 um
+   * - spine area
+     - (343.0 - 2 x 4) x 23.1
+     - 7,740 um²
+   * - top cell area (estimate)
+     - about 3,600 scan flops (2,300 of them in the suppression table) at 0.365 um² and 12,400 other cells at 0.06 um²
+     - 2,060 um²
+   * - spine utilization
+     - 2,060 / 7,740
+     - 27%
+
+With a partition of width W and height H, the 2:1 die fixes the spine height at 2 (W - H) + 3.5 um, so the partition's
+aspect sets the room left for the top. The outline is recomputed with these rules from the first synthesis, and the die
+area becomes a locked goal at RTL freeze.
+
+Measured sizes
+--------------
+
+This table takes the counts of the first synthesis and replaces the estimates above. Until then it holds no figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Estimate
+     - First synthesis
+   * - partition cells
+     - 24,000
+     - not yet measured
+   * - partition flops
+     - 4,000
+     - not yet measured
+   * - partition cell area
+     - 2,500 um²
+     - not yet measured
+   * - top cells
+     - 16,000
+     - not yet measured
+   * - top cell area
+     - 2,060 um²
+     - not yet measured
+   * - ``CNM_GROUP_COUNTERS``
+     - 64
+     - not yet set
+
+Two estimates are at risk. The flop count of the partition, added up from its registers (group counters with their
+latest group and VC, the two maps, the cut tables and the event counters), may exceed the 4,000 that four chains of
+1,000 hold. Each 100 um² of cell area above the estimate adds 179 um² to the outline.
+
+Grant-loop budget
+-----------------
+
+The loop is one cycle: a port's request flop, across the spine to the arbiter, and back to the request flop and the
+notified bits, crossing two partition boundaries. We share the period less the 35 ps setup uncertainty as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Share
+     - A0 (1,184.5 ps)
+     - B0 (1,141.5 ps)
+   * - partition, clock to ``req_pending`` and ``req_info`` at its pins
+     - 15%
+     - 178 ps
+     - 171 ps
+   * - top, wire to the arbiter, suppressed-bit select, arbitration, wire back
+     - 55%
+     - 651 ps
+     - 628 ps
+   * - partition, ``req_grant`` to the request flop and the notified bits
+     - 20%
+     - 237 ps
+     - 228 ps
+   * - derates and skew
+     - 10%
+     - 118 ps
+     - 114 ps
+
+The partition's port budgets follow from this: ``req_pending`` and ``req_info`` have an output delay of 85% of the
+period and ``req_grant`` an input delay of 80%. The request and grant flops are LVT. At SS an RVT ``SDFHx1`` driving
+about 11 fF has a clock-to-QN near 155 ps, which with the 5% derate leaves less than 10 ps of the 171 ps share at B0
+for the pin wire, against about 30 ps less for LVT. The loop pins sit at the spine-side corner of the partition, and the
+orientations above turn that corner toward the centre line in all eight placements. The longest one-way wire, from
+``u_port0`` or ``u_port3`` to the arbiter, is then about 88 um along the spine plus about 10 um across it.
+
+Other critical paths, the threshold compares with the hottest-group select and the SRAM read through correction to the
+window compare, are placed at 56% like the rest of the partition.
+
+Power grid and IR drop
+----------------------
+
+The partition uses M1 to M5 and the top M1 to M7. The partition grid is M1 and M2 rails with M5 straps, which reach the
+SRAMs' M4 supply pins, and its supply pins are the M5 straps. The top adds M6 straps over everything, joined to the
+partitions' M5 pins, and M7 straps on which it is fed. The top is fed at points on its M7 straps where the die-level
+grid above would land, not along whole straps.
+
+Static IR drop is at most 3% per rail in all. Because the drops of the two levels add, we give 1.0% to the partition
+and 2.0% to the top, each SRAM taken at 1.8 mW (3.6 mW a partition, 28.8 mW for the block).
+
+Clock tree
+----------
+
+The top's clock enters at the north centre, runs down the centre channel to the spine, and branches east and west to
+the eight partition clock pins (at the middle of each spine edge) and to the spine's flops, balanced against the
+partitions' internal latency. Inside the partition the SRAM clock pins hang on the register tree, not on a separate
+macro tree. SLVT cells are at most 28% of each level's cells.
+
+Size estimate
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - occupancy tracker (64 group and 8 VC counters)
+     - 6,000
+   * - detector (144 compares, 64-way maximum)
+     - 9,000
+   * - window engine and injection gate
+     - 4,500
+   * - partition registers and boundary flops
+     - 4,500
+   * - partition total
+     - 24,000
+   * - suppression table
+     - 7,000
+   * - registers, register port, configuration bus
+     - 5,000
+   * - arbiter, builder, receive router, reset and scan
+     - 4,000
+   * - top total
+     - 16,000
+
+``CNM_GROUP_COUNTERS`` is set after the first synthesis, within 48 to 80, to come nearest 24,000 partition cells.

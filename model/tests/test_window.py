@@ -1,0 +1,155 @@
+from cnm_model import WINDOW_FULL, WindowEngine, age, cut, entry_index, entry_location, pack_word, restored
+
+
+def test_restore_catches_up_and_saturates():
+    assert restored(1000, 10, 100) == 2000
+    assert restored(4000, 10, 100) == WINDOW_FULL
+    assert restored(1000, 3, 0) == 1003
+
+
+def test_cut_with_shift_and_floor():
+    assert cut(4095, 2, 0x100) == 4095 - 1023
+    assert cut(2000, 1, 0) == 1000
+    assert cut(300, 2, 0x100) == 0x100
+    assert cut(200, 2, 0x100) == 200
+    assert cut(2000, 0, 0) == 1000
+
+
+def test_age_is_modular():
+    assert age(5, 16380) == 9
+    assert age(100, 100) == 0
+
+
+def test_entry_location():
+    assert entry_location(entry_index(5, 0)) == (0, 10)
+    assert entry_location(entry_index(5, 3)) == (1, 11)
+    assert entry_location(entry_index(127, 2)) == (0, 255)
+
+
+def test_cut_on_unmarked_entry_uses_full_window():
+    engine = WindowEngine(step=16, shift=2, floor=0x100)
+    engine.accept_cut(9, 1)
+    assert engine.window(9, 1) == cut(WINDOW_FULL, 2, 0x100)
+    engine.resolve_all()
+    assert engine.window(9, 1) == 3072
+    assert engine.counters["update_writes"] == 1
+
+
+def s4_engine():
+    engine = WindowEngine(step=100, shift=1, floor=0)
+    engine.advance_ticks(100)
+    engine.write_entry(entry_index(5, 0), pack_word(2000, 100))
+    return engine
+
+
+def test_case_s4_cut_applies_at_arrival_tick():
+    late = s4_engine()
+    late.accept_cut(5, 0)
+    late.advance_ticks(10)
+    assert late.window(5, 0) == 2000
+    late.resolve_all()
+    assert late.window(5, 0) == 2000
+
+    early = s4_engine()
+    early.accept_cut(5, 0)
+    early.resolve_all()
+    early.advance_ticks(10)
+    assert early.window(5, 0) == 2000
+
+    assert cut(restored(2000, 10, 100), 1, 0) == 1500
+
+
+def test_case_s4_two_cuts_in_order_whenever_read():
+    results = []
+    for resolve_tick in (101, 106, 110):
+        engine = s4_engine()
+        engine.accept_cut(5, 0)
+        engine.advance_ticks(5)
+        engine.accept_cut(5, 0)
+        engine.advance_ticks(resolve_tick - 105 if resolve_tick > 105 else 0)
+        engine.resolve_all()
+        engine.advance_ticks(110 - engine.tick)
+        results.append(engine.window(5, 0))
+    assert results == [1250, 1250, 1250]
+
+
+def test_case_s1_ageing_keeps_window_full_after_wrap():
+    engine = WindowEngine(step=1, shift=1, floor=0)
+    engine.accept_cut(5, 0)
+    engine.resolve_all()
+    entry = entry_index(5, 0)
+    assert engine.window(5, 0) == 2048
+
+    engine.advance_ticks(2046)
+    assert engine.window(5, 0) == 4094
+    engine.advance_ticks(1)
+    assert engine.window(5, 0) == WINDOW_FULL
+
+    engine.advance_ticks(4096 - 2047)
+    assert engine.marked[entry] and engine.old[entry]
+    engine.advance_ticks(4096)
+    assert not engine.marked[entry]
+    assert engine.counters["aged_events"] == 1
+
+    engine.advance_ticks(16389 - 8192)
+    assert engine.tick == 5
+    assert engine.window(5, 0) == WINDOW_FULL
+    assert restored(2048, age(engine.tick, 0), 1) == 2053
+
+
+def test_case_s1_waiting_cut_is_forced_before_it_ages():
+    engine = WindowEngine(step=1, shift=1, floor=0)
+    engine.accept_cut(5, 0)
+    engine.advance_ticks(8192)
+    assert engine.counters["forced_reads"] == 1
+    assert engine.window(5, 0) == WINDOW_FULL
+    engine.advance_ticks(16389 - 8192)
+    assert engine.window(5, 0) == WINDOW_FULL
+
+
+def test_sweep_unmarks_full_entries_without_writing():
+    engine = WindowEngine(step=16, shift=2, floor=0x100)
+    engine.accept_cut(3, 2)
+    engine.resolve_all()
+    entry = entry_index(3, 2)
+    writes = engine.counters["update_writes"]
+    engine.sweep(entry)
+    assert engine.marked[entry]
+    engine.advance_ticks((4095 - 3072 + 15) // 16)
+    engine.sweep(entry)
+    assert not engine.marked[entry]
+    assert engine.counters["restores"] == 1
+    assert engine.counters["update_writes"] == writes
+
+
+def test_injected_errors_are_corrected_or_scrubbed():
+    engine = WindowEngine(step=16, shift=2, floor=0x100)
+    engine.inject_mask = 1 << 3
+    engine.accept_cut(7, 0)
+    engine.resolve_all()
+    assert engine.inject_mask == 0
+    assert engine.window(7, 0) == 3072
+    assert engine.counters["ecc_corrected"] == 1
+
+    engine.inject_mask = (1 << 20) | (1 << 30)
+    engine.accept_cut(8, 0)
+    engine.resolve_all()
+    assert engine.window(8, 0) == WINDOW_FULL
+    assert engine.counters["ecc_uncorrectable"] == 1
+    assert engine.uncorrectable_seen
+    assert not engine.marked[entry_index(8, 0)]
+
+
+def test_prescale_sets_tick_rate():
+    engine = WindowEngine(prescale=3)
+    engine.advance_cycles(4 * 10)
+    assert engine.tick == 10
+
+
+def test_entry_write_and_read():
+    engine = WindowEngine()
+    entry = entry_index(20, 3)
+    engine.write_entry(entry, pack_word(1000, 7))
+    assert engine.read_entry(entry) == pack_word(1000, 7) | (1 << 26)
+    engine.write_entry(entry, pack_word(4095, 9))
+    assert engine.read_entry(entry) == pack_word(4095, 9)

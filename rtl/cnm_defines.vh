@@ -7,7 +7,7 @@
 `define CNM_GROUP_COUNTERS 64
 
 // Scan chains
-`define CNM_PORT_SCAN_CHAINS 4
-`define CNM_TOP_SCAN_CHAINS 37
+`define CNM_PORT_SCAN_CHAINS 6
+`define CNM_TOP_SCAN_CHAINS 53
 
 `endif

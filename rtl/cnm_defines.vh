@@ -4,7 +4,7 @@
 `define CNM_DEFINES_VH
 
 // Group counters per port, within 48 to 80
-`define CNM_GROUP_COUNTERS 64
+`define CNM_GROUP_COUNTERS 48
 
 // Scan chains
 `define CNM_PORT_SCAN_CHAINS 6

@@ -14,7 +14,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "cnm_port"
 lef = "build/cnm_port/views/cnm_port.lef"
-gds = "build/cnm_port/base/results/asap7/cnm_port/base/6_final.gds"
+gds = "build/orfs/results/asap7/cnm_port/base/6_final.gds"
 lib = { slow = "build/cnm_port/views/cnm_port_slow.lib", fast = "build/cnm_port/views/cnm_port_fast.lib", typical = "build/cnm_port/views/cnm_port_typical.lib" }
 
 [[mode]]
@@ -30,3 +30,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched by the flow after synthesis"
+
+# Scan ports in the functional mode, the project's own: the share that shift mode locks
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]

@@ -4,9 +4,9 @@ design = "designs/cnm_port.json"
 patience = 3
 
 [files]
-synth = "build/cnm_port/base/results/asap7/cnm_port/base/1_2_yosys.v"
-odb = "build/cnm_port/base/results/asap7/cnm_port/base/6_final.odb"
-gds = "build/cnm_port/base/results/asap7/cnm_port/base/6_final.gds"
+synth = "build/orfs/results/asap7/cnm_port/base/1_2_yosys.v"
+odb = "build/orfs/results/asap7/cnm_port/base/6_final.odb"
+gds = "build/orfs/results/asap7/cnm_port/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -24,3 +24,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched by the flow after synthesis"
+
+# Partition budgets, the project's own: a share of the core period at the partition's pins
+
+[[timing.port]]
+name = "enq_*"
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "deq_*"
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "lookup_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "req_pending"
+output_pct = [0, 85]
+
+[[timing.port]]
+name = "req_info*"
+output_pct = [0, 85]
+
+[[timing.port]]
+name = "req_grant"
+input_pct = [0, 80]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

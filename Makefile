@@ -1,0 +1,120 @@
+# Congestion notification manager: implementation flow
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+# Tools and run area
+FLOW_HOME    ?= /opt/orfs/flow
+WORK_HOME    ?= $(CURDIR)/build/orfs
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 4
+OPENROAD     ?= openroad
+
+# ORFS for one design configuration: $(call orfs,CONFIG,TARGETS)
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(WORK_HOME) \
+       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+       $(ORFS_ARGS) $(2)
+
+# Partition
+PORT_CONFIG   := $(CURDIR)/flow/cnm_port/config.mk
+PORT_SDC      ?= $(CURDIR)/constraints/cnm_port.sdc
+PORT_RESULTS   = $(WORK_HOME)/results/asap7/cnm_port/$(FLOW_VARIANT)
+PORT_REPORTS   = $(WORK_HOME)/reports/asap7/cnm_port/$(FLOW_VARIANT)
+PORT_LOGS      = $(WORK_HOME)/logs/asap7/cnm_port/$(FLOW_VARIANT)
+port_orfs      = $(call orfs,$(PORT_CONFIG),SDC_FILE=$(PORT_SDC) $(1))
+
+.PHONY: partition-synth partition-floorplan partition-global-place partition-place \
+        partition-timing partition-checks partition-picture partition-clean ci-partition check-floorplan check-floorplan-fails help
+
+partition-synth:
+	$(call port_orfs,synth)
+
+partition-floorplan:
+	$(call port_orfs,floorplan)
+
+partition-global-place:
+	$(call port_orfs,$(PORT_RESULTS)/3_3_place_gp.odb)
+
+partition-place:
+	$(call port_orfs,place)
+
+partition-timing:
+	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm_port/placed_report.tcl RUN_LOG_NAME_STEM=placed_timing)
+
+# Checks on the globally placed partition
+partition-checks:
+	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_ODB=$(PORT_RESULTS)/3_3_place_gp.odb)
+
+check-floorplan:
+	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(PORT_RESULTS)/3_3_place_gp.odb)
+
+# The floorplan check on a broken copy of the placed partition must fail: the
+# east SRAM is turned to face the other SRAM and the clock pin is moved north.
+check-floorplan-fails:
+	printf '%s\n' \
+	  'read_db $(PORT_RESULTS)/3_3_place_gp.odb' \
+	  'set block [ord::get_db_block]' \
+	  'foreach inst [$$block getInsts] { if { [$$inst getOrient] == "MY" } { $$inst setPlacementStatus PLACED; $$inst setOrient R0 } }' \
+	  'set pin [lindex [[$$block findBTerm clk] getBPins] 0]' \
+	  'set box [lindex [$$pin getBoxes] 0]' \
+	  'lassign [list [$$box getTechLayer] [$$box xMin] [$$box xMax] [[$$block getDieArea] yMax]] layer x1 x2 top' \
+	  'odb::dbBox_destroy $$box' \
+	  'odb::dbBox_create $$pin $$layer $$x1 [expr {$$top - 384}] $$x2 $$top' \
+	  'write_db $(PORT_RESULTS)/bad_floorplan.odb' \
+	  | $(OPENROAD) -no_init -no_splash -exit
+	! $(call port_orfs,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_ODB=$(PORT_RESULTS)/bad_floorplan.odb)
+	@echo "check_floorplan failed on the broken floorplan, as it must"
+
+# CI: the partition through global placement, its checks and the floorplan check
+# CI places without the timing and routability modes of the global placer.
+# They took two thirds of the run at this size and only move cells, while the
+# checks judge constraints, macros, supplies, pins and chains.
+CI_ARGS = FLOW_VARIANT=ci ORFS_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(ORFS_ARGS)"
+
+ci-partition:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(CI_ARGS) partition-global-place && \
+	$(MAKE) --no-print-directory $(CI_ARGS) partition-checks && \
+	$(MAKE) --no-print-directory $(CI_ARGS) check-floorplan && \
+	echo "ci-partition passed in $$(( $$(date +%s) - start )) s"
+
+# Picture of the placed partition
+# The OpenROAD viewer writes no image here without Qt's image plugins, so
+# KLayout draws it from a DEF.
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+partition-picture:
+	printf '%s\n' 'read_db $(PORT_RESULTS)/3_place.odb' 'write_def $(PORT_RESULTS)/3_place.def' \
+	  | $(OPENROAD) -no_init -no_splash -exit
+	printf '%s\n' \
+	  'import pya' \
+	  'options = pya.LoadLayoutOptions()' \
+	  'options.lefdef_config.read_lef_with_def = False' \
+	  'options.lefdef_config.lef_files = "$(KIT_LEF)/asap7_tech_1x_201209.lef $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*L_1x_220121a.lef) $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/fakeram7_256x32.lef".split()' \
+	  'view = pya.LayoutView()' \
+	  'view.load_layout("$(PORT_RESULTS)/3_place.def", options, True)' \
+	  'view.max_hier()' \
+	  'view.zoom_fit()' \
+	  'view.save_image("$(PORT_REPORTS)/cnm_port_placed.png", 1400, 1240)' \
+	  > $(PORT_REPORTS)/picture.py
+	klayout -zz -r $(PORT_REPORTS)/picture.py
+	test -s $(PORT_REPORTS)/cnm_port_placed.png
+	@echo "Picture: $(PORT_REPORTS)/cnm_port_placed.png"
+
+partition-clean:
+	rm -rf $(PORT_RESULTS) $(PORT_REPORTS) $(PORT_LOGS) $(WORK_HOME)/objects/asap7/cnm_port/$(FLOW_VARIANT)
+
+# Top level, added by its own makefile
+include flow/cnm/cnm.mk
+
+# Checks of every landing
+include flow/ci.mk
+
+help:
+	@echo "partition-synth partition-floorplan partition-global-place partition-place partition-timing"
+	@echo "partition-checks check-floorplan check-floorplan-fails ci-partition partition-picture partition-clean"
+	@echo "WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)"

@@ -1,0 +1,124 @@
+# Congestion notification manager, top level (times in ps, loads in fF)
+
+# Sign-off names the mode. Without one, the flow times the functional clocks with scan_en free, so
+# that shift paths get hold repair too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "cnm.sdc: unknown mode $mode"
+}
+
+# Clocks
+set core_period 1219.5
+if {$mode eq "shift"} {
+    set core_period 10000
+}
+set register_period 10000
+
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable
+if {$mode eq "func"} {
+    # Functional mode holds the scan enable low on every scan flop and clock gate
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+    # Shift mode holds the scan enable high, so every flop shifts and every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+# Shared-buffer events
+set event_inputs [get_ports {enq*_valid enq*_event[*] deq*_valid deq*_event[*]}]
+set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $event_inputs
+set_input_delay {*}$core_clock -min 0 $event_inputs
+
+# Injection lookups
+set lookup_inputs [get_ports {lookup?_valid lookup?_head[*]}]
+set lookup_outputs [get_ports {lookup?_ready lookup?_resp_valid lookup?_admit}]
+set_input_delay {*}$core_clock -max [expr {0.45 * $core_period}] $lookup_inputs
+set_input_delay {*}$core_clock -min 0 $lookup_inputs
+set_output_delay {*}$core_clock -max [expr {0.45 * $core_period}] $lookup_outputs
+set_output_delay {*}$core_clock -min 0 $lookup_outputs
+
+# Notification links
+set link_inputs [get_ports {notify_tx_ready notify_rx_valid notify_rx_data[*]}]
+set link_outputs [get_ports {notify_tx_valid notify_tx_data[*] notify_rx_ready}]
+set_input_delay {*}$core_clock -max [expr {0.55 * $core_period}] $link_inputs
+set_input_delay {*}$core_clock -min 0 $link_inputs
+set_output_delay {*}$core_clock -max [expr {0.55 * $core_period}] $link_outputs
+set_output_delay {*}$core_clock -min 0 $link_outputs
+
+# Register port
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register_clock -max 4000 $register_inputs
+set_input_delay {*}$register_clock -min 0 $register_inputs
+set_output_delay {*}$register_clock -max 4000 $register_outputs
+set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# Scan ports
+# The last scan bit carries the register port's own chain, so it is timed against reg_clk.
+set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set register_scan_in [get_ports "scan_in\[$register_chain\]"]
+set register_scan_out [get_ports "scan_out\[$register_chain\]"]
+set core_scan_inputs [get_ports -filter "name != scan_in\[$register_chain\]" {scan_en scan_in[*]}]
+set core_scan_outputs [get_ports -filter "name != scan_out\[$register_chain\]" {scan_out[*]}]
+set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$register_clock -max [expr {0.40 * $register_period}] $register_scan_in
+set_input_delay {*}$register_clock -min 0 $register_scan_in
+set_output_delay {*}$register_clock -max [expr {0.40 * $register_period}] $register_scan_out
+set_output_delay {*}$register_clock -min 0 $register_scan_out
+
+# Scan enable in the flow
+if {$mode eq "flow"} {
+    # scan_en is left free in the flow only for hold repair on shift paths. It switches with the 10 ns shift
+    # clock, so its setup gets eight core periods instead of one.
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    # The hold check of scan_en stays at the launch edge
+    set_multicycle_path -hold 7 -from [get_ports scan_en]
+}
+
+# Asynchronous resets
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+# rst_n only reaches the first stage of its synchronizer, so it is bounded to one core period.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+# rst_n is asynchronous to clk, so it has no hold check
+set_false_path -hold -from [get_ports rst_n]
+# reg_rst_n only reaches the first stage of its synchronizer, so it is bounded to one register-port period.
+set_max_delay -ignore_clock_latency $register_period -from [get_ports reg_rst_n]
+# reg_rst_n is asynchronous to reg_clk, so it has no hold check
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Register port crossings
+# The request enters a synchronizer, and the address and data it qualifies are held while it is high. One core
+# period keeps the held data ahead of the request's two synchronizer stages.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks clk]
+# reg_clk and clk are asynchronous, so a hold check between them means nothing
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The acknowledge enters a synchronizer, and the read data is held while it is high. One core period keeps the
+# data ahead of the acknowledge's two synchronizer stages and is the shorter of the two periods.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
+# clk and reg_clk are asynchronous, so a hold check between them means nothing
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,38 @@
+# Checks of every landing, included by the project Makefile
+
+SIGNOFF    ?= signoff
+CI_VIEWS    = $(CURDIR)/build/cnm_port/views
+CI_PORT_GP  = $(WORK_HOME)/results/asap7/cnm_port/ci/3_3_place_gp.odb
+CI_TOP_NET  = $(WORK_HOME)/results/asap7/cnm/ci/1_2_yosys.v
+
+.PHONY: ci ci-model ci-function ci-function-cnm_port ci-function-cnm ci-layout ci-top-synth ci-early
+
+# Function and layout run side by side: 6 threads for the mutants, 4 for the flow
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@echo "ci passed"
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-function: ci-model
+	$(MAKE) --no-print-directory ci-function-cnm_port
+	$(MAKE) --no-print-directory ci-function-cnm
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function-$*
+
+# The partition through global placement with its checks, the floorplan check
+# on a broken copy, then the top's synthesis on the partition's views
+ci-layout:
+	$(MAKE) --no-print-directory ci-partition
+	$(MAKE) --no-print-directory $(CI_ARGS) check-floorplan-fails
+	$(MAKE) --no-print-directory ci-top-synth
+	$(MAKE) --no-print-directory ci-early
+
+ci-top-synth:
+	$(MAKE) --no-print-directory FLOW_VARIANT=ci PORT_VIEW_SOURCE=$(CI_PORT_GP) PORT_VIEWS=$(CI_VIEWS) top-synth
+
+ci-early:
+	$(SIGNOFF) run signoff/cnm_port.toml --early $(CI_PORT_GP) --out build/signoff/ci-early-cnm_port
+	$(SIGNOFF) run signoff/cnm.toml --early $(CI_TOP_NET) --out build/signoff/ci-early-cnm

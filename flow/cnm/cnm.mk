@@ -1,0 +1,43 @@
+# Top level cnm, included by the project Makefile
+
+TOP_CONFIG       := $(CURDIR)/flow/cnm/config.mk
+TOP_SDC          ?= $(CURDIR)/constraints/cnm.sdc
+TOP_RESULTS       = $(WORK_HOME)/results/asap7/cnm/$(FLOW_VARIANT)
+TOP_REPORTS       = $(WORK_HOME)/reports/asap7/cnm/$(FLOW_VARIANT)
+TOP_LOGS          = $(WORK_HOME)/logs/asap7/cnm/$(FLOW_VARIANT)
+PORT_VIEWS       ?= $(CURDIR)/build/cnm_port/views
+PORT_VIEW_SOURCE ?= $(PORT_RESULTS)/3_place.odb
+PORT_VIEW_FILES   = $(addprefix $(PORT_VIEWS)/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib)
+top_orfs          = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(PORT_VIEWS) $(1))
+
+.PHONY: partition-views top-synth top-floorplan top-place top-clean
+
+$(PORT_VIEW_SOURCE):
+	$(call port_orfs,$@)
+
+# Partition views
+# Each corner is written in a session of its own, since with several corners
+# loaded the fast view gets the slow clock-to-output. The LEF comes with the
+# slow view.
+$(PORT_VIEWS)/cnm_port_%.lib: $(PORT_VIEW_SOURCE)
+	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm/partition_views.tcl RUN_LOG_NAME_STEM=views_$* \
+	  CORNERS=$* 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  CNM_VIEW_SOURCE=$(PORT_VIEW_SOURCE) CNM_PORT_VIEWS=$(PORT_VIEWS) CNM_PORT_SDC=$(PORT_SDC))
+
+$(PORT_VIEWS)/cnm_port.lef: $(PORT_VIEWS)/cnm_port_slow.lib
+	test -f $@
+
+partition-views: $(PORT_VIEW_FILES)
+
+# Top flow on the partition views
+top-synth: $(PORT_VIEW_FILES)
+	$(call top_orfs,synth)
+
+top-floorplan: $(PORT_VIEW_FILES)
+	$(call top_orfs,floorplan)
+
+top-place: $(PORT_VIEW_FILES)
+	$(call top_orfs,place)
+
+top-clean:
+	rm -rf $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) $(WORK_HOME)/objects/asap7/cnm/$(FLOW_VARIANT)

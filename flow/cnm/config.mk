@@ -1,0 +1,78 @@
+# Top level cnm: the spine and its eight placed partitions
+
+CNM_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CNM_ROOT    := $(abspath $(CNM_TOP_DIR)/../..)
+CNM_COMMON  := $(CNM_ROOT)/flow/common
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = cnm
+export DESIGN_NICKNAME = cnm
+
+# Sources
+# The partition is a hardened block, so its RTL stays out and its Liberty
+# view stands in for it.
+export VERILOG_FILES ?= $(filter-out $(CNM_ROOT)/rtl/cnm_port.v,$(wildcard $(CNM_ROOT)/rtl/cnm*.v))
+export VERILOG_INCLUDE_DIRS = $(CNM_ROOT)/rtl
+export SDC_FILE ?= $(CNM_ROOT)/constraints/cnm.sdc
+
+# Partition abstract
+export CNM_PORT_VIEWS  ?= $(CNM_ROOT)/build/cnm_port/views
+export ADDITIONAL_LEFS  = $(CNM_PORT_VIEWS)/cnm_port.lef
+export ADDITIONAL_LIBS  = $(CNM_PORT_VIEWS)/cnm_port_slow.lib
+
+# Synthesis
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT RVT SLVT
+export ADDER_MAP_FILE      :=
+export SYNTH_ARGS           = -noabc
+export ABC_AREA             = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1219.5
+
+# Cells barred from mapping and repair, as in the partition: the platform sets
+# its own list after this file, Yosys would map flops to DFFHQx4, which has no
+# scan twin, and SLVT is left to timing repair.
+CNM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ifneq ($(filter do-yosys,$(MAKECMDGOALS)),)
+override export DONT_USE_CELLS = $(CNM_DONT_USE) *_ASAP7_75t_SL
+else
+override export DONT_USE_CELLS = $(CNM_DONT_USE)
+endif
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CNM_PORT_VIEWS)/cnm_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CNM_PORT_VIEWS)/cnm_port_fast.lib
+
+# Floorplan
+# The die follows from the partition's outline, with 4 um edge margins and
+# 5 um channels, rounded up to the 0.432 um grid.
+export CNM_EDGE_MARGIN    = 4
+export CNM_CHANNEL        = 5
+export CNM_MIN_SPINE      = 15
+export PRE_FLOORPLAN_TCL  = $(CNM_TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL      = $(CNM_TOP_DIR)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(CNM_TOP_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 0.54
+export TAPCELL_TCL        = $(CNM_TOP_DIR)/taps.tcl
+export PDN_TCL            = $(CNM_TOP_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# Placement
+export PLACE_DENSITY         = 0.55
+# Timing-driven global placement stopped in its rebuffering step (RSZ-2008 on
+# a port buffer), so the top is placed by wire length and repaired afterwards.
+export GPL_TIMING_DRIVEN     = 0
+export POST_GLOBAL_PLACE_TCL = $(CNM_TOP_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(CNM_TOP_DIR)/placed_report.tcl
+export CNM_TOP_CORE_CHAINS   = 4
+
+# Shared hook code and reports
+export CNM_TOP_DIR
+export CNM_COMMON

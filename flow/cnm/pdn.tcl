@@ -1,0 +1,30 @@
+# Top grid: rails, M6 straps over everything and M7 straps as supply pins
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# The rails and the M6 straps both run east to west, so the rails reach M6
+# through short M5 straps in the top's own rows. The grid leaves those out
+# over the partitions, whose M5 straps take their place.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 \
+  -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0 \
+  -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default M6 to M7 cut array breaks the V6 spacing rule
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Partitions
+# Their supply pins are the M5 straps, which the top's M6 straps cross.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells cnm_port
+add_pdn_connect -grid partitions -layers {M5 M6}

@@ -1,0 +1,123 @@
+# Top scan chains by clock and location after global placement
+
+source $::env(CNM_COMMON)/scan.tcl
+
+set block [ord::get_db_block]
+
+# Flops by clock
+# No chain mixes clocks: the reg_clk flops form one chain of their own. A
+# flop's clock is found by walking its clock net back through clock gates
+# (their CLK pin) and buffers (their A pin) to the port.
+proc clock_port { iterm } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if { $iterm == "NULL" } {
+      set iterm [$driver findITerm A]
+    }
+    if { $iterm == "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+set core_flops {}
+set register_flops {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set clock [clock_port [$inst findITerm CLK]]
+  if { $clock == "reg_clk" } {
+    lappend register_flops [list $inst $x $y]
+  } elseif { $clock == "clk" } {
+    lappend core_flops [list $inst $x $y]
+  } else {
+    utl::error FLW 948 "[$inst getName] is clocked by neither clk nor reg_clk."
+  }
+}
+
+# One chain: east along the lower half of its flops and back west along the
+# upper half, so that both ends lie near the scan pins on the west edge. A
+# synchronizer's first stage never ends a chain, since the scan output would
+# then carry a possibly metastable value.
+proc top_stitch_chain { block k flops report } {
+  if { [llength $flops] < 2 } {
+    utl::error FLW 949 "Chain $k would have [llength $flops] scan flops."
+  }
+  set flops [lsort -integer -index 2 $flops]
+  set half [expr { [llength $flops] / 2 }]
+  set order [concat \
+    [lsort -integer -increasing -index 1 [lrange $flops 0 [expr { $half - 1 }]]] \
+    [lsort -integer -decreasing -index 1 [lrange $flops $half end]]]
+  set last [lindex $order end]
+  if { [string match *sync*stage1* [[lindex $last 0] getName]] } {
+    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  if { $scan_in == "NULL" || $scan_out == "NULL" } {
+    utl::error FLW 945 "No scan_in\[$k\] or scan_out\[$k\] port."
+  }
+  set chain_net [$scan_in getNet]
+  if { $chain_net == "NULL" } {
+    set chain_net [odb::dbNet_create $block "scan_in\[$k\]"]
+    $scan_in connect $chain_net
+  }
+  puts $report "chain $k length [llength $order] from scan_in\[$k\] to scan_out\[$k\]"
+  set index 0
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $chain_net
+    set chain_net [scan_net_of $block [$inst findITerm QN] "scan_chain_${k}_$index"]
+    puts $report "$k $index [$inst getName]"
+    incr index
+  }
+
+  set old_net [$scan_out getNet]
+  if { $old_net != "NULL" } {
+    $scan_out disconnect
+    scan_remove_dead_drivers $old_net
+  }
+  $scan_out connect $chain_net
+}
+
+# Core chains in bands from south to north, then the register-port chain
+# The top's chains take the last scan bits, after the partitions' own: the
+# core chains first and the register-port chain last.
+set scan_bits 0
+foreach bterm [$block getBTerms] {
+  if { [string match "scan_in\\\[*" [$bterm getName]] } {
+    incr scan_bits
+  }
+}
+set count $::env(CNM_TOP_CORE_CHAINS)
+set register_chain [expr { $scan_bits - 1 }]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set core_flops [lsort -integer -index 2 $core_flops]
+set total [llength $core_flops]
+for { set i 0 } { $i < $count } { incr i } {
+  set band [lrange $core_flops [expr { $i * $total / $count }] [expr { ($i + 1) * $total / $count - 1 }]]
+  top_stitch_chain $block [expr { $register_chain - $count + $i }] $band $report
+}
+top_stitch_chain $block $register_chain $register_flops $report
+close $report
+utl::info FLW 946 "Stitched $total core flops into $count chains and [llength $register_flops] reg_clk flops into one."

@@ -4,8 +4,9 @@ Congestion notification manager: design review
 
 The plan was reviewed twice before design work, each time by readers who had no part in it and worked concrete cases
 through it. Findings R1 to R8 come from the first review and were fixed in the plan. Findings S1 to S6 come from the
-second and are fixed in the design as the specification now states it. No requirement was eased. The last column names
-the testbench run (``+test=...``), model test or flow run that covers each case.
+second and are fixed in the design as the specification now states it. Finding A1 comes from the review of the one
+architecture change made after the first synthesis. No requirement was eased. The last column names the testbench run
+(``+test=...``), model test or flow run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,8 @@ the testbench run (``+test=...``), model test or flow run that covers each case.
      - The path outside the wait is five cycles: input register, counter with its flag from the next value, two
        maximum stages ending in the request, and the grant writing the output buffer. Suppression is checked in the
        grant cycle. The latency figure is the largest over a run with all-port phases.
-     - ``+test=incast`` with the pointer at each position; ``notify_latency_cycles`` in ``+test=workload``
+     - ``+test=workload`` and ``+test=arbiter`` (all eight ports crossing in one cycle, the pointer at each position);
+       ``notify_latency_cycles`` in ``+test=workload``
    * - R2
      - A port's hottest group is notified and then suppressed. The maximum tree keeps choosing it, the top keeps
        dropping it, and the port's second congested group waits for the whole interval. With all eight hottest
@@ -32,14 +34,16 @@ the testbench run (``+test=...``), model test or flow run that covers each case.
      - high
      - A notified bit per group counter, set by any grant of its request and cleared when the counter leaves
        congestion or the group's expiry is broadcast. The tree chooses among congested counters not yet notified.
-     - ``+test=expiry`` (two congested groups at one port, long interval); ``notify_rate_pct`` in ``+test=workload``
+     - ``+test=arbiter`` (a second congested group at one port under a long interval, and a suppressed hottest group
+       followed by the next); ``notify_rate_pct`` in ``+test=workload``
    * - R3
      - Ports 2 and 5 raise group 17 in one cycle. Both are looked up as not suppressed, so the second either sends 17
        again within the interval or wastes an output slot when dropped after its grant.
      - high
      - The suppressed bit of each request's group is selected in the grant cycle itself, and the winner's group is
        suppressed at the end of that cycle. A suppressed request is cleared by a grant that takes no slot.
-     - ``+test=incast`` (eight ports on one group, then two and two), one notification per group per interval
+     - ``+test=incast`` (eight ports on one group, then two and two), one notification per group per interval and
+       NOTIFY_DROPPED checked
    * - R4
      - With one traffic class, bank 0 is read by a lookup in every cycle. The sweep must read to learn an entry's age,
        so it either takes a slot every 17 cycles (5.9% of lookups) or never restores a cut window, and a cut in that
@@ -49,14 +53,16 @@ the testbench run (``+test=...``), model test or flow run that covers each case.
        wait in an eight-entry table that lookups check, restores catch up on every elapsed tick, and a map of entries
        below full limits the sweep. Only a full or aged table forces a read, counted apart. ``lookup_rate_pct``
        subtracts update writes only.
-     - ``+test=workload`` with single-class phases and FORCED_READS read at the end; ``+test=window``
+     - ``+test=workload`` (phases with one class per port and with class 0 everywhere, UPDATE_WRITES and FORCED_READS
+       read at the end, ``lookup_rate_pct``); ``+test=window`` (cuts served by lookups' reads with no forced read, full
+       tables forcing reads)
    * - R5
      - ``notify_tx_ready`` falls with one entry in the output buffer. Two granted notifications already in the capture
        and suppression stages reach a full two-entry buffer and are lost, with their groups suppressed.
      - high
      - The grant writes a four-entry output buffer directly, and the arbiter grants only while the registered
        occupancy leaves room for the grant in flight.
-     - ``+test=stalls`` (random stalls of 1 to 20 cycles), every notification counted
+     - ``+test=stalls`` (random stalls of 1 to 20 cycles, a burst of 128 groups), every notification counted
    * - R6
      - ``rst_n`` rises for the core and the shared buffer together. The partitions drop events for the 256 cycles of
        SRAM initialization, so an early enqueue is never counted and its dequeue drives the counter to zero with the
@@ -64,7 +70,8 @@ the testbench run (``+test=...``), model test or flow run that covers each case.
      - medium
      - Every core register leaves reset at the same edge, and events are counted from the first cycle after it,
        because the tracker and detector do not use the SRAMs. Only lookups, cuts and entry access wait.
-     - ``+test=resets`` (enqueue in the first counted cycle and during initialization)
+     - ``+test=resets`` (enqueues in the first counted cycle and during initialization, then dequeued without a
+       counter error)
    * - R7
      - The two SRAMs with 5 um halos need 26.7 um, more than the west third (26.7 um) of an 80 um partition.
      - low
@@ -84,7 +91,8 @@ the testbench run (``+test=...``), model test or flow run that covers each case.
      - Fixed in the design. A second map marks entries as old at each quarter of the tick range, and a marked entry
        that is still old at the next quarter is unmarked without a read. Since the step is at least 1 it is full by
        then, and no marked entry is older than 8,192 ticks.
-     - ``+test=window`` (past the tick wrap at prescale 0); model test of the case
+     - ``+test=wrap`` (one tick per cycle past the tick wrap, bank 0 kept busy so that ageing alone unmarks it); model
+       test of the case
    * - S2
      - Group 5 holds 1,200 flits, all on VC 0 (class 0), and VC 6 (class 3) holds 2,000 flits of ten other groups.
        The request names class 3, the fullest VC's, so the receiving port cuts entry (5, 3), which has no traffic,
@@ -92,7 +100,8 @@ the testbench run (``+test=...``), model test or flow run that covers each case.
      - high
      - Fixed in the design. Each group counter stores the VC of its latest enqueue beside its group, and the request
        carries that VC and its class, class = VC[2:1].
-     - ``+test=hysteresis`` (the case's counts, class checked in the notification); model test of the case
+     - ``+test=hysteresis`` (latest enqueue on VC 6 after others, VC and class checked in the notification); model test
+       of the case
    * - S3
      - Interval 1,000 and group 3 notified at cycle 0. Software writes 500 and group 9 is notified at cycle 500. Both
        expire at cycle 1,000, only group 3 is broadcast, and group 9's notified bits stay set, so its lasting
@@ -100,15 +109,19 @@ the testbench run (``+test=...``), model test or flow run that covers each case.
      - medium
      - Fixed in the design. An expired group stays suppressed until its own broadcast, and expired groups are
        broadcast one per cycle in round-robin order.
-     - ``+test=expiry`` (the case's numbers); model test of the case
+     - ``+test=incast`` (two groups with different intervals expiring in one cycle, each broadcast); model test of the
+       case
    * - S4
      - Step 100 per tick, shift 1. An entry reads 2,000 at tick 100, when a cut arrives, and the bank is busy until
        tick 110. Applied on arrival the window at tick 110 is 2,000; restored first and cut at the late read it is
        1,500. Several cuts to one entry would also need dependent computations inside one lookup.
      - medium
-     - Fixed in the design. Each waiting cut stores its arrival tick and is applied at that tick. An entry has one
-       slot in the cut table, and a second cut waits until the first is written and then takes the written word.
-     - ``+test=window`` (the case's numbers and two cuts to one entry); model test of the case
+     - Fixed in the design for a cut that goes straight into the cut table. Each cut in the table stores its arrival
+       tick and is applied at that tick. An entry has one slot in the table, and a second cut waits at the head of the
+       cut queue until the first is written, then takes the written word. That second cut is stamped when it enters
+       the table, so the case remains for it, as the specification states.
+     - ``+test=window`` (successive cuts of one entry and two cuts waiting behind each other, against the bench's
+       model); model test of the case
    * - S5
      - An entry read waits for SRAM initialization when ``reg_rst_n`` is pulsed for 40 ns. After the reset the master
        starts a write, and the core, which missed the fall of the request, finishes the read and acknowledges it. The
@@ -116,7 +129,8 @@ the testbench run (``+test=...``), model test or flow run that covers each case.
      - medium
      - Fixed in the design. After a register-port reset the register side forwards no request until a synchronized
        indication shows the core idle with the request seen low. The minimum reset lengths are stated.
-     - ``+test=resets`` (``reg_rst_n`` at its minimum length in each cycle of a transfer, then a write read back)
+     - ``+test=resets`` (``reg_rst_n`` at its minimum length in each cycle of a transfer, a TILE_ID write cut by it
+       and read back, an access in the first cycle after it)
    * - S6
      - All eight ports request. Port P presents a group that another port sent one cycle earlier, and a new hottest
        group reaches P's tree at the same time. The dropped grant clears P's request and the next one is raised two
@@ -124,5 +138,13 @@ the testbench run (``+test=...``), model test or flow run that covers each case.
      - high
      - Fixed in the design. At the grant edge the request flop loads the best remaining candidate with the granted
        counter excluded, so no bubble follows a sent or dropped grant.
-     - ``+test=incast`` (dropped grant followed by a new hottest group); ``notify_latency_cycles`` in
-       ``+test=workload``
+     - ``+test=arbiter`` (full contention with one port's hottest group suppressed: 32 notifications in consecutive
+       cycles, one dropped grant); ``notify_latency_cycles`` in ``+test=workload``
+   * - A1
+     - The first synthesis gives 5,242 flops in the partition at 48 group counters (5,744 at 64). Four scan chains of
+       at most 1,000 flops hold 4,000, so at least 1,242 flops would be left off scan or chains would exceed 1,000.
+     - high
+     - Six scan chains per partition, ``scan_in[5:0]`` and ``scan_out[5:0]``, passed straight through to top scan
+       ports. The top has 53 scan bits: [6p+5:6p] for port p, [51:48] for its core-clock chains and [52] for its
+       ``reg_clk`` chain.
+     - floorplan check in CI, which traces six chains of at most 1,000 flops in the placed partition

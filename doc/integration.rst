@@ -6,8 +6,8 @@ The congestion notification manager serves one router tile, so the die carries e
 counts the shared buffer's enqueues and dequeues for the tile's eight ports, sends notifications for congested
 destination groups to the tile crossbar, takes the notifications of other tiles from it, and admits or holds the
 packet heads of its eight ports. These notes give what the chip team needs to place and connect it. The ports, formats
-and registers are in the interface specification, and the figures marked as estimates are replaced by measured ones as
-the layout is built.
+and registers are in the interface specification. The floorplan figures below come from the first synthesis and are
+frozen at RTL freeze.
 
 Clocks
 ======
@@ -56,13 +56,14 @@ one partition (or top) stage, so that every core register leaves reset at the sa
    * - 5
      - first events counted: those presented in the cycle between edges 4 and 5
    * - 260
-     - last SRAM initialization write; ``lookup_ready`` and ``cut_ready`` stay low until after it
+     - last SRAM initialization write
+   * - 261
+     - ``lookup_ready`` and ``cut_ready`` high
 
 Counted from the rising edge of ``rst_n``, events are therefore counted from the cycle that ends at the fifth rising
 edge of ``clk`` after it, or at the sixth if ``rst_n`` rises so close to an edge that the synchronizer only sees it at
 the next one. Events presented earlier are ignored, so the shared buffer must not send enqueues in those cycles. Lookups
-and cuts wait 256 more cycles for the SRAM initialization, and the lookup interface simply keeps ``lookup_ready`` low
-until then.
+and cuts wait for the SRAM initialization, with ``lookup_ready`` and ``cut_ready`` low until edge 261.
 
 The minimum low times are 8 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles for ``reg_rst_n``. Either reset may be
 applied alone. A core reset alone loses every window and every transfer in flight, and leaves a register access
@@ -115,9 +116,9 @@ inside the block and every output leaves from a flop, so no path runs from an in
 Scan and test
 =============
 
-The block has 37 scan chains, all with their ports on the west edge. Chains 0 to 31 are the partitions' own, four for
-each partition (``scan_in[4p+3:4p]`` for port p), and pass straight through the top. Chains 32 to 35 hold the top's
-core-clock flops and chain 36 its ``reg_clk`` flops. No chain mixes clocks. Every flop is an ``SDFHx1``, which has only
+The block has 53 scan chains, all with their ports on the west edge. Chains 0 to 47 are the partitions' own, six for
+each partition (``scan_in[6p+5:6p]`` for port p), and pass straight through the top. Chains 48 to 51 hold the top's
+core-clock flops and chain 52 its ``reg_clk`` flops. No chain mixes clocks. Every flop is an ``SDFHx1``, which has only
 an inverted output, so a bit shifted through a chain of n flops comes out inverted n times. Chains hold at most 1,000
 flops.
 
@@ -132,12 +133,12 @@ Power and floorplan
 
    * - Item
      - Value
-   * - die (estimate)
-     - 343.0 x 171.5 um, 2:1
+   * - die (first synthesis, frozen at RTL freeze)
+     - 511.5 x 255.7 um, 2:1
    * - partitions
-     - eight of 80.0 x 70.2 um (estimate), two rows of four around a 23.1 um spine
+     - eight of 121.8 x 106.9 um, two rows of four around a 33.3 um spine
    * - channels and edge margin
-     - 5 um between partitions, 4 um at the die edge for the port buffers
+     - 5 um between partitions, 4 um at the die edge for the port buffers, each rounded up to the 0.432 um grid
    * - SRAMs
      - 16 ``fakeram7_256x32``, two in each partition
    * - routing layers

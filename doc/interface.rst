@@ -107,7 +107,7 @@ is loaded with 4 fF. No path runs combinationally from an input to an output.
      - ``clk``
      - 45%
      - port p's edge
-     - answer valid, L cycles after acceptance
+     - answer valid, 6 cycles after acceptance
    * - ``lookup{p}_admit``
      - out
      - 1
@@ -156,7 +156,7 @@ is loaded with 4 fF. No path runs combinationally from an input to an output.
      - ``clk``
      - 55%
      - east, spine
-     - receive buffer ready, from a flop
+     - receive buffer ready
    * - ``reg_clk``
      - in
      - 1
@@ -222,14 +222,14 @@ is loaded with 4 fF. No path runs combinationally from an input to an output.
      - scan enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
-     - 37
+     - 53
      - both
      - 40% of 10 ns in ``shift``
      - west
-     - chain inputs: [4p+3:4p] port p, [35:32] top core chains, [36] top ``reg_clk`` chain
+     - chain inputs: [6p+5:6p] port p, [51:48] top core chains, [52] top ``reg_clk`` chain
    * - ``scan_out``
      - out
-     - 37
+     - 53
      - both
      - 40% of 10 ns in ``shift``
      - west
@@ -361,12 +361,12 @@ interface on its inner edge. Its budgets are the partition's own, shares of the 
      - scan enable
    * - ``scan_in``
      - in
-     - 4
+     - 6
      - 40% of 10 ns in ``shift``
      - chain inputs
    * - ``scan_out``
      - out
-     - 4
+     - 6
      - 40% of 10 ns in ``shift``
      - chain outputs, 0 in the RTL before scan insertion
 
@@ -421,6 +421,9 @@ Request
 
 ``req_info`` is valid while ``req_pending`` is high. It may change from cycle to cycle while the request waits, and
 the grant takes the value of its own cycle.
+
+A group counter that has taken no enqueue since reset names group 0 and VC 0. It can only be congested with
+GROUP_HIGH at 0, and an expiry broadcast of group 0 does not clear its notified bit.
 
 Notification
 ------------
@@ -487,37 +490,64 @@ Configuration bus
 -----------------
 
 An access is one cycle with ``cfg_valid`` and ``cfg_sel`` high. The partition answers every access with exactly one
-``cfg_rvalid`` pulse, one or two cycles later for a plain register. An entry command is answered after its bank cycle,
-which waits for the end of SRAM initialization. The top issues the next access to a partition only after the answer,
-and for a broadcast write it selects all eight partitions at once and waits for all eight answers.
+``cfg_rvalid`` pulse. For every register except ENTRY_COMMAND the pulse comes two cycles after the access, and a write
+takes effect at the edge that raises it. A write of ENTRY_COMMAND is answered in the cycle after its bank cycle, which
+waits for the end of SRAM initialization and for the bank cycles ahead of it, and a read command loads ENTRY_DATA at
+the edge that raises ``cfg_rvalid``. The top issues the next access to a partition only after the answer, and for a
+broadcast write it selects all eight partitions at once and waits for all eight answers.
 
 Lookups
 =======
 
-A lookup accepted in cycle c is answered in cycle c + L with ``lookup_resp_valid`` high for one cycle, in order of
-acceptance. L is fixed by the design, at most 7 (5 in the specification's pipeline). ``lookup_admit`` is 1 when the
-12-bit sample of the injection gate's LFSR is at most the window of entry (group, class). The LFSR, its seed and its
-sample are defined in the specification. It advances once for each accepted lookup of that port, so a testbench that
-keeps its own copy can predict every answer.
+A lookup accepted in cycle c (``lookup_valid`` and ``lookup_ready`` both high) is answered in cycle c + 6 with
+``lookup_resp_valid`` high for one cycle, in order of acceptance. ``lookup_admit`` is 1 when the 12-bit sample of the
+injection gate's LFSR is at most the window of entry (group, class). The LFSR, its seed and its sample are defined in
+the specification. It advances once for each accepted lookup of that port, and the first lookup after reset uses sample
+0xCE1, so a testbench that keeps its own copy can predict every answer.
 
-The window is the one defined in the specification: the stored word restored to the current tick, with every cut already
-in the cut table applied at its arrival tick. The tick is the one current in some cycle of the lookup's pipeline, so
-when the tick advances during a lookup either window may be used. A cut that finds the cut queue empty and a free slot
-in its bank's table is in the table at the latest 8 cycles after its acceptance on ``cut_*``, which is 10 cycles after
-its notification was accepted on ``notify_rx``. A cut behind others in the queue, or behind an earlier cut to the same
-entry, enters later. Lookups accepted before the cut is in the table may answer with or without it. The cut itself is
-applied at the tick current when it was accepted on ``cut_*``. At the top that is a few cycles after the
-notification's acceptance on ``notify_rx``, or later when the cut queue is full, so a testbench allows the ticks of
-that span.
+The window is the one defined in the specification, as it stands in cycle c + 1, in which the lookup reads its bank.
+The lookup takes the tick, the maps, the cut table and the stored word of that cycle. It restores the word to that
+tick, applies every cut then in the cut table at the cut's arrival tick, and takes the written value of a write to
+the entry that is in flight.
 
-``lookup_ready`` is low in reset, during the 256 cycles of SRAM initialization, for one cycle for each update write or
-forced read, and for the bank cycle of each register access to an entry. In every other cycle it is high.
+A cut accepted on ``cut_*`` in cycle k enters its bank's cut table at the end of cycle k + 2 at the earliest. Lookups
+accepted from cycle k + 2 on see it, and lookups accepted earlier do not. At the top, a notification accepted on
+``notify_rx`` in cycle r, with the receive buffer empty, is offered on ``cut_*`` in cycle r + 1. A cut enters the table
+later when cuts ahead of it wait in the cut queue, when its entry already has a slot in the table or a write in flight,
+when its bank's table is full, or for one cycle when a register entry read is about to take the bank. The queue is in
+order, so a cut that waits at its head holds back every cut behind it. The arrival tick of a cut is the tick of the
+cycle in which it enters the table, not the tick of its acceptance on ``cut_*``.
+
+``lookup_ready`` is low in reset and during SRAM initialization. After that it is low for exactly one cycle for each
+bank cycle taken by an update write, a forced read or a register entry access, and high in every other cycle. At most
+one such bank cycle is taken per cycle over both banks.
+
+Notifications
+=============
+
+In each cycle the top sends at most one pending request whose group is not suppressed. It picks round robin, starting
+from the port after the last one sent (port 0 after reset), while CONTROL[0] is 1 and fewer than four notifications
+wait in the output buffer. The pointer moves only when a notification is sent. Every pending request whose group is
+suppressed gets a dropped grant in the same cycle. Both kinds of grant are ``req_grant`` high in the grant cycle.
+A sent notification appears on ``notify_tx_valid`` in the cycle after its grant when the output buffer is empty, and
+notifications leave in the order of their grants. The sequence number is assigned at the grant, and the timestamp is
+the top's time (STATUS) in the grant cycle.
+
+A group sent in the cycle whose time is T is suppressed from the next cycle on. With interval I (SUPPRESS_INTERVAL, 0
+read as 1) it expires at time T + I. When no other expired group waits, it is broadcast on ``expire_valid`` and
+``expire_group`` in the cycle whose time is T + I + 2, and from that cycle it is no longer suppressed. The group is
+therefore suppressed for I + 1 cycles after its grant cycle. A port clears the notified bit of each counter whose
+latest group is the broadcast group at the end of the cycle after ``expire_valid``. Time and expiry are 16-bit values
+that wrap.
+
+The receive buffer holds two notifications, and its head is offered to the partition named by bits [63:61].
 
 Top registers
 =============
 
-Register-port word addresses. Unmapped words read 0 and ignore writes. RC marks a 32-bit event counter that wraps,
-whose read returns its value and whose write of any value clears it.
+Register-port word addresses. Unmapped words read 0 and ignore writes. Reads of 0x900 to 0xFFF return 0 without an
+access to the partitions. RC marks a 32-bit event counter that wraps, whose read returns its value and whose write of
+any value clears it.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +566,7 @@ whose read returns its value and whose write of any value clears it.
      - SUPPRESS_INTERVAL
      - RW
      - 1000
-     - [15:0] cycles a notified group stays suppressed, 0 acting as 1
+     - [15:0] suppression interval in cycles, 0 acting as 1 (see Notifications)
    * - 0x002
      - CONTROL
      - RW
@@ -551,12 +581,12 @@ whose read returns its value and whose write of any value clears it.
      - NOTIFY_SENT
      - RC
      - 0
-     - notifications written to the output buffer
+     - transfers on ``notify_tx``
    * - 0x011
      - NOTIFY_DROPPED
      - RC
      - 0
-     - grants that cleared a suppressed request
+     - dropped grants, added one cycle after the grant
    * - 0x012
      - NOTIFY_RECEIVED
      - RC
@@ -659,7 +689,8 @@ answered.
      - RW
      - 0
      - written: [25:0] word for an entry write (window [25:14], timestamp [13:0]). After an entry read: [25:0]
-       corrected stored word, [26] entry marked below full, [27] word uncorrectable.
+       corrected stored word, [26] entry marked below full, [27] word uncorrectable. A write of ENTRY_DATA stores
+       [25:0], and [27:26] then read 0 until the next entry read.
    * - 0x0A
      - ENTRY_COMMAND
      - WO
@@ -695,7 +726,7 @@ answered.
      - FORCED_READS
      - RC
      - 0
-     - read cycles forced by a full or aged cut table
+     - read cycles forced by a full or aged cut table (see Where requests meet)
    * - 0x14
      - CUTS
      - RC
@@ -710,22 +741,22 @@ answered.
      - ECC_CORRECTED
      - RC
      - 0
-     - single-bit errors corrected on any read
+     - single-bit errors corrected, counted at every read of the word, lookup reads included
    * - 0x17
      - ECC_UNCORRECTABLE
      - RC
      - 0
-     - double-bit errors detected on any read
+     - double-bit errors detected, counted at every read of the word, lookup reads included
    * - 0x18
      - COUNTER_ERRORS
      - RC
      - 0
-     - saturation events of any counter
+     - counters that clamped, up to four in one cycle
    * - 0x19
      - GRANTS
      - RC
      - 0
-     - grants received, sent or dropped
+     - cycles with ``req_grant`` and ``req_pending`` both high, sent or dropped
    * - 0x1A
      - AGED_EVENTS
      - RC
@@ -740,11 +771,17 @@ answered.
      - GROUP_COUNT[i]
      - RO
      - 0
-     - for i below ``CNM_GROUP_COUNTERS``: [11:0] count, [18:12] group of the latest enqueue, [21:19] its VC,
-       [24] congested, [25] notified; 0 otherwise
+     - for i below ``CNM_GROUP_COUNTERS`` (48, so up to 0x6F): [11:0] count, [18:12] group of the latest enqueue,
+       [21:19] its VC, [24] congested, [25] notified; 0 otherwise
 
 An entry write marks the entry when the written window is below 4,095 and unmarks it otherwise, and clears its old
-bit. An entry read reports the word as stored, corrected, without the restore to the current tick.
+bit. The written timestamp is taken as given. An entry read reports the word as stored, corrected, without the restore
+to the current tick and without a cut still waiting in the cut table.
+
+Event counters count one cycle after their event. STATUS bits 1 and 2 and COUNTER_ERRORS follow a clamp by three
+cycles. A write of a threshold is compared against every counter at the next edge, whether or not an event arrives,
+so a flag can change on the write alone. The shift and floor of CUT_CONFIG and the step of RESTORE_CONFIG reach the
+window arithmetic one cycle after the write.
 
 Where requests meet
 ===================
@@ -757,57 +794,82 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - Requests
      - Outcome
    * - lookup and cut on one entry
-     - The lookup answers with every cut in the cut table, each applied at its arrival tick and restored to the
-       lookup's tick. A lookup that meets the cut's write in flight takes the written value. Between a cut's
-       acceptance and its entry into the table (the window given under Lookups) the order is free.
+     - The lookup sees every cut that is in the cut table in cycle c + 1, applied at its arrival tick and restored to
+       the lookup's tick, and takes the value of a write to the entry in flight. A cut accepted on ``cut_*`` in cycle k
+       is seen at the earliest by lookups accepted from cycle k + 2 (see Lookups).
    * - lookup and sweep or ageing on one entry
      - No effect on the answer. The sweep and ageing unmark only entries whose restored window is already 4,095.
    * - two cuts on one entry
-     - Applied in order of acceptance, each at its own arrival tick, the second to the result of the first. The second
-       waits in the cut queue until the first is written, and may hold ``cut_ready`` low once the queue is full.
+     - Applied in order of acceptance, the second to the written result of the first. The second waits at the head of
+       the cut queue until the first has been written, holding back every cut behind it, and ``cut_ready`` falls once
+       the queue is full. Its arrival tick is the tick at which it enters the table, which can be long after its
+       acceptance (see the specification, Cut table and bank use).
    * - cut waiting in the cut table
-     - Lookups of the entry see it. It is written after a read in an idle cycle of its bank, after a lookup of the same
-       entry, or after a forced read when the table is full or the cut has waited across two quarter boundaries.
+     - Lookups of the entry see it. It is written after a read in an idle cycle of its bank, after a lookup of the
+       same entry, or after a forced read. A read is forced when the bank's table is full while the cut at the head
+       of the queue waits for that bank, or when a cut has waited across two quarter boundaries, that is when bits
+       [13:12] of the tick less those of its arrival tick reach 2.
+   * - bank cycles of several kinds in one cycle
+     - One bank cycle is taken per cycle over both banks, in the order register entry access, scrub write, cut write,
+       forced read. Each holds ``lookup_ready`` low for one cycle.
    * - cut on an entry whose word is uncorrectable
      - The word counts as window 4,095, so the cut result is cut(4,095) at the arrival tick.
+   * - cut behind a write that carries an ECC_INJECT error
+     - The cut does not take the written word. It reads the stored word, which is corrected, or counts as 4,095 when
+       two bits were flipped.
+   * - second uncorrectable word while a scrub waits
+     - One scrub waits at a time. The second word is scrubbed when it is read again after the first scrub.
    * - two ports requesting one group in one cycle
      - Round robin grants one, which is sent. The other sees the group suppressed from the next cycle and gets a
        dropped grant, so the group is sent once per interval.
    * - request for a group whose expiry broadcast is pending
-     - The group stays suppressed until its broadcast, so the request is dropped until the cycle after the broadcast
-       is chosen.
+     - The group stays suppressed until its broadcast, so the request is dropped up to the cycle before
+       ``expire_valid`` names the group and can be sent from that cycle on.
    * - two groups expiring in one cycle
-     - Both stay suppressed, and they are broadcast one per cycle in round-robin order over the groups.
+     - Both stay suppressed. They are broadcast one per cycle, each time the lowest-numbered expired group after the
+       last group broadcast, wrapping, starting from group 0 after reset.
+   * - grant and expiry on one counter
+     - When ``req_grant`` for a counter comes in the cycle after ``expire_valid`` names the counter's latest group, the
+       expiry wins and the notified bit is clear afterwards.
    * - grant while ``notify_tx_ready`` is low
-     - No grant is sent while the output buffer's registered occupancy is 4. Suppressed requests are still dropped.
+     - No notification is sent while the output buffer's registered occupancy is 4. Suppressed requests are still
+       dropped.
    * - register write and event increment on an RC counter in one cycle
-     - The write wins, and the counter reads 0 afterwards.
+     - The write wins, and the counter reads 0 afterwards. NOTIFY_DROPPED adds a drop one cycle after its grant, so a
+       write in that next cycle loses the drop.
    * - W1C write and hardware set of a STATUS bit in one cycle
      - The set wins, and the bit stays 1.
-   * - ECC_INJECT write and the bank write that consumes the mask, in one cycle
-     - The register write wins: the new mask is held for the next write.
+   * - ECC_INJECT write while the previous mask is consumed
+     - The new mask is not applied. Depending on the cycle it is cleared with the old one, or it stays in the register
+       unused, because the window engine takes a new mask only after it has seen the register at 0. Software writes a
+       new mask after ECC_INJECT reads 0.
    * - threshold write and counter update
-     - The new thresholds apply from the next compare. The congested flag keeps its state inside the new band.
+     - The new thresholds apply from the next compare, made for every counter at the edge after the write. The
+       congested flag keeps its state inside the new band.
    * - CUT_CONFIG or RESTORE_CONFIG write and waiting cuts
      - The values current when a window is computed are used, for ages that began before the write too.
    * - SUPPRESS_INTERVAL or TILE_ID write and grants
-     - Applies to grants after the write. Expiry times already set are kept.
+     - A new interval applies to grants from the second cycle after the write, and a new TILE_ID to grants after the
+       write. Expiry times already set are kept.
    * - entry write by register and a cut on that entry
-     - The order is free: the cut is applied to the written word, or the written word replaces the cut's result.
-       Software writes entries while no cuts arrive.
+     - A cut to the entry still waiting in the cut table is dropped, and the written word replaces its result. A cut
+       that enters the table after the write, including one waiting at the head of the cut queue, is applied to the
+       written word.
    * - entry read by register and a cut waiting on that entry
-     - The order is free: the word is read before or after the cut.
+     - The read returns the stored word, which holds the cut only if the cut was written first. The order is free.
    * - broadcast write (0x900 + a) and per-port state
      - All eight partitions are written before the acknowledge.
 
 Resets
 ======
 
-No port accepts a transfer while the logic behind it is in reset. ``lookup_ready``, ``cut_ready`` and
-``notify_rx_ready`` are low while the core is in reset, and ``lookup_ready`` and ``cut_ready`` also during SRAM
-initialization. ``notify_tx_valid``, ``lookup_resp_valid``, ``req_pending``, ``expire_valid`` and ``cfg_rvalid`` are
-low in core reset. ``reg_ack`` is low while the register domain is in reset. The core logic enters reset four edges
-after the first edge that samples ``rst_n`` low, so a transfer accepted in those cycles is then lost.
+No port accepts a transfer while the logic behind it is in reset. Counting edges of ``clk`` from the first that
+samples ``rst_n`` low, the core logic is in reset from edge 4. ``notify_rx_ready`` falls right after edge 4, and
+``lookup_ready`` and ``cut_ready`` fall at edge 5, the first edge at which the partition's logic sees its reset.
+``notify_tx_valid``, ``lookup_resp_valid``, ``req_pending``, ``expire_valid`` and ``cfg_rvalid`` are low from edge 5
+until the reset ends. A transfer accepted up to edge 5 is lost with the rest of the core state. ``lookup_ready`` and
+``cut_ready`` also stay low during SRAM initialization. ``reg_ack`` falls right after the second ``reg_clk`` edge
+that samples ``reg_rst_n`` low and stays low while the register domain is in reset.
 
 Core reset alone
 ----------------
@@ -820,11 +882,14 @@ already acknowledged.
 
 The register side is not reset. A register access that the core had not finished waits without an acknowledge until the
 core is out of reset. The core then starts idle, and a request still high is performed anew, so the master receives
-exactly one acknowledge for it. The read data of a read that was in progress when the core reset began is not defined,
-and the master repeats such a read.
+exactly one acknowledge for it. A read then returns the value of whichever access gave the acknowledge, the one before
+the reset or the one after it. The core's read-data register has no reset, so a core reset never changes read data
+that the register side is about to take.
 
-The core leaves reset four edges after the first edge that samples ``rst_n`` high. Events presented in the cycle after
-that edge are the first counted. Lookups, cuts and entry access wait 256 more cycles for SRAM initialization.
+Counting edges of ``clk`` from the first that samples ``rst_n`` high, the core leaves reset at edge 4, and events
+presented in the cycle after edge 4 are the first counted. SRAM initialization writes at edges 5 to 260, and
+STATUS.init_done rises at edge 260. ``lookup_ready`` and ``cut_ready`` are high from edge 261, so the first lookup or
+cut is accepted in the cycle after that edge. Entry accesses wait for init_done.
 
 Register reset alone
 --------------------

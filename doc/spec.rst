@@ -29,15 +29,15 @@ Levels, clocks and modes
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells at first synthesis
    * - partition
      - ``cnm_port``
      - ``u_port0`` to ``u_port7`` in ``cnm``
-     - 24,000 and two ``fakeram7_256x32``
+     - 54,229 and two ``fakeram7_256x32``
    * - top
      - ``cnm``
      - one
-     - 16,000 of its own
+     - about 12,050 of its own
 
 The partition is hardened once and placed eight times. It is instantiated with no parameter override, and its sizing
 constant ``CNM_GROUP_COUNTERS`` lives in the shared define file, so that both levels read the same value.
@@ -81,13 +81,17 @@ Occupancy tracker
 
 Enqueue and dequeue events are valid-only and cannot be refused. An event carries a VC, a destination group and a flit
 count of 0 to 15. Occupancy is kept as eight 16-bit VC counters and ``CNM_GROUP_COUNTERS`` 12-bit group counters
-(64 planned, 48 to 80 allowed). Group g uses counter g mod ``CNM_GROUP_COUNTERS``, computed in the input stage, so
+(48, chosen after the first synthesis as given under Measured sizes). Group g uses counter g mod ``CNM_GROUP_COUNTERS``, computed in the input stage, so
 groups beyond the count share counters. An enqueue and a dequeue that hit one counter in the same cycle are applied
 together as a net change. A counter saturates at 0 and at full scale (65,535 for a VC, 4,095 for a group). Each
-saturation sets the sticky bit of its kind in the partition's STATUS register and counts once in COUNTER_ERRORS.
+saturation sets the sticky bit of its kind in the partition's STATUS register and counts once in COUNTER_ERRORS, so
+up to four counters can count in one cycle. Both follow the clamp by three cycles.
 
 Each group counter also stores the group and the VC of its latest enqueue. They name the group, the VC and the traffic
 class of a notification. The class of a VC is its upper two bits (VC 0 and 1 are class 0, VC 6 and 7 are class 3).
+Counter i only ever holds groups i, i + 48 and i + 96, so the group is stored as a two-bit code, 1 + group div 48, with
+0 for a counter that has taken no enqueue since reset. Such a counter names group 0 and VC 0, and an expiry broadcast
+of group 0 does not match it.
 
 .. list-table:: Tracker pipeline
    :header-rows: 1
@@ -110,22 +114,27 @@ low threshold:
 
    congested_next = (count_next >= high) ? 1 : (count_next < low) ? 0 : congested
 
-The flag is computed from the counter's next value, so it is registered in the same edge as the count.
+The flag is computed from the counter's next value, so it is registered in the same edge as the count. A write of a
+threshold makes every counter compare again at the edge after the write, with or without an event.
 
 Each group counter has a notified bit. It is set at the edge that ends a grant cycle (``req_grant`` high, whether the
 top sends or drops the request) for the counter that the presented request names. It is cleared when the counter leaves
 congestion, or when ``expire_valid`` names the group stored in that counter.
 
 The hottest counter is the congested, not yet notified group counter with the largest count, ties going to the lowest
-counter index. It is found by a two-stage maximum tree. The first stage keeps, for each of eight slices of eight
-counters, the winner and the runner-up. The second stage writes the request flop ``req_pending`` and ``req_info``. While
+counter index. It is found by a two-stage maximum tree. The first stage keeps the best three counters of each slice of
+eight (six slices at 48 counters). The second stage writes the request flop ``req_pending`` and ``req_info``. While
 a request waits for its grant, ``req_info`` follows the current hottest counter, and the grant takes the one presented
 in its cycle.
 
 A grant must not leave a bubble. At the grant edge itself the request flop loads the best remaining candidate with the
 granted counter excluded, so a port that holds several congested groups presents a new one in the cycle after each
-grant, sent or dropped. Until the notified bit has reached the first stage, the second stage replaces a slice winner
-equal to the counter granted in this cycle or the previous one by that slice's runner-up.
+grant, sent or dropped. Until the notified bit has reached the first stage, the second stage must skip the counter
+granted in the previous cycle, and at the grant edge also the one presented now. It therefore runs twice, once
+without the counter granted last cycle and once without that counter and the presented one, and ``req_grant`` selects
+between the two results. Three candidates per slice leave one after both exclusions.
+
+A grant that sets a counter's notified bit and an expiry that clears it at the same edge leave it clear.
 
 ``req_info`` carries the stored group, the class and VC of the latest enqueue on the chosen counter, the counter value,
 a severity and the level of that VC. Severity bit 0 is set when the count is at or above the group high threshold (it
@@ -138,7 +147,7 @@ is clear in the hysteresis band), and bit 1 when the VC of the latest enqueue is
    * - Edge
      - Register written
    * - 3
-     - first maximum stage (winner and runner-up for each slice)
+     - first maximum stage (best three of each slice)
    * - 4
      - ``req_pending`` and ``req_info``
    * - grant edge
@@ -170,11 +179,14 @@ With step = max(RESTORE_CONFIG.step, 1), shift = max(CUT_CONFIG.shift, 1) and fl
 
 The restore is a catch-up. It adds one step for every whole tick that has passed since the word's timestamp, so a
 restore done late gives the same window as one done on time, and no write is needed for it. A cut is applied at its
-arrival tick t, the tick current in the cycle in which it is accepted on ``cut_*``. The cut queue and the cut table
-carry that tick with the cut, so the result does not depend on how long the cut waits. For a stored word (w, ts) the new
-word is (cut(restored(w, t - ts)), t), and the entry becomes marked. A cut to an unmarked entry uses w = 4,095 and needs
-no read. Register values are read when a computation is made, so a change of step or shift applies to every later
-computation, including ages that began before the change.
+arrival tick t, the tick current in the cycle in which the cut enters the cut table, at the earliest two cycles after
+its acceptance on ``cut_*``. The cut table carries that tick with the cut, so the result does not depend on how long
+the cut waits in the table for its read and write. For a stored word (w, ts) the new word is
+(cut(restored(w, t - ts)), t). The entry becomes marked when the new window is below 4,095, and so does any entry
+written with such a window. A cut to an unmarked entry uses w = 4,095 and needs no read. Register values are read when
+a computation is made, so a change of step or shift applies to every later computation, including ages that began
+before the change. Shift, floor and step are registered once inside the engine, so a change reaches the arithmetic
+one cycle after the register write.
 
 Worked example (design review case S4): step 100 and shift 1. An entry reads 2,000 at tick 100, when a
 cut arrives, and the bank stays busy until tick 110. The cut gives 1,000 at tick 100, which is restored to 2,000 at tick
@@ -202,17 +214,35 @@ ageing the 14-bit age at that tick would be 5 and the window 2,053.
 Cut table and bank use
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Cuts arrive on ``cut_valid`` and ``cut_ready`` into a four-entry cut queue, each with its arrival tick. From the queue a
-cut enters the cut table of its bank, which has eight entries, each with the entry address, the arrival tick and, once
-known, the post-cut word. An entry has at most one slot in the table. A second cut to an entry waits at the head of the
-cut queue until the first has been written, and then takes the written word by forwarding, so cuts to one entry are
-applied in order of arrival, each at its own arrival tick.
+Cuts arrive on ``cut_valid`` and ``cut_ready`` into a four-entry cut queue, which holds the entry of each cut and no
+tick. The queue is in order. Its head enters the cut table of its bank, which has eight entries, each with the entry
+address, the arrival tick and, once known, the post-cut word. A cut accepted in cycle k reaches the head and enters the
+table at the end of cycle k + 2 at the earliest. The head waits while its bank's table is full, while its entry has a
+slot in the table or a write in flight, and for one cycle when a register entry read is about to take the bank, and
+the cuts behind it wait with it. An entry has at most one slot in the table. A second cut to an entry therefore waits
+at the head of the queue until the first has been written, and then takes the written word by forwarding, so cuts to
+one entry are applied in order of arrival. A write that carries an ECC_INJECT error is not forwarded. The waiting cut
+then reads the stored word, as a lookup would.
+
+The arrival tick of a cut that waits in the queue is late, and this is a known weakness. A second cut to an entry is
+stamped when the first has been written, which can take many ticks when the bank is busy with lookups, up to the
+forced read after two quarter boundaries. It is then applied to the first cut's result restored to that later tick,
+so its window comes out lower than if it had been cut at its acceptance, by up to the cut share of the restore that
+accrued while it waited (in the example of case S4, 1,500 instead of 2,000 at tick 110). Cuts held behind it in the
+queue are stamped late in the same way. Stamping every cut at acceptance would need a 14-bit tick in each queue entry,
+which the design does not have.
 
 Each update takes exactly one bank cycle, its write. Its read uses a cycle in which the bank is idle, or the word that a
-lookup of the same entry has just read. Only two events force a read cycle: a full table in that bank, and a table
-entry that has waited across two quarter boundaries. A forced read holds ``lookup_ready`` low for one cycle and counts
-in FORCED_READS. Every update write (cut, scrub, entry write by register) holds ``lookup_ready`` low for its cycle,
-one signal for both banks, and counts in UPDATE_WRITES.
+lookup of the same entry has just read. Only two events force a read cycle: a full table in a bank while the cut at the
+head of the queue waits for that bank and a slot still needs its read, and a table entry that has waited across two
+quarter boundaries (bits [13:12] of the tick less those of its arrival tick at 2 or more). A forced read holds
+``lookup_ready`` low for one cycle and counts in FORCED_READS. Every update write (cut, scrub, entry write by register)
+holds ``lookup_ready`` low for its cycle, one signal for both banks, and counts in UPDATE_WRITES. At most one bank
+cycle of these kinds is taken per cycle over both banks, in the order register entry access, scrub write, cut write,
+forced read. Bank cycles are decided two cycles ahead, so that ``lookup_ready`` stays a flop.
+
+An entry write by register drops a cut to that entry still waiting in the table, and its timestamp is taken as given.
+A cut that waits at the head of the queue for that entry then starts from the written word.
 
 Writes to one entry are serialized. A lookup checks the cut table. A lookup of an entry with a cut waiting answers with
 the cut applied at its arrival tick and restored to now, and a lookup that meets a write in flight takes the written
@@ -221,9 +251,11 @@ value. A lookup therefore answers with every cut that has entered the table and 
 Sweep
 ~~~~~
 
-In idle bank cycles a pointer walks the addresses. It reads only marked entries with no cut waiting, computes the
-restored window, and unmarks the entry when it is 4,095 (RESTORES counts these). The sweep writes nothing, and it keeps
-the number of marked entries low, so that more cuts find their entry unmarked and need no read.
+A pointer walks the entries, taking at most one every other cycle and skipping an entry whose bank is busy. It reads
+only marked entries with no cut waiting, computes the restored window, and unmarks the entry when it is 4,095 (RESTORES
+counts these and nothing else). The sweep writes nothing, and it keeps the number of marked entries low, so that more
+cuts find their entry unmarked and need no read. A bank that lookups read in every cycle is never swept, and ageing
+then does that job.
 
 SEC-DED code
 ~~~~~~~~~~~~
@@ -311,20 +343,24 @@ initialization word, data 0x3FFC000 (window 4,095, timestamp 0), happens to have
 0x03FFC000.
 
 Reads are corrected before use. ECC_CORRECTED and ECC_UNCORRECTABLE count every corrected and every uncorrectable read,
-whatever the reader (lookup, update, sweep or register). An uncorrectable word is treated as window 4,095, so its heads
-are admitted. The entry is unmarked and rewritten with its reset word (4,095, now) by a scrub write, and the sticky
-uncorrectable bit in STATUS is set. A corrected word is not rewritten.
+whatever the reader (lookup, update, sweep or register), so a word read twice counts twice. An uncorrectable word is
+treated as window 4,095, so its heads are admitted. The entry is unmarked and rewritten with its reset word (4,095, now)
+by a scrub write, and the sticky uncorrectable bit in STATUS is set. One scrub waits at a time, and an uncorrectable
+word found meanwhile is scrubbed at a later read of it. A corrected word is not rewritten.
 
 ECC_INJECT holds a 32-bit mask. The next write to either bank, other than the initialization writes, stores its
-codeword XOR the mask, and the register then clears itself. The testbench uses it to reach the decoder through the
-ports.
+codeword XOR the mask, and the register then clears itself. After applying a mask the engine ignores the register
+until it has seen it at 0, so that the mask is applied once although the clear comes a cycle later. A new mask
+written while the old one is consumed is therefore not applied. The testbench uses the register to reach the decoder
+through the ports.
 
 Initialization
 ~~~~~~~~~~~~~~
 
-After reset the engine writes the word (4,095, tick 0) at all 256 addresses of both banks in 256 cycles, with
-``lookup_ready`` and ``cut_ready`` low, and clears the map and the old map. STATUS.init_done rises after the last write.
-Register access to entries also waits for it. Events are counted from the first cycle after reset, because the tracker
+After reset the engine writes the word (4,095, tick 0) at all 256 addresses of both banks in the first 256 cycles
+with its reset high, with ``lookup_ready`` and ``cut_ready`` low, and clears the map and the old map. STATUS.init_done
+rises at the edge of the last write, and both readies one cycle later. Register access to entries also waits for
+init_done. ``lookup_ready`` and ``cut_ready`` fall at the first edge at which the engine sees its reset. Events are counted from the first cycle after reset, because the tracker
 and the detector do not use the SRAMs.
 
 Lookup pipeline
@@ -338,16 +374,21 @@ Lookup pipeline
    * - 1
      - lookup input register (head accepted when ``lookup_valid`` and ``lookup_ready`` are high)
    * - 2
-     - bank read (the SRAM registers the word)
+     - bank read (the SRAM registers the word), with the tick, map bit and cut-table match of this cycle
    * - 3
-     - corrected word, map bit and cut-table match
+     - corrected word
    * - 4
-     - window (pending cut, restore to now) and compare with the sample
+     - age of the word, and restore from a pending cut's tick to now
    * - 5
-     - ``lookup_resp_valid`` and ``lookup_admit``
+     - restored window, and the sample less the restore after a pending cut
+   * - 6
+     - admit compare, ``lookup_resp_valid`` and ``lookup_admit``
 
-The answer appears a fixed number of cycles L after acceptance, in order of acceptance. The plan above gives L = 5,
-and the limit is 7.
+The answer appears six cycles after acceptance, in order of acceptance, within the limit of 7. The plan gave 5 cycles,
+and the design has separate stages for correction, age and restore. A pending cut is folded into the compare: the
+sample less the restore that follows the cut is compared with the cut window, so no second restore is needed. A lookup
+uses the state of the cycle in which it reads its bank, the cycle before edge 2, so a cut is in its answer only if it
+entered the table before that cycle.
 
 Injection gate
 --------------
@@ -384,15 +425,19 @@ The suppression table keeps, for each of the 128 groups, a suppressed bit, an ex
 every cycle each port's ``req_pending`` is qualified by the suppressed bit of the group on its ``req_info``, which is a
 128-to-1 select of one bit. A round-robin arbiter picks one unsuppressed request when CONTROL[0] is set and the output
 buffer's registered occupancy is below 4, and returns ``req_grant`` in the same cycle. The pointer then moves past the
-winner. A request whose group is suppressed also gets ``req_grant`` in that cycle, which clears it without an output
-slot and counts in NOTIFY_DROPPED.
+winner. It moves only when a notification is sent, and port 0 comes first after reset. A request whose group is
+suppressed also gets ``req_grant`` in that cycle, which clears it without an output slot and counts in NOTIFY_DROPPED
+one cycle later.
 
 The winner's group becomes suppressed at the end of the grant cycle, with expiry = time + max(interval, 1) modulo 2^16.
 A second port holding the same group is therefore seen as suppressed from the next cycle, and the group is sent once
 per interval. When time equals a suppressed group's expiry, the group becomes expired but stays suppressed. One expired
-group per cycle is chosen in round-robin order over the groups and broadcast on ``expire_valid`` and ``expire_group``
-(registered), and only then do its suppressed and expired bits clear. The ports clear the notified bits of the counters
-that store that group, so a lasting congestion is reported again after every interval.
+group per cycle is chosen, the lowest-numbered expired group after the last one broadcast (from group 0 after reset),
+and broadcast on ``expire_valid`` and ``expire_group`` (registered). Its suppressed and expired bits clear at the edge
+that raises ``expire_valid``. A group granted at time T is thus broadcast at time T + interval + 2 when no other
+expired group waits, and is suppressed for interval + 1 cycles after its grant cycle. The expiry is stamped one cycle
+ahead, so a new interval applies to grants from the second cycle after the register write. The ports clear the
+notified bits of the counters that store that group, so a lasting congestion is reported again after every interval.
 
 Worked example (design review case S3): interval 1,000, group 3 granted at time 0. Software writes 500, and group 9 is
 granted at time 500. Both expire at time 1,000. Group 3 is broadcast first and group 9 one cycle later, and each stays
@@ -406,17 +451,20 @@ Builder
 
 The grant writes the formatted notification straight into a four-entry output buffer, whose head drives
 ``notify_tx_valid`` and ``notify_tx_data``. Because the arbiter grants only while the registered occupancy leaves room
-for the grant in flight, no notification is lost when ``notify_tx_ready`` falls. The sequence number advances by one for
-each notification sent, and starts at 0 after reset. The timestamp field is the top's free-running 16-bit cycle counter
-in the grant cycle.
+for the grant in flight, no notification is lost when ``notify_tx_ready`` falls. The notification leaves on
+``notify_tx`` in the cycle after its grant when the buffer is empty. The sequence number is assigned at the grant,
+advances by one for each notification sent, and starts at 0 after reset. The timestamp field is the top's free-running
+16-bit cycle counter in the grant cycle. NOTIFY_SENT counts transfers on ``notify_tx``.
 
 Receive router
 --------------
 
 Notifications from ``notify_rx_valid`` and ``notify_rx_data`` enter a two-entry buffer with a registered
 ``notify_rx_ready``. The head is routed by its target-port field to that partition's cut interface and popped when that
-``cut_ready`` is high. A busy port stalls the link only when its cut queue is full. NOTIFY_RECEIVED counts accepted
-notifications, and RX_LAST_LOW and RX_LAST_HIGH keep the last one.
+``cut_ready`` is high. A busy port stalls the link only when its cut queue is full. The buffer keeps only the target
+port and the cut fields of each notification. NOTIFY_RECEIVED counts accepted notifications, and RX_LAST_LOW and
+RX_LAST_HIGH keep the whole of the last one. ``notify_rx_ready`` is a flop ANDed with the top's reset, so it falls in
+the first cycle of the core reset rather than one edge later.
 
 Registers and register port
 ---------------------------
@@ -432,8 +480,10 @@ that the core side is idle and has seen the request low. Without this rule, an a
 reset would acknowledge the first access after it (design review case S5).
 
 Words 0x000 to 0x0FF are top registers. Words 0x100 x (p + 1) to 0x100 x (p + 1) + 0xFF are port p's, and words 0x900
-to 0x9FF write the same register in all eight ports. The top drives each partition's configuration bus and waits for
-every answer before the next access.
+to 0x9FF write the same register in all eight ports. Reads of 0x900 to 0xFFF return 0 without an access on the
+configuration bus. The top drives each partition's configuration bus and waits for every answer before the next
+access. ``reg_ack`` is ANDed with the register domain's reset, and the core side's read-data register has no reset, so
+read data that the register side is about to take stays stable through a core reset.
 
 Resets and reset pipeline
 -------------------------
@@ -458,12 +508,14 @@ every core register leaves reset at the same edge.
      - partition and top stages high: every core register leaves reset
    * - 5
      - first counted events registered (presented in the cycle after edge 4)
-   * - 4 + 256
-     - last initialization write, then ``lookup_ready`` and ``cut_ready`` may rise
+   * - 5 to 260
+     - initialization writes, STATUS.init_done at edge 260
+   * - 261
+     - ``lookup_ready`` and ``cut_ready`` high
 
 While a domain is in reset, no port backed by it accepts a transfer: ``lookup_ready``, ``cut_ready`` and
-``notify_rx_ready`` are low in reset and during initialization, and ``reg_ack`` is low while the register domain is in
-reset. The minimum reset lengths and the effect of each reset alone are given in the interface specification.
+``notify_rx_ready`` are low in reset, ``lookup_ready`` and ``cut_ready`` also during initialization, and ``reg_ack`` is
+low while the register domain is in reset. The minimum reset lengths and the effect of each reset alone are given in the interface specification.
 
 Latency and throughput
 ======================
@@ -482,7 +534,7 @@ Latency and throughput
        hottest. A dropped grant adds no delay, because the request flop reloads at the grant edge.
    * - packet head accepted to admit or hold
      - 7 cycles
-     - input register, bank read, correction, window and compare, output register: 5 cycles
+     - input register, bank read, correction, age, restore, compare into the output register: 6 cycles
    * - lookups
      - one per port per cycle outside update writes
      - update reads use idle bank cycles or a lookup's own read. Only update writes, and reads forced by a full or aged
@@ -522,9 +574,11 @@ Scan and clock gating
 =====================
 
 Every flop becomes a scan flop (``SDFHx1_ASAP7_75t_R``, which has only QN, so chains invert) in the project's own flow
-scripts. Each partition has four chains of at most 1,000 flops, which pass straight through to top scan ports
-(``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` for port p). The top has four core-clock chains (bits 35 to 32) and
-one ``reg_clk`` chain (bit 36), and no chain mixes clocks or ends on the first stage of a synchronizer.
+scripts. Each partition has six chains of at most 1,000 flops, which pass straight through to top scan ports
+(``scan_in[6p+5:6p]`` and ``scan_out[6p+5:6p]`` for port p). The plan had four chains, but the first synthesis gives
+5,242 flops at 48 group counters, more than four chains of 1,000 hold, and six chains take about 875 flops each.
+The top has four core-clock chains (bits 51 to 48) and one ``reg_clk`` chain (bit 52), 53 scan bits in all, and no
+chain mixes clocks or ends on the first stage of a synchronizer.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``cnm_clock_gate``, with ``scan_en`` on the test enable, on
 every register group with an enable: counter banks, detector stages, the window pipeline, register blocks and the
@@ -558,9 +612,12 @@ receive router at the east end, and the suppression table between the arbiter an
 Partition outline
 -----------------
 
-The sizes below rest on the estimate of the size table, not on a synthesis. Utilization is the cell area over the
-area left for cells, which is the outline less the SRAMs and their halos. OpenROAD's own report counts the SRAMs as
-cells and reads higher, as the last row shows.
+The outline is derived from the first synthesis with ``CNM_GROUP_COUNTERS`` at 48, and the floorplan script repeats
+the derivation on every netlist until the outline is frozen at RTL freeze. Utilization is the cell area over the area
+left for cells, which is the outline less the SRAMs and their halos. The script counts the cells that placement starts
+with: the ABC buffer trees, which the flow removes before placement, are left out, and every flop is counted at the
+area of its scan twin ``SDFHx1``. OpenROAD's own report counts the SRAMs as cells and reads higher, as the last row
+shows. The figures of the CI run follow.
 
 .. list-table::
    :header-rows: 1
@@ -568,46 +625,50 @@ cells and reads higher, as the last row shows.
    * - Quantity
      - Derivation
      - Value
-   * - cell area (estimate)
-     - 24,000 cells at 0.104 um² on average (about 4,000 scan flops at 0.365 um², the rest at 0.052 um²)
-     - 2,500 um²
+   * - cell area
+     - 48,986 cells with 5,242 flops, buffer trees removed, flops at scan-flop area
+     - 6,497.5 um²
    * - SRAM area
      - 2 x 8.36 x 42.0 um
      - 702.2 um²
    * - SRAMs with their pin-side halos
      - 2 x (8.36 + 5) x 42.0 um
-     - 1,122 um²
+     - 1,122.2 um²
    * - area for cells at 56%
-     - 2,500 / 0.56
-     - 4,464 um²
-   * - outline area
-     - 4,464 + 1,122
-     - 5,586 um²
-   * - width
-     - window part about 35 um plus tracker and detector about 45 um
-     - 80.0 um
-   * - height
-     - 5,586 / 80 = 69.8 um, rounded up to 260 rows of 0.27 um
-     - 70.2 um
+     - 6,497.5 / 0.56
+     - 11,603 um²
+   * - core area
+     - 11,603 + 1,122
+     - 12,725 um²
+   * - core width
+     - (12,725 x 8 / 7)^0.5 = 120.6 um at the 8:7 aspect of the plan, rounded up to the 0.432 um grid
+     - 120.96 um
+   * - core height
+     - 12,725 / 120.6 = 105.5 um, rounded up to pairs of 0.27 um rows
+     - 105.84 um
+   * - partition outline
+     - core with 0.432 um at each side and 0.54 um at top and bottom for the edge rails
+     - 121.8 x 106.9 um (13,025 um²)
    * - utilization
-     - 2,500 / (80.0 x 70.2 - 1,122)
+     - 6,497.5 / (120.96 x 105.84 - 1,122.2)
      - 55.6%
    * - utilization with the SRAMs counted as cells
-     - (2,500 + 702) / (80.0 x 70.2)
-     - 57.0%
+     - (6,497.5 + 702.2) / (120.96 x 105.84)
+     - 56.2%
 
 Inside the partition the data flows from the outer edge to the spine edge. The occupancy tracker and the detector fill
 the east part (in R0) and end at the loop corner, the spine-side corner nearest the centre line. The window engine and
 injection gate take the west part, about 35 um wide, next to their lookup pins. The two SRAMs stand back to back in that
 part, flush with the outer edge, with their pin edges (M4, the left edge in R0) facing the logic on either side and a
 5 um halo on each pin side for the hold buffers of the SRAM inputs. They take 2 x 8.36 + 2 x 5 = 26.7 um of the 35 um,
-and 42 um of the 70.2 um height, which leaves 28.2 um between the SRAMs and the spine edge for the lookup pipeline.
+and 42 um of the 105.8 um height, which leaves 63.8 um between the SRAMs and the spine edge for the lookup pipeline.
 
 Die and spine
 -------------
 
 Channels between partitions are 5 um (the limit is 10 um) and carry no cells, because rows that short get no taps.
-A 4 um margin at the die edge holds the port buffers.
+A 4 um margin at the die edge holds the port buffers. The top flow rounds both up to the 0.432 um grid, to 5.184 um and
+4.32 um.
 
 .. list-table::
    :header-rows: 1
@@ -616,32 +677,39 @@ A 4 um margin at the die edge holds the port buffers.
      - Derivation
      - Value
    * - die width
-     - 4 + 4 x 80.0 + 3 x 5 + 4
-     - 343.0 um
+     - 2 x 4.32 + 4 x 121.82 + 3 x 5.184
+     - 511.5 um
    * - die height at 2:1
-     - 343.0 / 2
-     - 171.5 um
+     - 511.5 / 2
+     - 255.7 um
+   * - die area
+     - 511.5 x 255.7
+     - 130,810 um²
+   * - partition area
+     - 8 x 121.82 x 106.92
+     - 104,200 um²
    * - spine height
-     - 171.5 - 2 x 4 - 2 x 70.2
-     - 23.1 um
+     - 255.7 - 2 x 4.32 - 2 x 106.92
+     - 33.3 um
    * - spine area
-     - (343.0 - 2 x 4) x 23.1
-     - 7,740 um²
-   * - top cell area (estimate)
-     - about 3,600 scan flops (2,300 of them in the suppression table) at 0.365 um² and 12,400 other cells at 0.06 um²
-     - 2,060 um²
+     - (511.5 - 2 x 4.32) x 33.3
+     - 16,730 um²
+   * - top cell area
+     - first top floorplan run
+     - 2,121 um²
    * - spine utilization
-     - 2,060 / 7,740
-     - 27%
+     - 2,121 / 16,730
+     - 13%
 
-With a partition of width W and height H, the 2:1 die fixes the spine height at 2 (W - H) + 3.5 um, so the partition's
-aspect sets the room left for the top. The outline is recomputed with these rules from the first synthesis, and the die
-area becomes a locked goal at RTL freeze.
+With a partition of width W and height H, the 2:1 die fixes the spine height at about 2 (W - H) + 3.5 um, so the
+partition's aspect, not the top's cells, sets the spine. These figures come from the first synthesis. The outline and
+the die area are frozen at RTL freeze, when the die area becomes a locked goal.
 
 Measured sizes
 --------------
 
-This table takes the counts of the first synthesis and replaces the estimates above. Until then it holds no figure.
+The first syntheses ran in the ORFS flow's synthesis with the ABC speed script. Their counts replace the estimates of
+the size table.
 
 .. list-table::
    :header-rows: 1
@@ -649,28 +717,35 @@ This table takes the counts of the first synthesis and replaces the estimates ab
    * - Quantity
      - Estimate
      - First synthesis
-   * - partition cells
-     - 24,000
-     - not yet measured
-   * - partition flops
-     - 4,000
-     - not yet measured
-   * - partition cell area
-     - 2,500 um²
-     - not yet measured
-   * - top cells
-     - 16,000
-     - not yet measured
-   * - top cell area
-     - 2,060 um²
-     - not yet measured
    * - ``CNM_GROUP_COUNTERS``
      - 64
-     - not yet set
+     - 48
+   * - partition cells
+     - 24,000
+     - 54,229 (62,073 at 64 counters)
+   * - partition flops
+     - 4,000
+     - 5,242 (5,744 at 64 counters)
+   * - partition cell area
+     - 2,500 um²
+     - 7,188 um² (about 8,200 um² at 64 counters)
+   * - top cells of its own
+     - 16,000
+     - about 12,050, with 3,105 flops (3,018 on ``clk``, 87 on ``reg_clk``)
+   * - suppression table cells
+     - 7,000
+     - about 6,560
+   * - partition outline
+     - 80.0 x 70.2 um
+     - 121.8 x 106.9 um
+   * - die
+     - 343.0 x 171.5 um
+     - 511.5 x 255.7 um
 
-Two estimates are at risk. The flop count of the partition, added up from its registers (group counters with their
-latest group and VC, the two maps, the cut tables and the event counters), may exceed the 4,000 that four chains of
-1,000 hold. Each 100 um² of cell area above the estimate adds 179 um² to the outline.
+``CNM_GROUP_COUNTERS`` is 48. Every allowed value gives more than the estimated 24,000 partition cells, so 48, the
+lowest, comes nearest. The partition has more than twice the estimated cells and nearly three times the estimated cell
+area. Its 5,242 flops exceed the 4,000 that four chains of 1,000 hold, so the partition has six scan chains (Scan and
+clock gating). An earlier top run, made before ``CNM_GROUP_COUNTERS`` was set, gave a die of 566.8 x 283.5 um.
 
 Grant-loop budget
 -----------------
@@ -707,7 +782,8 @@ period and ``req_grant`` an input delay of 80%. The request and grant flops are 
 about 11 fF has a clock-to-QN near 155 ps, which with the 5% derate leaves less than 10 ps of the 171 ps share at B0
 for the pin wire, against about 30 ps less for LVT. The loop pins sit at the spine-side corner of the partition, and the
 orientations above turn that corner toward the centre line in all eight placements. The longest one-way wire, from
-``u_port0`` or ``u_port3`` to the arbiter, is then about 88 um along the spine plus about 10 um across it.
+``u_port0`` or ``u_port3`` to the arbiter, is then about 130 um along the spine plus about 17 um across it with the
+outline of the first synthesis, against about 100 um with the outline of the estimate.
 
 Other critical paths, the threshold compares with the hottest-group select and the SRAM read through correction to the
 window compare, are placed at 56% like the rest of the partition.
@@ -758,4 +834,5 @@ Size estimate
    * - top total
      - 16,000
 
-``CNM_GROUP_COUNTERS`` is set after the first synthesis, within 48 to 80, to come nearest 24,000 partition cells.
+The plan set ``CNM_GROUP_COUNTERS`` after the first synthesis, within 48 to 80, to come nearest 24,000 partition cells.
+It is 48, as given under Measured sizes.

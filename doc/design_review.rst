@@ -116,10 +116,9 @@ architecture change made after the first synthesis. No requirement was eased. Th
        tick 110. Applied on arrival the window at tick 110 is 2,000; restored first and cut at the late read it is
        1,500. Several cuts to one entry would also need dependent computations inside one lookup.
      - medium
-     - Fixed in the design for a cut that goes straight into the cut table. Each cut in the table stores its arrival
-       tick and is applied at that tick. An entry has one slot in the table, and a second cut waits at the head of the
-       cut queue until the first is written, then takes the written word. That second cut is stamped when it enters
-       the table, so the case remains for it, as the specification states.
+     - Fixed in the design. Each cut takes its arrival tick into the cut queue and carries it into the cut table,
+       and is applied at that tick. An entry has one slot in the table, and a second cut waits at the head of the
+       cut queue until the first is written, then takes the written word and is applied at its own arrival tick.
      - ``+test=window`` (successive cuts of one entry and two cuts waiting behind each other, against the bench's
        model); model test of the case
    * - S5

@@ -516,7 +516,7 @@ accepted from cycle k + 2 on see it, and lookups accepted earlier do not. At the
 later when cuts ahead of it wait in the cut queue, when its entry already has a slot in the table or a write in flight,
 when its bank's table is full, or for one cycle when a register entry read is about to take the bank. The queue is in
 order, so a cut that waits at its head holds back every cut behind it. The arrival tick of a cut is the tick of the
-cycle in which it enters the table, not the tick of its acceptance on ``cut_*``.
+cycle after its acceptance on ``cut_*``, however long it then waits.
 
 ``lookup_ready`` is low in reset and during SRAM initialization. After that it is low for exactly one cycle for each
 bank cycle taken by an update write, a forced read or a register entry access, and high in every other cycle. At most
@@ -802,8 +802,8 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - two cuts on one entry
      - Applied in order of acceptance, the second to the written result of the first. The second waits at the head of
        the cut queue until the first has been written, holding back every cut behind it, and ``cut_ready`` falls once
-       the queue is full. Its arrival tick is the tick at which it enters the table, which can be long after its
-       acceptance (see the specification, Cut table and bank use).
+       the queue is full. Its arrival tick is still the tick after its acceptance, so the wait does not change the
+       result.
    * - cut waiting in the cut table
      - Lookups of the entry see it. It is written after a read in an idle cycle of its bank, after a lookup of the
        same entry, or after a forced read. A read is forced when the bank's table is full while the cut at the head

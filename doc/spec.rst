@@ -179,8 +179,8 @@ With step = max(RESTORE_CONFIG.step, 1), shift = max(CUT_CONFIG.shift, 1) and fl
 
 The restore is a catch-up. It adds one step for every whole tick that has passed since the word's timestamp, so a
 restore done late gives the same window as one done on time, and no write is needed for it. A cut is applied at its
-arrival tick t, the tick current in the cycle in which the cut enters the cut table, at the earliest two cycles after
-its acceptance on ``cut_*``. The cut table carries that tick with the cut, so the result does not depend on how long
+arrival tick t, the tick current in the cycle after its acceptance on ``cut_*``, when it is written into the cut queue.
+The queue and the cut table carry that tick with the cut, so the result does not depend on how long
 the cut waits in the table for its read and write. For a stored word (w, ts) the new word is
 (cut(restored(w, t - ts)), t). The entry becomes marked when the new window is below 4,095, and so does any entry
 written with such a window. A cut to an unmarked entry uses w = 4,095 and needs no read. Register values are read when
@@ -214,8 +214,8 @@ ageing the 14-bit age at that tick would be 5 and the window 2,053.
 Cut table and bank use
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Cuts arrive on ``cut_valid`` and ``cut_ready`` into a four-entry cut queue, which holds the entry of each cut and no
-tick. The queue is in order. Its head enters the cut table of its bank, which has eight entries, each with the entry
+Cuts arrive on ``cut_valid`` and ``cut_ready`` into a four-entry cut queue, which holds the entry and the arrival tick
+of each cut. The queue is in order. Its head enters the cut table of its bank, which has eight entries, each with the entry
 address, the arrival tick and, once known, the post-cut word. A cut accepted in cycle k reaches the head and enters the
 table at the end of cycle k + 2 at the earliest. The head waits while its bank's table is full, while its entry has a
 slot in the table or a write in flight, and for one cycle when a register entry read is about to take the bank, and
@@ -224,13 +224,8 @@ at the head of the queue until the first has been written, and then takes the wr
 one entry are applied in order of arrival. A write that carries an ECC_INJECT error is not forwarded. The waiting cut
 then reads the stored word, as a lookup would.
 
-The arrival tick of a cut that waits in the queue is late, and this is a known weakness. A second cut to an entry is
-stamped when the first has been written, which can take many ticks when the bank is busy with lookups, up to the
-forced read after two quarter boundaries. It is then applied to the first cut's result restored to that later tick,
-so its window comes out lower than if it had been cut at its acceptance, by up to the cut share of the restore that
-accrued while it waited (in the example of case S4, 1,500 instead of 2,000 at tick 110). Cuts held behind it in the
-queue are stamped late in the same way. Stamping every cut at acceptance would need a 14-bit tick in each queue entry,
-which the design does not have.
+Because the tick is taken on arrival, a cut that waits in the queue behind another on the same entry, or behind a full
+table, gives the same window as one applied at once (in the example of case S4, 2,000 at tick 110).
 
 Each update takes exactly one bank cycle, its write. Its read uses a cycle in which the bank is idle, or the word that a
 lookup of the same entry has just read. Only two events force a read cycle: a full table in a bank while the cut at the

@@ -9,6 +9,7 @@ module cnm_cut_queue (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        enable,
+    input  wire [13:0] now,
 
     input  wire        cut_valid,
     input  wire [15:0] cut_info,
@@ -16,6 +17,7 @@ module cnm_cut_queue (
 
     output wire        head_valid,
     output wire [8:0]  head_entry,
+    output wire [13:0] head_tick,
     input  wire        pop,
 
     output reg  [15:0] last_cut,
@@ -26,6 +28,7 @@ module cnm_cut_queue (
     reg        ready_seen;
     reg [15:0] info;
     wire [35:0] entries;
+    wire [55:0] ticks;
     reg [1:0]  read_pointer;
     reg [1:0]  write_pointer;
     reg [2:0]  count;
@@ -58,6 +61,7 @@ module cnm_cut_queue (
         for (i = 0; i < 4; i = i + 1) begin : g_entry
             wire      entry_clock;
             reg [8:0] stored;
+            reg [13:0] arrival;
 
             cnm_clock_gate u_gate (
                 .clk      (clk),
@@ -66,11 +70,15 @@ module cnm_cut_queue (
                 .gated_clk(entry_clock)
             );
 
+            // A cut keeps the tick of its arrival, so a cut that waits behind another on
+            // the same entry is applied as if it had been applied on arrival.
             always @(posedge entry_clock) begin
                 stored <= push_entry;
+                arrival <= now;
             end
 
             assign entries[9*i +: 9] = stored;
+            assign ticks[14*i +: 14] = arrival;
         end
     endgenerate
 
@@ -97,5 +105,6 @@ module cnm_cut_queue (
 
     assign head_valid = count != 3'd0;
     assign head_entry = entries[9*read_pointer +: 9];
+    assign head_tick = ticks[14*read_pointer +: 14];
 
 endmodule

@@ -26,6 +26,7 @@ module cnm_cut_table (
     output wire        head_match,
     input  wire        insert_valid,
     input  wire        insert_forward,
+    input  wire [13:0] insert_time,
     input  wire [25:0] insert_word,
     input  wire        check_marked,
 
@@ -270,7 +271,7 @@ module cnm_cut_table (
             always @(posedge slot_clock) begin
                 if (insert_here) begin
                     slot_address <= head_address;
-                    slot_time <= now;
+                    slot_time <= insert_time;
                     slot_word <= insert_word;
                 end else if (current == CHECK) begin
                     slot_word <= {cut_full_window, slot_time};

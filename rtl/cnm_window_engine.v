@@ -139,6 +139,7 @@ module cnm_window_engine (
     wire        reserve;
     wire        queue_valid;
     wire [8:0]  queue_entry;
+    wire [13:0] queue_tick;
     wire        insert;
     wire        insert_forward;
     reg         plan_valid;
@@ -202,11 +203,13 @@ module cnm_window_engine (
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .enable    (init_done),
+        .now       (tick),
         .cut_valid (cut_valid),
         .cut_info  (cut_info),
         .cut_ready (cut_ready),
         .head_valid(queue_valid),
         .head_entry(queue_entry),
+        .head_tick (queue_tick),
         .pop       (insert),
         .last_cut  (last_cut),
         .event_cut (event_cut)
@@ -307,6 +310,7 @@ module cnm_window_engine (
         .head_match         (table0_head_match),
         .insert_valid       (insert & ~insert_bank),
         .insert_forward     (insert_forward),
+        .insert_time        (queue_tick),
         .insert_word        (perform_word),
         .check_marked       (aux_marked),
         .sweep_address      (sweep_pointer[8:1]),
@@ -361,6 +365,7 @@ module cnm_window_engine (
         .head_match         (table1_head_match),
         .insert_valid       (insert & insert_bank),
         .insert_forward     (insert_forward),
+        .insert_time        (queue_tick),
         .insert_word        (perform_word),
         .check_marked       (aux_marked),
         .sweep_address      (sweep_pointer[8:1]),

@@ -1206,6 +1206,9 @@ module cnm_tb;
       if (register_request_write) begin
         pending_address = register_request_address;
         pending_data = register_request_data;
+        if (threshold_address(register_request_address)) begin
+          model_register_write(register_request_address, register_request_data);
+        end
       end
       reg_access_pins(register_request_write, register_request_address, register_request_data, register_answer);
       pending_address = -1;
@@ -1253,6 +1256,20 @@ module cnm_tb;
     read_register(port_address(p, local_address), value);
   endtask
 
+  // A threshold write compares every counter again, so the flags follow the new band
+  function automatic void follow_thresholds(int p);
+    for (int v = 0; v < 8; v++) begin
+      vc_congested[p][v] = next_congested(vc_congested[p][v], vc_count[p][v], cfg_vc_high[p], cfg_vc_low[p]);
+    end
+    for (int c = 0; c < group_counters; c++) begin
+      set_group_congested(p, c, next_congested(group_congested[p][c], group_count[p][c], cfg_group_high[p], cfg_group_low[p]), cyc);
+    end
+  endfunction
+
+  function automatic bit threshold_address(int addr);
+    return addr >= 12'h100 && (addr & 8'hFF) <= GROUP_LOW && addr < BROADCAST + 12'h100;
+  endfunction
+
   // Configuration writes that the model follows
   function automatic void model_port_write(int p, int a, logic [31:0] value);
     case (a)
@@ -1260,6 +1277,10 @@ module cnm_tb;
       VC_LOW: cfg_vc_low[p] = value[15:0];
       GROUP_HIGH: cfg_group_high[p] = value[11:0];
       GROUP_LOW: cfg_group_low[p] = value[11:0];
+      default: ;
+    endcase
+    case (a)
+      VC_HIGH, VC_LOW, GROUP_HIGH, GROUP_LOW: follow_thresholds(p);
       CUT_CONFIG: begin
         cfg_shift[p] = value[3:0];
         cfg_floor[p] = value[27:16];
@@ -1657,6 +1678,8 @@ module cnm_tb;
         fail($sformatf("port %0d refused %0d offered lookups, but counted only %0d update writes and %0d forced reads",
                        p, ready_low_in_window[p], writes, forced));
       end
+      read_expect(port_address(p, ECC_CORRECTED), 0, "ECC_CORRECTED after the workload");
+      read_expect(port_address(p, ECC_UNCORRECTABLE), 0, "ECC_UNCORRECTABLE after the workload");
       $display("bench: port %0d accepted %0d of %0d offered lookups, %0d update writes, %0d forced reads",
                p, accepted_in_window[p], offered_cycles[p], writes, forced);
       accepted += accepted_in_window[p];
@@ -1986,6 +2009,14 @@ module cnm_tb;
       read_expect(port_address(p, VC_HIGH), 16'h0100 + p, "VC_HIGH of each port");
     end
 
+    // Every read data bit of every port, high and low
+    for (int p = 0; p < PORTS; p++) begin
+      write_register(port_address(p, ECC_INJECT), 32'hFFFF_FFFF);
+      read_expect(port_address(p, ECC_INJECT), 32'hFFFF_FFFF, "ECC_INJECT with every bit set");
+      write_register(port_address(p, ECC_INJECT), 0);
+      read_expect(port_address(p, ECC_INJECT), 0, "ECC_INJECT with every bit clear");
+    end
+
     // Broadcast writes reach every port and read as zero
     set_all_ports(VC_HIGH, 16'h0800);
     set_all_ports(VC_LOW, 16'h0600);
@@ -2210,6 +2241,105 @@ module cnm_tb;
     read_expect(port_address(4, PORT_STATUS), 32'h7, "STATUS after a VC counter saturated at zero");
     read_expect(port_address(4, VC_COUNT_BASE + 6), 0, "VC counter saturated at zero");
     drain_counters();
+
+    // Every port saturates one counter of each slice at full scale while it drains the one before
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k <= group_counters / 8; k++) begin
+        int enq_group = 8 * k + p;
+        int deq_group = 8 * (k - 1) + p;
+        push_script(p, k % 8, enq_group, k < group_counters / 8 ? 4095 + 15 : 0, (k + 7) % 8, deq_group, k > 0 ? 4095 : 0, 1'b0);
+      end
+    end
+    wait_scripts();
+    for (int p = 0; p < PORTS; p++) begin
+      read_expect(port_address(p, COUNTER_ERRORS), counter_errors[p], "COUNTER_ERRORS after saturating one counter of each slice");
+    end
+    detector_sweep();
+  endtask
+
+  // Every group counter of every port, made congested by one threshold write and notified hottest first
+  task automatic detector_sweep();
+    int count_of [PORTS][COUNTER_SLOTS];
+    int group_of [PORTS][COUNTER_SLOTS];
+    int order [$];
+    int start;
+    int threshold = 16;
+    set_all_ports(GROUP_LOW, 4095);
+    set_all_ports(GROUP_HIGH, 4095);
+    set_all_ports(GRANTS, 0);
+    for (int g = 0; g < 128; g++) begin
+      while (cyc < group_expiry[g] + 20) @(negedge clk);
+    end
+    write_register(TOP_EXPIRES, 0);
+    set_interval(150);
+
+    // Counts rising or falling along the counters, alternating between slices of eight, or drawn with ties
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < group_counters; c++) begin
+        case (p)
+          1, 2, 3: count_of[p][c] = threshold + 11 * c;
+          4, 7: count_of[p][c] = threshold + 256 + 5 * (group_counters - 1 - c);
+          6: count_of[p][c] = threshold + 400 - 4 * ((c % 8) * (group_counters / 8) + c / 8);
+          default: count_of[p][c] = threshold + 13 * $urandom_range(40);
+        endcase
+        case (p)
+          2, 4, 7: group_of[p][c] = c + group_counters;
+          3: group_of[p][c] = c + 2 * group_counters < 128 ? c + 2 * group_counters : c + group_counters;
+          5: group_of[p][c] = c + 2 * group_counters < 128 ? c + 2 * group_counters : c;
+          default: group_of[p][c] = c;
+        endcase
+        push_enq(p, $urandom_range(7), group_of[p][c], count_of[p][c]);
+      end
+    end
+    wait_scripts();
+
+    // One port at a time, so that its grants come in consecutive cycles
+    for (int p = 0; p < PORTS; p++) begin
+      order.delete();
+      for (int c = 0; c < group_counters; c++) begin
+        int at = 0;
+        while (at < order.size() && count_of[p][order[at]] >= count_of[p][c]) at++;
+        order.insert(at, c);
+      end
+      start = notes.size();
+      set_port_register(p, GROUP_HIGH, threshold);
+      wait_notes(start + group_counters, 400);
+      set_port_register(p, GROUP_HIGH, 4095);
+      for (int i = 0; i < group_counters && start + i < notes.size(); i++) begin
+        note_t note = notes[start + i];
+        if (note.port != p || note.group != group_of[p][order[i]]) begin
+          fail($sformatf("threshold sweep: notification %0d is port %0d group %0d, expected port %0d group %0d (count %0d)",
+                         i, note.port, note.group, p, group_of[p][order[i]], count_of[p][order[i]]));
+        end else if (i > 0 && note.first_edge != notes[start + i - 1].first_edge + 1) begin
+          fail($sformatf("threshold sweep: port %0d notification %0d came %0d cycles after the previous one", p, i,
+                         note.first_edge - notes[start + i - 1].first_edge));
+        end
+      end
+      wait_cycles(100);
+    end
+
+    // Every group sent once, each expiry broadcast, nothing left suppressed
+    wait_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      read_expect(port_address(p, GRANTS), group_counters, "GRANTS after the threshold sweep");
+    end
+    for (int k = 0; k < 4; k++) begin
+      read_expect(TOP_SUPPRESSED + k, 0, "SUPPRESSED after every interval of the threshold sweep");
+    end
+    read_expect(TOP_EXPIRES, PORTS * group_counters, "EXPIRE_BROADCASTS after the threshold sweep");
+
+    // Requests held back by CONTROL when the core resets: none is sent after it, and the counters restart
+    set_control(0);
+    set_all_ports(GROUP_HIGH, threshold);
+    wait_cycles(20);
+    start = notes.size();
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait (!core_in_reset);
+    wait_cycles(300);
+    expect_no_notes(start, 1, "requests held back across a core reset");
+    for (int p = 0; p < PORTS; p++) begin
+      read_expect(port_address(p, GRANTS), 0, "GRANTS after a core reset");
+    end
   endtask
 
   // Window entries by register
@@ -2296,37 +2426,95 @@ module cnm_tb;
     expect_window(1, {7'd9, 2'd1}, "three cuts");
     check_equal("model window after three cuts", entry_low[1][{7'd9, 2'd1}], 1728);
 
-    // Single-class lookups with cuts waiting for a lookup of their entry
-    set_port_register(2, CUT_CONFIG, {4'd0, 12'd0, 12'd0, 4'd1});
-    for (int g = 0; g < 16; g++) send_cut(2, g, 0);
-    wait_cycles(100);
-    set_port_register(2, FORCED_READS, 0);
-    set_port_register(2, UPDATE_WRITES, 0);
-    only_lookups(2, 0, 15, 0);
+    // Single-class lookups with cuts waiting for a lookup of their entry, in every port
+    set_all_ports(CUT_CONFIG, {4'd0, 12'd0, 12'd0, 4'd1});
     for (int g = 0; g < 16; g++) begin
-      send_cut(2, g, 0);
-      wait_cycles(24);
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, g, 0, $urandom_range(3), $urandom_range(4095)));
     end
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
     wait_cycles(100);
+    set_all_ports(FORCED_READS, 0);
+    set_all_ports(UPDATE_WRITES, 0);
+
+    // Other entries keep bank 0 busy until the eight cuts are settled in the table, then lookups find them
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 16, 31, 0);
+    for (int half = 0; half < 2; half++) begin
+      for (int g = 8 * half; g < 8 * half + 8; g++) begin
+        for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, g, 0, $urandom_range(3), $urandom_range(4095)));
+      end
+      while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+      wait_cycles(80);
+      for (int p = 0; p < PORTS; p++) only_lookups(p, 8 * half, 8 * half + 7, 0);
+      wait_cycles(100);
+      for (int p = 0; p < PORTS; p++) only_lookups(p, 16, 31, 0);
+    end
+    wait_cycles(20);
     lookup_on = '0;
     wait_cycles(30);
-    read_expect(port_address(2, FORCED_READS), 0, "FORCED_READS with cuts served by lookups");
-    read_expect(port_address(2, UPDATE_WRITES), 16, "UPDATE_WRITES of sixteen cuts");
+    for (int p = 0; p < PORTS; p++) begin
+      read_expect(port_address(p, FORCED_READS), 0, "FORCED_READS with cuts served by lookups");
+      read_expect(port_address(p, UPDATE_WRITES), 16, "UPDATE_WRITES of sixteen cuts");
+    end
     for (int g = 0; g < 16; g += 5) expect_window(2, {g[6:0], 2'd0}, "cut served by a lookup's read");
 
-    // A full cut table forces reads
-    only_lookups(2, 64, 127, 0);
+    // A full cut table forces reads, in each bank of every port, and cuts hit their entries twice
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 64, 127, 0);
     wait_cycles(20);
     for (int g = 0; g < 14; g++) begin
-      rx_queue.push_back(rx_word(2, g, 0, 0, 0));
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, g, 0, 0, 0));
     end
     wait_cycles(200);
     lookup_on = '0;
     wait_cycles(30);
-    port_read(2, FORCED_READS, forced);
-    if (forced == 0) fail("a full cut table forced no read");
     read_expect(port_address(2, UPDATE_WRITES), 30, "UPDATE_WRITES after fourteen more cuts");
+
+    // Each entry cut twice more while bank 0 stays busy, so later cuts take earlier results by forwarding
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 64, 127, 0);
+    for (int round = 0; round < 2; round++) begin
+      for (int g = 0; g < 14; g++) begin
+        for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, g, 0, 0, 0));
+      end
+    end
+    wait_cycles(300);
+    lookup_on = '0;
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(60);
+    for (int g = 64; g < 78; g++) begin
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, g, 1, 0, 0));
+    end
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 100, 127, 1);
+    wait_cycles(20);
+
+    // The second cut to an entry waits behind the first, so the link stalls until the bank is free
+    for (int round = 0; round < 2; round++) begin
+      for (int g = 64; g < 78; g++) begin
+        for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, g, 1, 0, 0));
+      end
+    end
+    wait_cycles(300);
+    lookup_on = '0;
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(60);
+
+    // A third cut to each entry once the table has drained, then lookups of the results
+    for (int g = 64; g < 78; g++) begin
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, g, 1, 0, 0));
+    end
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 64, 77, 1);
+    wait_cycles(200);
+    lookup_on = '0;
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      port_read(p, FORCED_READS, forced);
+      if (forced == 0) fail($sformatf("port %0d: a full cut table forced no read", p));
+      read_expect(port_address(p, UPDATE_WRITES), 30 + 28 + 14 + 28 + 14, "UPDATE_WRITES after the full tables");
+    end
     for (int g = 0; g < 14; g += 3) expect_window(2, {g[6:0], 2'd0}, "cut after a forced read");
+    expect_window(5, {7'd77, 2'd1}, "third cut after a forced read");
 
     // Two cuts to one entry wait behind each other; a cut to an unmarked entry goes ahead
     only_lookups(3, 64, 127, 0);
@@ -2362,6 +2550,66 @@ module cnm_tb;
     port_read(4, RESTORES, value);
     if (value == 0) fail("RESTORES is 0 after a cut entry came back to full");
     expect_window(4, {7'd30, 2'd2}, "restored entry");
+    window_every_port();
+  endtask
+
+  // Exact cut words in bank 1: one under the floor after its restore, one restored to full over a long age
+  task automatic window_every_port();
+    int entries [2] = '{ {7'd90, 2'd1}, {7'd91, 2'd3} };
+    int window_in [2] = '{ 160, 3000 };
+    int age_in [2] = '{ 5, 4040 };
+    longint start_tick [PORTS];
+    longint written_tick [2];
+    set_all_ports(CUT_CONFIG, {4'd0, 12'd100, 12'd0, 4'd1});
+    set_all_ports(RESTORE_CONFIG, {16'd65535, 8'd0, 8'd32});
+    for (int p = 0; p < PORTS; p++) sync_tick(p);
+    for (int i = 0; i < 2; i++) begin
+      written_tick[i] = tick_low(0, cyc) - age_in[i];
+      write_entry_all(entries[i], window_in[i], written_tick[i]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      start_tick[p] = tick_low(p, cyc);
+      rx_queue.push_back(rx_word(p, 90, 1, 0, 0));
+      rx_queue.push_back(rx_word(p, 91, 3, 0, 0));
+    end
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(40);
+    for (int i = 0; i < 2; i++) begin
+      read_entry_all(entries[i]);
+      for (int p = 0; p < PORTS; p++) begin
+        longint arrival = (start_tick[p] & ~64'h3fff) | entry_seen[p][13:0];
+        int expected;
+        if (arrival < start_tick[p] - 8192) arrival += 16384;
+        expected = cut_window(restored(window_in[i], (arrival - written_tick[i]) & 16383, 32), 1, 100);
+        if (arrival < tick_low(p, cyc - 1000) || arrival > tick_high(p, cyc) || entry_seen[p][27:14] != {2'b01, 12'(expected)}) begin
+          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after a cut, expected window %0d (floor 100) at the arrival tick",
+                         p, entries[i], entry_seen[p], expected));
+        end
+        entry_low[p][entries[i]] = expected;
+        entry_high[p][entries[i]] = expected;
+        entry_time_low[p][entries[i]] = arrival;
+        entry_time_high[p][entries[i]] = arrival;
+      end
+    end
+
+    // Pending cuts restored by 255 a tick: every lookup of them admits
+    set_all_ports(RESTORE_CONFIG, {16'd0, 8'd0, 8'd255});
+    set_all_ports(CUT_CONFIG, {4'd0, 12'd0, 12'd0, 4'd1});
+    for (int p = 0; p < PORTS; p++) begin
+      sync_tick(p);
+      only_lookups(p, 100, 127, 0);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int g = 40; g < 48; g++) begin
+        for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, g, 0, 0, 0));
+      end
+      while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+      wait_cycles(round == 0 ? 20 : 200);
+    end
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 40, 47, 0);
+    wait_cycles(100);
+    lookup_on = '0;
+    wait_cycles(20);
   endtask
 
 
@@ -2451,6 +2699,74 @@ module cnm_tb;
     wait_cycles(60);
     expect_window(0, {7'd51, 2'd2}, "cut on an uncorrectable entry");
     check_equal("model window of a cut on an uncorrectable entry", entry_low[0][{7'd51, 2'd2}], 3072);
+    ecc_every_port();
+  endtask
+
+  // Entry access in all ports at once: broadcast address and command, then each port's data
+  logic [31:0] entry_seen [PORTS];
+
+  task automatic read_entry_all(input int e);
+    set_all_ports(ENTRY_ADDR, e);
+    write_register(BROADCAST + ENTRY_COMMAND, 0);
+    for (int p = 0; p < PORTS; p++) port_read(p, ENTRY_DATA, entry_seen[p]);
+  endtask
+
+  task automatic write_entry_all(input int e, input int window, input longint tick);
+    set_all_ports(ENTRY_ADDR, e);
+    set_all_ports(ENTRY_DATA, {6'd0, window[11:0], tick[13:0]});
+    write_register(BROADCAST + ENTRY_COMMAND, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      keep_old_entry(p, e, access_end + 16);
+      entry_marked[p][e] = window < 4095;
+      entry_low[p][e] = window;
+      entry_high[p][e] = window;
+      entry_time_low[p][e] = tick;
+      entry_time_high[p][e] = tick;
+    end
+  endtask
+
+  // Double errors in every port: one found by lookups while its bank stays busy, one under a second cut
+  task automatic ecc_every_port();
+    int e = {7'd60, 2'd1};
+    int cut_entry = {7'd70, 2'd2};
+
+    // Lookups find the error and scrub the entry; the sweep never gets its bank
+    set_all_ports(ECC_INJECT, 32'h0004_0002);
+    write_entry_all(e, 0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      entry_marked[p][e] = 1'b0;
+      only_lookups(p, 60, 60, 1);
+    end
+    wait_cycles(60);
+    read_entry_all(e);
+    lookup_on = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (entry_seen[p][27:14] !== {2'b00, 12'd4095}) begin
+        fail($sformatf("port %0d entry 0x%0h reads 0x%08h after lookups found its double error, expected the scrubbed word", p, e, entry_seen[p]));
+      end
+    end
+
+    // The first of two cuts is written with a double error, so the second starts from 4095
+    set_all_ports(ECC_INJECT, 32'h0000_0011);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_queue.push_back(rx_word(p, 70, 2, 1, 0));
+      rx_queue.push_back(rx_word(p, 70, 2, 2, 0));
+    end
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(60);
+    read_entry_all(cut_entry);
+    for (int p = 0; p < PORTS; p++) begin
+      int expected = cut_window(4095, cfg_shift[p], cfg_floor[p]);
+      entry_low[p][cut_entry] = expected;
+      entry_high[p][cut_entry] = 4095;
+      if (!(entry_seen[p][27:14] == {2'b01, 12'(expected)} || entry_seen[p][27:14] == {2'b00, 12'd4095})) begin
+        fail($sformatf("port %0d entry 0x%0h reads 0x%08h after a cut on a double error, expected window %0d or the scrubbed word",
+                       p, cut_entry, entry_seen[p], expected));
+      end
+    end
+    for (int p = 1; p < PORTS; p++) begin
+      read_expect(port_address(p, ECC_CORRECTED), 0, "ECC_CORRECTED with double errors only");
+    end
   endtask
 
   // Two groups expiring in one cycle
@@ -2510,19 +2826,98 @@ module cnm_tb;
     if (value < 2) fail($sformatf("EXPIRE_BROADCASTS %0d after two expiries", value));
     lookup_on = '0;
     drain_counters();
+    expiry_order();
+  endtask
+
+  // Groups 42 and 90 expire in one cycle just after group 20: round robin from 20 broadcasts 42 first
+  task automatic expiry_order();
+    int start;
+    longint grant_a;
+    longint grant_b;
+    longint grant_c;
+    bit aligned = 1'b0;
+    int high = cfg_group_high[0];
+    for (int g = 0; g < 128; g++) begin
+      while (cyc < group_expiry[g] + 20) @(negedge clk);
+    end
+    for (int attempt = 0; attempt < 3 && !aligned; attempt++) begin
+      set_interval(1500);
+      start = notes.size();
+      push_enq(0, 1, 42, high);
+      wait_notes(start + 1, 200);
+      grant_a = notes[start].grant;
+      set_interval(1300);
+      push_enq(2, 3, 20, high);
+      wait_notes(start + 2, 300);
+      grant_c = notes[start + 1].grant;
+      set_interval(700);
+      push_enq(1, 2, 90, high - 2);
+      push_enq_at(1, 2, 90, 2, grant_a + 800 - 3);
+      wait_notes(start + 3, 1200);
+      grant_b = notes[start + 2].grant;
+      aligned = grant_b + 700 == grant_a + 1500 && grant_c + 1300 < grant_a + 1500 - 4;
+      if (!aligned) begin
+        $display("bench: expiries of groups 42 and 90 %0d cycles apart, trying again", grant_b + 700 - grant_a - 1500);
+        wait_cycles(1600);
+        drain_counters();
+      end
+    end
+    if (!aligned) begin
+      fail("could not grant groups 42 and 90 with the same expiry");
+    end else begin
+      start = notes.size();
+      while (cyc < grant_a + 1500 + 40) @(negedge clk);
+      if (notes.size() != start + 3 || notes[start].group != 20 || notes[start + 1].group != 42 || notes[start + 2].group != 90) begin
+        fail($sformatf("after groups 20, then 42 and 90 together, expired, %0d notifications were sent, expected groups 20, 42, 90 in that order",
+                       notes.size() - start));
+      end
+    end
+    drain_counters();
   endtask
 
   // Timestamp wrap: one tick a cycle, a cut entry never read while its bank is busy
   task automatic test_wrap();
     logic [31:0] value;
-    set_port_register(3, RESTORE_CONFIG, {16'd0, 8'd0, 8'd1});
+    longint marks_from;
+    longint marks_until;
+    int bank1_marks [PORTS];
+    int quarters;
+    set_all_ports(RESTORE_CONFIG, {16'd0, 8'd0, 8'd1});
     set_port_register(3, CUT_CONFIG, {4'd0, 12'd0, 12'd0, 4'd1});
-    sync_tick(3);
+    for (int p = 0; p < PORTS; p++) sync_tick(p);
+    marks_from = cyc;
     for (int i = 0; i < 4; i++) begin
       send_cut(3, 40, 0);
       wait_cycles(20);
     end
     only_lookups(3, 40, 40, 0);
+
+    // Every other port keeps bank 0 busy too; cuts mark entries of bank 1, then every entry of bank 0
+    for (int p = 0; p < PORTS; p++) begin
+      bank1_marks[p] = 0;
+      if (p != 3) only_lookups(p, 0, 127, 0);
+    end
+    for (int g = 0; g < 128; g++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        rx_queue.push_back(rx_word(p, g, g % 2 == 0 ? 1 : 3, 0, 0));
+        bank1_marks[p]++;
+      end
+    end
+    for (int g = 0; g < 128; g++) begin
+      for (int class_id = 0; class_id < 4; class_id += 2) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (p == 3 && g == 40 && class_id == 0) continue;
+          rx_queue.push_back(rx_word(p, g, class_id, 0, 0));
+        end
+      end
+    end
+    fork
+      begin
+        while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+        marks_until = cyc + 64;
+      end
+    join_none
+
     wait_cycles(100);
     only_lookups(3, 41, 127, 0);
     wait_cycles(3000);
@@ -2537,6 +2932,17 @@ module cnm_tb;
     port_read(3, AGED_EVENTS, value);
     if (value == 0) fail("AGED_EVENTS is 0 after the timestamp wrapped");
     expect_window(3, {7'd40, 2'd0}, "entry after the timestamp wrapped");
+
+    // Ageing alone unmarked bank 0, the sweep alone bank 1, once per entry
+    wait_cycles(1200);
+    quarters = int'((tick_high(0, marks_until) >> 12) - (tick_low(0, marks_from) >> 12)) + 1;
+    for (int p = 0; p < PORTS; p++) begin
+      read_expect(port_address(p, RESTORES), bank1_marks[p], "RESTORES with bank 0 kept busy until its entries aged");
+      port_read(p, AGED_EVENTS, value);
+      if (value < 1 || value > quarters || value > 2) begin
+        fail($sformatf("port %0d AGED_EVENTS %0d, expected 1 to %0d for marks over %0d quarters", p, value, quarters > 2 ? 2 : quarters, quarters));
+      end
+    end
   endtask
 
 

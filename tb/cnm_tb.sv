@@ -2242,6 +2242,12 @@ module cnm_tb;
     read_expect(port_address(4, VC_COUNT_BASE + 6), 0, "VC counter saturated at zero");
     drain_counters();
 
+    // A group counter of the second slice saturated at zero, its VC balanced by an enqueue
+    push_script(0, 1, 9, 1, 1, 8, 1, 1'b0);
+    wait_scripts();
+    port_read(0, GROUP_COUNT_BASE + 8, value);
+    check_equal("group counter 8 saturated at zero", value[11:0], 0);
+
     // Every port saturates one counter of each slice at full scale while it drains the one before
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k <= group_counters / 8; k++) begin
@@ -2466,6 +2472,10 @@ module cnm_tb;
     wait_cycles(200);
     lookup_on = '0;
     wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      port_read(p, FORCED_READS, forced);
+      if (forced == 0) fail($sformatf("port %0d: a full cut table in bank 0 forced no read", p));
+    end
     read_expect(port_address(2, UPDATE_WRITES), 30, "UPDATE_WRITES after fourteen more cuts");
 
     // Each entry cut twice more while bank 0 stays busy, so later cuts take earlier results by forwarding

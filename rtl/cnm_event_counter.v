@@ -20,6 +20,12 @@ module cnm_event_counter #(
         .gated_clk(gated_clk)
     );
 
+    // A one-bit step is always 1 when the gate opens for a count (scan shift
+    // opens it too, but then the flops take their scan input). The step is
+    // therefore left out of the adder and only opens the gate, which keeps a
+    // late event off the 32-bit carry.
+    wire [31:0] increment = (STEP_WIDTH == 1) ? 32'd1 : {{(32-STEP_WIDTH){1'b0}}, step};
+
     // A clear wins over a step in the same cycle
     reg [31:0] value;
 
@@ -27,7 +33,7 @@ module cnm_event_counter #(
         if (!rst_n || clear) begin
             value <= 32'd0;
         end else begin
-            value <= value + {{(32-STEP_WIDTH){1'b0}}, step};
+            value <= value + increment;
         end
     end
 

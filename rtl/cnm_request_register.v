@@ -18,30 +18,40 @@ module cnm_request_register #(
     input  wire [WIDTH-1:0]    grant_choice,
     input  wire [COUNTERS-1:0] notified_kept,
     input  wire [COUNTERS-1:0] notified_granted,
-    output reg                 req_pending,
-    output reg  [WIDTH-2:0]    request,
+    output wire                req_pending,
+    output wire [WIDTH-2:0]    request,
     output reg  [COUNTERS-1:0] notified,
     output reg                 grant_event
 );
 
-    // The choice's top bit is its valid bit
-    wire             granted = req_grant & req_pending;
-    wire [WIDTH-1:0] choice  = granted ? grant_choice : keep_choice;
+    // req_grant selects the next request without req_pending. With no request
+    // pending, no candidate is skipped for the current request, so both
+    // choices are equal and the grant makes no difference.
+    wire [WIDTH-1:0] choice = req_grant ? grant_choice : keep_choice;
+
+    // The request is stored inverted, so that the scan flop's inverting
+    // output drives req_pending and req_info with no inverter in the loop.
+    // The choice's top bit is its valid bit.
+    reg              pending_low;
+    reg [WIDTH-2:0]  request_low;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            req_pending <= 1'b0;
+            pending_low <= 1'b1;
             notified    <= {COUNTERS{1'b0}};
             grant_event <= 1'b0;
         end else begin
-            req_pending <= choice[WIDTH-1];
+            pending_low <= ~choice[WIDTH-1];
             notified    <= req_grant ? notified_granted : notified_kept;
-            grant_event <= granted;
+            grant_event <= req_grant & ~pending_low;
         end
     end
 
     always @(posedge clk) begin
-        request <= choice[WIDTH-2:0];
+        request_low <= ~choice[WIDTH-2:0];
     end
+
+    assign req_pending = ~pending_low;
+    assign request     = ~request_low;
 
 endmodule

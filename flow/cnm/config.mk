@@ -70,7 +70,7 @@ export PLACE_DENSITY         = 0.55
 # a port buffer), so the top is placed by wire length and repaired afterwards.
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(CNM_TOP_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(CNM_TOP_DIR)/placed_report.tcl
+export POST_DETAIL_PLACE_TCL = $(CNM_TOP_DIR)/place_repair.tcl
 export CNM_TOP_CORE_CHAINS   = 4
 
 # Shared hook code and reports

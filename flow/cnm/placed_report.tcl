@@ -26,4 +26,12 @@ close $report
 report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 -through [get_pins u_port*/req_grant] -group_path_count 3 -endpoint_path_count 1 >> $file_name
 
+# The same loop launched by a partition's request flop, through its view
+set report [open $file_name a]
+puts $report "\n==== Grant loop from the partitions' request pins"
+close $report
+report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 -from [get_cells u_port*] -through [get_pins u_port*/req_grant] -group_path_count 3 \
+  -endpoint_path_count 1 >> $file_name
+
 utl::info FLW 947 [format "Placed setup at SS: WNS %.1f ps, TNS %.1f ps." $wns $tns]

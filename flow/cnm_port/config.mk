@@ -82,7 +82,7 @@ export IO_PLACER_V           = M5
 # Placement
 export PLACE_DENSITY         = 0.64
 export POST_GLOBAL_PLACE_TCL = $(CNM_PORT_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(CNM_PORT_DIR)/placed_report.tcl
+export POST_DETAIL_PLACE_TCL = $(CNM_PORT_DIR)/place_repair.tcl
 export CNM_SCAN_CHAINS      ?= 6
 export CNM_SCAN_CHAIN_LIMIT ?= 1000
 

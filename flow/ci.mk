@@ -7,9 +7,17 @@ CI_TOP_NET  = $(WORK_HOME)/results/asap7/cnm/ci/1_2_yosys.v
 
 .PHONY: ci ci-model ci-function ci-function-cnm_port ci-function-cnm ci-layout ci-top-synth ci-early
 
-# Function and layout run side by side: 6 threads for the mutants, 4 for the flow
+# Function and layout run side by side, 6 threads for the mutants and 4 for the
+# flow. They are two separate makes, since ORFS does not build in parallel jobs.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@mkdir -p build
+	@( $(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1; echo $$? > build/ci-function.status ) & \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait; \
+	echo "==== function checks"; cat build/ci-function.log; \
+	function=$$(cat build/ci-function.status); \
+	echo "function checks exit $$function, layout checks exit $$layout"; \
+	test "$$function" = 0 && test "$$layout" = 0
 	@echo "ci passed"
 
 ci-model:

@@ -27,8 +27,11 @@ ci-function: ci-model
 	$(MAKE) --no-print-directory ci-function-cnm_port
 	$(MAKE) --no-print-directory ci-function-cnm
 
-ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function-$*
+ci-function-cnm_port:
+	$(SIGNOFF) run signoff/cnm_port.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function-cnm_port
+
+ci-function-cnm:
+	$(SIGNOFF) run signoff/cnm.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function-cnm
 
 # The partition through global placement with its checks, the floorplan check
 # on a broken copy, then the top's synthesis on the partition's views

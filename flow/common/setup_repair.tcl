@@ -23,4 +23,33 @@ proc repair_placed_setup { } {
   estimate_parasitics -placement
 }
 
-repair_placed_setup
+# Port buffers at their pins
+# Global placement leaves a port buffer beside the logic it serves, so a pin
+# across the die hangs on the buffer's output. The repair leaves a net on a
+# port unbuffered (up to 500 ps of wire at the top), so each port buffer is
+# moved to its pin, and the long net behind it is then repaired like any other.
+proc place_port_buffers { } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [llength [$net getITerms]] != 1 || [llength [$bterm getBPins]] == 0 } {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [$inst getMaster]
+    if { ![string match BUF* [$master getName]] } {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set x [expr { max([$core xMin], min($x, [$core xMax] - [$master getWidth])) }]
+    set y [expr { max([$core yMin], min($y, [$core yMax] - [$master getHeight])) }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 961 "Moved $moved port buffers to their pins."
+}

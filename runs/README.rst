@@ -1,0 +1,123 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Stage is the last stage reached. Timing is setup at SS with 5% derates
+(10% on the SRAMs) and 35 ps uncertainty, with ideal clocks and placement parasitics unless the row says otherwise.
+Hold is at FF. Area is standard-cell area without taps and fill. A dash means the figure was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um²)
+     - Record
+   * - p1-synth-gc64
+     - cnm_port
+     - before f59f0c8
+     - synthesis, placement
+     - -68.7
+     - -7,216
+     - -
+     - -
+     - -
+     - 62,073
+     - 7,651
+     - `first-synthesis.rst`_
+   * - p2-ci-gc48
+     - cnm_port
+     - f59f0c8
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 54,229
+     - 6,498
+     - `first-synthesis.rst`_
+   * - p3-place
+     - cnm_port
+     - f59f0c8 with the placement repair of 32a9b93
+     - detailed placement, setup repair
+     - 0.0
+     - 0.0
+     - -8.8
+     - -
+     - -
+     - 51,508
+     - 6,721
+     - `partition-placement.rst`_
+   * - t1-place
+     - cnm
+     - before f59f0c8
+     - detailed placement, no repair
+     - -439.3
+     - -41,500
+     - -5.3
+     - -
+     - -
+     - 17,726 in the spine
+     - -
+     - `grant-loop.rst`_
+   * - t2-place
+     - cnm
+     - f59f0c8 with the flow changes of 32a9b93
+     - detailed placement, setup repair
+     - -65.0
+     - -468.7
+     - -6.2
+     - -
+     - -
+     - -
+     - 2,150 (spine)
+     - `grant-loop.rst`_
+   * - t3-place
+     - cnm
+     - 32a9b93
+     - detailed placement, setup repair
+     - -70.7
+     - -151.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `grant-loop.rst`_
+   * - t4-place
+     - cnm
+     - 32a9b93 with the port-buffer move of 19c1309
+     - detailed placement, setup repair
+     - -0.3
+     - -0.3
+     - -5.7
+     - -
+     - -
+     - 16,740 (spine)
+     - -
+     - `grant-loop.rst`_
+   * - p4-place
+     - cnm_port
+     - 32a9b93
+     - detailed placement, setup repair
+     - +0.4
+     - 0.0
+     - -9.0
+     - -
+     - -
+     - 51,403
+     - -
+     - `partition-placement.rst`_
+
+.. _first-synthesis.rst: first-synthesis.rst
+.. _partition-placement.rst: partition-placement.rst
+.. _grant-loop.rst: grant-loop.rst

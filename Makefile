@@ -24,7 +24,7 @@ PORT_REPORTS   = $(WORK_HOME)/reports/asap7/cnm_port/$(FLOW_VARIANT)
 PORT_LOGS      = $(WORK_HOME)/logs/asap7/cnm_port/$(FLOW_VARIANT)
 port_orfs      = $(call orfs,$(PORT_CONFIG),SDC_FILE=$(PORT_SDC) $(1))
 
-.PHONY: partition-synth partition-floorplan partition-global-place partition-place \
+.PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-cts partition-route partition-final \
         partition-timing partition-checks partition-picture partition-clean ci-partition check-floorplan check-floorplan-fails help
 
 partition-synth:
@@ -38,6 +38,19 @@ partition-global-place:
 
 partition-place:
 	$(call port_orfs,place)
+
+partition-cts:
+	$(call port_orfs,cts)
+
+partition-route:
+	$(call port_orfs,route)
+
+partition-final:
+	$(call port_orfs,finish)
+
+# One stage again from the saved database before it, e.g. partition-do-cts
+partition-do-%:
+	$(call port_orfs,do-$*)
 
 partition-timing:
 	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm_port/placed_report.tcl RUN_LOG_NAME_STEM=placed_timing)
@@ -110,6 +123,10 @@ partition-clean:
 
 # Top level, added by its own makefile
 include flow/cnm/cnm.mk
+
+# Own checks and sign-off
+include flow/sim_checks.mk
+include flow/signoff.mk
 
 # Checks of every landing
 include flow/ci.mk

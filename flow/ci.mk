@@ -28,10 +28,10 @@ ci-function: ci-model
 	$(MAKE) --no-print-directory ci-function-cnm
 
 ci-function-cnm_port:
-	$(SIGNOFF) run signoff/cnm_port.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function-cnm_port
+	$(SIGNOFF) run signoff/cnm_port.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function-cnm_port
 
 ci-function-cnm:
-	$(SIGNOFF) run signoff/cnm.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function-cnm
+	$(SIGNOFF) run signoff/cnm.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function-cnm
 
 # The partition through global placement with its checks, the floorplan check
 # on a broken copy, then the top's synthesis on the partition's views
@@ -42,7 +42,7 @@ ci-layout:
 	$(MAKE) --no-print-directory ci-early
 
 ci-top-synth:
-	$(MAKE) --no-print-directory FLOW_VARIANT=ci PORT_VIEW_SOURCE=$(CI_PORT_GP) PORT_VIEWS=$(CI_VIEWS) top-synth
+	$(MAKE) --no-print-directory FLOW_VARIANT=ci PORT_VIEW_SOURCE=$(CI_PORT_GP) PORT_VIEW_SPEF= PORT_VIEWS=$(CI_VIEWS) top-synth
 
 ci-early:
 	$(SIGNOFF) run signoff/cnm_port.toml --early $(CI_PORT_GP) --out build/signoff/ci-early-cnm_port

@@ -113,24 +113,17 @@ module cnm_port_registers #(
     wire write_access = access_r & write_r;
     wire read_access  = access_r & ~write_r;
 
-    function written;
-        input [7:0] address;
-        begin
-            written = write_access & (address_r == address);
-        end
-    endfunction
-
     // Configuration registers, one clock gate each
-    wire write_vc_high        = written(ADDR_VC_HIGH);
-    wire write_vc_low         = written(ADDR_VC_LOW);
-    wire write_group_high     = written(ADDR_GROUP_HIGH);
-    wire write_group_low      = written(ADDR_GROUP_LOW);
-    wire write_cut_config     = written(ADDR_CUT_CONFIG);
-    wire write_restore_config = written(ADDR_RESTORE_CONFIG);
-    wire write_ecc_inject     = written(ADDR_ECC_INJECT);
-    wire write_entry_addr     = written(ADDR_ENTRY_ADDR);
-    wire write_entry_data     = written(ADDR_ENTRY_DATA);
-    wire write_entry_command  = written(ADDR_ENTRY_COMMAND);
+    wire write_vc_high        = write_access & (address_r == ADDR_VC_HIGH);
+    wire write_vc_low         = write_access & (address_r == ADDR_VC_LOW);
+    wire write_group_high     = write_access & (address_r == ADDR_GROUP_HIGH);
+    wire write_group_low      = write_access & (address_r == ADDR_GROUP_LOW);
+    wire write_cut_config     = write_access & (address_r == ADDR_CUT_CONFIG);
+    wire write_restore_config = write_access & (address_r == ADDR_RESTORE_CONFIG);
+    wire write_ecc_inject     = write_access & (address_r == ADDR_ECC_INJECT);
+    wire write_entry_addr     = write_access & (address_r == ADDR_ENTRY_ADDR);
+    wire write_entry_data     = write_access & (address_r == ADDR_ENTRY_DATA);
+    wire write_entry_command  = write_access & (address_r == ADDR_ENTRY_COMMAND);
 
     reg        entry_read_pending;
     reg [27:0] entry_data;
@@ -286,7 +279,7 @@ module cnm_port_registers #(
     reg  status_vc_saturated;
     reg  status_group_saturated;
     reg  status_uncorrectable;
-    wire write_status = written(ADDR_STATUS);
+    wire write_status = write_access & (address_r == ADDR_STATUS);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -337,7 +330,7 @@ module cnm_port_registers #(
             localparam [7:0] ADDRESS = ADDR_EVENTS + e;
 
             wire [2:0] step  = increment[3*e +: 3];
-            wire       clear = written(ADDRESS);
+            wire       clear = write_access & (address_r == ADDRESS);
             wire       counter_clk;
 
             cnm_clock_gate u_gate (

@@ -1,12 +1,12 @@
 # Top level: the spine and its eight port partitions
-include = "signoff/cnm.limits.toml"
+include = ["signoff/cnm.limits.toml", "signoff/cnm_power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/cnm/base/results/asap7/cnm/base/1_2_yosys.v"
-odb = "build/cnm/base/results/asap7/cnm/base/6_final.odb"
-gds = "build/cnm/base/results/asap7/cnm/base/6_final.gds"
+synth = "build/orfs/results/asap7/cnm/base/1_2_yosys.v"
+odb = "build/orfs/results/asap7/cnm/base/6_final.odb"
+gds = "build/orfs/results/asap7/cnm/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

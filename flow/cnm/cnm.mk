@@ -6,11 +6,12 @@ TOP_RESULTS       = $(WORK_HOME)/results/asap7/cnm/$(FLOW_VARIANT)
 TOP_REPORTS       = $(WORK_HOME)/reports/asap7/cnm/$(FLOW_VARIANT)
 TOP_LOGS          = $(WORK_HOME)/logs/asap7/cnm/$(FLOW_VARIANT)
 PORT_VIEWS       ?= $(CURDIR)/build/cnm_port/views
-PORT_VIEW_SOURCE ?= $(PORT_RESULTS)/3_place.odb
+PORT_VIEW_SOURCE ?= $(PORT_RESULTS)/6_final.odb
+PORT_VIEW_SPEF   ?= $(PORT_RESULTS)/6_final.spef
 PORT_VIEW_FILES   = $(addprefix $(PORT_VIEWS)/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib)
 top_orfs          = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(PORT_VIEWS) $(1))
 
-.PHONY: partition-views top-synth top-floorplan top-place top-clean
+.PHONY: partition-views top-synth top-floorplan top-place top-cts top-route top-final top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(call port_orfs,$@)
@@ -22,7 +23,7 @@ $(PORT_VIEW_SOURCE):
 $(PORT_VIEWS)/cnm_port_%.lib: $(PORT_VIEW_SOURCE)
 	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm/partition_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  CNM_VIEW_SOURCE=$(PORT_VIEW_SOURCE) CNM_PORT_VIEWS=$(PORT_VIEWS) CNM_PORT_SDC=$(PORT_SDC))
+	  CNM_VIEW_SOURCE=$(PORT_VIEW_SOURCE) CNM_VIEW_SPEF=$(PORT_VIEW_SPEF) CNM_PORT_VIEWS=$(PORT_VIEWS) CNM_PORT_SDC=$(PORT_SDC))
 
 $(PORT_VIEWS)/cnm_port.lef: $(PORT_VIEWS)/cnm_port_slow.lib
 	test -f $@
@@ -38,6 +39,19 @@ top-floorplan: $(PORT_VIEW_FILES)
 
 top-place: $(PORT_VIEW_FILES)
 	$(call top_orfs,place)
+
+top-cts: $(PORT_VIEW_FILES)
+	$(call top_orfs,cts)
+
+top-route: $(PORT_VIEW_FILES)
+	$(call top_orfs,route)
+
+top-final: $(PORT_VIEW_FILES)
+	$(call top_orfs,finish)
+
+# One stage again from the saved database before it, e.g. top-do-cts
+top-do-%:
+	$(call top_orfs,do-$*)
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) $(WORK_HOME)/objects/asap7/cnm/$(FLOW_VARIANT)

@@ -7,9 +7,18 @@ read_db $::env(CNM_VIEW_SOURCE)
 # The view is written without input drivers, because write_timing_model would
 # count the clock driver into every arc and the top adds its own drivers.
 set ::env(TIMING_VIEW) 1
-read_sdc $::env(CNM_PORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed partition is timed on its extracted parasitics and its built tree,
+# so the port budgets in the SDC follow the tree's mean arrival.
+if { $::env(CNM_VIEW_SPEF) != "" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(CNM_PORT_SDC)
+  read_spef $::env(CNM_VIEW_SPEF)
+} else {
+  read_sdc $::env(CNM_PORT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set corner $::env(CORNERS)
 file mkdir $::env(CNM_PORT_VIEWS)

@@ -90,5 +90,29 @@ export CNM_SCAN_CHAIN_LIMIT ?= 1000
 # placed timing report below covers what we read from them.
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# The tree is built from LVT buffers with small clusters, for clock-pin slew
+# under 60 ps at the typical corner. Timing repair waits for the SRAM clocks
+# and the port budgets that follow the tree (cts_repair.tcl).
+export PRE_CTS_TCL            = $(CNM_PORT_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(CNM_PORT_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CNM_SDC_FILE           = $(SDC_FILE)
+# Levels are balanced across the clock gates, since three quarters of the
+# flops sit behind one and the rest share the port paths with them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+
+# Repair margins
+# Flat timing of the top reads hold inside a partition a few ps worse than the
+# partition alone, so hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+# ASAP7 has no antenna rules
+export SKIP_ANTENNA_REPAIR = 1
+
 # Shared hook code
 export CNM_COMMON

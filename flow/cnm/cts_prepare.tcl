@@ -1,0 +1,4 @@
+# Before the clock tree
+
+source $::env(CNM_COMMON)/clock_tree.tcl
+clock_wire_rc

@@ -1,0 +1,4 @@
+# After the clock tree: SRAM clocks, then setup and hold repair
+
+attach_sram_clocks clk
+repair_after_tree $::env(CNM_SDC_FILE)

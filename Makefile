@@ -126,6 +126,7 @@ include flow/cnm/cnm.mk
 
 # Own checks and sign-off
 include flow/sim_checks.mk
+include flow/phys_checks.mk
 include flow/signoff.mk
 
 # Checks of every landing

@@ -607,9 +607,9 @@ receive router at the east end, and the suppression table between the arbiter an
 Partition outline
 -----------------
 
-The outline is derived from the first synthesis with ``CNM_GROUP_COUNTERS`` at 48, and the floorplan script repeats
-the derivation on every netlist until the outline is frozen at RTL freeze. Utilization is the cell area over the area
-left for cells, which is the outline less the SRAMs and their halos. The script counts the cells that placement starts
+The outline is derived from the first synthesis with ``CNM_GROUP_COUNTERS`` at 48. The floorplan script repeated the
+derivation on every netlist until RTL freeze, and now holds the core fixed (see RTL freeze). Utilization is the cell
+area over the area left for cells, which is the outline less the SRAMs and their halos. The script counts the cells that placement starts
 with: the ABC buffer trees, which the flow removes before placement, are left out, and every flop is counted at the
 area of its scan twin ``SDFHx1``. OpenROAD's own report counts the SRAMs as cells and reads higher, as the last row
 shows. The figures of the CI run follow.
@@ -697,8 +697,8 @@ A 4 um margin at the die edge holds the port buffers. The top flow rounds both u
      - 13%
 
 With a partition of width W and height H, the 2:1 die fixes the spine height at about 2 (W - H) + 3.5 um, so the
-partition's aspect, not the top's cells, sets the spine. These figures come from the first synthesis. The outline and
-the die area are frozen at RTL freeze, when the die area becomes a locked goal.
+partition's aspect, not the top's cells, sets the spine. These figures come from the first synthesis, and the frozen
+RTL gives the same outline (see RTL freeze), which is the one to lock as the die's goal.
 
 Measured sizes
 --------------
@@ -801,6 +801,40 @@ The top's clock enters at the north centre, runs down the centre channel to the 
 the eight partition clock pins (at the middle of each spine edge) and to the spine's flops, balanced against the
 partitions' internal latency. Inside the partition the SRAM clock pins hang on the register tree, not on a separate
 macro tree. SLVT cells are at most 28% of each level's cells.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that adds this section. The four-state reset check and the bench called for two last
+changes before it, each in the partition. The register write strobes were built by a function that read signals
+outside its arguments, which a four-state simulator never re-evaluates, so the thresholds loaded unknown data after
+reset. A cut-table slot that an entry write killed in the same cycle as its read result arrived waited in the drop
+state for a result that had already come, and the bank lost that slot until reset. Later RTL changes need a reason
+from a report, a review or a failing test.
+
+The frozen netlist gives the partition 49,112 cells with 5,298 flops before placement, and a cell area of 6,529 um²
+with flops at scan-flop area. At the 56% utilization of the plan and its 8:7 aspect this is the same core as the first
+synthesis, 120.96 x 105.84 um (utilization 55.9%), and the flow now holds that core fixed. The outline below is the
+die outline to lock.
+
+.. list-table:: Die outline at RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - partition
+     - core with edge margins of 0.432 and 0.54 um
+     - 121.824 x 106.920 um, 13,025 um²
+   * - die
+     - 2 x 4.32 + 4 x 121.824 + 3 x 5.184 wide, 2:1
+     - 511.488 x 255.960 um, 130,920 um²
+   * - eight partitions
+     - 8 x 13,025
+     - 104,203 um²
+   * - spine
+     - (511.488 - 2 x 4.32) x 33.48
+     - 502.85 x 33.48 um, 16,835 um²
 
 Size estimate
 =============

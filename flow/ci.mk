@@ -24,6 +24,8 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-function: ci-model
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-fails
 	$(MAKE) --no-print-directory ci-function-cnm_port
 	$(MAKE) --no-print-directory ci-function-cnm
 

@@ -6,7 +6,7 @@
 # target at the end, after everything has run.
 
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS   ?= xcheck scan-shift-port scan-shift-top flat-timing vt-share floorplan-figures clock-tree clock-pin-slew
+OWN_CHECKS   ?= xcheck scan-shift-port scan-shift-top phys-checks
 POWER_TOML    = signoff/cnm_power.toml
 
 .PHONY: signoff signoff-build signoff-port signoff-top own-checks power-sources

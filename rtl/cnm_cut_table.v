@@ -219,7 +219,7 @@ module cnm_cut_table (
                     end
                     BUSY: begin
                         if (kill_here) begin
-                            next = DROP;
+                            next = result_here ? FREE : DROP;
                         end else if (result_here) begin
                             next = WRITE;
                         end

@@ -75,23 +75,11 @@ export CNM_TOP_CORE_CHAINS   = 4
 
 # Clock tree
 # The partitions' Liberty views carry their own tree's latency, which the
-# tree builder balances against the spine's flops. Timing repair waits for
-# the port budgets that follow the tree (cts_repair.tcl).
-export PRE_CTS_TCL            = $(CNM_TOP_DIR)/cts_prepare.tcl
-export POST_CTS_TCL           = $(CNM_TOP_DIR)/cts_repair.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CNM_SDC_FILE           = $(SDC_FILE)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
-
-# Repair margins, as in the partition
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT    = 100
-
-# ASAP7 has no antenna rules
-export SKIP_ANTENNA_REPAIR = 1
+# tree builder balances against the spine's flops. The tree's settings are
+# shared with the partition.
+export PRE_CTS_TCL  = $(CNM_TOP_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(CNM_TOP_DIR)/cts_repair.tcl
+include $(CNM_COMMON)/clock_tree.mk
 
 # Shared hook code and reports
 export CNM_TOP_DIR

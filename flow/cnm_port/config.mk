@@ -50,11 +50,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline comes from the synthesized netlist at the target utilization,
-# unless CNM_PORT_OUTLINE (width height in um) freezes it.
+# The core outline (width height in um) is frozen with the RTL. It is the one
+# that the frozen netlist gives at 56% utilization and an 80:70 aspect; with
+# CNM_PORT_OUTLINE empty, the floorplan derives it again from the netlist.
 export CNM_PORT_UTILIZATION = 0.56
 export CNM_PORT_ASPECT      = 80 70
-export CNM_PORT_OUTLINE    ?=
+export CNM_PORT_OUTLINE    ?= 120.960 105.840
 export CNM_PORT_WEST_PART   = 35
 export CNM_PORT_SRAM_HALO   = 5
 export PRE_FLOORPLAN_TCL    = $(CNM_PORT_DIR)/floorplan.tcl
@@ -90,29 +91,10 @@ export CNM_SCAN_CHAIN_LIMIT ?= 1000
 # placed timing report below covers what we read from them.
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree
-# The tree is built from LVT buffers with small clusters, for clock-pin slew
-# under 60 ps at the typical corner. Timing repair waits for the SRAM clocks
-# and the port budgets that follow the tree (cts_repair.tcl).
-export PRE_CTS_TCL            = $(CNM_PORT_DIR)/cts_prepare.tcl
-export POST_CTS_TCL           = $(CNM_PORT_DIR)/cts_repair.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CNM_SDC_FILE           = $(SDC_FILE)
-# Levels are balanced across the clock gates, since three quarters of the
-# flops sit behind one and the rest share the port paths with them.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
-
-# Repair margins
-# Flat timing of the top reads hold inside a partition a few ps worse than the
-# partition alone, so hold is repaired to 10 ps.
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT    = 100
-
-# ASAP7 has no antenna rules
-export SKIP_ANTENNA_REPAIR = 1
+# Clock tree hooks; the tree's settings are shared with the top
+export PRE_CTS_TCL  = $(CNM_PORT_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(CNM_PORT_DIR)/cts_repair.tcl
+include $(CNM_COMMON)/clock_tree.mk
 
 # Shared hook code
 export CNM_COMMON

@@ -123,8 +123,9 @@ proc align_leaf_latency { tolerance rounds } {
   set block [ord::get_db_block]
   set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
   set strong_master [$db findMaster BUFx12f_ASAP7_75t_L]
+  # The target stays the first mean, since every delayed leaf raises the mean
+  set mean [mean_clock_arrival clk slow]
   for { set round 1 } { $round <= $rounds } { incr round } {
-    set mean [mean_clock_arrival clk slow]
     set early 0
     set late 0
     dict for {net arrivals} [leaf_latencies] {
@@ -152,8 +153,8 @@ proc align_leaf_latency { tolerance rounds } {
         incr late
       }
     }
-    utl::info FLW 975 [format "Leaf alignment round %d: mean %.1f ps, %d early leaves delayed, %d late leaves upsized." \
-      $round $mean $early $late]
+    utl::info FLW 975 [format "Leaf alignment round %d: target %.1f ps, mean %.1f ps, %d early leaves delayed, %d late leaves upsized." \
+      $round $mean [mean_clock_arrival clk slow] $early $late]
     if { $early + $late == 0 } {
       break
     }
@@ -170,11 +171,12 @@ proc repair_after_tree { sdc_file } {
   source $sdc_file
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  align_leaf_latency 20 5
+  align_leaf_latency 10 6
   detailed_placement
   estimate_parasitics -placement
   source $sdc_file
   repair_timing_helper
+  repair_timing -hold -hold_margin $::env(CNM_TREE_HOLD_MARGIN) -verbose
   detailed_placement
   optimize_mirroring
   utl::info FLW 974 "Placement violations after repair at the tree [check_placement -verbose]."

@@ -14,6 +14,9 @@ module cnm_tb;
   // Events sampled this many edges after the first edge sampling rst_n high are the first counted
   localparam int COUNT_START = 5;
 
+  // lookup_ready rises at this edge, counted from the first edge sampling rst_n high as edge 1
+  localparam int READY_EDGE = 261;
+
   localparam int NOTIFY_BOUND = 12;
   localparam int LOOKUP_BOUND = 7;
 
@@ -306,6 +309,8 @@ module cnm_tb;
   lookup_t lookup_queue [PORTS][$];
   int lookups_accepted [PORTS];
   int lookups_answered [PORTS];
+  int watched_entry [PORTS] = '{default: -1};
+  int watched_answers [PORTS] = '{default: 0};
   int admits_seen [PORTS];
 
   // Lookup measurement window
@@ -783,6 +788,8 @@ module cnm_tb;
     end
   endfunction
 
+  longint first_ready_edge [PORTS];
+
   // Drivers read these to follow handshakes
   bit [PORTS-1:0] lookup_taken = '0;
   bit rx_taken = 1'b0;
@@ -815,6 +822,15 @@ module cnm_tb;
       reset_window_model(k);
     end
     quiet = core_reset_seen && core_quiet(k);
+
+    // First edge after the reset at which each port's lookup_ready is seen high
+    for (int p = 0; p < PORTS; p++) begin
+      if (core_in_reset) begin
+        first_ready_edge[p] = -1;
+      end else if (first_ready_edge[p] < 0 && lookup_ready[p]) begin
+        first_ready_edge[p] = k;
+      end
+    end
 
     // Nothing is accepted or sent while the core is in reset
     if (quiet) begin
@@ -869,6 +885,9 @@ module cnm_tb;
             fail($sformatf("port %0d lookup answered after %0d cycles, over the bound of %0d", p, latency, LOOKUP_BOUND));
           end
           lookups_answered[p]++;
+          if (item.entry == watched_entry[p]) begin
+            watched_answers[p]++;
+          end
           if (lookup_admit[p]) begin
             admits_seen[p]++;
           end
@@ -1375,7 +1394,12 @@ module cnm_tb;
     rst_n = 1'b1;
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
-    wait_init();
+    wait_init(1);
+
+    // Every port ends initialization together, lookup_ready rising at edge 261
+    for (int p = 0; p < PORTS; p++) begin
+      check_equal($sformatf("port %0d edge at which lookup_ready rose after reset", p), first_ready_edge[p] - core_reset_rise, READY_EDGE);
+    end
   endtask
 
   // Timestamp of a port from its register; resynchronizes the tick model
@@ -2024,8 +2048,11 @@ module cnm_tb;
     set_all_ports(GROUP_LOW, 12'h080);
     set_all_ports(CUT_CONFIG, 32'h0100_0002);
     set_all_ports(RESTORE_CONFIG, 32'h00FF_0010);
+    // The low thresholds are read in every port, since no other test reads them back there
     for (int p = 0; p < PORTS; p++) begin
       read_expect(port_address(p, p % 2 == 0 ? GROUP_HIGH : VC_HIGH), p % 2 == 0 ? 12'h0C0 : 16'h0800, "register after a broadcast write");
+      read_expect(port_address(p, VC_LOW), 16'h0600, "VC_LOW after a broadcast write");
+      read_expect(port_address(p, GROUP_LOW), 12'h080, "GROUP_LOW after a broadcast write");
     end
     read_expect(BROADCAST + GROUP_HIGH, 0, "broadcast read");
 
@@ -2096,7 +2123,7 @@ module cnm_tb;
     read_expect(TOP_RECEIVED, 0, "NOTIFY_RECEIVED after a write");
 
     // Notification fields, GROUP_COUNT, SUPPRESSED and GRANTS
-    set_interval(2000);
+    set_interval(1000);
     start = notes.size();
     push_enq(5, 6, 6, high + 3);
     wait_notes(start + 1, 400);
@@ -2110,7 +2137,7 @@ module cnm_tb;
     write_register(TOP_SENT, 0);
     read_expect(TOP_SENT, 0, "NOTIFY_SENT after a write");
     drain_counters();
-    while (cyc < notes[start].grant + 2000 + 20) @(negedge clk);
+    while (cyc < notes[start].grant + 1000 + 20) @(negedge clk);
     read_expect(TOP_SUPPRESSED, 0, "SUPPRESSED after the interval");
     read_expect(TOP_EXPIRES, 1, "EXPIRE_BROADCASTS");
   endtask
@@ -2279,10 +2306,12 @@ module cnm_tb;
     write_register(TOP_EXPIRES, 0);
     set_interval(150);
 
-    // Counts rising or falling along the counters, alternating between slices of eight, or drawn with ties
+    // Counts rising along the counters in pairs or one by one, falling, alternating between slices of
+    // eight, or drawn with ties
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < group_counters; c++) begin
         case (p)
+          0: count_of[p][c] = threshold + 11 * (c / 2);
           1, 2, 3: count_of[p][c] = threshold + 11 * c;
           4, 7: count_of[p][c] = threshold + 256 + 5 * (group_counters - 1 - c);
           6: count_of[p][c] = threshold + 400 - 4 * ((c % 8) * (group_counters / 8) + c / 8);
@@ -2294,7 +2323,9 @@ module cnm_tb;
           5: group_of[p][c] = c + 2 * group_counters < 128 ? c + 2 * group_counters : c;
           default: group_of[p][c] = c;
         endcase
-        push_enq(p, $urandom_range(7), group_of[p][c], count_of[p][c]);
+        // Flits left in a counter by the saturation tests count toward its total
+        if (count_of[p][c] < group_count[p][c]) count_of[p][c] = group_count[p][c];
+        push_enq(p, $urandom_range(7), group_of[p][c], count_of[p][c] - group_count[p][c]);
       end
     end
     wait_scripts();
@@ -2654,15 +2685,15 @@ module cnm_tb;
     read_expect(port_address(0, ECC_CORRECTED), reads, "ECC_CORRECTED after one read of each entry");
     read_expect(port_address(0, ECC_UNCORRECTABLE), 0, "ECC_UNCORRECTABLE after single errors");
 
-    // Lookups read the corrected word, and each read counts again
-    lookup_on = '0;
-    wait_cycles(20);
-    answered = lookups_answered[0];
+    // Lookups read the corrected word, and each read counts again. Lookups of full entries keep bank 0
+    // busy before and after, so that the sweep reads none of the corrected entries.
+    watched_entry[0] = 0;
+    answered = watched_answers[0];
     only_lookups(0, 0, 0, 0);
     wait_cycles(150);
-    lookup_on = '0;
+    only_lookups(0, 64, 127, 0);
     wait_cycles(20);
-    read_expect(port_address(0, ECC_CORRECTED), reads + lookups_answered[0] - answered, "ECC_CORRECTED after lookups of a corrected entry");
+    read_expect(port_address(0, ECC_CORRECTED), reads + watched_answers[0] - answered, "ECC_CORRECTED after lookups of a corrected entry");
 
     // One single error in bank 1
     only_lookups(0, 64, 127, 1);
@@ -2710,6 +2741,8 @@ module cnm_tb;
     expect_window(0, {7'd51, 2'd2}, "cut on an uncorrectable entry");
     check_equal("model window of a cut on an uncorrectable entry", entry_low[0][{7'd51, 2'd2}], 3072);
     ecc_every_port();
+    entry_write_race(10, 1, 0);
+    cut_table_capacity();
   endtask
 
   // Entry access in all ports at once: broadcast address and command, then each port's data
@@ -2739,6 +2772,7 @@ module cnm_tb;
   task automatic ecc_every_port();
     int e = {7'd60, 2'd1};
     int cut_entry = {7'd70, 2'd2};
+    int single_entry = {7'd61, 2'd3};
 
     // Lookups find the error and scrub the entry; the sweep never gets its bank
     set_all_ports(ECC_INJECT, 32'h0004_0002);
@@ -2774,9 +2808,107 @@ module cnm_tb;
                        p, cut_entry, entry_seen[p], expected));
       end
     end
-    for (int p = 1; p < PORTS; p++) begin
-      read_expect(port_address(p, ECC_CORRECTED), 0, "ECC_CORRECTED with double errors only");
+
+    // A single error in every port, corrected by an entry read. The entry is full, so no sweep reads it.
+    set_all_ports(ECC_INJECT, 32'h0000_0400);
+    write_entry_all(single_entry, 4095, 0);
+    read_entry_all(single_entry);
+    for (int p = 0; p < PORTS; p++) begin
+      check_equal($sformatf("port %0d entry read with data bit 10 flipped", p), entry_seen[p], {6'd0, 12'd4095, 14'd0});
     end
+    for (int p = 1; p < PORTS; p++) begin
+      read_expect(port_address(p, ECC_CORRECTED), 1, "ECC_CORRECTED after one corrected read and double errors");
+    end
+  endtask
+
+  // Entry write by register racing a cut on its entry. The broadcast write reaches every port in one
+  // cycle, and port p receives its cut one cycle after port p - 1, so the eight cuts meet the write at
+  // eight successive points: written before it, waiting in the table, being read, or entering after it.
+  // Each trial starts its cuts some cycles later than the one before.
+  task automatic entry_write_race(input int first_delay, input int trials, input int step);
+    int e = {7'd80, 2'd1};
+    int before_seen = 0;
+    int after_seen = 0;
+    longint stamp;
+    for (int trial = 0; trial < trials; trial++) begin
+      longint request_cycle;
+      logic [31:0] unused;
+
+      // The oldest tick of the eight ports, so that every port restores over a short age
+      stamp = tick_low(0, cyc);
+      for (int p = 1; p < PORTS; p++) begin
+        if (tick_low(p, cyc) < stamp) stamp = tick_low(p, cyc);
+      end
+      write_entry_all(e, 1000, stamp);
+      set_all_ports(ENTRY_DATA, {6'd0, 12'd3000, 14'(stamp)});
+      @(negedge reg_clk);
+      raw_request(1'b1, BROADCAST + ENTRY_COMMAND, 1);
+      request_cycle = cyc;
+      while (cyc < request_cycle + first_delay + step * trial) @(negedge clk);
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 80, 1, 0, 0));
+      raw_finish(unused);
+      while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+      wait_cycles(30);
+
+      // The written word, or the cut applied to it at the cut's arrival tick, but never the old word cut
+      read_entry_all(e);
+      for (int p = 0; p < PORTS; p++) begin
+        longint arrival = stamp + ((longint'(entry_seen[p][13:0]) - stamp) & 16383);
+        int expected = cut_window(restored(3000, arrival - stamp, cfg_step[p]), cfg_shift[p], cfg_floor[p]);
+        if (entry_seen[p][27:0] == {2'b01, 12'd3000, 14'(stamp)}) begin
+          before_seen++;
+          arrival = stamp;
+        end else if (entry_seen[p][27:14] == {2'b01, 12'(expected)} && arrival >= tick_low(p, request_cycle) && arrival <= tick_high(p, cyc)) begin
+          after_seen++;
+        end else begin
+          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after an entry write of window 3000 met a cut, expected the written word or window %0d at the cut's arrival (trial %0d)",
+                         p, e, entry_seen[p], expected, trial));
+        end
+        keep_old_entry(p, e, cyc);
+        entry_marked[p][e] = 1'b1;
+        entry_low[p][e] = entry_seen[p][25:14];
+        entry_high[p][e] = entry_seen[p][25:14];
+        entry_time_low[p][e] = arrival;
+        entry_time_high[p][e] = arrival;
+      end
+    end
+    if (before_seen == 0 || after_seen == 0) begin
+      fail($sformatf("entry write race: %0d cuts before the write and %0d after it, so the cuts did not meet the write", before_seen, after_seen));
+    end
+  endtask
+
+  // Eight cuts waiting for their reads, which a bank's table holds without forcing a read. A slot
+  // that an entry write kills in the cycle its read returns must come free for this.
+  task automatic cut_table_capacity();
+    logic [31:0] value;
+
+    // Eight marked entries of bank 1 in every port, from cuts that need no read
+    for (int g = 0; g < 8; g++) begin
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 81 + g, 1, 0, 0));
+    end
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(40);
+    set_all_ports(FORCED_READS, 0);
+
+    // Lookups of other entries keep bank 1 busy, so eight more cuts wait in its table for their reads
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 100, 127, 1);
+    wait_cycles(10);
+    for (int g = 0; g < 8; g++) begin
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 81 + g, 1, 0, 0));
+    end
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      port_read(p, FORCED_READS, value);
+      if (value != 0) fail($sformatf("port %0d forced %0d reads with eight cuts waiting in the cut table of bank 1, which holds eight", p, value));
+    end
+
+    // Lookups of the eight entries then serve the reads
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 81, 88, 1);
+    wait_cycles(100);
+    lookup_on = '0;
+    wait_cycles(20);
+    for (int g = 81; g < 89; g += 7) expect_window(6, {g[6:0], 2'd1}, "cut served by a lookup's read");
   endtask
 
   // Two groups expiring in one cycle
@@ -2791,24 +2923,24 @@ module cnm_tb;
     int high = cfg_group_high[0];
     lookups_everywhere(-1);
 
-    // Group A with interval 1500, group B with interval 700, granted so that both expire together
+    // Group A with interval 800, group B with interval 400, granted so that both expire together
     for (int attempt = 0; attempt < 3 && !aligned; attempt++) begin
       group_a = 30 + 2 * attempt;
       group_b = 31 + 2 * attempt;
-      set_interval(1500);
+      set_interval(800);
       start = notes.size();
       push_enq(0, 1, group_a, high);
       wait_notes(start + 1, 200);
       grant_a = notes[start].grant;
-      set_interval(700);
+      set_interval(400);
       push_enq(1, 2, group_b, high - 2);
-      push_enq_at(1, 2, group_b, 2, grant_a + 800 - 3);
-      wait_notes(start + 2, 1200);
+      push_enq_at(1, 2, group_b, 2, grant_a + 400 - 3);
+      wait_notes(start + 2, 800);
       grant_b = notes[start + 1].grant;
-      aligned = grant_b + 700 == grant_a + 1500;
+      aligned = grant_b + 400 == grant_a + 800;
       if (!aligned) begin
-        $display("bench: expiries %0d cycles apart, trying again", grant_b + 700 - grant_a - 1500);
-        wait_cycles(1600);
+        $display("bench: expiries %0d cycles apart, trying again", grant_b + 400 - grant_a - 800);
+        wait_cycles(900);
         drain_counters();
       end
     end
@@ -2816,13 +2948,13 @@ module cnm_tb;
       fail("could not grant two groups with the same expiry");
     end else begin
       start = notes.size();
-      while (cyc < grant_a + 1500 + 40) @(negedge clk);
+      while (cyc < grant_a + 800 + 40) @(negedge clk);
       if (notes.size() != start + 2) begin
         fail($sformatf("two groups expiring in one cycle: %0d notifications after the expiry, expected 2", notes.size() - start));
       end else begin
         for (int i = 0; i < 2; i++) begin
-          if (notes[start + i].grant < grant_a + 1500 || notes[start + i].grant > grant_a + 1500 + 12) begin
-            fail($sformatf("group %0d renotified at grant %0d, expiry at %0d", notes[start + i].group, notes[start + i].grant, grant_a + 1500));
+          if (notes[start + i].grant < grant_a + 800 || notes[start + i].grant > grant_a + 800 + 12) begin
+            fail($sformatf("group %0d renotified at grant %0d, expiry at %0d", notes[start + i].group, notes[start + i].grant, grant_a + 800));
           end
         end
         if (!((notes[start].group == group_a && notes[start + 1].group == group_b) ||
@@ -2851,24 +2983,24 @@ module cnm_tb;
       while (cyc < group_expiry[g] + 20) @(negedge clk);
     end
     for (int attempt = 0; attempt < 3 && !aligned; attempt++) begin
-      set_interval(1500);
+      set_interval(800);
       start = notes.size();
       push_enq(0, 1, 42, high);
       wait_notes(start + 1, 200);
       grant_a = notes[start].grant;
-      set_interval(1300);
+      set_interval(500);
       push_enq(2, 3, 20, high);
       wait_notes(start + 2, 300);
       grant_c = notes[start + 1].grant;
-      set_interval(700);
+      set_interval(400);
       push_enq(1, 2, 90, high - 2);
-      push_enq_at(1, 2, 90, 2, grant_a + 800 - 3);
-      wait_notes(start + 3, 1200);
+      push_enq_at(1, 2, 90, 2, grant_a + 400 - 3);
+      wait_notes(start + 3, 800);
       grant_b = notes[start + 2].grant;
-      aligned = grant_b + 700 == grant_a + 1500 && grant_c + 1300 < grant_a + 1500 - 4;
+      aligned = grant_b + 400 == grant_a + 800 && grant_c + 500 < grant_a + 800 - 4;
       if (!aligned) begin
-        $display("bench: expiries of groups 42 and 90 %0d cycles apart, trying again", grant_b + 700 - grant_a - 1500);
-        wait_cycles(1600);
+        $display("bench: expiries of groups 42 and 90 %0d cycles apart, trying again", grant_b + 400 - grant_a - 800);
+        wait_cycles(900);
         drain_counters();
       end
     end
@@ -2876,7 +3008,7 @@ module cnm_tb;
       fail("could not grant groups 42 and 90 with the same expiry");
     end else begin
       start = notes.size();
-      while (cyc < grant_a + 1500 + 40) @(negedge clk);
+      while (cyc < grant_a + 800 + 40) @(negedge clk);
       if (notes.size() != start + 3 || notes[start].group != 20 || notes[start + 1].group != 42 || notes[start + 2].group != 90) begin
         fail($sformatf("after groups 20, then 42 and 90 together, expired, %0d notifications were sent, expected groups 20, 42, 90 in that order",
                        notes.size() - start));
@@ -2892,8 +3024,15 @@ module cnm_tb;
     longint marks_until;
     int bank1_marks [PORTS];
     int quarters;
+    longint wrap_end;
     set_all_ports(RESTORE_CONFIG, {16'd0, 8'd0, 8'd1});
     set_port_register(3, CUT_CONFIG, {4'd0, 12'd0, 12'd0, 4'd1});
+
+    // Port 0 fills VC 5 to full scale during the long waits. The flits are spread over 48 groups, which
+    // never share a counter, so that no group counter saturates or congests.
+    set_port_register(0, GROUP_HIGH, 4095);
+    set_port_register(0, GROUP_LOW, 4095);
+    for (int g = 0; g < 48; g++) push_enq(0, 5, g, 1370);
     for (int p = 0; p < PORTS; p++) sync_tick(p);
     marks_from = cyc;
     for (int i = 0; i < 4; i++) begin
@@ -2934,7 +3073,21 @@ module cnm_tb;
     only_lookups(3, 40, 40, 0);
     wait_cycles(100);
     only_lookups(3, 41, 127, 0);
-    wait_cycles(13400);
+    wrap_end = cyc + 13400;
+
+    // VC counter clamped at full scale, counted, and counting down from 65535
+    wait_scripts();
+    read_expect(port_address(0, VC_COUNT_BASE + 5), 32'h1_FFFF, "VC counter saturated at full scale");
+    read_expect(port_address(0, PORT_STATUS), 32'h3, "STATUS after a VC counter saturated at full scale");
+    write_register(port_address(0, ENTRY_ADDR), 32'h0000_000E);
+    read_expect(port_address(0, PORT_STATUS), 32'h3, "STATUS after a write of ones to another register");
+    read_expect(port_address(0, COUNTER_ERRORS), counter_errors[0], "COUNTER_ERRORS after a VC counter saturated at full scale");
+    push_deq(0, 5, 7, 15);
+    wait_scripts();
+    read_expect(port_address(0, VC_COUNT_BASE + 5), 32'h1_0000 | (65535 - 15), "VC counter after a dequeue from full scale");
+    write_register(port_address(0, PORT_STATUS), 32'h2);
+    read_expect(port_address(0, PORT_STATUS), 32'h1, "STATUS after clearing bit 1");
+    while (cyc < wrap_end) @(negedge clk);
     only_lookups(3, 40, 40, 0);
     wait_cycles(300);
     lookup_on = '0;
@@ -3171,7 +3324,9 @@ module cnm_tb;
     endcase
     fork
       begin
-        repeat (limit) @(posedge clk);
+        // A delay rather than a count of edges, so that the watchdog costs nothing per cycle
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        #(real'(limit) * clk_period_ns);
         fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
         finish_run();
       end

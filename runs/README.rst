@@ -118,6 +118,81 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - `partition-placement.rst`_
 
+   * - p5-cts
+     - cnm_port
+     - before b794151
+     - clock tree, repair
+     - -34.9
+     - -
+     - +4.6
+     - -
+     - -
+     - -
+     - -
+     - `partition-clock-tree.rst`_
+   * - p7-cts
+     - cnm_port
+     - before b794151
+     - clock tree, leaf alignment, repair
+     - -31.4
+     - -
+     - +6.5
+     - -
+     - -
+     - -
+     - -
+     - `partition-clock-tree.rst`_
+   * - p8-cts
+     - cnm_port
+     - b794151
+     - synthesis to clock tree, repair
+     - -33.7
+     - -
+     - -12.7
+     - -
+     - -
+     - -
+     - -
+     - `partition-clock-tree.rst`_
+   * - p10-cts
+     - cnm_port
+     - c31a58c RTL, fixed alignment target
+     - clock tree, repair
+     - -21.3
+     - -
+     - +4.3
+     - -
+     - -
+     - -
+     - -
+     - `partition-clock-tree.rst`_
+   * - p12-cts
+     - cnm_port
+     - c31a58c
+     - synthesis to clock tree, repair
+     - -21.6
+     - -
+     - +16.4
+     - -
+     - -
+     - 49,112 before placement
+     - -
+     - `partition-clock-tree.rst`_
+   * - p12-route
+     - cnm_port
+     - c31a58c
+     - global route; detailed route not ended
+     - -
+     - -
+     - -
+     - 0
+     - 7,058 after two passes
+     - -
+     - -
+     - `partition-routing.rst`_
+
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
 .. _grant-loop.rst: grant-loop.rst
+.. _partition-clock-tree.rst: partition-clock-tree.rst
+.. _partition-routing.rst: partition-routing.rst

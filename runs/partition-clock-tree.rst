@@ -57,3 +57,37 @@ p9-cts: a moving target
 With the tolerance at 10 ps, each round measured the mean again, and every delayed leaf raised it: the target went
 from 293.9 to 315.1 ps over six rounds, with more leaves early each round (160, 96, 43, 51, 132, 115). The run was
 stopped. The target is now the mean before the first round.
+
+p10-cts: fixed target
+=====================
+
+On the netlist with both RTL fixes, the alignment converged in four rounds (160, 37, 1 and 0 early leaves; 203, 31,
+14 and 0 late leaves upsized) and left the mean at 302 ps against its 294 ps target. Setup after repair was -21.3 ps
+and hold +4.3 ps. The setup misses are all in the grant loop: ``req_grant`` reaches about 100 request and notified
+flops through a buffer tree of about 90 ps before 40 ps of logic, and the partition's budget leaves it 20% of the
+period. The request register's own launch to ``req_info`` now has +13 ps.
+
+Global routing of p10 (stopped) read hold at -34.6 ps where the tree's placement estimate had read +4.3 ps, and its
+own hold repair legalized and rerouted after every buffer: ten buffers took four minutes, with 178 endpoints to go.
+
+p11-cts: hold margin of 45 ps (stopped)
+=======================================
+
+A second hold repair to 45 ps after the tree, on placement parasitics, was to leave room for the difference. It had
+grown the cell area by 11.9% (766 buffers and still adding, hold stuck at +17.4 ps) when it was stopped.
+
+p12-cts: hold margin of 25 ps, no repair at global routing
+==========================================================
+
+The second hold repair now aims at 25 ps, and global routing repairs nothing (``SKIP_INCREMENTAL_REPAIR``). The repair
+at 10 ps inserted 2,758 hold buffers; the one at 25 ps found 4,715 endpoints under it and inserted 4 before it stopped
+(RSZ-0064), since the rest would cost setup. The stage ended at -21.6 ps setup and +16.4 ps hold::
+
+    [INFO RSZ-0032] Inserted 2758 hold buffers.
+    [INFO RSZ-0046] Found 4715 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    worst slack max -21.6
+    worst slack min 16.4
+
+This is the database that global and detailed routing start from (p12-route).

@@ -186,7 +186,7 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - 0
-     - 7,058 after two passes
+     - 13 after eight passes
      - -
      - -
      - `partition-routing.rst`_

@@ -25,6 +25,18 @@ the second pass left 7,058::
     Short                0   2558     80    630     13    315     21     56
     eolKeepOut           0  11436      0   1293      0    759      0     36
 
+The passes after that left 6,176, 386, 41, 21, 13 and 13 violations. The last passes took 15 minutes each, with the
+same 13 left (six shorts, three end-of-line keep-outs and one end-of-line rule on M2, one spacing each on M2 and M3,
+one short on M4)::
+
+    Viol/Layer          M2     M3     M4
+    EOL                  1      0      0
+    Metal Spacing        1      1      0
+    Short                6      0      1
+    eolKeepOut           3      0      0
+
+The run had not ended when this was written, so no routed database or GDS of the partition exists yet.
+
 g2-route: lower layers held back (stopped)
 ==========================================
 

@@ -64,8 +64,9 @@ Closed:
 
 Open:
 - Partition: setup misses by 21.6 ps after the clock tree, all in the grant loop, where `req_grant` fans out to about
-  100 flops. Detailed routing of the clock-tree database was started and had not ended when this was written
-  (`runs/partition-routing.rst`); no partition GDS, views from a routed partition or partition sign-off run exist yet.
+  100 flops. Detailed routing of the clock-tree database was down to 13 violations after eight passes and had not ended
+  when this was written (`runs/partition-routing.rst`); no partition GDS, views from a routed partition or partition
+  sign-off run exist yet.
 - Top: its floorplan, placement and tree stages ran only on older partition views; routing, GDS and sign-off are not
   run. The top's grant loop has no margin at 820 MHz and would miss by about 40 ps at 850 MHz (`runs/grant-loop.rst`).
 - No full `signoff run` of either level, so no `signoff/pending` list and no `runs/signoff.csv` yet.

@@ -24,7 +24,7 @@ PORT_REPORTS   = $(WORK_HOME)/reports/asap7/cnm_port/$(FLOW_VARIANT)
 PORT_LOGS      = $(WORK_HOME)/logs/asap7/cnm_port/$(FLOW_VARIANT)
 port_orfs      = $(call orfs,$(PORT_CONFIG),SDC_FILE=$(PORT_SDC) $(1))
 
-.PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-cts partition-route partition-final \
+.PHONY: eco-wire-check-fails partition-eco partition-eco-run partition-synth partition-floorplan partition-global-place partition-place partition-cts partition-route partition-final \
         partition-timing partition-checks partition-picture partition-clean ci-partition check-floorplan check-floorplan-fails help
 
 partition-synth:
@@ -51,6 +51,49 @@ partition-final:
 # One stage again from the saved database before it, e.g. partition-do-cts
 partition-do-%:
 	$(call port_orfs,do-$*)
+
+# Timing ECO on the routed partition, as a flow variant of its own: setup and
+# hold repair on extracted parasitics, incremental routing, then the stock
+# final report and GDS.
+ECO_VARIANT      ?= eco
+PORT_ECO_SOURCE  ?= $(WORK_HOME)/results/asap7/cnm_port/base/6_final.odb
+PORT_FINAL        = $(WORK_HOME)/results/asap7/cnm_port/$(ECO_VARIANT)
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 8
+ECO_CLOCK_SLEW   ?= 45
+ECO_MODE         ?= in_place
+ECO_ARGS = CNM_ECO_MODE=$(ECO_MODE) CNM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CNM_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  CNM_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) CNM_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L $(ECO_EXTRA)
+
+partition-eco: $(PORT_FINAL)/6_final.gds
+
+$(PORT_FINAL)/6_final.gds: $(PORT_ECO_SOURCE) flow/common/eco.tcl
+	mkdir -p $(PORT_FINAL)
+	cp $(PORT_ECO_SOURCE:.odb=.sdc) $(PORT_FINAL)/6_final.sdc
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) partition-eco-run
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) partition-do-6_report partition-do-gds
+
+$(PORT_ECO_SOURCE):
+	$(MAKE) --no-print-directory FLOW_VARIANT=base partition-final
+
+partition-eco-run:
+	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  CNM_ECO_SOURCE=$(PORT_ECO_SOURCE) CNM_ECO_RESULTS=$(PORT_RESULTS) $(ECO_ARGS))
+
+# The ECO's wire check must fail on a copy of the ECO database with one net's
+# wire taken away
+eco-wire-check-fails:
+	printf '%s\n' \
+	  'source $(CURDIR)/flow/common/eco_checks.tcl' \
+	  'read_db $(PORT_FINAL)/6_final.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set before [wire_signature $$block]' \
+	  'foreach net [$$block getNets] { if { [$$net getWire] != "NULL" && ![$$net isSpecial] } { odb::dbWire_destroy [$$net getWire]; break } }' \
+	  'check_wires_unchanged $$block $$before' \
+	  > $(PORT_FINAL)/wire_check_bad.tcl
+	! $(OPENROAD) -no_init -no_splash -exit $(PORT_FINAL)/wire_check_bad.tcl > $(PORT_FINAL)/wire_check_bad.log 2>&1
+	grep -q 'FLW-0992' $(PORT_FINAL)/wire_check_bad.log
+	@echo "the ECO wire check failed on the database with one wire taken away, as it must"
 
 partition-timing:
 	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm_port/placed_report.tcl RUN_LOG_NAME_STEM=placed_timing)

@@ -97,6 +97,10 @@ if {$mode eq "flow"} {
     set_multicycle_path -setup 8 -from [get_ports scan_en]
     # The hold check of scan_en stays at the launch edge
     set_multicycle_path -hold 7 -from [get_ports scan_en]
+    # Its paths into the register port's clock gates would otherwise fall under the one-period bound of the
+    # core-to-register crossing below, which takes precedence over a multicycle path: they get the same eight
+    # core periods.
+    set_max_delay -from [get_ports scan_en] -to [get_clocks reg_clk] [expr {8 * $core_period}]
 }
 
 # Asynchronous resets

@@ -1,8 +1,8 @@
 # Physical checks of our own on the final layouts, included by the project Makefile
 
 PHYS_BUILD    ?= $(CURDIR)/build/phys-checks
-PHYS_PORT_DIR ?= $(WORK_HOME)/results/asap7/cnm_port/$(FLOW_VARIANT)
-PHYS_TOP_DIR  ?= $(WORK_HOME)/results/asap7/cnm/$(FLOW_VARIANT)
+PHYS_PORT_DIR ?= $(PORT_FINAL)
+PHYS_TOP_DIR  ?= $(TOP_FINAL)
 PHYS_PORT_ODB ?= $(PHYS_PORT_DIR)/6_final.odb
 PHYS_TOP_ODB  ?= $(PHYS_TOP_DIR)/6_final.odb
 PHYS_PORT_V   ?= $(PHYS_PORT_DIR)/6_final.v

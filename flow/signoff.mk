@@ -22,8 +22,10 @@ signoff:
 
 signoff-build:
 	$(MAKE) --no-print-directory partition-final
+	$(MAKE) --no-print-directory partition-eco
 	$(MAKE) --no-print-directory partition-views
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory power-sources
 
 signoff-port:
@@ -35,6 +37,6 @@ signoff-top:
 # Feed points of the top grid, from its routed database
 power-sources:
 	printf '%s\n' 'source $(CURDIR)/scripts/power_sources.tcl' | \
-	  CNM_POWER_ODB=$(TOP_RESULTS)/6_final.odb CNM_POWER_TOML=$(POWER_TOML) $(OPENROAD) -no_init -no_splash -exit
+	  CNM_POWER_ODB=$(TOP_FINAL)/6_final.odb CNM_POWER_TOML=$(POWER_TOML) $(OPENROAD) -no_init -no_splash -exit
 
 own-checks: $(OWN_CHECKS)

@@ -25,10 +25,10 @@ xcheck-fails:
 	@echo "xcheck failed on the RTL without the reset of lookup_resp_valid, as it must"
 
 # Scan shift simulation of the final netlists
-SCAN_PORT_NETLIST ?= $(WORK_HOME)/results/asap7/cnm_port/$(FLOW_VARIANT)/6_final.v
+SCAN_PORT_NETLIST ?= $(PORT_FINAL)/6_final.v
 SCAN_PORT_CHAINS  ?= $(WORK_HOME)/reports/asap7/cnm_port/$(FLOW_VARIANT)/scan_chains.txt
-SCAN_PORT_ODB     ?= $(WORK_HOME)/results/asap7/cnm_port/$(FLOW_VARIANT)/6_final.odb
-SCAN_TOP_NETLIST  ?= $(WORK_HOME)/results/asap7/cnm/$(FLOW_VARIANT)/6_final.v
+SCAN_PORT_ODB     ?= $(PORT_FINAL)/6_final.odb
+SCAN_TOP_NETLIST  ?= $(TOP_FINAL)/6_final.v
 SCAN_TOP_CHAINS   ?= $(WORK_HOME)/reports/asap7/cnm/$(FLOW_VARIANT)/scan_chains.txt
 
 scan-shift-port:

@@ -35,7 +35,10 @@ one short on M4)::
     Short                6      0      1
     eolKeepOut           3      0      0
 
-The run had not ended when this was written, so no routed database or GDS of the partition exists yet.
+The ninth pass (the router's stubborn-tiles pass) cleared them: the routed database has no violations. Detailed
+routing took 3 hours 21 minutes on 8 threads, with a peak of 19.5 GB; the passes took 37, 50, 47, 28, 8, 4, 3, 2 and
+22 minutes. Fill, the final report and GDS followed (p12-final); its sign-off and the ECO on it are in
+`partition-eco.rst`_.
 
 g2-route: lower layers held back (stopped)
 ==========================================

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/orfs/results/asap7/cnm/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/cnm/base/6_final.odb"
-gds = "build/orfs/results/asap7/cnm/base/6_final.gds"
+odb = "build/orfs/results/asap7/cnm/eco/6_final.odb"
+gds = "build/orfs/results/asap7/cnm/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -14,7 +14,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "cnm_port"
 lef = "build/cnm_port/views/cnm_port.lef"
-gds = "build/orfs/results/asap7/cnm_port/base/6_final.gds"
+gds = "build/orfs/results/asap7/cnm_port/eco/6_final.gds"
 lib = { slow = "build/cnm_port/views/cnm_port_slow.lib", fast = "build/cnm_port/views/cnm_port_fast.lib", typical = "build/cnm_port/views/cnm_port_typical.lib" }
 
 [[mode]]

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/orfs/results/asap7/cnm_port/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/cnm_port/base/6_final.odb"
-gds = "build/orfs/results/asap7/cnm_port/base/6_final.gds"
+odb = "build/orfs/results/asap7/cnm_port/eco/6_final.odb"
+gds = "build/orfs/results/asap7/cnm_port/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -6,15 +6,15 @@ TOP_RESULTS       = $(WORK_HOME)/results/asap7/cnm/$(FLOW_VARIANT)
 TOP_REPORTS       = $(WORK_HOME)/reports/asap7/cnm/$(FLOW_VARIANT)
 TOP_LOGS          = $(WORK_HOME)/logs/asap7/cnm/$(FLOW_VARIANT)
 PORT_VIEWS       ?= $(CURDIR)/build/cnm_port/views
-PORT_VIEW_SOURCE ?= $(PORT_RESULTS)/6_final.odb
-PORT_VIEW_SPEF   ?= $(PORT_RESULTS)/6_final.spef
+PORT_VIEW_SOURCE ?= $(PORT_FINAL)/6_final.odb
+PORT_VIEW_SPEF   ?= $(PORT_FINAL)/6_final.spef
 PORT_VIEW_FILES   = $(addprefix $(PORT_VIEWS)/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib)
 top_orfs          = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(PORT_VIEWS) $(1))
 
-.PHONY: partition-views top-synth top-floorplan top-place top-cts top-route top-final top-clean
+.PHONY: top-eco top-eco-run partition-views top-synth top-floorplan top-place top-cts top-route top-final top-clean
 
 $(PORT_VIEW_SOURCE):
-	$(call port_orfs,$@)
+	$(MAKE) --no-print-directory partition-eco
 
 # Partition views
 # Each corner is written in a session of its own, since with several corners
@@ -48,6 +48,25 @@ top-route: $(PORT_VIEW_FILES)
 
 top-final: $(PORT_VIEW_FILES)
 	$(call top_orfs,finish)
+
+# Timing ECO on the routed top, as for the partition (flow/common/eco.tcl)
+TOP_ECO_SOURCE ?= $(WORK_HOME)/results/asap7/cnm/base/6_final.odb
+TOP_FINAL       = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
+
+top-eco: $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO_SOURCE) flow/common/eco.tcl $(PORT_VIEW_FILES)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_ECO_SOURCE:.odb=.sdc) $(TOP_FINAL)/6_final.sdc
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) top-eco-run
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) top-do-6_report top-do-gds
+
+$(TOP_ECO_SOURCE):
+	$(MAKE) --no-print-directory FLOW_VARIANT=base top-final
+
+top-eco-run:
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  CNM_ECO_SOURCE=$(TOP_ECO_SOURCE) CNM_ECO_RESULTS=$(TOP_RESULTS) $(ECO_ARGS))
 
 # One stage again from the saved database before it, e.g. top-do-cts
 top-do-%:

@@ -181,18 +181,55 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
    * - p12-route
      - cnm_port
      - c31a58c
-     - global route; detailed route not ended
+     - global and detailed route
      - -
      - -
      - -
      - 0
-     - 13 after eight passes
+     - 0 after nine passes (3 h 21 min)
      - -
      - -
      - `partition-routing.rst`_
+   * - p12-final
+     - cnm_port
+     - c31a58c
+     - fill, GDS, full sign-off; extracted, propagated clocks
+     - -175.0
+     - -4,691
+     - -1.7
+     - 0
+     - drc passes
+     - 60,598
+     - 7,538
+     - `partition-eco.rst`_
+   * - e1-reroute
+     - cnm_port
+     - 3db67a2 before its last edits
+     - ECO with new cells; detailed route stopped
+     - -31.9 (estimate)
+     - -263 (estimate)
+     - +15.2 (estimate)
+     - -
+     - 922,938 at 30% of the first pass
+     - -
+     - -
+     - `partition-eco.rst`_
+   * - e2-in-place
+     - cnm_port
+     - 3db67a2
+     - threshold-voltage ECO, GDS, full sign-off; extracted, propagated clocks
+     - -43.3
+     - -744
+     - passes
+     - 0
+     - drc passes
+     - 60,598
+     - 7,538
+     - `partition-eco.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
 .. _grant-loop.rst: grant-loop.rst
 .. _partition-clock-tree.rst: partition-clock-tree.rst
 .. _partition-routing.rst: partition-routing.rst
+.. _partition-eco.rst: partition-eco.rst

@@ -48,3 +48,5 @@ move long wires off M2. Global routing then read M2 at 74% of a smaller capacity
 demand) and M5 at 28%, without overflow, and the first detailed pass had about 30% fewer violations at the same
 point (4,452 against 6,044 at 30%, 8,383 against 12,109 at 60%). It was stopped at 60% of its first pass to give
 p12-route the machine, so whether it ends sooner is not known, and the adjustments are not in the flow.
+
+.. _partition-eco.rst: partition-eco.rst

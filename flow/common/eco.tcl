@@ -1,8 +1,8 @@
 # Timing ECO on a routed database, shared by both levels
 #
-# Reads the routed database (CNM_ECO_SOURCE), extracts it as the final report
-# does, and times it at the slow and fast corners on those parasitics with the
-# sign-off derates. Writes CNM_ECO_RESULTS/6_1_fill.odb for the stock final
+# Reads the routed database (CNM_ECO_SOURCE) with the final report's
+# extraction of it, and times it at the slow and fast corners on those
+# parasitics with the sign-off derates. Writes CNM_ECO_RESULTS/6_1_fill.odb for the stock final
 # report and GDS steps. Two modes (CNM_ECO_MODE):
 #
 # in_place  Threshold-voltage swaps only, between flavours of one cell whose
@@ -37,20 +37,13 @@ file mkdir $results
 # Extracted parasitics for every corner. The routed database comes with the
 # final report's extraction (its .spef), which is read as it is: extracting in
 # this session rewrites the nets' wires in the database, and a database
-# written after it had lost most of its routing in the DEF and GDS. Only the
-# reroute mode extracts, after its routing, to report.
+# written after it had lost most of its routing in the DEF and GDS.
 proc read_eco_parasitics { spef } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 
-proc eco_parasitics { spef } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_eco_parasitics $spef
-}
 
 proc eco_report { title } {
   set setup [sta::worst_slack -max -corner slow]
@@ -339,6 +332,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 982 "Legalized around $locked unchanged cells; placement violations [check_placement -verbose]."
+# New cells get their supply pins, which the router would otherwise take for
+# unconnected shapes on the rails
+global_connect
 
 # Nets whose pins were added, removed, resized or moved lose their wires
 set after [net_signatures $block]
@@ -365,9 +361,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 984 "Placement violations after fill [check_placement -verbose]."
 
-eco_parasitics $results/eco_after.spef
-eco_report "After ECO routing"
-report_clock_sink_slew
-
+# The final report extracts the result: an extraction here would rewrite the
+# wires of the database written below.
 write_db $results/6_1_fill.odb
 file copy -force [file rootname $::env(CNM_ECO_SOURCE)].sdc $results/6_1_fill.sdc

@@ -226,6 +226,42 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - 60,598
      - 7,538
      - `partition-eco.rst`_
+   * - t5-place
+     - cnm
+     - 6451ffb (flow and RTL of c31a58c), views of p12-final
+     - synthesis to detailed placement, repair
+     - +1.2
+     - 0.0
+     - -5.7
+     - -
+     - -
+     - -
+     - -
+     - `top-routing.rst`_
+   * - t5-cts
+     - cnm
+     - 6451ffb with the scan_en bound of 3db67a2
+     - clock tree, repair; placement parasitics, propagated clocks
+     - -31.5
+     - -
+     - +23.1
+     - -
+     - -
+     - -
+     - -
+     - `top-routing.rst`_
+   * - t5-route
+     - cnm
+     - as t5-cts
+     - global route; detailed route not converged
+     - -
+     - -
+     - -
+     - 0
+     - 219 after eight passes, all against supply shapes
+     - -
+     - -
+     - `top-routing.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
@@ -233,3 +269,4 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
 .. _partition-clock-tree.rst: partition-clock-tree.rst
 .. _partition-routing.rst: partition-routing.rst
 .. _partition-eco.rst: partition-eco.rst
+.. _top-routing.rst: top-routing.rst

@@ -1,0 +1,73 @@
+=====================================
+Top on the routed partition's views
+=====================================
+
+Run t5 builds the top from synthesis on the views of the routed partition p12-final (LEF and one Liberty view per
+corner, each written in a session of its own from the partition's database and SPEF, without input drivers). It
+started at commit 6451ffb, whose flow and RTL equal c31a58c; the top SDC's bound on ``scan_en`` (commit 3db67a2)
+came in at the clock tree stage.
+
+t5-place
+========
+
+Setup at SS after placement, ideal clocks, placement parasitics::
+
+    setup slow wns_ps 1.2 tns_ps 0.0
+    setup fast wns_ps 178.8
+    hold fast wns_ps -5.7
+
+The worst path is the grant loop, from ``u_port7/req_info[1]`` through the arbiter to ``u_port4/req_grant``, at
++1.2 ps. The views carry the partition's tree: clock to ``req_info`` reads 388 ps at SS in the view, and the clock
+pin's tree delay groups (229 ps early, 325 ps late) stand with it.
+
+t5-cts
+======
+
+The first tree stage held its setup repair on one path for 20 minutes at -171 ps: ``scan_en`` into the clock gates
+of the register port, which is clocked by ``reg_clk``. The flow times ``scan_en`` free (for hold repair on shift
+paths), with eight core periods for its setup into the core; into the register port's gates the one-period bound on
+the core-to-register crossing took precedence over that multicycle path. Sign-off never times this path (it holds
+``scan_en`` by case analysis in both modes). The stage was stopped, the flow's SDC now gives ``scan_en`` the same eight
+core periods into ``reg_clk`` by a bound of its own, and the stage ran again from the placed database.
+
+The tree builder put the 151 partition and gate clock pins on its macro tree and 367 flops on the register tree,
+and balanced them with 187 delay buffers. Leaf alignment then aimed every leaf at 702.9 ps (the partitions' internal
+tree included) and reached a mean of 708.2 ps in three rounds. Repair against budgets that follow the tree::
+
+    setup repair: removed 27 buffers, inserted 113, resized 737 (475 to another flavour)
+    hold repair: 2,328 hold buffers at a margin of 25 ps
+    worst slack max -31.5
+    worst slack min 23.1
+
+The setup left is on the partitions' ``scan_in`` pins, timed in the flow against the core clock with ``scan_en``
+free.
+
+t5-route
+========
+
+Global routing had no overflow after its extra iterations (3 minutes 24 seconds)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              745428        185840           24.93%             0 /  0 /  0
+    M3              867413        106532           12.28%             0 /  0 /  0
+    M4              683486        166340           24.34%             0 /  0 /  0
+    M5              607820         36919            6.07%             0 /  0 /  0
+    M6             1145444        100607            8.78%             0 /  0 /  0
+    M7             2144128          4359            0.20%             0 /  0 /  0
+
+Detailed routing on 8 threads, beside the partition's ECO and sign-off runs, left 14,104 violations after its first
+pass (35 minutes), 4,079 after the second (46 minutes), mostly end-of-line keep-outs on M2 and M4 and spacing on M3,
+3,056 after the third (about 30 minutes), then 382, 234, 221 and 219 in passes of two to three minutes. The
+router's report after the fifth pass (``5_route_drc.rpt-5.rpt``) shows what is left: every one of the 221
+violations touches a supply net, in two places::
+
+    left edge, M3/V3/M4, VDD against ports   121   x = 0.44 to 0.54 um: port pins (reg_rdata, reg_addr, scan_in,
+                                                   scan_out) beside the vias of the first M5 strap (offset 0.3 um)
+    y = 144.61 um, M5/M6, VSS against nets   100   the wires of ports and spine nets where they meet a VSS shape
+                                                   on M5 at y = 144.61 um, 0.11 um below the upper row of
+                                                   partitions (which starts at 144.72 um)
+
+Both are supply shapes that the router does not move, so the passes no longer reduce them. Which shape lies along
+y = 144.61 um was not found before this was written. The run goes on to the router's last pass; the fix belongs in the
+top's grid and pin placement (the first M5 strap away from the port edge, and that VSS shape out of the wires' way),
+after which the top must be routed again. No top GDS, ECO or sign-off run exists yet.

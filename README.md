@@ -15,8 +15,17 @@ green, the registers in yellow and the two SRAMs in grey, is in `runs/cnm_port_p
 
 The design is not signed off. The RTL is frozen (commit c31a58c, see the specification's RTL freeze section), and
 the die outline that it gives is stated there for locking: die 511.488 x 255.960 um, partition 121.824 x 106.920 um,
-spine 502.85 x 33.48 um. The partition has its clock tree; its routing, GDS and sign-off, and the whole top from the
-partition's final views, are the open part of this pass.
+spine 502.85 x 33.48 um. The partition is routed to GDS with no routing violation and has a full sign-off run after a
+threshold-voltage ECO on the routed database: it passes drc, lvs, equivalence, IR drop, power, gate-level simulation,
+crossings, the bench, coverage and mutants, and fails setup in the grant loop, slew and load on a few long nets, and
+clock-pin slew at the far sinks of 15 leaf nets (`signoff/pending`, `runs/partition-eco.rst`).
+The top was built again on the routed partition's views through its clock tree (setup -31.5 ps on partition scan
+inputs that the flow times with `scan_en` free, hold +23.1 ps) and global routing with no overflow; its detailed
+routing stalls at about 220 violations, all against supply shapes at the die's left edge and along the upper row of
+partitions, so the top has no GDS, ECO or sign-off run yet (`runs/top-routing.rst`).
+
+![Partition after routing and the ECO: window engine red, occupancy tracker blue, detector green, registers yellow,
+SRAMs grey](runs/cnm_port_final.png)
 
 ## Targets and results
 
@@ -34,14 +43,22 @@ table in `runs/README.rst`, which gives that run's commit.
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI run at 169e103 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI run at 169e103 |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at 169e103 |
-| Partition cells | about 24,000 (estimate) | 49,112 before placement (5,298 flops) | p12-cts |
+| Partition cells | about 24,000 (estimate) | 49,112 before placement, 60,598 routed (5,298 flops) | p12-cts, e2-in-place |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
-| Partition setup at SS after the clock tree | WNS no worse than -61 ps | -21.6 ps (grant loop) | p12-cts |
-| Partition hold at FF after the clock tree | not negative | +16.4 ps | p12-cts |
-| Top setup at SS after placement | WNS no worse than -61 ps | -0.3 ps (grant loop -0.3 ps) | t4-place (before freeze) |
-| SLVT share, partition and top | at most 28% | 0.09% and 1.5% | p4-place, t4-place (before freeze) |
+| Partition routing | no violation | 0 after nine passes | p12-route |
+| Partition drc and lvs (sign-off) | pass | pass | e2-in-place |
+| Partition setup at SS, routed (sign-off) | not negative | -43.3 ps, 58 endpoints, all from `req_grant` (-175.0 ps before the ECO) | e2-in-place, p12-final |
+| Partition hold, routed (sign-off) | not negative | +8.4 ps (-1.7 ps before the ECO) | e2-in-place, p12-final |
+| Partition clock-pin slew at TT (sign-off) | at most 60 ps | 142 ps, 28 of 5,298 pins over | e2-in-place |
+| Partition slew and load at SS (sign-off) | 320 ps, 23.04 fF | 54 pins and 5 pins over | e2-in-place |
+| Partition IR drop (sign-off) | at most 1% | 0.37% (VDD) | e2-in-place |
+| Partition power (sign-off, bench workload) | - | 12.5 mW | e2-in-place |
+| Top setup at SS after placement | WNS no worse than -61 ps | +1.2 ps (grant loop +1.2 ps) | t5-place |
+| Top setup at SS and hold at FF after the clock tree | not negative | -31.5 ps (partition scan inputs, flow timing), +23.1 ps | t5-cts |
+| Top routing | no violation | 219 after eight passes, all against supply shapes; not ended | t5-route |
+| SLVT share, partition and top | at most 28% | 1.04% (routed) and 1.5% | e2-in-place, t4-place (before freeze) |
 | Partition utilization | 56% | 55.9% | p12-cts floorplan |
-| Core clock, A0 and B0 | 820 and 850 MHz, signed off | not yet run | |
+| Core clock, A0 and B0 | 820 and 850 MHz, signed off | not signed off at either | |
 
 ## What is closed and what is open
 
@@ -53,27 +70,42 @@ Closed:
   bench found a cut-table slot lost for good when an entry write killed it in the cycle of its read result. Both are
   fixed, and the checks that found them stay in CI.
 - A self-checking bench of ten runs that passes at both levels, with 100% line coverage and the mutant bars met at both.
-- Constraints for both levels and both modes; the partition flow through its clock tree, with the SRAM clock pins on
-  the register tree, leaf latency aligned to the tree's mean, and setup and hold repaired against port budgets that
-  follow the tree (`runs/partition-clock-tree.rst`); the top's clock tree stage written the same way.
+- Constraints for both levels and both modes; the partition flow through clock tree (SRAM clock pins on the register
+  tree, leaf latency aligned to the tree's mean, repair against port budgets that follow the tree), routing with no
+  violation, fill and GDS (`runs/partition-clock-tree.rst`, `runs/partition-routing.rst`).
+- An ECO stage on the routed database of either level (`make partition-eco`, `make top-eco`, `flow/common/eco.tcl`):
+  it times the database on the final report's extraction at SS and FF, swaps cell flavours between twins of equal
+  outline and pins (faster on failing setup paths, slower on failing hold paths where setup gets no worse), and
+  checks that no cell moved and no wire changed before the stock final report and GDS. On the partition it took setup
+  from -175.0 to -43.3 ps and hold from -1.7 to +8.4 ps at sign-off (`runs/partition-eco.rst`).
+- A full sign-off run of the partition after the ECO, recorded in `runs/signoff.csv`: 24 checks pass, drc, lvs,
+  equivalence, IR drop, power and gate-level simulation among them; the three that fail are listed in
+  `signoff/pending` with their causes.
 - The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
-  scan shift simulation of every chain (`make scan-shift-port scan-shift-top`, run on the placed netlists of both
-  levels), and flat timing of the top with eight partitions, SLVT share, floorplan figures, clock insertion and skew
-  across levels and clock-pin slew (`make phys-checks`, run on placement and clock-tree data only). `make signoff`
-  builds both levels to GDS and runs the sign-off command and all of these.
+  scan shift simulation of every chain (`make scan-shift-port scan-shift-top`; the partition's passed on its final
+  netlist, 6 chains, 63 s), the ECO's wire check (`make eco-wire-check-fails`), and flat timing of the top with eight
+  partitions, SLVT share, floorplan figures, clock insertion and skew across levels and clock-pin slew
+  (`make phys-checks`, run on placement and clock-tree data only; the SLVT share also on the final partition).
+  `make signoff` builds both levels to GDS through their ECOs and runs the sign-off command and all of these.
 
 Open:
-- Partition: setup misses by 21.6 ps after the clock tree, all in the grant loop, where `req_grant` fans out to about
-  100 flops. Detailed routing of the clock-tree database was down to 13 violations after eight passes and had not ended
-  when this was written (`runs/partition-routing.rst`); no partition GDS, views from a routed partition or partition
-  sign-off run exist yet.
-- Top: its floorplan, placement and tree stages ran only on older partition views; routing, GDS and sign-off are not
-  run. The top's grant loop has no margin at 820 MHz and would miss by about 40 ps at 850 MHz (`runs/grant-loop.rst`).
-- No full `signoff run` of either level, so no `signoff/pending` list and no `runs/signoff.csv` yet.
-- Hold at global routing reads about 39 ps worse than after the tree; the flow repairs hold only after the tree and
-  does not repair at global routing, and an ECO stage on the routed database is not written yet.
+- Partition (`signoff/pending`): setup in the grant loop, -43.3 ps on 58 endpoints from `req_grant`, which fans out to
+  about 100 request flops within the 20% of the period that the partition's budget gives it; slew (54 pins) and load
+  (5 pins) on long routed nets of small drivers; clock-pin slew at TT up to 142 ps at the far sinks of 15 leaf nets,
+  and one port register 0.09 ps over the port skew limit on one of them. All need new or larger cells, so an ECO
+  with rerouting: the ECO's reroute mode repaired them in its timing (setup -31.9 ps estimated, clock-pin slew under
+  45 ps) but its first detailed route reported 922,938 violations at 30% of the first pass and was stopped
+  (`runs/partition-eco.rst`).
+- Top: detailed routing does not converge (219 violations after eight passes, every one against a supply shape: port
+  pins beside the first M5 strap's vias at the left edge, and wires meeting a VSS shape on M5 just below the upper row
+  of partitions); the grid and pins must change and the top be routed again before its ECO and sign-off. The grant
+  loop met at placement with +1.2 ps and in the tree stage's repair; it has no margin for 850 MHz.
+- No sign-off run of the top, and no top row in `runs/signoff.csv`.
+- Hold at global routing reads about 39 ps worse than after the tree; the flow repairs hold only after the tree and in
+  the ECO, not at global routing.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
 - The top's units are not held at their planned places along the spine.
+- Detailed routing is the longest stage: 3 h 21 min for the partition on 8 threads.
 - CI takes 29 minutes against the 20-minute aim.
 
 ## Building and testing
@@ -83,10 +115,11 @@ copy, `signoff run --only lock,design,bench,coverage,mutants` at both levels, th
 with its checks, the floorplan check and its failure on a broken copy, the top's synthesis, and `signoff run --early`
 at both levels.
 
-`make signoff` builds everything from a clean checkout (partition to GDS, its views one corner a session, the top to
-GDS, the top's feed points), runs `signoff run` at both levels with `--record`, and then the own checks. Stages can be
-run one at a time: `make partition-place partition-cts partition-route partition-final partition-views`, the same
-with `top-`, and `partition-do-STAGE` or `top-do-STAGE` to run one ORFS stage again from its saved database.
+`make signoff` builds everything from a clean checkout (partition to GDS, its ECO, its views one corner a session,
+the top to GDS, its ECO, the top's feed points), runs `signoff run` at both levels with `--record`, and then the own
+checks. Stages can be run one at a time: `make partition-place partition-cts partition-route partition-final
+partition-eco partition-views`, the same with `top-`, and `partition-do-STAGE` or `top-do-STAGE` to run one ORFS stage
+again from its saved database. The ECO writes the flow variant `eco`, which sign-off and the own checks read.
 
 Tools: the machine's `signoff` command is the project's sign-off and only its SIGNOFF PASS signs the design off. The
 flow needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, OpenSTA, Verilator 5, Icarus

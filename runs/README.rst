@@ -258,7 +258,7 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - 0
-     - 219 after eight passes, all against supply shapes
+     - 215 after eight passes, all against supply shapes; stopped
      - -
      - -
      - `top-routing.rst`_

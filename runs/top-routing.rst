@@ -57,7 +57,7 @@ Global routing had no overflow after its extra iterations (3 minutes 24 seconds)
 
 Detailed routing on 8 threads, beside the partition's ECO and sign-off runs, left 14,104 violations after its first
 pass (35 minutes), 4,079 after the second (46 minutes), mostly end-of-line keep-outs on M2 and M4 and spacing on M3,
-3,056 after the third (about 30 minutes), then 382, 234, 221 and 219 in passes of two to three minutes. The
+3,056 after the third (about 30 minutes), then 382, 234, 221, 219 and 215 in passes of two to three minutes. The
 router's report after the fifth pass (``5_route_drc.rpt-5.rpt``) shows what is left: every one of the 221
 violations touches a supply net, in two places::
 
@@ -68,6 +68,6 @@ violations touches a supply net, in two places::
                                                    partitions (which starts at 144.72 um)
 
 Both are supply shapes that the router does not move, so the passes no longer reduce them. Which shape lies along
-y = 144.61 um was not found before this was written. The run goes on to the router's last pass; the fix belongs in the
+y = 144.61 um was not found before this was written. The run was stopped after its eighth pass; the fix belongs in the
 top's grid and pin placement (the first M5 strap away from the port edge, and that VSS shape out of the wires' way),
 after which the top must be routed again. No top GDS, ECO or sign-off run exists yet.

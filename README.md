@@ -21,7 +21,7 @@ crossings, the bench, coverage and mutants, and fails setup in the grant loop, s
 clock-pin slew at the far sinks of 15 leaf nets (`signoff/pending`, `runs/partition-eco.rst`).
 The top was built again on the routed partition's views through its clock tree (setup -31.5 ps on partition scan
 inputs that the flow times with `scan_en` free, hold +23.1 ps) and global routing with no overflow; its detailed
-routing stalls at about 220 violations, all against supply shapes at the die's left edge and along the upper row of
+routing stalled at about 220 violations and was stopped, all against supply shapes at the die's left edge and along the upper row of
 partitions, so the top has no GDS, ECO or sign-off run yet (`runs/top-routing.rst`).
 
 ![Partition after routing and the ECO: window engine red, occupancy tracker blue, detector green, registers yellow,
@@ -55,7 +55,7 @@ table in `runs/README.rst`, which gives that run's commit.
 | Partition power (sign-off, bench workload) | - | 12.5 mW | e2-in-place |
 | Top setup at SS after placement | WNS no worse than -61 ps | +1.2 ps (grant loop +1.2 ps) | t5-place |
 | Top setup at SS and hold at FF after the clock tree | not negative | -31.5 ps (partition scan inputs, flow timing), +23.1 ps | t5-cts |
-| Top routing | no violation | 219 after eight passes, all against supply shapes; not ended | t5-route |
+| Top routing | no violation | 215 after eight passes, all against supply shapes; stopped | t5-route |
 | SLVT share, partition and top | at most 28% | 1.04% (routed) and 1.5% | e2-in-place, t4-place (before freeze) |
 | Partition utilization | 56% | 55.9% | p12-cts floorplan |
 | Core clock, A0 and B0 | 820 and 850 MHz, signed off | not signed off at either | |
@@ -96,7 +96,7 @@ Open:
   with rerouting: the ECO's reroute mode repaired them in its timing (setup -31.9 ps estimated, clock-pin slew under
   45 ps) but its first detailed route reported 922,938 violations at 30% of the first pass and was stopped
   (`runs/partition-eco.rst`).
-- Top: detailed routing does not converge (219 violations after eight passes, every one against a supply shape: port
+- Top: detailed routing does not converge (215 violations after eight passes, every one against a supply shape: port
   pins beside the first M5 strap's vias at the left edge, and wires meeting a VSS shape on M5 just below the upper row
   of partitions); the grid and pins must change and the top be routed again before its ECO and sign-off. The grant
   loop met at placement with +1.2 ps and in the tree stage's repair; it has no margin for 850 MHz.

@@ -13,8 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 \
+# The first M5 pair stands 1.38 um in from the left edge: at 0.3 um its vias
+# sat on the left edge's port pins, which the router could not clear (121
+# violations in run t5-route).
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.38
+# The spine's M5 straps end at y = 111.76 and 144.62 um, beside the two rows of
+# partitions. At an offset of 1.504 um an M6 pair crossed the upper end, and
+# the vias there took the tracks of the wires entering the upper partitions
+# (100 violations in run t5-route). At 0.4 um each end is about 1 um from the
+# nearest pair.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.4 \
   -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0 \
   -extend_to_boundary

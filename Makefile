@@ -67,11 +67,17 @@ ECO_ARGS = CNM_ECO_MODE=$(ECO_MODE) CNM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CNM
 
 partition-eco: $(PORT_FINAL)/6_final.gds
 
+# The ECO of one level: $(call eco_stage,SOURCE_ODB,FINAL_DIR,LEVEL), LEVEL being
+# partition or top
+define eco_stage
+	mkdir -p $(2)
+	cp $(1:.odb=.sdc) $(2)/6_final.sdc
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(3)-eco-run
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(3)-do-6_report $(3)-do-gds
+endef
+
 $(PORT_FINAL)/6_final.gds: $(PORT_ECO_SOURCE) flow/common/eco.tcl
-	mkdir -p $(PORT_FINAL)
-	cp $(PORT_ECO_SOURCE:.odb=.sdc) $(PORT_FINAL)/6_final.sdc
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) partition-eco-run
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) partition-do-6_report partition-do-gds
+	$(call eco_stage,$(PORT_ECO_SOURCE),$(PORT_FINAL),partition)
 
 $(PORT_ECO_SOURCE):
 	$(MAKE) --no-print-directory FLOW_VARIANT=base partition-final

@@ -56,10 +56,7 @@ TOP_FINAL       = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
 top-eco: $(TOP_FINAL)/6_final.gds
 
 $(TOP_FINAL)/6_final.gds: $(TOP_ECO_SOURCE) flow/common/eco.tcl $(PORT_VIEW_FILES)
-	mkdir -p $(TOP_FINAL)
-	cp $(TOP_ECO_SOURCE:.odb=.sdc) $(TOP_FINAL)/6_final.sdc
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) top-eco-run
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) top-do-6_report top-do-gds
+	$(call eco_stage,$(TOP_ECO_SOURCE),$(TOP_FINAL),top)
 
 $(TOP_ECO_SOURCE):
 	$(MAKE) --no-print-directory FLOW_VARIANT=base top-final

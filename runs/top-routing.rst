@@ -35,7 +35,7 @@ and balanced them with 187 delay buffers. Leaf alignment then aimed every leaf a
 tree included) and reached a mean of 708.2 ps in three rounds. Repair against budgets that follow the tree::
 
     setup repair: removed 27 buffers, inserted 113, resized 737 (475 to another flavour)
-    hold repair: 2,328 hold buffers at a margin of 25 ps
+    hold repair: 2,328 hold buffers at a margin of 10 ps, then 3,403 more at 25 ps
     worst slack max -31.5
     worst slack min 23.1
 
@@ -63,11 +63,22 @@ violations touches a supply net, in two places::
 
     left edge, M3/V3/M4, VDD against ports   121   x = 0.44 to 0.54 um: port pins (reg_rdata, reg_addr, scan_in,
                                                    scan_out) beside the vias of the first M5 strap (offset 0.3 um)
-    y = 144.61 um, M5/M6, VSS against nets   100   the wires of ports and spine nets where they meet a VSS shape
-                                                   on M5 at y = 144.61 um, 0.11 um below the upper row of
+    y = 144.61 um, M5/M6, VSS against nets   100   the wires of ports and spine nets where they pass the ends of
+                                                   the spine's M5 straps (y = 144.62 um), which end on an M6 VSS
+                                                   stripe (144.46 to 144.75 um) just below the upper row of
                                                    partitions (which starts at 144.72 um)
 
-Both are supply shapes that the router does not move, so the passes no longer reduce them. Which shape lies along
-y = 144.61 um was not found before this was written. The run was stopped after its eighth pass; the fix belongs in the
-top's grid and pin placement (the first M5 strap away from the port edge, and that VSS shape out of the wires' way),
-after which the top must be routed again. No top GDS, ECO or sign-off run exists yet.
+Both are supply shapes that the router does not move, so the passes no longer reduce them. The run was stopped after
+its eighth pass. No GDS, ECO or sign-off run of t5 exists.
+
+t6: the top again with the grid moved
+======================================
+
+Run t6 (commit ae4b33b) rebuilds the top from its floorplan with the first M5 pair 1.38 um from the left edge and
+the M6 pairs moved so that the spine's M5 straps end 0.6 um or more from the nearest one. In the new floorplan the
+first M5 straps stand at 1.32 um (VSS) and 1.51 um (VDD), and the last M6 pair below the upper row of partitions
+ends at 144.03 um, against 144.75 um before. Placement read setup +1.3 ps at SS and hold -12.0 ps at FF (ideal
+clocks). The tree stage aimed the leaves at 715.1 ps and left setup at -24.1 ps and hold at +16.5 ps, with 2,566
+and then 3,321 hold buffers. Global routing had no overflow (382,249 um of wire). Detailed routing had not ended
+when this was written.
+

@@ -21,8 +21,10 @@ crossings, the bench, coverage and mutants, and fails setup in the grant loop, s
 clock-pin slew at the far sinks of 15 leaf nets (`signoff/pending`, `runs/partition-eco.rst`).
 The top was built again on the routed partition's views through its clock tree (setup -31.5 ps on partition scan
 inputs that the flow times with `scan_en` free, hold +23.1 ps) and global routing with no overflow; its detailed
-routing stalled at about 220 violations and was stopped, all against supply shapes at the die's left edge and along the upper row of
-partitions, so the top has no GDS, ECO or sign-off run yet (`runs/top-routing.rst`).
+routing stalled at about 220 violations, all against supply shapes at the die's left edge and along the upper row of
+partitions, and was stopped. With the grid moved off those places (commit ae4b33b) the top is being built again (run
+t6: tree setup -24.1 ps, hold +16.5 ps, global routing without overflow); its detailed routing had not ended when
+this was written, so the top has no GDS, ECO or sign-off run yet (`runs/top-routing.rst`).
 
 ![Partition after routing and the ECO: window engine red, occupancy tracker blue, detector green, registers yellow,
 SRAMs grey](runs/cnm_port_final.png)
@@ -96,9 +98,10 @@ Open:
   with rerouting: the ECO's reroute mode repaired them in its timing (setup -31.9 ps estimated, clock-pin slew under
   45 ps) but its first detailed route reported 922,938 violations at 30% of the first pass and was stopped
   (`runs/partition-eco.rst`).
-- Top: detailed routing does not converge (215 violations after eight passes, every one against a supply shape: port
-  pins beside the first M5 strap's vias at the left edge, and wires meeting a VSS shape on M5 just below the upper row
-  of partitions); the grid and pins must change and the top be routed again before its ECO and sign-off. The grant
+- Top: detailed routing of t5 did not converge (215 violations after eight passes, every one against a supply shape:
+  port pins beside the first M5 strap's vias at the left edge, and wires meeting the spine's M5 strap ends on an M6
+  VSS stripe just below the upper row of partitions). The grid has been moved off both places (run t6), whose
+  detailed routing had not ended when this was written; the top's ECO and sign-off follow it. The grant
   loop met at placement with +1.2 ps and in the tree stage's repair; it has no margin for 850 MHz.
 - No sign-off run of the top, and no top row in `runs/signoff.csv`.
 - Hold at global routing reads about 39 ps worse than after the tree; the flow repairs hold only after the tree and in

@@ -7,7 +7,8 @@ p12-final: sign-off of the routed partition
 
 The routed partition of p12-route (fill, final report and GDS by the stock flow, commit c31a58c) was run through
 ``signoff run signoff/cnm_port.toml`` in full (53 minutes on 4 jobs). It passed 24 checks, among them drc, lvs,
-equiv, ir, power, gatesim, crossings, bench, coverage and mutants, and failed four::
+equiv, ir, power, gatesim, crossings, bench, coverage and mutants, and failed three; its record check was an error
+for want of a row in ``runs/signoff.csv``::
 
     FAIL  electrical   0 of 13 items passed
             fail slew/func/SS: 56 pins over; worst _056676_/A2 0.4612 ns (at most 0.32)
@@ -28,7 +29,7 @@ into the SRAM address pins, the cut tables and the window map's clock-gate enabl
 buffers of the tree stage on the flop's output, ahead of the fan-out, and an AOI21x1 that drives 26.9 fF of routed
 wire to the SRAM with 435 ps of slew: routing made it 150 ps worse than the tree stage's placement estimate.
 
-The clock-pin slew misses are the far sinks of 15 leaf nets, 24 of them the ``perform_code`` register at the left
+The clock-pin slew misses are the far sinks of 15 leaf nets, most of them the ``perform_code`` register at the left
 edge: the leaf buffer drives its pin at 7 ps, and the routed leaf wire brings it to 140 ps at the far flops.
 
 e1-reroute: ECO with new cells and incremental routing (stopped)
@@ -36,11 +37,13 @@ e1-reroute: ECO with new cells and incremental routing (stopped)
 
 The ECO stage (``flow/common/eco.tcl``, mode ``reroute``) read the routed database, extracted it with the kit's rules
 (its figures at the start equalled sign-off's: setup -175.0 ps, hold -1.7 ps), put a buffer ahead of the far sinks of
-each leaf net with a sink over 45 ps (15 nets), and repaired slew and load, setup and hold. On placement-free
-estimates for the changed nets, setup went to -31.9 ps (TNS -263 ps, all but a few in the grant loop) and hold to
+each leaf net with a sink over 45 ps (15 nets), and repaired slew and load, setup and hold. With no wire estimate for the
+changed nets (the estimator fell back to wire-load models, EST-0027), setup went to -31.9 ps (TNS -263 ps, all but a few in the grant loop) and hold to
 +15.2 ps; 553 nets lost their wires. The router's first pass over the whole die then reported 922,938 violations from
 30% on, with repeated marker warnings on one M3 net, and used 22 GB; it was stopped after 16 minutes of that pass.
-The mode stays in the script for a later try and is not the flow's.
+The new cells' supply pins had not been connected before routing. A second try (e1b-reroute, commit 23b5740, with
+``global_connect`` ahead of routing) had 1,602 violations at 30% of the first pass and 3,760 at 90%, without the
+marker warnings; it had not ended when this was written. The mode is not the flow's.
 
 e2-in-place: threshold-voltage swaps only
 =========================================

@@ -43,7 +43,9 @@ changed nets (the estimator fell back to wire-load models, EST-0027), setup went
 30% on, with repeated marker warnings on one M3 net, and used 22 GB; it was stopped after 16 minutes of that pass.
 The new cells' supply pins had not been connected before routing. A second try (e1b-reroute, commit 23b5740, with
 ``global_connect`` ahead of routing) had 1,602 violations at 30% of the first pass and 3,760 at 90%, without the
-marker warnings; it had not ended when this was written. The mode is not the flow's.
+marker warnings, and then stopped after 51 minutes of routing with DRT-1231: the pin
+``u_window_engine.u_table0.g_slot[6].kill_match$_DFF_P_/SE`` had no access point. That flop was not changed by the
+ECO; the next try destroys the wires of the nets on such pins too and routes again. The mode is not the flow's.
 
 e2-in-place: threshold-voltage swaps only
 =========================================

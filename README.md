@@ -96,8 +96,9 @@ Open:
   (5 pins) on long routed nets of small drivers; clock-pin slew at TT up to 142 ps at the far sinks of 15 leaf nets,
   and one port register 0.09 ps over the port skew limit on one of them. All need new or larger cells, so an ECO
   with rerouting: the ECO's reroute mode repaired them in its timing (setup -31.9 ps estimated, clock-pin slew under
-  45 ps) but its first detailed route reported 922,938 violations at 30% of the first pass and was stopped
-  (`runs/partition-eco.rst`).
+  45 ps) but its first detailed route reported 922,938 violations at 30% of the first pass and was stopped; a second try
+  with the new cells' supplies connected stopped at the end of its first pass on a pin without an access point
+  (DRT-1231), on a flop that the ECO had not changed (`runs/partition-eco.rst`).
 - Top: detailed routing of t5 did not converge (215 violations after eight passes, every one against a supply shape:
   port pins beside the first M5 strap's vias at the left edge, and wires meeting the spine's M5 strap ends on an M6
   VSS stripe just below the upper row of partitions). The grid has been moved off both places (run t6), whose

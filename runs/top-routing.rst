@@ -79,6 +79,6 @@ the M6 pairs moved so that the spine's M5 straps end 0.6 um or more from the nea
 first M5 straps stand at 1.32 um (VSS) and 1.51 um (VDD), and the last M6 pair below the upper row of partitions
 ends at 144.03 um, against 144.75 um before. Placement read setup +1.3 ps at SS and hold -12.0 ps at FF (ideal
 clocks). The tree stage aimed the leaves at 715.1 ps and left setup at -24.1 ps and hold at +16.5 ps, with 2,566
-and then 3,321 hold buffers. Global routing had no overflow (382,249 um of wire). Detailed routing had not ended
-when this was written.
+and then 3,321 hold buffers. Global routing had no overflow (382,249 um of wire). Detailed routing left 14,767
+violations after its first pass (against 14,104 in t5) and had not ended when this was written.
 

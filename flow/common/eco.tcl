@@ -353,9 +353,92 @@ foreach net [$block getNets] {
 }
 utl::info FLW 983 "Nets to route again: $rewired."
 
+# A cell placed beside an unchanged one can leave the neighbour's pins without
+# an access point (DRT-1231) while the neighbour's nets keep their old wires.
+# The nets of every cell within CNM_ECO_NEIGHBOUR_UM of a new or changed cell
+# are routed again as well.
+set reach_um 0.5
+if { [info exists ::env(CNM_ECO_NEIGHBOUR_UM)] } {
+  set reach_um $::env(CNM_ECO_NEIGHBOUR_UM)
+}
+set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $placed_before $name]
+       || [dict get $placed_before $name] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
+# Changed cells by row band, so that each cell is tested against few boxes
+set band 2000
+set by_band [dict create]
+foreach b $boxes {
+  for {set k [expr {[lindex $b 1] / $band}]} {$k <= [lindex $b 3] / $band} {incr k} {
+    dict lappend by_band $k $b
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isFiller] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  for {set k [expr {[$box yMin] / $band}]} {$k <= [$box yMax] / $band && !$near} {incr k} {
+    if { ![dict exists $by_band $k] } {
+      continue
+    }
+    foreach b [dict get $by_band $k] {
+      if { [$box xMax] > [lindex $b 0] && [$box xMin] < [lindex $b 2]
+           && [$box yMax] > [lindex $b 1] && [$box yMin] < [lindex $b 3] } {
+        set near 1
+        break
+      }
+    }
+  }
+  if { !$near } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr neighbours
+    }
+  }
+}
+utl::info FLW 978 "Nets of cells beside changed cells routed again: $neighbours."
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
-log_cmd detailed_route {*}$route_args
+# A pin left without an access point stops the router (DRT-1231): its net
+# loses its wire and the route runs again, at most three times.
+for {set try 1} {1} {incr try} {
+  if { ![catch { log_cmd detailed_route {*}$route_args } message] } {
+    break
+  }
+  if { $try >= 3 || ![regexp {DRT-1231} $message] } {
+    error $message
+  }
+  if { ![regexp {Pin (\S+) does not have access point} [exec grep DRT-1231 $::env(LOG_DIR)/6_0_eco.log | tail -1] -> pin] } {
+    error "DRT-1231 without a pin name: $message"
+  }
+  regsub -all {\\} $pin {} pin
+  set iterm [$block findITerm $pin]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    error "DRT-1231 on $pin, which has no net in the database"
+  }
+  utl::warn FLW 977 "Detailed route try $try stopped on $pin without an access point; its net is routed again."
+  global_route -start_incremental
+  if { [[$iterm getNet] getWire] != "NULL" } {
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  global_route -end_incremental
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -86,6 +86,10 @@ partition-eco-run:
 	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  CNM_ECO_SOURCE=$(PORT_ECO_SOURCE) CNM_ECO_RESULTS=$(PORT_RESULTS) $(ECO_ARGS))
 
+# A check's script on a broken copy must stop OpenROAD with the check's own
+# message: $(call openroad_must_fail,SCRIPT_STEM,MESSAGE_ID)
+openroad_must_fail = ! $(OPENROAD) -no_init -no_splash -exit $(1).tcl > $(1).log 2>&1 && grep -q '$(2)' $(1).log
+
 # The ECO's wire check must fail on a copy of the ECO database with one net's
 # wire taken away
 eco-wire-check-fails:
@@ -97,8 +101,7 @@ eco-wire-check-fails:
 	  'foreach net [$$block getNets] { if { [$$net getWire] != "NULL" && ![$$net isSpecial] } { odb::dbWire_destroy [$$net getWire]; break } }' \
 	  'check_wires_unchanged $$block $$before' \
 	  > $(PORT_FINAL)/wire_check_bad.tcl
-	! $(OPENROAD) -no_init -no_splash -exit $(PORT_FINAL)/wire_check_bad.tcl > $(PORT_FINAL)/wire_check_bad.log 2>&1
-	grep -q 'FLW-0992' $(PORT_FINAL)/wire_check_bad.log
+	$(call openroad_must_fail,$(PORT_FINAL)/wire_check_bad,FLW-0992)
 	@echo "the ECO wire check failed on the database with one wire taken away, as it must"
 
 partition-timing:

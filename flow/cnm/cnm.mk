@@ -11,7 +11,7 @@ PORT_VIEW_SPEF   ?= $(PORT_FINAL)/6_final.spef
 PORT_VIEW_FILES   = $(addprefix $(PORT_VIEWS)/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib)
 top_orfs          = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(PORT_VIEWS) $(1))
 
-.PHONY: top-eco top-eco-run partition-views top-synth top-floorplan top-place top-cts top-route top-final top-clean
+.PHONY: pin-clearance-fails top-eco top-eco-run partition-views top-synth top-floorplan top-place top-cts top-route top-final top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(MAKE) --no-print-directory partition-eco
@@ -71,3 +71,19 @@ top-do-%:
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) $(WORK_HOME)/objects/asap7/cnm/$(FLOW_VARIANT)
+
+# The pin clearance check (flow/cnm/pin_clearance.tcl, run after the grid is
+# built) must fail on a copy of the top's grid with an M6 VSS strap laid over
+# one partition pin.
+pin-clearance-fails:
+	printf '%s\n' \
+	  'read_db $(TOP_RESULTS)/2_4_floorplan_pdn.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set iterm [[$$block findInst u_port0] findITerm enq_valid]' \
+	  'set r [$$iterm getBBox]' \
+	  'set swire [lindex [[$$block findNet VSS] getSWires] 0]' \
+	  'odb::dbSBox_create $$swire [[ord::get_db_tech] findLayer M6] [expr {[$$r xMin] - 2000}] [$$r yMin] [expr {[$$r xMax] + 2000}] [expr {[$$r yMin] + 288}] STRIPE' \
+	  'source $(CURDIR)/flow/cnm/pin_clearance.tcl' \
+	  > $(TOP_RESULTS)/pin_clearance_bad.tcl
+	$(call openroad_must_fail,$(TOP_RESULTS)/pin_clearance_bad,FLW-0973)
+	@echo "the pin clearance check failed on the grid with a strap over u_port0/enq_valid, as it must"

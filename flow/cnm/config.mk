@@ -56,6 +56,7 @@ export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 0.54
 export TAPCELL_TCL        = $(CNM_TOP_DIR)/taps.tcl
 export PDN_TCL            = $(CNM_TOP_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(CNM_TOP_DIR)/pin_clearance.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2

@@ -17,12 +17,17 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # sat on the left edge's port pins, which the router could not clear (121
 # violations in run t5-route).
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.38
-# The spine's M5 straps end at y = 111.76 and 144.62 um, beside the two rows of
-# partitions. At an offset of 1.504 um an M6 pair crossed the upper end, and
-# the vias there took the tracks of the wires entering the upper partitions
-# (100 violations in run t5-route). At 0.4 um each end is about 1 um from the
-# nearest pair.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.4 \
+# The M6 pairs keep clear of two kinds of place. The spine's M5 straps end at
+# y = 111.76 and 144.62 um, beside the two rows of partitions: at an offset of
+# 1.504 um an M6 pair crossed the upper end, and its vias took the tracks of the
+# wires entering the upper partitions (100 violations in run t5-route). And the
+# partitions' pins stand in bands 0.384 um deep along their long edges (y = 4.32,
+# 110.86, 144.72 and 251.26 um): at a pitch of 4.32 um and an offset of 0.4 um a
+# VSS strap lay over the die-edge pins of the upper row, which left them no
+# access but along M5 between the top's M5 straps, and 23 violations stayed
+# (run t6-route). No offset at 4.32 um clears all six places by 0.3 um; a pitch
+# of 4.672 um at 1.104 um clears each by 1.2 um or more.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.672 -offset 1.104 \
   -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0 \
   -extend_to_boundary

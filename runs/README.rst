@@ -214,6 +214,18 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `partition-eco.rst`_
+   * - e1c-reroute
+     - cnm_port
+     - 1b65dc5
+     - ECO with new cells, neighbours' nets unrouted too; stopped in the second pass
+     - -31.9 (estimate)
+     - -263 (estimate)
+     - +15.2 (estimate)
+     - -
+     - 16,391 after the first pass
+     - -
+     - -
+     - `partition-eco.rst`_
    * - e2-in-place
      - cnm_port
      - 3db67a2
@@ -259,6 +271,30 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - 0
      - 215 after eight passes, all against supply shapes; stopped
+     - -
+     - -
+     - `top-routing.rst`_
+   * - t6-cts
+     - cnm
+     - ae4b33b, views of e2-in-place
+     - floorplan to clock tree, repair; placement parasitics, propagated clocks
+     - -24.1
+     - -
+     - +16.5
+     - -
+     - -
+     - -
+     - -
+     - `top-routing.rst`_
+   * - t6-route
+     - cnm
+     - as t6-cts
+     - global route; detailed route held at 23 from its sixth pass
+     - -
+     - -
+     - -
+     - 0
+     - 23, all at the upper row's die-edge pins under an M6 VSS strap
      - -
      - -
      - `top-routing.rst`_

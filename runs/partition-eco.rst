@@ -47,6 +47,21 @@ marker warnings, and then stopped after 51 minutes of routing with DRT-1231: the
 ``u_window_engine.u_table0.g_slot[6].kill_match$_DFF_P_/SE`` had no access point. That flop was not changed by the
 ECO; the next try destroys the wires of the nets on such pins too and routes again. The mode is not the flow's.
 
+A third try (e1c-reroute) took the wires off the nets of every cell within 0.5 um of a new or changed cell as well
+(3,925 nets beyond the 553), and routes again after DRT-1231 with that pin's net unrouted, up to three times. Its
+repair read as the first try's (setup -31.9 ps, TNS -263.3 ps, hold +15.2 ps, on estimated wires). Its first
+pass ended without DRT-1231, with 16,391 violations after 51 minutes on 4 threads (against 3,760 at 90% of the
+second try's); it was stopped early in the second pass to give its threads to the top (run t7), so whether it
+converges is not known::
+
+    [INFO FLW-0978] Nets of cells beside changed cells routed again: 3925.
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 16391 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+At about an hour a pass, the rerouting ECO costs as much as the partition's own detailed routing, and its setup
+repair leaves the grant loop about 32 ps short on estimated wires, so the loop's fix belongs before routing.
+
 e2-in-place: threshold-voltage swaps only
 =========================================
 

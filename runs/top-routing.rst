@@ -79,6 +79,28 @@ the M6 pairs moved so that the spine's M5 straps end 0.6 um or more from the nea
 first M5 straps stand at 1.32 um (VSS) and 1.51 um (VDD), and the last M6 pair below the upper row of partitions
 ends at 144.03 um, against 144.75 um before. Placement read setup +1.3 ps at SS and hold -12.0 ps at FF (ideal
 clocks). The tree stage aimed the leaves at 715.1 ps and left setup at -24.1 ps and hold at +16.5 ps, with 2,566
-and then 3,321 hold buffers. Global routing had no overflow (382,249 um of wire). Detailed routing left 14,767
-violations after its first pass (against 14,104 in t5) and had not ended when this was written.
+and then 3,321 hold buffers. Global routing had no overflow (382,249 um of wire). Detailed routing (run again from the
+global route after the first attempt died with its session, 8 threads) took the violations from 14,767 after the
+first pass (30 minutes) to 4,241 (51 minutes), 3,205 (38 minutes), 195 (25 minutes) and 27 (8 minutes), and then
+held at 23 through the router's guide and stubborn-tile passes. The left edge and the spine's strap ends, the two
+places of t5, are clean. All 23 sit in one band at the top of the die (``5_route_drc.rpt-10.rpt``)::
+
+    Short        net:VDD net:net175   (459.431, 251.740) - (459.433, 251.795) on M5
+    Short        net:net19 net:VSS    ( 85.749, 251.356) - ( 85.859, 251.360) on M6
+    ...          14 shorts and 4 spacing on M5 with VDD at y = 251.74 um, 5 shorts on M6 with VSS at y = 251.36 um
+
+The nets join the upper row's die-edge pins (for example ``u_port3/enq_event[1]``, an M5 shape from y = 251.256 to
+251.640 um on the partition's edge) to their input buffers in the top's last row. At the new M6 offset an M6 VSS
+strap lies over that whole band of pins (251.356 to 251.644 um), and the M6 VDD strap just above it starts the top's
+M5 VDD straps 0.1 um above the pins. The pins can then be reached only along M5 between those straps; where a strap
+stands beside the pin (``enq_event[1]`` at x = 459.408 to 459.432 um, the VDD strap from 459.432 um) there is no way
+in. On the spine side the M5 strap ends stand as close to the pins (0.1 um), but with no M6 strap over the pins they
+routed clean.
+
+No offset at the 4.32 um pitch keeps the M6 pairs 0.3 um off all four bands of partition pins (y = 4.32, 110.86,
+144.72, 251.26 um) and 0.5 um off the two strap ends. A pitch of 4.672 um at an offset of 1.104 um keeps each 1.2 um or
+more away. The top's grid now uses it, and a check after the grid is built (``flow/cnm/pin_clearance.tcl``) fails
+the floorplan stage when an M6 supply shape comes within 0.3 um of any partition pin: on t6's grid it names the 172
+die-edge pins of the upper row, on the new one none of 1,552. ``make pin-clearance-fails`` shows it failing on a
+grid with one strap laid over ``u_port0/enq_valid``.
 

@@ -298,6 +298,42 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `top-routing.rst`_
+   * - t7-place
+     - cnm
+     - 831e104, views of e2-in-place
+     - synthesis to detailed placement, repair
+     - +0.7
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `top-routing.rst`_
+   * - t7-cts
+     - cnm
+     - as t7-place
+     - clock tree, repair; placement parasitics, propagated clocks
+     - -18.7
+     - -
+     - +23.8
+     - -
+     - -
+     - -
+     - -
+     - `top-routing.rst`_
+   * - t7-route
+     - cnm
+     - as t7-place
+     - global route; detailed route not finished when recorded
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - `top-routing.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst

@@ -104,3 +104,15 @@ the floorplan stage when an M6 supply shape comes within 0.3 um of any partition
 die-edge pins of the upper row, on the new one none of 1,552. ``make pin-clearance-fails`` shows it failing on a
 grid with one strap laid over ``u_port0/enq_valid``.
 
+
+t7: the top on the grid clear of the partition pins
+===================================================
+
+Run t7 (commit 831e104, views of e2-in-place, 8 threads) builds the top from synthesis on the new grid. Its floorplan
+stage passed the clearance check::
+
+    [INFO FLW-0972] Pin clearance: 1552 partition pins, none within 0.3 um of an M6 supply shape.
+
+Placement read setup +0.7 ps at SS (ideal clocks). The tree stage aimed the leaves at 718.3 ps (mean 724.3 ps after
+four rounds) and left setup at -18.7 ps and hold at +23.8 ps, with 2,472 and then 3,230 hold buffers. Global routing
+had no overflow (389,040 um of wire). Its detailed routing had not ended when this was written.

@@ -19,12 +19,13 @@ spine 502.85 x 33.48 um. The partition is routed to GDS with no routing violatio
 threshold-voltage ECO on the routed database: it passes drc, lvs, equivalence, IR drop, power, gate-level simulation,
 crossings, the bench, coverage and mutants, and fails setup in the grant loop, slew and load on a few long nets, and
 clock-pin slew at the far sinks of 15 leaf nets (`signoff/pending`, `runs/partition-eco.rst`).
-The top was built again on the routed partition's views through its clock tree (setup -31.5 ps on partition scan
-inputs that the flow times with `scan_en` free, hold +23.1 ps) and global routing with no overflow; its detailed
-routing stalled at about 220 violations, all against supply shapes at the die's left edge and along the upper row of
-partitions, and was stopped. With the grid moved off those places (commit ae4b33b) the top is being built again (run
-t6: tree setup -24.1 ps, hold +16.5 ps, global routing without overflow); its detailed routing had not ended when
-this was written, so the top has no GDS, ECO or sign-off run yet (`runs/top-routing.rst`).
+The top was built again on the routed partition's views with its grid moved off the places where run t5's routing
+stalled (run t6: tree setup -24.1 ps, hold +16.5 ps, global routing without overflow). Its detailed routing held at
+23 violations, all where an M6 VSS strap lay over the die-edge pins of the upper row of partitions. The grid's M6
+pitch and offset now keep every strap 1.2 um or more from every band of partition pins, with a check after the grid
+that fails the floorplan otherwise (commit 831e104). Run t7 on that grid had placement at +0.7 ps, the tree stage at
+-18.7 ps setup and +23.8 ps hold, and global routing without overflow; its detailed routing had not ended when this
+was written, so the top has no GDS, ECO or sign-off run yet (`runs/top-routing.rst`).
 
 ![Partition after routing and the ECO: window engine red, occupancy tracker blue, detector green, registers yellow,
 SRAMs grey](runs/cnm_port_final.png)
@@ -57,7 +58,10 @@ table in `runs/README.rst`, which gives that run's commit.
 | Partition power (sign-off, bench workload) | - | 12.5 mW | e2-in-place |
 | Top setup at SS after placement | WNS no worse than -61 ps | +1.2 ps (grant loop +1.2 ps) | t5-place |
 | Top setup at SS and hold at FF after the clock tree | not negative | -31.5 ps (partition scan inputs, flow timing), +23.1 ps | t5-cts |
-| Top routing | no violation | 215 after eight passes, all against supply shapes; stopped | t5-route |
+| Top setup at SS after placement, on the current grid | WNS no worse than -61 ps | +0.7 ps | t7-place |
+| Top setup at SS and hold at FF after the clock tree, on the current grid | not negative | -18.7 ps (flow timing), +23.8 ps | t7-cts |
+| Top global routing, on the current grid | no overflow | no overflow, 389,040 um | t7-route |
+| Top detailed routing | no violation | 23, all at die-edge partition pins under an M6 strap (215 in t5-route) | t6-route |
 | SLVT share, partition and top | at most 28% | 1.04% (routed) and 1.5% | e2-in-place, t4-place (before freeze) |
 | Partition utilization | 56% | 55.9% | p12-cts floorplan |
 | Core clock, A0 and B0 | 820 and 850 MHz, signed off | not signed off at either | |
@@ -85,7 +89,8 @@ Closed:
   `signoff/pending` with their causes.
 - The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
   scan shift simulation of every chain (`make scan-shift-port scan-shift-top`; the partition's passed on its final
-  netlist, 6 chains, 63 s), the ECO's wire check (`make eco-wire-check-fails`), and flat timing of the top with eight
+  netlist, 6 chains, 63 s), the ECO's wire check (`make eco-wire-check-fails`), the top grid's clearance from the partition pins (run after the
+  grid is built; `make pin-clearance-fails`), and flat timing of the top with eight
   partitions, SLVT share, floorplan figures, clock insertion and skew across levels and clock-pin slew
   (`make phys-checks`, run on placement and clock-tree data only; the SLVT share also on the final partition).
   `make signoff` builds both levels to GDS through their ECOs and runs the sign-off command and all of these.
@@ -99,11 +104,16 @@ Open:
   45 ps) but its first detailed route reported 922,938 violations at 30% of the first pass and was stopped; a second try
   with the new cells' supplies connected stopped at the end of its first pass on a pin without an access point
   (DRT-1231), on a flop that the ECO had not changed (`runs/partition-eco.rst`).
-- Top: detailed routing of t5 did not converge (215 violations after eight passes, every one against a supply shape:
-  port pins beside the first M5 strap's vias at the left edge, and wires meeting the spine's M5 strap ends on an M6
-  VSS stripe just below the upper row of partitions). The grid has been moved off both places (run t6), whose
-  detailed routing had not ended when this was written; the top's ECO and sign-off follow it. The grant
-  loop met at placement with +1.2 ps and in the tree stage's repair; it has no margin for 850 MHz.
+- Top: no routed database without violations yet. t5 stalled at 215 violations against supply shapes at the left edge
+  and the spine's strap ends; t6, with the grid moved off both, held at 23 where an M6 VSS strap lay over the upper
+  row's die-edge pins. The grid now keeps its M6 straps clear of all partition pins (a check fails the floorplan
+  otherwise, `make pin-clearance-fails`); run t7 on it had not finished detailed routing when this was written (about
+  two and a half hours on 8 threads). The top's ECO and sign-off follow it. The grant loop met at placement (+0.7 ps
+  in t7) and stood at -18.7 ps in the tree stage's flow timing; it has no margin for 850 MHz.
+- The rerouting ECO of the partition: a third try, which unroutes the nets of the changed cells' neighbours too, passed
+  its first detailed pass without DRT-1231 (16,391 violations) and was stopped for the top's run. At about an hour a
+  pass it costs as much as routing the partition, and its repair leaves the grant loop about 32 ps short on estimated
+  wires, so the loop's fix belongs before routing (`runs/partition-eco.rst`).
 - No sign-off run of the top, and no top row in `runs/signoff.csv`.
 - Hold at global routing reads about 39 ps worse than after the tree; the flow repairs hold only after the tree and in
   the ECO, not at global routing.

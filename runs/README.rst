@@ -330,7 +330,7 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - 0
-     - 15,038 after the first pass
+     - 15,038 after the first pass, 3,974 after the second
      - -
      - -
      - `top-routing.rst`_

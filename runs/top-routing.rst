@@ -116,4 +116,5 @@ stage passed the clearance check::
 Placement read setup +0.7 ps at SS (ideal clocks). The tree stage aimed the leaves at 718.3 ps (mean 724.3 ps after
 four rounds) and left setup at -18.7 ps and hold at +23.8 ps, with 2,472 and then 3,230 hold buffers. Global routing
 had no overflow (389,040 um of wire). Detailed routing left 15,038 violations after its first pass (35 minutes on 8
-threads, beside other runs; t6 had 14,767) and had not ended when this was written.
+threads, beside other runs; t6 had 14,767) and 3,974 after its second (48 minutes; t6 had 4,241), and had not ended
+when this was written.

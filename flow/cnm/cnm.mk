@@ -9,9 +9,9 @@ PORT_VIEWS       ?= $(CURDIR)/build/cnm_port/views
 PORT_VIEW_SOURCE ?= $(PORT_FINAL)/6_final.odb
 PORT_VIEW_SPEF   ?= $(PORT_FINAL)/6_final.spef
 PORT_VIEW_FILES   = $(addprefix $(PORT_VIEWS)/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib)
-top_orfs          = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(PORT_VIEWS) $(1))
+top_orfs          = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(PORT_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
 
-.PHONY: pin-clearance-fails top-eco top-eco-run partition-views top-synth top-floorplan top-place top-cts top-route top-final top-clean
+.PHONY: pin-clearance-fails top-eco top-eco-run partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(MAKE) --no-print-directory partition-eco
@@ -68,6 +68,11 @@ top-eco-run:
 # One stage again from the saved database before it, e.g. top-do-cts
 top-do-%:
 	$(call top_orfs,do-$*)
+
+# Small picture of the final top, cells coloured by unit
+top-picture:
+	$(OPENROAD) -no_splash -exit -python $(CURDIR)/scripts/layout_picture.py $(TOP_FINAL)/6_final.odb $(WORK_HOME)/reports/asap7/cnm/$(ECO_VARIANT)/cnm_final.png 900
+	@echo "Picture: $(WORK_HOME)/reports/asap7/cnm/$(ECO_VARIANT)/cnm_final.png"
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) $(WORK_HOME)/objects/asap7/cnm/$(FLOW_VARIANT)

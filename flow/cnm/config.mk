@@ -19,6 +19,8 @@ export SDC_FILE ?= $(CNM_ROOT)/constraints/cnm.sdc
 export CNM_PORT_VIEWS  ?= $(CNM_ROOT)/build/cnm_port/views
 export ADDITIONAL_LEFS  = $(CNM_PORT_VIEWS)/cnm_port.lef
 export ADDITIONAL_LIBS  = $(CNM_PORT_VIEWS)/cnm_port_slow.lib
+export CNM_PORT_GDS    ?= $(CNM_ROOT)/build/orfs/results/asap7/cnm_port/eco/6_final.gds
+export ADDITIONAL_GDS   = $(CNM_PORT_GDS)
 
 # Synthesis
 export CORNER               = WC

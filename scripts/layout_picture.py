@@ -98,13 +98,13 @@ def paint(box, colour, fill=True):
         image[y1 - 1, x0:x1] = colour
 
 
+# Fill and taps are left white
 for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.isBlock():
+    if inst.getMaster().isBlock():
         paint(inst.getBBox(), MACRO)
         paint(inst.getBBox(), OUTLINE, fill=False)
-    elif unit_of(inst) in colours:
-        paint(inst.getBBox(), colours[unit_of(inst)])
+for inst in cells:
+    paint(inst.getBBox(), colours[unit_of(inst)])
 
 paint(die, OUTLINE, fill=False)
 write_png(sys.argv[2], image)

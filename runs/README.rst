@@ -325,15 +325,99 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
    * - t7-route
      - cnm
      - as t7-place
-     - global route; detailed route not finished when recorded
-     - -
-     - -
-     - -
+     - global route, detailed route (five passes, rerun from the saved global route), fill, GDS; routed extraction
+     - -113.0
+     - -7,254
+     - -29.9
      - 0
-     - 15,038 after the first pass, 3,974 after the second
-     - -
-     - -
+     - 0 (12,224, 3,741, 3,192, 142 and 0 after each pass)
+     - 23,394
+     - 3,373
      - `top-routing.rst`_
+   * - t7-eco
+     - cnm
+     - be78421, on t7-route
+     - in-place ECO (threshold-voltage swaps), final report, GDS; routed extraction
+     - -60.9
+     - -208.0
+     - -35.7
+     - -
+     - -
+     - 23,394
+     - 3,373
+     - `top-routing.rst`_
+   * - t7-signoff
+     - cnm
+     - be78421, on t7-eco
+     - sign-off run (``signoff run --record``); SS with 5% derates and routed extraction
+     - -60.9
+     - -
+     - -28.5
+     - -
+     - 0 in 271 of 1,352 windows
+     - 23,394
+     - 3,373
+     - `top-routing.rst`_
+   * - g1-place
+     - cnm_port
+     - branch grant-fix before 7e29e9f (region step only), synthesis of p12
+     - register moved to the loop corner, detailed placement, repair
+     - -0.0
+     - -0.0
+     - -7.3
+     - -
+     - -
+     - 51,705
+     - -
+     - `partition-grant-loop.rst`_
+   * - g2-place
+     - cnm_port
+     - branch grant-fix 7e29e9f, synthesis of p12
+     - register at the corner, rebuilt req_grant tree, repair with loop margin
+     - +0.2
+     - 0.0
+     - -7.5
+     - -
+     - -
+     - 51,700
+     - -
+     - `partition-grant-loop.rst`_
+   * - g2-cts
+     - cnm_port
+     - branch grant-fix 7e29e9f, with a flop skew step that moved none
+     - clock tree, repair; placement parasitics, propagated clocks
+     - -0.4
+     - -0.4
+     - -15.5
+     - -
+     - -
+     - 60,427
+     - -
+     - `partition-grant-loop.rst`_
+   * - g3-cts
+     - cnm_port
+     - branch grant-fix bc0490e
+     - as g2-cts, with a hold delay on the inverted side that the repair removed
+     - -2.8
+     - -3.5
+     - -15.7
+     - -
+     - -
+     - 60,441
+     - -
+     - `partition-grant-loop.rst`_
+   * - g3-route
+     - cnm_port
+     - branch grant-fix bc0490e
+     - global route failed twice (GRT-0116), all congestion at the register corner
+     - -
+     - -
+     - -
+     - 671
+     - -
+     - -
+     - -
+     - `partition-grant-loop.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
@@ -342,3 +426,4 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
 .. _partition-routing.rst: partition-routing.rst
 .. _partition-eco.rst: partition-eco.rst
 .. _top-routing.rst: top-routing.rst
+.. _partition-grant-loop.rst: partition-grant-loop.rst

@@ -113,3 +113,20 @@ than the ECO's own timing; the two take different reference flops for the input 
 (``make phys-vt-share``, 633 of 60,598). What is left needs cells that change outline or new cells, so rerouting:
 buffers ahead of the far clock sinks and on the long nets of small drivers, and a stronger path from ``req_grant``.
 Those stand in ``signoff/pending``.
+
+e2-in-place: whole run with the pending list
+============================================
+
+The partition's last whole run had been made before its pending list, so its verdict read FAIL, and the top's levels
+check takes that verdict. The same database was run whole again (``signoff run signoff/cnm_port.toml -j8``, commit
+fc857b4, 28 minutes)::
+
+    OPEN  electrical   0 of 13 items passed
+    OPEN  slack        35 of 36 items passed
+    OPEN  clocks       7 of 10 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF OPEN cnm_port (not signed off): 25 passed; open: slack, clocks, electrical
+
+With it, ``signoff run signoff/cnm.toml --only levels`` reads ``cnm_port: ... says OPEN [open: listed at the block's
+level]``.
+

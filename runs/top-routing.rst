@@ -116,5 +116,115 @@ stage passed the clearance check::
 Placement read setup +0.7 ps at SS (ideal clocks). The tree stage aimed the leaves at 718.3 ps (mean 724.3 ps after
 four rounds) and left setup at -18.7 ps and hold at +23.8 ps, with 2,472 and then 3,230 hold buffers. Global routing
 had no overflow (389,040 um of wire). Detailed routing left 15,038 violations after its first pass (35 minutes on 8
-threads, beside other runs; t6 had 14,767) and 3,974 after its second (48 minutes; t6 had 4,241), and had not ended
-when this was written.
+threads, beside other runs; t6 had 14,767) and 3,974 after its second (48 minutes; t6 had 4,241). That run ended
+with the machine's session in its third pass.
+
+t7-route: detailed routing from the saved global route
+======================================================
+
+Detailed routing ran again from t7's global routing database (``make top-final NUM_CORES=8``, same commit content)
+and converged in five passes, 2 h 32 min on 8 threads with a peak of 14.2 GB::
+
+    Completing 100% with 12224 violations.     (pass 0)
+    Completing 100% with 3741 violations.      (pass 1)
+    Completing 100% with 3192 violations.      (pass 2)
+    Completing 100% with 142 violations.       (pass 3)
+    Completing 100% with 0 violations.         (pass 4)
+    Total wire length = 344312 um.
+
+With the M6 straps clear of the partition pins, nothing was left at the upper row's die-edge pins, where t6 had
+held at 23. The first GDS merge then failed, since the top streamed no GDS for the partition cell::
+
+    [ERROR] LEF Cell 'cnm_port' has no matching GDS/OAS cell. Cell will be empty.
+
+The top now streams the partition's ECO GDS (``ADDITIONAL_GDS``), and the final stage wrote the GDS. Its own timing
+at SS on the routed extraction read setup -113.0 ps (TNS -7,254 ps) and hold -29.9 ps at FF. The worst setup path was
+a scan input carried to ``u_port2/scan_in[0]`` over about 200 um of spine wire (155.8 ps of wire delay and 471 ps of
+slew ahead of one buffer); the flow's check found 230 slew violators.
+
+t7-eco: threshold-voltage swaps on the routed top
+=================================================
+
+``make top-eco`` ran the in-place ECO of the partition on the routed top (``flow/common/eco.tcl``)::
+
+    [INFO FLW-0980] Routed database: setup SS WNS -108.6 ps TNS -7220.7 ps, FF WNS 124.7 ps; hold FF -35.7 ps, SS -25.9 ps.
+    [INFO FLW-0980] Setup swap round 6 (25 cells faster): setup SS WNS -60.9 ps TNS -208.0 ps, FF WNS 130.4 ps; hold FF -35.7 ps, SS -25.9 ps.
+    [INFO FLW-0991] In-place ECO: 778 cells changed flavour, no cell added, moved or removed.
+    [INFO FLW-0993] Wires unchanged: 24285 routed nets, 1426630 entries.
+
+The hold misses are scan inputs going straight into a flop, with nothing on the path to slow down. What is left
+needs buffers, so new cells.
+
+.. image:: cnm_final.png
+
+The final top (``make top-picture``, fill and taps left white): the suppression table (red) and the top registers
+(purple) in the spine's centre, the register port (green) at the west end and the builder (yellow) to the east.
+
+t7-signoff: the top's first sign-off run
+========================================
+
+``signoff run signoff/cnm.toml -j8 --record`` on the ECO's database (commit be78421, 1 h 26 min on 8 cores; the drc
+check, on 271 windows, ended 82 minutes into it). A first run was stopped after its crossings check failed on 82 crossings without an
+entry; the register port's handshake synchronizers, the two reset synchronizers and its two qualified buses are now
+listed in ``signoff/cnm.toml``, and the crossings check passes with them. The second run::
+
+    FAIL  electrical   6 of 13 items passed
+            fail slew/func/SS: 154 pins over; worst wire1849/A 0.4857 ns (at most 0.32), _18498_/A1 0.4705 ns (at most 0.32)
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[48], scan_out[51], scan_out[52]
+    FAIL  slack        22 of 30 items passed
+            fail setup/func/SS: -0.06086 ns (at least 0), u_suppression_table.suppressed_bits[80]$_SDFF_PN0_/QN to u_port3/req_grant; 10 of 7283 endpoints miss
+            fail output_setup/func/SS: -4.6e-05 ns (at least 0), u_reset_pipeline.u_top_stage/stage_n$_DFF_P_/QN to notify_rx_ready
+            fail hold/func/FF: -0.02847 ns (at least 0), scan_in[50] to u_top_registers.u_read_data.data[23]$_SDFF_PN0_/SI; 4 of 7236 endpoints miss
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 161.38 ps (at most 60), u_reset_pipeline.u_column0_stage/stage_n$_DFF_P_/CLK; 16 of 3105 pins over
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 271 of the die's 1352 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed
+            fail cnm_port: .../port-3/report.json says FAIL
+    SIGNOFF FAIL cnm (not signed off): 25 passed; failed: slack, clocks, electrical, levels
+
+The other passes include lvs, equivalence, rtl, crossings, IR drop (0.45%, 3.2 mV), power (103.5 mW on the bench
+workload, 100.2 mW of it in the partitions) and gate-level simulation. The misses of slack, clocks and electrical went
+into ``signoff/pending`` after the run had started, so it printed them as failures. The levels check reads the
+partition's last whole run, which had been made before the partition's pending list and said FAIL.
+
+The long nets come from one gap. The partition views give their input pins no slew limit, so the top's repair saw
+only the driver's side of a net that ends at partition pins. In a session of its own on the top's netlist and
+extraction (SS, no derates), the ``cfg_addr[3]`` broadcast from the register port at the spine's west end to all eight
+partitions reads::
+
+     118.4   23.5   14.6  843.4 v _14022_/Y (CKINVDCx8_ASAP7_75t_SL)
+           2224.0  740.7 1584.1 v u_port3/cfg_addr[3] (cnm_port)
+                          -10.9   slack (VIOLATED)
+
+The net is 118 fF and about 16 kOhm, and sign-off does not count the 2.2 ns of slew at the pin. Flat timing
+(``make phys-flat-timing``, both levels' netlists and extractions, 5% derates) reads it at -331.8 ps at SS, through the
+partition's hold buffers on that input. The same session found the scan input hold miss at -94.4 ps (SS) and -56.2 ps
+(FF). The clock insertion check puts the register port's read data flops 100.6 ps after the mean of the port-path
+registers at SS, against a bar of 61 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed (t7-route)
+     - After the ECO (t7-eco, sign-off)
+   * - setup WNS at SS
+     - -108.6 ps (ECO's timing)
+     - -60.9 ps, 10 endpoints
+   * - setup TNS at SS
+     - -7,220.7 ps
+     - -208.0 ps (ECO's timing)
+   * - hold at FF
+     - -35.7 ps (ECO's timing)
+     - -28.5 ps, 4 endpoints
+   * - slew at SS
+     - 230 violators (flow's check)
+     - 154 pins over 320 ps
+   * - flat setup and hold at SS
+     - -
+     - -331.8 ps, -94.4 ps
+
+Not run: a sign-off run of the top after the pending rows and the partition's new whole run, and any repair of the
+long nets. The drc check ran on 271 windows of 1,352 that the command drew.
+

@@ -7,10 +7,10 @@ as congested, through a SEC-DED protected rate window per group and traffic clas
 partitions (`cnm_port`, each with two `fakeram7_256x32`) around a top spine (`cnm`), in ASAP7 with
 OpenROAD-flow-scripts, for 820 MHz at the base revision (A0) and 850 MHz after a timing ECO (B0).
 
-![Top after placement: eight partitions (grey) in two rows around the spine; suppression table red, top registers blue,
-register port green, builder yellow, receive router cyan](runs/cnm_placed.png)
+![Top after routing and the ECO: eight partitions (grey) in two rows around the spine; suppression table red, top
+registers purple, register port green, builder yellow, receive router cyan](runs/cnm_final.png)
 
-The port partition after placement, with the window engine in red, the occupancy tracker in blue, the detector in
+The top after placement is in `runs/cnm_placed.png`. The port partition after placement, with the window engine in red, the occupancy tracker in blue, the detector in
 green, the registers in yellow and the two SRAMs in grey, is in `runs/cnm_port_placed.png`.
 
 The design is not signed off. The RTL is frozen (commit c31a58c, see the specification's RTL freeze section), and
@@ -19,13 +19,13 @@ spine 502.85 x 33.48 um. The partition is routed to GDS with no routing violatio
 threshold-voltage ECO on the routed database: it passes drc, lvs, equivalence, IR drop, power, gate-level simulation,
 crossings, the bench, coverage and mutants, and fails setup in the grant loop, slew and load on a few long nets, and
 clock-pin slew at the far sinks of 15 leaf nets (`signoff/pending`, `runs/partition-eco.rst`).
-The top was built again on the routed partition's views with its grid moved off the places where run t5's routing
-stalled (run t6: tree setup -24.1 ps, hold +16.5 ps, global routing without overflow). Its detailed routing held at
-23 violations, all where an M6 VSS strap lay over the die-edge pins of the upper row of partitions. The grid's M6
-pitch and offset now keep every strap 1.2 um or more from every band of partition pins, with a check after the grid
-that fails the floorplan otherwise (commit 831e104). Run t7 on that grid had placement at +0.7 ps, the tree stage at
--18.7 ps setup and +23.8 ps hold, and global routing without overflow; its detailed routing had not ended when this
-was written, so the top has no GDS, ECO or sign-off run yet (`runs/top-routing.rst`).
+Both levels are now routed to GDS and have a full sign-off run. The top (run t7, commit be78421 for the GDS stream)
+routed with no violation in five detailed passes on the grid that keeps its M6 straps clear of the partition pins,
+and an in-place ECO took its setup from -108.6 to -60.9 ps. Its sign-off run passes 25 checks, drc, lvs, equivalence,
+IR drop, power, gate-level simulation, crossings, the bench, coverage and mutants among them, and fails setup, hold,
+slew and clock slew on long spine nets and scan paths, which need new cells (`signoff/pending`,
+`runs/top-routing.rst`). Flat timing across both levels fails on the same long nets, and the clock insertion check of
+our own on port-path registers up to 100.6 ps from their mean.
 
 ![Partition after routing and the ECO: window engine red, occupancy tracker blue, detector green, registers yellow,
 SRAMs grey](runs/cnm_port_final.png)
@@ -61,9 +61,21 @@ table in `runs/README.rst`, which gives that run's commit.
 | Top setup at SS after placement, on the current grid | WNS no worse than -61 ps | +0.7 ps | t7-place |
 | Top setup at SS and hold at FF after the clock tree, on the current grid | not negative | -18.7 ps (flow timing), +23.8 ps | t7-cts |
 | Top global routing, on the current grid | no overflow | no overflow, 389,040 um | t7-route |
-| Top detailed routing | no violation | 23, all at die-edge partition pins under an M6 strap (215 in t5-route) | t6-route |
-| SLVT share, partition and top | at most 28% | 1.04% (routed) and 1.5% | e2-in-place, t4-place (before freeze) |
-| Partition utilization | 56% | 55.9% | p12-cts floorplan |
+| Top detailed routing | no violation | 0 after five passes (23 in t6-route, 215 in t5-route) | t7-route |
+| Top setup at SS, routed (sign-off) | not negative | -60.9 ps, 10 endpoints (-108.6 ps before the ECO) | t7-eco, t7-signoff |
+| Top hold, routed (sign-off) | not negative | -28.5 ps at FF, 4 endpoints; -17.7 ps at SS | t7-eco, t7-signoff |
+| Top slew at SS (sign-off) | 320 ps | 154 pins over, worst 486 ps | t7-signoff |
+| Top clock-pin slew at TT (sign-off) | at most 60 ps | 161 ps, 16 of 3,105 pins over | t7-signoff |
+| Top drc and lvs (sign-off) | pass | pass (drc on 271 of 1,352 windows that the command draws) | t7-signoff |
+| Top IR drop (sign-off) | at most 2% | 0.45% (3.2 mV) | t7-signoff |
+| Power, whole block (sign-off, bench workload) | - | 103.5 mW, of which 100.2 mW in the eight partitions | t7-signoff |
+| Flat timing, both levels (`make phys-flat-timing`) | not negative | setup -331.8 ps (SS) and -14.5 ps (FF); hold -94.4 ps (SS) and -56.2 ps (FF) | t7-eco with e2-in-place |
+| Clock insertion, port-path registers (`make phys-clock-tree`) | within 61 ps of the mean | +100.6 ps (SS), +72.5 ps (FF) | t7-eco with e2-in-place |
+| Scan shift, top (`make scan-shift-top`) | every chain shifts | 53 chains, 1,768 shifts, 0 wrong | t7-eco with e2-in-place |
+| Partition utilization, routed (`make phys-floorplan-figures`) | at least 56% | 64.4% | e2-in-place |
+| Channels and margins (`make phys-floorplan-figures`) | 5 um channels, 4 um margins, 2:1 | all within their bars (aspect 1.998) | t7-eco |
+| SLVT share, partition and top (`make phys-vt-share`) | at most 28% | 1.04% and 4.51% of cells, routed | e2-in-place, t7-eco |
+| Partition utilization at the floorplan | 56% | 55.9% | p12-cts floorplan |
 | Core clock, A0 and B0 | 820 and 850 MHz, signed off | not signed off at either | |
 
 ## What is closed and what is open
@@ -86,40 +98,56 @@ Closed:
   from -175.0 to -43.3 ps and hold from -1.7 to +8.4 ps at sign-off (`runs/partition-eco.rst`).
 - A full sign-off run of the partition after the ECO, recorded in `runs/signoff.csv`: 24 checks pass, drc, lvs,
   equivalence, IR drop, power and gate-level simulation among them; the three that fail are listed in
-  `signoff/pending` with their causes.
-- The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
-  scan shift simulation of every chain (`make scan-shift-port scan-shift-top`; the partition's passed on its final
-  netlist, 6 chains, 63 s), the ECO's wire check (`make eco-wire-check-fails`), the top grid's clearance from the partition pins (run after the
-  grid is built; `make pin-clearance-fails`), and flat timing of the top with eight
-  partitions, SLVT share, floorplan figures, clock insertion and skew across levels and clock-pin slew
-  (`make phys-checks`, run on placement and clock-tree data only; the SLVT share also on the final partition).
-  `make signoff` builds both levels to GDS through their ECOs and runs the sign-off command and all of these.
+  `signoff/pending` with their causes.A whole run again with the pending list in place
+  (28 minutes on 8 cores, e2-in-place) says SIGNOFF OPEN: 25 checks pass, slack, clocks and electrical are open, and
+  its record check passes against `runs/signoff.csv`.
+- The top routed to GDS with no routing violation (t7-route), the partition's GDS streamed into it, the in-place ECO
+  on it (t7-eco) and its feed points from the routed grid (`make power-sources`). A full sign-off run of the top
+  (t7-signoff), recorded in `runs/signoff.csv`: 25 checks pass, among them drc (on the 271 windows of 1,352 that the
+  command draws), lvs, equivalence, rtl, crossings (the register port's handshake, two resets and two qualified
+  buses, now listed in `signoff/cnm.toml`), IR drop, power, gate-level simulation, the bench, coverage and mutants.
+- The project's own checks, each seen to fail on a bad input, run on both final databases: the four-state reset check
+  (`make xcheck`, in CI), the scan shift simulation of every chain (`make scan-shift-port scan-shift-top`; 6 chains in
+  the partition, 53 at the top, all pass), the ECO's wire check (`make eco-wire-check-fails`), the top grid's
+  clearance from the partition pins (run after the grid is built; `make pin-clearance-fails`), and flat timing of the
+  top with eight partitions, SLVT share, floorplan figures, clock insertion and skew across levels and clock-pin slew
+  (`make phys-checks`). SLVT share and floorplan figures pass; clock-pin slew does not apply, since neither SDC limits
+  clock-path slew; flat timing and clock insertion fail (below). `make signoff` builds both levels to GDS through
+  their ECOs and runs the sign-off command and all of these.
 
 Open:
 - Partition (`signoff/pending`): setup in the grant loop, -43.3 ps on 58 endpoints from `req_grant`, which fans out to
   about 100 request flops within the 20% of the period that the partition's budget gives it; slew (54 pins) and load
   (5 pins) on long routed nets of small drivers; clock-pin slew at TT up to 142 ps at the far sinks of 15 leaf nets,
-  and one port register 0.09 ps over the port skew limit on one of them. All need new or larger cells, so an ECO
-  with rerouting: the ECO's reroute mode repaired them in its timing (setup -31.9 ps estimated, clock-pin slew under
-  45 ps) but its first detailed route reported 922,938 violations at 30% of the first pass and was stopped; a second try
-  with the new cells' supplies connected stopped at the end of its first pass on a pin without an access point
-  (DRT-1231), on a flop that the ECO had not changed (`runs/partition-eco.rst`).
-- Top: no routed database without violations yet. t5 stalled at 215 violations against supply shapes at the left edge
-  and the spine's strap ends; t6, with the grid moved off both, held at 23 where an M6 VSS strap lay over the upper
-  row's die-edge pins. The grid now keeps its M6 straps clear of all partition pins (a check fails the floorplan
-  otherwise, `make pin-clearance-fails`); run t7 on it had not finished detailed routing when this was written (about
-  two and a half hours on 8 threads). The top's ECO and sign-off follow it. The grant loop met at placement (+0.7 ps
-  in t7) and stood at -18.7 ps in the tree stage's flow timing; it has no margin for 850 MHz.
-- The rerouting ECO of the partition: a third try, which unroutes the nets of the changed cells' neighbours too, passed
-  its first detailed pass without DRT-1231 (16,391 violations) and was stopped for the top's run. At about an hour a
-  pass it costs as much as routing the partition, and its repair leaves the grant loop about 32 ps short on estimated
-  wires, so the loop's fix belongs before routing (`runs/partition-eco.rst`).
-- No sign-off run of the top, and no top row in `runs/signoff.csv`.
+  and one port register 0.09 ps over the port skew limit on one of them. All need new or larger cells. The rerouting
+  ECO's third try passed its first detailed pass without DRT-1231 (16,391 violations) and was stopped for the top's
+  run; at about an hour a pass it costs as much as routing the partition, and its repair leaves the grant loop about
+  32 ps short on estimated wires (`runs/partition-eco.rst`).
+- The grant loop inside the partition: a trial that placed the request register at the loop's corner and rebuilt the
+  `req_grant` tree had +39 ps after placement but lost it at the clock tree, where the inverted side failed hold at FF
+  by 15.5 ps, and its global routing failed on congestion at that corner (`runs/partition-grant-loop.rst`; the trial's
+  steps are not in the flow). With a minimum input delay of 0 and a maximum of 80% of the period, the register's
+  window leaves about 10 ps of setup and of hold by our estimate, short of the margin that routing takes.
+- Top (`signoff/pending`): setup -60.9 ps on 10 endpoints (the grant loop into `u_port3/req_grant`, scan inputs over
+  150 to 200 um of spine wire, `notify_tx_ready` to a clock gate), hold -28.5 ps at FF (a scan input straight into a
+  flop, and the register port's read data), slew on 154 pins at SS, three `scan_out` ports without a port buffer
+  (the chains are stitched after the port buffers go in), clock-pin slew at TT up to 161 ps, and 0.05 ps at
+  `notify_rx_ready`. All need buffers, so new cells before routing or a rerouting ECO. The run's levels check failed
+  as well, because the partition's last whole run before it said FAIL; on the partition's run since, which says
+  OPEN, `signoff run --only levels` at the top reads OPEN. The top has had no whole run since its pending rows.
+- The partition views carry no slew limit at their pins, so neither the top's repair nor the sign-off slew check sees
+  the slew there: the `cfg_addr` broadcast from the register port at the spine's west end to all eight partitions is a
+  118 fF net of about 16 kOhm whose slew reaches 2.2 ns at `u_port3/cfg_addr[3]` (740.7 ps of wire delay). Flat
+  timing fails on it (setup -331.8 ps at SS; `phys-flat-timing` in `signoff/pending`).
+- The clock insertion check of our own puts port-path registers up to 100.6 ps after their mean at SS (the register
+  port's read data flops, 377 registers beyond the 61 ps bar) and 72.5 ps at FF (the gate head flops of `u_port5` and
+  `u_port0`), `phys-clock-tree` in `signoff/pending`.
+- The grant loop has no margin for 850 MHz at either level.
 - Hold at global routing reads about 39 ps worse than after the tree; the flow repairs hold only after the tree and in
   the ECO, not at global routing.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
-- The top's units are not held at their planned places along the spine.
-- Detailed routing is the longest stage: 3 h 21 min for the partition on 8 threads.
+- The top's units are not held at their planned places along the spine; the register port sits at the west end.
+- Detailed routing is the longest stage: 3 h 21 min for the partition and 2 h 32 min for the top on 8 threads.
 - CI takes 29 minutes against the 20-minute aim.
 
 ## Building and testing

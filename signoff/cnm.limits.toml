@@ -106,3 +106,8 @@ min = 100
 [[goal]]
 figure = "bench_notify_rate_pct"
 min = 100
+
+# Die outline at RTL freeze: partitions at 56% utilization, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 130921

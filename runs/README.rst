@@ -360,7 +360,7 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - `top-routing.rst`_
    * - g1-place
      - cnm_port
-     - branch grant-fix before 7e29e9f (region step only), synthesis of p12
+     - trial scripts not kept (region step only), synthesis of p12
      - register moved to the loop corner, detailed placement, repair
      - -0.0
      - -0.0
@@ -372,7 +372,7 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - `partition-grant-loop.rst`_
    * - g2-place
      - cnm_port
-     - branch grant-fix 7e29e9f, synthesis of p12
+     - trial scripts not kept, synthesis of p12
      - register at the corner, rebuilt req_grant tree, repair with loop margin
      - +0.2
      - 0.0
@@ -384,7 +384,7 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - `partition-grant-loop.rst`_
    * - g2-cts
      - cnm_port
-     - branch grant-fix 7e29e9f, with a flop skew step that moved none
+     - trial scripts not kept, with a flop skew step that moved none
      - clock tree, repair; placement parasitics, propagated clocks
      - -0.4
      - -0.4
@@ -396,7 +396,7 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - `partition-grant-loop.rst`_
    * - g3-cts
      - cnm_port
-     - branch grant-fix bc0490e
+     - trial scripts not kept
      - as g2-cts, with a hold delay on the inverted side that the repair removed
      - -2.8
      - -3.5
@@ -408,7 +408,7 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - `partition-grant-loop.rst`_
    * - g3-route
      - cnm_port
-     - branch grant-fix bc0490e
+     - trial scripts not kept
      - global route failed twice (GRT-0116), all congestion at the register corner
      - -
      - -

@@ -31,13 +31,13 @@ database -43.3 ps.
 Trial
 =====
 
-The trial's steps stand on the branch ``grant-fix`` (commits 7e29e9f and bc0490e) and are not in the flow.
-``flow/cnm_port/grant_region.tcl`` runs after global placement. It scales the register into a 14 um wide region at
-the south-east corner, under the loop pins, puts each select gate on its flop and legalizes the register there. The
-region is then taken away. ``flow/cnm_port/place_repair.tcl`` moves the loop's port buffers to their pins and
-replaces the repair's ``req_grant`` tree by one level of buffers, one for every 14 loads at their centre, on each
-polarity (``flow/cnm_port/grant_tree.tcl``). The placement repair then runs with the loop's port delays raised by
-40 ps, and the report uses the SDC's own.
+The trial's scripts are not kept: they stood on a working branch that is not in this repository, and none of them is in
+the flow. What they did is described here so that the figures can be read.
+A region step ran after global placement. It scaled the register into a 14 um wide region at the south-east corner,
+under the loop pins, put each select gate on its flop and legalized the register there, and the region was then taken
+away. The placement repair moved the loop's port buffers to their pins and replaced the repair's ``req_grant`` tree by
+one level of buffers, one for every 14 loads at their centre, on each polarity. It then ran with the loop's port delays
+raised by 40 ps, and the report used the SDC's own.
 
 Two faults of the tools shaped this. Global placement with the region as a group diverged, because it counted the
 two SRAM halo blockages against the region's free area::

@@ -75,7 +75,7 @@ phys_flat = ( mkdir -p $(3) && \
   PHYS_SDC=$(PHYS_TOP_SDC) PHYS_CLOCKS=$(PHYS_CLOCKS) PHYS_LATENCY=$(if $(filter func,$(2)),$(3)/latency.tsv) \
   PHYS_PORT_INSTANCES="u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7" $(4) \
   /usr/bin/time -f "session $(1) $(2): %e s, %M kB" $(PHYS_STA) $(CURDIR)/scripts/flat_timing.tcl > $(3)/session.log 2>&1; \
-  status=$$?; grep -E '^(FIGURE|flat-timing|  (max|min) |session)|Error' $(3)/session.log; test $$status = 0 )
+  status=$$?; grep -E '^(FIGURE|flat-timing|  (max|min|loop) |session)|Error' $(3)/session.log; test $$status = 0 )
 
 PHYS_FLAT_INPUTS = $(PHYS_TOP_V) $(PHYS_PORT_V) $(PHYS_TOP_SPEF) $(PHYS_PORT_SPEF) $(PHYS_TOP_SDC)
 
@@ -154,3 +154,50 @@ phys-clock-pin-slew: $(if $(phys_slew_limited),$(PHYS_LATENCY_FILES))
 phys-clock-pin-slew-fails: $(PHYS_LATENCY_FILES)
 	@! PHYS_CLOCK_SLEW_LIMIT_PS=1 python3 $(CURDIR)/scripts/clock_pin_slew.py $(PHYS_SDC_FILES) -- $(PHYS_LATENCY_FILES)
 	@echo "clock-pin-slew failed with a 1 ps limit, as it must"
+
+# Grant loop at placement across both levels, at the B0 period
+# Both placed databases get estimated parasitics and their netlists, and the
+# loop is timed flat at SS with ideal clocks. The SDC is a copy of the top's
+# with the period changed, so A0's own constraints stay as they are.
+LOOP_PERIOD   ?= 1176.5
+LOOP_BUILD    ?= $(PHYS_BUILD)/loop-placed
+LOOP_PORT_ODB ?= $(PORT_RESULTS)/3_place.odb
+LOOP_TOP_ODB  ?= $(TOP_RESULTS)/3_place.odb
+LOOP_FLAT = PHYS_TOP_V=$(LOOP_BUILD)/cnm/3_place.v PHYS_PORT_V=$(LOOP_BUILD)/cnm_port/3_place.v \
+  PHYS_TOP_SPEF=$(LOOP_BUILD)/cnm/3_place.spef PHYS_PORT_SPEF=$(LOOP_BUILD)/cnm_port/3_place.spef \
+  PHYS_SDC=$(LOOP_BUILD)/cnm_loop.sdc PHYS_CLOCKS=ideal
+
+.PHONY: loop-placed
+
+$(LOOP_BUILD)/%.spef: PHYS_PARASITICS = estimate
+
+$(LOOP_BUILD)/cnm_port/3_place.spef: $(LOOP_PORT_ODB)
+	$(call phys_extract,$<,$@,$(@:.spef=.v))
+
+$(LOOP_BUILD)/cnm/3_place.spef: $(LOOP_TOP_ODB)
+	$(call phys_extract,$<,$@,$(@:.spef=.v))
+
+$(LOOP_BUILD)/cnm_loop.sdc: constraints/cnm.sdc
+	mkdir -p $(@D)
+	sed 's/^set core_period 1219.5$$/set core_period $(LOOP_PERIOD)/' $< > $@
+	grep -q '^set core_period $(LOOP_PERIOD)$$' $@
+
+loop-placed: $(LOOP_BUILD)/cnm_port/3_place.spef $(LOOP_BUILD)/cnm/3_place.spef $(LOOP_BUILD)/cnm_loop.sdc
+	@$(call phys_flat,slow,func,$(LOOP_BUILD)/slow-func,$(LOOP_FLAT) PHYS_LOOP_PIN=req_grant PHYS_VERDICT=loop)
+
+# Room for B0: each routed A0 level timed at the B0 period on its own
+# extraction, with the failing endpoints and the cells on their paths counted
+# against the level's logic cells.
+ROOM_BUILD ?= $(PHYS_BUILD)/b0-room
+room_sdc = mkdir -p $(ROOM_BUILD)/$(2) && \
+  sed 's/^set core_period 1219.5$$/set core_period $(LOOP_PERIOD)/' $(1) > $(ROOM_BUILD)/$(2)/b0.sdc && \
+  grep -q '^set core_period $(LOOP_PERIOD)$$' $(ROOM_BUILD)/$(2)/b0.sdc
+room = $(call room_sdc,$(4),$(1)) && \
+  ROOM_LEVEL=$(1) ROOM_ODB=$(2) ROOM_SPEF=$(3) ROOM_SDC=$(ROOM_BUILD)/$(1)/b0.sdc ROOM_OUT=$(ROOM_BUILD)/$(1) \
+  ROOM_LIBS="$(PHYS_LIBS_slow) $(5)" $(PHYS_OPENROAD) $(CURDIR)/scripts/b0_room.tcl > $(ROOM_BUILD)/$(1)/room.log 2>&1; \
+  status=$$?; grep -E '^(FIGURE|b0-room)|Error' $(ROOM_BUILD)/$(1)/room.log; test $$status = 0
+
+.PHONY: b0-room
+b0-room: $(PHYS_PORT_SPEF) $(PHYS_TOP_SPEF)
+	@$(call room,cnm_port,$(PHYS_PORT_ODB),$(PHYS_PORT_SPEF),$(PORT_SDC))
+	@$(call room,cnm,$(PHYS_TOP_ODB),$(PHYS_TOP_SPEF),$(TOP_SDC),$(PORT_VIEWS)/cnm_port_slow.lib)

@@ -120,6 +120,44 @@ foreach side {max min} {
     set boundary_wns($side) [expr {[llength $boundary_paths($side)] ? [lindex [lindex $boundary_paths($side) 0] 0] : ""}]
 }
 
+# Grant loop: the worst path through each partition's req_grant, and the SLVT cells on it
+set loop_wns ""
+if {[info exists ::env(PHYS_LOOP_PIN)] && $::env(PHYS_LOOP_PIN) ne ""} {
+    set loop_lines {}
+    set loop_slvt 0
+    foreach partition $partitions {
+        set pin [get_pins [get_full_name $partition]/$::env(PHYS_LOOP_PIN)]
+        set path_end [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+        if {![llength $path_end]} {
+            fail "no path through [get_full_name $partition]/$::env(PHYS_LOOP_PIN)"
+        }
+        set slack [get_property $path_end slack]
+        if {$loop_wns eq "" || $slack < $loop_wns} {
+            set loop_wns $slack
+        }
+        set slvt_cells {}
+        foreach point [get_property $path_end points] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            if {[string match *_SL [get_property $cell ref_name]]} {
+                lappend slvt_cells [get_full_name $cell]
+            }
+        }
+        set slvt_cells [lsort -unique $slvt_cells]
+        incr loop_slvt [llength $slvt_cells]
+        lappend loop_lines [format "%9.1f  %s -> %s  SLVT cells %d" $slack \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+            [llength $slvt_cells]]
+        report_checks -path_delay max -through $pin -format full_clock_expanded -fields {slew capacitance fanout} \
+            > $out/loop_[get_full_name $partition].rpt
+    }
+    puts "$label: worst loop path through each $::env(PHYS_LOOP_PIN), slack in ps"
+    foreach line $loop_lines {
+        puts "  loop $line"
+    }
+    puts [format "FIGURE flat_loop_setup_wns_%s_%s_ps %.1f" $mode $corner $loop_wns]
+    puts "FIGURE flat_loop_slvt_cells_${mode}_${corner} $loop_slvt"
+}
+
 # Clock latency of every register clock pin, for the clock tree check
 if {[info exists ::env(PHYS_LATENCY)] && $::env(PHYS_LATENCY) ne ""} {
     set clock_pins [all_registers -clock_pins -clock [get_clocks clk]]
@@ -198,6 +236,20 @@ if {$unannotated > 0 || $partial > 0} {
 }
 if {$boundary_wns(max) eq "" || $boundary_wns(min) eq ""} {
     fail "no path across a partition boundary was reported"
+}
+# The loop's own verdict judges only the loop paths and their cells
+if {[info exists ::env(PHYS_VERDICT)] && $::env(PHYS_VERDICT) eq "loop"} {
+    if {$loop_wns eq ""} {
+        fail "no loop pin given for the loop verdict"
+    }
+    if {$loop_wns < 0} {
+        fail "negative slack on the loop"
+    }
+    if {$loop_slvt > 0} {
+        fail "$loop_slvt SLVT cells on the loop"
+    }
+    puts "$label: loop PASS"
+    exit 0
 }
 if {$setup_wns < 0 || $hold_wns < 0} {
     fail "negative slack"

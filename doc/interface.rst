@@ -239,7 +239,8 @@ Ports of ``cnm_port``
 =====================
 
 The partition has the same lookup and event signals without the port number on its outer edge, and the spine
-interface on its inner edge. Its budgets are the partition's own, shares of the ``clk`` period.
+interface on its inner edge. Its budgets are the partition's own, shares of the ``clk`` period, except the grant
+loop's, which are shares of the period less the 35 ps setup uncertainty (see the specification's Grant-loop budget).
 
 .. list-table::
    :header-rows: 1
@@ -292,18 +293,34 @@ interface on its inner edge. Its budgets are the partition's own, shares of the 
    * - ``req_pending``
      - out
      - 1
-     - 85%
+     - 85% of (period - 35 ps): 1,006.8 ps at A0, 970.3 ps at B0
      - request flop
    * - ``req_info``
      - out
      - 32
-     - 85%
+     - 85% of (period - 35 ps)
      - request (format below), from flops
+   * - ``req_suppressed``
+     - out
+     - 1
+     - 85% of (period - 35 ps)
+     - suppressed bit of the group on ``req_info`` as the partition's copy held it, from a flop loaded with the request
+       (see Suppression broadcasts)
    * - ``req_grant``
      - in
      - 1
-     - 80%
+     - 80% of (period - 35 ps): 947.6 ps at A0, 913.2 ps at B0
      - same-cycle grant, used unregistered
+   * - ``sent_valid``
+     - in
+     - 1
+     - 50%
+     - one-cycle pulse: the top sent a notification in the cycle before
+   * - ``sent_group``
+     - in
+     - 7
+     - 50%
+     - the group of that notification, valid with ``sent_valid``
    * - ``expire_valid``
      - in
      - 1
@@ -539,6 +556,26 @@ read as 1) it expires at time T + I. When no other expired group waits, it is br
 therefore suppressed for I + 1 cycles after its grant cycle. A port clears the notified bit of each counter whose
 latest group is the broadcast group at the end of the cycle after ``expire_valid``. Time and expiry are 16-bit values
 that wrap.
+
+A grant of a port's request in cycle c, sent or dropped, sets the notified bit of the counter that the request names
+at the end of cycle c + 1, unless ``expire_valid`` names that counter's latest group in cycle c - 1 or c, in which
+case the bit stays clear. The counter is not presented again from cycle c + 1 on while the bit is set. GROUP_COUNT
+shows the bit from cycle c + 2.
+
+Suppression broadcasts
+----------------------
+
+The top drives ``sent_valid``, ``sent_group``, ``expire_valid`` and ``expire_group`` of all eight partitions from one
+register each. ``sent_valid`` is high in cycle t + 1 when a notification was sent in cycle t, with its group on
+``sent_group``, and ``expire_valid`` is high in cycle t + 1 when the group on ``expire_group`` stopped being suppressed
+at the end of cycle t. Each partition keeps a 128-bit copy of the suppressed bits, which is 0 after reset. At the end
+of every cycle k the bit that ``expire_group`` names is cleared when ``expire_valid`` is high, and then the bit that
+``sent_group`` names is set when ``sent_valid`` is high, so a set wins over a clear of the same group.
+
+``req_suppressed`` in cycle c is the copy's bit, as it stands after the end of cycle c - 2, of the group on
+``req_info`` in cycle c. It therefore reflects the broadcasts up to cycle c - 2, and it is defined only while
+``req_pending`` is high. At the top, the arbiter completes it with the groups broadcast in cycles c - 1 and c, so the
+request is qualified by the suppressed bit of its group exactly as SUPPRESSED reads in cycle c.
 
 The receive buffer holds two notifications, and its head is offered to the partition named by bits [63:61].
 
@@ -829,8 +866,9 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - Both stay suppressed. They are broadcast one per cycle, each time the lowest-numbered expired group after the
        last group broadcast, wrapping, starting from group 0 after reset.
    * - grant and expiry on one counter
-     - When ``req_grant`` for a counter comes in the cycle after ``expire_valid`` names the counter's latest group, the
-       expiry wins and the notified bit is clear afterwards.
+     - When ``req_grant`` for a counter comes in the cycle in which ``expire_valid`` names the counter's latest group,
+       or in the cycle after it, the expiry wins and the notified bit is clear afterwards. When ``expire_valid`` comes
+       in the cycle after the grant, the bit is set at the end of that cycle and cleared at the end of the next.
    * - grant while ``notify_tx_ready`` is low
      - No notification is sent while the output buffer's registered occupancy is 4. Suppressed requests are still
        dropped.
@@ -866,10 +904,10 @@ Resets
 No port accepts a transfer while the logic behind it is in reset. Counting edges of ``clk`` from the first that
 samples ``rst_n`` low, the core logic is in reset from edge 4. ``notify_rx_ready`` falls right after edge 4, and
 ``lookup_ready`` and ``cut_ready`` fall at edge 5, the first edge at which the partition's logic sees its reset.
-``notify_tx_valid``, ``lookup_resp_valid``, ``req_pending``, ``expire_valid`` and ``cfg_rvalid`` are low from edge 5
-until the reset ends. A transfer accepted up to edge 5 is lost with the rest of the core state. ``lookup_ready`` and
-``cut_ready`` also stay low during SRAM initialization. ``reg_ack`` falls right after the second ``reg_clk`` edge
-that samples ``reg_rst_n`` low and stays low while the register domain is in reset.
+``notify_tx_valid``, ``lookup_resp_valid``, ``req_pending``, ``expire_valid``, ``sent_valid`` and ``cfg_rvalid``
+are low from edge 5 until the reset ends. A transfer accepted up to edge 5 is lost with the rest of the core state.
+``lookup_ready`` and ``cut_ready`` also stay low during SRAM initialization. ``reg_ack`` falls right after the second
+``reg_clk`` edge that samples ``reg_rst_n`` low and stays low while the register domain is in reset.
 
 Core reset alone
 ----------------

@@ -73,8 +73,9 @@ Partition
 =========
 
 All partition logic runs on ``clk``. Every input is registered at the partition boundary except ``req_grant``, which
-is part of the one-cycle grant loop, and ``rst_n``, which is registered as the partition's own reset stage. Every output
-leaves from a flop. In the pipeline tables below, edge 1 is the first rising edge at which the input is sampled.
+is part of the one-cycle grant loop, ``rst_n``, which is registered as the partition's own reset stage, and the
+suppression broadcasts, which the copy of the suppressed bits decodes straight into its flops. Every output leaves
+from a flop. In the pipeline tables below, edge 1 is the first rising edge at which the input is sampled.
 
 Occupancy tracker
 -----------------
@@ -117,9 +118,11 @@ low threshold:
 The flag is computed from the counter's next value, so it is registered in the same edge as the count. A write of a
 threshold makes every counter compare again at the edge after the write, with or without an event.
 
-Each group counter has a notified bit. It is set at the edge that ends a grant cycle (``req_grant`` high, whether the
-top sends or drops the request) for the counter that the presented request names. It is cleared when the counter leaves
-congestion, or when ``expire_valid`` names the group stored in that counter.
+Each group counter has a notified bit. When the presented request is granted (``req_grant`` high, whether the top
+sends or drops it), the bit of the counter that the request names is set one edge after the grant edge, from a
+registered copy of the grant, because ``req_grant`` loads only the request flops (see Grant-loop budget). The bit is
+cleared when the counter leaves congestion, and at the end of the cycle after ``expire_valid`` names the group stored
+in that counter.
 
 The hottest counter is the congested, not yet notified group counter with the largest count, ties going to the lowest
 counter index. It is found by a two-stage maximum tree. The first stage keeps the best three counters of each slice of
@@ -132,9 +135,34 @@ granted counter excluded, so a port that holds several congested groups presents
 grant, sent or dropped. Until the notified bit has reached the first stage, the second stage must skip the counter
 granted in the previous cycle, and at the grant edge also the one presented now. It therefore runs twice, once
 without the counter granted last cycle and once without that counter and the presented one, and ``req_grant`` selects
-between the two results. Three candidates per slice leave one after both exclusions.
+between the two results. Three candidates per slice leave one after both exclusions. In the cycle after the grant,
+while the notified bit is not yet set, the first stage takes the counter of the registered grant as notified, so the
+stage that it loads at the next edge no longer holds it.
 
-A grant that sets a counter's notified bit and an expiry that clears it at the same edge leave it clear.
+An expiry of the counter's group cancels the delayed set when the partition applies it at the grant edge or at the
+edge after it, so that a grant and an expiry together leave the bit clear. With the grant in cycle c, these are the
+expiries whose ``expire_valid`` is high in cycle c - 1 or in cycle c itself. An expiry whose ``expire_valid`` is high
+in cycle c + 1 clears the bit at the edge after the set, and one in cycle c - 2 or earlier comes before the grant and
+leaves the bit set.
+
+.. list-table:: Grant of a counter in cycle c and expiry of its group
+   :header-rows: 1
+
+   * - ``expire_valid`` names the group in cycle
+     - Expiry applied at the end of cycle
+     - Notified bit after the end of cycle c + 2
+   * - c - 2 or earlier
+     - c - 1 or earlier
+     - set
+   * - c - 1
+     - c (the grant edge)
+     - clear, the set is cancelled
+   * - c
+     - c + 1 (the edge of the set)
+     - clear, the set is cancelled
+   * - c + 1
+     - c + 2
+     - clear, cleared after the set
 
 ``req_info`` carries the stored group, the class and VC of the latest enqueue on the chosen counter, the counter value,
 a severity and the level of that VC. Severity bit 0 is set when the count is at or above the group high threshold (it
@@ -149,9 +177,35 @@ is clear in the hysteresis band), and bit 1 when the VC of the latest enqueue is
    * - 3
      - first maximum stage (best three of each slice)
    * - 4
-     - ``req_pending`` and ``req_info``
+     - ``req_pending``, ``req_info`` and ``req_suppressed``
    * - grant edge
-     - notified bit of the granted counter, and the request flop reloaded without it
+     - the request flops reloaded without the granted counter, and the registered grant
+   * - grant edge + 1
+     - notified bit of the granted counter, unless an expiry cancels it
+
+Suppressed bit of the request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition keeps a copy of the 128 suppressed bits of the top's suppression table, and sends the bit of its
+request's group beside ``req_info``. The top broadcasts the group of each sent notification on ``sent_valid`` and
+``sent_group`` in the cycle after its grant, as it broadcasts expiries on ``expire_valid`` and ``expire_group``. At
+every edge the copy sets the bit that ``sent_group`` names while ``sent_valid`` is high and clears the bit that
+``expire_group`` names while ``expire_valid`` is high, straight from the pins, the set winning when both name one
+group:
+
+.. code-block:: text
+
+   copy <= (copy & ~onehot(expire_valid, expire_group)) | onehot(sent_valid, sent_group)
+
+Both broadcasts carry the events of the cycle before, so the copy during cycle k equals the table's bits during cycle
+k - 1.
+
+The flop ``req_suppressed`` is loaded at every edge that loads the request flop, with the copy's bit of the group that
+the loaded choice carries. The two choices of the second stage, one for a grant and one for none, each look up their
+own bit ahead of ``req_grant``, which selects between them as it does for the request. During cycle c,
+``req_suppressed`` is therefore the table's bit of the presented group as it stood after the edge that ended cycle
+c - 3. The top makes up the two cycles (see Arbiter and suppression table). The bit has no meaning while
+``req_pending`` is low.
 
 Window engine
 -------------
@@ -417,12 +471,48 @@ Arbiter and suppression table
 -----------------------------
 
 The suppression table keeps, for each of the 128 groups, a suppressed bit, an expired bit and a 16-bit expiry time. In
-every cycle each port's ``req_pending`` is qualified by the suppressed bit of the group on its ``req_info``, which is a
-128-to-1 select of one bit. A round-robin arbiter picks one unsuppressed request when CONTROL[0] is set and the output
-buffer's registered occupancy is below 4, and returns ``req_grant`` in the same cycle. The pointer then moves past the
-winner. It moves only when a notification is sent, and port 0 comes first after reset. A request whose group is
-suppressed also gets ``req_grant`` in that cycle, which clears it without an output slot and counts in NOTIFY_DROPPED
-one cycle later.
+every cycle each port's ``req_pending`` is qualified by the table's suppressed bit of the group on its ``req_info``, as
+the bit stands in that cycle. A round-robin arbiter picks one unsuppressed request when CONTROL[0] is set and the
+output buffer's registered occupancy is below 4, and returns ``req_grant`` in the same cycle. The pointer then moves
+past the winner. It moves only when a notification is sent, and port 0 comes first after reset. A request whose group
+is suppressed also gets ``req_grant`` in that cycle, which clears it without an output slot and counts in
+NOTIFY_DROPPED one cycle later.
+
+The arbiter does not select the bit out of the table, which would be a 128-to-1 select on the loop. It takes the
+port's ``req_suppressed``, which is the table's bit of the same group two cycles late (see Suppressed bit of the
+request), and corrects it with the sets and clears of those two cycles. The group sent in each cycle is registered at
+its end and drives ``sent_valid`` and ``sent_group`` of all eight partitions. That register and the expiry broadcast
+register hold the events of cycle c - 1 during cycle c, and one more register stage of each holds those of cycle
+c - 2. Each port's group is compared with the four registered groups, and the first match in the order below decides:
+
+.. list-table:: Qualification of a request for group g in cycle c
+   :header-rows: 1
+
+   * - Order
+     - Condition
+     - Request suppressed
+   * - 1
+     - g was sent in cycle c - 1 (``sent_valid`` and ``sent_group``)
+     - yes
+   * - 2
+     - g was broadcast as expired in cycle c - 1 (``expire_valid`` and ``expire_group``)
+     - no
+   * - 3
+     - g was sent in cycle c - 2
+     - yes
+   * - 4
+     - g was broadcast as expired in cycle c - 2
+     - no
+   * - 5
+     - none of these
+     - the port's ``req_suppressed``
+
+The order follows the table's own rule: the later edge decides, and at one edge a set wins over a clear. The result
+equals the table's bit of g during cycle c in every cycle, and the top testbench checks that equality for every pending
+port. The loop at the top is then four 7-bit equality compares against registers and a few gates per port ahead of the
+arbitration. A bit looked up at the top in the cycle before the grant cycle would belong to the group presented a cycle
+earlier, because ``req_info`` may change at every edge while the request waits, so no lookup is moved ahead of the
+grant cycle.
 
 The winner's group becomes suppressed at the end of the grant cycle, with expiry = time + max(interval, 1) modulo 2^16.
 A second port holding the same group is therefore seen as suppressed from the next cycle, and the group is sent once
@@ -438,8 +528,8 @@ Worked example (design review case S3): interval 1,000, group 3 granted at time 
 granted at time 500. Both expire at time 1,000. Group 3 is broadcast first and group 9 one cycle later, and each stays
 suppressed until its own broadcast.
 
-The grant loop (request flop, table lookup, arbitration, grant back to the request flop and the notified bits) is the
-block's critical path by architecture. Its budget is given under the floorplan below.
+The grant loop (request flops, the compares with the registered groups, arbitration, grant back to the request flops)
+is the block's critical path by architecture. Its budget is given under the floorplan below.
 
 Builder
 -------
@@ -745,40 +835,56 @@ clock gating). An earlier top run, made before ``CNM_GROUP_COUNTERS`` was set, g
 Grant-loop budget
 -----------------
 
-The loop is one cycle: a port's request flop, across the spine to the arbiter, and back to the request flop and the
-notified bits, crossing two partition boundaries. We share the period less the 35 ps setup uncertainty as follows.
+The loop is one cycle: a port's request flops, across the spine to the arbiter, and back to the request flops,
+crossing two partition boundaries. We share the period less the 35 ps setup uncertainty as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - Share
+     - Share of (period - 35 ps)
      - A0 (1,184.5 ps)
      - B0 (1,141.5 ps)
-   * - partition, clock to ``req_pending`` and ``req_info`` at its pins
+   * - partition, clock to ``req_pending``, ``req_info`` and ``req_suppressed`` at its pins
      - 15%
-     - 178 ps
-     - 171 ps
-   * - top, wire to the arbiter, suppressed-bit select, arbitration, wire back
+     - 177.7 ps
+     - 171.2 ps
+   * - top, wire to the arbiter, group compares, arbitration, wire back
      - 55%
-     - 651 ps
-     - 628 ps
-   * - partition, ``req_grant`` to the request flop and the notified bits
+     - 651.5 ps
+     - 627.8 ps
+   * - partition, ``req_grant`` to the request flops
      - 20%
-     - 237 ps
-     - 228 ps
+     - 236.9 ps
+     - 228.3 ps
    * - derates and skew
      - 10%
-     - 118 ps
-     - 114 ps
+     - 118.5 ps
+     - 114.2 ps
 
-The partition's port budgets follow from this: ``req_pending`` and ``req_info`` have an output delay of 85% of the
-period and ``req_grant`` an input delay of 80%. The request and grant flops are LVT. At SS an RVT ``SDFHx1`` driving
-about 11 fF has a clock-to-QN near 155 ps, which with the 5% derate leaves less than 10 ps of the 171 ps share at B0
-for the pin wire, against about 30 ps less for LVT. The loop pins sit at the spine-side corner of the partition, and the
-orientations above turn that corner toward the centre line in all eight placements. The longest one-way wire, from
-``u_port0`` or ``u_port3`` to the arbiter, is then about 130 um along the spine plus about 17 um across it with the
-outline of the first synthesis, against about 100 um with the outline of the estimate.
+The partition's port budgets follow from the shares. ``req_pending``, ``req_info`` and ``req_suppressed`` have an
+output delay of 85% of (period - 35 ps), 1,006.8 ps at A0 and 970.3 ps at B0, and ``req_grant`` an input delay of 80%
+of it, 947.6 ps and 913.2 ps. The analysis subtracts the 35 ps uncertainty again, which leaves the partition exactly
+its 15% and 20% shares. ``sent_valid`` and ``sent_group`` are registered at the top and used through the copy one edge
+later, so they take 50% of the period like the other spine pins. The minimum input delay of ``req_grant`` stays 0
+until flat timing at FF shows its shortest arrival.
+
+Inside the partition ``req_grant`` selects only the next value of the request flops: ``req_pending``, the request
+fields, ``req_suppressed`` and one registered grant, 42 flops in all. The notified bits are set from the registered
+grant one edge later, and the suppressed bit of each choice is looked up ahead of the grant, so neither hangs on
+``req_grant``. At the top the loop holds no table lookup. Each port's group goes through four 7-bit equality compares
+against registers and a few gates of qualification into the round robin, whose priority masks come from the pointer
+register ahead of the requests.
+
+The request and grant flops are LVT. At SS an RVT ``SDFHx1`` driving about 11 fF has a clock-to-QN near 155 ps, which
+with the 5% derate leaves less than 10 ps of the 171 ps share at B0 for the pin wire, against about 30 ps less for
+LVT. The loop pins sit at the spine-side corner of the partition, and the orientations above turn that corner toward
+the centre line in all eight placements. The longest one-way wire, from ``u_port0`` or ``u_port3`` to the arbiter, is
+then about 130 um along the spine plus about 17 um across it with the outline of the first synthesis, against about
+100 um with the outline of the estimate.
+
+At placement, flat timing of the loop across both levels at SS (5% OCV, 35 ps uncertainty, scan flops and clock
+gates) must meet the B0 period of 1,176.5 ps with no SLVT cell on it.
 
 Other critical paths, the threshold compares with the hottest-group select and the SRAM read through correction to the
 window compare, are placed at 56% like the rest of the partition.

@@ -285,7 +285,11 @@ def split_event(event):
 
 
 class Port:
-    """Occupancy tracker and detector of one partition, one call of `cycle` per clock cycle."""
+    """Occupancy tracker and detector of one partition, one call of `cycle` per clock edge.
+
+    A grant made with `grant` between two calls of `cycle` is registered at the first of them, the grant edge, and
+    sets the counter's notified bit at the second. The detector skips the counter in between.
+    """
 
     def __init__(self, group_counters=64, vc_high=0x800, vc_low=0x600, group_high=0x200, group_low=0x180):
         self.group_counters = group_counters
@@ -304,6 +308,8 @@ class Port:
         self.group_saturated = False
         self.counter_errors = 0
         self.grants = 0
+        self.granted = []
+        self.grant_registered = {}
 
     def counter_of(self, group):
         return group % self.group_counters
@@ -325,7 +331,12 @@ class Port:
         return state
 
     def cycle(self, enqueue=None, dequeue=None, expire_group=None):
-        """Apply one cycle's events (14-bit words or None) and an expiry broadcast (a group or None)."""
+        """Apply one cycle's events (14-bit words or None) and an expiry broadcast (a group or None).
+
+        expire_group is the expiry that the partition applies at this edge, the one on expire_valid in the cycle
+        before. It cancels the notified set of a counter of that group granted in the cycle that this edge ends or
+        in the cycle before.
+        """
         vc_delta = [0] * 8
         group_delta = {}
         if enqueue is not None:
@@ -364,19 +375,30 @@ class Port:
                 self.counter_errors += 1
             self.group_count[counter] = value
 
+        # Grants registered at the previous edge set their bits now; an expiry at either edge cancels the set
+        setting = self.grant_registered
+        expired = [expire_group is not None and self.latest_group[counter] == expire_group
+                   for counter in range(self.group_counters)]
+        self.grant_registered = {counter: expired[counter] for counter in self.granted}
+        self.granted = []
+
         for counter in range(self.group_counters):
             state = self._congested(self.group_count[counter], self.group_high, self.group_low,
                                     self.group_congested[counter])
             if not state:
                 self.notified[counter] = False
             self.group_congested[counter] = state
-            if expire_group is not None and self.latest_group[counter] == expire_group:
+            if expired[counter]:
                 self.notified[counter] = False
+            elif state and counter in setting and not setting[counter]:
+                self.notified[counter] = True
 
     def hottest(self):
         best = None
         for counter in range(self.group_counters):
             if not self.group_congested[counter] or self.notified[counter]:
+                continue
+            if counter in self.granted or counter in self.grant_registered:
                 continue
             if best is None or self.group_count[counter] > self.group_count[best]:
                 best = counter
@@ -398,8 +420,28 @@ class Port:
                 | (count << 14) | (level << 26))
 
     def grant(self, counter):
-        self.notified[counter] = True
+        self.granted.append(counter)
         self.grants += 1
+
+
+class SuppressionCopy:
+    """A partition's copy of the suppressed bits and its req_suppressed flop, one call of `edge` per clock edge."""
+
+    def __init__(self):
+        self.bits = [False] * GROUPS
+        self.req_suppressed = False
+
+    def edge(self, request_group, sent_group=None, expire_group=None):
+        """Load req_suppressed for the request loaded at this edge (its group or None), then apply the broadcasts.
+
+        sent_group and expire_group are the sent_* and expire_* pins in the cycle that this edge ends. The bit
+        loaded is the copy's as it stands in that cycle, and at one edge a set wins over a clear.
+        """
+        self.req_suppressed = request_group is not None and self.bits[request_group]
+        if expire_group is not None:
+            self.bits[expire_group] = False
+        if sent_group is not None:
+            self.bits[sent_group] = True
 
 
 def split_req_info(info):
@@ -461,16 +503,41 @@ class SuppressionArbiter:
         self.sent = 0
         self.dropped = 0
         self.broadcasts = 0
+        # Broadcast registers (events of the cycle before) and their second stage (two cycles before)
+        self.sent_group = None
+        self.expire_group = None
+        self.sent_before = None
+        self.expire_before = None
 
-    def cycle(self, requests, occupancy=0):
+    def qualify(self, group, partition_bit):
+        """Suppressed bit of a request from the partition's req_suppressed and the last two cycles' broadcasts."""
+        if self.sent_group == group:
+            return True
+        if self.expire_group == group:
+            return False
+        if self.sent_before == group:
+            return True
+        if self.expire_before == group:
+            return False
+        return partition_bit
+
+    def cycle(self, requests, occupancy=0, partition_bits=None):
         """requests: {port: req_info}. Returns (grants, notification or None, broadcast group or None).
 
         grants maps each granted port to "sent" or "dropped". The broadcast group is the one chosen in this cycle,
-        which leaves on expire_group from the next edge.
+        which leaves on expire_group from the next edge. With partition_bits ({port: req_suppressed}), each request
+        is qualified as the top does it, by `qualify`, which must equal the table's bit.
         """
         grants = {}
         for port, info in requests.items():
-            if self.suppressed[info & 0x7F]:
+            group = info & 0x7F
+            suppressed = self.suppressed[group]
+            if partition_bits is not None:
+                qualified = self.qualify(group, partition_bits[port])
+                if qualified != suppressed:
+                    raise AssertionError(f"port {port} group {group} at time {self.time}: qualified {qualified}, "
+                                         f"table {suppressed}")
+            if suppressed:
                 grants[port] = "dropped"
                 self.dropped += 1
 
@@ -510,5 +577,9 @@ class SuppressionArbiter:
             group = requests[winner] & 0x7F
             self.suppressed[group] = True
             self.expiry[group] = (self.time + max(self.interval, 1)) % TIME_MODULUS
+        self.sent_before = self.sent_group
+        self.expire_before = self.expire_group
+        self.sent_group = None if winner is None else requests[winner] & 0x7F
+        self.expire_group = broadcast
         self.time = (self.time + 1) % TIME_MODULUS
         return grants, notification, broadcast

@@ -71,13 +71,16 @@ def test_hottest_prefers_largest_then_lowest_index_and_skips_notified():
     port.grant(12)
     assert port.hottest() == 30
     port.cycle(expire_group=3)
-    assert port.hottest() == 3
+    assert port.hottest() == 30
+    port.cycle()
+    assert port.hottest() == 3 and port.notified[12]
 
 
 def test_leaving_congestion_clears_notified():
     port = Port()
     fill(port, 0, 6, 600)
     port.grant(6)
+    port.cycle(dequeue=make_event(0, 6, 15))
     port.cycle(dequeue=make_event(0, 6, 15))
     assert port.notified[6]
     while port.group_count[6] >= 0x180:
@@ -97,3 +100,56 @@ def test_case_s2_request_names_class_of_latest_enqueue():
     assert counter == 5
     assert fields == {"group": 5, "class": 0, "severity": 1, "vc": 0, "count": 1200, "vc_level": 1}
     assert vc_class(max(range(8), key=lambda vc: port.vc_count[vc])) == 3
+
+
+def granted_port(group=7):
+    port = Port()
+    fill(port, 0, group, 600)
+    fill(port, 0, 20, 550)
+    return port
+
+
+def test_notified_set_one_edge_after_the_grant_edge():
+    port = granted_port()
+    port.grant(7)
+    assert port.hottest() == 20
+    port.cycle()
+    assert not port.notified[7] and port.hottest() == 20
+    port.cycle()
+    assert port.notified[7] and port.hottest() == 20
+
+
+def test_expiry_at_the_grant_edge_or_the_edge_after_cancels_the_set():
+    for expiry_edge in (0, 1):
+        port = granted_port()
+        port.grant(7)
+        for edge in range(3):
+            port.cycle(expire_group=7 if edge == expiry_edge else None)
+        assert not port.notified[7] and port.hottest() == 7
+
+
+def test_expiry_after_the_set_clears_the_bit():
+    port = granted_port()
+    port.grant(7)
+    port.cycle()
+    port.cycle()
+    assert port.notified[7]
+    port.cycle(expire_group=7)
+    assert not port.notified[7] and port.hottest() == 7
+
+
+def test_expiry_before_the_grant_edge_leaves_the_bit_set():
+    port = granted_port()
+    port.cycle(expire_group=7)
+    port.grant(7)
+    port.cycle()
+    port.cycle()
+    assert port.notified[7] and port.hottest() == 20
+
+
+def test_expiry_of_another_group_on_the_counter_does_not_cancel():
+    port = granted_port()
+    port.grant(7)
+    port.cycle(expire_group=7 + port.group_counters)
+    port.cycle()
+    assert port.notified[7]

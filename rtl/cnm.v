@@ -133,9 +133,12 @@ module cnm (
     // Spine nets
     wire [7:0]   req_pending;
     wire [255:0] req_info;
+    wire [7:0]   req_suppressed;
     wire [7:0]   req_grant;
     wire         expire_valid;
     wire [6:0]   expire_group;
+    wire         sent_valid;
+    wire [6:0]   sent_group;
     wire [7:0]   cut_valid;
     wire [15:0]  cut_info;
     wire [7:0]   cut_ready;
@@ -162,9 +165,12 @@ module cnm (
         .lookup_admit      (lookup0_admit),
         .req_pending       (req_pending[0]),
         .req_info          (req_info[31:0]),
+        .req_suppressed    (req_suppressed[0]),
         .req_grant         (req_grant[0]),
         .expire_valid      (expire_valid),
         .expire_group      (expire_group),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group),
         .cut_valid         (cut_valid[0]),
         .cut_ready         (cut_ready[0]),
         .cut_info          (cut_info),
@@ -195,9 +201,12 @@ module cnm (
         .lookup_admit      (lookup1_admit),
         .req_pending       (req_pending[1]),
         .req_info          (req_info[63:32]),
+        .req_suppressed    (req_suppressed[1]),
         .req_grant         (req_grant[1]),
         .expire_valid      (expire_valid),
         .expire_group      (expire_group),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group),
         .cut_valid         (cut_valid[1]),
         .cut_ready         (cut_ready[1]),
         .cut_info          (cut_info),
@@ -228,9 +237,12 @@ module cnm (
         .lookup_admit      (lookup2_admit),
         .req_pending       (req_pending[2]),
         .req_info          (req_info[95:64]),
+        .req_suppressed    (req_suppressed[2]),
         .req_grant         (req_grant[2]),
         .expire_valid      (expire_valid),
         .expire_group      (expire_group),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group),
         .cut_valid         (cut_valid[2]),
         .cut_ready         (cut_ready[2]),
         .cut_info          (cut_info),
@@ -261,9 +273,12 @@ module cnm (
         .lookup_admit      (lookup3_admit),
         .req_pending       (req_pending[3]),
         .req_info          (req_info[127:96]),
+        .req_suppressed    (req_suppressed[3]),
         .req_grant         (req_grant[3]),
         .expire_valid      (expire_valid),
         .expire_group      (expire_group),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group),
         .cut_valid         (cut_valid[3]),
         .cut_ready         (cut_ready[3]),
         .cut_info          (cut_info),
@@ -294,9 +309,12 @@ module cnm (
         .lookup_admit      (lookup4_admit),
         .req_pending       (req_pending[4]),
         .req_info          (req_info[159:128]),
+        .req_suppressed    (req_suppressed[4]),
         .req_grant         (req_grant[4]),
         .expire_valid      (expire_valid),
         .expire_group      (expire_group),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group),
         .cut_valid         (cut_valid[4]),
         .cut_ready         (cut_ready[4]),
         .cut_info          (cut_info),
@@ -327,9 +345,12 @@ module cnm (
         .lookup_admit      (lookup5_admit),
         .req_pending       (req_pending[5]),
         .req_info          (req_info[191:160]),
+        .req_suppressed    (req_suppressed[5]),
         .req_grant         (req_grant[5]),
         .expire_valid      (expire_valid),
         .expire_group      (expire_group),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group),
         .cut_valid         (cut_valid[5]),
         .cut_ready         (cut_ready[5]),
         .cut_info          (cut_info),
@@ -360,9 +381,12 @@ module cnm (
         .lookup_admit      (lookup6_admit),
         .req_pending       (req_pending[6]),
         .req_info          (req_info[223:192]),
+        .req_suppressed    (req_suppressed[6]),
         .req_grant         (req_grant[6]),
         .expire_valid      (expire_valid),
         .expire_group      (expire_group),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group),
         .cut_valid         (cut_valid[6]),
         .cut_ready         (cut_ready[6]),
         .cut_info          (cut_info),
@@ -393,9 +417,12 @@ module cnm (
         .lookup_admit      (lookup7_admit),
         .req_pending       (req_pending[7]),
         .req_info          (req_info[255:224]),
+        .req_suppressed    (req_suppressed[7]),
         .req_grant         (req_grant[7]),
         .expire_valid      (expire_valid),
         .expire_group      (expire_group),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group),
         .cut_valid         (cut_valid[7]),
         .cut_ready         (cut_ready[7]),
         .cut_info          (cut_info),
@@ -441,13 +468,17 @@ module cnm (
         .rst_n             (top_rst_n),
         .req_pending       (req_pending),
         .req_group         (req_group),
-        .suppressed        (suppressed),
+        .req_suppressed    (req_suppressed),
+        .expire_valid      (expire_valid),
+        .expire_group      (expire_group),
         .send_enable       (notify_enable & buffer_space),
         .req_grant         (req_grant),
         .send              (send),
         .drop              (drop),
         .send_any          (send_any),
-        .send_select       (send_select)
+        .send_select       (send_select),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group)
     );
 
     cnm_suppression_table u_suppression_table (

@@ -7,7 +7,9 @@
 // two cycles, so the second stage skips the counter granted in the previous
 // cycle, and also the one granted in this cycle, which req_grant selects late
 // by a final multiplexer. That way the request after a grant is already the
-// best remaining candidate.
+// best remaining candidate. Beside the request leaves its group's bit out of
+// a copy of the top's suppressed bits, which the sent and expiry broadcasts
+// keep up to date.
 
 `include "cnm_defines.vh"
 
@@ -30,16 +32,19 @@ module cnm_detector #(
     input  wire                         req_grant,
     input  wire                         expire_valid,
     input  wire [6:0]                   expire_group,
+    input  wire                         sent_valid,
+    input  wire [6:0]                   sent_group,
 
     output wire                         req_pending,
     output wire [31:0]                  req_info,
+    output wire                         req_suppressed,
     output wire [GROUP_COUNTERS-1:0]    notified,
     output wire                         grant_event
 );
 
     localparam STAGE_GROUPS = (GROUP_COUNTERS + 7) / 8;
     localparam SLOTS        = 8 * STAGE_GROUPS;
-    localparam CHOICE_WIDTH = 31 + 4 * STAGE_GROUPS;
+    localparam CHOICE_WIDTH = 34 + STAGE_GROUPS;
 
     integer i;
     integer g;
@@ -92,24 +97,44 @@ module cnm_detector #(
 
     // Presented request. Its stage group one-hot is zero while no request is
     // pending, so it needs no qualification by req_pending.
-    wire [CHOICE_WIDTH-2:0]   request;
-    wire [STAGE_GROUPS-1:0]   req_stage_group = request[CHOICE_WIDTH-2 -: STAGE_GROUPS];
-    wire [3*STAGE_GROUPS-1:0] req_slot        = request[30 +: 3*STAGE_GROUPS];
+    wire [CHOICE_WIDTH-2:0] request;
+    wire [STAGE_GROUPS-1:0] req_stage_group = request[CHOICE_WIDTH-2 -: STAGE_GROUPS];
+    wire [2:0]              req_slot        = request[32:30];
 
-    // Notified bits, next values without and with a grant of the request
-    reg  [GROUP_COUNTERS-1:0] notified_allowed;
-    reg  [GROUP_COUNTERS-1:0] request_select;
-    wire [GROUP_COUNTERS-1:0] notified_r;
+    // Counters hit by the expiry applied at this edge, and the presented one
+    reg [GROUP_COUNTERS-1:0] expire_hit;
+    reg [GROUP_COUNTERS-1:0] request_select;
 
     always @(*) begin
         for (i = 0; i < GROUP_COUNTERS; i = i + 1) begin
-            notified_allowed[i] = group_congested[i] & ~(expire_high_r[i / 8] & expire_low_r[i % 8] & (group_latest_code[2*i +: 2] == expire_code_r));
-            request_select[i]   = req_stage_group[i / 8] & (req_slot[3*(i/8) +: 3] == i[2:0]);
+            expire_hit[i]     = expire_high_r[i / 8] & expire_low_r[i % 8] & (group_latest_code[2*i +: 2] == expire_code_r);
+            request_select[i] = req_stage_group[i / 8] & (req_slot == i[2:0]);
         end
     end
 
-    wire [GROUP_COUNTERS-1:0] notified_kept    = notified_allowed & notified_r;
-    wire [GROUP_COUNTERS-1:0] notified_granted = notified_allowed & (notified_r | request_select);
+    // Registered grant's counter. An expiry of its group applied at the grant
+    // edge is kept with it, since it must cancel the set at the next edge.
+    reg [GROUP_COUNTERS-1:0] granted_select;
+    reg                      grant_cancel;
+
+    always @(posedge clk) begin
+        granted_select <= request_select;
+        grant_cancel   <= |(expire_hit & request_select);
+    end
+
+    wire [GROUP_COUNTERS-1:0] grant_setting = {GROUP_COUNTERS{grant_event & ~grant_cancel}} & granted_select;
+
+    // Notified bits, set one edge after the grant edge. An expiry applied at
+    // this edge clears the bit and so cancels a set at the same edge.
+    reg [GROUP_COUNTERS-1:0] notified_r;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            notified_r <= {GROUP_COUNTERS{1'b0}};
+        end else begin
+            notified_r <= group_congested & ~expire_hit & (notified_r | grant_setting);
+        end
+    end
 
     assign notified = notified_r;
 
@@ -123,7 +148,7 @@ module cnm_detector #(
         slot_requested = {SLOTS{1'b0}};
         slot_record    = {18*SLOTS{1'b0}};
         for (i = 0; i < GROUP_COUNTERS; i = i + 1) begin
-            slot_valid[i]           = group_congested[i] & ~notified_r[i];
+            slot_valid[i]           = group_congested[i] & ~notified_r[i] & ~(grant_event & granted_select[i]);
             slot_requested[i]       = request_select[i];
             slot_record[18*i +: 18] = {group_above_high[i], group_latest_vc[3*i +: 3], group_latest_code[2*i +: 2], group_count[12*i +: 12]};
         end
@@ -147,13 +172,24 @@ module cnm_detector #(
     endgenerate
 
     // The first stage is clocked only when a counter, flag or notified bit
-    // may have changed at the previous edge.
+    // may have changed at the previous edge, or the registered grant's mask
+    // came or went. A cancelled set leaves the counter a candidate again.
+    reg cancel_applied;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cancel_applied <= 1'b0;
+        end else begin
+            cancel_applied <= grant_event & grant_cancel;
+        end
+    end
+
     reg  [66*STAGE_GROUPS-1:0] stage1;
     wire                       stage1_clk;
 
     cnm_clock_gate u_stage1_gate (
         .clk      (clk),
-        .enable   (group_changed | grant_event | expire_applied | ~rst_n),
+        .enable   (group_changed | grant_event | cancel_applied | expire_applied | ~rst_n),
         .scan_en  (scan_en),
         .gated_clk(stage1_clk)
     );
@@ -168,7 +204,7 @@ module cnm_detector #(
     end
 
     // Entries that held the request presented in the previous cycle, which a
-    // grant at the last edge has notified. These flops are not gated, because
+    // grant at the last edge makes notified. These flops are not gated, because
     // the request moves while the first stage is idle. The first stage's
     // output then equals its held entries, so the marks stay consistent.
     reg [3*STAGE_GROUPS-1:0] stage1_requested;
@@ -191,7 +227,7 @@ module cnm_detector #(
             end
             for (k = 0; k < 2; k = k + 1) begin
                 skip_previous[k] = grant_event & stage1_requested[3*g+k];
-                skip_current[k]  = req_stage_group[g] & (entry[k][20:18] == req_slot[3*g +: 3]);
+                skip_current[k]  = req_stage_group[g] & (entry[k][20:18] == req_slot);
             end
             keep_candidate[22*g +: 22] = skip_previous[0] ? entry[1] : entry[0];
             if (!(skip_previous[0] | skip_current[0])) begin
@@ -201,6 +237,64 @@ module cnm_detector #(
             end else begin
                 grant_candidate[22*g +: 22] = entry[2];
             end
+        end
+    end
+
+    // Copy of the top's suppressed bits, set and cleared from the broadcast
+    // pins. It lags the table by one cycle, which the top makes up.
+    reg  [127:0] suppressed_copy;
+    reg  [127:0] sent_onehot;
+    reg  [127:0] expire_onehot;
+    wire         copy_clk;
+
+    always @(*) begin
+        for (i = 0; i < 128; i = i + 1) begin
+            sent_onehot[i]   = sent_valid & (sent_group == i[6:0]);
+            expire_onehot[i] = expire_valid & (expire_group == i[6:0]);
+        end
+    end
+
+    cnm_clock_gate u_copy_gate (
+        .clk      (clk),
+        .enable   (sent_valid | expire_valid | ~rst_n),
+        .scan_en  (scan_en),
+        .gated_clk(copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
+        if (!rst_n) begin
+            suppressed_copy <= 128'd0;
+        end else begin
+            suppressed_copy <= (suppressed_copy & ~expire_onehot) | sent_onehot;
+        end
+    end
+
+    // Copy's bits of the 32 groups that a stage group's candidate can name,
+    // indexed by {group code, slot}, as the second stage rebuilds the group
+    wire [32*STAGE_GROUPS-1:0] reachable_suppressed;
+
+    genvar r;
+    generate
+        for (s = 0; s < STAGE_GROUPS; s = s + 1) begin : g_reachable
+            for (r = 0; r < 32; r = r + 1) begin : g_index
+                localparam integer COUNTER = 8 * s + r % 8;
+                localparam integer GROUP   = (r / 8 == 0) ? 0 : (COUNTER + GROUP_COUNTERS * (r / 8 - 1)) % 128;
+
+                assign reachable_suppressed[32*s+r] = suppressed_copy[GROUP];
+            end
+        end
+    endgenerate
+
+    // Each candidate looks up its own bit alongside the second stage
+    reg [STAGE_GROUPS-1:0] keep_candidate_suppressed;
+    reg [STAGE_GROUPS-1:0] grant_candidate_suppressed;
+    reg [31:0]             reachable;
+
+    always @(*) begin
+        for (g = 0; g < STAGE_GROUPS; g = g + 1) begin
+            reachable                     = reachable_suppressed[32*g +: 32];
+            keep_candidate_suppressed[g]  = reachable[{keep_candidate[22*g+12 +: 2], keep_candidate[22*g+18 +: 3]}];
+            grant_candidate_suppressed[g] = reachable[{grant_candidate[22*g+12 +: 2], grant_candidate[22*g+18 +: 3]}];
         end
     end
 
@@ -228,21 +322,24 @@ module cnm_detector #(
         .choice      (grant_choice)
     );
 
-    // Request flop and notified bits
+    // The chosen stage group's bit goes with each choice
+    wire keep_suppressed  = |(keep_choice[CHOICE_WIDTH-2 -: STAGE_GROUPS] & keep_candidate_suppressed);
+    wire grant_suppressed = |(grant_choice[CHOICE_WIDTH-2 -: STAGE_GROUPS] & grant_candidate_suppressed);
+
+    // Request flops
     cnm_request_register #(
-        .WIDTH   (CHOICE_WIDTH),
-        .COUNTERS(GROUP_COUNTERS)
+        .WIDTH(CHOICE_WIDTH)
     ) u_request_register (
         .clk             (clk),
         .rst_n           (rst_n),
         .req_grant       (req_grant),
         .keep_choice     (keep_choice),
         .grant_choice    (grant_choice),
-        .notified_kept   (notified_kept),
-        .notified_granted(notified_granted),
+        .keep_suppressed (keep_suppressed),
+        .grant_suppressed(grant_suppressed),
         .req_pending     (req_pending),
         .request         (request),
-        .notified        (notified_r),
+        .req_suppressed  (req_suppressed),
         .grant_event     (grant_event)
     );
 

@@ -26,9 +26,12 @@ module cnm_port (
 
     output wire        req_pending,
     output wire [31:0] req_info,
+    output wire        req_suppressed,
     input  wire        req_grant,
     input  wire        expire_valid,
     input  wire [6:0]  expire_group,
+    input  wire        sent_valid,
+    input  wire [6:0]  sent_group,
 
     input  wire        cut_valid,
     output wire        cut_ready,
@@ -126,8 +129,11 @@ module cnm_port (
         .req_grant         (req_grant),
         .expire_valid      (expire_valid),
         .expire_group      (expire_group),
+        .sent_valid        (sent_valid),
+        .sent_group        (sent_group),
         .req_pending       (req_pending),
         .req_info          (req_info),
+        .req_suppressed    (req_suppressed),
         .notified          (notified),
         .grant_event       (grant_event)
     );

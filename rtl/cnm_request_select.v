@@ -12,13 +12,13 @@ module cnm_request_select #(
     input  wire [22*STAGE_GROUPS-1:0] candidate,
     input  wire [127:0]               vc_count,
     input  wire [7:0]                 vc_congested,
-    output wire [31+4*STAGE_GROUPS-1:0] choice
+    output wire [34+STAGE_GROUPS-1:0] choice
 );
 
     // A candidate is {valid, slot[2:0], above_high, vc[2:0], group code[1:0],
-    // count[11:0]}. The choice is {valid, stage group one-hot, slot[2:0] of
-    // each stage group (zero but in the chosen one), above_high, vc[2:0],
-    // group[6:0], count[11:0], vc congested, vc level[5:0]}.
+    // count[11:0]}. The choice is {valid, stage group one-hot, slot[2:0],
+    // above_high, vc[2:0], group[6:0], count[11:0], vc congested,
+    // vc level[5:0]}.
 
     localparam [31:0] FIRST_OFFSET  = GROUP_COUNTERS;
     localparam [31:0] SECOND_OFFSET = 2 * GROUP_COUNTERS;
@@ -76,17 +76,18 @@ module cnm_request_select #(
     end
 
     // Winner's fields
-    reg [17:0]               selected;
-    reg [13:0]               selected_latest;
-    reg [3*STAGE_GROUPS-1:0] slot_copies;
+    reg [17:0] selected;
+    reg [13:0] selected_latest;
+    reg [2:0]  selected_slot;
 
     always @(*) begin
         selected        = 18'd0;
         selected_latest = 14'd0;
+        selected_slot   = 3'd0;
         for (a = 0; a < STAGE_GROUPS; a = a + 1) begin
-            slot_copies[3*a +: 3] = {3{wins[a]}} & candidate[22*a+18 +: 3];
-            selected              = selected | ({18{wins[a]}} & candidate[22*a +: 18]);
-            selected_latest       = selected_latest | ({14{wins[a]}} & latest[14*a +: 14]);
+            selected        = selected | ({18{wins[a]}} & candidate[22*a +: 18]);
+            selected_latest = selected_latest | ({14{wins[a]}} & latest[14*a +: 14]);
+            selected_slot   = selected_slot | ({3{wins[a]}} & candidate[22*a+18 +: 3]);
         end
     end
 
@@ -100,6 +101,6 @@ module cnm_request_select #(
         end
     end
 
-    assign choice = {any_valid, wins, slot_copies, selected[17:14], selected_latest[13:7], selected[11:0], selected_latest[6:0]};
+    assign choice = {any_valid, wins, selected_slot, selected[17:14], selected_latest[13:7], selected[11:0], selected_latest[6:0]};
 
 endmodule

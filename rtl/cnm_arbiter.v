@@ -82,18 +82,19 @@ module cnm_arbiter (
     assign req_grant = send | drop;
     assign send_any  = send_enable & (|eligible);
 
-    // Winner's group, decoded for the table and encoded for the broadcast
-    reg [127:0] group_select;
+    // Winner's group for the broadcast, and decoded for the table. The decode
+    // follows the selected group, so that each send bit drives seven gates
+    // here rather than 128 beside req_grant.
     reg [6:0]   winner_group;
+    reg [127:0] group_select;
 
     always @(*) begin
-        group_select = 128'd0;
         winner_group = 7'd0;
         for (i = 0; i < 8; i = i + 1) begin
-            for (j = 0; j < 128; j = j + 1) begin
-                group_select[j] = group_select[j] | (send[i] & (req_group[7*i +: 7] == j[6:0]));
-            end
             winner_group = winner_group | ({7{send[i]}} & req_group[7*i +: 7]);
+        end
+        for (j = 0; j < 128; j = j + 1) begin
+            group_select[j] = send_any & (winner_group == j[6:0]);
         end
     end
 

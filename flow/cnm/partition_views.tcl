@@ -25,6 +25,62 @@ file mkdir $::env(CNM_PORT_VIEWS)
 set view_file $::env(CNM_PORT_VIEWS)/cnm_port_$corner.lib
 write_timing_model -library_name cnm_port_$corner $view_file
 
+# Pin limits
+# write_timing_model writes no slew or load limit, so the top's repair and
+# checks would not see the slew at a partition input or the load on an output.
+# Each input takes the slew limit of the cells that it drives, and each output
+# the slew and load limits of its port driver, at this corner. The load limit
+# goes on outputs only, since the timer checks it on driving pins alone.
+set limits {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] != "SIGNAL" } {
+    continue
+  }
+  set port [$bterm getName]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -verbose -net [get_nets [[$bterm getNet] getName]]
+  set report [sta::redirect_string_end]
+  if { ![regexp {max slew\s+([0-9.]+)} $report -> slew] } {
+    error "partition_views: no slew limit found for $port"
+  }
+  set pin_limits [list "max_transition : $slew;"]
+  if { [$bterm getIoType] == "OUTPUT" } {
+    if { ![regexp {max capacitance\s+([0-9.]+)} $report -> load] } {
+      error "partition_views: no load limit found for $port"
+    }
+    lappend pin_limits "max_capacitance : $load;"
+  }
+  dict set limits $port $pin_limits
+}
+
+set file [open $view_file]
+set lines [split [read $file] "\n"]
+close $file
+set limited {}
+set pin ""
+set count 0
+foreach line $lines {
+  lappend limited $line
+  if { [regexp {^\s*pin\("(.*)"\) \{} $line -> pin] } {
+    continue
+  }
+  if { $pin != "" && [regexp {^(\s*)direction :} $line -> indent] } {
+    if { [dict exists $limits $pin] } {
+      foreach limit [dict get $limits $pin] {
+        lappend limited "$indent$limit"
+      }
+      incr count
+    }
+    set pin ""
+  }
+}
+if { $count != [dict size $limits] } {
+  error "partition_views: limits written on $count of [dict size $limits] pins"
+}
+set file [open $view_file w]
+puts -nonewline $file [join $limited "\n"]
+close $file
+
 # This OpenROAD writes the clock pin's tree delays even when the clock is
 # ideal, and a top timed with an ideal clock then subtracts them from arcs
 # that never held them (about 2 ns on req_info). While the clock is ideal,

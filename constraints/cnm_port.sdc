@@ -16,8 +16,9 @@ if {$mode eq "shift"} {
     set core_period 10000
 }
 
+set setup_uncertainty 35
 create_clock -name clk -period $core_period [get_ports clk]
-set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
@@ -63,15 +64,17 @@ set_output_delay {*}$core_clock -max [expr {0.50 * $core_period}] $lookup_output
 set_output_delay {*}$core_clock -min 0 $lookup_outputs
 
 # Grant loop
-# The request leaves 15% of the period inside the partition, and the grant 20%.
-set request_outputs [get_ports {req_pending req_info[*]}]
-set_output_delay {*}$core_clock -max [expr {0.85 * $core_period}] $request_outputs
+# The loop's shares are of the period less the setup uncertainty, which the analysis subtracts again. The request
+# and its suppressed bit leave 15% of that inside the partition, and the grant 20%.
+set loop_time [expr {$core_period - $setup_uncertainty}]
+set request_outputs [get_ports {req_pending req_info[*] req_suppressed}]
+set_output_delay {*}$core_clock -max [expr {0.85 * $loop_time}] $request_outputs
 set_output_delay {*}$core_clock -min 0 $request_outputs
-set_input_delay {*}$core_clock -max [expr {0.80 * $core_period}] [get_ports req_grant]
+set_input_delay {*}$core_clock -max [expr {0.80 * $loop_time}] [get_ports req_grant]
 set_input_delay {*}$core_clock -min 0 [get_ports req_grant]
 
 # Spine interface
-set spine_inputs [get_ports {rst_n expire_valid expire_group[*] cut_valid cut_info[*] cfg_sel cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set spine_inputs [get_ports {rst_n expire_valid expire_group[*] sent_valid sent_group[*] cut_valid cut_info[*] cfg_sel cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set spine_outputs [get_ports {cut_ready cfg_rvalid cfg_rdata[*]}]
 set_input_delay {*}$core_clock -max [expr {0.50 * $core_period}] $spine_inputs
 set_input_delay {*}$core_clock -min 0 $spine_inputs

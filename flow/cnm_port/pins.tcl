@@ -68,8 +68,8 @@ place_pin_row [port_names enq_valid enq_event* deq_valid deq_event*] \
 set middle [expr { $width / 2.0 }]
 place_pin_row [port_names cfg_* cut_* scan_* rst_n] south 1.0 [expr { $middle - 1.0 }]
 place_pin_row [port_names clk] south [expr { $middle - 0.9 }] [expr { $middle + 0.9 }]
-place_pin_row [port_names expire_*] south [expr { $middle + 1.0 }] [expr { $width - 13.0 }]
-place_pin_row [port_names req_info* req_pending req_grant] south [expr { $width - 12.0 }] [expr { $width - 0.5 }]
+place_pin_row [port_names expire_* sent_*] south [expr { $middle + 1.0 }] [expr { $width - 13.0 }]
+place_pin_row [port_names req_info* req_suppressed req_pending req_grant] south [expr { $width - 12.0 }] [expr { $width - 0.5 }]
 
 foreach bterm [$block getBTerms] {
   if { [$bterm getFirstPinPlacementStatus] == "NONE" } {

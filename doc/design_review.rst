@@ -5,8 +5,9 @@ Congestion notification manager: design review
 The plan was reviewed twice before design work, each time by readers who had no part in it and worked concrete cases
 through it. Findings R1 to R8 come from the first review and were fixed in the plan. Findings S1 to S6 come from the
 second and are fixed in the design as the specification now states it. Finding A1 comes from the review of the one
-architecture change made after the first synthesis. No requirement was eased. The last column names the testbench run
-(``+test=...``), model test or flow run that covers each case.
+architecture change made after the first synthesis, and findings G1 to G3 from the review of the grant-loop rework,
+made before the rework was built. No requirement was eased. The last column names the testbench run (``+test=...``),
+model test or flow run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,38 @@ architecture change made after the first synthesis. No requirement was eased. Th
        ports. The top has 53 scan bits: [6p+5:6p] for port p, [51:48] for its core-clock chains and [52] for its
        ``reg_clk`` chain.
      - floorplan check in CI, which traces six chains of at most 1,000 flops in the placed partition
+   * - G1
+     - A suppressed bit looked up at the top before the grant cycle belongs to the group presented a cycle earlier.
+       Port 5 loses group 17 to port 2 and is dropped on 17, then presents group 40 and is dropped again on 17's bit,
+       so 40 is marked notified and never reported while it stays congested. The other way round, a port whose
+       hottest group changes to 20 carries the bit of its old group and sends 20 inside its interval. Holding a
+       changed request for its own bit costs a cycle and makes the latency 13.
+     - high
+     - The partition works out the bit from the group that the request carries, out of its own copy of the
+       suppression state, and sends it beside ``req_info`` from a flop. The top compares each request's group only
+       with the groups sent in the last two cycles, which the copy has not seen yet.
+     - ``+test=loop`` (ports 2 and 5 on one group, with port 5's second group presented at port 2's grant edge and
+       after its own dropped grant, each sent in the cycle it is first presented and again after its interval; a
+       group sent by port 3 and presented by port 6 one to four cycles later, dropped); the check in every RTL run
+       that each pending request's qualified bit equals the suppression table's bit of its group;
+       ``notify_latency_cycles`` in ``+test=workload``
+   * - G2
+     - The copy also lags when a bit clears. Group 20 expires at edge 1,002, and port 5's next candidate 20 still
+       reads suppressed and is dropped in cycle 1,003. Since the notified bit is set one edge after the expiry has
+       cleared it, it stays set with no later expiry to clear it.
+     - high
+     - The top's compare also covers the groups expired in the last two cycles, a match counting as not suppressed
+       unless the group was sent since. An expiry of the group at the grant edge or the edge after it cancels the
+       delayed notified set, so that a grant and an expiry together leave the bit clear.
+     - ``+test=loop`` (port 6 first presenting a group from three cycles before its expiry broadcast to two cycles
+       after it: from the broadcast on it is sent in that cycle, and before it the request is dropped and the group
+       is sent within 12 cycles of the broadcast); the qualified-bit check in every RTL run
+   * - G3
+     - The loop's partition budgets were shares of the period less uncertainty, but the partition's SDC took 85% and
+       80% of the whole period, and the analysis then subtracted the 35 ps again. At B0 that leaves 141.5 ps for
+       clock to ``req_info`` instead of 171 ps, about 10 ps for the pin wire and insertion after an LVT scan flop.
+     - medium
+     - ``req_pending``, ``req_info`` and ``req_suppressed`` leave the partition at 85% and ``req_grant`` arrives at
+       80% of (period - 35 ps), which the partition's SDC states as an output delay of 0.15 and an input delay of
+       0.80 of (period - 35 ps).
+     - the partition's placed and routed timing at 820 and 850 MHz, and flat timing of the loop across both levels

@@ -365,6 +365,11 @@ module cnm_tb;
   longint reg_reset_fall = 0;
   longint reg_reset_rise = -1;
 
+  // Qualified-bit check, bound into the arbiter in RTL runs only
+  bit qualified_check_bound = 1'b0;
+  bit qualified_check_on = 1'b0;
+  longint qualified_checks = 0;
+
   function automatic bit core_quiet(longint k);
     if (core_in_reset) begin
       return k >= core_reset_fall + RESET_DEPTH + 2;
@@ -823,6 +828,11 @@ module cnm_tb;
     end
     quiet = core_reset_seen && core_quiet(k);
 
+    // Registers hold no random start state once the first reset has reached every stage
+    if (quiet) begin
+      qualified_check_on = 1'b1;
+    end
+
     // First edge after the reset at which each port's lookup_ready is seen high
     for (int p = 0; p < PORTS; p++) begin
       if (core_in_reset) begin
@@ -1159,6 +1169,9 @@ module cnm_tb;
       $display("FIGURE notify_rate_pct %0d", notify_rate_pct);
     end
     $display("FIGURE cycles %0d", cyc);
+    if (qualified_check_bound) begin
+      $display("bench: qualified bit checked on %0d pending requests", qualified_checks);
+    end
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3017,6 +3030,188 @@ module cnm_tb;
     drain_counters();
   endtask
 
+  // Grant loop. An enqueue sampled at edge X raises a request that is presented, and granted when no other
+  // port goes first, in cycle X + 3.
+  function automatic int find_note(int from, int port, int group);
+    for (int i = from; i < notes.size(); i++) begin
+      if (notes[i].port == port && notes[i].group == group) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_grant(int port, int group, longint grant, int from, string what);
+    int index = find_note(from, port, group);
+    if (index < 0) begin
+      fail($sformatf("%s: port %0d never sent group %0d, expected its grant in cycle %0d", what, port, group, grant));
+    end else if (notes[index].grant != grant) begin
+      fail($sformatf("%s: port %0d sent group %0d in cycle %0d, expected cycle %0d", what, port, group, notes[index].grant, grant));
+    end
+  endfunction
+
+  // Round-robin pointer at position, after a notification from the port before it
+  task automatic pointer_at(input int position, input int group);
+    int previous = (position + PORTS - 1) % PORTS;
+    int start = notes.size();
+    push_enq(previous, 1, group, cfg_group_high[previous]);
+    wait_notes(start + 1, 400);
+    expect_note(start, previous, group, "round-robin pointer setup");
+    push_deq(previous, 1, group, cfg_group_high[previous]);
+    wait_scripts();
+  endtask
+
+  task automatic wait_expiries();
+    for (int g = 0; g < 128; g++) begin
+      while (cyc < group_expiry[g] + 20) @(negedge clk);
+    end
+  endtask
+
+  // Ports 2 and 5 cross the threshold of one group at edge X, and port 2 sends it. Port 5 crosses a second
+  // group at X + 1: a hotter one is presented from port 2's grant edge and must be sent in the next cycle; a
+  // cooler one is presented after port 5's dropped grant and must be sent in the cycle after that.
+  task automatic shared_group_loser(input int group, input int other, input bit hotter, input int setup_group);
+    logic [31:0] value;
+    int start;
+    int index;
+    longint crossing;
+    longint grant;
+    longint other_grant;
+    int high = cfg_group_high[0];
+    string what = hotter ? "port 5 switching groups at port 2's grant edge" : "port 5 reloading at its dropped grant";
+    pointer_at(2, setup_group);
+    write_register(TOP_DROPPED, 0);
+    push_enq(2, 0, group, high - 1);
+    push_enq(5, 0, group, high - 1);
+    push_enq(5, 1, other, high - 1);
+    wait_scripts();
+
+    start = notes.size();
+    crossing = cyc + 8;
+    grant = crossing + 3;
+    other_grant = grant + (hotter ? 1 : 2);
+    push_enq_at(2, 0, group, hotter ? 1 : 15, crossing);
+    push_enq_at(5, 0, group, hotter ? 1 : 15, crossing);
+    push_enq_at(5, 1, other, hotter ? 15 : 1, crossing + 1);
+    expect_no_notes(start + 2, 24, what);
+    expect_grant(2, group, grant, start, what);
+    expect_grant(5, other, other_grant, start, what);
+    read_expect(TOP_DROPPED, 1, $sformatf("NOTIFY_DROPPED, %s", what));
+
+    // Still congested, so port 5 reports its second group again after the interval
+    while (cyc < other_grant + cfg_interval + 2 + 24) @(negedge clk);
+    index = find_note(start + 2, 5, other);
+    if (index < 0) begin
+      fail($sformatf("%s: group %0d, still congested, was not sent again after its interval", what, other));
+    end
+    drain_counters();
+  endtask
+
+  // Port 3 sends a group, and port 6 presents it distance cycles later: for distance 1 because its hottest
+  // group changes at port 3's grant edge, otherwise after a grant of its own group, with ports 4 and 5 granted
+  // in between for distances 3 and 4. Port 6 must be dropped on it.
+  task automatic group_sent_elsewhere(input int distance, input int setup_group);
+    int group = 20 + distance;
+    int own = 25 + distance;
+    int between [2] = '{30 + distance, 35 + distance};
+    int middle = distance > 2 ? distance - 2 : 0;
+    int start;
+    longint crossing;
+    longint grant;
+    int high = cfg_group_high[0];
+    string what = $sformatf("port 6 presenting group %0d %0d cycles after port 3 sent it", group, distance);
+    pointer_at(3, setup_group);
+    write_register(TOP_DROPPED, 0);
+    push_enq(3, 0, group, high - 1);
+    push_enq(6, 1, own, high - 1);
+    push_enq(6, 2, group, high - 1);
+    for (int i = 0; i < middle; i++) push_enq(4 + i, 3, between[i], high - 1);
+    wait_scripts();
+
+    start = notes.size();
+    crossing = cyc + 8;
+    grant = crossing + 3;
+    push_enq_at(3, 0, group, 15, crossing);
+    push_enq_at(6, 1, own, distance == 1 ? 1 : 15, crossing);
+    push_enq_at(6, 2, group, distance == 1 ? 15 : 1, crossing + 1);
+    for (int i = 0; i < middle; i++) push_enq_at(4 + i, 3, between[i], 15, crossing);
+    expect_no_notes(start + 2 + middle, 24, what);
+    expect_grant(3, group, grant, start, what);
+    for (int i = 0; i < middle; i++) expect_grant(4 + i, between[i], grant + 1 + i, start, what);
+    expect_grant(6, own, distance == 1 ? grant + 2 : grant + distance - 1, start, what);
+    read_expect(TOP_DROPPED, 1, $sformatf("NOTIFY_DROPPED, %s", what));
+    drain_counters();
+  endtask
+
+  // Port 1 sends a group in cycle T and leaves congestion, and the group's expiry is broadcast in cycle
+  // T + interval + 2. Port 6 first presents the group offset cycles from that broadcast. Before it the
+  // request is dropped, and the expiry must still clear the counter's notified bit, so that port 6 sends the
+  // group soon after. From the broadcast on it is sent at once.
+  task automatic request_around_expiry(input int offset);
+    logic [31:0] value;
+    int group = 45 + offset;
+    int start;
+    int index;
+    longint sent;
+    longint broadcast;
+    longint presented;
+    int high = cfg_group_high[0];
+    string what = $sformatf("port 6 presenting group %0d %0d cycles from its expiry broadcast", group, offset);
+    wait_expiries();
+    write_register(TOP_DROPPED, 0);
+    push_enq(1, 4, group, high - 1);
+    push_enq(6, 4, group, high - 1);
+    wait_scripts();
+
+    start = notes.size();
+    push_enq_at(1, 4, group, 1, cyc + 8);
+    wait_notes(start + 1, 40);
+    expect_note(start, 1, group, what);
+    sent = notes[start].grant;
+    push_deq(1, 4, group, high);
+    broadcast = sent + cfg_interval + 2;
+    presented = broadcast + offset;
+
+    // Latency is not measured for a request that meets a suppressed group
+    push_script(6, 4, group, 1, 0, 0, 0, offset >= 0, presented - 3);
+    if (presented - 3 <= cyc + 1) begin
+      fail($sformatf("%s: the enqueue for cycle %0d could not be scheduled in time", what, presented));
+    end
+    while (cyc < broadcast + 24) @(negedge clk);
+    read_register(TOP_DROPPED, value);
+    $display("bench: %s, %0d dropped grants", what, value);
+    if (offset >= 0) begin
+      expect_grant(6, group, presented, start + 1, what);
+    end else begin
+      index = find_note(start + 1, 6, group);
+      if (index < 0) begin
+        fail($sformatf("%s: the group was never sent after the broadcast, so the counter stayed notified", what));
+      end else if (notes[index].grant < broadcast || notes[index].grant > broadcast + 12) begin
+        fail($sformatf("%s: sent in cycle %0d, expected within 12 cycles from the broadcast in cycle %0d", what,
+                       notes[index].grant, broadcast));
+      end
+      if (value == 0) fail($sformatf("%s: no dropped grant before the broadcast", what));
+    end
+    drain_counters();
+  endtask
+
+  // Grant loop cases of the design review, G1 and G2
+  task automatic test_loop();
+    lookups_everywhere(-1);
+    set_interval(300);
+    shared_group_loser(17, 40, 1'b0, 1);
+    shared_group_loser(18, 41, 1'b1, 2);
+    for (int distance = 1; distance <= 4; distance++) begin
+      group_sent_elsewhere(distance, 2 + distance);
+    end
+    set_interval(60);
+    for (int offset = -3; offset <= 2; offset++) begin
+      request_around_expiry(offset);
+    end
+    if (qualified_check_bound && qualified_checks == 0) begin
+      fail("the qualified-bit check saw no pending request");
+    end
+  endtask
+
+
   // Timestamp wrap: one tick a cycle, a cut entry never read while its bank is busy
   task automatic test_wrap();
     logic [31:0] value;
@@ -3351,6 +3546,7 @@ module cnm_tb;
         "window": test_window();
         "ecc": test_ecc();
         "wrap": test_wrap();
+        "loop": test_loop();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
@@ -3359,3 +3555,37 @@ module cnm_tb;
   end
 
 endmodule
+
+
+// In every cycle the qualified bit of each pending request equals the suppression table's bit of its group.
+// The check is bound into the arbiter by module name, so that a netlist run, which has no arbiter instance,
+// compiles and runs without it.
+module cnm_tb_qualified_check (
+  input wire [7:0] req_pending,
+  input wire [55:0] req_group,
+  input wire [7:0] request_suppressed,
+  input wire [127:0] suppressed
+);
+
+  initial cnm_tb.qualified_check_bound = 1'b1;
+
+  always @(negedge cnm_tb.clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (cnm_tb.qualified_check_on && req_pending[i]) begin
+        cnm_tb.qualified_checks++;
+        if (request_suppressed[i] != suppressed[req_group[7*i +: 7]]) begin
+          cnm_tb.fail($sformatf("port %0d presents group %0d qualified as suppressed %0d, the suppression table holds %0d",
+                                i, req_group[7*i +: 7], request_suppressed[i], suppressed[req_group[7*i +: 7]]));
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind cnm_arbiter cnm_tb_qualified_check u_qualified_check (
+  .req_pending        (req_pending),
+  .req_group          (req_group),
+  .request_suppressed (request_suppressed),
+  .suppressed         (u_suppression_table.suppressed)
+);

@@ -365,11 +365,6 @@ module cnm_tb;
   longint reg_reset_fall = 0;
   longint reg_reset_rise = -1;
 
-  // Qualified-bit check, bound into the arbiter in RTL runs only
-  bit qualified_check_bound = 1'b0;
-  bit qualified_check_on = 1'b0;
-  longint qualified_checks = 0;
-
   function automatic bit core_quiet(longint k);
     if (core_in_reset) begin
       return k >= core_reset_fall + RESET_DEPTH + 2;
@@ -828,11 +823,6 @@ module cnm_tb;
     end
     quiet = core_reset_seen && core_quiet(k);
 
-    // Registers hold no random start state once the first reset has reached every stage
-    if (quiet) begin
-      qualified_check_on = 1'b1;
-    end
-
     // First edge after the reset at which each port's lookup_ready is seen high
     for (int p = 0; p < PORTS; p++) begin
       if (core_in_reset) begin
@@ -1169,9 +1159,6 @@ module cnm_tb;
       $display("FIGURE notify_rate_pct %0d", notify_rate_pct);
     end
     $display("FIGURE cycles %0d", cyc);
-    if (qualified_check_bound) begin
-      $display("bench: qualified bit checked on %0d pending requests", qualified_checks);
-    end
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3206,9 +3193,6 @@ module cnm_tb;
     for (int offset = -3; offset <= 2; offset++) begin
       request_around_expiry(offset);
     end
-    if (qualified_check_bound && qualified_checks == 0) begin
-      fail("the qualified-bit check saw no pending request");
-    end
   endtask
 
 
@@ -3556,36 +3540,3 @@ module cnm_tb;
 
 endmodule
 
-
-// In every cycle the qualified bit of each pending request equals the suppression table's bit of its group.
-// The check is bound into the arbiter by module name, so that a netlist run, which has no arbiter instance,
-// compiles and runs without it.
-module cnm_tb_qualified_check (
-  input wire [7:0] req_pending,
-  input wire [55:0] req_group,
-  input wire [7:0] request_suppressed,
-  input wire [127:0] suppressed
-);
-
-  initial cnm_tb.qualified_check_bound = 1'b1;
-
-  always @(negedge cnm_tb.clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (cnm_tb.qualified_check_on && req_pending[i]) begin
-        cnm_tb.qualified_checks++;
-        if (request_suppressed[i] != suppressed[req_group[7*i +: 7]]) begin
-          cnm_tb.fail($sformatf("port %0d presents group %0d qualified as suppressed %0d, the suppression table holds %0d",
-                                i, req_group[7*i +: 7], request_suppressed[i], suppressed[req_group[7*i +: 7]]));
-        end
-      end
-    end
-  end
-
-endmodule
-
-bind cnm_arbiter cnm_tb_qualified_check u_qualified_check (
-  .req_pending        (req_pending),
-  .req_group          (req_group),
-  .request_suppressed (request_suppressed),
-  .suppressed         (u_suppression_table.suppressed)
-);

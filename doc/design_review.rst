@@ -160,8 +160,8 @@ model test or flow run that covers each case.
        with the groups sent in the last two cycles, which the copy has not seen yet.
      - ``+test=loop`` (ports 2 and 5 on one group, with port 5's second group presented at port 2's grant edge and
        after its own dropped grant, each sent in the cycle it is first presented and again after its interval; a
-       group sent by port 3 and presented by port 6 one to four cycles later, dropped); ``notify_latency_cycles`` in
-       ``+test=workload``
+       group sent by port 3 and presented by port 6 one to four cycles later, loaded at port 6's own grant edge or as
+       its new hottest group, dropped); ``notify_latency_cycles`` in ``+test=workload``
    * - G2
      - The copy also lags when a bit clears. Group 20 expires at edge 1,002, and port 5's next candidate 20 still
        reads suppressed and is dropped in cycle 1,003. Since the notified bit is set one edge after the expiry has
@@ -170,9 +170,10 @@ model test or flow run that covers each case.
      - The top's compare also covers the groups expired in the last two cycles, a match counting as not suppressed
        unless the group was sent since. An expiry of the group at the grant edge or the edge after it cancels the
        delayed notified set, so that a grant and an expiry together leave the bit clear.
-     - ``+test=loop`` (port 6 first presenting a group from three cycles before its expiry broadcast to two cycles
-       after it: from the broadcast on it is sent in that cycle, and before it the request is dropped and the group
-       is sent within 12 cycles of the broadcast)
+     - ``+test=loop`` (port 6 first presenting a group, as a new request or loaded at its own grant edge, from three
+       cycles before the group's expiry broadcast to two cycles after it: from the broadcast on it is sent in that
+       cycle, before it the request is dropped and the group is sent within 12 cycles of the broadcast, and
+       NOTIFY_DROPPED counts exactly the drops that the rule for a grant and an expiry on one counter gives)
    * - G3
      - The loop's partition budgets were shares of the period less uncertainty, but the partition's SDC took 85% and
        80% of the whole period, and the analysis then subtracted the 35 ps again. At B0 that leaves 141.5 ps for

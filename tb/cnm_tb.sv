@@ -736,9 +736,10 @@ module cnm_tb;
       sent_since_congested[note.port][counter] = 1'b1;
     end
 
-    // Suppression: one notification per group per interval
+    // Suppression: a group sent in cycle T can be sent again from its expiry broadcast, in cycle T + interval + 2
+    // at the earliest
     if (grant < group_expiry[note.group]) begin
-      fail($sformatf("group %0d notified again at grant %0d by port %0d; it was granted at %0d and suppressed until %0d",
+      fail($sformatf("group %0d notified again at grant %0d by port %0d; it was granted at %0d and may be sent again from %0d",
                      note.group, grant, note.port, group_last_grant[note.group], group_expiry[note.group]));
     end
     group_last_grant[note.group] = grant;
@@ -746,7 +747,7 @@ module cnm_tb;
     if (pending_address == TOP_INTERVAL && pending_data[15:0] < interval) begin
       interval = pending_data[15:0];
     end
-    group_expiry[note.group] = grant + (interval == 0 ? 1 : interval);
+    group_expiry[note.group] = grant + (interval == 0 ? 1 : interval) + 2;
 
     // Latency from the triggering enqueue
     if (trigger_edge[note.port][note.group] >= 0) begin
@@ -3063,7 +3064,7 @@ module cnm_tb;
     longint grant;
     longint other_grant;
     int high = cfg_group_high[0];
-    string what = hotter ? "port 5 switching groups at port 2's grant edge" : "port 5 reloading at its dropped grant";
+    string what = hotter ? string'("port 5 switching groups at port 2's grant edge") : string'("port 5 reloading at its dropped grant");
     pointer_at(2, setup_group);
     write_register(TOP_DROPPED, 0);
     push_enq(2, 0, group, high - 1);
@@ -3092,19 +3093,20 @@ module cnm_tb;
     drain_counters();
   endtask
 
-  // Port 3 sends a group, and port 6 presents it distance cycles later: for distance 1 because its hottest
-  // group changes at port 3's grant edge, otherwise after a grant of its own group, with ports 4 and 5 granted
-  // in between for distances 3 and 4. Port 6 must be dropped on it.
-  task automatic group_sent_elsewhere(input int distance, input int setup_group);
-    int group = 20 + distance;
-    int own = 25 + distance;
-    int between [2] = '{30 + distance, 35 + distance};
-    int middle = distance > 2 ? distance - 2 : 0;
+  // Port 3 sends a group, and port 6 presents it distance cycles later, either loaded at the grant edge of its
+  // own group or because its hottest group changes while it waits. Ports 4 and 5 are granted in between as
+  // needed. Port 6 must be dropped on the group.
+  task automatic group_sent_elsewhere(input int distance, input bit after_grant, input int base, input int setup_group);
+    int group = base + distance;
+    int own = base + 5 + distance;
+    int between [2] = '{base + 10 + distance, base + 15 + distance};
+    int middle = after_grant ? distance - 2 : distance - 1;
     int start;
     longint crossing;
     longint grant;
     int high = cfg_group_high[0];
-    string what = $sformatf("port 6 presenting group %0d %0d cycles after port 3 sent it", group, distance);
+    string what = $sformatf("port 6 presenting group %0d %0d cycles after port 3 sent it, %s", group, distance,
+                            after_grant ? string'("after its own grant") : string'("as its hottest group"));
     pointer_at(3, setup_group);
     write_register(TOP_DROPPED, 0);
     push_enq(3, 0, group, high - 1);
@@ -3113,39 +3115,46 @@ module cnm_tb;
     for (int i = 0; i < middle; i++) push_enq(4 + i, 3, between[i], high - 1);
     wait_scripts();
 
+    // Crossings: the hotter of port 6's groups is presented first
     start = notes.size();
     crossing = cyc + 8;
     grant = crossing + 3;
     push_enq_at(3, 0, group, 15, crossing);
-    push_enq_at(6, 1, own, distance == 1 ? 1 : 15, crossing);
-    push_enq_at(6, 2, group, distance == 1 ? 15 : 1, crossing + 1);
     for (int i = 0; i < middle; i++) push_enq_at(4 + i, 3, between[i], 15, crossing);
+    if (after_grant) begin
+      push_enq_at(6, 1, own, 15, crossing);
+      push_enq_at(6, 2, group, 1, crossing + 1);
+    end else begin
+      push_enq_at(6, 1, own, 1, crossing);
+      push_enq_at(6, 2, group, 15, crossing + distance);
+    end
     expect_no_notes(start + 2 + middle, 24, what);
     expect_grant(3, group, grant, start, what);
     for (int i = 0; i < middle; i++) expect_grant(4 + i, between[i], grant + 1 + i, start, what);
-    expect_grant(6, own, distance == 1 ? grant + 2 : grant + distance - 1, start, what);
+    expect_grant(6, own, after_grant ? grant + distance - 1 : grant + distance + 1, start, what);
     read_expect(TOP_DROPPED, 1, $sformatf("NOTIFY_DROPPED, %s", what));
     drain_counters();
   endtask
 
   // Port 1 sends a group in cycle T and leaves congestion, and the group's expiry is broadcast in cycle
-  // T + interval + 2. Port 6 first presents the group offset cycles from that broadcast. Before it the
-  // request is dropped, and the expiry must still clear the counter's notified bit, so that port 6 sends the
-  // group soon after. From the broadcast on it is sent at once.
-  task automatic request_around_expiry(input int offset);
-    logic [31:0] value;
-    int group = 45 + offset;
+  // T + interval + 2. Port 6 first presents the group offset cycles from that broadcast, as a new request or
+  // loaded at the grant edge of another group. Before the broadcast the request is dropped, and the expiry must
+  // still clear the counter's notified bit, so that port 6 sends the group soon after. From the broadcast on it
+  // is sent at once.
+  task automatic request_around_expiry(input int offset, input bit after_grant, input int group, input int own);
     int start;
     int index;
     longint sent;
     longint broadcast;
     longint presented;
     int high = cfg_group_high[0];
-    string what = $sformatf("port 6 presenting group %0d %0d cycles from its expiry broadcast", group, offset);
+    string what = $sformatf("port 6 presenting group %0d %0d cycles from its expiry broadcast, %s", group, offset,
+                            after_grant ? string'("after its own grant") : string'("as a new request"));
     wait_expiries();
     write_register(TOP_DROPPED, 0);
     push_enq(1, 4, group, high - 1);
     push_enq(6, 4, group, high - 1);
+    if (after_grant) push_enq(6, 5, own, high - 1);
     wait_scripts();
 
     start = notes.size();
@@ -3158,13 +3167,17 @@ module cnm_tb;
     presented = broadcast + offset;
 
     // Latency is not measured for a request that meets a suppressed group
+    if (after_grant) push_enq_at(6, 5, own, 15, presented - 4);
     push_script(6, 4, group, 1, 0, 0, 0, offset >= 0, presented - 3);
-    if (presented - 3 <= cyc + 1) begin
-      fail($sformatf("%s: the enqueue for cycle %0d could not be scheduled in time", what, presented));
+    if (presented - 4 <= cyc + 1) begin
+      fail($sformatf("%s: the enqueues for cycle %0d could not be scheduled in time", what, presented));
     end
     while (cyc < broadcast + 24) @(negedge clk);
-    read_register(TOP_DROPPED, value);
-    $display("bench: %s, %0d dropped grants", what, value);
+    if (after_grant) expect_grant(6, own, presented - 1, start + 1, what);
+
+    // The expiry cancels the notified set of a send in the broadcast cycle or the one after it, so the group is
+    // presented once more and dropped. Before the broadcast, the one drop is the first request's.
+    read_expect(TOP_DROPPED, offset <= 1 ? 1 : 0, $sformatf("NOTIFY_DROPPED, %s", what));
     if (offset >= 0) begin
       expect_grant(6, group, presented, start + 1, what);
     end else begin
@@ -3175,23 +3188,29 @@ module cnm_tb;
         fail($sformatf("%s: sent in cycle %0d, expected within 12 cycles from the broadcast in cycle %0d", what,
                        notes[index].grant, broadcast));
       end
-      if (value == 0) fail($sformatf("%s: no dropped grant before the broadcast", what));
     end
     drain_counters();
   endtask
 
   // Grant loop cases of the design review, G1 and G2
   task automatic test_loop();
+    probe_group_counters();
     lookups_everywhere(-1);
     set_interval(300);
-    shared_group_loser(17, 40, 1'b0, 1);
-    shared_group_loser(18, 41, 1'b1, 2);
-    for (int distance = 1; distance <= 4; distance++) begin
-      group_sent_elsewhere(distance, 2 + distance);
+    shared_group_loser(17, 40, 1'b0, 100);
+    shared_group_loser(18, 41, 1'b1, 101);
+    for (int distance = 2; distance <= 4; distance++) begin
+      group_sent_elsewhere(distance, 1'b1, 20, 100 + distance);
+    end
+    for (int distance = 1; distance <= 3; distance++) begin
+      group_sent_elsewhere(distance, 1'b0, 50, 105 + distance);
     end
     set_interval(60);
     for (int offset = -3; offset <= 2; offset++) begin
-      request_around_expiry(offset);
+      request_around_expiry(offset, 1'b0, 45 + offset, 0);
+    end
+    for (int offset = -2; offset <= 1; offset++) begin
+      request_around_expiry(offset, 1'b1, 85 + offset, 75 + offset);
     end
   endtask
 

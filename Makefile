@@ -3,6 +3,7 @@
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
 
 # Tools and run area
 FLOW_HOME    ?= /opt/orfs/flow

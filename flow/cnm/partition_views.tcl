@@ -31,6 +31,12 @@ write_timing_model -library_name cnm_port_$corner $view_file
 # Each input takes the slew limit of the cells that it drives, and each output
 # the slew and load limits of its port driver, at this corner. The load limit
 # goes on outputs only, since the timer checks it on driving pins alone.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
 set limits {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if { [$bterm getSigType] != "SIGNAL" } {
@@ -40,8 +46,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -verbose -net [get_nets [[$bterm getNet] getName]]
   set report [sta::redirect_string_end]
+  # Before the tree is built the clock net is ideal and has no slew check, so
+  # the clock port takes the kit's default_max_transition (320 ps at every corner).
   if { ![regexp {max slew\s+([0-9.]+)} $report -> slew] } {
-    error "partition_views: no slew limit found for $port"
+    if { ![dict exists $clock_ports $port] } {
+      error "partition_views: no slew limit found for $port"
+    }
+    set slew 320
   }
   set pin_limits [list "max_transition : $slew;"]
   if { [$bterm getIoType] == "OUTPUT" } {

@@ -418,6 +418,66 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `partition-grant-loop.rst`_
+   * - lp-t7
+     - both
+     - 75a8f8c on p12-place and t7-place
+     - loop flat at placement, 1,176.5 ps, ideal clocks
+     - -196.6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `grant-loop-rework.rst`_
+   * - p13-place
+     - cnm_port
+     - 4fede9f (reworked loop RTL, loop budgets of (period - 35 ps))
+     - detailed placement, setup repair
+     - +4.4
+     - 0.0
+     - -8.9
+     - -
+     - -
+     - -
+     - -
+     - `grant-loop-rework.rst`_
+   * - t8-place
+     - cnm
+     - a808ed7 on p13-place views
+     - detailed placement, setup repair
+     - +1.6
+     - 0.0
+     - -6.0
+     - -
+     - -
+     - 18,339 in the spine
+     - 2,638
+     - `grant-loop-rework.rst`_
+   * - lp-t8
+     - both
+     - a808ed7 on p13-place and t8-place
+     - loop flat at placement, 1,176.5 ps, ideal clocks; no SLVT cell on the loop
+     - +19.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `grant-loop-rework.rst`_
+   * - room-a0
+     - both
+     - 75a8f8c on e2-in-place and t7-eco
+     - routed A0 levels timed at 1,176.5 ps on their own extraction
+     - -51.9 (cnm_port), -103.9 (cnm)
+     - -1,835.8, -1,927.0
+     - -
+     - -
+     - -
+     - 60,598, 23,394
+     - -
+     - `b0-room.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
@@ -427,3 +487,5 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
 .. _partition-eco.rst: partition-eco.rst
 .. _top-routing.rst: top-routing.rst
 .. _partition-grant-loop.rst: partition-grant-loop.rst
+.. _grant-loop-rework.rst: grant-loop-rework.rst
+.. _b0-room.rst: b0-room.rst

@@ -75,6 +75,7 @@ export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(CNM_TOP_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CNM_TOP_DIR)/place_repair.tcl
 export CNM_TOP_CORE_CHAINS   = 4
+export CNM_SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 
 # Clock tree
 # The partitions' Liberty views carry their own tree's latency, which the

@@ -77,11 +77,13 @@ proc top_stitch_chain { block k flops report } {
   if { $scan_in == "NULL" || $scan_out == "NULL" } {
     utl::error FLW 945 "No scan_in\[$k\] or scan_out\[$k\] port."
   }
-  set chain_net [$scan_in getNet]
-  if { $chain_net == "NULL" } {
-    set chain_net [odb::dbNet_create $block "scan_in\[$k\]"]
-    $scan_in connect $chain_net
+  set port_net [$scan_in getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in\[$k\]"]
+    $scan_in connect $port_net
   }
+  set chain_net [odb::dbNet_create $block "scan_chain_${k}_in"]
+  scan_port_buffer $block $scan_in "scan_in_buffer_$k" $port_net $chain_net
   puts $report "chain $k length [llength $order] from scan_in\[$k\] to scan_out\[$k\]"
   set index 0
   foreach entry $order {
@@ -97,7 +99,27 @@ proc top_stitch_chain { block k flops report } {
     $scan_out disconnect
     scan_remove_dead_drivers $old_net
   }
-  $scan_out connect $chain_net
+  set port_net [odb::dbNet_create $block "scan_chain_${k}_out"]
+  $scan_out connect $port_net
+  scan_port_buffer $block $scan_out "scan_out_buffer_$k" $chain_net $port_net
+}
+
+# Port buffers
+# The chains are stitched after the flow has buffered the ports, so each
+# chain gets a buffer at both of its pins, placed at the pin. Without one
+# the first flop hangs on the scan input with nothing to hold its path, and
+# the last flop drives the scan output across the spine.
+proc scan_port_buffer { block bterm name input_net output_net } {
+  set master [[ord::get_db] findMaster $::env(CNM_SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [$master getWidth])) }]
+  set y [expr { max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - [$master getHeight])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Core chains in bands from south to north, then the register-port chain

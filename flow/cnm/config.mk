@@ -68,11 +68,14 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
 # Placement
+# Global placement is timing-driven. The units are moved after it to places
+# found from their pins, before the scan chains are stitched.
 export PLACE_DENSITY         = 0.55
-# Timing-driven global placement stopped in its rebuffering step (RSZ-2008 on
-# a port buffer), so the top is placed by wire length and repaired afterwards.
-export GPL_TIMING_DRIVEN     = 0
-export POST_GLOBAL_PLACE_TCL = $(CNM_TOP_DIR)/scan_stitch.tcl
+export CNM_UNIT_HALO         = 1.08
+export CNM_UNIT_FILL         = 0.25
+export CNM_UNIT_MIN_WIDTH    = 40
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(CNM_TOP_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(CNM_TOP_DIR)/place_repair.tcl
 export CNM_TOP_CORE_CHAINS   = 4
 export CNM_SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L

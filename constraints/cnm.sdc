@@ -36,6 +36,11 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Slew limit
+# The kit's 320 ps, set on the whole design so that it also holds at the partition pins, whose views carry no
+# limit. Without it the repair leaves a spine net that ends on partition pins unbuffered (2.2 ns at a cfg_addr pin).
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

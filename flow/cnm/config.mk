@@ -80,6 +80,10 @@ export POST_DETAIL_PLACE_TCL = $(CNM_TOP_DIR)/place_repair.tcl
 export CNM_TOP_CORE_CHAINS   = 4
 export CNM_SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 
+# The repair buffers every net longer than this, in um, whatever the slew
+# limits of its pins.
+export CNM_MAX_WIRE_LENGTH   = 100
+
 # Clock tree
 # The partitions' Liberty views carry their own tree's latency, which the
 # tree builder balances against the spine's flops. The tree's settings are

@@ -13,7 +13,14 @@ proc repair_placed_setup { } {
   unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}]
 
   estimate_parasitics -placement
-  log_cmd repair_design -verbose
+
+  # A level may bound the wire length of every net, so that a net whose far
+  # end has no slew limit of its own (a partition pin) is buffered anyway.
+  set design_args {}
+  if { [info exists ::env(CNM_MAX_WIRE_LENGTH)] } {
+    lappend design_args -max_wire_length $::env(CNM_MAX_WIRE_LENGTH)
+  }
+  log_cmd repair_design -verbose {*}$design_args
   log_cmd repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
 
   # Legalize what the repair inserted or resized

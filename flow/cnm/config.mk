@@ -67,6 +67,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
+# Wire parasitics
+# Placement and tree estimates take the resistance and capacitance per um
+# that the routed top's long nets gave, instead of the platform's mean.
+export LAYER_PARASITICS_FILE = $(CNM_TOP_DIR)/wire_rc.tcl
+
 # Placement
 # Global placement is timing-driven. The units are moved after it to places
 # found from their pins, before the scan chains are stitched.
@@ -91,6 +96,13 @@ export CNM_MAX_WIRE_LENGTH   = 100
 export PRE_CTS_TCL  = $(CNM_TOP_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(CNM_TOP_DIR)/cts_repair.tcl
 include $(CNM_COMMON)/clock_tree.mk
+
+# Global routing
+# The top repairs setup and hold once more on global routing parasitics,
+# since placement and tree estimates read its long spine nets and scan
+# inputs too short (setup -18.7 ps after the tree, -113.0 ps routed).
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(CNM_TOP_DIR)/global_route_done.tcl
 
 # Shared hook code and reports
 export CNM_TOP_DIR

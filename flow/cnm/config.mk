@@ -90,12 +90,15 @@ export CNM_SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export CNM_MAX_WIRE_LENGTH   = 100
 
 # Clock tree
-# The partitions' Liberty views carry their own tree's latency, which the
-# tree builder balances against the spine's flops. The tree's settings are
-# shared with the partition.
+# The tree's settings are shared with the partition. After the tree, sinks
+# far from their leaf driver get a leaf of their own, and each partition's
+# clock pin is delayed until its own tree, as its view gives it, ends with
+# the spine's registers (cts_repair.tcl).
 export PRE_CTS_TCL  = $(CNM_TOP_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(CNM_TOP_DIR)/cts_repair.tcl
 include $(CNM_COMMON)/clock_tree.mk
+export CNM_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export CNM_LEAF_REACH  = 40
 
 # Global routing
 # The top repairs setup and hold once more on global routing parasitics,

@@ -1,3 +1,179 @@
-# After the clock tree: setup and hold repair against the tree's port budgets
+# After the clock tree: far sinks on leaves of their own, partitions delayed
+# to the spine's latency, then setup and hold repair against the tree's port
+# budgets
+
+set ::clock_tree_built 1
+source $::env(CNM_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Far sinks of long leaf nets
+# The tree builder clusters sparse flops (one reset stage per partition
+# column) into leaves up to 180 um long, whose far sinks saw 161 ps of slew
+# at TT. Every flop or clock gate farther than the bound from its leaf
+# driver moves to a leaf of its own, shared with the far sinks near it.
+proc split_far_sinks { bound reach } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bound [expr { round($bound * $dbu) }]
+  set reach [expr { round($reach * $dbu) }]
+  set split 0
+  set leaf_nets {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] } {
+      set net [[$inst findITerm CLK] getNet]
+      if { $net != "NULL" } {
+        dict set leaf_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $leaf_nets] {
+    set driver {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == {} } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [[$iterm getMTerm] getName] != "CLK" || ![regexp {^(SDFH|ICG)} [$master getName]] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $bound } {
+        lappend far [list $iterm $x $y]
+      }
+    }
+
+    # Far sinks in groups along the spine, each group within reach of its
+    # first sink
+    set groups {}
+    set group {}
+    foreach sink [lsort -integer -index 1 $far] {
+      if { $group != {} && [lindex $sink 1] - [lindex $group 0 1] > $reach } {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    if { $group != {} } {
+      lappend groups $group
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set count [llength $group]
+      set x [expr { $sum_x / $count }]
+      set y [expr { $sum_y / $count }]
+
+      # A buffered leaf gets a twin of its driver beside the far sinks, on
+      # the same input, so that they keep the leaf's latency. Behind a clock
+      # gate the far sinks get a buffer after the gate.
+      set driver_inst [$driver getInst]
+      set input [$driver_inst findITerm A]
+      if { [string match BUF* [[$driver_inst getMaster] getName]] && $input != "NULL" } {
+        set buffer [odb::dbInst_create $block [$driver_inst getMaster] far_leaf_$split]
+        set leaf_net [odb::dbNet_create $block far_leaf_${split}_net]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm Y] connect $leaf_net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      } else {
+        set pins {}
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set net_args {}
+        if { [llength $pins] > 1 } {
+          set net_args [list -net [get_nets [$net getName]]]
+        }
+        insert_buffer -buffer_cell $::env(CNM_LEAF_BUFFER) {*}$net_args -load_pins $pins \
+          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+          -buffer_name far_leaf_$split -net_name far_leaf_${split}_net
+      }
+      incr split
+    }
+  }
+  utl::info FLW 955 "Put far clock sinks behind $split leaf buffers of their own."
+}
+split_far_sinks $::env(CNM_LEAF_REACH) $::env(CNM_LEAF_REACH)
+estimate_parasitics -placement
+
+# Partition clock latency
+# The partitions' own tree (its latency stands in their views as the clock
+# pin's tree delay) must end where the spine's registers do, or flat timing
+# sees the partitions early (85.3 ps at SS in the routed top). Each
+# partition whose registers, by its pin's arrival and the view's mean
+# latency, are early gets one more delay buffer ahead of its clock pin per
+# round.
+proc view_latency { view_file } {
+  set file [open $view_file]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.e]+)"\)}]
+    if { ![regexp $pattern $text -> value] } {
+      utl::error FLW 956 "No $type delay in $view_file."
+    }
+    lappend values $value
+  }
+  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+}
+
+proc pin_arrival_ps { pin_name } {
+  set pin [get_pins $pin_name]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr { [dict get $arrival clk slow] * 1e12 }]
+}
+
+proc align_partition_latency { inside tolerance rounds } {
+  set block [ord::get_db_block]
+  set target [mean_clock_arrival clk slow]
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    sta::worst_slack_cmd max
+    set delayed 0
+    set report {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] != "BLOCK" } {
+        continue
+      }
+      set name [$inst getName]
+      set offset [expr { [pin_arrival_ps $name/clk] + $inside - $target }]
+      lappend report [format "%s %+.1f" $name $offset]
+      if { $offset < -$tolerance } {
+        set iterm [$inst findITerm clk]
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::env(CNM_LEAF_BUFFER) \
+          -load_pins [get_pins $name/clk] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+          -buffer_name ${name}_clock_delay_$round -net_name ${name}_clock_delay_${round}_net
+        incr delayed
+      }
+    }
+    utl::info FLW 957 [format "Partition latency round %d against %.1f ps: %s." $round $target [join $report ", "]]
+    if { $delayed == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+align_partition_latency [view_latency $::env(CNM_PORT_VIEWS)/cnm_port_slow.lib] 10 12
 
 repair_after_tree $::env(CNM_SDC_FILE)

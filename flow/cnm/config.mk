@@ -67,22 +67,45 @@ export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
+# Wire parasitics
+# Placement and tree estimates take the resistance and capacitance per um
+# that the routed top's long nets gave, instead of the platform's mean.
+export LAYER_PARASITICS_FILE = $(CNM_TOP_DIR)/wire_rc.tcl
+
 # Placement
+# Global placement is timing-driven. The units are moved after it to places
+# found from their pins, before the scan chains are stitched.
 export PLACE_DENSITY         = 0.55
-# Timing-driven global placement stopped in its rebuffering step (RSZ-2008 on
-# a port buffer), so the top is placed by wire length and repaired afterwards.
-export GPL_TIMING_DRIVEN     = 0
-export POST_GLOBAL_PLACE_TCL = $(CNM_TOP_DIR)/scan_stitch.tcl
+export CNM_UNIT_HALO         = 1.08
+export CNM_UNIT_FILL         = 0.25
+export CNM_UNIT_MIN_WIDTH    = 40
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(CNM_TOP_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(CNM_TOP_DIR)/place_repair.tcl
 export CNM_TOP_CORE_CHAINS   = 4
+export CNM_SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
+
+# The repair buffers every net longer than this, in um, whatever the slew
+# limits of its pins.
+export CNM_MAX_WIRE_LENGTH   = 100
 
 # Clock tree
-# The partitions' Liberty views carry their own tree's latency, which the
-# tree builder balances against the spine's flops. The tree's settings are
-# shared with the partition.
+# The tree's settings are shared with the partition. After the tree, sinks
+# far from their leaf driver get a leaf of their own, and each partition's
+# clock pin is delayed until its own tree, as its view gives it, ends with
+# the spine's registers (cts_repair.tcl).
 export PRE_CTS_TCL  = $(CNM_TOP_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(CNM_TOP_DIR)/cts_repair.tcl
 include $(CNM_COMMON)/clock_tree.mk
+export CNM_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export CNM_LEAF_REACH  = 40
+
+# Global routing
+# The top repairs setup and hold once more on global routing parasitics,
+# since placement and tree estimates read its long spine nets and scan
+# inputs too short (setup -18.7 ps after the tree, -113.0 ps routed).
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(CNM_TOP_DIR)/global_route_done.tcl
 
 # Shared hook code and reports
 export CNM_TOP_DIR

@@ -7,9 +7,9 @@
 // two cycles, so the second stage skips the counter granted in the previous
 // cycle, and also the one granted in this cycle, which req_grant selects late
 // by a final multiplexer. That way the request after a grant is already the
-// best remaining candidate. Beside the request leaves its group's bit out of
-// a copy of the top's suppressed bits, which the sent and expiry broadcasts
-// keep up to date.
+// best remaining candidate. The request flops also carry the suppressed bit
+// of the request's group, out of a copy of the top's suppressed bits that the
+// sent and expiry broadcasts keep up to date.
 
 `include "cnm_defines.vh"
 

@@ -315,7 +315,7 @@ loop's, which are shares of the period less the 35 ps setup uncertainty (see the
      - in
      - 1
      - 50%
-     - one-cycle pulse: the top sent a notification in the cycle before
+     - high in each cycle after one in which the top sent a notification
    * - ``sent_group``
      - in
      - 7

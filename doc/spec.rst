@@ -666,8 +666,8 @@ The top has four core-clock chains (bits 51 to 48) and one ``reg_clk`` chain (bi
 chain mixes clocks or ends on the first stage of a synchronizer.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``cnm_clock_gate``, with ``scan_en`` on the test enable, on
-every register group with an enable: counter banks, detector stages, the window pipeline, register blocks and the
-suppression table. A gated group with a synchronous reset has its gate enabled during reset.
+every register group with an enable: counter banks, detector stages, the partition's copy of the suppressed bits,
+the window pipeline, register blocks and the suppression table. A gated group with a synchronous reset has its gate enabled during reset.
 
 Floorplan
 =========

@@ -493,6 +493,20 @@ module cnm (
         .time_now          (time_now)
     );
 
+    // Qualified suppressed bit against the table
+    // The arbiter builds each request's bit from the partition's late copy and
+    // the sends and expiries of the last two cycles. Whenever a request is
+    // pending out of reset, that bit must equal the table's bit of its group.
+    integer check_port;
+
+    always @(posedge clk) begin
+        for (check_port = 0; check_port < 8; check_port = check_port + 1) begin
+            if (rst_n && top_rst_n && req_pending[check_port]) begin
+                assert (drop[check_port] == suppressed[req_group[7*check_port +: 7]]);
+            end
+        end
+    end
+
     // Notifications out
     wire sent;
 

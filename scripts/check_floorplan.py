@@ -199,7 +199,7 @@ for bterm in block.getBTerms():
     middle = um((box.xMin() + box.xMax()) // 2)
     if name == "clk" and abs(middle - width / 2) > 1.5:
         fail(f"clk is at {middle:.2f} um, not at the middle of the spine edge ({width / 2:.2f} um)")
-    if name.startswith(("req_pending", "req_info", "req_grant")) and middle < width - 15.0:
+    if name.startswith(("req_pending", "req_info", "req_suppressed", "req_grant")) and middle < width - 15.0:
         fail(f"grant loop pin {name} is at {middle:.2f} um, not at the spine-side corner")
     for supply in supply_boxes:
         if supply.getTechLayer() == box.getTechLayer() and overlaps(supply, box):
@@ -321,7 +321,7 @@ def driver_flops(net):
 
 loop_flops = []
 for bterm in block.getBTerms():
-    if bterm.getName() == "req_pending" or bterm.getName().startswith("req_info"):
+    if bterm.getName() in ("req_pending", "req_suppressed") or bterm.getName().startswith("req_info"):
         loop_flops.extend(driver_flops(bterm.getNet()))
 grant = block.findBTerm("req_grant")
 frontier = [grant.getNet()] if grant is not None and grant.getNet() else []

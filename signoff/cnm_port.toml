@@ -49,6 +49,10 @@ name = "req_info*"
 output_pct = [0, 85]
 
 [[timing.port]]
+name = "req_suppressed"
+output_pct = [0, 85]
+
+[[timing.port]]
 name = "req_grant"
 input_pct = [0, 80]
 

@@ -36,8 +36,8 @@ proc report_placed_timing { file_name } {
     -group_path_count 5 -endpoint_path_count 1
 
   # Grant loop pieces
-  report_path_group $report "Grant loop: clock to req_pending and req_info" \
-    -to [get_ports {req_pending req_info*}]
+  report_path_group $report "Grant loop: clock to req_pending, req_info and req_suppressed" \
+    -to [get_ports {req_pending req_info* req_suppressed}]
   report_path_group $report "Grant loop: req_grant to the request flops" \
     -from [get_ports req_grant] -group_path_count 3 -endpoint_path_count 1
 

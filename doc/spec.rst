@@ -884,7 +884,31 @@ then about 130 um along the spine plus about 17 um across it with the outline of
 100 um with the outline of the estimate.
 
 At placement, flat timing of the loop across both levels at SS (5% OCV, 35 ps uncertainty, scan flops and clock
-gates) must meet the B0 period of 1,176.5 ps with no SLVT cell on it.
+gates) must meet the B0 period of 1,176.5 ps with no SLVT cell on it. The worst copy measured so far, ``u_port0`` at
+the spine's west end in run lp-t8 (placement, ideal clocks), met it with 19.1 ps to spare. Its path takes these
+shares of the 1,141.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - Measured, lp-t8
+   * - partition, clock to ``req_info`` at its pin
+     - 171.2 ps (15%)
+     - 121.0 ps (10.6%)
+   * - top, from the pin to the partition's ``req_grant`` input buffer
+     - 627.8 ps (55%)
+     - 825.7 ps (72.3%)
+   * - partition, ``req_grant`` to the request flop, with its setup time
+     - 228.3 ps (20%)
+     - 175.7 ps (15.4%)
+   * - left for derates, skew and margin
+     - 114.2 ps (10%)
+     - 19.1 ps (1.7%), the derates being inside the figures above
+
+The top takes more than its share and the partition less, mostly as spine wire: the ``req_grant`` gate at the top
+drives 25 fF of wire to ``u_port0`` and arrives at the partition's input buffer with 159 ps of slew.
 
 Other critical paths, the threshold compares with the hottest-group select and the SRAM read through correction to the
 window compare, are placed at 56% like the rest of the partition.

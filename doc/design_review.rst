@@ -161,7 +161,8 @@ model test or flow run that covers each case.
      - ``+test=loop`` (ports 2 and 5 on one group, with port 5's second group presented at port 2's grant edge and
        after its own dropped grant, each sent in the cycle it is first presented and again after its interval; a
        group sent by port 3 and presented by port 6 one to four cycles later, loaded at port 6's own grant edge or as
-       its new hottest group, dropped); ``notify_latency_cycles`` in ``+test=workload``
+       its new hottest group, dropped); ``notify_latency_cycles`` in ``+test=workload``; the assertion in the top's
+       RTL that each pending request's qualified bit equals the table's bit, in every bench run
    * - G2
      - The copy also lags when a bit clears. Group 20 expires at edge 1,002, and port 5's next candidate 20 still
        reads suppressed and is dropped in cycle 1,003. Since the notified bit is set one edge after the expiry has
@@ -180,6 +181,8 @@ model test or flow run that covers each case.
        clock to ``req_info`` instead of 171 ps, about 10 ps for the pin wire and insertion after an LVT scan flop.
      - medium
      - ``req_pending``, ``req_info`` and ``req_suppressed`` leave the partition at 85% and ``req_grant`` arrives at
-       80% of (period - 35 ps), which the partition's SDC states as an output delay of 0.15 and an input delay of
+       80% of (period - 35 ps), which the partition's SDC states as an output delay of 0.85 and an input delay of
        0.80 of (period - 35 ps).
-     - the partition's placed and routed timing at 820 and 850 MHz, and flat timing of the loop across both levels
+     - flat timing of the loop across both levels at placement at 850 MHz (``make loop-placed``, run lp-t8, +19.1 ps);
+       the partition's placed timing at 820 MHz (run p13-place); the partition's routed timing and its timing at
+       850 MHz alone have not run on the reworked loop yet

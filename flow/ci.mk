@@ -10,10 +10,16 @@ CI_TOP_ARGS = FLOW_VARIANT=ci PORT_VIEW_SOURCE=$(CI_PORT_GP) PORT_VIEW_SPEF= POR
 # Cores of the two function runs, in proportion to their work: the top's
 # takes about a quarter more CPU time than the partition's. Each run leaves
 # its cores idle through its long single-file compiles, so together they ask
-# for the whole machine of 15, and the layout side, one or two cores for most
-# of its time, takes what they leave.
+# for the whole machine of 15.
 CI_TOP_CORES  ?= 8
 CI_PORT_CORES ?= 7
+
+# The layout side is one stage at a time on one or two cores, and it is the
+# longest chain of CI. The function runs and the four-state checks therefore
+# run at a lower priority and fill the cores that it leaves. At the same
+# priority on a busy machine, the partition's synthesis got 45% of a core and
+# took 11 minutes instead of 4.
+CI_NICE ?= nice -n 5
 
 .PHONY: ci ci-model ci-rtl ci-function ci-function-cnm_port ci-function-cnm ci-layout \
         ci-place ci-partition-checks ci-check-floorplan ci-check-floorplan-fails ci-top ci-top-synth \
@@ -37,17 +43,16 @@ ci_together = mkdir -p $(CI_LOGS); \
   for target in $(1); do echo "==== $$target"; cat $(CI_LOGS)/$$target.log; done; \
   [ -z "$$failed" ] || { echo "failed:$$failed"; false; }
 
-# The longest chain, the top's function checks, starts first.
 ci:
-	@$(call ci_together,ci-function-cnm ci-layout ci-function-cnm_port ci-rtl)
+	@$(call ci_together,ci-layout ci-function-cnm ci-function-cnm_port ci-rtl)
 	@echo "ci passed"
 
 ci-model:
 	python3 -m pytest -q model
 
 ci-rtl: ci-model
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory xcheck-fails
+	$(CI_NICE) $(MAKE) --no-print-directory xcheck
+	$(CI_NICE) $(MAKE) --no-print-directory xcheck-fails
 
 # Both levels one after the other, as when run alone
 ci-function: ci-rtl
@@ -55,11 +60,11 @@ ci-function: ci-rtl
 	$(MAKE) --no-print-directory ci-function-cnm
 
 ci-function-cnm_port:
-	$(SIGNOFF) run signoff/cnm_port.toml --only lock,design,bench,coverage,mutants -j $(CI_PORT_CORES) \
+	$(CI_NICE) $(SIGNOFF) run signoff/cnm_port.toml --only lock,design,bench,coverage,mutants -j $(CI_PORT_CORES) \
 	  --out build/signoff/ci-function-cnm_port
 
 ci-function-cnm:
-	$(SIGNOFF) run signoff/cnm.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
+	$(CI_NICE) $(SIGNOFF) run signoff/cnm.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) \
 	  --out build/signoff/ci-function-cnm
 
 # The partition through global placement, then everything that reads the

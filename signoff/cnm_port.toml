@@ -40,21 +40,23 @@ name = "lookup_*"
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# Grant loop: 85% and 80% of the period less the 35 ps setup uncertainty,
+# which is 82.6% and 77.7% of the functional period and more in shift mode
 [[timing.port]]
 name = "req_pending"
-output_pct = [0, 85]
+output_pct = [0, 82.5]
 
 [[timing.port]]
 name = "req_info*"
-output_pct = [0, 85]
+output_pct = [0, 82.5]
 
 [[timing.port]]
 name = "req_suppressed"
-output_pct = [0, 85]
+output_pct = [0, 82.5]
 
 [[timing.port]]
 name = "req_grant"
-input_pct = [0, 80]
+input_pct = [0, 77.5]
 
 [[timing.port]]
 name = "scan_*"

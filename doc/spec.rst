@@ -966,6 +966,17 @@ die outline to lock.
      - (511.488 - 2 x 4.32) x 33.48
      - 502.85 x 33.48 um, 16,835 um²
 
+Change after freeze
+-------------------
+
+The grant loop was reworked after the freeze, because the reports showed it over its period at both levels (placed
+top: 69% of the period in the top's share; routed partition: -43.3 ps on 58 endpoints of ``req_grant``; routed top:
+-60.9 ps into ``u_port3/req_grant``), with A0 already spending SLVT cells on it and nothing left for B0. The rework is
+described under Suppressed bit of the request, Arbiter and suppression table and Grant-loop budget, and review cases
+G1 to G3 cover it. It adds the partition ports ``req_suppressed``, ``sent_valid`` and ``sent_group``. The partition's
+netlist went from 54,428 to 53,819 cells and from 5,298 to 5,462 flops, and the fixed core holds it at 55.7% (run
+p13), so the outline above stands.
+
 Size estimate
 =============
 

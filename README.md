@@ -13,19 +13,26 @@ registers purple, register port green, builder yellow, receive router cyan](runs
 The top after placement is in `runs/cnm_placed.png`. The port partition after placement, with the window engine in red, the occupancy tracker in blue, the detector in
 green, the registers in yellow and the two SRAMs in grey, is in `runs/cnm_port_placed.png`.
 
-The design is not signed off. The RTL is frozen (commit c31a58c, see the specification's RTL freeze section), and
-the die outline that it gives is stated there for locking: die 511.488 x 255.960 um, partition 121.824 x 106.920 um,
-spine 502.85 x 33.48 um. The partition is routed to GDS with no routing violation and has a full sign-off run after a
-threshold-voltage ECO on the routed database: it passes drc, lvs, equivalence, IR drop, power, gate-level simulation,
-crossings, the bench, coverage and mutants, and fails setup in the grant loop, slew and load on a few long nets, and
-clock-pin slew at the far sinks of 15 leaf nets (`signoff/pending`, `runs/partition-eco.rst`).
-Both levels are now routed to GDS and have a full sign-off run. The top (run t7, commit be78421 for the GDS stream)
-routed with no violation in five detailed passes on the grid that keeps its M6 straps clear of the partition pins,
-and an in-place ECO took its setup from -108.6 to -60.9 ps. Its sign-off run passes 25 checks, drc, lvs, equivalence,
-IR drop, power, gate-level simulation, crossings, the bench, coverage and mutants among them, and fails setup, hold,
-slew and clock slew on long spine nets and scan paths, which need new cells (`signoff/pending`,
-`runs/top-routing.rst`). Flat timing across both levels fails on the same long nets, and the clock insertion check of
-our own on port-path registers up to 100.6 ps from their mean.
+The design is not signed off. The RTL was frozen at commit c31a58c (see the specification's RTL freeze section), and
+its grant loop was then reworked before A0 closure, as the specification's sections on the suppressed bit of the
+request, the arbiter and the grant-loop budget describe: each partition now sends its request's suppressed bit from
+its own copy of the suppression table, the top corrects it with four group compares instead of a 128-to-1 select,
+and `req_grant` loads only the request flops (commits 93c380e and 34e48d5, with the qualified-bit assertion of
+f9dae0f). The die outline given at freeze is unchanged and locked: die 511.488 x 255.960 um, partition 121.824 x
+106.920 um, spine 502.85 x 33.48 um.
+
+On the reworked RTL both levels are placed so far, and flat timing of the grant loop across both levels at placement
+meets the B0 period of 1,176.5 ps at SS with no SLVT cell on it (run lp-t8: +19.1 ps, against -196.6 ps and 36 SLVT
+cells on the frozen RTL; `runs/grant-loop-rework.rst`).
+
+The routed databases and both sign-off runs are of the RTL before the rework. The partition (p12, ECO e2-in-place)
+is routed to GDS with no routing violation; its sign-off run passes drc, lvs, equivalence, IR drop, power, gate-level
+simulation, crossings, the bench, coverage and mutants, and fails setup in the grant loop, slew and load on a few long
+nets, and clock-pin slew at the far sinks of 15 leaf nets (`signoff/pending`, `runs/partition-eco.rst`). The top (run
+t7, commit be78421 for the GDS stream) routed with no violation in five detailed passes, and an in-place ECO took its
+setup from -108.6 to -60.9 ps. Its sign-off run passes 25 checks and fails setup, hold, slew and clock slew on long
+spine nets and scan paths (`signoff/pending`, `runs/top-routing.rst`). Flat timing across both levels fails on the
+same long nets, and the clock insertion check of our own on port-path registers up to 100.6 ps from their mean.
 
 ![Partition after routing and the ECO: window engine red, occupancy tracker blue, detector green, registers yellow,
 SRAMs grey](runs/cnm_port_final.png)

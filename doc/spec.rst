@@ -974,7 +974,7 @@ top: 69% of the period in the top's share; routed partition: -43.3 ps on 58 endp
 -60.9 ps into ``u_port3/req_grant``), with A0 already spending SLVT cells on it and nothing left for B0. The rework is
 described under Suppressed bit of the request, Arbiter and suppression table and Grant-loop budget, and review cases
 G1 to G3 cover it. It adds the partition ports ``req_suppressed``, ``sent_valid`` and ``sent_group``. The partition's
-netlist went from 54,428 to 53,819 cells and from 5,298 to 5,462 flops, and the fixed core holds it at 55.7% (run
+synthesis statistics went from 54,428 to 53,819 cells and from 5,298 to 5,462 flops, and the fixed core holds it at 55.7% (run
 p13), so the outline above stands.
 
 Size estimate

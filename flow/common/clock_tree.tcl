@@ -86,6 +86,162 @@ proc attach_sram_clocks { root_name } {
   }
 }
 
+# Far sinks of leaf nets
+# Leaf buffers of small gated trees sit on the tree builder's branch points,
+# which its blockage step moves off the SRAMs, so a buffer can end up on one
+# side of the SRAM pair with its flops on the other. No horizontal layer
+# crosses the SRAMs (M4 is obstructed and M6 is above the partition), so the
+# routed leaf wire runs around the pair's far end: 100 um for a gap of 27 um,
+# 142 ps of slew at TT where the placement estimate read 30 ps. The sinks of a
+# leaf that lie farther than the limit along the route that the macros leave
+# get a buffer of their own, fed beside the leaf buffer so that they keep the
+# same number of stages. Behind a macro, that buffer stands at the macro's
+# corner where the route turns, so that the wire estimates, and with them the
+# leaf alignment and the repairs, see the way around; elsewhere it stands at
+# the sinks' centre.
+proc macro_boxes { } {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # Abutting macros block as one
+  set merged 1
+  while { $merged } {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      set joined 0
+      for { set i 0 } { $i < [llength $result] } { incr i } {
+        lassign [lindex $result $i] x1 y1 x2 y2
+        lassign $box a1 b1 a2 b2
+        if { $a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1 } {
+          lset result $i [list [expr { min($x1, $a1) }] [expr { min($y1, $b1) }] \
+            [expr { max($x2, $a2) }] [expr { max($y2, $b2) }]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if { !$joined } {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+# Route from a driver to a sink in database units: its length, and the corner
+# where it turns around a macro that lies across its horizontal run, or an
+# empty corner. A macro end within 2 um of the die edge leaves no way past it.
+proc sink_route { x1 y1 x2 y2 boxes } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set room [expr { 2 * $dbu }]
+  set length [expr { abs($x1 - $x2) + abs($y1 - $y2) }]
+  set corner {}
+  set low [expr { min($y1, $y2) }]
+  set high [expr { max($y1, $y2) }]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if { min($x1, $x2) >= $bx1 || max($x1, $x2) <= $bx2 || $low <= $by1 || $high >= $by2 } {
+      continue
+    }
+    set corner_x [expr { $x2 < $x1 ? $bx1 - $dbu : $bx2 + $dbu }]
+    set best {}
+    if { $by1 - [$die yMin] > $room } {
+      set best [list [expr { 2 * ($low - $by1) }] $corner_x [expr { $by1 - $dbu }]]
+    }
+    if { [$die yMax] - $by2 > $room && ($best == {} || 2 * ($by2 - $high) < [lindex $best 0]) } {
+      set best [list [expr { 2 * ($by2 - $high) }] $corner_x [expr { $by2 + $dbu }]]
+    }
+    if { $best != {} } {
+      set length [expr { $length + [lindex $best 0] }]
+      set corner [lrange $best 1 2]
+    }
+  }
+  return [list $length $corner]
+}
+
+proc inst_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc split_far_sinks { limit } {
+  set block [ord::get_db_block]
+  set limit_dbu [expr { round($limit * [$block getDbUnitsPerMicron]) }]
+  set boxes [macro_boxes]
+  set count 0
+  set moved 0
+  foreach net [$block getNets] {
+    if { ![string match "clknet_*" [$net getName]] } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver == {} || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    lassign [inst_centre $driver] dx dy
+    set groups {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [string match BUF* $master]
+           || [string match INV* $master] } {
+        continue
+      }
+      lassign [inst_centre $inst] sx sy
+      lassign [sink_route $dx $dy $sx $sy $boxes] length corner
+      if { $length > $limit_dbu } {
+        set key [expr { $corner != {} ? $corner : ($sx < $dx ? "west" : "east") }]
+        dict lappend groups $key $iterm
+      }
+    }
+
+    set feed [[$driver findITerm A] getNet]
+    set feed_driver [net_driver $feed]
+    if { $feed_driver == {} || ![string match BUF* [[$feed_driver getMaster] getName]] } {
+      set feed $net
+    }
+    dict for {key sinks} $groups {
+      if { [llength $key] == 2 } {
+        lassign $key x y
+      } else {
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+          lassign [inst_centre [$iterm getInst]] sx sy
+          lappend xs $sx
+          lappend ys $sy
+        }
+        set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+        set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+      }
+      set name "leaf_split_$count"
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set split_net [odb::dbNet_create $block "${name}_net"]
+      $split_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $split_net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr count
+      incr moved [llength $sinks]
+    }
+  }
+  global_connect
+  utl::info FLW 976 "Far sinks of leaf nets: $moved sinks on $count new leaf buffers."
+}
+
 # Leaf latency alignment
 # The tree builder balances the flops behind clock gates against the gates'
 # clock pins, so the ungated leaves come out up to 90 ps ahead of the mean,

@@ -161,8 +161,11 @@ model test or flow run that covers each case.
      - ``+test=loop`` (ports 2 and 5 on one group, with port 5's second group presented at port 2's grant edge and
        after its own dropped grant, each sent in the cycle it is first presented and again after its interval; a
        group sent by port 3 and presented by port 6 one to four cycles later, loaded at port 6's own grant edge or as
-       its new hottest group, dropped); ``notify_latency_cycles`` in ``+test=workload``; the assertion in the top's
-       RTL that each pending request's qualified bit equals the table's bit, in every bench run
+       its new hottest group, dropped; two groups sent in consecutive cycles by ports 0 and 1, and again by ports 6
+       and 7, and presented by every other port three to six cycles later, the first as its new hottest group and the
+       second loaded at the edge of that dropped grant, both dropped by the port's own copy);
+       ``notify_latency_cycles`` in ``+test=workload``; the assertion in the top's RTL that each pending request's
+       qualified bit equals the table's bit, in every bench run
    * - G2
      - The copy also lags when a bit clears. Group 20 expires at edge 1,002, and port 5's next candidate 20 still
        reads suppressed and is dropped in cycle 1,003. Since the notified bit is set one edge after the expiry has

@@ -3136,6 +3136,49 @@ module cnm_tb;
     drain_counters();
   endtask
 
+  // Ports first and second send groups hot and hot + 1 in cycles T and T + 1. Every other port presents hot in
+  // cycle T + distance, distance 3 to 6 by port, then hot + 1 loaded at the edge of that dropped grant. The top
+  // compares only with the sends of the last two cycles, so the port's own copy of the suppressed bits must drop
+  // both.
+  task automatic sent_to_every_port(input int first, input int second, input int hot);
+    int cool = hot + 1;
+    int presenters = 0;
+    int start;
+    longint crossing;
+    longint grant;
+    int high = cfg_group_high[0];
+    string what = $sformatf("groups %0d and %0d sent by ports %0d and %0d, then presented by the other ports", hot, cool,
+                            first, second);
+    write_register(TOP_DROPPED, 0);
+    push_enq(first, 0, hot, high - 1);
+    push_enq(second, 0, cool, high - 1);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == first || p == second) continue;
+      push_enq(p, 1, hot, high - 1);
+      push_enq(p, 2, cool, high - 1);
+      presenters++;
+    end
+    wait_scripts();
+
+    // Latency is not measured for a request that meets a suppressed group
+    start = notes.size();
+    crossing = cyc + 8;
+    grant = crossing + 3;
+    push_enq_at(first, 0, hot, 15, crossing);
+    push_enq_at(second, 0, cool, 15, crossing + 1);
+    for (int p = 0; p < PORTS; p++) begin
+      int distance = 3 + (p - second + PORTS - 1) % 4;
+      if (p == first || p == second) continue;
+      push_script(p, 1, hot, 15, 0, 0, 0, 1'b0, crossing + distance);
+      push_script(p, 2, cool, 1, 0, 0, 0, 1'b0, crossing + distance + 1);
+    end
+    expect_no_notes(start + 2, 30, what);
+    expect_grant(first, hot, grant, start, what);
+    expect_grant(second, cool, grant + 1, start, what);
+    read_expect(TOP_DROPPED, 2 * presenters, $sformatf("NOTIFY_DROPPED, %s", what));
+    drain_counters();
+  endtask
+
   // Port 1 sends a group in cycle T and leaves congestion, and the group's expiry is broadcast in cycle
   // T + interval + 2. Port 6 first presents the group offset cycles from that broadcast, as a new request or
   // loaded at the grant edge of another group. Before the broadcast the request is dropped, and the expiry must
@@ -3205,6 +3248,8 @@ module cnm_tb;
     for (int distance = 1; distance <= 3; distance++) begin
       group_sent_elsewhere(distance, 1'b0, 50, 105 + distance);
     end
+    sent_to_every_port(0, 1, 112);
+    sent_to_every_port(6, 7, 114);
     set_interval(60);
     for (int offset = -3; offset <= 2; offset++) begin
       request_around_expiry(offset, 1'b0, 45 + offset, 0);

@@ -90,85 +90,79 @@ table in `runs/README.rst`, which gives that run's commit.
 Closed:
 - The specification, interface, integration notes and review table in `doc/`, and a reference model in `model/` with
   its tests.
-- The RTL of both levels at full size, frozen. The four-state reset check found the register write decode of the
-  partition never updating in a four-state simulator (a function that read signals outside its arguments), and the
-  bench found a cut-table slot lost for good when an entry write killed it in the cycle of its read result. Both are
-  fixed, and the checks that found them stay in CI.
-- A self-checking bench of ten runs that passes at both levels, with 100% line coverage and the mutant bars met at both.
-- Constraints for both levels and both modes; the partition flow through clock tree (SRAM clock pins on the register
-  tree, leaf latency aligned to the tree's mean, repair against port budgets that follow the tree), routing with no
-  violation, fill and GDS (`runs/partition-clock-tree.rst`, `runs/partition-routing.rst`).
-- An ECO stage on the routed database of either level (`make partition-eco`, `make top-eco`, `flow/common/eco.tcl`):
-  it times the database on the final report's extraction at SS and FF, swaps cell flavours between twins of equal
-  outline and pins (faster on failing setup paths, slower on failing hold paths where setup gets no worse), and
-  checks that no cell moved and no wire changed before the stock final report and GDS. On the partition it took setup
-  from -175.0 to -43.3 ps and hold from -1.7 to +8.4 ps at sign-off (`runs/partition-eco.rst`).
-- A full sign-off run of the partition after the ECO, recorded in `runs/signoff.csv`: 24 checks pass, drc, lvs,
-  equivalence, IR drop, power and gate-level simulation among them; the three that fail are listed in
-  `signoff/pending` with their causes.A whole run again with the pending list in place
-  (28 minutes on 8 cores, e2-in-place) says SIGNOFF OPEN: 25 checks pass, slack, clocks and electrical are open, and
-  its record check passes against `runs/signoff.csv`.
-- The top routed to GDS with no routing violation (t7-route), the partition's GDS streamed into it, the in-place ECO
-  on it (t7-eco) and its feed points from the routed grid (`make power-sources`). A full sign-off run of the top
-  (t7-signoff), recorded in `runs/signoff.csv`: 25 checks pass, among them drc (on the 271 windows of 1,352 that the
-  command draws), lvs, equivalence, rtl, crossings (the register port's handshake, two resets and two qualified
-  buses, now listed in `signoff/cnm.toml`), IR drop, power, gate-level simulation, the bench, coverage and mutants.
-- The project's own checks, each seen to fail on a bad input, run on both final databases: the four-state reset check
-  (`make xcheck`, in CI), the scan shift simulation of every chain (`make scan-shift-port scan-shift-top`; 6 chains in
-  the partition, 53 at the top, all pass), the ECO's wire check (`make eco-wire-check-fails`), the top grid's
-  clearance from the partition pins (run after the grid is built; `make pin-clearance-fails`), and flat timing of the
-  top with eight partitions, SLVT share, floorplan figures, clock insertion and skew across levels and clock-pin slew
-  (`make phys-checks`). SLVT share and floorplan figures pass; clock-pin slew does not apply, since neither SDC limits
-  clock-path slew; flat timing and clock insertion fail (below). `make signoff` builds both levels to GDS through
-  their ECOs and runs the sign-off command and all of these.
+- The RTL of both levels at full size, frozen at c31a58c and changed once after freeze for the grant-loop rework
+  (the specification's section Change after freeze). The rework's rule is in the specification and the reference
+  model, the review's cases G1 to G3 are in `doc/design_review.rst` with the bench case or run that covers each, and
+  the top's RTL asserts in every cycle that each pending request's corrected suppressed bit equals the table's bit
+  (seen to fail on a copy whose arbiter lacks one of its compares).
+- A self-checking bench of eleven runs that passes at both levels, with 100% line coverage and the mutant bars met at
+  both. The run `+test=loop` covers G1 and G2 and makes every port's own copy of the suppression state drop a
+  request; it was written after a mutant that left one port's copy unset survived.
+- Flat timing of the grant loop across both levels at placement meets the B0 period with no SLVT cell on it
+  (`make loop-placed`, run lp-t8, +19.1 ps; seen to fail on the frozen RTL's placements, -196.6 ps and 36 SLVT cells).
+- Constraints for both levels and both modes; the partition flow through clock tree, routing with no violation, fill
+  and GDS (`runs/partition-clock-tree.rst`, `runs/partition-routing.rst`). The partition's loop budgets are now
+  shares of the period less the 35 ps uncertainty (review case G3).
+- Partition views with the slew limit of every pin and the load limit of every output, one corner a session, so that
+  the top's repair and checks see the slew at partition pins.
+- An ECO stage on the routed database of either level (`make partition-eco`, `make top-eco`, `flow/common/eco.tcl`)
+  that swaps cell flavours in place (`runs/partition-eco.rst`).
+- Full sign-off runs of both levels on the routed databases of the frozen RTL, recorded in `runs/signoff.csv`: the
+  partition says SIGNOFF OPEN (25 checks pass, slack, clocks and electrical pending); the top passes 25 checks,
+  among them drc (on the 271 windows of 1,352 that the command draws), lvs, equivalence, crossings, IR drop and power.
+- The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
+  scan shift simulation of every chain, the ECO's wire check, the top grid's clearance from the partition pins, flat
+  timing of the top with eight partitions, SLVT share, floorplan figures, clock insertion and skew across levels and
+  clock-pin slew (`make phys-checks`). `make signoff` builds both levels to GDS through their ECOs and runs the
+  sign-off command and all of these.
+- The room for B0 on the routed A0 levels of the frozen RTL (`make b0-room`, `runs/b0-room.rst`): 0.86% of the
+  partition's cells and 2.09% of the top's lie on paths that fail at 1,176.5 ps, under the 3% at which the A0 repair
+  margin would have to rise.
 
 Open:
-- Partition (`signoff/pending`): setup in the grant loop, -43.3 ps on 58 endpoints from `req_grant`, which fans out to
-  about 100 request flops within the 20% of the period that the partition's budget gives it; slew (54 pins) and load
-  (5 pins) on long routed nets of small drivers; clock-pin slew at TT up to 142 ps at the far sinks of 15 leaf nets,
-  and one port register 0.09 ps over the port skew limit on one of them. All need new or larger cells. The rerouting
-  ECO's third try passed its first detailed pass without DRT-1231 (16,391 violations) and was stopped for the top's
-  run; at about an hour a pass it costs as much as routing the partition, and its repair leaves the grant loop about
-  32 ps short on estimated wires (`runs/partition-eco.rst`).
-- The grant loop inside the partition: a trial that placed the request register at the loop's corner and rebuilt the
-  `req_grant` tree had +39 ps after placement but lost it at the clock tree, where the inverted side failed hold at FF
-  by 15.5 ps, and its global routing failed on congestion at that corner (`runs/partition-grant-loop.rst`; the trial's
-  steps are not in the flow). With a minimum input delay of 0 and a maximum of 80% of the period, the register's
-  window leaves about 10 ps of setup and of hold by our estimate, short of the margin that routing takes.
-- Top (`signoff/pending`): setup -60.9 ps on 10 endpoints (the grant loop into `u_port3/req_grant`, scan inputs over
-  150 to 200 um of spine wire, `notify_tx_ready` to a clock gate), hold -28.5 ps at FF (a scan input straight into a
-  flop, and the register port's read data), slew on 154 pins at SS, three `scan_out` ports without a port buffer
-  (the chains are stitched after the port buffers go in), clock-pin slew at TT up to 161 ps, and 0.05 ps at
-  `notify_rx_ready`. All need buffers, so new cells before routing or a rerouting ECO. The run's levels check failed
-  as well, because the partition's last whole run before it said FAIL; on the partition's run since, which says
-  OPEN, `signoff run --only levels` at the top reads OPEN. The top has had no whole run since its pending rows.
-- The partition views carry no slew limit at their pins, so neither the top's repair nor the sign-off slew check sees
-  the slew there: the `cfg_addr` broadcast from the register port at the spine's west end to all eight partitions is a
-  118 fF net of about 16 kOhm whose slew reaches 2.2 ns at `u_port3/cfg_addr[3]` (740.7 ps of wire delay). Flat
-  timing fails on it (setup -331.8 ps at SS; `phys-flat-timing` in `signoff/pending`).
-- The clock insertion check of our own puts port-path registers up to 100.6 ps after their mean at SS (the register
-  port's read data flops, 377 registers beyond the 61 ps bar) and 72.5 ps at FF (the gate head flops of `u_port5` and
-  `u_port0`), `phys-clock-tree` in `signoff/pending`.
-- The grant loop has no margin for 850 MHz at either level.
-- Hold at global routing reads about 39 ps worse than after the tree; the flow repairs hold only after the tree and in
-  the ECO, not at global routing.
+- The reworked RTL is placed at both levels and the partition is being routed (run p13); the top on it has been placed
+  and taken through the tree and global routing only in trials. No routed database and no sign-off run exists yet
+  for the reworked RTL, so every sign-off figure in the table above is of the frozen RTL.
+- Partition (`signoff/pending`, frozen RTL): setup in the grant loop -43.3 ps, which the rework addresses; slew and
+  load on 54 and 5 pins of nets that route around the SRAM pair, which the flow now repairs again on the global
+  routes; clock-pin slew at TT up to 142 ps and a port register 0.09 ps over the skew limit, for which the tree now
+  gives far sinks a buffer of their own at the SRAM corner (79.8 ps at TT on global-route parasitics in a trial,
+  still over 60 ps).
+- Top (`signoff/pending`, frozen RTL): setup -60.9 ps, hold -28.5 ps at FF, slew on 154 pins, three `scan_out` ports
+  without a port buffer, clock-pin slew at TT up to 161 ps. The top's flow now puts port buffers on the scan ports
+  when the chains are stitched, limits slew at the partition pins, bounds wire length at the placement repair,
+  repairs again at global routing, holds the units at their planned places along the spine and splits far clock
+  sinks off long leaf nets; these are judged at placement only, and a trial's global routing still overflowed where
+  the suppression table was packed (the placement of the table's logic was changed after it).
+- Flat timing across both levels (setup -331.8 ps at SS on the `cfg_addr` broadcast) and the clock insertion check
+  (port-path registers up to 100.6 ps from their mean) fail on the frozen RTL's databases (`phys-flat-timing`,
+  `phys-clock-tree` in `signoff/pending`). The configuration bus from the west end reaches the far partitions at
+  about 680 ps at SS after the repeaters, over the partition's 50% input budget (609.8 ps); the top's SDC now bounds
+  it to that share.
+- The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
+  routed wire are not yet in the figure.
+- B0: ECO scripts (`eco/`, `make b0-partition b0-top b0-checks`) and the B0 sign-off configurations exist and were
+  tried on the frozen RTL's A0 databases (`runs/b0-eco.rst`); B0 has no SIGNOFF PASS.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
-- The top's units are not held at their planned places along the spine; the register port sits at the west end.
-- Detailed routing is the longest stage: 3 h 21 min for the partition and 2 h 32 min for the top on 8 threads.
-- CI takes 29 minutes against the 20-minute aim.
+- Detailed routing is the longest stage: 3 h 21 min for the partition and 2 h 32 min for the top on 8 threads in the
+  last full runs. The partition's global routing now uses less of M2, where its first detailed pass found most of its
+  end-of-line and short violations; a detailed route has not been run with it.
 
 ## Building and testing
 
-The test command, which CI runs, is `make ci`: the model tests, the four-state reset check and its failure on a broken
-copy, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement
-with its checks, the floorplan check and its failure on a broken copy, the top's synthesis, and `signoff run --early`
-at both levels.
+The test command, which CI runs, is `make ci`: the model tests and the four-state reset check with its failure on a
+broken copy; `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, at a lower priority
+than the layout side; and the partition through global placement, then its checks, the floorplan check and its
+failure on a broken copy, `signoff run --early` at both levels and the top's synthesis on the placed partition's views,
+side by side.
 
 `make signoff` builds everything from a clean checkout (partition to GDS, its ECO, its views one corner a session,
 the top to GDS, its ECO, the top's feed points), runs `signoff run` at both levels with `--record`, and then the own
 checks. Stages can be run one at a time: `make partition-place partition-cts partition-route partition-final
 partition-eco partition-views`, the same with `top-`, and `partition-do-STAGE` or `top-do-STAGE` to run one ORFS stage
 again from its saved database. The ECO writes the flow variant `eco`, which sign-off and the own checks read.
+`make loop-placed` times the grant loop flat across both placed levels at the B0 period, and `make b0-room` times
+each routed A0 level at the B0 period and counts the cells on its failing paths.
 
 Tools: the machine's `signoff` command is the project's sign-off and only its SIGNOFF PASS signs the design off. The
 flow needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, OpenSTA, Verilator 5, Icarus

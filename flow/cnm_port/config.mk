@@ -91,17 +91,19 @@ export CNM_SCAN_CHAIN_LIMIT ?= 1000
 # placed timing report below covers what we read from them.
 export SKIP_REPORT_METRICS = 1
 
-# Global routing
-# Slew and load are repaired again on the global routes, which see the way
-# around the SRAMs (global_route_repair.tcl).
-export POST_GLOBAL_ROUTE_TCL = $(CNM_PORT_DIR)/global_route_repair.tcl
-export CNM_ROUTE_SLEW_MARGIN = 15
-export CNM_ROUTE_CAP_MARGIN  = 15
-
 # Clock tree hooks; the tree's settings are shared with the top
 export PRE_CTS_TCL  = $(CNM_PORT_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(CNM_PORT_DIR)/cts_repair.tcl
 include $(CNM_COMMON)/clock_tree.mk
+
+# Global routing
+# Layer use is set ahead of the router (global_route.tcl), and slew and load
+# are repaired again on its routes, which see the way around the SRAMs
+# (global_route_repair.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = $(CNM_PORT_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CNM_PORT_DIR)/global_route_repair.tcl
+export CNM_ROUTE_SLEW_MARGIN = 15
+export CNM_ROUTE_CAP_MARGIN  = 15
 
 # Shared hook code
 export CNM_COMMON

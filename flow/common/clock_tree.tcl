@@ -50,6 +50,7 @@ proc ungated_tree_net { net root_name } {
 
 proc attach_sram_clocks { root_name } {
   set block [ord::get_db_block]
+  set count 0
   foreach iterm $::cnm_sram_clocks {
     lassign [$iterm getAvgXY] found x y
     set best {}
@@ -80,10 +81,25 @@ proc attach_sram_clocks { root_name } {
     if { $best == {} } {
       utl::error FLW 972 "No leaf net of $root_name for [[$iterm getInst] getName]."
     }
-    $iterm connect $best
-    utl::info FLW 973 "[[$iterm getInst] getName] clocked from [$best getName],\
+
+    # The SRAM's clock pin (25 fF) gets a buffer of its own beside the leaf
+    # buffer. Hung on the leaf itself, it slowed the leaf's flops to 70 ps of
+    # clock-pin slew, a port register among them.
+    set driver [net_driver $best]
+    set name "sram_clock_$count"
+    incr count
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 973 "[[$iterm getInst] getName] clocked beside [$best getName],\
       [format %.1f [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]] um away."
   }
+  global_connect
 }
 
 # Far sinks of leaf nets
@@ -187,6 +203,23 @@ proc split_far_sinks { limit } {
       continue
     }
     lassign [inst_centre $driver] dx dy
+    set buffers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || [string match clkload* [$inst getName]] } {
+        continue
+      }
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        incr buffers
+      } else {
+        incr others
+      }
+    }
+    set trunk [expr { $buffers > $others }]
+
+    # A flop on a trunk net, which mostly drives buffers, sees the slew of the
+    # trunk's long wire, so it gets a buffer of its own in any case
     set groups {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -197,7 +230,9 @@ proc split_far_sinks { limit } {
       }
       lassign [inst_centre $inst] sx sy
       lassign [sink_route $dx $dy $sx $sy $boxes] length corner
-      if { $length > $limit_dbu } {
+      if { $trunk } {
+        dict lappend groups trunk $iterm
+      } elseif { $length > $limit_dbu } {
         set key [expr { $corner != {} ? $corner : ($sx < $dx ? "west" : "east") }]
         dict lappend groups $key $iterm
       }
@@ -205,7 +240,7 @@ proc split_far_sinks { limit } {
 
     set feed [[$driver findITerm A] getNet]
     set feed_driver [net_driver $feed]
-    if { $feed_driver == {} || ![string match BUF* [[$feed_driver getMaster] getName]] } {
+    if { $trunk || $feed_driver == {} || ![string match BUF* [[$feed_driver getMaster] getName]] } {
       set feed $net
     }
     dict for {key sinks} $groups {

@@ -10,7 +10,7 @@ proc clock_wire_rc { } {
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own and clocks them well
 # ahead of the flops. Their clock pins are taken off the root net before the
-# tree is built and then hung on the nearest leaf net of the ungated tree.
+# tree is built and then clocked beside the nearest leaf of the ungated tree.
 proc detach_sram_clocks { root_name } {
   set block [ord::get_db_block]
   set ::cnm_sram_clocks {}

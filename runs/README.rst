@@ -478,6 +478,54 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - 60,598, 23,394
      - -
      - `b0-room.rst`_
+   * - c14b
+     - cnm_port
+     - 187b7b1 on the base placement, frozen RTL
+     - global route with repair on the global routes, stock layer use
+     - -133.1
+     - -3,838
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - `partition-closure.rst`_
+   * - c14c
+     - cnm_port
+     - a673d66 on the base placement, frozen RTL
+     - global route, layer adjustments 0.40 to 0.10
+     - -135.1
+     - -3,374
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - `partition-closure.rst`_
+   * - c15
+     - cnm_port
+     - 6082127 on the base placement, frozen RTL
+     - clock tree and global route with every fix; no clock pin over 60 ps at TT
+     - -69.5
+     - -3,679
+     - -0.9
+     - 0
+     - -
+     - -
+     - -
+     - `partition-closure.rst`_
+   * - p13-grt
+     - cnm_port
+     - d072c43 (reworked RTL, far-sink clock buffers, repair on the global routes)
+     - global route; detailed routing running
+     - -57.3 (flow)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - `partition-closure.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
@@ -489,3 +537,4 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
 .. _partition-grant-loop.rst: partition-grant-loop.rst
 .. _grant-loop-rework.rst: grant-loop-rework.rst
 .. _b0-room.rst: b0-room.rst
+.. _partition-closure.rst: partition-closure.rst

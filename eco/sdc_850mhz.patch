@@ -1,0 +1,14 @@
+--- a/constraints/cnm.sdc
++++ b/constraints/cnm.sdc
+@@ -13,3 +13,3 @@
+ # Clocks
+-set core_period 1219.5
++set core_period 1176.5
+ if {$mode eq "shift"} {
+--- a/constraints/cnm_port.sdc
++++ b/constraints/cnm_port.sdc
+@@ -13,3 +13,3 @@
+ # Clock
+-set core_period 1219.5
++set core_period 1176.5
+ if {$mode eq "shift"} {

@@ -1,0 +1,85 @@
+# Top level at B0: the timing ECO of the routed A0 top at 850 MHz, on the B0 partition
+include = ["signoff/cnm.limits.toml", "signoff/cnm_power.toml"]
+design = "design.json"
+name = "cnm_b0"
+patience = 4
+
+[vars]
+b0 = "build/orfs/results/asap7/cnm/b0-1"
+port_b0 = "build/orfs/results/asap7/cnm_port/b0-1"
+
+[files]
+synth = "build/orfs/results/asap7/cnm/base/1_2_yosys.v"
+odb = "$b0/6_final.odb"
+gds = "$b0/6_final.gds"
+
+# The ECO may resize, swap flavours, buffer and move cells, and route again
+# the nets that it changed: the A0 logic, pins, outline and clock tree stay.
+[frozen]
+start = "build/b0/a0/cnm/6_final.odb"
+keep = ["logic", "pins", "outline", "clock_tree"]
+
+[[goal]]
+figure = "period_ns"
+max = 1.1765
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "cnm_port"
+lef = "build/b0/views/cnm_port.lef"
+gds = "$port_b0/6_final.gds"
+lib = { slow = "build/b0/views/cnm_port_slow.lib", fast = "build/b0/views/cnm_port_fast.lib", typical = "build/b0/views/cnm_port_typical.lib" }
+report = "build/signoff/cnm_port_b0/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["build/b0/constraints/cnm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/b0/constraints/cnm.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched by the flow after synthesis"
+
+# Clock-domain crossings of the register port and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.u_core_side.ack", "u_register_port.u_core_side.idle", "u_register_port.u_reg_side.request_out"]
+reason = "request, acknowledge and idle of the register port handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_pipeline.u_reset_sync.stage1"]
+reason = "core reset, asserted asynchronously and released through the core clock's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage1"]
+reason = "register port reset, asserted asynchronously and released through the register clock's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_core_side.u_read_data.data"]
+to = ["u_register_port.u_reg_side.u_read_data.data"]
+reason = "read data, held by the core side from before its acknowledge rises until the request falls, loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_reg_side.u_request_data.data"]
+to = ["u_register_port.u_core_side.u_access.data"]
+reason = "address and write data, frozen by the register side during a transfer, captured on the synchronized request"
+
+# Scan ports in the functional mode, the project's own: the share that shift mode locks
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]

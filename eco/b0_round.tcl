@@ -328,6 +328,75 @@ proc size_setup_passes { margin passes endpoints } {
   return $total
 }
 
+proc pin_point { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc pin_slew { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  return [sta::time_sta_ui [expr { max([$vertex slew rise max], [$vertex slew fall max]) }]]
+}
+
+# Buffers where needed
+# On the worst failing paths, a weak driver with a single load that sees a
+# slow edge gets a buffer beside it, which takes over the load and its wire.
+# The buffered nets have no extraction until the round's final report, so
+# the timing printed after this step leaves their wires out.
+proc buffer_slow_stages { margin slew_limit endpoints } {
+  set candidates [dict create]
+  foreach path_end [failing_paths $margin $endpoints] {
+    set points [get_property $path_end points]
+    for { set i 0 } { $i + 1 < [llength $points] } { incr i } {
+      set pin [get_property [lindex $points $i] pin]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set next [get_property [lindex $points [expr { $i + 1 }]] pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" || [[[$iterm getInst] getMaster] isBlock]
+           || [llength [[$iterm getNet] getITerms]] != 2 || [[$iterm getNet] getBTerms] != {}
+           || [pin_slew $next] < $slew_limit || [larger_drive [[$iterm getInst] getMaster]] != "NULL" } {
+        continue
+      }
+      dict set candidates [get_full_name $pin] [list $pin [pin_slew $next]]
+    }
+  }
+
+  set inserted 0
+  set dbu [$::block getDbUnitsPerMicron]
+  dict for {name candidate} $candidates {
+    lassign $candidate pin slew
+    if { [dict size $::changed] >= $::budget } {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set flavor [expr { [lindex [split_name [[$inst getMaster] getName]] 2] == "SL" ? "SL" : "L" }]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    lassign [pin_point $iterm] x y
+    insert_buffer -buffer_cell $::env(CNM_B0_BUFFER_CELL)_ASAP7_75t_$flavor -load_pins $loads \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name b0_round$::round\_buffer -net_name b0_round$::round\_net
+    # The tool adds a number to the names given, so the buffer is found as
+    # the new driver of the load
+    set buffer NULL
+    foreach load_iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+      if { [$load_iterm isOutputSignal] } {
+        set buffer [$load_iterm getInst]
+      }
+    }
+    if { $buffer == "NULL" || $buffer == $inst } {
+      utl::error FLW 947 "No buffer found after the one inserted at $name."
+    }
+    note_change $buffer
+    incr inserted
+    utl::info FLW 949 [format "Buffer %s at %s, whose load saw a slew of %.1f ps." [$buffer getName] $name $slew]
+  }
+  b0_report "buffers ($inserted inserted, their nets without wires)"
+  return $inserted
+}
+
 # Hold by threshold voltage
 # Cells of failing hold paths at FF one flavour slower, from the endpoint
 # back, each kept only where setup at SS loses nothing below its margin.
@@ -370,6 +439,10 @@ report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_c
 
 set vt_swaps [vt_setup_passes $setup_margin $::env(CNM_B0_VT_PASSES) $::env(CNM_B0_SLVT_CAP_PCT)]
 set resized [size_setup_passes $setup_margin $::env(CNM_B0_SIZE_PASSES) $::env(CNM_B0_SIZE_ENDPOINTS)]
+set buffers 0
+if { $::env(CNM_B0_BUFFER_SLEW_PS) > 0 } {
+  set buffers [buffer_slow_stages $setup_margin $::env(CNM_B0_BUFFER_SLEW_PS) $::env(CNM_B0_SIZE_ENDPOINTS)]
+}
 set hold_swaps 0
 if { [sta::worst_slack -min -corner fast] < $hold_margin } {
   set hold_swaps [vt_hold_repair $hold_margin $setup_margin]
@@ -377,8 +450,8 @@ if { [sta::worst_slack -min -corner fast] < $hold_margin } {
 report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -format end
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} -digits 1
-utl::info FLW 942 [format "Round %s: %d threshold-voltage swaps, %d larger drives, %d hold swaps; %d cells changed in the round, %d of %d (%.2f%%) since A0." \
-  $round $vt_swaps $resized $hold_swaps [dict size $round_changes] [dict size $changed] $a0_cells \
+utl::info FLW 942 [format "Round %s: %d threshold-voltage swaps, %d larger drives, %d buffers, %d hold swaps; %d cells changed in the round, %d of %d (%.2f%%) since A0." \
+  $round $vt_swaps $resized $buffers $hold_swaps [dict size $round_changes] [dict size $changed] $a0_cells \
   [expr { 100.0 * [dict size $changed] / $a0_cells }]]
 
 if { [info exists ::env(CNM_B0_DRY_RUN)] && $::env(CNM_B0_DRY_RUN) == 1 } {

@@ -32,37 +32,62 @@ proc hold_routed_nets { block rerouted } {
         }
       }
     }
-    # The router reads the guides of every net in the database
+    # The router reads the guides of every net in the database, and it
+    # deleted the wires of special nets, so the wire is detached until the
+    # route is done
     $net clearGuides
+    set wire [$net getWire]
+    $wire detach
     $net setSpecial
-    lappend held $net $swire
+    lappend held $net $swire $wire
   }
-  utl::info FLW 960 "Held [expr { [llength $held] / 2 }] routed nets as fixed wiring."
+  utl::info FLW 960 "Held [expr { [llength $held] / 3 }] routed nets as fixed wiring."
   return $held
 }
 
 proc release_held_nets { held } {
-  foreach {net swire} $held {
+  foreach {net swire wire} $held {
     odb::dbSWire_destroy $swire
     $net clearSpecial
+    $wire attach $net
   }
 }
 
-# Routed nets, wire entries and length of every net outside the changed set
-proc held_wire_signature { block rerouted } {
-  set nets 0
-  set entries 0
-  set length 0
+# Wire entries and length of each routed net, to show at the end that every
+# net outside the changed set kept its wire
+proc wire_signatures { block } {
+  set signatures [dict create]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if { $wire == "NULL" || [dict exists $rerouted [$net getName]] } {
-      continue
+    if { $wire != "NULL" } {
+      dict set signatures [$net getName] [list [$wire count] [$wire length]]
     }
-    incr nets
-    incr entries [$wire count]
-    incr length [$wire length]
   }
-  return [list $nets $entries $length]
+  return $signatures
+}
+
+# Nets that the router names in its violations
+proc violation_nets { report block } {
+  set nets {}
+  if { ![file exists $report] } {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { ![regexp {^net:(.+)$} $source -> name] } {
+          continue
+        }
+        set net [$block findNet $name]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
 }
 
 read_lef $::env(TECH_LEF)
@@ -84,11 +109,25 @@ close $file
 utl::info FLW 963 "Nets to route: [dict size $rerouted]."
 
 # Changed nets only
-set wires_before [held_wire_signature $block $rerouted]
+# A violation against a held wire cannot be mended while that wire is held.
+# The held nets that the router names in its violations are then added to the
+# list, and the session fails with FLW-0967 so that the route runs again from
+# the round's DEF with them.
+set wires_before [wire_signatures $block]
+dict for {name value} $rerouted {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 968 "No net $name in the round's DEF."
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set held [hold_routed_nets $block $rerouted]
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/b0_congestion.rpt
 set drc_report $::env(REPORTS_DIR)/b0_route_drc.rpt
+file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(CNM_B0_ROUTE_ITERATIONS)
 release_held_nets $held
 
@@ -98,11 +137,40 @@ if { [file exists $drc_report] } {
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-set wires_after [held_wire_signature $block $rerouted]
-if { $wires_after != $wires_before } {
-  utl::error FLW 962 "Held wires changed while the changed nets were routed: $wires_before before, $wires_after after."
+utl::info FLW 961 "Changed nets routed, $violations violations left."
+if { $violations > $::env(CNM_B0_ROUTE_VIOLATIONS) } {
+  set added {}
+  foreach net [violation_nets $drc_report $block] {
+    if { ![dict exists $rerouted [$net getName]] } {
+      lappend added [$net getName]
+    }
+  }
+  if { $added != {} } {
+    set file [open $::env(CNM_B0_REROUTE_LIST) a]
+    puts $file [join $added "\n"]
+    close $file
+    utl::error FLW 967 "$violations routing violations left; [llength $added] held nets in them join the changed nets for the next try."
+  }
 }
-utl::info FLW 961 "Changed nets routed, $violations violations left; held wires unchanged ($wires_after)."
+
+set kept 0
+set lost {}
+dict for {name signature} $wires_before {
+  if { [dict exists $rerouted $name] } {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  set after [expr { $wire == "NULL" ? "none" : [list [$wire count] [$wire length]] }]
+  if { $after != $signature } {
+    lappend lost "$name ($signature before, $after after)"
+  } else {
+    incr kept
+  }
+}
+if { $lost != {} } {
+  utl::error FLW 962 "[llength $lost] held nets lost or changed their wires while the changed nets were routed: [join [lrange $lost 0 9] {; }]."
+}
+utl::info FLW 966 "$kept held nets kept their wires; [dict size $rerouted] nets routed again."
 if { $violations > $::env(CNM_B0_ROUTE_VIOLATIONS) } {
   utl::error FLW 964 "$violations routing violations left, more than $::env(CNM_B0_ROUTE_VIOLATIONS)."
 }

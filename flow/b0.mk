@@ -9,6 +9,7 @@ B0_TOP_A0      ?= $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
 B0_PORT_ROUNDS ?= 1
 B0_TOP_ROUNDS  ?= 1
 B0_ROUND       ?= 1
+B0_FROM        ?= edit
 
 # Round settings
 B0_SETUP_MARGIN     ?= 0
@@ -18,8 +19,11 @@ B0_SLVT_CAP_PCT     ?= 20
 B0_VT_PASSES        ?= 4
 B0_SIZE_PASSES      ?= 2
 B0_SIZE_ENDPOINTS   ?= 300
-B0_ROUTE_ITERATIONS ?= 20
+B0_BUFFER_SLEW_PS   ?= 0
+B0_BUFFER_CELL      ?= BUFx4f
+B0_ROUTE_ITERATIONS ?= 8
 B0_ROUTE_VIOLATIONS ?= 0
+B0_ROUTE_TRIES      ?= 3
 
 # Sub-makes read the project Makefile, which includes this file
 B0_MAKE ?= $(MAKE) --no-print-directory
@@ -72,25 +76,30 @@ b0_round_env = CNM_B0_SOURCE=$(call b0_source,$(1))/6_final.odb CNM_B0_PREVIOUS_
   CNM_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) CNM_B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
   CNM_B0_CHANGE_LIMIT_PCT=$(B0_CHANGE_LIMIT_PCT) CNM_B0_SLVT_CAP_PCT=$(B0_SLVT_CAP_PCT) \
   CNM_B0_VT_PASSES=$(B0_VT_PASSES) CNM_B0_SIZE_PASSES=$(B0_SIZE_PASSES) CNM_B0_SIZE_ENDPOINTS=$(B0_SIZE_ENDPOINTS) \
+  CNM_B0_BUFFER_SLEW_PS=$(B0_BUFFER_SLEW_PS) CNM_B0_BUFFER_CELL=$(B0_BUFFER_CELL) \
   $(if $(B0_DRY_RUN),CNM_B0_DRY_RUN=1)
 b0_route_env = CNM_B0_PLACED_DEF=$(1)/b0_placed.def CNM_B0_REROUTE_LIST=$(1)/b0_reroute.txt CNM_B0_RESULTS=$(1) \
   CNM_B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) CNM_B0_ROUTE_VIOLATIONS=$(B0_ROUTE_VIOLATIONS)
 
 # One round of a level: $(call b0_round,DESIGN,LEVEL,SDC,ORFS_CALL,LEVEL_VARIABLES)
 # The round edits and legalizes, the changed nets are routed when cells
-# moved, and the stock final report and GDS follow.
+# moved, and the stock final report and GDS follow. B0_FROM = route or
+# report runs a round again from that step.
 define b0_round
-	@echo "b0 $(2) round $(B0_ROUND) from $(call b0_source,$(1))"
-	rm -rf $(call b0_results,$(1),$(B0_ROUND))
+	@echo "b0 $(2) round $(B0_ROUND) from $(call b0_source,$(1)), steps from $(B0_FROM)"
+	$(if $(filter edit,$(B0_FROM)),$(if $(B0_DRY_RUN),,rm -rf $(call b0_results,$(1),$(B0_ROUND))))
 	mkdir -p $(call b0_results,$(1),$(B0_ROUND))
-	start=$$(date +%s); \
+	$(if $(filter edit,$(B0_FROM)),start=$$(date +%s); \
 	$(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/b0_round.tcl RUN_LOG_NAME_STEM=b0_round $(call b0_round_env,$(1),$(3))) && \
-	echo "b0 $(2) round $(B0_ROUND): edit $$(( $$(date +%s) - start )) s"
-	if [ -f $(call b0_results,$(1),$(B0_ROUND))/b0_placed.def ]; then \
+	echo "b0 $(2) round $(B0_ROUND): edit $$(( $$(date +%s) - start )) s")
+	if [ -z "$(B0_DRY_RUN)" ] && [ -f $(call b0_results,$(1),$(B0_ROUND))/b0_placed.def ] && [ "$(B0_FROM)" != report ]; then \
 	  start=$$(date +%s); \
-	  $(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=b0_route \
-	    $(call b0_route_env,$(call b0_results,$(1),$(B0_ROUND)))) && \
-	  echo "b0 $(2) round $(B0_ROUND): routing $$(( $$(date +%s) - start )) s"; \
+	  for try in $$(seq $(B0_ROUTE_TRIES)); do \
+	    $(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=b0_route_$$try \
+	      $(call b0_route_env,$(call b0_results,$(1),$(B0_ROUND)))) && break; \
+	    grep -q FLW-0967 $(WORK_HOME)/logs/asap7/$(1)/b0-$(B0_ROUND)/b0_route_$$try.log && [ $$try -lt $(B0_ROUTE_TRIES) ] || exit 1; \
+	  done; \
+	  echo "b0 $(2) round $(B0_ROUND): routing in $$try tries, $$(( $$(date +%s) - start )) s"; \
 	fi
 	test -n "$(B0_DRY_RUN)" || { start=$$(date +%s); \
 	  $(B0_MAKE) FLOW_VARIANT=b0-$(B0_ROUND) $(5) $(2)-do-6_report $(2)-do-gds && \

@@ -523,4 +523,4 @@ utl::info FLW 946 "Nets to route again: [dict size $rerouted]."
 set file [open $results/b0_reroute.txt w]
 puts $file [join [lsort [dict keys $rerouted]] "\n"]
 close $file
-write_def $results/b0_placed.def
+write_db $results/b0_placed.odb

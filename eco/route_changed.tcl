@@ -4,8 +4,6 @@
 # hour a pass, however few nets had lost their wires. Every net that keeps
 # its wire is therefore held as special wiring while the changed nets are
 # routed, so that the router sees it as fixed metal, and is released after.
-# The session starts from the round's DEF: on the routed database itself the
-# router crashed while writing its pin access points back.
 proc hold_routed_nets { block rerouted } {
   set held {}
   set path [odb::dbWirePath]
@@ -90,13 +88,30 @@ proc violation_nets { report block } {
   return [lsort -unique $nets]
 }
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CNM_B0_PLACED_DEF)
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CNM_B0_PLACED_ODB)
 set block [ord::get_db_block]
+
+# Stored pin access points
+# The router crashed writing its access points back over those of the A0
+# route once cells had changed master, so the stored ones are cleared.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for { set index 0 } { $index < [llength [$mpin getPinAccess]] } { incr index } {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+}
 
 set rerouted [dict create]
 set file [open $::env(CNM_B0_REROUTE_LIST)]
@@ -112,12 +127,12 @@ utl::info FLW 963 "Nets to route: [dict size $rerouted]."
 # A violation against a held wire cannot be mended while that wire is held.
 # The held nets that the router names in its violations are then added to the
 # list, and the session fails with FLW-0967 so that the route runs again from
-# the round's DEF with them.
+# the round's database with them.
 set wires_before [wire_signatures $block]
 dict for {name value} $rerouted {
   set net [$block findNet $name]
   if { $net == "NULL" } {
-    utl::error FLW 968 "No net $name in the round's DEF."
+    utl::error FLW 968 "No net $name in the round's database."
   }
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -176,10 +191,11 @@ if { $violations > $::env(CNM_B0_ROUTE_VIOLATIONS) } {
 }
 
 # Fill and supplies
-# A database read from DEF has no global connection rules, so they are given again.
 filler_placement $::env(FILL_CELLS)
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+if { [llength [$block getGlobalConnects]] == 0 } {
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+}
 global_connect
 check_placement -verbose
 write_db $::env(CNM_B0_RESULTS)/6_1_fill.odb

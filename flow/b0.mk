@@ -21,7 +21,7 @@ B0_SIZE_PASSES      ?= 2
 B0_SIZE_ENDPOINTS   ?= 300
 B0_BUFFER_SLEW_PS   ?= 0
 B0_BUFFER_CELL      ?= BUFx4f
-B0_ROUTE_ITERATIONS ?= 8
+B0_ROUTE_ITERATIONS ?= 10
 B0_ROUTE_VIOLATIONS ?= 0
 B0_ROUTE_TRIES      ?= 3
 
@@ -78,7 +78,7 @@ b0_round_env = CNM_B0_SOURCE=$(call b0_source,$(1))/6_final.odb CNM_B0_PREVIOUS_
   CNM_B0_VT_PASSES=$(B0_VT_PASSES) CNM_B0_SIZE_PASSES=$(B0_SIZE_PASSES) CNM_B0_SIZE_ENDPOINTS=$(B0_SIZE_ENDPOINTS) \
   CNM_B0_BUFFER_SLEW_PS=$(B0_BUFFER_SLEW_PS) CNM_B0_BUFFER_CELL=$(B0_BUFFER_CELL) \
   $(if $(B0_DRY_RUN),CNM_B0_DRY_RUN=1)
-b0_route_env = CNM_B0_PLACED_DEF=$(1)/b0_placed.def CNM_B0_REROUTE_LIST=$(1)/b0_reroute.txt CNM_B0_RESULTS=$(1) \
+b0_route_env = CNM_B0_PLACED_ODB=$(1)/b0_placed.odb CNM_B0_REROUTE_LIST=$(1)/b0_reroute.txt CNM_B0_RESULTS=$(1) \
   CNM_B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) CNM_B0_ROUTE_VIOLATIONS=$(B0_ROUTE_VIOLATIONS)
 
 # One round of a level: $(call b0_round,DESIGN,LEVEL,SDC,ORFS_CALL,LEVEL_VARIABLES)
@@ -92,7 +92,7 @@ define b0_round
 	$(if $(filter edit,$(B0_FROM)),start=$$(date +%s); \
 	$(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/b0_round.tcl RUN_LOG_NAME_STEM=b0_round $(call b0_round_env,$(1),$(3))) && \
 	echo "b0 $(2) round $(B0_ROUND): edit $$(( $$(date +%s) - start )) s")
-	if [ -z "$(B0_DRY_RUN)" ] && [ -f $(call b0_results,$(1),$(B0_ROUND))/b0_placed.def ] && [ "$(B0_FROM)" != report ]; then \
+	if [ -z "$(B0_DRY_RUN)" ] && [ -f $(call b0_results,$(1),$(B0_ROUND))/b0_placed.odb ] && [ "$(B0_FROM)" != report ]; then \
 	  start=$$(date +%s); \
 	  for try in $$(seq $(B0_ROUTE_TRIES)); do \
 	    $(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=b0_route_$$try \
@@ -109,10 +109,20 @@ endef
 .PHONY: b0-constraints b0-partition b0-partition-round b0-views b0-top b0-top-round b0-checks \
         b0-share b0-share-fails b0-vt-share b0-flat-timing b0-record
 
-b0-partition: $(B0_PORT_SDC) $(addprefix $(B0_PORT_START)/,$(B0_A0_FILES))
-	for round in $(B0_PORT_ROUNDS); do \
-	  $(B0_MAKE) FLOW_VARIANT=b0-$$round B0_ROUND=$$round b0-partition-round || exit 1; \
+# A round whose GDS is newer than its source database and the round script
+# is taken as done.
+b0_rounds = for round in $(2); do \
+	  source=$(B0_BUILD)/a0/$(1)/6_final.odb; \
+	  [ $$round = 1 ] || source=$(WORK_HOME)/results/asap7/$(1)/b0-$$(( round - 1 ))/6_final.odb; \
+	  final=$(WORK_HOME)/results/asap7/$(1)/b0-$$round/6_final.gds; \
+	  if [ -f $$final ] && [ $$final -nt $$source ] && [ $$final -nt eco/b0_round.tcl ]; then \
+	    echo "b0 $(1) round $$round is up to date"; continue; \
+	  fi; \
+	  $(B0_MAKE) FLOW_VARIANT=b0-$$round B0_ROUND=$$round $(4) $(3) || exit 1; \
 	done
+
+b0-partition: $(B0_PORT_SDC) $(addprefix $(B0_PORT_START)/,$(B0_A0_FILES))
+	$(call b0_rounds,cnm_port,$(B0_PORT_ROUNDS),b0-partition-round,)
 
 b0-partition-round:
 	$(call b0_round,cnm_port,partition,$(B0_PORT_SDC),port_orfs,)
@@ -125,9 +135,7 @@ b0-views: $(B0_PORT_SDC)
 
 # The top on the B0 partition's views and GDS
 b0-top: $(B0_TOP_SDC) $(addprefix $(B0_TOP_START)/,$(B0_A0_FILES)) $(B0_VIEW_FILES)
-	for round in $(B0_TOP_ROUNDS); do \
-	  $(B0_MAKE) FLOW_VARIANT=b0-$$round B0_ROUND=$$round $(B0_TOP_LEVEL) b0-top-round || exit 1; \
-	done
+	$(call b0_rounds,cnm,$(B0_TOP_ROUNDS),b0-top-round,$(B0_TOP_LEVEL))
 
 $(B0_VIEW_FILES):
 	$(B0_MAKE) b0-views

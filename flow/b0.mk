@@ -68,7 +68,6 @@ b0_changes  = $(if $(filter 1,$(B0_ROUND)),,$(call b0_results,$(1),$(b0_previous
 B0_PORT_FINAL  = $(call b0_results,cnm_port,$(lastword $(B0_PORT_ROUNDS)))
 B0_TOP_FINAL   = $(call b0_results,cnm,$(lastword $(B0_TOP_ROUNDS)))
 B0_VIEWS       = $(B0_BUILD)/views
-B0_VIEW_FILES  = $(addprefix $(B0_VIEWS)/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib)
 B0_TOP_LEVEL   = PORT_VIEWS=$(B0_VIEWS) PORT_FINAL=$(B0_PORT_FINAL)
 
 b0_round_env = CNM_B0_SOURCE=$(call b0_source,$(1))/6_final.odb CNM_B0_PREVIOUS_CHANGES=$(call b0_changes,$(1)) \
@@ -134,11 +133,9 @@ b0-views: $(B0_PORT_SDC)
 	  PORT_VIEW_SOURCE=$(B0_PORT_FINAL)/6_final.odb PORT_VIEW_SPEF=$(B0_PORT_FINAL)/6_final.spef PORT_SDC=$(B0_PORT_SDC)
 
 # The top on the B0 partition's views and GDS
-b0-top: $(B0_TOP_SDC) $(addprefix $(B0_TOP_START)/,$(B0_A0_FILES)) $(B0_VIEW_FILES)
-	$(call b0_rounds,cnm,$(B0_TOP_ROUNDS),b0-top-round,$(B0_TOP_LEVEL))
-
-$(B0_VIEW_FILES):
+b0-top: $(B0_TOP_SDC) $(addprefix $(B0_TOP_START)/,$(B0_A0_FILES))
 	$(B0_MAKE) b0-views
+	$(call b0_rounds,cnm,$(B0_TOP_ROUNDS),b0-top-round,$(B0_TOP_LEVEL))
 
 b0-top-round:
 	$(call b0_round,cnm,top,$(B0_TOP_SDC),top_orfs,$(B0_TOP_LEVEL))

@@ -47,3 +47,50 @@ Rounds
    :header: "Level", "Round", "Setup WNS at SS (ps)", "Setup TNS at SS (ps)", "Failing endpoints", "Hold WNS at FF (ps)", "Changed in the round", "Changed since A0", "SLVT share"
 
    "cnm_port", "1", "-45.6", "-851.8", "54", "8.4", "204", "204 (0.34%)", "1.10%"
+   "cnm_port", "2", "-38.8", "-833.9", "54", "8.4", "3", "207 (0.34%)", "1.10%"
+
+The partition's A0 database (``make partition-eco`` of the main build, 60,600 cells with the two SRAMs) timed with
+the same script at 850 MHz read setup -45.6 ps at SS (TNS -1,429.3 ps, 90 endpoints) and hold +8.4 ps at FF. Of
+the failing endpoints, 50 start at ``req_grant``, 14 at the request register's own registered grant
+(``grant_event``) and 14 in the window engine's update pipeline, which ends at ``decode_word``.
+
+Partition round 1: flavours and drives
+--------------------------------------
+
+The round aimed at every failing path at once, since most of them had RVT cells left: the grant event's path into
+``request_low`` went through ten RVT gates, the worst of them a NAND2x1 driving 17 loads with 186 ps of slew. Four
+passes of flavour swaps changed 195 cells (141, 38, 11 and 5), 179 of them in the first two passes, and two passes of
+larger drives kept 11 of the sizes tried. Only those 11 changed outline, so 28 nets lost their wires. The first
+route ended with one short on M2 against a held net (``_011907_``) after ten passes, and the second, with that net
+routed again too, ended clean::
+
+    [INFO FLW-0942] Round 1: 195 threshold-voltage swaps, 11 larger drives, 0 buffers, 0 hold swaps; 204 cells changed in the round, 204 of 60600 (0.34%) since A0.
+    [INFO FLW-0961] Changed nets routed, 0 violations left.
+    [INFO FLW-0966] 60421 held nets kept their wires; 29 nets routed again.
+
+TNS fell from -1,429.3 to -851.8 ps and the failing endpoints from 90 to 54, but the worst path did not move, because
+every cell on it was SLVT already. All that is left starts at ``req_grant`` and ends in the request register
+(``request_low`` and ``notified``). The grant comes in at the loop corner (121.2, 0.0), climbs to buffers at about
+(108, 19), runs west to (80, 19) and comes down to the AOI21x1 gates at (79, 2) that load the request flops, which
+stand back at (114, 1) beside the corner. Each AOI21x1 then drives 35 um of wire back east with 82 ps of slew, and
+the flop's setup time grows to 34.7 ps at that slew::
+
+    1    6.9   79.8   38.8 1414.8 ^ u_detector.u_request_register/_495_/Y (AOI21x1_ASAP7_75t_SL)
+                82.0    7.6 1422.4 ^ u_detector.u_request_register/request_low[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                      -34.7 1376.8   library setup time
+                             -45.6   slack (VIOLATED)
+
+The AOI21 has no larger drive in the library, so this is where round 2 puts a buffer.
+
+Partition round 2: buffers behind the weak gates
+------------------------------------------------
+
+With ``B0_BUFFER_SLEW_PS=50`` the round found no flavour or drive left to change on the failing paths, and put a
+BUFx4f beside each of the three AOI21x1 gates that load ``request_low[0]``, ``[3]`` and ``[5]``
+(``_501_``, ``_495_``, ``_499_``, 82 to 88 ps of slew at the flop). Six nets were routed again, clean in one try
+(247 s). On the worst path the AOI21 now takes 17.5 ps instead of 38.8, the buffer 23.0 ps, and the flop's setup
+time falls from 34.7 to 27.2 ps with 31 ps of slew at its input, so the worst slack moved from -45.6 to -38.8 ps.
+The arrival at the flop is the same as before: the time goes in the grant's distribution, 134 ps from the pin to
+the AOI21, of which 57.8 ps is the INVx13's 28 um run west to ``place6840``. What is left needs the grant's buffer
+tree moved down to the row of the request logic, or the request register reworked as the grant-loop rework
+does; a round of buffers and sizes cannot reach it.

@@ -6,7 +6,7 @@ patience = 4
 
 [vars]
 b0 = "build/orfs/results/asap7/cnm/b0-1"
-port_b0 = "build/orfs/results/asap7/cnm_port/b0-1"
+port_b0 = "build/orfs/results/asap7/cnm_port/b0-2"
 
 [files]
 synth = "build/orfs/results/asap7/cnm/base/1_2_yosys.v"

@@ -5,7 +5,7 @@ design = "designs/cnm_port.json"
 patience = 3
 
 [vars]
-b0 = "build/orfs/results/asap7/cnm_port/b0-1"
+b0 = "build/orfs/results/asap7/cnm_port/b0-2"
 
 [files]
 synth = "build/orfs/results/asap7/cnm_port/base/1_2_yosys.v"

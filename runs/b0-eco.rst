@@ -94,3 +94,43 @@ The arrival at the flop is the same as before: the time goes in the grant's dist
 the AOI21, of which 57.8 ps is the INVx13's 28 um run west to ``place6840``. What is left needs the grant's buffer
 tree moved down to the row of the request logic, or the request register reworked as the grant-loop rework
 does; a round of buffers and sizes cannot reach it.
+
+Sign-off of partition round 1
+-----------------------------
+
+``signoff run signoff/cnm_port_b0.toml --only timing,frozen,goals -j 4`` on round 1 (``-D b0=`` the round-1
+folder; 15 minutes)::
+
+    PASS  frozen       4 of 4 items passed
+    FAIL  electrical   0 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.052734 ns (at least 0), req_grant to u_detector.u_request_register/request_low[3]$_DFF_P_/D; 85 of 10799 endpoints miss, by 1.388 ns in all
+    FAIL  clocks       7 of 10 items passed
+            fail port_skew/func/SS/clk: 0.061027 ns (at most 0.058825), u_window_engine.u_gate.head[0]$_DFF_P_/CLK at 0.3421, mean 0.2811; 3 of 383 port registers over
+    ERROR goals        1 of 2 items passed
+            error die_area_um2: this run measured no figure die_area_um2
+
+The frozen check passes on logic, pins, outline and clock tree against the A0 database. Hold passes at every corner
+and mode, and the period goal of 1.1765 ns is met by the SDC. Sign-off reads setup 7.1 ps worse than the round's
+own timing and counts 85 endpoints against 54, as at A0, because the two take different reference flops for the
+port budgets. The electrical misses are A0's slew and load on long routed nets. The port skew bar is 5% of the
+period, so it falls from 61.0 to 58.8 ps at 850 MHz, and the A0 tree misses it by 2.2 ps at the same three
+registers; the frozen tree leaves that to A0. The area goal needs the placement check, which ``--only`` left out.
+
+What failed on the way
+----------------------
+
+- A full detailed route of the partition after a change takes 17 to 19 GB (the A0 rerouting tries), more than a
+  session may use here, so only the changed nets are routed, with every other net held.
+- The router deleted the wires of nets marked special, so each held net's wire is detached while the router runs
+  and attached again after; the route session checks that every held net has its wire back with the same entries
+  and length.
+- On the routed database the router crashed writing pin access points back (``dbITerm::setAccessPoint``) once cells
+  had new masters. A session from the DEF avoided the crash, but a database read from DEF has no module hierarchy,
+  and the final report's SPEF then did not annotate the nets of ``u_detector.u_request_register`` (STA-1650): the
+  first round 1 read +2.1 ps for that reason. The route now runs on the round's own database with the stored access
+  points cleared first.
+- A second global route in the same session stopped the router with DRT-0218, so a retry is a new session.
+- A buffer judged in the round on estimated wires read the SPEF of those nets through a second ``read_spef``, which
+  replaced the whole extraction and made every path look faster. Buffers are therefore placed by rule and judged on
+  the next extraction only.

@@ -21,8 +21,9 @@ is the flow variant ``b0-N``. It reads the previous round's final database, or a
    these swaps keep every wire.
 2. On the worst failing paths, each driver one drive larger, kept only where its path gains and the total negative
    slack does not lose.
-3. With ``B0_BUFFER_SLEW_PS`` set, a buffer beside each weak driver with a single load that sees a slower edge than
-   that on a failing path, where no larger drive exists.
+3. In the rounds listed in ``B0_PORT_BUFFER_ROUNDS`` and ``B0_TOP_BUFFER_ROUNDS``, a BUFx4f beside each weak driver
+   with a single load that sees a slower edge than ``B0_BUFFER_SLEW_PS`` (50 ps) on a failing path, where no larger
+   drive exists.
 4. Cells of failing hold paths at FF one flavour slower, where setup keeps its margin.
 5. Cells whose outline or place changed are legalized with every other cell locked, and their nets lose their wires.
 
@@ -116,6 +117,62 @@ own timing and counts 85 endpoints against 54, as at A0, because the two take di
 port budgets. The electrical misses are A0's slew and load on long routed nets. The port skew bar is 5% of the
 period, so it falls from 61.0 to 58.8 ps at 850 MHz, and the A0 tree misses it by 2.2 ps at the same three
 registers; the frozen tree leaves that to A0. The area goal needs the placement check, which ``--only`` left out.
+
+Top round 1: stopped in its first routing pass
+----------------------------------------------
+
+The top ran on the views written from partition round 2 (``make b0-views``, one corner a session, 3.5 minutes for
+the three). Its A0 database timed at 850 MHz read setup -109.5 ps at SS (TNS -1,850.1 ps) and hold -35.7 ps at FF.
+The worst endpoints are the grant into ``u_port3/req_grant`` (-109.5 ps), scan inputs of the partitions after
+150 to 200 um of spine wire (-62.1 ps at ``u_port2/scan_in[0]``), the ``cfg_addr`` broadcast (-53.9 ps) and the
+enables of clock gates in the register block and the suppression table (-51.2 ps). The round took everything that
+flavours, drives and buffers could give on estimated wires::
+
+    [INFO FLW-0940] Round 1, threshold-voltage pass 4 (27 cells faster): setup SS WNS -104.6 ps TNS -884.4 ps; hold FF -35.7 ps.
+    [INFO FLW-0940] Round 1, drive strength pass 2 (8 cells larger): setup SS WNS -98.5 ps TNS -502.6 ps; hold FF -35.7 ps.
+    [INFO FLW-0940] Round 1, buffers (7 inserted, their nets without wires): setup SS WNS -72.4 ps TNS -473.1 ps; hold FF -35.7 ps.
+    [INFO FLW-0942] Round 1: 220 threshold-voltage swaps, 55 larger drives, 7 buffers, 0 hold swaps; 270 cells changed in the round, 270 of 23402 (1.15%) since A0.
+    [INFO FLW-0946] Nets to route again: 177.
+
+The figure after the buffers leaves out the wires of the seven buffered nets, so it is better than the layout will
+be. The hold miss is a scan input straight into a flop, with no cell to slow down. The 177 nets come to 6,208 um,
+most of it long spine wire, and the first detailed pass ended after 16.5 minutes and 9.1 GB with 1,641 violations
+(539 shorts and 297 end-of-line keep-outs on M2), against 73 to 160 on the partition. At that rate the route could
+not finish in the time left, so the round was stopped there, and the top has no B0 database and no row above. The
+long spine nets need room that the held wires of a full top do not leave: the next try should free the held nets
+that run alongside the changed ones in the same channel, or route the spine nets in a pass of their own before the
+short ones.
+
+Time of each step
+-----------------
+
+On 4 threads, beside other engineers' runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Partition round 1
+     - Partition round 2
+     - Top round 1
+   * - Edit and legalization
+     - 225 s
+     - 236 s
+     - 322 s
+   * - Routing of the changed nets
+     - 1,196 s (28 nets, two tries)
+     - 247 s (6 nets, one try)
+     - stopped after 993 s (177 nets, first pass)
+   * - Final report and GDS
+     - 345 s
+     - 371 s
+     -
+   * - Record (timing, shares)
+     - about 150 s
+     - about 150 s
+     -
+
+The partition's views took 3.5 minutes for three corners, and the sign-off trial 15 minutes on 4 jobs.
 
 What failed on the way
 ----------------------

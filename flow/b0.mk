@@ -22,9 +22,11 @@ B0_SIZE_ENDPOINTS   ?= 300
 B0_BUFFER_SLEW_PS   ?= 50
 B0_BUFFER_CELL      ?= BUFx4f
 
-# Rounds of each level that add buffers
+# Rounds of each level that give larger drives, and that add buffers
+B0_PORT_SIZE_ROUNDS   ?= 1 2
 B0_PORT_BUFFER_ROUNDS ?= 2
-B0_TOP_BUFFER_ROUNDS  ?= 1
+B0_TOP_SIZE_ROUNDS    ?= 2
+B0_TOP_BUFFER_ROUNDS  ?= 2
 B0_ROUTE_ITERATIONS ?= 10
 B0_ROUTE_VIOLATIONS ?= 0
 B0_ROUTE_TRIES      ?= 3
@@ -78,13 +80,15 @@ b0_round_env = CNM_B0_SOURCE=$(call b0_source,$(1))/6_final.odb CNM_B0_PREVIOUS_
   CNM_B0_RESULTS=$(call b0_results,$(1),$(B0_ROUND)) CNM_B0_SDC=$(2) CNM_B0_ROUND=$(B0_ROUND) \
   CNM_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) CNM_B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
   CNM_B0_CHANGE_LIMIT_PCT=$(B0_CHANGE_LIMIT_PCT) CNM_B0_SLVT_CAP_PCT=$(B0_SLVT_CAP_PCT) \
-  CNM_B0_VT_PASSES=$(B0_VT_PASSES) CNM_B0_SIZE_PASSES=$(B0_SIZE_PASSES) CNM_B0_SIZE_ENDPOINTS=$(B0_SIZE_ENDPOINTS) \
+  CNM_B0_VT_PASSES=$(B0_VT_PASSES) CNM_B0_SIZE_PASSES=$(if $(filter $(B0_ROUND),$(4)),$(B0_SIZE_PASSES),0) \
+  CNM_B0_SIZE_ENDPOINTS=$(B0_SIZE_ENDPOINTS) \
   CNM_B0_BUFFER_SLEW_PS=$(if $(filter $(B0_ROUND),$(3)),$(B0_BUFFER_SLEW_PS),0) CNM_B0_BUFFER_CELL=$(B0_BUFFER_CELL) \
   $(if $(B0_DRY_RUN),CNM_B0_DRY_RUN=1)
 b0_route_env = CNM_B0_PLACED_ODB=$(1)/b0_placed.odb CNM_B0_REROUTE_LIST=$(1)/b0_reroute.txt CNM_B0_RESULTS=$(1) \
   CNM_B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) CNM_B0_ROUTE_VIOLATIONS=$(B0_ROUTE_VIOLATIONS)
 
-# One round of a level: $(call b0_round,DESIGN,LEVEL,SDC,ORFS_CALL,LEVEL_VARIABLES,BUFFER_ROUNDS)
+# One round of a level:
+# $(call b0_round,DESIGN,LEVEL,SDC,ORFS_CALL,LEVEL_VARIABLES,BUFFER_ROUNDS,SIZE_ROUNDS)
 # The round edits and legalizes, the changed nets are routed when cells
 # moved, and the stock final report and GDS follow. B0_FROM = route or
 # report runs a round again from that step.
@@ -93,7 +97,7 @@ define b0_round
 	$(if $(filter edit,$(B0_FROM)),$(if $(B0_DRY_RUN),,rm -rf $(call b0_results,$(1),$(B0_ROUND))))
 	mkdir -p $(call b0_results,$(1),$(B0_ROUND))
 	$(if $(filter edit,$(B0_FROM)),start=$$(date +%s); \
-	$(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/b0_round.tcl RUN_LOG_NAME_STEM=b0_round $(call b0_round_env,$(1),$(3),$(6))) && \
+	$(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/b0_round.tcl RUN_LOG_NAME_STEM=b0_round $(call b0_round_env,$(1),$(3),$(6),$(7))) && \
 	echo "b0 $(2) round $(B0_ROUND): edit $$(( $$(date +%s) - start )) s")
 	if [ -z "$(B0_DRY_RUN)" ] && [ -f $(call b0_results,$(1),$(B0_ROUND))/b0_placed.odb ] && [ "$(B0_FROM)" != report ]; then \
 	  start=$$(date +%s); \
@@ -128,7 +132,7 @@ b0-partition: $(B0_PORT_SDC) $(addprefix $(B0_PORT_START)/,$(B0_A0_FILES))
 	$(call b0_rounds,cnm_port,$(B0_PORT_ROUNDS),b0-partition-round,)
 
 b0-partition-round:
-	$(call b0_round,cnm_port,partition,$(B0_PORT_SDC),port_orfs,,$(B0_PORT_BUFFER_ROUNDS))
+	$(call b0_round,cnm_port,partition,$(B0_PORT_SDC),port_orfs,,$(B0_PORT_BUFFER_ROUNDS),$(B0_PORT_SIZE_ROUNDS))
 	test -n "$(B0_DRY_RUN)" || $(B0_MAKE) b0-record B0_LEVEL=cnm_port B0_ROUND=$(B0_ROUND)
 
 # Views of the B0 partition, one corner a session, as for A0
@@ -142,7 +146,7 @@ b0-top: $(B0_TOP_SDC) $(addprefix $(B0_TOP_START)/,$(B0_A0_FILES))
 	$(call b0_rounds,cnm,$(B0_TOP_ROUNDS),b0-top-round,$(B0_TOP_LEVEL))
 
 b0-top-round:
-	$(call b0_round,cnm,top,$(B0_TOP_SDC),top_orfs,$(B0_TOP_LEVEL),$(B0_TOP_BUFFER_ROUNDS))
+	$(call b0_round,cnm,top,$(B0_TOP_SDC),top_orfs,$(B0_TOP_LEVEL),$(B0_TOP_BUFFER_ROUNDS),$(B0_TOP_SIZE_ROUNDS))
 	test -n "$(B0_DRY_RUN)" || $(B0_MAKE) b0-record B0_LEVEL=cnm B0_ROUND=$(B0_ROUND)
 
 # Checks

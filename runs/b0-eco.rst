@@ -49,6 +49,7 @@ Rounds
 
    "cnm_port", "1", "-45.6", "-851.8", "54", "8.4", "204", "204 (0.34%)", "1.10%"
    "cnm_port", "2", "-38.8", "-833.9", "54", "8.4", "3", "207 (0.34%)", "1.10%"
+   "cnm", "1", "-104.6", "-884.4", "35", "-35.7", "213", "213 (0.91%)", "4.92%"
 
 The partition's A0 database (``make partition-eco`` of the main build, 60,600 cells with the two SRAMs) timed with
 the same script at 850 MHz read setup -45.6 ps at SS (TNS -1,429.3 ps, 90 endpoints) and hold +8.4 ps at FF. Of
@@ -96,11 +97,10 @@ the AOI21, of which 57.8 ps is the INVx13's 28 um run west to ``place6840``. Wha
 tree moved down to the row of the request logic, or the request register reworked as the grant-loop rework
 does; a round of buffers and sizes cannot reach it.
 
-Sign-off of partition round 1
------------------------------
+Sign-off of the partition
+-------------------------
 
-``signoff run signoff/cnm_port_b0.toml --only timing,frozen,goals -j 4`` on round 1 (``-D b0=`` the round-1
-folder; 15 minutes)::
+``signoff run signoff/cnm_port_b0.toml --only timing,frozen,goals -j 4`` on round 1 (15 minutes)::
 
     PASS  frozen       4 of 4 items passed
     FAIL  electrical   0 of 13 items passed
@@ -118,15 +118,27 @@ port budgets. The electrical misses are A0's slew and load on long routed nets. 
 period, so it falls from 61.0 to 58.8 ps at 850 MHz, and the A0 tree misses it by 2.2 ps at the same three
 registers; the frozen tree leaves that to A0. The area goal needs the placement check, which ``--only`` left out.
 
-Top round 1: stopped in its first routing pass
-----------------------------------------------
+The same run on round 2 (``-j 3``, 15 minutes) reads setup -46.0 ps on the same path, 85 endpoints by 1.37 ns in
+all, with the other items as on round 1; frozen passes with the three buffers added. Its clocks group also lists
+the A0 clock-pin slew at TT (142 ps at ``perform_code[21]``, 28 pins over 60 ps).
+
+Top round 1: flavours only
+--------------------------
 
 The top ran on the views written from partition round 2 (``make b0-views``, one corner a session, 3.5 minutes for
 the three). Its A0 database timed at 850 MHz read setup -109.5 ps at SS (TNS -1,850.1 ps) and hold -35.7 ps at FF.
 The worst endpoints are the grant into ``u_port3/req_grant`` (-109.5 ps), scan inputs of the partitions after
 150 to 200 um of spine wire (-62.1 ps at ``u_port2/scan_in[0]``), the ``cfg_addr`` broadcast (-53.9 ps) and the
-enables of clock gates in the register block and the suppression table (-51.2 ps). The round took everything that
-flavours, drives and buffers could give on estimated wires::
+enables of clock gates in the register block and the suppression table (-51.2 ps). Round 1 changed flavours only,
+so no wire moved and the database went to the final report as it was: 220 swaps in four passes on 213 cells
+(0.91% of 23,402) took TNS to -884.4 ps with 35 endpoints left, and the worst slack to -104.6 ps on the same grant
+path. The hold miss is a scan input straight into a flop, with no cell to slow down.
+
+Top round 2: drives and buffers, stopped in its first routing pass
+------------------------------------------------------------------
+
+A first run of the top that did everything in one round (``B0_TOP_SIZE_ROUNDS=1 B0_TOP_BUFFER_ROUNDS=1``) shows what
+round 2 holds::
 
     [INFO FLW-0940] Round 1, threshold-voltage pass 4 (27 cells faster): setup SS WNS -104.6 ps TNS -884.4 ps; hold FF -35.7 ps.
     [INFO FLW-0940] Round 1, drive strength pass 2 (8 cells larger): setup SS WNS -98.5 ps TNS -502.6 ps; hold FF -35.7 ps.
@@ -135,13 +147,33 @@ flavours, drives and buffers could give on estimated wires::
     [INFO FLW-0946] Nets to route again: 177.
 
 The figure after the buffers leaves out the wires of the seven buffered nets, so it is better than the layout will
-be. The hold miss is a scan input straight into a flop, with no cell to slow down. The 177 nets come to 6,208 um,
-most of it long spine wire, and the first detailed pass ended after 16.5 minutes and 9.1 GB with 1,641 violations
-(539 shorts and 297 end-of-line keep-outs on M2), against 73 to 160 on the partition. At that rate the route could
-not finish in the time left, so the round was stopped there, and the top has no B0 database and no row above. The
-long spine nets need room that the held wires of a full top do not leave: the next try should free the held nets
-that run alongside the changed ones in the same channel, or route the spine nets in a pass of their own before the
-short ones.
+be. The 177 nets come to 6,208 um, most of it long spine wire, and the first detailed pass ended after 16.5 minutes
+and 9.1 GB with 1,641 violations (539 shorts and 297 end-of-line keep-outs on M2), against 73 to 160 on the
+partition. At that rate the route could not finish in the time left, so that run was stopped there and has no
+database or row. The long spine nets need room that the held wires of a full top do not leave: the next try should
+free the held nets that run alongside the changed ones in the same channel, or route the spine nets in a pass of
+their own before the short ones.
+
+Checks
+------
+
+``make b0-checks`` on partition round 2 and top round 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - Changed cells against A0 (at most 4%)
+     - 207 of 60,600 (0.34%): 204 swapped or resized, 3 added
+     - 213 of 23,402 (0.91%): 213 swapped
+   * - SLVT share (at most 28%)
+     - 1.10%
+     - 4.92%
+
+``make b0-share-fails`` moved 3,030 cells of a copy of the partition by one site, and the share check failed on it
+with 3,220 of 60,600 cells changed (5.31%).
 
 Time of each step
 -----------------
@@ -155,19 +187,24 @@ On 4 threads, beside other engineers' runs:
      - Partition round 1
      - Partition round 2
      - Top round 1
+     - Top round 2
    * - Edit and legalization
      - 225 s
      - 236 s
+     - 88 s
      - 322 s
    * - Routing of the changed nets
      - 1,196 s (28 nets, two tries)
      - 247 s (6 nets, one try)
+     - none
      - stopped after 993 s (177 nets, first pass)
    * - Final report and GDS
      - 345 s
      - 371 s
+     - 361 s
      -
    * - Record (timing, shares)
+     - about 150 s
      - about 150 s
      - about 150 s
      -

@@ -1,3 +1,5 @@
+Core period of the B0 stepping, 850 MHz, applied by flow/b0.mk to copies of the A0 constraints
+
 --- a/constraints/cnm.sdc
 +++ b/constraints/cnm.sdc
 @@ -13,3 +13,3 @@

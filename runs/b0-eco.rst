@@ -134,7 +134,7 @@ so no wire moved and the database went to the final report as it was: 220 swaps 
 (0.91% of 23,402) took TNS to -884.4 ps with 35 endpoints left, and the worst slack to -104.6 ps on the same grant
 path. The hold miss is a scan input straight into a flop, with no cell to slow down.
 
-``signoff run signoff/cnm_b0.toml --only timing,frozen,goals -j 1`` on top round 1 (about 10 minutes)::
+``signoff run signoff/cnm_b0.toml --only timing,frozen,goals -j 1`` on top round 1 (18 minutes)::
 
     PASS  frozen       4 of 4 items passed
     FAIL  electrical   6 of 13 items passed
@@ -144,8 +144,9 @@ path. The hold miss is a scan input straight into a flop, with no cell to slow d
             fail output_setup/func/SS: -0.019396 ns (at least 0), u_reset_pipeline.u_top_stage/stage_n$_DFF_P_/QN to notify_rx_ready; 1 of 176 endpoints miss, by 0.0194 ns in all
             fail hold/func/FF: -0.02847 ns (at least 0), scan_in[50] to u_top_registers.u_read_data.data[23]$_SDFF_PN0_/SI; 4 of 7236 endpoints miss, by 0.0492 ns in all
 
-Sign-off agrees with the round on setup (-104.6 ps). The hold misses and the unbuffered scan outputs are A0's, and
-``notify_rx_ready``, 0.05 ps short at 820 MHz, is 19.4 ps short at 850.
+Sign-off agrees with the round on setup (-104.6 ps). The hold misses, the unbuffered scan outputs and the clock-pin
+slew at TT (161 ps, 16 of 3,105 pins over 60 ps) are A0's, and ``notify_rx_ready``, 0.05 ps short at 820 MHz, is
+19.4 ps short at 850. The bench goals need the function group, which ``--only`` left out.
 
 Top round 2: drives and buffers, stopped in its first routing pass
 ------------------------------------------------------------------

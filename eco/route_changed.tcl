@@ -1,0 +1,201 @@
+# Routing of the nets that an ECO round changed, then fill
+
+# The detailed router on the whole routed partition took 17 to 19 GB and an
+# hour a pass, however few nets had lost their wires. Every net that keeps
+# its wire is therefore held as special wiring while the changed nets are
+# routed, so that the router sees it as fixed metal, and is released after.
+proc hold_routed_nets { block rerouted } {
+  set held {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [dict exists $rerouted [$net getName]] } {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while { [$iterator getNextPath $path] } {
+      while { [$iterator getNextShape $path_shape] } {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if { [$shape isVia] } {
+          lassign [$shape getViaXY] x y
+          if { [$shape getTechVia] != "NULL" } {
+            odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+          } else {
+            odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+          }
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    # The router reads the guides of every net in the database, and it
+    # deleted the wires of special nets, so the wire is detached until the
+    # route is done
+    $net clearGuides
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    lappend held $net $swire $wire
+  }
+  utl::info FLW 960 "Held [expr { [llength $held] / 3 }] routed nets as fixed wiring."
+  return $held
+}
+
+proc release_held_nets { held } {
+  foreach {net swire wire} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Wire entries and length of each routed net, to show at the end that every
+# net outside the changed set kept its wire
+proc wire_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      dict set signatures [$net getName] [list [$wire count] [$wire length]]
+    }
+  }
+  return $signatures
+}
+
+# Nets that the router names in its violations
+proc violation_nets { report block } {
+  set nets {}
+  if { ![file exists $report] } {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { ![regexp {^net:(.+)$} $source -> name] } {
+          continue
+        }
+        set net [$block findNet $name]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CNM_B0_PLACED_ODB)
+set block [ord::get_db_block]
+
+# Stored pin access points
+# The router crashed writing its access points back over those of the A0
+# route once cells had changed master, so the stored ones are cleared.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for { set index 0 } { $index < [llength [$mpin getPinAccess]] } { incr index } {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+}
+
+set rerouted [dict create]
+set file [open $::env(CNM_B0_REROUTE_LIST)]
+foreach name [split [string trim [read $file]] "\n"] {
+  if { $name != "" } {
+    dict set rerouted $name 1
+  }
+}
+close $file
+utl::info FLW 963 "Nets to route: [dict size $rerouted]."
+
+# Changed nets only
+# A violation against a held wire cannot be mended while that wire is held.
+# The held nets that the router names in its violations are then added to the
+# list, and the session fails with FLW-0967 so that the route runs again from
+# the round's database with them.
+set wires_before [wire_signatures $block]
+dict for {name value} $rerouted {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 968 "No net $name in the round's database."
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set held [hold_routed_nets $block $rerouted]
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/b0_congestion.rpt
+set drc_report $::env(REPORTS_DIR)/b0_route_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(CNM_B0_ROUTE_ITERATIONS)
+release_held_nets $held
+
+set violations 0
+if { [file exists $drc_report] } {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+utl::info FLW 961 "Changed nets routed, $violations violations left."
+if { $violations > $::env(CNM_B0_ROUTE_VIOLATIONS) } {
+  set added {}
+  foreach net [violation_nets $drc_report $block] {
+    if { ![dict exists $rerouted [$net getName]] } {
+      lappend added [$net getName]
+    }
+  }
+  if { $added != {} } {
+    set file [open $::env(CNM_B0_REROUTE_LIST) a]
+    puts $file [join $added "\n"]
+    close $file
+    utl::error FLW 967 "$violations routing violations left; [llength $added] held nets in them join the changed nets for the next try."
+  }
+}
+
+set kept 0
+set lost {}
+dict for {name signature} $wires_before {
+  if { [dict exists $rerouted $name] } {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  set after [expr { $wire == "NULL" ? "none" : [list [$wire count] [$wire length]] }]
+  if { $after != $signature } {
+    lappend lost "$name ($signature before, $after after)"
+  } else {
+    incr kept
+  }
+}
+if { $lost != {} } {
+  utl::error FLW 962 "[llength $lost] held nets lost or changed their wires while the changed nets were routed: [join [lrange $lost 0 9] {; }]."
+}
+utl::info FLW 966 "$kept held nets kept their wires; [dict size $rerouted] nets routed again."
+if { $violations > $::env(CNM_B0_ROUTE_VIOLATIONS) } {
+  utl::error FLW 964 "$violations routing violations left, more than $::env(CNM_B0_ROUTE_VIOLATIONS)."
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+if { [llength [$block getGlobalConnects]] == 0 } {
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+}
+global_connect
+check_placement -verbose
+write_db $::env(CNM_B0_RESULTS)/6_1_fill.odb

@@ -182,6 +182,9 @@ include flow/sim_checks.mk
 include flow/phys_checks.mk
 include flow/signoff.mk
 
+# B0 stepping, a timing ECO on the routed A0 databases
+include flow/b0.mk
+
 # Checks of every landing
 include flow/ci.mk
 

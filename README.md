@@ -141,8 +141,12 @@ Open:
   it to that share.
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.
-- B0: ECO scripts (`eco/`, `make b0-partition b0-top b0-checks`) and the B0 sign-off configurations exist and were
-  tried on the frozen RTL's A0 databases (`runs/b0-eco.rst`); B0 has no SIGNOFF PASS.
+- B0: the ECO scripts (`eco/`, `make b0-partition b0-views b0-top b0-checks`) and the B0 sign-off configurations with
+  their frozen tables exist and were tried on the frozen RTL's A0 databases (`runs/b0-eco.rst`). The partition went
+  from -45.6 to -38.8 ps at 850 MHz in two rounds (207 cells, 0.34%), the rest being the old loop's grant
+  distribution; the top's flavour round took TNS from -1,850.1 to -884.4 ps (213 cells, 0.91%) with -104.6 ps left
+  on the old loop, and its buffer round stopped in its first routing pass (1,641 violations on the long spine nets).
+  The frozen checks pass at both levels. B0 has no SIGNOFF PASS.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
 - Detailed routing is the longest stage: 3 h 21 min for the partition and 2 h 32 min for the top on 8 threads in the
   last full runs. The partition's global routing now uses less of M2, where its first detailed pass found most of its

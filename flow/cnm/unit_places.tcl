@@ -59,33 +59,50 @@ proc bterms_matching { block pattern } {
 
 # Anchors
 # The register units face the register pins on the west edge, the arbiter
-# and suppression table the middle of the partitions' loop corners, and
-# the builder and receive router the link pins on the east edge.
-set loop_pins {}
+# the middle of the partitions' loop corners, and the builder and receive
+# router the link pins on the east edge. Each partition's loop corner is the
+# mean of its req_grant and req_info pins.
+set corners_sum 0.0
+set corners 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] == "BLOCK" } {
-    lappend loop_pins [$inst findITerm req_grant]
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
   }
+  set corner_pins {}
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if { $pin_name == "req_grant" || [string match {req_info\[*\]} $pin_name] } {
+      lappend corner_pins $iterm
+    }
+  }
+  if { $corner_pins == {} } {
+    utl::error FLW 953 "Partition [$inst getName] has no req_grant or req_info pin."
+  }
+  set corners_sum [expr { $corners_sum + [pins_mean_x $corner_pins] }]
+  incr corners
 }
+set loop_x [expr { $corners_sum / $corners }]
 set register_x [pins_mean_x [bterms_matching $block reg_*]]
-set loop_x [pins_mean_x $loop_pins]
 set link_x [pins_mean_x [bterms_matching $block notify_*]]
 
-# Box of one group of units: the area of its named cells at the given
-# fill sets the width, and the anchor divides the box in the ratio in
-# which it divides the core, so that an anchor on an edge starts the box
-# there and one in the middle centres it.
-set band_height [expr { ($band_high - $band_low) / double($dbu) }]
-proc hold_units { block name patterns anchor } {
-  upvar band_low band_low band_high band_high band_height band_height core core dbu dbu
+# Named cells (flops and clock gates) of a unit, less the excluded ones
+proc unit_cells { block patterns excluded } {
   set members {}
-  set area 0.0
   foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set skip 0
+    foreach pattern $excluded {
+      if { [string match $pattern $inst_name] } {
+        set skip 1
+        break
+      }
+    }
+    if { $skip } {
+      continue
+    }
     foreach pattern $patterns {
-      if { [string match $pattern [$inst getName]] } {
+      if { [string match $pattern $inst_name] } {
         lappend members $inst
-        set master [$inst getMaster]
-        set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
         break
       }
     }
@@ -93,9 +110,63 @@ proc hold_units { block name patterns anchor } {
   if { $members == {} } {
     utl::error FLW 951 "No cell of $patterns is found."
   }
+  return $members
+}
+
+# Logic of the grant loop at the top: the cells between the registers and
+# partition pins and the partitions' req_grant pins. Synthesis leaves them
+# unnamed, so they are found from the pins.
+proc grant_logic { block } {
+  set found {}
+  set front {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] == "BLOCK" } {
+      lappend front [[$inst findITerm req_grant] getNet]
+    }
+  }
+  while { $front != {} } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { ![$iterm isOutputSignal] || [$master getType] == "BLOCK" || [$master isSequential]
+             || [dict exists $found [$inst getName]] } {
+          continue
+        }
+        dict set found [$inst getName] $inst
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $found]
+}
+
+# Box of one group of units: the area of its cells at the given fill sets
+# the width. The anchor divides the box in the ratio in which it divides
+# the core, so that an anchor on an edge starts the box there and one in
+# the middle centres it; a given start places the box's west edge instead.
+# Returns the box's east edge.
+set band_height [expr { ($band_high - $band_low) / double($dbu) }]
+proc hold_units { block name members anchor {start {}} } {
+  upvar band_low band_low band_high band_high band_height band_height core core dbu dbu
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  }
   set width [expr { round(max($::env(CNM_UNIT_MIN_WIDTH), $area / ($band_height * $::env(CNM_UNIT_FILL))) * $dbu) }]
-  set ratio [expr { ($anchor - [$core xMin]) / double([$core xMax] - [$core xMin]) }]
-  set x_low [expr { round($anchor - $ratio * $width) }]
+  if { $start == {} } {
+    set ratio [expr { ($anchor - [$core xMin]) / double([$core xMax] - [$core xMin]) }]
+    set x_low [expr { round($anchor - $ratio * $width) }]
+  } else {
+    set x_low $start
+  }
   set x_low [expr { max([$core xMin], min($x_low, [$core xMax] - $width)) }]
   set x_high [expr { $x_low + $width }]
 
@@ -120,8 +191,19 @@ proc hold_units { block name patterns anchor } {
   }
   utl::info FLW 952 [format "Units %s: %d cells of %.0f um2 held from x %.1f to %.1f um, %d moved there." $name \
     [llength $members] $area [expr { $x_low / double($dbu) }] [expr { $x_high / double($dbu) }] $moved]
+  return $x_high
 }
 
-hold_units $block register_units {u_register_port.* u_top_registers.* u_reg_reset_sync.*} $register_x
-hold_units $block grant_units {u_arbiter.* u_suppression_table.*} $loop_x
-hold_units $block link_units {u_builder.* u_receive_router.*} $link_x
+# The counters of sent and received notifications open their clock gates
+# from the link handshakes, which arrive at 55% of the period, so they stay
+# with the builder by the link pins and not with the register block.
+set link_counters {u_top_registers.u_sent_counter.* u_top_registers.u_received_counter.*}
+hold_units $block register_units \
+  [unit_cells $block {u_register_port.* u_top_registers.* u_reg_reset_sync.*} $link_counters] $register_x
+
+# The arbiter takes the loop's logic along with its registers, and the
+# suppression table sits east of it, toward the builder that takes its
+# broadcasts.
+set arbiter_east [hold_units $block arbiter [concat [unit_cells $block {u_arbiter.*} {}] [grant_logic $block]] $loop_x]
+hold_units $block suppression_table [unit_cells $block {u_suppression_table.*} {}] $loop_x $arbiter_east
+hold_units $block link_units [unit_cells $block [concat {u_builder.* u_receive_router.*} $link_counters] {}] $link_x

@@ -79,6 +79,16 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
+# Configuration bus
+# The partition takes the bus at 50% of the period by its own input delay, but its view times the bus against the
+# registers behind the pins, which leaves the repair at the top nothing to do on a bus that arrives at 70% (t9-place).
+# The bus is bounded at the partition pins to the partition's share, so that the repair buffers it to that budget.
+# In a flat session the partitions are hierarchical and their own paths are timed instead.
+if {[llength [get_lib_cells -quiet */cnm_port]] > 0} {
+    set config_pins [get_pins -filter "direction == input" {u_port*/cfg_*}]
+    set_max_delay -ignore_clock_latency [expr {0.50 * $core_period}] -to $config_pins
+}
+
 # Scan ports
 # The last scan bit carries the register port's own chain, so it is timed against reg_clk.
 set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]

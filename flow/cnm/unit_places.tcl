@@ -7,6 +7,8 @@
 # (its flops) are moved into their box, and legalization and the repair
 # follow from there.
 
+source $::env(CNM_TOP_DIR)/input_logic.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -113,40 +115,6 @@ proc unit_cells { block patterns excluded } {
   return $members
 }
 
-# Logic of the grant loop at the top: the cells between the registers and
-# partition pins and the partitions' req_grant pins. Synthesis leaves them
-# unnamed, so they are found from the pins.
-proc grant_logic { block } {
-  set found {}
-  set front {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] == "BLOCK" } {
-      lappend front [[$inst findITerm req_grant] getNet]
-    }
-  }
-  while { $front != {} } {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if { ![$iterm isOutputSignal] || [$master getType] == "BLOCK" || [$master isSequential]
-             || [dict exists $found [$inst getName]] } {
-          continue
-        }
-        dict set found [$inst getName] $inst
-        foreach input [$inst getITerms] {
-          if { [$input isInputSignal] && [$input getNet] != "NULL" } {
-            lappend next [$input getNet]
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return [dict values $found]
-}
-
 # Box of one group of units: the area of its cells at the given fill sets
 # the width. The anchor divides the box in the ratio in which it divides
 # the core, so that an anchor on an edge starts the box there and one in
@@ -198,12 +166,16 @@ proc hold_units { block name members anchor {start {}} } {
 # from the link handshakes, which arrive at 55% of the period, so they stay
 # with the builder by the link pins and not with the register block.
 set link_counters {u_top_registers.u_sent_counter.* u_top_registers.u_received_counter.*}
-hold_units $block register_units \
-  [unit_cells $block {u_register_port.* u_top_registers.* u_reg_reset_sync.*} $link_counters] $register_x
+# The logic that drives the configuration bus goes with the register port
+# that loads it. Left alone, it follows the register block's read select
+# toward the suppression table, and the bus reached u_port0 at the west end
+# from x 276 um (859 ps at SS in t9-place).
+set register_cells [unit_cells $block {u_register_port.* u_top_registers.* u_reg_reset_sync.*} $link_counters]
+hold_units $block register_units [concat $register_cells [input_logic $block cfg_*]] $register_x
 
 # The arbiter takes the loop's logic along with its registers, and the
 # suppression table sits east of it, toward the builder that takes its
 # broadcasts.
-set arbiter_east [hold_units $block arbiter [concat [unit_cells $block {u_arbiter.*} {}] [grant_logic $block]] $loop_x]
+set arbiter_east [hold_units $block arbiter [concat [unit_cells $block {u_arbiter.*} {}] [input_logic $block req_grant]] $loop_x]
 hold_units $block suppression_table [unit_cells $block {u_suppression_table.*} {}] $loop_x $arbiter_east
 hold_units $block link_units [unit_cells $block [concat {u_builder.* u_receive_router.*} $link_counters] {}] $link_x

@@ -83,7 +83,8 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # The partition takes the bus at 50% of the period by its own input delay, but its view times the bus against the
 # registers behind the pins, which leaves the repair at the top nothing to do on a bus that arrives at 70% (t9-place).
 # The bus is bounded at the partition pins to the partition's share, so that the repair buffers it to that budget.
-# In a flat session the partitions are hierarchical and their own paths are timed instead.
+# The bound also counts the view's setup time at each pin, which is positive on a placed view and negative on one
+# with the partition's tree. In a flat session the partitions are netlists and their own paths are timed instead.
 if {[llength [get_lib_cells -quiet */cnm_port]] > 0} {
     set config_pins [get_pins -filter "direction == input" {u_port*/cfg_*}]
     set_max_delay -ignore_clock_latency [expr {0.50 * $core_period}] -to $config_pins

@@ -115,6 +115,64 @@ proc unit_cells { block patterns excluded } {
   return $members
 }
 
+# Logic of a unit: the gates fed only by its registers and by other such
+# gates, found forward from the registers. Without them an adder or decode
+# stays where global placement left it, which in t9b-cts was 330 um from the
+# register block's counters (-154.0 ps at SS after the tree). Buffers that
+# global placement put on a net of the unit come along, and the repair at
+# placement buffers a net again where it leaves the box. The suppression
+# table's logic is left out: it is three times the area of its registers and
+# would stretch its box to the link units.
+proc unit_logic { members } {
+  set joined {}
+  foreach inst $members {
+    dict set joined [$inst getName] 1
+  }
+  set logic {}
+  set front $members
+  while { $front != {} } {
+    set next {}
+    foreach inst $front {
+      foreach output [$inst getITerms] {
+        if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set cell [$load getInst]
+          set master [$cell getMaster]
+          if { [dict exists $joined [$cell getName]] || [$master getType] == "BLOCK" || [$master isSequential] } {
+            continue
+          }
+          set inside 1
+          foreach input [$cell getITerms] {
+            if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+              continue
+            }
+            set driven 0
+            foreach source [[$input getNet] getITerms] {
+              if { [$source isOutputSignal] && ([dict exists $joined [[$source getInst] getName]]
+                   || [string match TIE* [[[$source getInst] getMaster] getName]]) } {
+                set driven 1
+              }
+            }
+            if { !$driven } {
+              set inside 0
+              break
+            }
+          }
+          if { $inside } {
+            dict set joined [$cell getName] 1
+            lappend logic $cell
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $logic
+}
+
 # Box of one group of units: the area of its cells at the given fill sets
 # the width. The anchor divides the box in the ratio in which it divides
 # the core, so that an anchor on an edge starts the box there and one in
@@ -123,6 +181,11 @@ proc unit_cells { block patterns excluded } {
 set band_height [expr { ($band_high - $band_low) / double($dbu) }]
 proc hold_units { block name members anchor {start {}} } {
   upvar band_low band_low band_high band_high band_height band_height core core dbu dbu
+  set unique {}
+  foreach inst $members {
+    dict set unique [$inst getName] $inst
+  }
+  set members [dict values $unique]
   set area 0.0
   foreach inst $members {
     set master [$inst getMaster]
@@ -166,16 +229,19 @@ proc hold_units { block name members anchor {start {}} } {
 # from the link handshakes, which arrive at 55% of the period, so they stay
 # with the builder by the link pins and not with the register block.
 set link_counters {u_top_registers.u_sent_counter.* u_top_registers.u_received_counter.*}
+
 # The logic that drives the configuration bus goes with the register port
 # that loads it. Left alone, it follows the register block's read select
 # toward the suppression table, and the bus reached u_port0 at the west end
 # from x 276 um (859 ps at SS in t9-place).
 set register_cells [unit_cells $block {u_register_port.* u_top_registers.* u_reg_reset_sync.*} $link_counters]
-hold_units $block register_units [concat $register_cells [input_logic $block cfg_*]] $register_x
+hold_units $block register_units [concat $register_cells [unit_logic $register_cells] [input_logic $block cfg_*]] $register_x
 
 # The arbiter takes the loop's logic along with its registers, and the
 # suppression table sits east of it, toward the builder that takes its
 # broadcasts.
-set arbiter_east [hold_units $block arbiter [concat [unit_cells $block {u_arbiter.*} {}] [input_logic $block req_grant]] $loop_x]
+set arbiter_cells [unit_cells $block {u_arbiter.*} {}]
+set arbiter_east [hold_units $block arbiter [concat $arbiter_cells [input_logic $block req_grant]] $loop_x]
 hold_units $block suppression_table [unit_cells $block {u_suppression_table.*} {}] $loop_x $arbiter_east
-hold_units $block link_units [unit_cells $block [concat {u_builder.* u_receive_router.*} $link_counters] {}] $link_x
+set link_cells [unit_cells $block [concat {u_builder.* u_receive_router.*} $link_counters] {}]
+hold_units $block link_units [concat $link_cells [unit_logic $link_cells]] $link_x

@@ -120,9 +120,7 @@ proc unit_cells { block patterns excluded } {
 # stays where global placement left it, which in t9b-cts was 330 um from the
 # register block's counters (-154.0 ps at SS after the tree). Buffers that
 # global placement put on a net of the unit come along, and the repair at
-# placement buffers a net again where it leaves the box. The suppression
-# table's logic is left out: it is three times the area of its registers and
-# would stretch its box to the link units.
+# placement buffers a net again where it leaves the box.
 proc unit_logic { members } {
   set joined {}
   foreach inst $members {
@@ -176,22 +174,32 @@ proc unit_logic { members } {
 # Box of one group of units: the area of its cells at the given fill sets
 # the width. The anchor divides the box in the ratio in which it divides
 # the core, so that an anchor on an edge starts the box there and one in
-# the middle centres it; a given start places the box's west edge instead.
-# Returns the box's east edge.
+# the middle centres it; a given start places the box's west edge instead,
+# and a given end its east edge. Returns both edges.
 set band_height [expr { ($band_high - $band_low) / double($dbu) }]
-proc hold_units { block name members anchor {start {}} } {
+set held_cells {}
+proc hold_units { block name members anchor {start {}} {end {}} } {
   upvar band_low band_low band_high band_high band_height band_height core core dbu dbu
+  # A cell already held by an earlier group stays there
   set unique {}
   foreach inst $members {
-    dict set unique [$inst getName] $inst
+    if { ![dict exists $::held_cells [$inst getName]] } {
+      dict set unique [$inst getName] $inst
+    }
   }
   set members [dict values $unique]
+  foreach held [dict keys $unique] {
+    dict set ::held_cells $held 1
+  }
   set area 0.0
   foreach inst $members {
     set master [$inst getMaster]
     set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   }
   set width [expr { round(max($::env(CNM_UNIT_MIN_WIDTH), $area / ($band_height * $::env(CNM_UNIT_FILL))) * $dbu) }]
+  if { $end != {} } {
+    set width [expr { $end - $start }]
+  }
   if { $start == {} } {
     set ratio [expr { ($anchor - [$core xMin]) / double([$core xMax] - [$core xMin]) }]
     set x_low [expr { round($anchor - $ratio * $width) }]
@@ -201,28 +209,31 @@ proc hold_units { block name members anchor {start {}} } {
   set x_low [expr { max([$core xMin], min($x_low, [$core xMax] - $width)) }]
   set x_high [expr { $x_low + $width }]
 
-  # The members keep their order along the spine from global placement,
-  # scaled from their own extent into the box.
-  set first [$core xMax]
-  set last [$core xMin]
+  # The members keep their order along the spine from global placement and
+  # are spread evenly over the box by their rank in that order, so that a
+  # few members far out do not squeeze the rest together.
+  set ordered {}
   foreach inst $members {
-    set first [expr { min($first, [lindex [$inst getLocation] 0]) }]
-    set last [expr { max($last, [lindex [$inst getLocation] 0]) }]
+    lappend ordered [list [lindex [$inst getLocation] 0] $inst]
   }
-  set scale [expr { $last > $first ? ($width - 1.5 * $dbu) / double($last - $first) : 0.0 }]
+  set ordered [lsort -integer -index 0 $ordered]
+  set step [expr { [llength $ordered] > 1 ? ($width - 1.5 * $dbu) / double([llength $ordered] - 1) : 0.0 }]
+  set rank 0
   set moved 0
-  foreach inst $members {
+  foreach member $ordered {
+    set inst [lindex $member 1]
     lassign [$inst getLocation] x y
-    set inside_x [expr { round($x_low + ($x - $first) * $scale) }]
+    set inside_x [expr { round($x_low + $rank * $step) }]
     set inside_y [expr { max($band_low, min($y, $band_high - [[$inst getMaster] getHeight])) }]
     if { $inside_x != $x || $inside_y != $y } {
       $inst setLocation $inside_x $inside_y
       incr moved
     }
+    incr rank
   }
   utl::info FLW 952 [format "Units %s: %d cells of %.0f um2 held from x %.1f to %.1f um, %d moved there." $name \
     [llength $members] $area [expr { $x_low / double($dbu) }] [expr { $x_high / double($dbu) }] $moved]
-  return $x_high
+  return [list $x_low $x_high]
 }
 
 # The counters of sent and received notifications open their clock gates
@@ -238,10 +249,14 @@ set register_cells [unit_cells $block {u_register_port.* u_top_registers.* u_reg
 hold_units $block register_units [concat $register_cells [unit_logic $register_cells] [input_logic $block cfg_*]] $register_x
 
 # The arbiter takes the loop's logic along with its registers, and the
-# suppression table sits east of it, toward the builder that takes its
-# broadcasts.
+# suppression table fills the spine east of it up to the link units, toward
+# the builder that takes its broadcasts. At the units' fill the table's box
+# was 113 um wide, with its logic, three times the area of its registers,
+# left around it, and global routing overflowed there in the spine (t9-grt).
 set arbiter_cells [unit_cells $block {u_arbiter.*} {}]
-set arbiter_east [hold_units $block arbiter [concat $arbiter_cells [input_logic $block req_grant]] $loop_x]
-hold_units $block suppression_table [unit_cells $block {u_suppression_table.*} {}] $loop_x $arbiter_east
+set arbiter_box [hold_units $block arbiter [concat $arbiter_cells [input_logic $block req_grant]] $loop_x]
 set link_cells [unit_cells $block [concat {u_builder.* u_receive_router.*} $link_counters] {}]
-hold_units $block link_units [concat $link_cells [unit_logic $link_cells]] $link_x
+set link_box [hold_units $block link_units [concat $link_cells [unit_logic $link_cells]] $link_x]
+set table_cells [unit_cells $block {u_suppression_table.*} {}]
+hold_units $block suppression_table [concat $table_cells [unit_logic $table_cells]] $loop_x \
+  [lindex $arbiter_box 1] [lindex $link_box 0]

@@ -177,7 +177,7 @@ proc unit_logic { members } {
 # the middle centres it; a given start places the box's west edge instead,
 # and a given end its east edge. Returns both edges.
 set band_height [expr { ($band_high - $band_low) / double($dbu) }]
-set held_cells {}
+set ::held_cells {}
 proc hold_units { block name members anchor {start {}} {end {}} } {
   upvar band_low band_low band_high band_high band_height band_height core core dbu dbu
   # A cell already held by an earlier group stays there

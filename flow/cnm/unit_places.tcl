@@ -7,6 +7,8 @@
 # (its flops) are moved into their box, and legalization and the repair
 # follow from there.
 
+source $::env(CNM_TOP_DIR)/input_logic.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -59,33 +61,50 @@ proc bterms_matching { block pattern } {
 
 # Anchors
 # The register units face the register pins on the west edge, the arbiter
-# and suppression table the middle of the partitions' loop corners, and
-# the builder and receive router the link pins on the east edge.
-set loop_pins {}
+# the middle of the partitions' loop corners, and the builder and receive
+# router the link pins on the east edge. Each partition's loop corner is the
+# mean of its req_grant and req_info pins.
+set corners_sum 0.0
+set corners 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] == "BLOCK" } {
-    lappend loop_pins [$inst findITerm req_grant]
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
   }
+  set corner_pins {}
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if { $pin_name == "req_grant" || [string match {req_info\[*\]} $pin_name] } {
+      lappend corner_pins $iterm
+    }
+  }
+  if { $corner_pins == {} } {
+    utl::error FLW 953 "Partition [$inst getName] has no req_grant or req_info pin."
+  }
+  set corners_sum [expr { $corners_sum + [pins_mean_x $corner_pins] }]
+  incr corners
 }
+set loop_x [expr { $corners_sum / $corners }]
 set register_x [pins_mean_x [bterms_matching $block reg_*]]
-set loop_x [pins_mean_x $loop_pins]
 set link_x [pins_mean_x [bterms_matching $block notify_*]]
 
-# Box of one group of units: the area of its named cells at the given
-# fill sets the width, and the anchor divides the box in the ratio in
-# which it divides the core, so that an anchor on an edge starts the box
-# there and one in the middle centres it.
-set band_height [expr { ($band_high - $band_low) / double($dbu) }]
-proc hold_units { block name patterns anchor } {
-  upvar band_low band_low band_high band_high band_height band_height core core dbu dbu
+# Named cells (flops and clock gates) of a unit, less the excluded ones
+proc unit_cells { block patterns excluded } {
   set members {}
-  set area 0.0
   foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set skip 0
+    foreach pattern $excluded {
+      if { [string match $pattern $inst_name] } {
+        set skip 1
+        break
+      }
+    }
+    if { $skip } {
+      continue
+    }
     foreach pattern $patterns {
-      if { [string match $pattern [$inst getName]] } {
+      if { [string match $pattern $inst_name] } {
         lappend members $inst
-        set master [$inst getMaster]
-        set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
         break
       }
     }
@@ -93,35 +112,151 @@ proc hold_units { block name patterns anchor } {
   if { $members == {} } {
     utl::error FLW 951 "No cell of $patterns is found."
   }
+  return $members
+}
+
+# Logic of a unit: the gates fed only by its registers and by other such
+# gates, found forward from the registers. Without them an adder or decode
+# stays where global placement left it, which in t9b-cts was 330 um from the
+# register block's counters (-154.0 ps at SS after the tree). Buffers that
+# global placement put on a net of the unit come along, and the repair at
+# placement buffers a net again where it leaves the box.
+proc unit_logic { members } {
+  set joined {}
+  foreach inst $members {
+    dict set joined [$inst getName] 1
+  }
+  set logic {}
+  set front $members
+  while { $front != {} } {
+    set next {}
+    foreach inst $front {
+      foreach output [$inst getITerms] {
+        if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set cell [$load getInst]
+          set master [$cell getMaster]
+          if { [dict exists $joined [$cell getName]] || [$master getType] == "BLOCK" || [$master isSequential] } {
+            continue
+          }
+          set inside 1
+          foreach input [$cell getITerms] {
+            if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+              continue
+            }
+            set driven 0
+            foreach source [[$input getNet] getITerms] {
+              if { [$source isOutputSignal] && ([dict exists $joined [[$source getInst] getName]]
+                   || [string match TIE* [[[$source getInst] getMaster] getName]]) } {
+                set driven 1
+              }
+            }
+            if { !$driven } {
+              set inside 0
+              break
+            }
+          }
+          if { $inside } {
+            dict set joined [$cell getName] 1
+            lappend logic $cell
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $logic
+}
+
+# Box of one group of units: the area of its cells at the given fill sets
+# the width. The anchor divides the box in the ratio in which it divides
+# the core, so that an anchor on an edge starts the box there and one in
+# the middle centres it; a given start places the box's west edge instead,
+# and a given end its east edge. Returns both edges.
+set band_height [expr { ($band_high - $band_low) / double($dbu) }]
+set ::held_cells {}
+proc hold_units { block name members anchor {start {}} {end {}} } {
+  upvar band_low band_low band_high band_high band_height band_height core core dbu dbu
+  # A cell already held by an earlier group stays there
+  set unique {}
+  foreach inst $members {
+    if { ![dict exists $::held_cells [$inst getName]] } {
+      dict set unique [$inst getName] $inst
+    }
+  }
+  set members [dict values $unique]
+  foreach held [dict keys $unique] {
+    dict set ::held_cells $held 1
+  }
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  }
   set width [expr { round(max($::env(CNM_UNIT_MIN_WIDTH), $area / ($band_height * $::env(CNM_UNIT_FILL))) * $dbu) }]
-  set ratio [expr { ($anchor - [$core xMin]) / double([$core xMax] - [$core xMin]) }]
-  set x_low [expr { round($anchor - $ratio * $width) }]
+  if { $end != {} } {
+    set width [expr { $end - $start }]
+  }
+  if { $start == {} } {
+    set ratio [expr { ($anchor - [$core xMin]) / double([$core xMax] - [$core xMin]) }]
+    set x_low [expr { round($anchor - $ratio * $width) }]
+  } else {
+    set x_low $start
+  }
   set x_low [expr { max([$core xMin], min($x_low, [$core xMax] - $width)) }]
   set x_high [expr { $x_low + $width }]
 
-  # The members keep their order along the spine from global placement,
-  # scaled from their own extent into the box.
-  set first [$core xMax]
-  set last [$core xMin]
+  # The members keep their order along the spine from global placement and
+  # are spread evenly over the box by their rank in that order, so that a
+  # few members far out do not squeeze the rest together.
+  set ordered {}
   foreach inst $members {
-    set first [expr { min($first, [lindex [$inst getLocation] 0]) }]
-    set last [expr { max($last, [lindex [$inst getLocation] 0]) }]
+    lappend ordered [list [lindex [$inst getLocation] 0] $inst]
   }
-  set scale [expr { $last > $first ? ($width - 1.5 * $dbu) / double($last - $first) : 0.0 }]
+  set ordered [lsort -integer -index 0 $ordered]
+  set step [expr { [llength $ordered] > 1 ? ($width - 1.5 * $dbu) / double([llength $ordered] - 1) : 0.0 }]
+  set rank 0
   set moved 0
-  foreach inst $members {
+  foreach member $ordered {
+    set inst [lindex $member 1]
     lassign [$inst getLocation] x y
-    set inside_x [expr { round($x_low + ($x - $first) * $scale) }]
+    set inside_x [expr { round($x_low + $rank * $step) }]
     set inside_y [expr { max($band_low, min($y, $band_high - [[$inst getMaster] getHeight])) }]
     if { $inside_x != $x || $inside_y != $y } {
       $inst setLocation $inside_x $inside_y
       incr moved
     }
+    incr rank
   }
   utl::info FLW 952 [format "Units %s: %d cells of %.0f um2 held from x %.1f to %.1f um, %d moved there." $name \
     [llength $members] $area [expr { $x_low / double($dbu) }] [expr { $x_high / double($dbu) }] $moved]
+  return [list $x_low $x_high]
 }
 
-hold_units $block register_units {u_register_port.* u_top_registers.* u_reg_reset_sync.*} $register_x
-hold_units $block grant_units {u_arbiter.* u_suppression_table.*} $loop_x
-hold_units $block link_units {u_builder.* u_receive_router.*} $link_x
+# The counters of sent and received notifications open their clock gates
+# from the link handshakes, which arrive at 55% of the period, so they stay
+# with the builder by the link pins and not with the register block.
+set link_counters {u_top_registers.u_sent_counter.* u_top_registers.u_received_counter.*}
+
+# The logic that drives the configuration bus goes with the register port
+# that loads it. Left alone, it follows the register block's read select
+# toward the suppression table, and the bus reached u_port0 at the west end
+# from x 276 um (859 ps at SS in t9-place).
+set register_cells [unit_cells $block {u_register_port.* u_top_registers.* u_reg_reset_sync.*} $link_counters]
+hold_units $block register_units [concat $register_cells [unit_logic $register_cells] [input_logic $block cfg_*]] $register_x
+
+# The arbiter takes the loop's logic along with its registers, and the
+# suppression table fills the spine east of it up to the link units, toward
+# the builder that takes its broadcasts. At the units' fill the table's box
+# was 113 um wide, with its logic, three times the area of its registers,
+# left around it, and global routing overflowed there in the spine (t9-grt).
+set arbiter_cells [unit_cells $block {u_arbiter.*} {}]
+set arbiter_box [hold_units $block arbiter [concat $arbiter_cells [input_logic $block req_grant]] $loop_x]
+set link_cells [unit_cells $block [concat {u_builder.* u_receive_router.*} $link_counters] {}]
+set link_box [hold_units $block link_units [concat $link_cells [unit_logic $link_cells]] $link_x]
+set table_cells [unit_cells $block {u_suppression_table.*} {}]
+hold_units $block suppression_table [concat $table_cells [unit_logic $table_cells]] $loop_x \
+  [lindex $arbiter_box 1] [lindex $link_box 0]

@@ -187,17 +187,35 @@ Checks
      - 4.92%
 
 Flat timing of the top with all eight partitions at 850 MHz (``make b0-flat-timing``, the physical checks'
-sessions on the B0 netlists, extractions and top SDC) fails at SS in the functional mode, as it does at A0::
+sessions on the B0 netlists, extractions and top SDC) fails, as it does at A0:
 
-    FIGURE flat_setup_wns_func_slow_ps -374.8
-    FIGURE flat_hold_wns_func_slow_ps -94.0
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Time
+   * - SS, functional
+     - -374.8
+     - -94.0
+     - 944 s
+   * - SS, shift
+     - +3,874.4
+     - -19.8
+     - 544 s
+   * - FF, functional
+     - -57.5
+     - -56.2
+     - 836 s
+
+The worst setup path at SS is the ``cfg_addr`` broadcast from the register port to all eight partitions, a 118 fF
+net that the partition views give no slew limit and that no B0 round touched::
+
       max    -374.8  u_register_port.u_core_side.u_access.data[35]$_DFF_P_/QN -> u_port3/u_registers.address_r[3]$_DFF_P_/D
-    flat-timing slow func: FAIL (negative slack)
-    session slow func: 944.29 s, 7448504 kB
 
-The worst path is the ``cfg_addr`` broadcast from the register port to all eight partitions, a 118 fF net that the
-partition views give no slew limit, and which no B0 round touched. Each session takes about 16 minutes here, so the
-shift mode and the fast corner were still running when this record was written.
+The hold misses are A0's scan-input and port paths. The fast corner in shift mode was still running when this
+record was written.
 
 ``make b0-share-fails`` moved 3,030 cells of a copy of the partition by one site, and the share check failed on it
 with 3,220 of 60,600 cells changed (5.31%).

@@ -208,14 +208,17 @@ sessions on the B0 netlists, extractions and top SDC) fails, as it does at A0:
      - -57.5
      - -56.2
      - 836 s
+   * - FF, shift
+     - +4,064.8
+     - -14.3
+     - 527 s
 
 The worst setup path at SS is the ``cfg_addr`` broadcast from the register port to all eight partitions, a 118 fF
 net that the partition views give no slew limit and that no B0 round touched::
 
       max    -374.8  u_register_port.u_core_side.u_access.data[35]$_DFF_P_/QN -> u_port3/u_registers.address_r[3]$_DFF_P_/D
 
-The hold misses are A0's scan-input and port paths. The fast corner in shift mode was still running when this
-record was written.
+The hold misses are those of A0's flat run at SS and FF (-94.4 and -56.2 ps at 820 MHz), on the scan inputs.
 
 ``make b0-share-fails`` moved 3,030 cells of a copy of the partition by one site, and the share check failed on it
 with 3,220 of 60,600 cells changed (5.31%).

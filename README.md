@@ -39,20 +39,20 @@ SRAMs grey](runs/cnm_port_final.png)
 
 ## Targets and results
 
-Each figure names its run: the CI run of commit 169e103 (`make ci` on a clean clone, 29 minutes), or a run of the
+Each figure names its run: the CI run of commit eb180ed (`make ci` on a clean clone, 20 minutes), or a run of the
 table in `runs/README.rst`, which gives that run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueue to notification (`bench_notify_latency_cycles`) | at most 12 cycles | 12 | CI run at 169e103, both levels |
-| Head to admit or hold (`bench_lookup_latency_cycles`) | at most 7 cycles | 6 | CI run at 169e103 |
-| Lookup rate (`bench_lookup_rate_pct`) | at least 100 | 100 | CI run at 169e103 |
-| Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at 169e103 |
-| Coverage, partition: lines, branches | 90%, 90% | 100% (818 of 818), 99.7% (346 of 347) | CI run at 169e103 |
-| Coverage, top: lines, branches | 90%, 90% | 100% (1,074 of 1,074), 99.8% (439 of 440) | CI run at 169e103 |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI run at 169e103 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI run at 169e103 |
-| Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at 169e103 |
+| Enqueue to notification (`bench_notify_latency_cycles`) | at most 12 cycles | 12 | CI run at eb180ed, both levels |
+| Head to admit or hold (`bench_lookup_latency_cycles`) | at most 7 cycles | 6 | CI run at eb180ed |
+| Lookup rate (`bench_lookup_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
+| Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
+| Coverage, partition: lines, branches | 90%, 90% | 100% (846 of 846), 99.7% (352 of 353) | CI run at eb180ed |
+| Coverage, top: lines, branches | 90%, 90% | 100% (1,123 of 1,123), 99.8% (450 of 451) | CI run at eb180ed |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI run at eb180ed |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | CI run at eb180ed |
+| Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
 | Partition cells | about 24,000 (estimate) | 49,112 before placement, 60,598 routed (5,298 flops) | p12-cts, e2-in-place |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
 | Partition routing | no violation | 0 after nine passes | p12-route |
@@ -77,6 +77,9 @@ table in `runs/README.rst`, which gives that run's commit.
 | Top IR drop (sign-off) | at most 2% | 0.45% (3.2 mV) | t7-signoff |
 | Power, whole block (sign-off, bench workload) | - | 103.5 mW, of which 100.2 mW in the eight partitions | t7-signoff |
 | Flat timing, both levels (`make phys-flat-timing`) | not negative | setup -331.8 ps (SS) and -14.5 ps (FF); hold -94.4 ps (SS) and -56.2 ps (FF) | t7-eco with e2-in-place |
+| Grant loop flat across both levels at placement, SS, 1,176.5 ps (`make loop-placed`) | not negative, no SLVT cell | +19.1 ps, 0 SLVT cells (-196.6 ps and 36 on the frozen RTL) | lp-t8 (lp-t7) |
+| Cells on paths failing at 1,176.5 ps, routed A0 of the frozen RTL (`make b0-room`) | near 3% raises the A0 margin | 0.86% (partition), 2.09% (top) | room-a0 |
+| CI time (`make ci` on a clean clone) | about 20 minutes | 20 minutes | CI run at eb180ed |
 | Clock insertion, port-path registers (`make phys-clock-tree`) | within 61 ps of the mean | +100.6 ps (SS), +72.5 ps (FF) | t7-eco with e2-in-place |
 | Scan shift, top (`make scan-shift-top`) | every chain shifts | 53 chains, 1,768 shifts, 0 wrong | t7-eco with e2-in-place |
 | Partition utilization, routed (`make phys-floorplan-figures`) | at least 56% | 64.4% | e2-in-place |
@@ -96,8 +99,8 @@ Closed:
   the top's RTL asserts in every cycle that each pending request's corrected suppressed bit equals the table's bit
   (seen to fail on a copy whose arbiter lacks one of its compares).
 - A self-checking bench of eleven runs that passes at both levels, with 100% line coverage and the mutant bars met at
-  both. The run `+test=loop` covers G1 and G2 and makes every port's own copy of the suppression state drop a
-  request; it was written after a mutant that left one port's copy unset survived.
+  both. The run `+test=loop` covers G1 and G2 and makes every port's own copy of the suppression state drop requests
+  for two groups (it fails on copies of the RTL whose port 3 or port 0 copy never sets).
 - Flat timing of the grant loop across both levels at placement meets the B0 period with no SLVT cell on it
   (`make loop-placed`, run lp-t8, +19.1 ps; seen to fail on the frozen RTL's placements, -196.6 ps and 36 SLVT cells).
 - Constraints for both levels and both modes; the partition flow through clock tree, routing with no violation, fill
@@ -141,6 +144,9 @@ Open:
   it to that share.
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.
+- A mutant at the top survives that removes the set of one group's bit in `u_port3`'s copy (`rtl/cnm_detector.v`, the
+  decode of `sent_group`): `+test=loop` presents only four groups through the copies, so a sweep of every group
+  through every port's copy is still needed. The partition's mutant score sits at its bar (26 of 30).
 - B0: the ECO scripts (`eco/`, `make b0-partition b0-views b0-top b0-checks`) and the B0 sign-off configurations with
   their frozen tables exist and were tried on the frozen RTL's A0 databases (`runs/b0-eco.rst`). The partition went
   from -45.6 to -38.8 ps at 850 MHz in two rounds (207 cells, 0.34%), the rest being the old loop's grant

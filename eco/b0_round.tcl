@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(CNM_COMMON)/reports.tcl
+source $::env(CNM_COMMON)/eco_checks.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CNM_B0_SOURCE)
 set ::clock_tree_built 1
@@ -95,28 +96,6 @@ proc footprint { inst } {
 set start [dict create]
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [footprint $inst]]
-}
-
-# Cells of a path that may be changed: drivers along it, without the clock
-# network, macros and partition blocks
-proc path_cells { path_end } {
-  set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if { [get_property $pin direction] != "output" } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [[$inst getMaster] isBlock] } {
-      continue
-    }
-    lappend cells $inst
-  }
-  return $cells
 }
 
 proc failing_paths { margin count } {

@@ -156,27 +156,6 @@ proc mterm_shapes { mterm } {
   return [lsort $shapes]
 }
 
-# Cells that drive a path's pins, leaving out the clock network and macros
-proc path_cells { path_end } {
-  set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if { [get_property $pin direction] != "output" } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [[$inst getMaster] isBlock] } {
-      continue
-    }
-    lappend cells $inst
-  }
-  return $cells
-}
-
 # Setup: every cell on a failing path at the slow corner one flavour faster,
 # in rounds until nothing fails or nothing is left to swap
 proc vt_setup_repair { margin rounds } {

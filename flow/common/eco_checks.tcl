@@ -24,3 +24,24 @@ proc check_wires_unchanged { block before } {
   }
   utl::info FLW 993 "Wires unchanged: [lindex $after 0] routed nets, [lindex $after 1] entries."
 }
+
+# Cells that drive a path's pins, leaving out the clock network and macros
+proc path_cells { path_end } {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] != "output" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}

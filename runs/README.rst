@@ -526,6 +526,18 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `partition-closure.rst`_
+   * - t9-place
+     - cnm
+     - ddeb2cc on p13-place views
+     - units held at their places, loop cells back to LVT; global route overflowed
+     - +2.0
+     - -
+     - -
+     - overflow
+     - -
+     - -
+     - -
+     - `grant-loop-rework.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst

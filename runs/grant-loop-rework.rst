@@ -95,6 +95,13 @@ spine wire and reaches the partition's input buffer with 159 ps of slew, which c
 buffer's output. The arbiter in lp-t8 is where the top's placer put it, and the plan places it at the spine's centre
 between the loop corners.
 
+A later trial of the top's placement with the arbiter and the loop logic held in a box at the partitions' loop
+corners (t9-place, commit ddeb2cc, on the same partition) read +126.4 ps on the loop at 1,176.5 ps, with three SLVT
+cells that the placement repair had chosen for paths from the requests into the suppression table. The flow now
+returns each SLVT cell of the loop to its LVT twin where every path through it keeps its slack; on that database all
+three went back with the setup WNS unchanged at +2.0 ps. That trial's global routing then overflowed where the
+suppression table had been packed, and the table's placement was changed after it, so t9 is not a run to build on.
+
 Not checked here
 ================
 

@@ -115,13 +115,17 @@ proc unit_cells { block patterns excluded } {
   return $members
 }
 
-# Logic of a unit: the gates fed only by its registers and by other such
-# gates, found forward from the registers. Without them an adder or decode
-# stays where global placement left it, which in t9b-cts was 330 um from the
-# register block's counters (-154.0 ps at SS after the tree). Buffers that
-# global placement put on a net of the unit come along, and the repair at
-# placement buffers a net again where it leaves the box.
-proc unit_logic { members } {
+# Logic of a unit: the gates fed only by its registers and such gates, and
+# the gates that feed only its registers and such gates. Without them an
+# adder or decode stays where global placement left it, which in t9b-cts
+# was 330 um from the register block's counters (-154.0 ps at SS after the
+# tree), and the clear gate of a counter bit, which also takes the reset,
+# stayed 320 um away in t9d-cts (-83.3 ps). Buffers that global placement
+# put on a net of the unit come along, and the repair at placement buffers
+# a net again where it leaves the box. Nets of more than 64 pins (clock,
+# reset, scan enable) are not followed. The suppression table takes only the
+# gates fed by it, since tracing its wide selects backward takes too long.
+proc unit_logic { members {backward 1} } {
   set joined {}
   foreach inst $members {
     dict set joined [$inst getName] 1
@@ -131,32 +135,23 @@ proc unit_logic { members } {
   while { $front != {} } {
     set next {}
     foreach inst $front {
-      foreach output [$inst getITerms] {
-        if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] == "NULL" || (!$backward && ![$iterm isOutputSignal])
+             || [llength [[$iterm getNet] getITerms]] > 64 } {
           continue
         }
-        foreach load [[$output getNet] getITerms] {
-          set cell [$load getInst]
+        foreach other [[$iterm getNet] getITerms] {
+          set cell [$other getInst]
           set master [$cell getMaster]
           if { [dict exists $joined [$cell getName]] || [$master getType] == "BLOCK" || [$master isSequential] } {
             continue
           }
-          set inside 1
-          foreach input [$cell getITerms] {
-            if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
-              continue
-            }
-            set driven 0
-            foreach source [[$input getNet] getITerms] {
-              if { [$source isOutputSignal] && ([dict exists $joined [[$source getInst] getName]]
-                   || [string match TIE* [[[$source getInst] getMaster] getName]]) } {
-                set driven 1
-              }
-            }
-            if { !$driven } {
-              set inside 0
-              break
-            }
+          if { [$iterm isOutputSignal] && [$other isInputSignal] } {
+            set inside [unit_fed $cell $joined]
+          } elseif { $backward && [$iterm isInputSignal] && [$other isOutputSignal] } {
+            set inside [unit_feeding $cell $joined]
+          } else {
+            continue
           }
           if { $inside } {
             dict set joined [$cell getName] 1
@@ -169,6 +164,44 @@ proc unit_logic { members } {
     set front $next
   }
   return $logic
+}
+
+# Every input of the cell comes from the unit or a tie cell
+proc unit_fed { cell joined } {
+  foreach input [$cell getITerms] {
+    if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+      continue
+    }
+    set driven 0
+    foreach source [[$input getNet] getITerms] {
+      if { [$source isOutputSignal] && ([dict exists $joined [[$source getInst] getName]]
+           || [string match TIE* [[[$source getInst] getMaster] getName]]) } {
+        set driven 1
+      }
+    }
+    if { !$driven } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Every load of the cell is in the unit
+proc unit_feeding { cell joined } {
+  foreach output [$cell getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    if { [llength [[$output getNet] getBTerms]] > 0 } {
+      return 0
+    }
+    foreach load [[$output getNet] getITerms] {
+      if { [$load isInputSignal] && ![dict exists $joined [[$load getInst] getName]] } {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 # Box of one group of units: the area of its cells at the given fill sets
@@ -258,5 +291,5 @@ set arbiter_box [hold_units $block arbiter [concat $arbiter_cells [input_logic $
 set link_cells [unit_cells $block [concat {u_builder.* u_receive_router.*} $link_counters] {}]
 set link_box [hold_units $block link_units [concat $link_cells [unit_logic $link_cells]] $link_x]
 set table_cells [unit_cells $block {u_suppression_table.*} {}]
-hold_units $block suppression_table [concat $table_cells [unit_logic $table_cells]] $loop_x \
+hold_units $block suppression_table [concat $table_cells [unit_logic $table_cells 0]] $loop_x \
   [lindex $arbiter_box 1] [lindex $link_box 0]

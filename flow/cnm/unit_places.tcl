@@ -123,8 +123,7 @@ proc unit_cells { block patterns excluded } {
 # stayed 320 um away in t9d-cts (-83.3 ps). Buffers that global placement
 # put on a net of the unit come along, and the repair at placement buffers
 # a net again where it leaves the box. Nets of more than 64 pins (clock,
-# reset, scan enable) are not followed. The suppression table takes only the
-# gates fed by it, since tracing its wide selects backward takes too long.
+# reset, scan enable) are not followed.
 proc unit_logic { members {backward 1} } {
   set joined {}
   foreach inst $members {
@@ -277,19 +276,23 @@ set link_counters {u_top_registers.u_sent_counter.* u_top_registers.u_received_c
 # The logic that drives the configuration bus goes with the register port
 # that loads it. Left alone, it follows the register block's read select
 # toward the suppression table, and the bus reached u_port0 at the west end
-# from x 276 um (859 ps at SS in t9-place).
+# from x 276 um (859 ps at SS in t9-place). The counters also take the gates
+# that feed only them, but the read select stays by the suppression table,
+# so that 32 read data bits cross the spine instead of 128 suppressed bits.
 set register_cells [unit_cells $block {u_register_port.* u_top_registers.* u_reg_reset_sync.*} $link_counters]
-hold_units $block register_units [concat $register_cells [unit_logic $register_cells] [input_logic $block cfg_*]] $register_x
+set counter_cells [unit_cells $block {u_top_registers.u_*_counter.*} $link_counters]
+hold_units $block register_units [concat $register_cells [unit_logic $register_cells 0] \
+  [unit_logic $counter_cells] [input_logic $block cfg_*]] $register_x
 
-# The arbiter takes the loop's logic along with its registers, and the
-# suppression table fills the spine east of it up to the link units, toward
-# the builder that takes its broadcasts. At the units' fill the table's box
-# was 113 um wide, with its logic, three times the area of its registers,
-# left around it, and global routing overflowed there in the spine (t9-grt).
+# The arbiter takes the loop's logic along with its registers.
 set arbiter_cells [unit_cells $block {u_arbiter.*} {}]
-set arbiter_box [hold_units $block arbiter [concat $arbiter_cells [input_logic $block req_grant]] $loop_x]
+hold_units $block arbiter [concat $arbiter_cells [input_logic $block req_grant]] $loop_x
 set link_cells [unit_cells $block [concat {u_builder.* u_receive_router.*} $link_counters] {}]
-set link_box [hold_units $block link_units [concat $link_cells [unit_logic $link_cells]] $link_x]
-set table_cells [unit_cells $block {u_suppression_table.*} {}]
-hold_units $block suppression_table [concat $table_cells [unit_logic $table_cells 0]] $loop_x \
-  [lindex $arbiter_box 1] [lindex $link_box 0]
+hold_units $block link_units [concat $link_cells [unit_logic $link_cells 0]] $link_x
+
+# The suppression table is left where timing-driven global placement puts it,
+# between the arbiter and the builder. Held in a box it overflowed global
+# routing in the spine: in a 113 um box of its registers alone (t9-grt, 1,241
+# nets across x 320 um after the tree) and spread with its logic from the
+# arbiter to the link units (t9d-grt, 1,596 nets across x 360 um), against
+# 1,042 in the top routed without boxes.

@@ -3,9 +3,9 @@
 # Regions do not serve here: global placement diverges with them in a 31 um
 # spine (GPL-0305, it reads their free area as negative), and detailed
 # placement cannot legalize a region's cells among the logic already in its
-# box (DPL-0017). So after global placement the named cells of each unit
-# (its flops) are moved into their box, and legalization and the repair
-# follow from there.
+# box (DPL-0017). So after global placement the registers of each unit and
+# the logic found from them are moved into their box, and legalization and
+# the repair follow from there.
 
 source $::env(CNM_TOP_DIR)/input_logic.tcl
 
@@ -206,11 +206,10 @@ proc unit_feeding { cell joined } {
 # Box of one group of units: the area of its cells at the given fill sets
 # the width. The anchor divides the box in the ratio in which it divides
 # the core, so that an anchor on an edge starts the box there and one in
-# the middle centres it; a given start places the box's west edge instead,
-# and a given end its east edge. Returns both edges.
+# the middle centres it.
 set band_height [expr { ($band_high - $band_low) / double($dbu) }]
 set ::held_cells {}
-proc hold_units { block name members anchor {start {}} {end {}} } {
+proc hold_units { block name members anchor } {
   upvar band_low band_low band_high band_high band_height band_height core core dbu dbu
   # A cell already held by an earlier group stays there
   set unique {}
@@ -229,15 +228,8 @@ proc hold_units { block name members anchor {start {}} {end {}} } {
     set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   }
   set width [expr { round(max($::env(CNM_UNIT_MIN_WIDTH), $area / ($band_height * $::env(CNM_UNIT_FILL))) * $dbu) }]
-  if { $end != {} } {
-    set width [expr { $end - $start }]
-  }
-  if { $start == {} } {
-    set ratio [expr { ($anchor - [$core xMin]) / double([$core xMax] - [$core xMin]) }]
-    set x_low [expr { round($anchor - $ratio * $width) }]
-  } else {
-    set x_low $start
-  }
+  set ratio [expr { ($anchor - [$core xMin]) / double([$core xMax] - [$core xMin]) }]
+  set x_low [expr { round($anchor - $ratio * $width) }]
   set x_low [expr { max([$core xMin], min($x_low, [$core xMax] - $width)) }]
   set x_high [expr { $x_low + $width }]
 
@@ -265,7 +257,6 @@ proc hold_units { block name members anchor {start {}} {end {}} } {
   }
   utl::info FLW 952 [format "Units %s: %d cells of %.0f um2 held from x %.1f to %.1f um, %d moved there." $name \
     [llength $members] $area [expr { $x_low / double($dbu) }] [expr { $x_high / double($dbu) }] $moved]
-  return [list $x_low $x_high]
 }
 
 # The counters of sent and received notifications open their clock gates

@@ -3,9 +3,9 @@
 # Regions do not serve here: global placement diverges with them in a 31 um
 # spine (GPL-0305, it reads their free area as negative), and detailed
 # placement cannot legalize a region's cells among the logic already in its
-# box (DPL-0017). So after global placement the named cells of each unit
-# (its flops) are moved into their box, and legalization and the repair
-# follow from there.
+# box (DPL-0017). So after global placement the registers of each unit and
+# the logic found from them are moved into their box, and legalization and
+# the repair follow from there.
 
 source $::env(CNM_TOP_DIR)/input_logic.tcl
 
@@ -115,13 +115,16 @@ proc unit_cells { block patterns excluded } {
   return $members
 }
 
-# Logic of a unit: the gates fed only by its registers and by other such
-# gates, found forward from the registers. Without them an adder or decode
-# stays where global placement left it, which in t9b-cts was 330 um from the
-# register block's counters (-154.0 ps at SS after the tree). Buffers that
-# global placement put on a net of the unit come along, and the repair at
-# placement buffers a net again where it leaves the box.
-proc unit_logic { members } {
+# Logic of a unit: the gates fed only by its registers and such gates, and
+# the gates that feed only its registers and such gates. Without them an
+# adder or decode stays where global placement left it, which in t9b-cts
+# was 330 um from the register block's counters (-154.0 ps at SS after the
+# tree), and the clear gate of a counter bit, which also takes the reset,
+# stayed 320 um away in t9d-cts (-83.3 ps). Buffers that global placement
+# put on a net of the unit come along, and the repair at placement buffers
+# a net again where it leaves the box. Nets of more than 64 pins (clock,
+# reset, scan enable) are not followed.
+proc unit_logic { members {backward 1} } {
   set joined {}
   foreach inst $members {
     dict set joined [$inst getName] 1
@@ -131,32 +134,23 @@ proc unit_logic { members } {
   while { $front != {} } {
     set next {}
     foreach inst $front {
-      foreach output [$inst getITerms] {
-        if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] == "NULL" || (!$backward && ![$iterm isOutputSignal])
+             || [llength [[$iterm getNet] getITerms]] > 64 } {
           continue
         }
-        foreach load [[$output getNet] getITerms] {
-          set cell [$load getInst]
+        foreach other [[$iterm getNet] getITerms] {
+          set cell [$other getInst]
           set master [$cell getMaster]
           if { [dict exists $joined [$cell getName]] || [$master getType] == "BLOCK" || [$master isSequential] } {
             continue
           }
-          set inside 1
-          foreach input [$cell getITerms] {
-            if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
-              continue
-            }
-            set driven 0
-            foreach source [[$input getNet] getITerms] {
-              if { [$source isOutputSignal] && ([dict exists $joined [[$source getInst] getName]]
-                   || [string match TIE* [[[$source getInst] getMaster] getName]]) } {
-                set driven 1
-              }
-            }
-            if { !$driven } {
-              set inside 0
-              break
-            }
+          if { [$iterm isOutputSignal] && [$other isInputSignal] } {
+            set inside [unit_fed $cell $joined]
+          } elseif { $backward && [$iterm isInputSignal] && [$other isOutputSignal] } {
+            set inside [unit_feeding $cell $joined]
+          } else {
+            continue
           }
           if { $inside } {
             dict set joined [$cell getName] 1
@@ -171,14 +165,51 @@ proc unit_logic { members } {
   return $logic
 }
 
+# Every input of the cell comes from the unit or a tie cell
+proc unit_fed { cell joined } {
+  foreach input [$cell getITerms] {
+    if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+      continue
+    }
+    set driven 0
+    foreach source [[$input getNet] getITerms] {
+      if { [$source isOutputSignal] && ([dict exists $joined [[$source getInst] getName]]
+           || [string match TIE* [[[$source getInst] getMaster] getName]]) } {
+        set driven 1
+      }
+    }
+    if { !$driven } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Every load of the cell is in the unit
+proc unit_feeding { cell joined } {
+  foreach output [$cell getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    if { [llength [[$output getNet] getBTerms]] > 0 } {
+      return 0
+    }
+    foreach load [[$output getNet] getITerms] {
+      if { [$load isInputSignal] && ![dict exists $joined [[$load getInst] getName]] } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Box of one group of units: the area of its cells at the given fill sets
 # the width. The anchor divides the box in the ratio in which it divides
 # the core, so that an anchor on an edge starts the box there and one in
-# the middle centres it; a given start places the box's west edge instead,
-# and a given end its east edge. Returns both edges.
+# the middle centres it.
 set band_height [expr { ($band_high - $band_low) / double($dbu) }]
 set ::held_cells {}
-proc hold_units { block name members anchor {start {}} {end {}} } {
+proc hold_units { block name members anchor } {
   upvar band_low band_low band_high band_high band_height band_height core core dbu dbu
   # A cell already held by an earlier group stays there
   set unique {}
@@ -197,15 +228,8 @@ proc hold_units { block name members anchor {start {}} {end {}} } {
     set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   }
   set width [expr { round(max($::env(CNM_UNIT_MIN_WIDTH), $area / ($band_height * $::env(CNM_UNIT_FILL))) * $dbu) }]
-  if { $end != {} } {
-    set width [expr { $end - $start }]
-  }
-  if { $start == {} } {
-    set ratio [expr { ($anchor - [$core xMin]) / double([$core xMax] - [$core xMin]) }]
-    set x_low [expr { round($anchor - $ratio * $width) }]
-  } else {
-    set x_low $start
-  }
+  set ratio [expr { ($anchor - [$core xMin]) / double([$core xMax] - [$core xMin]) }]
+  set x_low [expr { round($anchor - $ratio * $width) }]
   set x_low [expr { max([$core xMin], min($x_low, [$core xMax] - $width)) }]
   set x_high [expr { $x_low + $width }]
 
@@ -233,7 +257,6 @@ proc hold_units { block name members anchor {start {}} {end {}} } {
   }
   utl::info FLW 952 [format "Units %s: %d cells of %.0f um2 held from x %.1f to %.1f um, %d moved there." $name \
     [llength $members] $area [expr { $x_low / double($dbu) }] [expr { $x_high / double($dbu) }] $moved]
-  return [list $x_low $x_high]
 }
 
 # The counters of sent and received notifications open their clock gates
@@ -244,19 +267,23 @@ set link_counters {u_top_registers.u_sent_counter.* u_top_registers.u_received_c
 # The logic that drives the configuration bus goes with the register port
 # that loads it. Left alone, it follows the register block's read select
 # toward the suppression table, and the bus reached u_port0 at the west end
-# from x 276 um (859 ps at SS in t9-place).
+# from x 276 um (859 ps at SS in t9-place). The counters also take the gates
+# that feed only them, but the read select stays by the suppression table,
+# so that 32 read data bits cross the spine instead of 128 suppressed bits.
 set register_cells [unit_cells $block {u_register_port.* u_top_registers.* u_reg_reset_sync.*} $link_counters]
-hold_units $block register_units [concat $register_cells [unit_logic $register_cells] [input_logic $block cfg_*]] $register_x
+set counter_cells [unit_cells $block {u_top_registers.u_*_counter.*} $link_counters]
+hold_units $block register_units [concat $register_cells [unit_logic $register_cells 0] \
+  [unit_logic $counter_cells] [input_logic $block cfg_*]] $register_x
 
-# The arbiter takes the loop's logic along with its registers, and the
-# suppression table fills the spine east of it up to the link units, toward
-# the builder that takes its broadcasts. At the units' fill the table's box
-# was 113 um wide, with its logic, three times the area of its registers,
-# left around it, and global routing overflowed there in the spine (t9-grt).
+# The arbiter takes the loop's logic along with its registers.
 set arbiter_cells [unit_cells $block {u_arbiter.*} {}]
-set arbiter_box [hold_units $block arbiter [concat $arbiter_cells [input_logic $block req_grant]] $loop_x]
+hold_units $block arbiter [concat $arbiter_cells [input_logic $block req_grant]] $loop_x
 set link_cells [unit_cells $block [concat {u_builder.* u_receive_router.*} $link_counters] {}]
-set link_box [hold_units $block link_units [concat $link_cells [unit_logic $link_cells]] $link_x]
-set table_cells [unit_cells $block {u_suppression_table.*} {}]
-hold_units $block suppression_table [concat $table_cells [unit_logic $table_cells]] $loop_x \
-  [lindex $arbiter_box 1] [lindex $link_box 0]
+hold_units $block link_units [concat $link_cells [unit_logic $link_cells 0]] $link_x
+
+# The suppression table is left where timing-driven global placement puts it,
+# between the arbiter and the builder. Held in a box it overflowed global
+# routing in the spine: in a 113 um box of its registers alone (t9-grt, 1,241
+# nets across x 320 um after the tree) and spread with its logic from the
+# arbiter to the link units (t9d-grt, 1,596 nets across x 360 um), against
+# 1,042 in the top routed without boxes.

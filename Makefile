@@ -184,6 +184,7 @@ include flow/signoff.mk
 
 # B0 stepping, a timing ECO on the routed A0 databases
 include flow/b0.mk
+include flow/handoff.mk
 
 # Checks of every landing
 include flow/ci.mk

@@ -42,7 +42,8 @@ handoff-b0:
 
 # Input check: $(call handoff_check,WHAT,FILES,TOML)
 # Every input is looked for before anything is written, so that a missing
-# database or constraint stops the target with no folder left behind.
+# database or constraint stops the target with no folder left behind. A
+# session that fails later takes the level's unfinished folder with it.
 define handoff_check
 	@modes=$$($(HANDOFF_MODES) $(3)) || exit 1; \
 	missing=""; \
@@ -69,7 +70,7 @@ define handoff_level
 	  $(call $(5),run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
 	    HANDOFF_ODB=$(3)/6_final.odb HANDOFF_SPEF=$(3)/6_final.spef HANDOFF_MODE=$$mode "HANDOFF_SDC_FILES=$$files" \
 	    HANDOFF_OUT=$(HANDOFF_HOME)/$(1)/$(2).partial/$(2)_$$mode.sdc,$(1)) > /dev/null || \
-	    { tail -n 3 $(call handoff_log,$(2),$(1))/handoff_sdc_$$mode.log >&2; exit 1; }; \
+	    { tail -n 3 $(call handoff_log,$(2),$(1))/handoff_sdc_$$mode.log >&2; rm -rf $(HANDOFF_HOME)/$(1)/$(2).partial; exit 1; }; \
 	done
 	cd $(HANDOFF_HOME)/$(1)/$(2).partial && \
 	  printf '%s\n' "checkout $$(git -C $(CURDIR) describe --always --dirty)" "database $(3)" > sources.txt && \
@@ -94,7 +95,7 @@ define handoff_partition
 	mkdir -p $(HANDOFF_HOME)/$(1)/cnm_port.partial
 	$(MAKE) --no-print-directory partition-views FLOW_VARIANT=handoff-$(1) PORT_VIEWS=$(HANDOFF_HOME)/$(1)/cnm_port.partial \
 	  PORT_VIEW_SOURCE=$(2)/6_final.odb PORT_VIEW_SPEF=$(2)/6_final.spef PORT_SDC=$(3) > /dev/null || \
-	  { tail -n 3 $$(ls -t $(call handoff_log,cnm_port,$(1))/views_*.log | head -1) >&2; exit 1; }
+	  { tail -n 3 $$(ls -t $(call handoff_log,cnm_port,$(1))/views_*.log | head -1) >&2; rm -rf $(HANDOFF_HOME)/$(1)/cnm_port.partial; exit 1; }
 	$(call handoff_level,$(1),cnm_port,$(2),$(4),handoff_port_orfs,$(HANDOFF_PORT_CHAINS))
 endef
 handoff_port_orfs = $(call orfs,$(PORT_CONFIG),FLOW_VARIANT=handoff-$(2) $(1))
@@ -117,7 +118,7 @@ define handoff_top
 	    HANDOFF_VIEW_SCRIPT=$(CURDIR)/flow/cnm/partition_views.tcl HANDOFF_VIEWS=$(HANDOFF_HOME)/$(1)/cnm.partial \
 	    CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(call handoff_views,$(1))/cnm_port_typical.lib' \
 	    CNM_VIEW_SOURCE=$(2)/6_final.odb CNM_VIEW_SPEF=$(2)/6_final.spef CNM_PORT_SDC=$(3),$(1)) > /dev/null || \
-	    { tail -n 3 $(call handoff_log,cnm,$(1))/handoff_views_$$corner.log >&2; exit 1; }; \
+	    { tail -n 3 $(call handoff_log,cnm,$(1))/handoff_views_$$corner.log >&2; rm -rf $(HANDOFF_HOME)/$(1)/cnm.partial; exit 1; }; \
 	done
 	$(call handoff_level,$(1),cnm,$(2),$(4),handoff_top_orfs,$(HANDOFF_TOP_CHAINS))
 endef

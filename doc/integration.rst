@@ -277,6 +277,8 @@ folder.
 
    * - File
      - Contents
+   * - ``DESIGN.odb``
+     - the routed OpenROAD database
    * - ``DESIGN.gds``
      - the final layout; the top's holds the partition's
    * - ``DESIGN.lef``
@@ -304,6 +306,11 @@ written out with every budget resolved against its reference register, which lea
 scripts. Times are in ps and
 loads in fF. For flat timing of the whole block, the chip reads both netlists and gives each partition copy the
 partition's SPEF under its instance name.
+
+We tried the targets on the frozen-RTL databases, A0 from e2-in-place and t7-eco and B0 from partition round 2 and
+top round 1 of the run record *B0 timing ECO at 850 MHz*, with the constraints of that RTL. Each level's LEF came out
+the same at A0 and B0, and one revision took about ten minutes on one core (6.5 minutes for the partition, 3.7 for the
+top). None of those views is for release.
 
 Differences between A0 and B0
 =============================

@@ -13,16 +13,16 @@ HANDOFF_A0_TOP_SDC   ?= $(TOP_SDC)
 HANDOFF_A0_PORT_TOML ?= signoff/cnm_port.toml
 HANDOFF_A0_TOP_TOML  ?= signoff/cnm.toml
 
-# Scan chains in the order that the flow stitched them, which no ECO changes
-HANDOFF_PORT_CHAINS ?= $(WORK_HOME)/reports/asap7/cnm_port/base/scan_chains.txt
-HANDOFF_TOP_CHAINS  ?= $(WORK_HOME)/reports/asap7/cnm/base/scan_chains.txt
-
 HANDOFF_B0_PORT      ?= $(B0_PORT_FINAL)
 HANDOFF_B0_TOP       ?= $(B0_TOP_FINAL)
 HANDOFF_B0_PORT_SDC  ?= $(B0_PORT_SDC)
 HANDOFF_B0_TOP_SDC   ?= $(B0_TOP_SDC)
 HANDOFF_B0_PORT_TOML ?= signoff/cnm_port_b0.toml
 HANDOFF_B0_TOP_TOML  ?= signoff/cnm_b0.toml
+
+# Scan chains in the order that the flow stitched them, which no ECO changes
+HANDOFF_PORT_CHAINS ?= $(WORK_HOME)/reports/asap7/cnm_port/base/scan_chains.txt
+HANDOFF_TOP_CHAINS  ?= $(WORK_HOME)/reports/asap7/cnm/base/scan_chains.txt
 
 HANDOFF_MODES = python3 $(CURDIR)/scripts/handoff_modes.py
 
@@ -57,11 +57,13 @@ define handoff_check
 	fi
 endef
 
-# Database files, scan chains, constraints of each mode and checksums:
+# Routed database, layout, netlist, extraction, scan chains, constraints of
+# each mode and checksums:
 # $(call handoff_level,REVISION,DESIGN,RESULTS,TOML,ORFS_CALL,CHAINS)
 # Each mode is written from the routed database in a session of its own, with
 # the mode set as sign-off sets it.
 define handoff_level
+	cp $(3)/6_final.odb $(HANDOFF_HOME)/$(1)/$(2).partial/$(2).odb
 	cp $(3)/6_final.gds $(HANDOFF_HOME)/$(1)/$(2).partial/$(2).gds
 	cp $(3)/6_final.v $(HANDOFF_HOME)/$(1)/$(2).partial/$(2).v
 	cp $(3)/6_final.spef $(HANDOFF_HOME)/$(1)/$(2).partial/$(2).spef
@@ -105,24 +107,24 @@ handoff_port_orfs = $(call orfs,$(PORT_CONFIG),FLOW_VARIANT=handoff-$(2) $(1))
 # views of the same revision's hand-off folder, which must come from the
 # partition database that the top was built on.
 # $(call handoff_top,REVISION,RESULTS,VIEW_SDC,TOML,PARTITION_RESULTS)
-handoff_views = $(HANDOFF_HOME)/$(1)/cnm_port
+handoff_port_views = $(HANDOFF_HOME)/$(1)/cnm_port
 define handoff_top
 	$(call handoff_check,$(1) cnm,$(2)/6_final.gds $(2)/6_final.odb $(2)/6_final.v $(2)/6_final.spef $(3) \
-	  $(HANDOFF_TOP_CHAINS) $(addprefix $(call handoff_views,$(1))/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib),$(4))
-	@cmp -s $(call handoff_views,$(1))/cnm_port.gds $(5)/6_final.gds || \
-	  { echo "handoff $(1) cnm: $(call handoff_views,$(1)) is not from $(5); make handoff-$(1)-partition first" >&2; exit 1; }
+	  $(HANDOFF_TOP_CHAINS) $(addprefix $(call handoff_port_views,$(1))/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib),$(4))
+	@cmp -s $(call handoff_port_views,$(1))/cnm_port.gds $(5)/6_final.gds || \
+	  { echo "handoff $(1) cnm: $(call handoff_port_views,$(1)) is not from $(5); make handoff-$(1)-partition first" >&2; exit 1; }
 	rm -rf $(HANDOFF_HOME)/$(1)/cnm.partial
 	mkdir -p $(HANDOFF_HOME)/$(1)/cnm.partial
 	for corner in slow fast typical; do \
 	  $(call handoff_top_orfs,run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$$corner \
 	    HANDOFF_VIEW_SCRIPT=$(CURDIR)/flow/cnm/partition_views.tcl HANDOFF_VIEWS=$(HANDOFF_HOME)/$(1)/cnm.partial \
-	    CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(call handoff_views,$(1))/cnm_port_typical.lib' \
+	    CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(call handoff_port_views,$(1))/cnm_port_typical.lib' \
 	    CNM_VIEW_SOURCE=$(2)/6_final.odb CNM_VIEW_SPEF=$(2)/6_final.spef CNM_PORT_SDC=$(3),$(1)) > /dev/null || \
 	    { tail -n 3 $(call handoff_log,cnm,$(1))/handoff_views_$$corner.log >&2; rm -rf $(HANDOFF_HOME)/$(1)/cnm.partial; exit 1; }; \
 	done
 	$(call handoff_level,$(1),cnm,$(2),$(4),handoff_top_orfs,$(HANDOFF_TOP_CHAINS))
 endef
-handoff_top_orfs = $(call orfs,$(TOP_CONFIG),FLOW_VARIANT=handoff-$(2) CNM_PORT_VIEWS=$(call handoff_views,$(2)) $(1))
+handoff_top_orfs = $(call orfs,$(TOP_CONFIG),FLOW_VARIANT=handoff-$(2) CNM_PORT_VIEWS=$(call handoff_port_views,$(2)) $(1))
 
 # Revisions
 # The B0 constraints are patched copies, made here if they are missing.

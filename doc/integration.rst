@@ -126,8 +126,8 @@ two-stage synchronizers with the multi-bit values held stable while they are sam
 them to constrain. In scan shift both clocks run at 10 ns.
 
 The block has its own clock trees, balanced from each clock pin to the registers of the spine and of the eight
-partitions. Port budgets count from the mean clock arrival at the block's registers, and the chip's flops that talk to
-the block must be balanced against that arrival rather than against the clock pin. The Liberty views carry the
+partitions. Port budgets count from the mean clock arrival at the spine's own registers, and the chip's flops that
+talk to the block must be balanced against that arrival rather than against the clock pin. The Liberty views carry the
 shortest and longest tree delay of each clock pin, and the hand-off SDC names the register that stands for the mean
 arrival in each mode. On the frozen-RTL top (t7-eco with e2-in-place) the registers on port paths had a mean insertion
 of 634.1 ps at SS, and the partitions' registers sat 85.3 ps earlier than the spine's.
@@ -166,9 +166,9 @@ Port timing
 ===========
 
 A budget is the input or output delay allowed outside the block, as a share of its clock's period, counted from the
-mean clock arrival at the block's registers. Minimum delays are 0, which means an input must hold until the clock edge
-has reached the block's registers at their mean arrival. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it and every output with
-4 fF of load. These limits are locked for sign-off.
+mean clock arrival at the spine's registers. Minimum delays are 0, which means an input must hold until the clock edge
+has reached the spine's registers at their mean arrival. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it
+and every output with 4 fF of load. These limits are locked for sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +199,9 @@ has reached the block's registers at their mean arrival. Every input is timed wi
      - 4 ns
 
 The notification links get the largest share because the crossbar sits across the tile. Every input is registered
-inside the block and every output leaves from a flop, and no path runs from an input to an output. ``rst_n`` and
-``reg_rst_n`` only need to reach their synchronizers within one period of their own clock.
+inside the block and every output leaves from a flop, and no path runs from an input to an output. The chip may drive
+``rst_n`` and ``reg_rst_n`` at any time, and inside the block each is bounded to one period of its own clock from the
+pin to its synchronizer.
 
 Registers
 =========
@@ -303,8 +304,7 @@ clock pin's driver into every arc, and every pin carries its slew limit and ever
 partition's views are the ones that the top is built on. One SPEF serves every corner, because the kit has one set of
 extraction rules. The SDC of each mode is read as sign-off reads it, on the routed database with the mode set, and
 written out with every budget resolved against its reference register, which leaves the file free of project
-scripts. Times are in ps and
-loads in fF. For flat timing of the whole block, the chip reads both netlists and gives each partition copy the
+scripts. Times are in ps and loads in fF. For flat timing of the whole block, the chip reads both netlists and gives each partition copy the
 partition's SPEF under its instance name.
 
 We tried the targets on the frozen-RTL databases, A0 from e2-in-place and t7-eco and B0 from partition round 2 and

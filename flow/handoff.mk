@@ -57,6 +57,12 @@ define handoff_check
 	fi
 endef
 
+# Session logs of a level: $(call handoff_log,DESIGN,REVISION)
+handoff_log = $(WORK_HOME)/logs/asap7/$(1)/handoff-$(2)
+
+# A failed session: $(call handoff_fail,LOG,UNFINISHED_FOLDER)
+handoff_fail = { tail -n 3 $(1) >&2; rm -rf $(2); exit 1; }
+
 # Routed database, layout, netlist, extraction, scan chains, constraints of
 # each mode and checksums:
 # $(call handoff_level,REVISION,DESIGN,RESULTS,TOML,ORFS_CALL,CHAINS)
@@ -72,7 +78,7 @@ define handoff_level
 	  $(call $(5),run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
 	    HANDOFF_ODB=$(3)/6_final.odb HANDOFF_SPEF=$(3)/6_final.spef HANDOFF_MODE=$$mode "HANDOFF_SDC_FILES=$$files" \
 	    HANDOFF_OUT=$(HANDOFF_HOME)/$(1)/$(2).partial/$(2)_$$mode.sdc,$(1)) > /dev/null || \
-	    { tail -n 3 $(call handoff_log,$(2),$(1))/handoff_sdc_$$mode.log >&2; rm -rf $(HANDOFF_HOME)/$(1)/$(2).partial; exit 1; }; \
+	    $(call handoff_fail,$(call handoff_log,$(2),$(1))/handoff_sdc_$$mode.log,$(HANDOFF_HOME)/$(1)/$(2).partial); \
 	done
 	cd $(HANDOFF_HOME)/$(1)/$(2).partial && \
 	  printf '%s\n' "checkout $$(git -C $(CURDIR) describe --always --dirty)" "database $(3)" > sources.txt && \
@@ -83,9 +89,6 @@ define handoff_level
 	@ls -l $(HANDOFF_HOME)/$(1)/$(2)
 endef
 
-# Session logs of a level: $(call handoff_log,DESIGN,REVISION)
-handoff_log = $(WORK_HOME)/logs/asap7/$(1)/handoff-$(2)
-
 # Partition
 # Its LEF and Liberty come from the rule that writes the views for the top
 # (flow/cnm/cnm.mk), pointed at the hand-off folder.
@@ -95,9 +98,10 @@ define handoff_partition
 	  $(HANDOFF_PORT_CHAINS),$(4))
 	rm -rf $(HANDOFF_HOME)/$(1)/cnm_port.partial
 	mkdir -p $(HANDOFF_HOME)/$(1)/cnm_port.partial
-	$(MAKE) --no-print-directory partition-views FLOW_VARIANT=handoff-$(1) PORT_VIEWS=$(HANDOFF_HOME)/$(1)/cnm_port.partial \
-	  PORT_VIEW_SOURCE=$(2)/6_final.odb PORT_VIEW_SPEF=$(2)/6_final.spef PORT_SDC=$(3) > /dev/null || \
-	  { tail -n 3 $$(ls -t $(call handoff_log,cnm_port,$(1))/views_*.log | head -1) >&2; rm -rf $(HANDOFF_HOME)/$(1)/cnm_port.partial; exit 1; }
+	$(MAKE) --no-print-directory partition-views FLOW_VARIANT=handoff-$(1) \
+	  PORT_VIEWS=$(HANDOFF_HOME)/$(1)/cnm_port.partial PORT_SDC=$(3) \
+	  PORT_VIEW_SOURCE=$(2)/6_final.odb PORT_VIEW_SPEF=$(2)/6_final.spef > /dev/null || \
+	  $(call handoff_fail,$$(ls -t $(call handoff_log,cnm_port,$(1))/views_*.log | head -1),$(HANDOFF_HOME)/$(1)/cnm_port.partial)
 	$(call handoff_level,$(1),cnm_port,$(2),$(4),handoff_port_orfs,$(HANDOFF_PORT_CHAINS))
 endef
 handoff_port_orfs = $(call orfs,$(PORT_CONFIG),FLOW_VARIANT=handoff-$(2) $(1))
@@ -108,19 +112,22 @@ handoff_port_orfs = $(call orfs,$(PORT_CONFIG),FLOW_VARIANT=handoff-$(2) $(1))
 # partition database that the top was built on.
 # $(call handoff_top,REVISION,RESULTS,VIEW_SDC,TOML,PARTITION_RESULTS)
 handoff_port_views = $(HANDOFF_HOME)/$(1)/cnm_port
+HANDOFF_PORT_VIEW_FILES = cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib
 define handoff_top
 	$(call handoff_check,$(1) cnm,$(2)/6_final.gds $(2)/6_final.odb $(2)/6_final.v $(2)/6_final.spef $(3) \
-	  $(HANDOFF_TOP_CHAINS) $(addprefix $(call handoff_port_views,$(1))/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib),$(4))
+	  $(HANDOFF_TOP_CHAINS) $(addprefix $(call handoff_port_views,$(1))/,$(HANDOFF_PORT_VIEW_FILES)),$(4))
 	@cmp -s $(call handoff_port_views,$(1))/cnm_port.gds $(5)/6_final.gds || \
-	  { echo "handoff $(1) cnm: $(call handoff_port_views,$(1)) is not from $(5); make handoff-$(1)-partition first" >&2; exit 1; }
+	  { echo "handoff $(1) cnm: $(call handoff_port_views,$(1)) is not from $(5)" >&2; \
+	    echo "  make handoff-$(subst A,a,$(subst B,b,$(1)))-partition first" >&2; exit 1; }
 	rm -rf $(HANDOFF_HOME)/$(1)/cnm.partial
 	mkdir -p $(HANDOFF_HOME)/$(1)/cnm.partial
 	for corner in slow fast typical; do \
-	  $(call handoff_top_orfs,run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$$corner \
+	  $(call handoff_top_orfs,run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_views_$$corner CORNERS=$$corner \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(call handoff_port_views,$(1))/cnm_port_typical.lib' \
 	    HANDOFF_VIEW_SCRIPT=$(CURDIR)/flow/cnm/partition_views.tcl HANDOFF_VIEWS=$(HANDOFF_HOME)/$(1)/cnm.partial \
-	    CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(call handoff_port_views,$(1))/cnm_port_typical.lib' \
 	    CNM_VIEW_SOURCE=$(2)/6_final.odb CNM_VIEW_SPEF=$(2)/6_final.spef CNM_PORT_SDC=$(3),$(1)) > /dev/null || \
-	    { tail -n 3 $(call handoff_log,cnm,$(1))/handoff_views_$$corner.log >&2; rm -rf $(HANDOFF_HOME)/$(1)/cnm.partial; exit 1; }; \
+	    $(call handoff_fail,$(call handoff_log,cnm,$(1))/handoff_views_$$corner.log,$(HANDOFF_HOME)/$(1)/cnm.partial); \
 	done
 	$(call handoff_level,$(1),cnm,$(2),$(4),handoff_top_orfs,$(HANDOFF_TOP_CHAINS))
 endef

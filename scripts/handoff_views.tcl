@@ -22,7 +22,8 @@ close $file
 file delete $constraints
 if { [string match "*set_driving_cell*" $text] } {
   file delete $written $views/cnm_port.lef
-  error "handoff_views: $::env(CNM_PORT_SDC) sets input drivers with TIMING_VIEW set, so the $design view would carry the clock driver in every arc"
+  error "handoff_views: $::env(CNM_PORT_SDC) sets input drivers with TIMING_VIEW set,\
+    so the $design view would carry the clock driver in every arc"
 }
 
 # Names of the top

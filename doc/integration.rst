@@ -252,8 +252,8 @@ Each writes one folder per level, ``build/handoff/REVISION/cnm_port`` and ``buil
 partition first, because the top's views are timed on the partition's. ``make handoff-a0-partition`` and the like
 build one level. The targets take the routed databases that ``make signoff`` builds and reads, so they follow the
 final databases on a clean checkout. They build no database themselves. A target that misses an input lists the
-missing files and stops before it writes anything, and a session that fails later removes the level's unfinished
-folder.
+missing files and stops before it writes into ``build/handoff``, and a session that fails later removes the level's
+unfinished folder.
 
 .. list-table:: Inputs, as make variables
    :header-rows: 1

@@ -3235,6 +3235,86 @@ module cnm_tb;
     drain_counters();
   endtask
 
+  // Sweep of one batch of 32 groups through the copies. Port p sends groups base + p, base + 8 + p and so on,
+  // then every port presents all 32 groups twice, from ten cycles after the last send on, where only the port's
+  // own copy can drop them. The groups come in pairs three cycles apart, so that the first of a pair is loaded
+  // with no grant at that edge and the second at the edge of the first one's dropped grant. The second pass
+  // swaps each pair, so every group takes both lookups of every copy.
+  localparam int SWEEP_PASS = 56;
+
+  task automatic sweep_batch(input int base, input int high);
+    int start;
+    longint begin_edge;
+    int enq_group [2 * SWEEP_PASS + 16];
+    int enq_flits [2 * SWEEP_PASS + 16];
+    int deq_group [2 * SWEEP_PASS + 16];
+    int deq_flits [2 * SWEEP_PASS + 16];
+    string what = $sformatf("sweep of groups %0d to %0d through every port's copy", base, base + 31);
+
+    // Sends, the hottest group of each port first
+    start = notes.size();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_enq(p, 1, base + 8 * j + p, high + j);
+      end
+    end
+    wait_notes(start + 32, 200);
+    for (int i = start; i < notes.size(); i++) begin
+      if (notes[i].group < base || notes[i].group >= base + 32 || notes[i].port != (notes[i].group - base) % PORTS) begin
+        fail($sformatf("%s: port %0d sent group %0d", what, notes[i].port, notes[i].group));
+      end
+    end
+
+    // The senders leave congestion, which clears their notified bits
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_deq(p, 1, base + 8 * j + p, high + j);
+      end
+    end
+
+    // Both passes, each group dequeued again eight edges after its enqueue
+    begin_edge = cyc + 10;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < 2 * SWEEP_PASS + 16; e++) begin
+        enq_group[e] = -1;
+        deq_group[e] = -1;
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < 32; i++) begin
+          int position = pass == 0 ? i : i ^ 1;
+          int group = base + (position + 4 * p) % 32;
+          int e = pass * SWEEP_PASS + 3 * (i / 2) + i % 2;
+          enq_group[e] = group;
+          enq_flits[e] = i % 2 == 0 ? high + 1 : high;
+          deq_group[e + 8] = group;
+          deq_flits[e + 8] = enq_flits[e];
+        end
+      end
+      for (int e = 0; e < 2 * SWEEP_PASS + 16; e++) begin
+        if (enq_group[e] < 0 && deq_group[e] < 0) continue;
+        push_script(p, 1, enq_group[e] < 0 ? 0 : enq_group[e], enq_group[e] < 0 ? 0 : enq_flits[e],
+                    1, deq_group[e] < 0 ? 0 : deq_group[e], deq_group[e] < 0 ? 0 : deq_flits[e], 1'b0, begin_edge + e);
+      end
+    end
+    wait_scripts();
+    expect_no_notes(start + 32, 4, what);
+  endtask
+
+  task automatic suppression_sweep();
+    int high = 8;
+    wait_expiries();
+    set_all_ports(GROUP_HIGH, high);
+    set_all_ports(GROUP_LOW, high / 2);
+    set_interval(300);
+    write_register(TOP_DROPPED, 0);
+    for (int base = 0; base < 128; base += 32) begin
+      sweep_batch(base, high);
+    end
+    read_expect(TOP_DROPPED, 2 * 128 * PORTS, "NOTIFY_DROPPED after the sweep of every group through every port's copy");
+    set_all_ports(GROUP_HIGH, 12'h200);
+    set_all_ports(GROUP_LOW, 12'h180);
+  endtask
+
   // Grant loop cases of the design review, G1 and G2
   task automatic test_loop();
     probe_group_counters();
@@ -3257,6 +3337,7 @@ module cnm_tb;
     for (int offset = -2; offset <= 1; offset++) begin
       request_around_expiry(offset, 1'b1, 85 + offset, 75 + offset);
     end
+    suppression_sweep();
   endtask
 
 

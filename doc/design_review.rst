@@ -163,7 +163,10 @@ model test or flow run that covers each case.
        group sent by port 3 and presented by port 6 one to four cycles later, loaded at port 6's own grant edge or as
        its new hottest group, dropped; two groups sent in consecutive cycles by ports 0 and 1, and again by ports 6
        and 7, and presented by every other port three to six cycles later, the first as its new hottest group and the
-       second loaded at the edge of that dropped grant, both dropped by the port's own copy);
+       second loaded at the edge of that dropped grant, both dropped by the port's own copy; a sweep in which each
+       of the 128 groups is sent by one port and then presented by all eight ports at least ten cycles later, once as
+       a new request and once loaded at the edge of a dropped grant, so that every port's own copy must drop every
+       group through both of its lookups, with NOTIFY_DROPPED counting all 2,048 drops);
        ``notify_latency_cycles`` in ``+test=workload``; the assertion in the top's RTL that each pending request's
        qualified bit equals the table's bit, in every bench run
    * - G2

@@ -1932,12 +1932,13 @@ module cnm_tb;
     set_all_ports(GROUP_HIGH, 12'h200);
     set_all_ports(GROUP_LOW, 12'h180);
 
-    // Burst of 128 distinct groups into a stalling link
+    // Burst of 128 distinct groups into a stalling link. The counts fall with the counter index, where the rate
+    // phase of the workload has them rise, so that the maximum stages rank both orders.
     set_interval(20000);
     set_control(0);
     for (int p = 0; p < PORTS; p++) begin
       for (int j = 0; j < 16; j++) begin
-        push_enq(p, j % 8, 16 * p + j, cfg_group_high[p] + j);
+        push_enq(p, j % 8, 16 * p + j, cfg_group_high[p] + 15 - j);
       end
     end
     wait_scripts();

@@ -63,7 +63,8 @@ model test or flow run that covers each case.
      - high
      - The grant writes a four-entry output buffer directly, and the arbiter grants only while the registered
        occupancy leaves room for the grant in flight.
-     - ``+test=stalls`` (random stalls of 1 to 20 cycles, a burst of 128 groups), every notification counted
+     - ``+test=stalls`` (random stalls of 1 to 20 cycles, a burst of 128 groups whose counts fall with the counter
+       index), every notification counted
    * - R6
      - ``rst_n`` rises for the core and the shared buffer together. The partitions drop events for the 256 cycles of
        SRAM initialization, so an early enqueue is never counted and its dequeue drives the counter to zero with the

@@ -1911,6 +1911,13 @@ module cnm_tb;
     drain_counters();
   endtask
 
+  // Group of the hotter or the cooler counter of port p's pair in the first slice
+  function automatic int slot_pair_group(int p, bit hotter);
+    int low_slot = p % 4;
+    int slot = (hotter ^ (p >= 4)) ? low_slot + 4 : low_slot;
+    return p < 4 ? slot : group_counters + slot;
+  endfunction
+
   // Random stalls of notify_tx_ready: no notification is lost or repeated
   task automatic test_stalls();
     logic [31:0] value;
@@ -1928,6 +1935,32 @@ module cnm_tb;
     pick_hot_groups();
     wait_cycles(1500);
     random_events = '0;
+    drain_counters();
+
+    // Slots p % 4 and p % 4 + 4 of the first slice at each port, the higher slot the hotter at ports 0 to 3 and
+    // the lower at ports 4 to 7, with nothing else eligible. The counts differ in two bits, so that a record
+    // merged from both slots shows in the notified count.
+    wait_expiries();
+    set_control(0);
+    for (int p = 0; p < PORTS; p++) begin
+      push_enq(p, 2, slot_pair_group(p, 1'b1), cfg_group_high[p] + 12);
+      push_enq(p, 3, slot_pair_group(p, 1'b0), cfg_group_high[p] + 10);
+    end
+    wait_scripts();
+    wait_cycles(8);
+    start = notes.size();
+    set_control(1);
+    wait_notes(start + 2 * PORTS, 600);
+    for (int p = 0; p < PORTS; p++) begin
+      int order [$];
+      for (int i = start; i < notes.size(); i++) begin
+        if (notes[i].port == p) order.push_back(notes[i].group);
+      end
+      if (order.size() != 2 || order[0] != slot_pair_group(p, 1'b1) || order[1] != slot_pair_group(p, 1'b0)) begin
+        fail($sformatf("port %0d with two slots of its first slice eligible sent %0d notifications (first group %0d), expected group %0d, then %0d",
+                       p, order.size(), order.size() > 0 ? order[0] : -1, slot_pair_group(p, 1'b1), slot_pair_group(p, 1'b0)));
+      end
+    end
     drain_counters();
     set_all_ports(GROUP_HIGH, 12'h200);
     set_all_ports(GROUP_LOW, 12'h180);
@@ -3301,6 +3334,38 @@ module cnm_tb;
     expect_no_notes(start + 32, 4, what);
   endtask
 
+  // Clear of one batch in one round. Each group of the batch is sent by port (group - base + round) % 8 alone,
+  // from eight cycles after its previous expiry broadcast on, so the copy of that port must have cleared it.
+  // Over eight rounds every port sends every group once.
+  task automatic clear_batch(input int round, input int base, input int high);
+    int start;
+    longint ready = 0;
+    string what = $sformatf("round %0d of the clear sweep, groups %0d to %0d", round, base, base + 31);
+    for (int g = base; g < base + 32; g++) begin
+      if (group_expiry[g] > ready) ready = group_expiry[g];
+    end
+    while (cyc < ready + 8) @(negedge clk);
+
+    start = notes.size();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_enq(p, 1, base + 8 * j + (p - round + PORTS) % PORTS, high + j);
+      end
+    end
+    wait_notes(start + 32, 200);
+    for (int i = start; i < notes.size(); i++) begin
+      if (notes[i].group < base || notes[i].group >= base + 32 || notes[i].port != (notes[i].group - base + round) % PORTS) begin
+        fail($sformatf("%s: port %0d sent group %0d", what, notes[i].port, notes[i].group));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_deq(p, 1, base + 8 * j + (p - round + PORTS) % PORTS, high + j);
+      end
+    end
+  endtask
+
+  // Sets of every group in every copy, then clears. No request of the clear sweep may be dropped.
   task automatic suppression_sweep();
     int high = 8;
     wait_expiries();
@@ -3312,6 +3377,15 @@ module cnm_tb;
       sweep_batch(base, high);
     end
     read_expect(TOP_DROPPED, 2 * 128 * PORTS, "NOTIFY_DROPPED after the sweep of every group through every port's copy");
+
+    set_interval(100);
+    for (int round = 0; round < PORTS; round++) begin
+      for (int base = 0; base < 128; base += 32) begin
+        clear_batch(round, base, high);
+      end
+    end
+    wait_scripts();
+    read_expect(TOP_DROPPED, 2 * 128 * PORTS, "NOTIFY_DROPPED after the clear sweep");
     set_all_ports(GROUP_HIGH, 12'h200);
     set_all_ports(GROUP_LOW, 12'h180);
   endtask

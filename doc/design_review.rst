@@ -181,7 +181,9 @@ model test or flow run that covers each case.
      - ``+test=loop`` (port 6 first presenting a group, as a new request or loaded at its own grant edge, from three
        cycles before the group's expiry broadcast to two cycles after it: from the broadcast on it is sent in that
        cycle, before it the request is dropped and the group is sent within 12 cycles of the broadcast, and
-       NOTIFY_DROPPED counts exactly the drops that the rule for a grant and an expiry on one counter gives)
+       NOTIFY_DROPPED counts exactly the drops that the rule for a grant and an expiry on one counter gives; a sweep
+       in which every port sends each of the 128 groups once, in eight rounds, at least eight cycles after the group's
+       previous expiry broadcast, so that every port's own copy must have cleared every group, with no drop counted)
    * - G3
      - The loop's partition budgets were shares of the period less uncertainty, but the partition's SDC took 85% and
        80% of the whole period, and the analysis then subtracted the 35 ps again. At B0 that leaves 141.5 ps for

@@ -3269,6 +3269,24 @@ module cnm_tb;
     drain_counters();
   endtask
 
+  // Every group of a batch sent once, by port (group - base + round) % 8, and nothing else
+  function automatic void expect_batch_sent(int start, int base, int round, string what);
+    int sent [32] = '{default: 0};
+    for (int i = start; i < notes.size(); i++) begin
+      int j = notes[i].group - base;
+      if (j < 0 || j >= 32 || notes[i].port != (j + round) % PORTS) begin
+        fail($sformatf("%s: port %0d sent group %0d", what, notes[i].port, notes[i].group));
+      end else begin
+        sent[j]++;
+      end
+    end
+    for (int j = 0; j < 32; j++) begin
+      if (sent[j] != 1) begin
+        fail($sformatf("%s: port %0d sent group %0d %0d times, expected once", what, (j + round) % PORTS, base + j, sent[j]));
+      end
+    end
+  endfunction
+
   // Sweep of one batch of 32 groups through the copies. Port p sends groups base + p, base + 8 + p and so on,
   // then every port presents all 32 groups twice, from ten cycles after the last send on, where only the port's
   // own copy can drop them. The groups come in pairs three cycles apart, so that the first of a pair is loaded
@@ -3293,11 +3311,7 @@ module cnm_tb;
       end
     end
     wait_notes(start + 32, 200);
-    for (int i = start; i < notes.size(); i++) begin
-      if (notes[i].group < base || notes[i].group >= base + 32 || notes[i].port != (notes[i].group - base) % PORTS) begin
-        fail($sformatf("%s: port %0d sent group %0d", what, notes[i].port, notes[i].group));
-      end
-    end
+    expect_batch_sent(start, base, 0, what);
 
     // The senders leave congestion, which clears their notified bits
     for (int p = 0; p < PORTS; p++) begin
@@ -3352,12 +3366,8 @@ module cnm_tb;
         push_enq(p, 1, base + 8 * j + (p - round + PORTS) % PORTS, high + j);
       end
     end
-    wait_notes(start + 32, 200);
-    for (int i = start; i < notes.size(); i++) begin
-      if (notes[i].group < base || notes[i].group >= base + 32 || notes[i].port != (notes[i].group - base + round) % PORTS) begin
-        fail($sformatf("%s: port %0d sent group %0d", what, notes[i].port, notes[i].group));
-      end
-    end
+    wait_notes(start + 32, 80);
+    expect_batch_sent(start, base, round, what);
     for (int p = 0; p < PORTS; p++) begin
       for (int j = 0; j < 4; j++) begin
         push_deq(p, 1, base + 8 * j + (p - round + PORTS) % PORTS, high + j);

@@ -63,7 +63,8 @@ model test or flow run that covers each case.
      - high
      - The grant writes a four-entry output buffer directly, and the arbiter grants only while the registered
        occupancy leaves room for the grant in flight.
-     - ``+test=stalls`` (random stalls of 1 to 20 cycles, a burst of 128 groups), every notification counted
+     - ``+test=stalls`` (random stalls of 1 to 20 cycles, a burst of 128 groups whose counts fall with the counter
+       index), every notification counted
    * - R6
      - ``rst_n`` rises for the core and the shared buffer together. The partitions drop events for the 256 cycles of
        SRAM initialization, so an early enqueue is never counted and its dequeue drives the counter to zero with the
@@ -163,7 +164,10 @@ model test or flow run that covers each case.
        group sent by port 3 and presented by port 6 one to four cycles later, loaded at port 6's own grant edge or as
        its new hottest group, dropped; two groups sent in consecutive cycles by ports 0 and 1, and again by ports 6
        and 7, and presented by every other port three to six cycles later, the first as its new hottest group and the
-       second loaded at the edge of that dropped grant, both dropped by the port's own copy);
+       second loaded at the edge of that dropped grant, both dropped by the port's own copy; a sweep in which each
+       of the 128 groups is sent by one port and then presented by all eight ports at least ten cycles later, once as
+       a new request and once loaded at the edge of a dropped grant, so that every port's own copy must drop every
+       group through both of its lookups, with NOTIFY_DROPPED counting all 2,048 drops);
        ``notify_latency_cycles`` in ``+test=workload``; the assertion in the top's RTL that each pending request's
        qualified bit equals the table's bit, in every bench run
    * - G2
@@ -177,7 +181,9 @@ model test or flow run that covers each case.
      - ``+test=loop`` (port 6 first presenting a group, as a new request or loaded at its own grant edge, from three
        cycles before the group's expiry broadcast to two cycles after it: from the broadcast on it is sent in that
        cycle, before it the request is dropped and the group is sent within 12 cycles of the broadcast, and
-       NOTIFY_DROPPED counts exactly the drops that the rule for a grant and an expiry on one counter gives)
+       NOTIFY_DROPPED counts exactly the drops that the rule for a grant and an expiry on one counter gives; a sweep
+       in which every port sends each of the 128 groups once, in eight rounds, at least eight cycles after the group's
+       previous expiry broadcast, so that every port's own copy must have cleared every group, with no drop counted)
    * - G3
      - The loop's partition budgets were shares of the period less uncertainty, but the partition's SDC took 85% and
        80% of the whole period, and the analysis then subtracted the 35 ps again. At B0 that leaves 141.5 ps for

@@ -1911,6 +1911,13 @@ module cnm_tb;
     drain_counters();
   endtask
 
+  // Group of the hotter or the cooler counter of port p's pair in the first slice
+  function automatic int slot_pair_group(int p, bit hotter);
+    int low_slot = p % 4;
+    int slot = (hotter ^ (p >= 4)) ? low_slot + 4 : low_slot;
+    return p < 4 ? slot : group_counters + slot;
+  endfunction
+
   // Random stalls of notify_tx_ready: no notification is lost or repeated
   task automatic test_stalls();
     logic [31:0] value;
@@ -1929,15 +1936,42 @@ module cnm_tb;
     wait_cycles(1500);
     random_events = '0;
     drain_counters();
+
+    // Slots p % 4 and p % 4 + 4 of the first slice at each port, the higher slot the hotter at ports 0 to 3 and
+    // the lower at ports 4 to 7, with nothing else eligible. The counts differ in two bits, so that a record
+    // merged from both slots shows in the notified count.
+    wait_expiries();
+    set_control(0);
+    for (int p = 0; p < PORTS; p++) begin
+      push_enq(p, 2, slot_pair_group(p, 1'b1), cfg_group_high[p] + 12);
+      push_enq(p, 3, slot_pair_group(p, 1'b0), cfg_group_high[p] + 10);
+    end
+    wait_scripts();
+    wait_cycles(8);
+    start = notes.size();
+    set_control(1);
+    wait_notes(start + 2 * PORTS, 600);
+    for (int p = 0; p < PORTS; p++) begin
+      int order [$];
+      for (int i = start; i < notes.size(); i++) begin
+        if (notes[i].port == p) order.push_back(notes[i].group);
+      end
+      if (order.size() != 2 || order[0] != slot_pair_group(p, 1'b1) || order[1] != slot_pair_group(p, 1'b0)) begin
+        fail($sformatf("port %0d with two slots of its first slice eligible sent %0d notifications (first group %0d), expected group %0d, then %0d",
+                       p, order.size(), order.size() > 0 ? order[0] : -1, slot_pair_group(p, 1'b1), slot_pair_group(p, 1'b0)));
+      end
+    end
+    drain_counters();
     set_all_ports(GROUP_HIGH, 12'h200);
     set_all_ports(GROUP_LOW, 12'h180);
 
-    // Burst of 128 distinct groups into a stalling link
+    // Burst of 128 distinct groups into a stalling link. The counts fall with the counter index, where the rate
+    // phase of the workload has them rise, so that the maximum stages rank both orders.
     set_interval(20000);
     set_control(0);
     for (int p = 0; p < PORTS; p++) begin
       for (int j = 0; j < 16; j++) begin
-        push_enq(p, j % 8, 16 * p + j, cfg_group_high[p] + j);
+        push_enq(p, j % 8, 16 * p + j, cfg_group_high[p] + 15 - j);
       end
     end
     wait_scripts();
@@ -3235,6 +3269,137 @@ module cnm_tb;
     drain_counters();
   endtask
 
+  // Every group of a batch sent once, by port (group - base + round) % 8, and nothing else
+  function automatic void expect_batch_sent(int start, int base, int round, string what);
+    int sent [32] = '{default: 0};
+    for (int i = start; i < notes.size(); i++) begin
+      int j = notes[i].group - base;
+      if (j < 0 || j >= 32 || notes[i].port != (j + round) % PORTS) begin
+        fail($sformatf("%s: port %0d sent group %0d", what, notes[i].port, notes[i].group));
+      end else begin
+        sent[j]++;
+      end
+    end
+    for (int j = 0; j < 32; j++) begin
+      if (sent[j] != 1) begin
+        fail($sformatf("%s: port %0d sent group %0d %0d times, expected once", what, (j + round) % PORTS, base + j, sent[j]));
+      end
+    end
+  endfunction
+
+  // Sweep of one batch of 32 groups through the copies. Port p sends groups base + p, base + 8 + p and so on,
+  // then every port presents all 32 groups twice, from ten cycles after the last send on, where only the port's
+  // own copy can drop them. The groups come in pairs three cycles apart, so that the first of a pair is loaded
+  // with no grant at that edge and the second at the edge of the first one's dropped grant. The second pass
+  // swaps each pair, so every group takes both lookups of every copy.
+  localparam int SWEEP_PASS = 56;
+
+  task automatic sweep_batch(input int base, input int high);
+    int start;
+    longint begin_edge;
+    int enq_group [2 * SWEEP_PASS + 16];
+    int enq_flits [2 * SWEEP_PASS + 16];
+    int deq_group [2 * SWEEP_PASS + 16];
+    int deq_flits [2 * SWEEP_PASS + 16];
+    string what = $sformatf("sweep of groups %0d to %0d through every port's copy", base, base + 31);
+
+    // Sends, the hottest group of each port first
+    start = notes.size();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_enq(p, 1, base + 8 * j + p, high + j);
+      end
+    end
+    wait_notes(start + 32, 200);
+    expect_batch_sent(start, base, 0, what);
+
+    // The senders leave congestion, which clears their notified bits
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_deq(p, 1, base + 8 * j + p, high + j);
+      end
+    end
+
+    // Both passes, each group dequeued again eight edges after its enqueue
+    begin_edge = cyc + 10;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < 2 * SWEEP_PASS + 16; e++) begin
+        enq_group[e] = -1;
+        deq_group[e] = -1;
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < 32; i++) begin
+          int position = pass == 0 ? i : i ^ 1;
+          int group = base + (position + 4 * p) % 32;
+          int e = pass * SWEEP_PASS + 3 * (i / 2) + i % 2;
+          enq_group[e] = group;
+          enq_flits[e] = i % 2 == 0 ? high + 1 : high;
+          deq_group[e + 8] = group;
+          deq_flits[e + 8] = enq_flits[e];
+        end
+      end
+      for (int e = 0; e < 2 * SWEEP_PASS + 16; e++) begin
+        if (enq_group[e] < 0 && deq_group[e] < 0) continue;
+        push_script(p, 1, enq_group[e] < 0 ? 0 : enq_group[e], enq_group[e] < 0 ? 0 : enq_flits[e],
+                    1, deq_group[e] < 0 ? 0 : deq_group[e], deq_group[e] < 0 ? 0 : deq_flits[e], 1'b0, begin_edge + e);
+      end
+    end
+    wait_scripts();
+    expect_no_notes(start + 32, 4, what);
+  endtask
+
+  // Clear of one batch in one round. Each group of the batch is sent by port (group - base + round) % 8 alone,
+  // from eight cycles after its previous expiry broadcast on, so the copy of that port must have cleared it.
+  // Over eight rounds every port sends every group once.
+  task automatic clear_batch(input int round, input int base, input int high);
+    int start;
+    longint ready = 0;
+    string what = $sformatf("round %0d of the clear sweep, groups %0d to %0d", round, base, base + 31);
+    for (int g = base; g < base + 32; g++) begin
+      if (group_expiry[g] > ready) ready = group_expiry[g];
+    end
+    while (cyc < ready + 8) @(negedge clk);
+
+    start = notes.size();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_enq(p, 1, base + 8 * j + (p - round + PORTS) % PORTS, high + j);
+      end
+    end
+    wait_notes(start + 32, 80);
+    expect_batch_sent(start, base, round, what);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_deq(p, 1, base + 8 * j + (p - round + PORTS) % PORTS, high + j);
+      end
+    end
+  endtask
+
+  // Sets of every group in every copy, then clears. No request of the clear sweep may be dropped.
+  task automatic suppression_sweep();
+    int high = 8;
+    wait_expiries();
+    set_all_ports(GROUP_HIGH, high);
+    set_all_ports(GROUP_LOW, high / 2);
+    set_interval(300);
+    write_register(TOP_DROPPED, 0);
+    for (int base = 0; base < 128; base += 32) begin
+      sweep_batch(base, high);
+    end
+    read_expect(TOP_DROPPED, 2 * 128 * PORTS, "NOTIFY_DROPPED after the sweep of every group through every port's copy");
+
+    set_interval(100);
+    for (int round = 0; round < PORTS; round++) begin
+      for (int base = 0; base < 128; base += 32) begin
+        clear_batch(round, base, high);
+      end
+    end
+    wait_scripts();
+    read_expect(TOP_DROPPED, 2 * 128 * PORTS, "NOTIFY_DROPPED after the clear sweep");
+    set_all_ports(GROUP_HIGH, 12'h200);
+    set_all_ports(GROUP_LOW, 12'h180);
+  endtask
+
   // Grant loop cases of the design review, G1 and G2
   task automatic test_loop();
     probe_group_counters();
@@ -3257,6 +3422,7 @@ module cnm_tb;
     for (int offset = -2; offset <= 1; offset++) begin
       request_around_expiry(offset, 1'b1, 85 + offset, 75 + offset);
     end
+    suppression_sweep();
   endtask
 
 

@@ -75,7 +75,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers",
       "+test=hysteresis",
-      "+test=ecc"
+      "+test=ecc",
+      "+test=loop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -104,24 +104,6 @@ proc top_stitch_chain { block k flops report } {
   scan_port_buffer $block $scan_out "scan_out_buffer_$k" $chain_net $port_net
 }
 
-# Port buffers
-# The chains are stitched after the flow has buffered the ports, so each
-# chain gets a buffer at both of its pins, placed at the pin. Without one
-# the first flop hangs on the scan input with nothing to hold its path, and
-# the last flop drives the scan output across the spine.
-proc scan_port_buffer { block bterm name input_net output_net } {
-  set master [[ord::get_db] findMaster $::env(CNM_SCAN_PORT_BUFFER)]
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $output_net
-  set core [$block getCoreArea]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr { max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [$master getWidth])) }]
-  set y [expr { max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - [$master getHeight])) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-
 # Core chains in bands from south to north, then the register-port chain
 # The top's chains take the last scan bits, after the partitions' own: the
 # core chains first and the register-port chain last.

@@ -86,6 +86,7 @@ export POST_GLOBAL_PLACE_TCL = $(CNM_PORT_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CNM_PORT_DIR)/place_repair.tcl
 export CNM_SCAN_CHAINS      ?= 6
 export CNM_SCAN_CHAIN_LIMIT ?= 1000
+export CNM_SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 
 # The stock metric reports take half a minute a stage at this size, and the
 # placed timing report below covers what we read from them.

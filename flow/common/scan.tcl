@@ -141,8 +141,28 @@ proc scan_stitch_chains { chain_count chain_limit report_file } {
       $scan_out disconnect
       scan_remove_dead_drivers $old_net
     }
-    $scan_out connect $chain_net
+    set port_net [odb::dbNet_create $block "scan_chain_${k}_out"]
+    $scan_out connect $port_net
+    scan_port_buffer $block $scan_out "scan_out_buffer_$k" $chain_net $port_net
   }
   close $report
   utl::info FLW 914 "Stitched $total flops into $chain_count chains."
+}
+
+# Port buffers
+# The chains are stitched after the flow has buffered the ports, so a chain
+# end gets a buffer of its own, placed at the pin. Without one the last flop
+# drives the scan output straight, and at the top the first flop hangs on
+# the scan input with nothing to hold its path.
+proc scan_port_buffer { block bterm name input_net output_net } {
+  set master [[ord::get_db] findMaster $::env(CNM_SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [$master getWidth])) }]
+  set y [expr { max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - [$master getHeight])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }

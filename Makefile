@@ -59,7 +59,9 @@ partition-do-%:
 ECO_VARIANT      ?= eco
 PORT_ECO_SOURCE  ?= $(WORK_HOME)/results/asap7/cnm_port/base/6_final.odb
 PORT_FINAL        = $(WORK_HOME)/results/asap7/cnm_port/$(ECO_VARIANT)
-ECO_SETUP_MARGIN ?= 5
+# Sign-off read the partition's grant path 12 ps slower than the ECO's own
+# timing did (run p16), so the setup swaps aim 20 ps above zero.
+ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN  ?= 8
 ECO_CLOCK_SLEW   ?= 45
 ECO_MODE         ?= in_place

@@ -9,7 +9,19 @@ PORT_VIEWS       ?= $(CURDIR)/build/cnm_port/views
 PORT_VIEW_SOURCE ?= $(PORT_FINAL)/6_final.odb
 PORT_VIEW_SPEF   ?= $(PORT_FINAL)/6_final.spef
 PORT_VIEW_FILES   = $(addprefix $(PORT_VIEWS)/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib)
-top_orfs          = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(PORT_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
+
+# Views for the top's layout
+# The top can be laid out on early views of the partition (written from its
+# placed or clock-tree database) while the partition is still being routed:
+# name their folder in TOP_LAYOUT_VIEWS. The ECO variant, which holds the
+# ECO, the final report and the GDS, always reads the final views. ORFS
+# reruns synthesis when the Liberty files that a stage reads are newer than
+# its results, so the layout stages never see the final views unless they
+# are also the layout views.
+TOP_LAYOUT_VIEWS      ?= $(PORT_VIEWS)
+TOP_LAYOUT_VIEW_FILES  = $(addprefix $(TOP_LAYOUT_VIEWS)/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib)
+TOP_VIEWS             ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(PORT_VIEWS),$(TOP_LAYOUT_VIEWS))
+top_orfs               = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(TOP_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
 
 .PHONY: pin-clearance-fails top-eco top-eco-run partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
 
@@ -30,23 +42,23 @@ $(PORT_VIEWS)/cnm_port.lef: $(PORT_VIEWS)/cnm_port_slow.lib
 
 partition-views: $(PORT_VIEW_FILES)
 
-# Top flow on the partition views
-top-synth: $(PORT_VIEW_FILES)
+# Top flow on the layout views
+top-synth: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,synth)
 
-top-floorplan: $(PORT_VIEW_FILES)
+top-floorplan: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,floorplan)
 
-top-place: $(PORT_VIEW_FILES)
+top-place: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,place)
 
-top-cts: $(PORT_VIEW_FILES)
+top-cts: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,cts)
 
-top-route: $(PORT_VIEW_FILES)
+top-route: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,route)
 
-top-final: $(PORT_VIEW_FILES)
+top-final: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,finish)
 
 # Timing ECO on the routed top, as for the partition (flow/common/eco.tcl)

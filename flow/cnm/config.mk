@@ -103,8 +103,9 @@ export CNM_LEAF_REACH  = 40
 # Global routing
 # The top repairs setup and hold once more on global routing parasitics,
 # since placement and tree estimates read its long spine nets and scan
-# inputs too short (setup -18.7 ps after the tree, -113.0 ps routed).
-export SKIP_INCREMENTAL_REPAIR = 0
+# inputs too short (setup -18.7 ps after the tree, -113.0 ps routed). The
+# repair is the top's own (global_route_done.tcl), in place of the stock one.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(CNM_TOP_DIR)/global_route_done.tcl
 
 # Shared hook code and reports

@@ -1,5 +1,43 @@
-# Netlist and global routing parasitics, for the own checks before detailed routing
+# Repair on global routing parasitics, then the netlist and parasitics for
+# the own checks before detailed routing
+
+source $::env(CNM_TOP_DIR)/hold_buffers.tcl
+source $::env(CNM_TOP_DIR)/input_logic.tcl
 
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Surplus hold buffers out
+# The stock repair at this stage repaired hold on top of the tree's hold
+# buffers, which overflowed three gcells at the foot of the suppression table
+# (t9f). Surplus hold buffers are taken out and their nets rerouted first.
+remove_surplus_hold_buffers [expr { $::env(HOLD_SLACK_MARGIN) + 5 }]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_buffers.rpt
+estimate_parasitics -global_routing
+
+# Setup and hold repair
+# Each round repairs on the parasitics of the last routes, then reroutes the
+# changed nets. The first round's new nets are estimated from placement and
+# read about 50 ps worse at SS once routed (t10), so a second round follows.
+proc repair_and_reroute { round } {
+  repair_design_helper
+  repair_timing_helper -setup
+  loop_without_slvt
+  repair_timing_helper -hold
+  global_route -start_incremental
+  detailed_placement
+  optimize_mirroring
+  utl::info FLW 991 "Placement violations after repair round $round at global routing [check_placement -verbose]."
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+repair_and_reroute 1
+repair_and_reroute 2
+
 write_verilog $::env(RESULTS_DIR)/5_1_grt.v
-write_spef -corner slow $::env(RESULTS_DIR)/5_1_grt.spef
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef

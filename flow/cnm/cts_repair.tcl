@@ -116,64 +116,13 @@ split_far_sinks $::env(CNM_LEAF_REACH) $::env(CNM_LEAF_REACH)
 estimate_parasitics -placement
 
 # Partition clock latency
-# The partitions' own tree (its latency stands in their views as the clock
-# pin's tree delay) must end where the spine's registers do, or flat timing
-# sees the partitions early (85.3 ps at SS in the routed top). Each
-# partition whose registers, by its pin's arrival and the view's mean
-# latency, are early gets one more delay buffer ahead of its clock pin per
-# round.
-proc view_latency { view_file } {
-  set file [open $view_file]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.e]+)"\)}]
-    if { ![regexp $pattern $text -> value] } {
-      utl::error FLW 956 "No $type delay in $view_file."
-    }
-    lappend values $value
+source $::env(CNM_TOP_DIR)/partition_latency.tcl
+set inside [view_latency $::env(CNM_PORT_VIEWS)/cnm_port_slow.lib]
+for { set round 1 } { $round <= 12 } { incr round } {
+  if { [align_partition_latency $inside 10 $round] == 0 } {
+    break
   }
-  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+  estimate_parasitics -placement
 }
-
-proc pin_arrival_ps { pin_name } {
-  set pin [get_pins $pin_name]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [expr { [dict get $arrival clk slow] * 1e12 }]
-}
-
-proc align_partition_latency { inside tolerance rounds } {
-  set block [ord::get_db_block]
-  set target [mean_clock_arrival clk slow]
-  for { set round 1 } { $round <= $rounds } { incr round } {
-    sta::worst_slack_cmd max
-    set delayed 0
-    set report {}
-    foreach inst [$block getInsts] {
-      if { [[$inst getMaster] getType] != "BLOCK" } {
-        continue
-      }
-      set name [$inst getName]
-      set offset [expr { [pin_arrival_ps $name/clk] + $inside - $target }]
-      lappend report [format "%s %+.1f" $name $offset]
-      if { $offset < -$tolerance } {
-        set iterm [$inst findITerm clk]
-        lassign [$iterm getAvgXY] found x y
-        set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $::env(CNM_LEAF_BUFFER) \
-          -load_pins [get_pins $name/clk] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-          -buffer_name ${name}_clock_delay_$round -net_name ${name}_clock_delay_${round}_net
-        incr delayed
-      }
-    }
-    utl::info FLW 957 [format "Partition latency round %d against %.1f ps: %s." $round $target [join $report ", "]]
-    if { $delayed == 0 } {
-      break
-    }
-    estimate_parasitics -placement
-  }
-}
-align_partition_latency [view_latency $::env(CNM_PORT_VIEWS)/cnm_port_slow.lib] 10 12
 
 repair_after_tree $::env(CNM_SDC_FILE)

@@ -18,6 +18,30 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_buffers.rpt
 estimate_parasitics -global_routing
 
+# Partition clock latency again
+# The tree was aligned on placement estimates. Global routes read the long
+# clock wire to u_port0 and u_port1 slower, which left them 36.7 and 47.8 ps
+# late at SS (t10), so the alignment is repeated on the routes. Partitions
+# are only brought earlier here: an early partition costs the grant loop's
+# return path a little, but eases the paths that fail at this stage, setup
+# from its outputs into the table and hold at its inputs.
+source $::env(CNM_TOP_DIR)/partition_latency.tcl
+set inside [view_latency $::env(CNM_PORT_VIEWS)/cnm_port_slow.lib]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    dict set ::partition_moves [$inst getName] -1
+  }
+}
+for { set round 1 } { $round <= 4 } { incr round } {
+  if { [align_partition_latency $inside 10 grt$round] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_latency_$round.rpt
+  estimate_parasitics -global_routing
+}
+
 # Setup and hold repair
 # Each round repairs on the parasitics of the last routes, then reroutes the
 # changed nets. The first round's new nets are estimated from placement and

@@ -85,7 +85,7 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # The bus is bounded at the partition pins to the partition's share, so that the repair buffers it to that budget.
 # The bound also counts the view's setup time at each pin, which is positive on a placed view and negative on one
 # with the partition's tree. It takes the place of the clocked setup check at these pins wherever the views are read,
-# sign-off included, and is the tighter of the two (t10 at global routing, SS: +64.4 ps bounded, +310.7 ps clocked),
+# sign-off included, and is the tighter of the two (t10 at global routing, SS: +64.1 ps bounded, +307.6 ps clocked),
 # because the views show only the slack that the partition has today and its own ECO may spend it. In a flat session
 # the partitions are netlists and their own paths are timed instead.
 if {[llength [get_lib_cells -quiet */cnm_port]] > 0} {

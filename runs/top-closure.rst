@@ -162,9 +162,10 @@ Views for the top's layout
 The top can now be laid out on early views and take the final views at its ECO. ``TOP_LAYOUT_VIEWS`` names the
 views that the layout stages read (synthesis to finish). It defaults to ``PORT_VIEWS``, so ``make signoff`` from a
 clean checkout builds the partition, its views and then the top as before. The ECO variant, which holds the ECO,
-the final report and the GDS, always reads ``PORT_VIEWS``. For this session, for example::
+the final report and the GDS, always reads ``PORT_VIEWS``. A top laid out on the early views of p13 takes the final
+views at its ECO like this::
 
-    make top-final TOP_LAYOUT_VIEWS=/var/cache/cnm-top3/cnm_port/views-p13cts
+    make top-final TOP_LAYOUT_VIEWS=build/cnm_port/views-p13cts
     make top-eco
 
 ORFS reruns synthesis when a stage's Liberty files are newer than its results, so the final views reach no stage

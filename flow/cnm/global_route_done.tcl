@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 
 # Partition clock latency again
 # The tree was aligned on placement estimates. Global routes read the long
-# clock wire to u_port0 and u_port1 slower, which left them 36.7 and 47.8 ps
+# clock wire to u_port0 and u_port1 slower, which left them 35.2 and 46.1 ps
 # late at SS (t10), so the alignment is repeated on the routes. Partitions
 # are only brought earlier here: an early partition costs the grant loop's
 # return path a little, but eases the paths that fail at this stage, setup

@@ -133,7 +133,7 @@ Results at global routing:
      - +64.4
      - +64.1
    * - Hold buffers
-     - 6,811
+     - 6,468 and 343
      - 6,468
      - 4,240 (309.1 um²)
 

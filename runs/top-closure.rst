@@ -154,7 +154,30 @@ global routing the worst bus pin keeps +64.1 ps against the bound and +307.6 ps 
 Detailed routing
 ================
 
-PLACEHOLDER-DRT
+Detailed routing of t10 started at 12:16 on 5 threads, beside the partition's own routing on 8, from the database
+above (``make top-do-5_2_route NUM_CORES=5 FLOW_VARIANT=t10 TOP_LAYOUT_VIEWS=...``, then fill). Its passes so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 13,357
+     - 44 min 55 s
+   * - 1
+     - 3,300
+     - 61 min 44 s
+   * - 2
+     - 2,203
+     - 40 min 24 s
+   * - 3
+     - running
+     - started 14:49
+
+The first pass left mostly end-of-line keep-outs on M2 and M4 (2,199 and 1,193), shorts on M2 (1,287) and spacing on
+M3 (1,304), much as t5's first pass did. Peak memory so far is 11.9 GB.
 
 Views for the top's layout
 ==========================

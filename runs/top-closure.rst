@@ -154,7 +154,7 @@ global routing the worst bus pin keeps +64.1 ps against the bound and +307.6 ps 
 Detailed routing
 ================
 
-Detailed routing of t10 started at 12:16 on 5 threads, beside the partition's own routing on 8, from the database
+Detailed routing of t10 started at 12:16 on 5 threads, on a machine shared with other runs, from the database
 above (``make top-do-5_2_route NUM_CORES=5 FLOW_VARIANT=t10 TOP_LAYOUT_VIEWS=...``, then fill). Its passes so far:
 
 .. list-table::

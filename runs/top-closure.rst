@@ -173,11 +173,13 @@ above (``make top-do-5_2_route NUM_CORES=5 FLOW_VARIANT=t10 TOP_LAYOUT_VIEWS=...
      - 2,203
      - 40 min 24 s
    * - 3
-     - running
-     - started 14:49
+     - 544 at 90% of the pass
+     - 32 min 54 s so far (15:22)
 
 The first pass left mostly end-of-line keep-outs on M2 and M4 (2,199 and 1,193), shorts on M2 (1,287) and spacing on
-M3 (1,304), much as t5's first pass did. Peak memory so far is 11.9 GB.
+M3 (1,304), much as t5's first pass did. Peak memory so far is 11.9 GB. The routing was still in its fourth pass
+when this record was written, so the routed database, its violation count at the end and its extracted timing are
+not in it.
 
 Views for the top's layout
 ==========================

@@ -33,7 +33,11 @@ if {$mode eq "shift"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without input drivers, because write_timing_model would count the clock
+# driver into every arc and the chip adds its own drivers.
+if {!([info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW))} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Slew limit

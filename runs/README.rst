@@ -538,6 +538,66 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `grant-loop-rework.rst`_
+   * - p16
+     - cnm_port
+     - cd0b89d
+     - synthesis to GDS, the reworked RTL (flow timing on the final report's extraction)
+     - -113.0
+     - -2,873
+     - -3.5
+     - 0
+     - 0
+     - 60,249
+     - -
+     - `partition-a0.rst`_
+   * - p16-eco
+     - cnm_port
+     - cd0b89d
+     - in-place ECO at a 5 ps setup margin, whole sign-off run
+     - -6.8 (sign-off)
+     - -6.8
+     - pass
+     - -
+     - -
+     - 60,249
+     - -
+     - `partition-a0.rst`_
+   * - p16-eco20
+     - cnm_port
+     - 8e6f16a
+     - in-place ECO at a 20 ps setup margin, sign-off's slack group
+     - +8.2 (sign-off)
+     - 0
+     - +5.3
+     - -
+     - -
+     - 60,249
+     - -
+     - `partition-a0.rst`_
+   * - t10-grt0
+     - cnm
+     - t9f placement on p13 tree views
+     - global route, no repair, one corner a session
+     - -82.2
+     - -4,773.8
+     - -39.6
+     - 0
+     - -
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t10-grt
+     - cnm
+     - 61909f5 on p13 tree views
+     - global route with the top's own repair
+     - -47.3
+     - -1,485.0
+     - +4.3
+     - 0
+     - -
+     - -
+     - -
+     - `top-closure.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
@@ -550,3 +610,5 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
 .. _grant-loop-rework.rst: grant-loop-rework.rst
 .. _b0-room.rst: b0-room.rst
 .. _partition-closure.rst: partition-closure.rst
+.. _partition-a0.rst: partition-a0.rst
+.. _top-closure.rst: top-closure.rst

@@ -21,26 +21,31 @@ and `req_grant` loads only the request flops (commits 93c380e and 34e48d5, with 
 f9dae0f). The die outline given at freeze is unchanged and locked: die 511.488 x 255.960 um, partition 121.824 x
 106.920 um, spine 502.85 x 33.48 um.
 
-On the reworked RTL both levels are placed so far, and flat timing of the grant loop across both levels at placement
-meets the B0 period of 1,176.5 ps at SS with no SLVT cell on it (run lp-t8: +19.1 ps, against -196.6 ps and 36 SLVT
-cells on the frozen RTL; `runs/grant-loop-rework.rst`).
+On the reworked RTL, flat timing of the grant loop across both levels at placement meets the B0 period of 1,176.5 ps
+at SS with no SLVT cell on it (run lp-t8: +19.1 ps, against -196.6 ps and 36 SLVT cells on the frozen RTL;
+`runs/grant-loop-rework.rst`).
 
-The routed databases and both sign-off runs are of the RTL before the rework. The partition (p12, ECO e2-in-place)
-is routed to GDS with no routing violation; its sign-off run passes drc, lvs, equivalence, IR drop, power, gate-level
-simulation, crossings, the bench, coverage and mutants, and fails setup in the grant loop, slew and load on a few long
-nets, and clock-pin slew at the far sinks of 15 leaf nets (`signoff/pending`, `runs/partition-eco.rst`). The top (run
-t7, commit be78421 for the GDS stream) routed with no violation in five detailed passes, and an in-place ECO took its
-setup from -108.6 to -60.9 ps. Its sign-off run passes 25 checks and fails setup, hold, slew and clock slew on long
-spine nets and scan paths (`signoff/pending`, `runs/top-routing.rst`). Flat timing across both levels fails on the
-same long nets, and the clock insertion check of our own on port-path registers up to 100.6 ps from their mean.
+The partition of the reworked RTL is routed to GDS (run p16, flow of cd0b89d, `runs/partition-a0.rst`): no routing
+violation, and after the in-place ECO its sign-off run passes the clock-pin slew, port-register skew, slew and load,
+lvs and equivalence checks that failed on the frozen RTL. It read -6.8 ps of setup on one `req_grant` endpoint at the
+ECO's old 5 ps margin; at the flow's new 20 ps margin (p16-eco20) sign-off's slack group reads +8.2 ps setup and
++5.3 ps hold. One item stays open: the six `scan_out` ports have no port buffer, which the flow now adds after the
+chains are stitched (de17152), and the partition run with that change (p17) is not routed yet. The rest of p16's
+whole sign-off run (drc, IR drop, power, gate-level simulation, bench and mutants) had not finished at this commit.
 
-![Partition after routing and the ECO: window engine red, occupancy tracker blue, detector green, registers yellow,
-SRAMs grey](runs/cnm_port_final.png)
+The top of the reworked RTL is globally routed on early partition views (from the reworked partition's tree, run
+p13), with no overflow, setup -47.3 ps at SS and hold +4.3 ps at FF on global-route parasitics (run t10-grt,
+`runs/top-closure.rst`); its detailed routing was running at this commit. The top's routed database and sign-off run
+are still those of the frozen RTL (t7, `runs/top-routing.rst`): setup -60.9 ps, hold -28.5 ps, and slew and clock
+slew on long spine nets and scan paths (`signoff/pending`).
+
+![Partition of the reworked RTL after routing and the ECO (run p16-eco20): window engine red, occupancy tracker blue,
+detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
 
 ## Targets and results
 
-Each figure names its run: the CI run of commit eb180ed (`make ci` on a clean clone, 20 minutes), or a run of the
-table in `runs/README.rst`, which gives that run's commit.
+Each figure names its run: a CI run on a clean clone (`make ci`) of commit eb180ed (20 minutes) or d12ec67 (41 minutes,
+beside two layout runs), or a run of the table in `runs/README.rst`, which gives that run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,25 +55,28 @@ table in `runs/README.rst`, which gives that run's commit.
 | Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
 | Coverage, partition: lines, branches | 90%, 90% | 100% (846 of 846), 99.7% (352 of 353) | CI run at eb180ed |
 | Coverage, top: lines, branches | 90%, 90% | 100% (1,123 of 1,123), 99.8% (450 of 451) | CI run at eb180ed |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI run at eb180ed |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | CI run at eb180ed |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | CI run at d12ec67 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI run at d12ec67 |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
-| Partition cells | about 24,000 (estimate) | 49,112 before placement, 60,598 routed (5,298 flops) | p12-cts, e2-in-place |
+| Partition cells | about 24,000 (estimate) | 60,249 routed, with 5,462 flops and the two SRAMs | p16-eco20 |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
-| Partition routing | no violation | 0 after nine passes | p12-route |
-| Partition drc and lvs (sign-off) | pass | pass | e2-in-place |
-| Partition setup at SS, routed (sign-off) | not negative | -43.3 ps, 58 endpoints, all from `req_grant` (-175.0 ps before the ECO) | e2-in-place, p12-final |
-| Partition hold, routed (sign-off) | not negative | +8.4 ps (-1.7 ps before the ECO) | e2-in-place, p12-final |
-| Partition clock-pin slew at TT (sign-off) | at most 60 ps | 142 ps, 28 of 5,298 pins over | e2-in-place |
-| Partition slew and load at SS (sign-off) | 320 ps, 23.04 fF | 54 pins and 5 pins over | e2-in-place |
-| Partition IR drop (sign-off) | at most 1% | 0.37% (VDD) | e2-in-place |
-| Partition power (sign-off, bench workload) | - | 12.5 mW | e2-in-place |
+| Partition routing | no violation | 0, in 3 h 05 min on 8 threads (3 h 21 min for p12) | p16 |
+| Partition lvs and equivalence (sign-off) | pass | pass | p16-eco |
+| Partition setup at SS, routed (sign-off) | not negative | +8.2 ps (-6.8 ps at the ECO's 5 ps margin; -113.0 ps before the ECO, flow timing) | p16-eco20 (p16-eco) |
+| Partition hold, routed (sign-off) | not negative | +5.3 ps | p16-eco20 |
+| Partition clock-pin slew at TT and port-register skew (sign-off) | 60 ps, 60.975 ps | pass (142 ps and 61.06 ps on the frozen RTL) | p16-eco |
+| Partition slew and load at SS (sign-off) | 320 ps, 23.04 fF | pass (54 and 5 pins over on the frozen RTL) | p16-eco |
+| Partition port buffers (sign-off) | every port buffered | 6 `scan_out` ports without one | p16-eco |
+| Partition drc (sign-off) | pass | pass on the frozen RTL; p16's run had not finished | e2-in-place |
+| Partition IR drop (sign-off) | at most 1% | 0.37% (VDD) on the frozen RTL | e2-in-place |
+| Partition power (sign-off, bench workload) | - | 12.5 mW on the frozen RTL | e2-in-place |
 | Top setup at SS after placement | WNS no worse than -61 ps | +1.2 ps (grant loop +1.2 ps) | t5-place |
 | Top setup at SS and hold at FF after the clock tree | not negative | -31.5 ps (partition scan inputs, flow timing), +23.1 ps | t5-cts |
 | Top setup at SS after placement, on the current grid | WNS no worse than -61 ps | +0.7 ps | t7-place |
 | Top setup at SS and hold at FF after the clock tree, on the current grid | not negative | -18.7 ps (flow timing), +23.8 ps | t7-cts |
 | Top global routing, on the current grid | no overflow | no overflow, 389,040 um | t7-route |
 | Top detailed routing | no violation | 0 after five passes (23 in t6-route, 215 in t5-route) | t7-route |
+| Top of the reworked RTL at global route, early partition views | no overflow, setup and hold not negative | no overflow, -47.3 ps (SS), +4.3 ps (FF) | t10-grt |
 | Top setup at SS, routed (sign-off) | not negative | -60.9 ps, 10 endpoints (-108.6 ps before the ECO) | t7-eco, t7-signoff |
 | Top hold, routed (sign-off) | not negative | -28.5 ps at FF, 4 endpoints; -17.7 ps at SS | t7-eco, t7-signoff |
 | Top slew at SS (sign-off) | 320 ps | 154 pins over, worst 486 ps | t7-signoff |
@@ -79,10 +87,10 @@ table in `runs/README.rst`, which gives that run's commit.
 | Flat timing, both levels (`make phys-flat-timing`) | not negative | setup -331.8 ps (SS) and -14.5 ps (FF); hold -94.4 ps (SS) and -56.2 ps (FF) | t7-eco with e2-in-place |
 | Grant loop flat across both levels at placement, SS, 1,176.5 ps (`make loop-placed`) | not negative, no SLVT cell | +19.1 ps, 0 SLVT cells (-196.6 ps and 36 on the frozen RTL) | lp-t8 (lp-t7) |
 | Cells on paths failing at 1,176.5 ps, routed A0 of the frozen RTL (`make b0-room`) | near 3% raises the A0 margin | 0.86% (partition), 2.09% (top) | room-a0 |
-| CI time (`make ci` on a clean clone) | about 20 minutes | 20 minutes | CI run at eb180ed |
+| CI time (`make ci` on a clean clone) | about 20 minutes | 20 minutes (41 minutes beside two layout runs at d12ec67) | CI run at eb180ed |
 | Clock insertion, port-path registers (`make phys-clock-tree`) | within 61 ps of the mean | +100.6 ps (SS), +72.5 ps (FF) | t7-eco with e2-in-place |
 | Scan shift, top (`make scan-shift-top`) | every chain shifts | 53 chains, 1,768 shifts, 0 wrong | t7-eco with e2-in-place |
-| Partition utilization, routed (`make phys-floorplan-figures`) | at least 56% | 64.4% | e2-in-place |
+| Partition utilization, routed (`make phys-floorplan-figures`) | at least 56% | 64.4% on the frozen RTL | e2-in-place |
 | Channels and margins (`make phys-floorplan-figures`) | 5 um channels, 4 um margins, 2:1 | all within their bars (aspect 1.998) | t7-eco |
 | SLVT share, partition and top (`make phys-vt-share`) | at most 28% | 1.04% and 4.51% of cells, routed | e2-in-place, t7-eco |
 | Partition utilization at the floorplan | 56% | 55.9% | p12-cts floorplan |
@@ -99,17 +107,23 @@ Closed:
   the top's RTL asserts in every cycle that each pending request's corrected suppressed bit equals the table's bit
   (seen to fail on a copy whose arbiter lacks one of its compares).
 - A self-checking bench of eleven runs that passes at both levels, with 100% line coverage and the mutant bars met at
-  both. The run `+test=loop` covers G1 and G2 and makes every port's own copy of the suppression state drop requests
-  for two groups (it fails on copies of the RTL whose port 3 or port 0 copy never sets).
+  both. The run `+test=loop`, now run at both levels, covers G1 and G2 and sweeps every group through every port's own
+  copy of the suppression state, set through both of its lookups and then cleared (it fails on copies of the RTL
+  whose port 3 copy never sets or never clears group 88, or whose port 3 or port 0 copy never sets).
 - Flat timing of the grant loop across both levels at placement meets the B0 period with no SLVT cell on it
   (`make loop-placed`, run lp-t8, +19.1 ps; seen to fail on the frozen RTL's placements, -196.6 ps and 36 SLVT cells).
 - Constraints for both levels and both modes; the partition flow through clock tree, routing with no violation, fill
-  and GDS (`runs/partition-clock-tree.rst`, `runs/partition-routing.rst`). The partition's loop budgets are now
-  shares of the period less the 35 ps uncertainty (review case G3).
+  and GDS, now on the reworked RTL (run p16, `runs/partition-a0.rst`), whose sign-off passes the clock-pin slew,
+  port-register skew, slew and load that failed before. The partition's loop budgets are shares of the period less
+  the 35 ps uncertainty (review case G3).
 - Partition views with the slew limit of every pin and the load limit of every output, one corner a session, so that
   the top's repair and checks see the slew at partition pins.
 - An ECO stage on the routed database of either level (`make partition-eco`, `make top-eco`, `flow/common/eco.tcl`)
-  that swaps cell flavours in place (`runs/partition-eco.rst`).
+  that swaps cell flavours in place (`runs/partition-eco.rst`), now aiming 20 ps above zero, since sign-off read the
+  partition's grant path 12 ps slower than the ECO did.
+- Hand-off views of both revisions at both levels (`make handoff`: routed database, GDS, LEF, Liberty at SS, FF and TT,
+  netlist, SPEF, the SDC of each sign-off mode and the scan chain order, in `build/handoff/A0` and
+  `build/handoff/B0`), tried on the frozen RTL's databases, and the integration notes in `doc/integration.rst`.
 - Full sign-off runs of both levels on the routed databases of the frozen RTL, recorded in `runs/signoff.csv`: the
   partition says SIGNOFF OPEN (25 checks pass, slack, clocks and electrical pending); the top passes 25 checks,
   among them drc (on the 271 windows of 1,352 that the command draws), lvs, equivalence, crossings, IR drop and power.
@@ -123,14 +137,15 @@ Closed:
   margin would have to rise.
 
 Open:
-- The reworked RTL is placed at both levels and the partition is being routed (run p13); the top on it has been placed
-  and taken through the tree and global routing only in trials. No routed database and no sign-off run exists yet
-  for the reworked RTL, so every sign-off figure in the table above is of the frozen RTL.
-- Partition (`signoff/pending`, frozen RTL): setup in the grant loop -43.3 ps, which the rework addresses; slew and
-  load on 54 and 5 pins of nets that route around the SRAM pair, which the flow now repairs again on the global
-  routes; clock-pin slew at TT up to 142 ps and a port register 0.09 ps over the skew limit, for which the tree now
-  gives far sinks a buffer of their own at the SRAM corner (79.8 ps at TT on global-route parasitics in a trial,
-  still over 60 ps).
+- Partition (`signoff/pending`): the six `scan_out` ports without a port buffer (p16). The flow adds them since
+  de17152; its run p17 was placed from p16's floorplan and is not routed. The ECO's 20 ps margin was judged by
+  sign-off's slack group only (p16-eco20); p16's whole sign-off run had not finished at this commit.
+- Top of the reworked RTL: run t10 is laid out on early partition views (`TOP_LAYOUT_VIEWS`, from the reworked
+  partition's tree in run p13) with the top's own repair at global routing (surplus tree hold buffers removed,
+  partition latency aligned again, two rounds of repair with rerouting), and reads setup -47.3 ps at SS at global
+  route, from `req_info` through the arbiter's group compares into the table's clock-gate enables and the builder's
+  entries. Its detailed routing was running at this commit. It still needs the final partition views at its ECO,
+  hold at the partition inputs judged again on them, and a sign-off run.
 - Top (`signoff/pending`, frozen RTL): setup -60.9 ps, hold -28.5 ps at FF, slew on 154 pins, three `scan_out` ports
   without a port buffer, clock-pin slew at TT up to 161 ps. The top's flow now puts port buffers on the scan ports
   when the chains are stitched, limits slew at the partition pins, bounds wire length at the placement repair,
@@ -144,9 +159,10 @@ Open:
   it to that share.
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.
-- A mutant at the top survives that removes the set of one group's bit in `u_port3`'s copy (`rtl/cnm_detector.v`, the
-  decode of `sent_group`): `+test=loop` presents only four groups through the copies, so a sweep of every group
-  through every port's copy is still needed. The partition's mutant score sits at its bar (26 of 30).
+- Surviving mutants (CI run at d12ec67): at the top, `~insert_here` stuck at 1 in the cut table's `compute_next`
+  and the lost reset of the cut queue's `ready_seen`; in the partition, a carry bit of the cut restore, `kill_match`
+  in the cut table and `vc_threshold_update` stuck at 1. Each needs a better test, or an argument that no output can
+  see it, which has not been written for any of them.
 - B0: the ECO scripts (`eco/`, `make b0-partition b0-views b0-top b0-checks`) and the B0 sign-off configurations with
   their frozen tables exist and were tried on the frozen RTL's A0 databases (`runs/b0-eco.rst`). The partition went
   from -45.6 to -38.8 ps at 850 MHz in two rounds (207 cells, 0.34%), the rest being the old loop's grant
@@ -154,9 +170,9 @@ Open:
   on the old loop, and its buffer round stopped in its first routing pass (1,641 violations on the long spine nets).
   The frozen checks pass at both levels. B0 has no SIGNOFF PASS.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
-- Detailed routing is the longest stage: 3 h 21 min for the partition and 2 h 32 min for the top on 8 threads in the
-  last full runs. The partition's global routing now uses less of M2, where its first detailed pass found most of its
-  end-of-line and short violations; a detailed route has not been run with it.
+- Detailed routing is the longest stage: 3 h 05 min for the partition on 8 threads (p16, 3 h 21 min for p12), and
+  over 3 h for the top on 5 threads (t10, unfinished at this commit). The partition's first pass still finds most of
+  its end-of-line keep-outs on M2 (9,624 of 11,759).
 
 ## Building and testing
 
@@ -172,7 +188,10 @@ checks. Stages can be run one at a time: `make partition-place partition-cts par
 partition-eco partition-views`, the same with `top-`, and `partition-do-STAGE` or `top-do-STAGE` to run one ORFS stage
 again from its saved database. The ECO writes the flow variant `eco`, which sign-off and the own checks read.
 `make loop-placed` times the grant loop flat across both placed levels at the B0 period, and `make b0-room` times
-each routed A0 level at the B0 period and counts the cells on its failing paths.
+each routed A0 level at the B0 period and counts the cells on its failing paths. `make handoff` writes the hand-off
+views of both revisions from the databases that `make signoff` builds (integration notes, section Hand-off views).
+`TOP_LAYOUT_VIEWS` names partition views for the top's layout stages, so that the top can be laid out before the
+partition is final; its ECO and sign-off always read the final views.
 
 Tools: the machine's `signoff` command is the project's sign-off and only its SIGNOFF PASS signs the design off. The
 flow needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, OpenSTA, Verilator 5, Icarus

@@ -30,8 +30,9 @@ violation, and after the in-place ECO its sign-off run passes the clock-pin slew
 lvs and equivalence checks that failed on the frozen RTL. It read -6.8 ps of setup on one `req_grant` endpoint at the
 ECO's old 5 ps margin; at the flow's new 20 ps margin (p16-eco20) sign-off's slack group reads +8.2 ps setup and
 +5.3 ps hold. One item stays open: the six `scan_out` ports have no port buffer, which the flow now adds after the
-chains are stitched (de17152), and the partition run with that change (p17) is not routed yet. The rest of p16's
-whole sign-off run (drc, IR drop, power, gate-level simulation, bench and mutants) had not finished at this commit.
+chains are stitched (de17152), and the partition run with that change (p17) is not routed yet. The whole sign-off
+run of p16-eco passes 25 checks, drc, IR drop, power, gate-level simulation, the bench and mutants among them
+(`runs/signoff.csv`).
 
 The top of the reworked RTL is globally routed on early partition views (from the reworked partition's tree, run
 p13), with no overflow, setup -47.3 ps at SS and hold +4.3 ps at FF on global-route parasitics (run t10-grt,
@@ -67,9 +68,9 @@ beside two layout runs), or a run of the table in `runs/README.rst`, which gives
 | Partition clock-pin slew at TT and port-register skew (sign-off) | 60 ps, 60.975 ps | pass (142 ps and 61.06 ps on the frozen RTL) | p16-eco |
 | Partition slew and load at SS (sign-off) | 320 ps, 23.04 fF | pass (54 and 5 pins over on the frozen RTL) | p16-eco |
 | Partition port buffers (sign-off) | every port buffered | 6 `scan_out` ports without one | p16-eco |
-| Partition drc (sign-off) | pass | pass on the frozen RTL; p16's run had not finished | e2-in-place |
-| Partition IR drop (sign-off) | at most 1% | 0.37% (VDD) on the frozen RTL | e2-in-place |
-| Partition power (sign-off, bench workload) | - | 12.5 mW on the frozen RTL | e2-in-place |
+| Partition drc (sign-off) | pass | pass (36 of 143 windows that the command draws) | p16-eco |
+| Partition IR drop (sign-off) | at most 1% | 0.34% (2.4 mV) | p16-eco |
+| Partition power (sign-off, bench workload) | - | 12.6 mW | p16-eco |
 | Top setup at SS after placement | WNS no worse than -61 ps | +1.2 ps (grant loop +1.2 ps) | t5-place |
 | Top setup at SS and hold at FF after the clock tree | not negative | -31.5 ps (partition scan inputs, flow timing), +23.1 ps | t5-cts |
 | Top setup at SS after placement, on the current grid | WNS no worse than -61 ps | +0.7 ps | t7-place |
@@ -139,7 +140,7 @@ Closed:
 Open:
 - Partition (`signoff/pending`): the six `scan_out` ports without a port buffer (p16). The flow adds them since
   de17152; its run p17 was placed from p16's floorplan and is not routed. The ECO's 20 ps margin was judged by
-  sign-off's slack group only (p16-eco20); p16's whole sign-off run had not finished at this commit.
+  sign-off's slack group only (p16-eco20); the whole run was of p16-eco.
 - Top of the reworked RTL: run t10 is laid out on early partition views (`TOP_LAYOUT_VIEWS`, from the reworked
   partition's tree in run p13) with the top's own repair at global routing (surplus tree hold buffers removed,
   partition latency aligned again, two rounds of repair with rerouting), and reads setup -47.3 ps at SS at global

@@ -908,6 +908,10 @@ module cnm_tb;
         item.entry = lookup_head[p];
         window_range(p, item.entry, k, item.window_low, item.window_high);
         item.sample = take_sample(p);
+        if (carry_watch[p]) begin
+          carry_above[p] = item.sample > item.window_high && item.sample <= item.window_low + 64;
+          carry_watch[p] = 1'b0;
+        end
         lookup_queue[p].push_back(item);
         lookups_accepted[p]++;
       end
@@ -1075,6 +1079,9 @@ module cnm_tb;
 
   // Lookup traffic: each port offers in every cycle while its mode is on
   bit [PORTS-1:0] lookup_on = '0;
+  int carry_entry [PORTS] = '{default: -1};
+  bit [PORTS-1:0] carry_watch = '0;
+  bit [PORTS-1:0] carry_above = '0;
   int lookup_group_min [PORTS];
   int lookup_group_max [PORTS];
   int lookup_class [PORTS];
@@ -1090,6 +1097,11 @@ module cnm_tb;
         automatic int class_id = lookup_class[p] < 0 ? $urandom_range(3) : lookup_class[p];
         lookup_valid[p] = 1'b1;
         lookup_head[p] = {group[6:0], class_id[1:0]};
+        if (carry_entry[p] >= 0 && carry_band_hit(p, cyc + 1)) begin
+          lookup_head[p] = carry_entry[p][8:0];
+          carry_entry[p] = -1;
+          carry_watch[p] = 1'b1;
+        end
       end
     end
     lookup_taken = '0;
@@ -2686,6 +2698,61 @@ module cnm_tb;
     wait_cycles(100);
     lookup_on = '0;
     wait_cycles(20);
+    restore_carry_every_port();
+  endtask
+
+  // Cut restore of a pending cut across the carry into 64
+  localparam int CARRY_ENTRY = {7'd110, 2'd2};
+
+  // With step 3 an age of 48 to 63 ticks sets two of the three partial-product bits at weight 32, so
+  // the restore of the cut's age depends on the carry into 64 of the first reduction row. The lookup
+  // is offered only when its sample lies just above the model's window, within 64 of it.
+  function automatic bit carry_band_hit(int p, longint c);
+    int e = carry_entry[p];
+    int low;
+    int high;
+    longint age_min = tick_low(p, c) - entry_time_high[p][e];
+    longint age_max = tick_high(p, c + 6) - entry_time_low[p][e];
+    logic [11:0] sample = lfsr_state[p][11:0];
+    if (age_min < 48 || age_max > 63) begin
+      return 1'b0;
+    end
+    window_range(p, e, c, low, high);
+    return high < low + 48 && sample > high && sample <= low + 64;
+  endfunction
+
+  task automatic restore_carry_every_port();
+    set_all_ports(RESTORE_CONFIG, {16'd63, 8'd0, 8'd3});
+    set_all_ports(CUT_CONFIG, {4'd0, 12'd0, 12'd0, 4'd1});
+    for (int p = 0; p < PORTS; p++) sync_tick(p);
+
+    // A first cut marks the entry, so the second waits in the table for a read
+    for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, CARRY_ENTRY >> 2, CARRY_ENTRY & 3, 0, 0));
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(100);
+
+    // Lookups of other entries keep bank 0 busy in every cycle until the cut is 48 to 63 ticks old
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 48, 63, 0);
+    wait_cycles(10);
+    for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, CARRY_ENTRY >> 2, CARRY_ENTRY & 3, 0, 0));
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    carry_above = '0;
+    for (int p = 0; p < PORTS; p++) carry_entry[p] = CARRY_ENTRY;
+    for (longint deadline = cyc + 64 * 66; cyc < deadline; ) begin
+      int waiting = 0;
+      for (int p = 0; p < PORTS; p++) waiting += carry_entry[p] >= 0 ? 1 : 0;
+      if (waiting == 0) break;
+      @(negedge clk);
+    end
+    wait_cycles(20);
+    lookup_on = '0;
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      if (carry_entry[p] >= 0 || !carry_above[p]) begin
+        fail($sformatf("port %0d: no lookup of the pending cut was taken with its sample in the 64 above the window", p));
+      end
+      carry_entry[p] = -1;
+    end
   endtask
 
 
@@ -2777,6 +2844,7 @@ module cnm_tb;
     check_equal("model window of a cut on an uncorrectable entry", entry_low[0][{7'd51, 2'd2}], 3072);
     ecc_every_port();
     entry_write_race(10, 1, 0);
+    entry_write_meets_refill();
     cut_table_capacity();
   endtask
 
@@ -2910,6 +2978,67 @@ module cnm_tb;
     if (before_seen == 0 || after_seen == 0) begin
       fail($sformatf("entry write race: %0d cuts before the write and %0d after it, so the cuts did not meet the write", before_seen, after_seen));
     end
+  endtask
+
+  // An entry write planned in the cycle that a cut refills the slot its entry last held. Slot 0
+  // of bank 0 keeps a cut waiting for its read, so that the cuts below take slot 1 in turn. The
+  // write is planned about 16 cycles after its request rises, and the refilling cut enters the
+  // table 4 to 7 cycles after it is offered, so the trials move the cut across the plan cycle.
+  localparam int REFILL_TRIALS = 12;
+  localparam int REFILL_DELAY = 12;
+
+  task automatic entry_write_meets_refill();
+    int waiting = {7'd90, 2'd0};
+    int written = {7'd91, 2'd0};
+    logic [31:0] unused;
+    longint stamp;
+
+    // Entry 90 marked, then cut again while lookups of other entries keep bank 0 busy
+    for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, waiting >> 2, 0, 0, 0));
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 100, 127, 0);
+    wait_cycles(10);
+    for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, waiting >> 2, 0, 0, 0));
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(20);
+
+    // Each trial: a cut of entry 91 takes slot 1 and leaves it, then a write of entry 91 meets a cut
+    // of another entry that refills slot 1, the cut arriving one cycle later in each trial
+    set_all_ports(ENTRY_ADDR, written);
+    for (int trial = 0; trial < REFILL_TRIALS; trial++) begin
+      longint request_cycle;
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, written >> 2, 0, 0, 0));
+      while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+      wait_cycles(30);
+      stamp = tick_low(0, cyc);
+      for (int p = 1; p < PORTS; p++) begin
+        if (tick_low(p, cyc) < stamp) stamp = tick_low(p, cyc);
+      end
+      set_all_ports(ENTRY_DATA, {6'd0, 12'd4095, 14'(stamp)});
+      @(negedge reg_clk);
+      raw_request(1'b1, BROADCAST + ENTRY_COMMAND, 1);
+      request_cycle = cyc;
+      while (cyc < request_cycle + REFILL_DELAY + trial) @(negedge clk);
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 92 + trial, 0, 0, 0));
+      raw_finish(unused);
+      while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++) begin
+        keep_old_entry(p, written, cyc);
+        entry_marked[p][written] = 1'b0;
+        entry_low[p][written] = 4095;
+        entry_high[p][written] = 4095;
+        entry_time_low[p][written] = stamp;
+        entry_time_high[p][written] = stamp;
+      end
+    end
+
+    // Every refilling cut was applied: lookups of the cut entries hold the samples above their windows
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 90, 91 + REFILL_TRIALS, 0);
+    wait_cycles(400);
+    lookup_on = '0;
+    wait_cycles(20);
   endtask
 
   // Eight cuts waiting for their reads, which a bank's table holds without forcing a read. A slot

@@ -56,7 +56,7 @@ beside two layout runs), or a run of the table in `runs/README.rst`, which gives
 | Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
 | Coverage, partition: lines, branches | 90%, 90% | 100% (846 of 846), 99.7% (352 of 353) | CI run at eb180ed |
 | Coverage, top: lines, branches | 90%, 90% | 100% (1,123 of 1,123), 99.8% (450 of 451) | CI run at eb180ed |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | CI run at d12ec67 |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (27 of 30 at d12ec67) | `signoff run --only design,bench,mutants` at 08dc3f0 (CI run at d12ec67) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI run at d12ec67 |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
 | Partition cells | about 24,000 (estimate) | 60,249 routed, with 5,462 flops and the two SRAMs | p16-eco20 |
@@ -160,10 +160,12 @@ Open:
   it to that share.
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.
-- Surviving mutants (CI run at d12ec67): at the top, `~insert_here` stuck at 1 in the cut table's `compute_next`
-  and the lost reset of the cut queue's `ready_seen`; in the partition, a carry bit of the cut restore, `kill_match`
-  in the cut table and `vc_threshold_update` stuck at 1. Each needs a better test, or an argument that no output can
-  see it, which has not been written for any of them.
+- Surviving mutants: at the top, `~insert_here` stuck at 1 in the cut table's `compute_next` (moves one
+  `lookup_ready` low cycle earlier) and the lost reset of the cut queue's `ready_seen` (an equivalence check of the
+  queue with and without that reset passed in SymbiYosys, outside the repository); in the partition,
+  `vc_threshold_update` stuck at 1, believed equivalent but not proved. Control survivors at both levels (lookup and
+  update passes that lose their kill, an age bit cleared by any insert, an early cut-write done) have been read but
+  have no test yet. The top's bench takes 37.9 s of the 40 s for all runs (08dc3f0, on a loaded machine).
 - B0: the ECO scripts (`eco/`, `make b0-partition b0-views b0-top b0-checks`) and the B0 sign-off configurations with
   their frozen tables exist and were tried on the frozen RTL's A0 databases (`runs/b0-eco.rst`). The partition went
   from -45.6 to -38.8 ps at 850 MHz in two rounds (207 cells, 0.34%), the rest being the old loop's grant

@@ -155,7 +155,7 @@ Detailed routing
 ================
 
 Detailed routing of t10 started at 12:16 on 5 threads, on a machine shared with other runs, from the database
-above (``make top-do-5_2_route NUM_CORES=5 FLOW_VARIANT=t10 TOP_LAYOUT_VIEWS=...``, then fill). Its passes so far:
+above (``make top-do-5_2_route NUM_CORES=5 FLOW_VARIANT=t10 TOP_LAYOUT_VIEWS=...``, then fill). Its passes:
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +174,12 @@ above (``make top-do-5_2_route NUM_CORES=5 FLOW_VARIANT=t10 TOP_LAYOUT_VIEWS=...
      - 40 min 24 s
    * - 3
      - 544 at 90% of the pass
-     - 32 min 54 s so far (15:22)
+     - 32 min 54 s when it stopped
 
 The first pass left mostly end-of-line keep-outs on M2 and M4 (2,199 and 1,193), shorts on M2 (1,287) and spacing on
-M3 (1,304), much as t5's first pass did. Peak memory so far is 11.9 GB. The routing was still in its fourth pass
-when this record was written, so the routed database, its violation count at the end and its extracted timing are
-not in it.
+M3 (1,304), much as t5's first pass did. Peak memory was 11.9 GB. The run stopped in its fourth pass, at about
+15:20, when the session that had started it ended, so there is no routed database, no final violation count and no
+extracted timing. It was not restarted, since it could not finish in the time left.
 
 Views for the top's layout
 ==========================

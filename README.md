@@ -36,7 +36,7 @@ run of p16-eco passes 25 checks, drc, IR drop, power, gate-level simulation, the
 
 The top of the reworked RTL is globally routed on early partition views (from the reworked partition's tree, run
 p13), with no overflow, setup -47.3 ps at SS and hold +4.3 ps at FF on global-route parasitics (run t10-grt,
-`runs/top-closure.rst`); its detailed routing was running at this commit. The top's routed database and sign-off run
+`runs/top-closure.rst`); its detailed routing stopped in its fourth pass (544 violations) without a result. The top's routed database and sign-off run
 are still those of the frozen RTL (t7, `runs/top-routing.rst`): setup -60.9 ps, hold -28.5 ps, and slew and clock
 slew on long spine nets and scan paths (`signoff/pending`).
 
@@ -145,7 +145,8 @@ Open:
   partition's tree in run p13) with the top's own repair at global routing (surplus tree hold buffers removed,
   partition latency aligned again, two rounds of repair with rerouting), and reads setup -47.3 ps at SS at global
   route, from `req_info` through the arbiter's group compares into the table's clock-gate enables and the builder's
-  entries. Its detailed routing was running at this commit. It still needs the final partition views at its ECO,
+  entries. Its detailed routing stopped in its fourth pass, at 544 violations after 3 h 04 min on 5 threads, without a
+  result. It still needs the final partition views at its ECO,
   hold at the partition inputs judged again on them, and a sign-off run.
 - Top (`signoff/pending`, frozen RTL): setup -60.9 ps, hold -28.5 ps at FF, slew on 154 pins, three `scan_out` ports
   without a port buffer, clock-pin slew at TT up to 161 ps. The top's flow now puts port buffers on the scan ports
@@ -174,7 +175,7 @@ Open:
   The frozen checks pass at both levels. B0 has no SIGNOFF PASS.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
 - Detailed routing is the longest stage: 3 h 05 min for the partition on 8 threads (p16, 3 h 21 min for p12), and
-  over 3 h for the top on 5 threads (t10, unfinished at this commit). The partition's first pass still finds most of
+  over 3 h for the top on 5 threads (t10, stopped in its fourth pass). The partition's first pass still finds most of
   its end-of-line keep-outs on M2 (9,624 of 11,759).
 
 ## Building and testing

@@ -521,7 +521,13 @@ group per cycle is chosen, the lowest-numbered expired group after the last one 
 and broadcast on ``expire_valid`` and ``expire_group`` (registered). Its suppressed and expired bits clear at the edge
 that raises ``expire_valid``. A group granted at time T is thus broadcast at time T + interval + 2 when no other
 expired group waits, and is suppressed for interval + 1 cycles after its grant cycle. The expiry is stamped one cycle
-ahead, so a new interval applies to grants from the second cycle after the register write. The ports clear the
+ahead, so a new interval applies to grants from the second cycle after the register write.
+
+The table takes each set one cycle late, from the registered ``sent_valid`` and ``sent_group``, so that neither the
+decode to 128 groups nor the expiry words' clock-gate enables follow the arbitration in the grant cycle. It makes that
+cycle up, so that every bit reads as above: the suppressed bit of a group is its register ORed with the late set, and in
+the cycle before a group's expiry word is written, the group is compared with time through the registered stamp that
+the word is about to take. The ports clear the
 notified bits of the counters that store that group, so a lasting congestion is reported again after every interval.
 
 Worked example (design review case S3): interval 1,000, group 3 granted at time 0. Software writes 500, and group 9 is

@@ -450,7 +450,6 @@ module cnm (
     wire [7:0]   send;
     wire [7:0]   drop;
     wire         send_any;
-    wire [127:0] send_select;
     wire [15:0]  time_now;
     wire [55:0]  req_group;
 
@@ -476,7 +475,6 @@ module cnm (
         .send              (send),
         .drop              (drop),
         .send_any          (send_any),
-        .send_select       (send_select),
         .sent_valid        (sent_valid),
         .sent_group        (sent_group)
     );
@@ -485,7 +483,8 @@ module cnm (
         .clk               (clk),
         .rst_n             (top_rst_n),
         .scan_en           (scan_en),
-        .set_select        (send_select),
+        .set_valid         (sent_valid),
+        .set_group         (sent_group),
         .interval          (suppress_interval),
         .suppressed        (suppressed),
         .expire_valid      (expire_valid),

@@ -21,7 +21,6 @@ module cnm_arbiter (
     output wire [7:0]   send,
     output wire [7:0]   drop,
     output wire         send_any,
-    output wire [127:0] send_select,
     output reg          sent_valid,
     output reg  [6:0]   sent_group
 );
@@ -82,23 +81,17 @@ module cnm_arbiter (
     assign req_grant = send | drop;
     assign send_any  = send_enable & (|eligible);
 
-    // Winner's group for the broadcast, and decoded for the table. The decode
-    // follows the selected group, so that each send bit drives seven gates
-    // here rather than 128 beside req_grant.
-    reg [6:0]   winner_group;
-    reg [127:0] group_select;
+    // Winner's group for the broadcast, which the suppression table also takes
+    // as its set once registered, so that no decode to 128 groups follows
+    // req_grant in the grant cycle.
+    reg [6:0] winner_group;
 
     always @(*) begin
         winner_group = 7'd0;
         for (i = 0; i < 8; i = i + 1) begin
             winner_group = winner_group | ({7{send[i]}} & req_group[7*i +: 7]);
         end
-        for (j = 0; j < 128; j = j + 1) begin
-            group_select[j] = send_any & (winner_group == j[6:0]);
-        end
     end
-
-    assign send_select = group_select;
 
     // Broadcast of the sent group, and the second stage of both broadcasts
     always @(posedge clk) begin

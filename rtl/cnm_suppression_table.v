@@ -6,12 +6,20 @@
 // its broadcast. One expired group per cycle is broadcast on expire_valid and
 // expire_group, picked round robin over the groups, and that broadcast clears
 // both bits at the edge that registers it.
+//
+// The set arrives one cycle late, as the arbiter's registered sent_valid and
+// sent_group, so that neither the group decode nor the word clock-gate enables
+// sit on the grant cycle. The table makes the cycle up: a group's suppressed
+// bit is the register ORed with the late set, and in the cycle before its word
+// is written the group is compared through the stamp that the word will take.
+// Every output equals, in every cycle, that of a table set in the grant cycle.
 
 module cnm_suppression_table (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire [127:0] set_select,
+    input  wire         set_valid,
+    input  wire [6:0]   set_group,
     input  wire [15:0]  interval,
     output wire [127:0] suppressed,
     output wire         expire_valid,
@@ -33,13 +41,27 @@ module cnm_suppression_table (
 
     assign time_now = time_count;
 
-    // Expiry time for a group set in the next cycle
+    // Expiry time for a group granted in the next cycle, and the same stamp
+    // one cycle later, when that group's late set writes it
     wire [15:0] interval_used = (interval == 16'd0) ? 16'd1 : interval;
     reg  [15:0] expiry_stamp;
+    reg  [15:0] expiry_stamp_late;
 
     always @(posedge clk) begin
-        expiry_stamp <= time_next + interval_used;
+        expiry_stamp      <= time_next + interval_used;
+        expiry_stamp_late <= expiry_stamp;
     end
+
+    // Late set, decoded from the registered group
+    reg [127:0] set_late;
+
+    always @(*) begin
+        for (r = 0; r < 128; r = r + 1) begin
+            set_late[r] = set_valid & (set_group == r[6:0]);
+        end
+    end
+
+    wire stamp_match = (expiry_stamp_late == time_count);
 
     // Expiry words and their compares
     wire [127:0] expiry_match;
@@ -51,16 +73,16 @@ module cnm_suppression_table (
 
             cnm_clock_gate u_word_gate (
                 .clk      (clk),
-                .enable   (set_select[g]),
+                .enable   (set_late[g]),
                 .scan_en  (scan_en),
                 .gated_clk(word_clk)
             );
 
             always @(posedge word_clk) begin
-                expiry_word <= expiry_stamp;
+                expiry_word <= expiry_stamp_late;
             end
 
-            assign expiry_match[g] = (expiry_word == time_count);
+            assign expiry_match[g] = set_late[g] ? stamp_match : (expiry_word == time_count);
         end
     endgenerate
 
@@ -115,14 +137,18 @@ module cnm_suppression_table (
     wire [6:0]   pick_group = after_found ? after_index : lowest_index;
     wire [127:0] picked = after_found ? after_first : lowest_first;
 
-    // Suppressed and expired bits
+    // Suppressed and expired bits. The register holds the groups set before
+    // the last cycle, and the late set adds the group granted in it; a set
+    // wins over a clear at the same edge, as if registered in its grant cycle.
+    wire [127:0] suppressed_now = suppressed_bits | set_late;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             suppressed_bits <= 128'd0;
             expired_bits    <= 128'd0;
         end else begin
-            suppressed_bits <= (suppressed_bits & ~picked) | set_select;
-            expired_bits    <= (expired_bits | (suppressed_bits & expiry_match)) & ~picked;
+            suppressed_bits <= suppressed_now & ~picked;
+            expired_bits    <= (expired_bits | (suppressed_now & expiry_match)) & ~picked;
         end
     end
 
@@ -143,7 +169,7 @@ module cnm_suppression_table (
         end
     end
 
-    assign suppressed   = suppressed_bits;
+    assign suppressed   = suppressed_now;
     assign expire_valid = broadcast_valid;
     assign expire_group = broadcast_group;
 

@@ -54,19 +54,67 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One chain: east along the lower half of its flops and back west along the
-# upper half, so that both ends lie near the scan pins on the west edge. A
-# synchronizer's first stage never ends a chain, since the scan output would
-# then carry a possibly metastable value.
-proc top_stitch_chain { block k flops report } {
-  if { [llength $flops] < 2 } {
-    utl::error FLW 949 "Chain $k would have [llength $flops] scan flops."
+# Flops behind one clock gate are kept together in a chain. Stitched by
+# location alone, a chain hopped between the suppression table's 128 word
+# gates at almost every link, and the skew between two gated branches (up to
+# 60 ps at FF at the tree) then took thousands of hold buffers on scan inputs,
+# which filled the table's stretch of the spine until global routing
+# overflowed (t12). A flop's group is the clock net on its CLK pin when a
+# clock gate drives it, and the flop alone otherwise.
+proc clock_group { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net != "NULL" } {
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+        return "gate:[$net getName]"
+      }
+    }
   }
-  set flops [lsort -integer -index 2 $flops]
-  set half [expr { [llength $flops] / 2 }]
-  set order [concat \
-    [lsort -integer -increasing -index 1 [lrange $flops 0 [expr { $half - 1 }]]] \
-    [lsort -integer -decreasing -index 1 [lrange $flops $half end]]]
+  return "flop:[$inst getName]"
+}
+
+# Groups of {inst x y} entries, each as {mean_x mean_y count entries}
+proc clock_groups { flops } {
+  set members [dict create]
+  foreach entry $flops {
+    dict lappend members [clock_group [lindex $entry 0]] $entry
+  }
+  set groups {}
+  dict for {key entries} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set n [llength $entries]
+    lappend groups [list [expr { $sum_x / $n }] [expr { $sum_y / $n }] $n $entries]
+  }
+  return $groups
+}
+
+# One chain: east along the lower half of its groups and back west along the
+# upper half, so that both ends lie near the scan pins on the west edge, and
+# each group's flops in a row in the same direction. A synchronizer's first
+# stage never ends a chain, since the scan output would then carry a
+# possibly metastable value.
+proc top_stitch_chain { block k groups report } {
+  set flops 0
+  foreach group $groups {
+    incr flops [lindex $group 2]
+  }
+  if { $flops < 2 } {
+    utl::error FLW 949 "Chain $k would have $flops scan flops."
+  }
+  set groups [lsort -integer -index 1 $groups]
+  set half [expr { [llength $groups] / 2 }]
+  set order {}
+  foreach group [lsort -integer -increasing -index 0 [lrange $groups 0 [expr { $half - 1 }]]] {
+    set order [concat $order [lsort -integer -increasing -index 1 [lindex $group 3]]]
+  }
+  foreach group [lsort -integer -decreasing -index 0 [lrange $groups $half end]] {
+    set order [concat $order [lsort -integer -decreasing -index 1 [lindex $group 3]]]
+  }
   set last [lindex $order end]
   if { [string match *sync*stage1* [[lindex $last 0] getName]] } {
     set order [lreplace $order end-1 end $last [lindex $order end-1]]
@@ -116,12 +164,26 @@ foreach bterm [$block getBTerms] {
 set count $::env(CNM_TOP_CORE_CHAINS)
 set register_chain [expr { $scan_bits - 1 }]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set core_flops [lsort -integer -index 2 $core_flops]
+# Each chain takes whole groups, from the south, until it holds its share
+# of the flops.
+set core_groups [lsort -integer -index 1 [clock_groups $core_flops]]
 set total [llength $core_flops]
-for { set i 0 } { $i < $count } { incr i } {
-  set band [lrange $core_flops [expr { $i * $total / $count }] [expr { ($i + 1) * $total / $count - 1 }]]
-  top_stitch_chain $block [expr { $register_chain - $count + $i }] $band $report
+set chain 0
+set taken 0
+set band {}
+foreach group $core_groups {
+  lappend band $group
+  incr taken [lindex $group 2]
+  if { $chain < $count - 1 && $taken >= ($chain + 1) * $total / $count } {
+    top_stitch_chain $block [expr { $register_chain - $count + $chain }] $band $report
+    incr chain
+    set band {}
+  }
 }
-top_stitch_chain $block $register_chain $register_flops $report
+if { $chain != $count - 1 } {
+  utl::error FLW 939 "The core flops filled [expr { $chain + 1 }] chains, not $count."
+}
+top_stitch_chain $block [expr { $register_chain - $count + $chain }] $band $report
+top_stitch_chain $block $register_chain [clock_groups $register_flops] $report
 close $report
 utl::info FLW 946 "Stitched $total core flops into $count chains and [llength $register_flops] reg_clk flops into one."

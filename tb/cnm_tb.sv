@@ -3563,6 +3563,7 @@ module cnm_tb;
     int bank1_marks [PORTS];
     int quarters;
     longint wrap_end;
+    int start_notes;
     set_all_ports(RESTORE_CONFIG, {16'd0, 8'd0, 8'd1});
     set_port_register(3, CUT_CONFIG, {4'd0, 12'd0, 12'd0, 4'd1});
 
@@ -3644,6 +3645,28 @@ module cnm_tb;
         fail($sformatf("port %0d AGED_EVENTS %0d, expected 1 to %0d for marks over %0d quarters", p, value, quarters > 2 ? 2 : quarters, quarters));
       end
     end
+
+    // Interval 1 with the top's time past 16,384: in the cycle after a grant the table compares the group's
+    // expiry with the time through the stamp that its word is about to take, on all 16 bits, so a group that
+    // stays congested is sent again three cycles after its grant
+    set_interval(1);
+    while (cyc < 16700) @(negedge clk);
+    start_notes = notes.size();
+    push_enq(5, 5, 17, cfg_group_high[5] - 2);
+    push_enq(5, 5, 17, 2, 1'b1);
+    wait_notes(start_notes + 1, 400);
+    if (notes.size() > start_notes) begin
+      if (!notes[start_notes].timestamp[14]) begin
+        fail($sformatf("interval 1 case: grant at time 0x%04h, not past 16,384", notes[start_notes].timestamp));
+      end
+      wait_notes(start_notes + 2, 60);
+      if (notes.size() > start_notes + 1 && (notes[start_notes + 1].group != 17 || notes[start_notes + 1].port != 5)) begin
+        fail($sformatf("interval 1 case: second notification is port %0d group %0d, expected port 5 group 17",
+                       notes[start_notes + 1].port, notes[start_notes + 1].group));
+      end
+    end
+    set_interval(1000);
+    drain_counters();
   endtask
 
 

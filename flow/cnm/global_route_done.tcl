@@ -8,6 +8,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Incremental reroute of the changed nets
+# The incremental router does not spend the rerouting iterations of a full
+# route, and after a repair round of t12 and of t13 it left two or three
+# gcells of the suppression table one or two tracks over (GRT-0116), where a
+# full route of the same database had cleared its overflow. When that
+# happens, every net is routed again with the full route's iterations, and a
+# congestion that this leaves still stops the stage.
+proc end_reroute { name } {
+  set report $::env(REPORTS_DIR)/congestion_$name.rpt
+  if { [catch { global_route -end_incremental -congestion_report_file $report } message] } {
+    utl::warn FLW 938 "Incremental reroute after $name left congestion ($message), so every net is routed again."
+    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_${name}_full.rpt
+  }
+}
+
 # Surplus hold buffers out
 # The stock repair at this stage repaired hold on top of the tree's hold
 # buffers, which overflowed three gcells at the foot of the suppression table
@@ -15,7 +30,7 @@ report_worst_slack -min -digits 1
 remove_surplus_hold_buffers [expr { $::env(HOLD_SLACK_MARGIN) + 5 }]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_buffers.rpt
+end_reroute hold_buffers
 estimate_parasitics -global_routing
 
 # Partition clock latency again
@@ -38,7 +53,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
   }
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_latency_$round.rpt
+  end_reroute latency_$round
   estimate_parasitics -global_routing
 }
 
@@ -55,7 +70,7 @@ proc repair_and_reroute { round } {
   detailed_placement
   optimize_mirroring
   utl::info FLW 991 "Placement violations after repair round $round at global routing [check_placement -verbose]."
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+  end_reroute repair_$round
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

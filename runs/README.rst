@@ -598,6 +598,66 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `top-closure.rst`_
+   * - p17
+     - cnm_port
+     - de17152
+     - synthesis to GDS with port buffers on the scan outputs (flow timing on the final report's extraction)
+     - -121.3
+     - -2,778
+     - -9.9
+     - 0
+     - 0
+     - -
+     - -
+     - `partition-a0.rst`_
+   * - p17-eco
+     - cnm_port
+     - 8e6f16a
+     - in-place ECO at a 20 ps setup margin, whole sign-off run
+     - +19.3 (sign-off)
+     - 0
+     - +0.4
+     - -
+     - -
+     - 60,458
+     - -
+     - `partition-a0.rst`_
+   * - t12-grt
+     - cnm
+     - 2de3aae on p16-eco views
+     - table set from the registered group; global route stopped after the first repair round
+     - -
+     - -
+     - -
+     - 2 gcells (GRT-0116)
+     - -
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t13-cts
+     - cnm
+     - c1b4fa6 on p16-eco views
+     - chains by clock-gate group; clock tree, one corner, placement parasitics
+     - -42.2
+     - -73.7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t13-grt
+     - cnm
+     - 698b77c on p16-eco views
+     - global route with the full reroute after an incremental one left congestion; one corner a session
+     - -92.2
+     - -2,353.1
+     - -41.5 (shift)
+     - 0
+     - -
+     - -
+     - -
+     - `top-closure.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst

@@ -76,8 +76,71 @@ The rest of the whole run on p16-eco passed: drc (on 36 of the 143 windows that 
 (2.4 mV), power 12.6 mW on the bench workload, gate-level simulation, crossings, the bench, coverage and mutants. Its
 figures are in ``runs/signoff.csv``.
 
+p17: port buffers on the scan outputs
+=====================================
+
+Run p17 is p16's flow with the port buffers that the partition now puts on its six ``scan_out`` ports once the chains
+are stitched (de17152). It started from p16's synthesis and floorplan, copied into a variant of its own, and ran
+placement, the tree and global routing on 10 threads, then detailed routing on 10 threads from 16:20 after the
+session that had started it ended mid-route (``make NUM_CORES=10 FLOW_VARIANT=p17 partition-final`` resumes from the
+saved ``5_1_grt.odb``). Its ECO ran at the flow's 20 ps margin.
+
+.. list-table:: p17 by stage, SS setup and FF hold
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - Placement
+     - +4.8
+     - -
+     - ``FLW-0930`` after the placement repair
+   * - Clock tree
+     - +2.0
+     - +9.1
+     -
+   * - Global route
+     - -92.6 (TNS -2,008.7)
+     - -7.6
+     - no overflow; one corner loaded, global-route parasitics (p16 read -104.5 and TNS -3,039.7 the same way);
+       the window engine's ``perform_valid`` to the cut table's ``compute_slot`` again
+   * - Detailed route
+     - -121.3 (TNS -2,778.0)
+     - -9.9
+     - 0 violations in 3 h 14 min on 10 threads; the ECO's reading of the final report's extraction
+   * - In-place ECO
+     - +20.7
+     - +0.4
+     - 815 cells changed flavour (swap rounds of 787, 53 and 1 cells to faster flavours, then 19 to slower ones
+       for hold), none added, moved or removed
+
+Detailed routing passes read 26,385, 6,673, 5,841, 497, 48, 21, 12 and 12 violations, then 0, so the scan-output
+buffers changed nothing in its course against p16.
+
+Sign-off of the ECO'd database first ran under a trial name pointing at p17's files (``-j 8``, 34 minutes, beside a
+top run): 28 checks passed and only ``record`` failed, because the trial name has no row in ``runs/signoff.csv``.
+Electrical (13 of 13) now passes with the port buffers in, so its pending row is removed; setup reads +19.3 ps and
+hold +0.4 ps. The cache's variants were then renamed so that ``base`` and ``eco`` hold p17 (p16 kept as ``base-p16``
+and ``eco-p16``), and the whole run was repeated with ``signoff/cnm_port.toml --record``::
+
+    PASS  slack        36 of 36 items passed, 180 s
+    PASS  electrical   13 of 13 items passed, 174 s
+    PASS  clocks       10 of 10 items passed, 842 s
+    PASS  drc          3 of 3 items passed, 1575 s
+    PASS  ir           2 of 2 items passed, 1975 s
+    PASS  mutants      2 of 2 items passed, 2076 s
+    SIGNOFF PASS cnm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 35 minutes on ``-j 8``, partly beside a top run. drc ran on 36 of the die's 143 windows, IR drop read
+0.34% (2.4 mV), and the mutants 29 of 30 caught (17 of 20 in control). Its figures (setup +19.3 ps, hold +0.4 ps, power 12.6 mW on the
+bench workload, 7,539.5 um² of cells) are in ``runs/signoff.csv``, and ``signoff/pending`` holds no partition row.
+
+Hold in the partition is thin (+0.4 ps at FF). Flat timing can read hold inside a block a few picoseconds worse than
+the block's own run does, so the top's flat timing may show misses in the partition that its own run does not.
+
 Not checked
 ===========
 
-The whole sign-off run on p16-eco20 has not been run; only its slack group was. The B0 room and the B0 rounds have not
-been measured on p16.
+The B0 room and the B0 rounds have not been measured on p16 or p17. Flat timing with all eight placements waits for a
+routed top on p17's views.

@@ -181,6 +181,129 @@ M3 (1,304), much as t5's first pass did. Peak memory was 11.9 GB. The run stoppe
 15:20, when the session that had started it ended, so there is no routed database, no final violation count and no
 extracted timing. It was not restarted, since it could not finish in the time left.
 
+The table off the grant cycle, and chains by clock gate: t12 and t13
+=====================================================================
+
+t10's worst endpoints at global routing were the table's 128 word clock-gate enables: the winner's group was decoded to
+128 sets in the grant cycle, after the arbitration, and the set drove each word gate's enable (-47.3 ps). Commit 2de3aae
+moves the decode off that cycle: the table decodes the arbiter's registered ``sent_valid`` and ``sent_group`` one cycle
+later and makes the cycle up, so that its outputs are unchanged in every cycle (specification, section Arbiter and
+suppression table). The top bench and the four-state reset check pass on it, and the wrap run's case with interval 1
+(7a91545) reaches the new compare. Outside the repository, a co-simulation of the old table against the new one under
+random grants, random resets and intervals of 0 to 63 (with an occasional 16-bit one) passed 200,000 cycles (20,686
+sets, 16,391 expiry broadcasts) and failed at once on a copy whose stamp compare was removed; a SymbiYosys proof of the
+same pair did not finish in 50 minutes and decided nothing.
+
+Run t12 took the new RTL from synthesis on the routed views of p16-eco (LEF and Liberty one corner a session; p17
+differs from them by six scan-output buffers), on 4 threads. The tree stage read -19.5 ps at SS on placement
+parasitics (one corner loaded): three endpoints, the received counter's clock gate (-19.5 ps, from the link input
+``notify_rx_valid``), the builder's ``full`` flag and one bus pin; the table's gates were gone from the list. The
+first global route needed 19 of its 30 congestion iterations (t10: under 15). The hook removed 2,884 surplus hold
+buffers and kept 3,911, and after its first repair round the incremental reroute stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+    comment: capacity:19 usage:20 overflow:1    bbox = (374.4900, 116.2800) - (375.0600, 116.8500)
+    comment: capacity:20 usage:21 overflow:1    bbox = (336.8700, 114.0000) - (337.4400, 114.5700)
+
+Both gcells lie in the table's stretch of the spine. Counted in 5 um bins at the tree, that stretch was 0.85 to 0.98
+full of cells, and hold buffers were the largest group in most bins (up to 77 of a bin's cells), while the spine as a
+whole is 11% full. Timed at FF with every hold buffer taken out, most of the table's scan inputs missed hold by 60 to
+68 ps, since the chains, stitched by location, hopped from one word gate's flops to another's at almost every link,
+and two gated branches differ by up to 60 ps at the tree.
+
+Commit c1b4fa6 stitches the top's chains by clock-gate group: each chain takes whole groups and runs over them east
+and back west, each group's flops in a row. Run t13 repeats t12 from global placement with it:
+
+.. list-table:: t12 and t13 at the tree and global routing
+   :header-rows: 1
+
+   * - Figure
+     - t12
+     - t13
+   * - Chain lengths (core chains)
+     - 764 and 765
+     - 756 to 771
+   * - Tree hold repair, first round: endpoints, buffers
+     - 1,661, 2,554
+     - 648, 787
+   * - Tree hold repair at the 25 ps margin: buffers
+     - 2,664
+     - 2,407
+   * - Setup at SS after the tree, one corner, placement parasitics
+     - -19.5 ps, 3 endpoints
+     - -42.2 ps, 6 endpoints
+   * - First global route: congestion iterations, time on 4 or 5 threads
+     - 19, 1,129 s
+     - 15, 486 to 501 s
+   * - Surplus hold buffers removed, kept
+     - 2,884, 3,911
+     - 2,050, 2,491
+   * - Reroute after the first repair round
+     - 2 gcells over (GRT-0116)
+     - 3 gcells over by 1 or 2 tracks (GRT-0116)
+
+The second round's buffers at the tree's 25 ps margin are mostly on the words' D pins, where the stamp register,
+on the free clock, feeds 2,048 flops behind the word gates, which the tree clocks later. Chain order cannot help
+there. t13's setup after the tree is led by the same received-counter gate (-42.2 ps), whose enable comes from the
+link input at the east edge.
+
+An incremental reroute does not spend the iterations of a full route, which had cleared the same stretch of the
+spine in each run. The hook now routes every net again with the full route's 30 iterations when an incremental
+reroute leaves congestion (FLW-0938), and a congestion that the full route leaves still stops the stage. t13's
+global routing was run again from its tree database with that change:
+
+The first round took the fallback, the full route cleared the overflow, and the second round's incremental reroute
+ended clear (the hook took 46 minutes on 5 threads). Timed one corner a session on global-route parasitics
+(t13-grt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS, TNS (ps)
+     - Hold WNS (ps)
+     - Endpoints failing
+   * - SS, func
+     - -92.2, -2,353.1
+     - +16.0
+     - 106 setup
+   * - FF, func
+     - +68.3
+     - -15.7 (``lookup2_ready``)
+     - 1 hold
+   * - FF, shift
+     - -
+     - -41.5
+     - 184 hold
+
+That is no overflow, but not timing nearly met, so t13 was not taken into detailed routing. What the paths show:
+
+- Setup (56 of the 106 endpoints): the builder's entries, from the table's broadcast register through the arbiter's
+  compare with ``expire_group``, the arbitration and the entry select. The broadcast register's output first passes
+  four hold buffers that the repair put at the driver (157 ps, the last one a BUFx2 driving 22 fF at 186 ps of slew),
+  since the same net carries ``expire_group`` to the eight partitions, whose inputs need hold. The select then drives
+  the entries through a 43 fF wire that arrives with 359 ps of slew (229 ps of the path). Hold buffers at the
+  partitions' pins instead of the driver, and a repeater or the select moved by the entries, are the fixes the paths
+  ask for.
+- Setup elsewhere: ``req_grant`` to four partitions (-35.1 ps), 37 ``notify_tx_data`` outputs (-22.4 ps), the sent and
+  received counters' gate enables (-40.6 and -29.3 ps), which come from the link handshakes at the east edge, and one
+  read data bit of the register port (-57.1 ps).
+- Hold in the shift mode at FF: the builder's and receive router's control flops (-41.5 ps) are clocked 209 ps after
+  the reference register of the link inputs' budget, through a far-sink leaf buffer (``far_leaf_8``, 204 ps), and the
+  partitions' event inputs miss by up to 26.6 ps. The functional mode at FF misses on one output only.
+
+.. figure:: cnm_t13_grt.png
+
+   t13 at global routing (``scripts/layout_picture.py``): the suppression table (red) fills the spine's whole height
+   over about 95 um of its 503 um, and the rest of the spine is nearly empty.
+
+The table sits where timing-driven global placement leaves it. Its cells and the hold buffers of its 2,048 word
+flops fill that stretch, where every overflow of t9f, t12 and t13 lay. Boxes for it overflowed in t9 and t9d for
+another reason, the count of nets across the spine (1,241 and 1,596 across one x). How to give the table room
+without those crossings is open; a trial at placement should count both the fill of the table's bins and the nets
+across x, and go with hold repair at the partitions' pins instead of the broadcast drivers.
+
+
 Views for the top's layout
 ==========================
 
@@ -198,6 +321,11 @@ before the ECO unless they are also the layout views.
 
 What was not checked
 ====================
+
+- t12 and t13 were laid out on p16-eco's views, not on the final partition p17's; they differ by the six scan-output
+  buffers and the ECOs' flavour swaps. Neither was routed, so neither has taken p17's views at an ECO.
+- The tree stage of t12 and t13 was timed with one corner loaded on placement parasitics, and global routing of t13
+  on global-route parasitics; nothing of them is extracted.
 
 - Every figure rests on the early views, whose timing comes from the partition's tree database with estimated
   parasitics and lacks main's SRAM clock-pin buffers, and on global-route estimates, not extraction.

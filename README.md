@@ -25,28 +25,28 @@ On the reworked RTL, flat timing of the grant loop across both levels at placeme
 at SS with no SLVT cell on it (run lp-t8: +19.1 ps, against -196.6 ps and 36 SLVT cells on the frozen RTL;
 `runs/grant-loop-rework.rst`).
 
-The partition of the reworked RTL is routed to GDS (run p16, flow of cd0b89d, `runs/partition-a0.rst`): no routing
-violation, and after the in-place ECO its sign-off run passes the clock-pin slew, port-register skew, slew and load,
-lvs and equivalence checks that failed on the frozen RTL. It read -6.8 ps of setup on one `req_grant` endpoint at the
-ECO's old 5 ps margin; at the flow's new 20 ps margin (p16-eco20) sign-off's slack group reads +8.2 ps setup and
-+5.3 ps hold. One item stays open: the six `scan_out` ports have no port buffer, which the flow now adds after the
-chains are stitched (de17152), and the partition run with that change (p17) is not routed yet. The whole sign-off
-run of p16-eco passes 25 checks, drc, IR drop, power, gate-level simulation, the bench and mutants among them
-(`runs/signoff.csv`).
+The partition of the reworked RTL is signed off at A0: run p17 (flow of de17152, with port buffers on the scan
+outputs; its ECO at the flow's 20 ps margin, 8e6f16a) is routed to GDS with no violation, and its whole sign-off run
+says SIGNOFF PASS for `cnm_port` (`runs/partition-a0.rst`, `runs/signoff.csv`): setup +19.3 ps and hold +0.4 ps; 28 checks
+pass, drc, lvs, equivalence, IR drop, power, gate-level simulation, the bench and mutants among them.
 
-The top of the reworked RTL is globally routed on early partition views (from the reworked partition's tree, run
-p13), with no overflow, setup -47.3 ps at SS and hold +4.3 ps at FF on global-route parasitics (run t10-grt,
-`runs/top-closure.rst`); its detailed routing stopped in its fourth pass (544 violations) without a result. The top's routed database and sign-off run
-are still those of the frozen RTL (t7, `runs/top-routing.rst`): setup -60.9 ps, hold -28.5 ps, and slew and clock
-slew on long spine nets and scan paths (`signoff/pending`).
+The top is not signed off. Its routed database and sign-off run are still those of the frozen RTL (t7,
+`runs/top-routing.rst`). On the reworked RTL, the suppression table now takes its set from the registered sent group
+(2de3aae), which took the table's word gates off the grant cycle, and the top's chains keep each clock gate's flops
+together (c1b4fa6), which cut the tree's first hold repair from 2,554 to 787 buffers. Run t13, on p16-eco's routed
+views, reaches global routing with no overflow but reads setup -92.2 ps at SS and hold -41.5 ps at FF in the shift
+mode, so it was not routed further (`runs/top-closure.rst`): the builder's entries behind hold buffers that the repair
+put on the broadcast driver, a slow wire into the entries, and link-side flops clocked late by a far-sink leaf buffer.
+The table packs about 95 um of the spine, where every overflow of the top lay.
 
-![Partition of the reworked RTL after routing and the ECO (run p16-eco20): window engine red, occupancy tracker blue,
+![Partition of the reworked RTL after routing and the ECO (run p17-eco): window engine red, occupancy tracker blue,
 detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
 
 ## Targets and results
 
-Each figure names its run: a CI run on a clean clone (`make ci`) of commit eb180ed (20 minutes) or d12ec67 (41 minutes,
-beside two layout runs), or a run of the table in `runs/README.rst`, which gives that run's commit.
+Each figure names its run: a CI run on a clean clone (`make ci`) of commit eb180ed (20 minutes), d12ec67 (41 minutes,
+beside two layout runs) or c1b4fa6 (27 minutes, beside a layout run and a sign-off run), or a run of the table in
+`runs/README.rst`, which gives that run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,21 +56,22 @@ beside two layout runs), or a run of the table in `runs/README.rst`, which gives
 | Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
 | Coverage, partition: lines, branches | 90%, 90% | 100% (846 of 846), 99.7% (352 of 353) | CI run at eb180ed |
 | Coverage, top: lines, branches | 90%, 90% | 100% (1,123 of 1,123), 99.8% (450 of 451) | CI run at eb180ed |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (27 of 30 at d12ec67) | `signoff run --only design,bench,mutants` at 08dc3f0 (CI run at d12ec67) |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI run at d12ec67 |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | CI run at c1b4fa6 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (28 of 30 at d12ec67, before the table's change; its new survivor has a case since 7a91545) | CI run at c1b4fa6 |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
-| Partition cells | about 24,000 (estimate) | 60,249 routed, with 5,462 flops and the two SRAMs | p16-eco20 |
+| Partition cells | about 24,000 (estimate) | 60,458 routed, with 5,462 flops and the two SRAMs | p17-eco |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
-| Partition routing | no violation | 0, in 3 h 05 min on 8 threads (3 h 21 min for p12) | p16 |
-| Partition lvs and equivalence (sign-off) | pass | pass | p16-eco |
-| Partition setup at SS, routed (sign-off) | not negative | +8.2 ps (-6.8 ps at the ECO's 5 ps margin; -113.0 ps before the ECO, flow timing) | p16-eco20 (p16-eco) |
-| Partition hold, routed (sign-off) | not negative | +5.3 ps | p16-eco20 |
-| Partition clock-pin slew at TT and port-register skew (sign-off) | 60 ps, 60.975 ps | pass (142 ps and 61.06 ps on the frozen RTL) | p16-eco |
-| Partition slew and load at SS (sign-off) | 320 ps, 23.04 fF | pass (54 and 5 pins over on the frozen RTL) | p16-eco |
-| Partition port buffers (sign-off) | every port buffered | 6 `scan_out` ports without one | p16-eco |
-| Partition drc (sign-off) | pass | pass (36 of 143 windows that the command draws) | p16-eco |
-| Partition IR drop (sign-off) | at most 1% | 0.34% (2.4 mV) | p16-eco |
-| Partition power (sign-off, bench workload) | - | 12.6 mW | p16-eco |
+| Partition routing | no violation | 0, in 3 h 14 min on 10 threads (p16: 3 h 05 min on 8) | p17 |
+| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS | p17-eco |
+| Partition lvs and equivalence (sign-off) | pass | pass | p17-eco |
+| Partition setup at SS, routed (sign-off) | not negative | +19.3 ps (-121.3 ps before the ECO, flow timing) | p17-eco |
+| Partition hold, routed (sign-off) | not negative | +0.4 ps | p17-eco |
+| Partition clock-pin slew at TT and port-register skew (sign-off) | 60 ps, 60.975 ps | pass (142 ps and 61.06 ps on the frozen RTL) | p17-eco |
+| Partition slew and load at SS (sign-off) | 320 ps, 23.04 fF | pass (54 and 5 pins over on the frozen RTL) | p17-eco |
+| Partition port buffers (sign-off) | every port buffered | pass (6 `scan_out` ports without one in p16-eco) | p17-eco |
+| Partition drc (sign-off) | pass | pass (36 of 143 windows that the command draws) | p17-eco |
+| Partition IR drop (sign-off) | at most 1% | 0.34% (2.4 mV) | p17-eco |
+| Partition power (sign-off, bench workload) | - | 12.6 mW | p17-eco |
 | Top setup at SS after placement | WNS no worse than -61 ps | +1.2 ps (grant loop +1.2 ps) | t5-place |
 | Top setup at SS and hold at FF after the clock tree | not negative | -31.5 ps (partition scan inputs, flow timing), +23.1 ps | t5-cts |
 | Top setup at SS after placement, on the current grid | WNS no worse than -61 ps | +0.7 ps | t7-place |
@@ -78,6 +79,7 @@ beside two layout runs), or a run of the table in `runs/README.rst`, which gives
 | Top global routing, on the current grid | no overflow | no overflow, 389,040 um | t7-route |
 | Top detailed routing | no violation | 0 after five passes (23 in t6-route, 215 in t5-route) | t7-route |
 | Top of the reworked RTL at global route, early partition views | no overflow, setup and hold not negative | no overflow, -47.3 ps (SS), +4.3 ps (FF) | t10-grt |
+| Top of the reworked RTL at global route, p16-eco's views, table off the grant cycle | no overflow, setup and hold not negative | no overflow, -92.2 ps (SS), -41.5 ps (FF, shift) | t13-grt |
 | Top setup at SS, routed (sign-off) | not negative | -60.9 ps, 10 endpoints (-108.6 ps before the ECO) | t7-eco, t7-signoff |
 | Top hold, routed (sign-off) | not negative | -28.5 ps at FF, 4 endpoints; -17.7 ps at SS | t7-eco, t7-signoff |
 | Top slew at SS (sign-off) | 320 ps | 154 pins over, worst 486 ps | t7-signoff |
@@ -95,7 +97,7 @@ beside two layout runs), or a run of the table in `runs/README.rst`, which gives
 | Channels and margins (`make phys-floorplan-figures`) | 5 um channels, 4 um margins, 2:1 | all within their bars (aspect 1.998) | t7-eco |
 | SLVT share, partition and top (`make phys-vt-share`) | at most 28% | 1.04% and 4.51% of cells, routed | e2-in-place, t7-eco |
 | Partition utilization at the floorplan | 56% | 55.9% | p12-cts floorplan |
-| Core clock, A0 and B0 | 820 and 850 MHz, signed off | not signed off at either | |
+| Core clock, A0 and B0 | 820 and 850 MHz, signed off | A0 partition signed off at 820 MHz; top and B0 not | p17-eco |
 
 ## What is closed and what is open
 
@@ -113,10 +115,11 @@ Closed:
   whose port 3 copy never sets or never clears group 88, or whose port 3 or port 0 copy never sets).
 - Flat timing of the grant loop across both levels at placement meets the B0 period with no SLVT cell on it
   (`make loop-placed`, run lp-t8, +19.1 ps; seen to fail on the frozen RTL's placements, -196.6 ps and 36 SLVT cells).
-- Constraints for both levels and both modes; the partition flow through clock tree, routing with no violation, fill
-  and GDS, now on the reworked RTL (run p16, `runs/partition-a0.rst`), whose sign-off passes the clock-pin slew,
-  port-register skew, slew and load that failed before. The partition's loop budgets are shares of the period less
-  the 35 ps uncertainty (review case G3).
+- Constraints for both levels and both modes; the partition flow through clock tree, routing with no violation, fill,
+  GDS and the in-place ECO, on the reworked RTL with port buffers on the scan outputs (run p17,
+  `runs/partition-a0.rst`). Its whole sign-off run says SIGNOFF PASS for `cnm_port`, and no partition row is left in
+  `signoff/pending`. The partition's loop budgets are shares of the period less the 35 ps uncertainty (review case
+  G3).
 - Partition views with the slew limit of every pin and the load limit of every output, one corner a session, so that
   the top's repair and checks see the slew at partition pins.
 - An ECO stage on the routed database of either level (`make partition-eco`, `make top-eco`, `flow/common/eco.tcl`)
@@ -125,9 +128,9 @@ Closed:
 - Hand-off views of both revisions at both levels (`make handoff`: routed database, GDS, LEF, Liberty at SS, FF and TT,
   netlist, SPEF, the SDC of each sign-off mode and the scan chain order, in `build/handoff/A0` and
   `build/handoff/B0`), tried on the frozen RTL's databases, and the integration notes in `doc/integration.rst`.
-- Full sign-off runs of both levels on the routed databases of the frozen RTL, recorded in `runs/signoff.csv`: the
-  partition says SIGNOFF OPEN (25 checks pass, slack, clocks and electrical pending); the top passes 25 checks,
-  among them drc (on the 271 windows of 1,352 that the command draws), lvs, equivalence, crossings, IR drop and power.
+- Whole sign-off runs recorded in `runs/signoff.csv`: the partition of the reworked RTL (p17-eco) says SIGNOFF PASS;
+  the top's record is still the frozen RTL's (t7), which passes 25 checks, among them drc (on the 271 windows of
+  1,352 that the command draws), lvs, equivalence, crossings, IR drop and power.
 - The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
   scan shift simulation of every chain, the ECO's wire check, the top grid's clearance from the partition pins, flat
   timing of the top with eight partitions, SLVT share, floorplan figures, clock insertion and skew across levels and
@@ -138,16 +141,16 @@ Closed:
   margin would have to rise.
 
 Open:
-- Partition (`signoff/pending`): the six `scan_out` ports without a port buffer (p16). The flow adds them since
-  de17152; its run p17 was placed from p16's floorplan and is not routed. The ECO's 20 ps margin was judged by
-  sign-off's slack group only (p16-eco20); the whole run was of p16-eco.
-- Top of the reworked RTL: run t10 is laid out on early partition views (`TOP_LAYOUT_VIEWS`, from the reworked
-  partition's tree in run p13) with the top's own repair at global routing (surplus tree hold buffers removed,
-  partition latency aligned again, two rounds of repair with rerouting), and reads setup -47.3 ps at SS at global
-  route, from `req_info` through the arbiter's group compares into the table's clock-gate enables and the builder's
-  entries. Its detailed routing stopped in its fourth pass, at 544 violations after 3 h 04 min on 5 threads, without a
-  result. It still needs the final partition views at its ECO,
-  hold at the partition inputs judged again on them, and a sign-off run.
+- Top of the reworked RTL: run t13 (`runs/top-closure.rst`) is laid out on p16-eco's routed partition views
+  (`TOP_LAYOUT_VIEWS`) with the table's set from the registered group and the chains by clock gate, and reaches global
+  routing with no overflow, now that the top's repair at global routing routes every net again when an incremental
+  reroute leaves congestion (t12 and t13 had stopped there). It reads setup -92.2 ps at SS (the builder's entries
+  behind hold buffers on the table's broadcast driver and a 359 ps slew into the entries; `req_grant`, the link-side
+  counters and `notify_tx_data` by 22 to 41 ps) and hold -41.5 ps at FF in the shift mode (link-side flops clocked
+  209 ps after their budget's reference register through a far-sink leaf buffer; partition event inputs by up to
+  26.6 ps). It was not taken into detailed routing. The table fills the spine's height over about 95 um of its length
+  (`runs/cnm_t13_grt.png`), where every overflow lay; earlier boxes for it overflowed on nets across the spine. The
+  top still needs p17's views at its ECO, hold at the partition inputs judged on them, and a sign-off run.
 - Top (`signoff/pending`, frozen RTL): setup -60.9 ps, hold -28.5 ps at FF, slew on 154 pins, three `scan_out` ports
   without a port buffer, clock-pin slew at TT up to 161 ps. The top's flow now puts port buffers on the scan ports
   when the chains are stitched, limits slew at the partition pins, bounds wire length at the placement repair,
@@ -166,7 +169,10 @@ Open:
   queue with and without that reset passed in SymbiYosys, outside the repository); in the partition,
   `vc_threshold_update` stuck at 1, believed equivalent but not proved. Control survivors at both levels (lookup and
   update passes that lose their kill, an age bit cleared by any insert, an early cut-write done) have been read but
-  have no test yet. The top's bench takes 37.9 s of the 40 s for all runs (08dc3f0, on a loaded machine).
+  have no test yet. The top's third survivor in CI at c1b4fa6 (27 of 30), bit 14 of the table's new stamp compare
+  held at 0, is met by the wrap run's interval-1 case (7a91545), which fails on a copy of the RTL with that mutation;
+  the mutant run has not been repeated since. The top's bench takes 38.5 s of the 40 s for all runs (7a91545, on a
+  loaded machine).
 - B0: the ECO scripts (`eco/`, `make b0-partition b0-views b0-top b0-checks`) and the B0 sign-off configurations with
   their frozen tables exist and were tried on the frozen RTL's A0 databases (`runs/b0-eco.rst`). The partition went
   from -45.6 to -38.8 ps at 850 MHz in two rounds (207 cells, 0.34%), the rest being the old loop's grant
@@ -174,7 +180,8 @@ Open:
   on the old loop, and its buffer round stopped in its first routing pass (1,641 violations on the long spine nets).
   The frozen checks pass at both levels. B0 has no SIGNOFF PASS.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
-- Detailed routing is the longest stage: 3 h 05 min for the partition on 8 threads (p16, 3 h 21 min for p12), and
+- Detailed routing is the longest stage: 3 h 05 min for the partition on 8 threads (p16; p17 3 h 14 min on 10
+  threads beside other runs; 3 h 21 min for p12), and
   over 3 h for the top on 5 threads (t10, stopped in its fourth pass). The partition's first pass still finds most of
   its end-of-line keep-outs on M2 (9,624 of 11,759).
 

@@ -45,8 +45,8 @@ detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
 ## Targets and results
 
 Each figure names its run: a CI run on a clean clone (`make ci`) of commit eb180ed (20 minutes), d12ec67 (41 minutes,
-beside two layout runs) or c1b4fa6 (27 minutes, beside a layout run and a sign-off run), or a run of the table in
-`runs/README.rst`, which gives that run's commit.
+beside two layout runs), c1b4fa6 (27 minutes, beside a layout run and a sign-off run) or 9f38508 (25 minutes, beside a
+layout run), or a run of the table in `runs/README.rst`, which gives that run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,8 +56,8 @@ beside two layout runs) or c1b4fa6 (27 minutes, beside a layout run and a sign-o
 | Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
 | Coverage, partition: lines, branches | 90%, 90% | 100% (846 of 846), 99.7% (352 of 353) | CI run at eb180ed |
 | Coverage, top: lines, branches | 90%, 90% | 100% (1,123 of 1,123), 99.8% (450 of 451) | CI run at eb180ed |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | CI run at c1b4fa6 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (28 of 30 at d12ec67, before the table's change; its new survivor has a case since 7a91545) | CI run at c1b4fa6 |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | CI run at 9f38508 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (27 of 30 at c1b4fa6, before the wrap run's interval-1 case) | CI run at 9f38508 |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
 | Partition cells | about 24,000 (estimate) | 60,458 routed, with 5,462 flops and the two SRAMs | p17-eco |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
@@ -170,9 +170,9 @@ Open:
   `vc_threshold_update` stuck at 1, believed equivalent but not proved. Control survivors at both levels (lookup and
   update passes that lose their kill, an age bit cleared by any insert, an early cut-write done) have been read but
   have no test yet. The top's third survivor in CI at c1b4fa6 (27 of 30), bit 14 of the table's new stamp compare
-  held at 0, is met by the wrap run's interval-1 case (7a91545), which fails on a copy of the RTL with that mutation;
-  the mutant run has not been repeated since. The top's bench takes 38.5 s of the 40 s for all runs (7a91545, on a
-  loaded machine).
+  held at 0, is caught since the wrap run's interval-1 case (7a91545; CI at 9f38508, 28 of 30). The benches take
+  38.5 s of the 40 s for all runs at the top (7a91545) and 42 s at the partition in CI at 9f38508, where the command
+  notes that gate-level simulation and mutants then run slower.
 - B0: the ECO scripts (`eco/`, `make b0-partition b0-views b0-top b0-checks`) and the B0 sign-off configurations with
   their frozen tables exist and were tried on the frozen RTL's A0 databases (`runs/b0-eco.rst`). The partition went
   from -45.6 to -38.8 ps at 850 MHz in two rounds (207 cells, 0.34%), the rest being the old loop's grant

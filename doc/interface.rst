@@ -618,7 +618,7 @@ any value clears it.
      - NOTIFY_SENT
      - RC
      - 0
-     - transfers on ``notify_tx``
+     - transfers on ``notify_tx``, added one cycle after the transfer
    * - 0x011
      - NOTIFY_DROPPED
      - RC
@@ -628,7 +628,7 @@ any value clears it.
      - NOTIFY_RECEIVED
      - RC
      - 0
-     - notifications accepted on ``notify_rx``
+     - notifications accepted on ``notify_rx``, added one cycle after the acceptance
    * - 0x013
      - EXPIRE_BROADCASTS
      - RC

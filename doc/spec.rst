@@ -545,7 +545,10 @@ The grant writes the formatted notification straight into a four-entry output bu
 for the grant in flight, no notification is lost when ``notify_tx_ready`` falls. The notification leaves on
 ``notify_tx`` in the cycle after its grant when the buffer is empty. The sequence number is assigned at the grant,
 advances by one for each notification sent, and starts at 0 after reset. The timestamp field is the top's free-running
-16-bit cycle counter in the grant cycle. NOTIFY_SENT counts transfers on ``notify_tx``.
+16-bit cycle counter in the grant cycle. NOTIFY_SENT counts transfers on ``notify_tx``, one cycle after the transfer:
+the transfer's event comes from ``notify_tx_ready``, late in the cycle, and is registered before the counter's clock
+gate. A clearing write in the cycle of a transfer therefore leaves that transfer counted, and one in the next cycle
+clears it with the rest.
 
 Receive router
 --------------
@@ -553,7 +556,8 @@ Receive router
 Notifications from ``notify_rx_valid`` and ``notify_rx_data`` enter a two-entry buffer with a registered
 ``notify_rx_ready``. The head is routed by its target-port field to that partition's cut interface and popped when that
 ``cut_ready`` is high. A busy port stalls the link only when its cut queue is full. The buffer keeps only the target
-port and the cut fields of each notification. NOTIFY_RECEIVED counts accepted notifications, and RX_LAST_LOW and
+port and the cut fields of each notification. NOTIFY_RECEIVED counts accepted notifications one cycle after the
+acceptance, for the same reason as NOTIFY_SENT (the event comes from ``notify_rx_valid``), and RX_LAST_LOW and
 RX_LAST_HIGH keep the whole of the last one. ``notify_rx_ready`` is a flop ANDed with the top's reset, so it falls in
 the first cycle of the core reset rather than one edge later.
 

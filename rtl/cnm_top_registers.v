@@ -62,14 +62,24 @@ module cnm_top_registers (
     assign suppress_interval = interval_value;
     assign notify_enable     = enable_value;
 
-    // Dropped grants are counted a cycle late to keep the adder off the grant loop
+    // Dropped grants are counted a cycle late to keep the adder off the grant
+    // loop. Sent and received notifications are counted a cycle late too: their
+    // events come from the link handshakes (notify_tx_ready, notify_rx_valid),
+    // which arrive late in the cycle, and a counter's enable goes to a clock
+    // gate that is clocked ahead of the registers.
     reg [7:0] dropped_delayed;
+    reg       sent_delayed;
+    reg       received_delayed;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            dropped_delayed <= 8'd0;
+            dropped_delayed  <= 8'd0;
+            sent_delayed     <= 1'b0;
+            received_delayed <= 1'b0;
         end else begin
-            dropped_delayed <= event_dropped;
+            dropped_delayed  <= event_dropped;
+            sent_delayed     <= event_sent;
+            received_delayed <= event_received;
         end
     end
 
@@ -88,7 +98,7 @@ module cnm_top_registers (
         .clk    (clk),
         .rst_n  (rst_n),
         .scan_en(scan_en),
-        .step   (event_sent),
+        .step   (sent_delayed),
         .clear  (write & (access_address == 8'h10)),
         .count  (sent_count)
     );
@@ -108,7 +118,7 @@ module cnm_top_registers (
         .clk    (clk),
         .rst_n  (rst_n),
         .scan_en(scan_en),
-        .step   (event_received),
+        .step   (received_delayed),
         .clear  (write & (access_address == 8'h12)),
         .count  (received_count)
     );

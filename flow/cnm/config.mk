@@ -109,6 +109,10 @@ export CNM_CLOCK_WIRE  = 60
 # repair is the top's own (global_route_done.tcl), in place of the stock one.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(CNM_TOP_DIR)/global_route_done.tcl
+# Slew and load margin of the design repair on global routes, in percent
+# (grt_design_repair.tcl): routed slews read up to 14% above the global
+# route's in t15h.
+export CNM_GRT_SLEW_MARGIN     = 20
 
 # Shared hook code and reports
 export CNM_TOP_DIR

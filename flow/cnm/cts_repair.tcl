@@ -126,6 +126,18 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CNM_CLOCK_WIRE)
 estimate_parasitics -placement
 
+# Late leaves (late_leaves.tcl): leaves more than 30 ps late move to a tree
+# net within 30 um that is early enough, behind BUFx4 delays of about 25 ps
+# each, every delay counting as 3 um of wire in the choice. On t15h's tree
+# this took the top's registers at SS from 757.5 to 1,018.2 ps (37 more
+# than 61 ps from the mean) to 773.4 to 825.7 ps after the leaf alignment
+# (none), with 71 leaves moved and 83 delays; a reach of 60 um and 10 um a
+# delay chose long wires whose load made other leaves late (302 registers
+# beyond), and a reach of 60 um with the nearest net took 465 delays.
+source $::env(CNM_TOP_DIR)/late_leaves.tcl
+rehang_late_leaves 30 400 30 25 3
+estimate_parasitics -placement
+
 # Partition clock latency
 source $::env(CNM_TOP_DIR)/partition_latency.tcl
 set inside [view_latency $::env(CNM_PORT_VIEWS)/cnm_port_slow.lib]

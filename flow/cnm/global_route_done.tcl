@@ -48,11 +48,15 @@ for { set round 1 } { $round <= 4 } { incr round } {
 # Each round repairs on the parasitics of the last routes, then reroutes the
 # changed nets. The first round's new nets are estimated from placement and
 # read about 50 ps worse at SS once routed (t10), so a second round follows.
+# Slew: see grt_design_repair.tcl. The setup repair keeps every buffer here.
+source $::env(CNM_TOP_DIR)/grt_design_repair.tcl
+set ::env(SKIP_BUFFER_REMOVAL) 1
 proc repair_and_reroute { round } {
-  repair_design_helper
+  repair_design_grt
   repair_timing_helper -setup
   loop_without_slvt
   repair_timing_helper -hold
+  repair_design_grt
   global_route -start_incremental
   detailed_placement
   optimize_mirroring

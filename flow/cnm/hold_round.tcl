@@ -16,6 +16,7 @@ estimate_parasitics -global_routing
 utl::info FLW 930 [format "Port budgets read again: setup %.1f ps, hold %.1f ps." \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 repair_timing_helper -hold
+repair_design_grt
 global_route -start_incremental
 detailed_placement
 optimize_mirroring

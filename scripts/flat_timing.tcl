@@ -77,8 +77,22 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "no annotation counts in report_parasitic_annotation"
 }
+# A buffer whose net has lost every load has nothing to time, and the
+# extraction writes no parasitics for such a net, so it is counted apart.
+proc net_has_load {net} {
+    set iterator [$net connected_pin_iterator]
+    set loads 0
+    while {[$iterator has_next]} {
+        if {[[$iterator next] is_load]} {
+            incr loads
+        }
+    }
+    $iterator finish
+    return [expr {$loads > 0}]
+}
 set unannotated 0
 set unloaded 0
+set loadless 0
 set start [string first "unannotated drivers." $annotation]
 set listing [string range $annotation $start+20 [string first "Found" $annotation $start]-1]
 foreach name [split [string trim $listing] "\n"] {
@@ -88,12 +102,14 @@ foreach name [split [string trim $listing] "\n"] {
     set pin [sta::find_pin [string trim $name]]
     if {$pin ne "NULL" && [$pin net] eq "NULL"} {
         incr unloaded
+    } elseif {$pin ne "NULL" && ![net_has_load [$pin net]]} {
+        incr loadless
     } else {
         incr unannotated
     }
 }
-if {$unannotated + $unloaded != $listed} {
-    fail "read $unannotated and $unloaded of the $listed unannotated drivers"
+if {$unannotated + $unloaded + $loadless != $listed} {
+    fail "read $unannotated, $unloaded and $loadless of the $listed unannotated drivers"
 }
 
 # Slack of the whole design
@@ -215,8 +231,8 @@ if {[info exists ::env(PHYS_LATENCY)] && $::env(PHYS_LATENCY) ne ""} {
 }
 
 # Figures and verdict
-puts [format "FIGURE flat_unannotated_drivers_%s_%s %d (partially %d, and %d that drive no net)" \
-    $mode $corner $unannotated $partial $unloaded]
+puts [format "FIGURE flat_unannotated_drivers_%s_%s %d (partially %d, and %d that drive no net and %d a net without a load)" \
+    $mode $corner $unannotated $partial $unloaded $loadless]
 puts [format "FIGURE flat_setup_wns_%s_%s_ps %.1f" $mode $corner $setup_wns]
 puts [format "FIGURE flat_setup_tns_%s_%s_ps %.1f" $mode $corner $setup_tns]
 puts [format "FIGURE flat_hold_wns_%s_%s_ps %.1f" $mode $corner $hold_wns]

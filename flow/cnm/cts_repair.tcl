@@ -126,14 +126,17 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CNM_CLOCK_WIRE)
 estimate_parasitics -placement
 
-# Late leaves (late_leaves.tcl): leaves more than 30 ps late move to a tree
-# net within 30 um that is early enough, behind BUFx4 delays of about 25 ps
-# each, every delay counting as 3 um of wire in the choice. On t15h's tree
-# this took the top's registers at SS from 757.5 to 1,018.2 ps (37 more
-# than 61 ps from the mean) to 773.4 to 825.7 ps after the leaf alignment
-# (none), with 71 leaves moved and 83 delays; a reach of 60 um and 10 um a
-# delay chose long wires whose load made other leaves late (302 registers
-# beyond), and a reach of 60 um with the nearest net took 465 delays.
+# Late leaves
+# The tree splits the spine at its centre and drives each half's leaves from
+# the half's branch point, so leaves near the centre and at the west end
+# reach back through wire buffers: in t15h the arbiter's registers were
+# clocked 256 ps after the mean at SS, and the register port's 87 to 108 ps,
+# where port registers may lie 61 ps from it. A leaf more than 30 ps late,
+# and not behind a clock gate, moves to the tree net within 30 um that needs
+# the least wire and delay (a BUFx4 of about 25 ps counting as 3 um), and the
+# leaf alignment then delays it to the mean. On t15h's tree this moved 4
+# leaves behind 15 delays and left no top register beyond 61 ps of the mean
+# (37 before, up to +225 ps).
 source $::env(CNM_TOP_DIR)/late_leaves.tcl
 rehang_late_leaves 30 400 30 25 3
 estimate_parasitics -placement

@@ -1,24 +1,4 @@
-# Late leaves of the spine's register tree
-# The spine is a strip 33 um tall and about 500 um long. The tree builder
-# splits it at the root into two halves and drives each half's leaves from
-# the half's branch point, so registers near the root, at the spine's
-# centre, hang on leaves that reach back from a branch point through up to
-# 280 ps of wire buffers. In t15h the arbiter's expire_before_group and
-# sent_before_group registers were clocked 256 ps after the mean at SS, and
-# the register port's core-side registers 87 to 108 ps after it, where the
-# port registers may lie 61 ps from the mean. Delaying early leaves cannot
-# mend a late one.
-# A leaf whose registers are more than the tolerance late has its driver's
-# input moved to a tree net nearby that is early enough to bring the leaf to
-# the mean or ahead of it: a net driven by a buffer that reaches the clock
-# port through buffers only (not behind a clock gate, not a partition's own
-# delay), whose driver's output comes no later than the leaf driver's input
-# less the leaf's lateness and the tolerance, and at most the window
-# earlier. Of the nets within reach, the one that needs the least wire and
-# fewest delay buffers is taken, each buffer counting as a length of wire.
-# Delay buffers of about the step each, at the leaf driver, make up the
-# difference to within a step, and the leaf alignment that follows the rest. Buffers left without
-# a load are removed.
+# Late leaves of the spine's register tree moved to earlier tree nets
 
 source /opt/signoff/sdc.tcl
 
@@ -67,14 +47,13 @@ proc remove_loadless_buffers { } {
       if { ![string match BUF* [[$inst getMaster] getName]] } {
         continue
       }
+      # The tree's dummy loads drive no net at all and stay
       set output [[$inst findITerm Y] getNet]
-      if { $output != "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0) } {
+      if { $output == "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0 } {
         continue
       }
       odb::dbInst_destroy $inst
-      if { $output != "NULL" } {
-        odb::dbNet_destroy $output
-      }
+      odb::dbNet_destroy $output
       incr removed
       set again 1
     }
@@ -134,9 +113,11 @@ proc rehang_late_leaves { tolerance window reach step buffer_cost } {
     if { $late <= $tolerance } {
       continue
     }
+    # A leaf behind a clock gate keeps its feed, since moving it would
+    # bypass the gate.
     set driver [net_driver $net]
-    if { $driver == {} || ![string match BUF* [[$driver getMaster] getName]] } {
-      lappend unmoved [format "%s (%+.1f ps, no buffer)" [$net getName] $late]
+    if { $driver == {} || ![free_tree_buffer $driver] } {
+      lappend unmoved [list [$net getName] gated [format %.1f $late]]
       continue
     }
     set input [$driver findITerm A]
@@ -166,7 +147,7 @@ proc rehang_late_leaves { tolerance window reach step buffer_cost } {
       }
     }
     if { $best == {} } {
-      lappend unmoved [format "%s (%+.1f ps)" [$net getName] $late]
+      lappend unmoved [list [$net getName] unmoved [format %.1f $late]]
       continue
     }
     # Delay buffers at the leaf driver make up most of the difference, and
@@ -190,7 +171,7 @@ proc rehang_late_leaves { tolerance window reach step buffer_cost } {
     incr moved
   }
   set removed [remove_loadless_buffers]
-  utl::info FLW 932 [format "Late leaves: %d moved to earlier tree nets behind %d delay buffers, %d buffers left without a load removed, %d left late: %s." \
-    $moved $delays $removed [llength $unmoved] [join $unmoved ", "]]
+  utl::info FLW 932 [format "Late leaves: %d moved to earlier tree nets behind %d delay buffers, %d buffers left without a load removed, %d left late, among them %s." \
+    $moved $delays $removed [llength $unmoved] [join [lrange [lsort -decreasing -real -index end $unmoved] 0 4] ", "]]
   return $moved
 }

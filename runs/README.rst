@@ -754,6 +754,18 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - 438 changed
      - -
      - `b0-eco.rst`_
+   * - t17-grt
+     - cnm
+     - 888e035 and d189a86 on p17 views
+     - synthesis to global routing on 8 threads (46 min); one-corner sessions on the global routes
+     - -29.1
+     - -470.6
+     - -3.4 (shift), +11.9 (functional)
+     - 0
+     - -
+     - 26,876
+     - -
+     - `top-closure.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst

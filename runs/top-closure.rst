@@ -437,6 +437,104 @@ left, which the extraction leaves out; how they lost their loads was not traced.
    the east edge.
 
 
+t17: counters off the link handshakes, slew at global routing and late leaves
+==============================================================================
+
+t15h's sign-off named three causes that a new layout had to remove. t17 is the top of commit 888e035 (with the
+leaf fixes of d189a86), synthesised again and laid out on p17's final views from the start.
+
+The counters' clock gates
+-------------------------
+
+The received and sent counters opened their clock gates straight from the link handshakes. ``notify_rx_valid`` and
+``notify_tx_ready`` arrive at 55% of the period after the mean clock, and the gate's clock pin sits 232 ps ahead of
+the mean because its own subtree follows it. Both events are now registered before their counters, as the dropped
+grants already were, so the counts move one cycle later (the specification's Transmit builder and Receive router
+sections and the register map say so). The top's bench, coverage and design groups pass on the change
+(``signoff run --only lock,design,bench,coverage``, 4 of 4, notification latency 12 cycles and both rates 100).
+
+Slew at global routing
+----------------------
+
+The slew misses were already in t15h's global route (38 pins over at SS in a one-corner session on its routes, up to
+821 ps at ``u_port7/scan_in[2]``). Its setup repair had taken out 61 buffers in its first round, among them the
+repeaters of long spine nets, and nothing repaired slew after the hold repair. At global routing the setup repair now
+keeps every buffer, the design repair bounds the wire length at 100 um as at placement with a 20% slew and load
+margin, and it runs again after each hold repair (``grt_design_repair.tcl``). In t17 the first round found 7 slew
+violations and 33 long wires and put in 43 buffers; a one-corner session on the finished global route reads no pin
+over the slew limit at SS.
+
+Late leaves of the register tree
+--------------------------------
+
+The tree builder splits the spine at its centre and drives each half's leaves from the half's branch point, so a leaf
+near the centre or at the west end reaches back through a chain of wire buffers. In t15h the arbiter's
+``expire_before_group`` and ``sent_before_group`` registers were clocked 256 ps after the mean at SS, and the
+register port's core side 87 to 108 ps after it::
+
+    clkbuf_1_0_3_clk_regs/Y  682.7   wire10513 ... wire10526 (7 buffers)   clkbuf_leaf_1_clk_regs/Y  959.6
+    max_length10501 ... wire10523 (4 buffers)   far_leaf_3/Y  1119.4   u_arbiter.expire_before_group[6]/CLK
+
+The leaf alignment can delay an early leaf but cannot bring a late one forward. After the far-leaf split, a leaf
+that is more than 30 ps late and not behind a clock gate now moves to a tree net within 30 um that is early enough,
+behind BUFx4 delays of about 25 ps, each delay counting as 3 um of wire in the choice (``late_leaves.tcl``). Tried on
+t15h's tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Leaves moved, delays
+     - Top registers at SS (ps)
+     - Beyond 61 ps of the mean
+   * - t15h as built
+     - -
+     - 757.5 to 1,018.2
+     - 37
+   * - nearest net within 60 um
+     - 71, 465
+     - 773.9 to 840.4
+     - 0
+   * - 10 um a delay within 60 um
+     - 71, 14
+     - 785.0 to 928.2
+     - 302
+   * - 3 um a delay within 30 um, gated leaves kept
+     - 4, 15
+     - 781.1 to 844.8
+     - 0
+
+The first three variants also moved leaves behind clock gates onto ungated nets, which bypasses the gate; the
+flow's version keeps every leaf behind a gate where it is, and removes only buffers left without a load, not the
+tree's dummy loads. In t17 one leaf moved. The suppression table's word gates are the latest leaves there (about
+70 ps after the mean at the tree stage); they are behind their gates and stay.
+
+Global routing
+--------------
+
+t17's synthesis, placement and tree took 25 minutes on 8 threads and its global routing 21 minutes, with no
+overflow (472,457 um). Placement read setup -0.2 ps at SS, and the tree stage -26.8 ps and hold +22.9 ps. One-corner
+sessions on the finished global route (``estimate_parasitics -global_routing``, p17's views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - t15h
+     - t17
+   * - SS, functional, setup
+     - -77.7 ps
+     - -29.1 ps on 80 endpoints (builder entries' data)
+   * - FF, functional, hold
+     - -6.5 ps
+     - +11.9 ps
+   * - FF, shift, hold
+     - -13.7 ps
+     - -3.4 ps on 37 partition event and lookup inputs
+   * - SS, pins over the slew limit
+     - 38
+     - 0
+
 Views for the top's layout
 ==========================
 

@@ -2827,7 +2827,9 @@ module cnm_tb;
     read_expect(port_address(0, PORT_STATUS), 32'h1, "STATUS after clearing bit 3");
     read_expect(port_address(0, UPDATE_WRITES), reads + 1 + 4 + 4, "UPDATE_WRITES after entry writes and scrubs");
 
-    // A lookup of an uncorrectable entry admits, and a cut on it starts from 4095
+    // A lookup of an uncorrectable entry admits, and a cut on it starts from 4095. Lookups that read the
+    // word before its scrub is written take the scrubbed word, so one scrub serves them all.
+    set_port_register(0, UPDATE_WRITES, 0);
     set_port_register(0, ECC_INJECT, 32'h0001_0100);
     write_entry(0, {7'd50, 2'd2}, 0, tick);
     entry_marked[0][{7'd50, 2'd2}] = 1'b0;
@@ -2835,6 +2837,7 @@ module cnm_tb;
     wait_cycles(60);
     lookup_on = '0;
     wait_cycles(20);
+    read_expect(port_address(0, UPDATE_WRITES), 2, "UPDATE_WRITES after an entry write and the scrub that lookups of its double error asked for");
     set_port_register(0, ECC_INJECT, 32'h0000_1001);
     write_entry(0, {7'd51, 2'd2}, 100, tick);
     entry_marked[0][{7'd51, 2'd2}] = 1'b0;
@@ -2846,6 +2849,13 @@ module cnm_tb;
     entry_write_race(10, 1, 0);
     entry_write_meets_refill();
     cut_table_capacity();
+
+    // Entry writes meeting reads of a double error. Restores are slowed down first, so that the
+    // sweep leaves the written words marked until they are read back.
+    set_all_ports(RESTORE_CONFIG, {16'd65535, 8'd0, 8'd1});
+    for (int p = 0; p < PORTS; p++) sync_tick(p);
+    entry_write_race(10, 4, 0, 2, 32'h0000_0300);
+    lookups_meet_entry_write();
   endtask
 
   // Entry access in all ports at once: broadcast address and command, then each port's data
@@ -2925,10 +2935,14 @@ module cnm_tb;
   endtask
 
   // Entry write by register racing a cut on its entry. The broadcast write reaches every port in one
-  // cycle, and port p receives its cut one cycle after port p - 1, so the eight cuts meet the write at
-  // eight successive points: written before it, waiting in the table, being read, or entering after it.
-  // Each trial starts its cuts some cycles later than the one before.
-  task automatic entry_write_race(input int first_delay, input int trials, input int step);
+  // cycle, and the cuts reach the ports one cycle apart, so the eight cuts meet the write at eight
+  // successive points: written before it, waiting in the table, being read, or entering after it.
+  // Each trial starts its cuts some cycles later than the one before, and with a rotation the
+  // first cut of each trial goes to a port that many places further on. With a mask, the first
+  // write stores a double error, so that a cut whose read is in flight when the second write lands
+  // must not scrub the entry after it.
+  task automatic entry_write_race(input int first_delay, input int trials, input int step, input int rotation = 0,
+                                  input logic [31:0] first_mask = '0);
     int e = {7'd80, 2'd1};
     int before_seen = 0;
     int after_seen = 0;
@@ -2942,13 +2956,17 @@ module cnm_tb;
       for (int p = 1; p < PORTS; p++) begin
         if (tick_low(p, cyc) < stamp) stamp = tick_low(p, cyc);
       end
+      if (first_mask != 0) set_all_ports(ECC_INJECT, first_mask);
       write_entry_all(e, 1000, stamp);
+      if (first_mask != 0) begin
+        for (int p = 0; p < PORTS; p++) entry_marked[p][e] = 1'b0;
+      end
       set_all_ports(ENTRY_DATA, {6'd0, 12'd3000, 14'(stamp)});
       @(negedge reg_clk);
       raw_request(1'b1, BROADCAST + ENTRY_COMMAND, 1);
       request_cycle = cyc;
       while (cyc < request_cycle + first_delay + step * trial) @(negedge clk);
-      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 80, 1, 0, 0));
+      for (int i = 0; i < PORTS; i++) rx_queue.push_back(rx_word((i + rotation * trial) % PORTS, 80, 1, 0, 0));
       raw_finish(unused);
       while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
       wait_cycles(30);
@@ -3039,6 +3057,58 @@ module cnm_tb;
     wait_cycles(400);
     lookup_on = '0;
     wait_cycles(20);
+  endtask
+
+  // An entry write by register meeting lookups that read a double error. Each port starts its
+  // lookups a cycle after the port before, all within the ten cycles in which a lookup can read the
+  // double error and still be in flight when the write lands. Such a lookup takes the written word,
+  // so it must neither unmark the entry nor ask for a scrub, which would replace the written word
+  // with the reset word.
+  localparam int LOOKUP_RACE_DELAY = 11;
+
+  task automatic lookups_meet_entry_write();
+    int e = {7'd95, 2'd2};
+    longint stamp;
+    longint request_cycle;
+    logic [31:0] unused;
+
+    stamp = tick_low(0, cyc);
+    for (int p = 1; p < PORTS; p++) begin
+      if (tick_low(p, cyc) < stamp) stamp = tick_low(p, cyc);
+    end
+    set_all_ports(ECC_INJECT, 32'h0000_0300);
+    write_entry_all(e, 1000, stamp);
+    set_all_ports(ENTRY_DATA, {6'd0, 12'd2000, 14'(stamp)});
+
+    // Until the write lands the double error reads as full
+    for (int p = 0; p < PORTS; p++) begin
+      entry_marked[p][e] = 1'b0;
+      keep_old_entry(p, e, cyc + 400);
+      entry_marked[p][e] = 1'b1;
+      entry_low[p][e] = 2000;
+      entry_high[p][e] = 2000;
+      entry_time_low[p][e] = stamp;
+      entry_time_high[p][e] = stamp;
+    end
+    @(negedge reg_clk);
+    raw_request(1'b1, BROADCAST + ENTRY_COMMAND, 1);
+    request_cycle = cyc;
+    for (int p = 0; p < PORTS; p++) begin
+      while (cyc < request_cycle + LOOKUP_RACE_DELAY + p) @(negedge clk);
+      only_lookups(p, e >> 2, e >> 2, e & 3);
+    end
+    raw_finish(unused);
+    wait_cycles(40);
+    lookup_on = '0;
+    wait_cycles(20);
+
+    read_entry_all(e);
+    for (int p = 0; p < PORTS; p++) begin
+      if (entry_seen[p][27:0] !== {2'b01, 12'd2000, 14'(stamp)}) begin
+        fail($sformatf("port %0d entry 0x%0h reads 0x%08h after an entry write met lookups of its double error, expected the written word 0x%07h",
+                       p, e, entry_seen[p], {2'b01, 12'd2000, 14'(stamp)}));
+      end
+    end
   endtask
 
   // Eight cuts waiting for their reads, which a bank's table holds without forcing a read. A slot

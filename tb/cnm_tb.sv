@@ -3650,6 +3650,28 @@ module cnm_tb;
     end
     only_lookups(3, 40, 40, 0);
 
+    // Entry (40, 0) is cut in the other ports too. Entry (48, 0) lies in another map word at the
+    // same bit, and it is cut in the middle of every quarter, so its acceptances must leave the age
+    // bit of (40, 0) alone: otherwise (40, 0) is never unmarked and reads a low window after its age
+    // wraps.
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 3) rx_queue.push_back(rx_word(p, 40, 0, 0, 0));
+    end
+    wrap_end = 0;
+    fork
+      begin
+        longint cut_quarter = -1;
+        while (wrap_end == 0 || cyc < wrap_end) begin
+          longint tick = tick_low(3, cyc);
+          if ((tick >> 12) != cut_quarter && tick % 4096 >= 1024 && tick % 4096 < 3072) begin
+            cut_quarter = tick >> 12;
+            for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 48, 0, 0, 0));
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+
     // Every other port keeps bank 0 busy too; cuts mark entries of bank 1, then every entry of bank 0
     for (int p = 0; p < PORTS; p++) begin
       bank1_marks[p] = 0;
@@ -3664,7 +3686,7 @@ module cnm_tb;
     for (int g = 0; g < 128; g++) begin
       for (int class_id = 0; class_id < 4; class_id += 2) begin
         for (int p = 0; p < PORTS; p++) begin
-          if (p == 3 && g == 40 && class_id == 0) continue;
+          if (g == 40 && class_id == 0) continue;
           rx_queue.push_back(rx_word(p, g, class_id, 0, 0));
         end
       end
@@ -3697,10 +3719,14 @@ module cnm_tb;
     write_register(port_address(0, PORT_STATUS), 32'h2);
     read_expect(port_address(0, PORT_STATUS), 32'h1, "STATUS after clearing bit 1");
     while (cyc < wrap_end) @(negedge clk);
-    only_lookups(3, 40, 40, 0);
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 40, 40, 0);
     wait_cycles(300);
     lookup_on = '0;
     wait_cycles(20);
+
+    // Entry (48, 0) goes back to full before its last cut is restored, so that the sweep finds
+    // nothing to restore in bank 0
+    write_entry_all({7'd48, 2'd0}, 4095, tick_low(0, cyc));
     port_read(3, AGED_EVENTS, value);
     if (value == 0) fail("AGED_EVENTS is 0 after the timestamp wrapped");
     expect_window(3, {7'd40, 2'd0}, "entry after the timestamp wrapped");

@@ -2850,11 +2850,9 @@ module cnm_tb;
     entry_write_meets_refill();
     cut_table_capacity();
 
-    // Entry writes meeting reads of a double error. Restores are slowed down first, so that the
-    // sweep leaves the written words marked until they are read back.
-    set_all_ports(RESTORE_CONFIG, {16'd65535, 8'd0, 8'd1});
-    for (int p = 0; p < PORTS; p++) sync_tick(p);
-    entry_write_race(10, 4, 0, 2, 32'h0000_0300);
+    // Entry writes meeting reads of a double error. The written windows stay below full over the
+    // ages that the ports' ticks give them here, so that the sweep leaves them marked.
+    entry_write_race(10, 4, 0, 2, 32'h0000_0300, 2000);
     lookups_meet_entry_write();
   endtask
 
@@ -2939,10 +2937,11 @@ module cnm_tb;
   // successive points: written before it, waiting in the table, being read, or entering after it.
   // Each trial starts its cuts some cycles later than the one before, and with a rotation the
   // first cut of each trial goes to a port that many places further on. With a mask, the first
-  // write stores a double error, so that a cut whose read is in flight when the second write lands
-  // must not scrub the entry after it.
+  // write stores the same word with a double error, so that a cut whose read is in flight when the
+  // second write lands must not scrub the entry after it. The second write follows at once, which
+  // leaves the sweep little time to find the double error first.
   task automatic entry_write_race(input int first_delay, input int trials, input int step, input int rotation = 0,
-                                  input logic [31:0] first_mask = '0);
+                                  input logic [31:0] first_mask = '0, input int written = 3000);
     int e = {7'd80, 2'd1};
     int before_seen = 0;
     int after_seen = 0;
@@ -2956,12 +2955,14 @@ module cnm_tb;
       for (int p = 1; p < PORTS; p++) begin
         if (tick_low(p, cyc) < stamp) stamp = tick_low(p, cyc);
       end
-      if (first_mask != 0) set_all_ports(ECC_INJECT, first_mask);
-      write_entry_all(e, 1000, stamp);
-      if (first_mask != 0) begin
+      if (first_mask == 0) begin
+        write_entry_all(e, 1000, stamp);
+        set_all_ports(ENTRY_DATA, {6'd0, written[11:0], 14'(stamp)});
+      end else begin
+        set_all_ports(ECC_INJECT, first_mask);
+        write_entry_all(e, written, stamp);
         for (int p = 0; p < PORTS; p++) entry_marked[p][e] = 1'b0;
       end
-      set_all_ports(ENTRY_DATA, {6'd0, 12'd3000, 14'(stamp)});
       @(negedge reg_clk);
       raw_request(1'b1, BROADCAST + ENTRY_COMMAND, 1);
       request_cycle = cyc;
@@ -2975,15 +2976,15 @@ module cnm_tb;
       read_entry_all(e);
       for (int p = 0; p < PORTS; p++) begin
         longint arrival = stamp + ((longint'(entry_seen[p][13:0]) - stamp) & 16383);
-        int expected = cut_window(restored(3000, arrival - stamp, cfg_step[p]), cfg_shift[p], cfg_floor[p]);
-        if (entry_seen[p][27:0] == {2'b01, 12'd3000, 14'(stamp)}) begin
+        int expected = cut_window(restored(written, arrival - stamp, cfg_step[p]), cfg_shift[p], cfg_floor[p]);
+        if (entry_seen[p][27:0] == {2'b01, written[11:0], 14'(stamp)}) begin
           before_seen++;
           arrival = stamp;
         end else if (entry_seen[p][27:14] == {2'b01, 12'(expected)} && arrival >= tick_low(p, request_cycle) && arrival <= tick_high(p, cyc)) begin
           after_seen++;
         end else begin
-          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after an entry write of window 3000 met a cut, expected the written word or window %0d at the cut's arrival (trial %0d)",
-                         p, e, entry_seen[p], expected, trial));
+          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after an entry write of window %0d met a cut, expected the written word or window %0d at the cut's arrival (trial %0d)",
+                         p, e, entry_seen[p], written, expected, trial));
         end
         keep_old_entry(p, e, cyc);
         entry_marked[p][e] = 1'b1;
@@ -3077,10 +3078,9 @@ module cnm_tb;
       if (tick_low(p, cyc) < stamp) stamp = tick_low(p, cyc);
     end
     set_all_ports(ECC_INJECT, 32'h0000_0300);
-    write_entry_all(e, 1000, stamp);
-    set_all_ports(ENTRY_DATA, {6'd0, 12'd2000, 14'(stamp)});
+    write_entry_all(e, 2000, stamp);
 
-    // Until the write lands the double error reads as full
+    // Until the same word is written again without the error, the double error reads as full
     for (int p = 0; p < PORTS; p++) begin
       entry_marked[p][e] = 1'b0;
       keep_old_entry(p, e, cyc + 400);

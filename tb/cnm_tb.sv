@@ -2827,7 +2827,9 @@ module cnm_tb;
     read_expect(port_address(0, PORT_STATUS), 32'h1, "STATUS after clearing bit 3");
     read_expect(port_address(0, UPDATE_WRITES), reads + 1 + 4 + 4, "UPDATE_WRITES after entry writes and scrubs");
 
-    // A lookup of an uncorrectable entry admits, and a cut on it starts from 4095
+    // A lookup of an uncorrectable entry admits, and a cut on it starts from 4095. Lookups that read the
+    // word before its scrub is written take the scrubbed word, so one scrub serves them all.
+    set_port_register(0, UPDATE_WRITES, 0);
     set_port_register(0, ECC_INJECT, 32'h0001_0100);
     write_entry(0, {7'd50, 2'd2}, 0, tick);
     entry_marked[0][{7'd50, 2'd2}] = 1'b0;
@@ -2835,6 +2837,7 @@ module cnm_tb;
     wait_cycles(60);
     lookup_on = '0;
     wait_cycles(20);
+    read_expect(port_address(0, UPDATE_WRITES), 2, "UPDATE_WRITES after an entry write and the scrub that lookups of its double error asked for");
     set_port_register(0, ECC_INJECT, 32'h0000_1001);
     write_entry(0, {7'd51, 2'd2}, 100, tick);
     entry_marked[0][{7'd51, 2'd2}] = 1'b0;
@@ -2846,6 +2849,11 @@ module cnm_tb;
     entry_write_race(10, 1, 0);
     entry_write_meets_refill();
     cut_table_capacity();
+
+    // Entry writes meeting reads of a double error. The written windows stay below full over the
+    // ages that the ports' ticks give them here, so that the sweep leaves them marked.
+    entry_write_race(10, 4, 0, 2, 32'h0000_0300, 2000);
+    lookups_meet_entry_write();
   endtask
 
   // Entry access in all ports at once: broadcast address and command, then each port's data
@@ -2925,10 +2933,15 @@ module cnm_tb;
   endtask
 
   // Entry write by register racing a cut on its entry. The broadcast write reaches every port in one
-  // cycle, and port p receives its cut one cycle after port p - 1, so the eight cuts meet the write at
-  // eight successive points: written before it, waiting in the table, being read, or entering after it.
-  // Each trial starts its cuts some cycles later than the one before.
-  task automatic entry_write_race(input int first_delay, input int trials, input int step);
+  // cycle, and the cuts reach the ports one cycle apart, so the eight cuts meet the write at eight
+  // successive points: written before it, waiting in the table, being read, or entering after it.
+  // Each trial starts its cuts some cycles later than the one before, and with a rotation the
+  // first cut of each trial goes to a port that many places further on. With a mask, the first
+  // write stores the same word with a double error, so that a cut whose read is in flight when the
+  // second write lands must not scrub the entry after it. The second write follows at once, which
+  // leaves the sweep little time to find the double error first.
+  task automatic entry_write_race(input int first_delay, input int trials, input int step, input int rotation = 0,
+                                  input logic [31:0] first_mask = '0, input int written = 3000);
     int e = {7'd80, 2'd1};
     int before_seen = 0;
     int after_seen = 0;
@@ -2942,13 +2955,19 @@ module cnm_tb;
       for (int p = 1; p < PORTS; p++) begin
         if (tick_low(p, cyc) < stamp) stamp = tick_low(p, cyc);
       end
-      write_entry_all(e, 1000, stamp);
-      set_all_ports(ENTRY_DATA, {6'd0, 12'd3000, 14'(stamp)});
+      if (first_mask == 0) begin
+        write_entry_all(e, 1000, stamp);
+        set_all_ports(ENTRY_DATA, {6'd0, written[11:0], 14'(stamp)});
+      end else begin
+        set_all_ports(ECC_INJECT, first_mask);
+        write_entry_all(e, written, stamp);
+        for (int p = 0; p < PORTS; p++) entry_marked[p][e] = 1'b0;
+      end
       @(negedge reg_clk);
       raw_request(1'b1, BROADCAST + ENTRY_COMMAND, 1);
       request_cycle = cyc;
       while (cyc < request_cycle + first_delay + step * trial) @(negedge clk);
-      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 80, 1, 0, 0));
+      for (int i = 0; i < PORTS; i++) rx_queue.push_back(rx_word((i + rotation * trial) % PORTS, 80, 1, 0, 0));
       raw_finish(unused);
       while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
       wait_cycles(30);
@@ -2957,15 +2976,15 @@ module cnm_tb;
       read_entry_all(e);
       for (int p = 0; p < PORTS; p++) begin
         longint arrival = stamp + ((longint'(entry_seen[p][13:0]) - stamp) & 16383);
-        int expected = cut_window(restored(3000, arrival - stamp, cfg_step[p]), cfg_shift[p], cfg_floor[p]);
-        if (entry_seen[p][27:0] == {2'b01, 12'd3000, 14'(stamp)}) begin
+        int expected = cut_window(restored(written, arrival - stamp, cfg_step[p]), cfg_shift[p], cfg_floor[p]);
+        if (entry_seen[p][27:0] == {2'b01, written[11:0], 14'(stamp)}) begin
           before_seen++;
           arrival = stamp;
         end else if (entry_seen[p][27:14] == {2'b01, 12'(expected)} && arrival >= tick_low(p, request_cycle) && arrival <= tick_high(p, cyc)) begin
           after_seen++;
         end else begin
-          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after an entry write of window 3000 met a cut, expected the written word or window %0d at the cut's arrival (trial %0d)",
-                         p, e, entry_seen[p], expected, trial));
+          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after an entry write of window %0d met a cut, expected the written word or window %0d at the cut's arrival (trial %0d)",
+                         p, e, entry_seen[p], written, expected, trial));
         end
         keep_old_entry(p, e, cyc);
         entry_marked[p][e] = 1'b1;
@@ -3039,6 +3058,57 @@ module cnm_tb;
     wait_cycles(400);
     lookup_on = '0;
     wait_cycles(20);
+  endtask
+
+  // An entry write by register meeting lookups that read a double error. Each port starts its
+  // lookups a cycle after the port before, all within the ten cycles in which a lookup can read the
+  // double error and still be in flight when the write lands. Such a lookup takes the written word,
+  // so it must neither unmark the entry nor ask for a scrub, which would replace the written word
+  // with the reset word.
+  localparam int LOOKUP_RACE_DELAY = 11;
+
+  task automatic lookups_meet_entry_write();
+    int e = {7'd95, 2'd2};
+    longint stamp;
+    longint request_cycle;
+    logic [31:0] unused;
+
+    stamp = tick_low(0, cyc);
+    for (int p = 1; p < PORTS; p++) begin
+      if (tick_low(p, cyc) < stamp) stamp = tick_low(p, cyc);
+    end
+    set_all_ports(ECC_INJECT, 32'h0000_0300);
+    write_entry_all(e, 2000, stamp);
+
+    // Until the same word is written again without the error, the double error reads as full
+    for (int p = 0; p < PORTS; p++) begin
+      entry_marked[p][e] = 1'b0;
+      keep_old_entry(p, e, cyc + 400);
+      entry_marked[p][e] = 1'b1;
+      entry_low[p][e] = 2000;
+      entry_high[p][e] = 2000;
+      entry_time_low[p][e] = stamp;
+      entry_time_high[p][e] = stamp;
+    end
+    @(negedge reg_clk);
+    raw_request(1'b1, BROADCAST + ENTRY_COMMAND, 1);
+    request_cycle = cyc;
+    for (int p = 0; p < PORTS; p++) begin
+      while (cyc < request_cycle + LOOKUP_RACE_DELAY + p) @(negedge clk);
+      only_lookups(p, e >> 2, e >> 2, e & 3);
+    end
+    raw_finish(unused);
+    wait_cycles(40);
+    lookup_on = '0;
+    wait_cycles(20);
+
+    read_entry_all(e);
+    for (int p = 0; p < PORTS; p++) begin
+      if (entry_seen[p][27:0] !== {2'b01, 12'd2000, 14'(stamp)}) begin
+        fail($sformatf("port %0d entry 0x%0h reads 0x%08h after an entry write met lookups of its double error, expected the written word 0x%07h",
+                       p, e, entry_seen[p], {2'b01, 12'd2000, 14'(stamp)}));
+      end
+    end
   endtask
 
   // Eight cuts waiting for their reads, which a bank's table holds without forcing a read. A slot
@@ -3580,6 +3650,28 @@ module cnm_tb;
     end
     only_lookups(3, 40, 40, 0);
 
+    // Entry (40, 0) is cut in the other ports too. Entry (48, 0) lies in another map word at the
+    // same bit, and it is cut in the middle of every quarter, so its acceptances must leave the age
+    // bit of (40, 0) alone: otherwise (40, 0) is never unmarked and reads a low window after its age
+    // wraps.
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 3) rx_queue.push_back(rx_word(p, 40, 0, 0, 0));
+    end
+    wrap_end = 0;
+    fork
+      begin
+        longint cut_quarter = -1;
+        while (wrap_end == 0 || cyc < wrap_end) begin
+          longint tick = tick_low(3, cyc);
+          if ((tick >> 12) != cut_quarter && tick % 4096 >= 1024 && tick % 4096 < 3072) begin
+            cut_quarter = tick >> 12;
+            for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 48, 0, 0, 0));
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+
     // Every other port keeps bank 0 busy too; cuts mark entries of bank 1, then every entry of bank 0
     for (int p = 0; p < PORTS; p++) begin
       bank1_marks[p] = 0;
@@ -3594,7 +3686,7 @@ module cnm_tb;
     for (int g = 0; g < 128; g++) begin
       for (int class_id = 0; class_id < 4; class_id += 2) begin
         for (int p = 0; p < PORTS; p++) begin
-          if (p == 3 && g == 40 && class_id == 0) continue;
+          if (g == 40 && class_id == 0) continue;
           rx_queue.push_back(rx_word(p, g, class_id, 0, 0));
         end
       end
@@ -3627,10 +3719,14 @@ module cnm_tb;
     write_register(port_address(0, PORT_STATUS), 32'h2);
     read_expect(port_address(0, PORT_STATUS), 32'h1, "STATUS after clearing bit 1");
     while (cyc < wrap_end) @(negedge clk);
-    only_lookups(3, 40, 40, 0);
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 40, 40, 0);
     wait_cycles(300);
     lookup_on = '0;
     wait_cycles(20);
+
+    // Entry (48, 0) goes back to full before its last cut is restored, so that the sweep finds
+    // nothing to restore in bank 0
+    write_entry_all({7'd48, 2'd0}, 4095, tick_low(0, cyc));
     port_read(3, AGED_EVENTS, value);
     if (value == 0) fail("AGED_EVENTS is 0 after the timestamp wrapped");
     expect_window(3, {7'd40, 2'd0}, "entry after the timestamp wrapped");

@@ -416,8 +416,9 @@ physical checks) reads, in the groups finished at the time of this record:
 - macros: the partition's LEF in the layout is p16-eco's, whose obstructions start 0.15 um east of p17's on every
   layer, so the check finds 11 differences from the final LEF.
 - placement, size, design, grid, structure, equivalence, parasitics, crossings, corners, exceptions, constraints,
-  power, sdc, lvs, rtl, the bench, coverage, routing, IR drop, gate-level simulation and mutants pass; drc was still
-  running.
+  power, sdc, lvs, rtl, the bench, coverage, routing, IR drop, gate-level simulation and mutants pass. drc was still
+  running when the session that started the run ended, and the run was cut off there, so it recorded no row. The
+  drc group alone (``signoff run --only drc``, 4 jobs, 2 h 1 min) then passed on 271 of the die's 1,352 windows.
 
 ``signoff/pending`` now lists these top rows in place of the frozen RTL's; the rows for output setup, hold and
 clock-pin slew are gone, since nothing fails under them.
@@ -428,7 +429,16 @@ extractions) read setup -60.5 ps at SS in the functional mode (``scan_in[42]`` i
 hold +1.1 ps. The shift mode at SS holds +22.4 ps. The check fails on its own rule: 35 drivers have no
 parasitics in the extractions, 32 of them the partitions' clock buffers ``clkbuf_3_5__f_*`` (four in each copy) and
 three of the top (two leaf buffers of the register clock tree and ``wire10500``). Each drives a net with no load
-left, which the extraction leaves out; how they lost their loads was not traced.
+left, which the extraction leaves out. A driver of a net without a load has nothing to time, so the check now counts
+such drivers apart (d189a86), and read 0 unannotated and 35 on load-less nets on the same inputs; it still fails on
+the inputs with one partition's parasitics left out (60,104 unannotated drivers) and on a tightened clock. At the
+top the flow now removes buffers left without a load at the tree stage; the partition's four were left in p17.
+
+The remaining physical checks on t15h-eco: the scan shift simulation of every chain passes (``make
+scan-shift-top``: 53 chains, 1,824 shifts, none wrong), SLVT share 4.41% of the top's cells and 0.93% of the
+partition's, and the floorplan figures pass (partition utilization 64.4%, aspect 1.998). The clock-tree check fails:
+31 port-path registers lie beyond 61 ps of the mean, up to +255.8 ps at SS (the arbiter's ``expire_before_group``
+and ``sent_before_group``, then the register port's core side at +87 ps).
 
 .. figure:: cnm_final.png
 

@@ -259,10 +259,14 @@ proc hold_units { block name members anchor } {
     [llength $members] $area [expr { $x_low / double($dbu) }] [expr { $x_high / double($dbu) }] $moved]
 }
 
-# The counters of sent and received notifications open their clock gates
-# from the link handshakes, which arrive at 55% of the period, so they stay
-# with the builder by the link pins and not with the register block.
-set link_counters {u_top_registers.u_sent_counter.* u_top_registers.u_received_counter.*}
+# The counters of sent and received notifications and the registers of
+# their events take the link handshakes, which arrive at 55% of the period,
+# so they stay with the builder by the link pins and not with the register
+# block. In t17 the event registers were left with the register block at the
+# west end, and notify_tx_ready crossed the spine to sent_delayed (-13.3 ps
+# at SS in sign-off).
+set link_counters {u_top_registers.u_sent_counter.* u_top_registers.u_received_counter.*
+  u_top_registers.sent_delayed* u_top_registers.received_delayed*}
 
 # The logic that drives the configuration bus goes with the register port
 # that loads it. Left alone, it follows the register block's read select

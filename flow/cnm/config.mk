@@ -110,9 +110,10 @@ export CNM_CLOCK_WIRE  = 60
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(CNM_TOP_DIR)/global_route_done.tcl
 # Slew and load margin of the design repair on global routes, in percent
-# (grt_design_repair.tcl): routed slews read up to 14% above the global
-# route's in t15h.
-export CNM_GRT_SLEW_MARGIN     = 20
+# (grt_design_repair.tcl). Routed slews read up to 14% above the global
+# route's in t15h, and at a margin of 20% t17 routed six pins up to 336 ps
+# at SS where its global route read none over 320 ps.
+export CNM_GRT_SLEW_MARGIN     = 30
 
 # Shared hook code and reports
 export CNM_TOP_DIR

@@ -767,6 +767,66 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - `top-closure.rst`_
 
+   * - t17-route
+     - cnm
+     - 888e035 and d189a86 on p17 views
+     - detailed routing on 10 threads (2 h 09 min, passes 12,344, 2,741, 2,011, 154, 3, 1, 1, 0), fill, final report (flow timing on its extraction, two corners)
+     - -78.7
+     - -1,685.9
+     - +8.0
+     - 0
+     - 0
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t17-eco
+     - cnm
+     - 86a03b7
+     - in-place ECO on p17's views (816 setup and 1 hold swaps); sign-off run (-j 10, groups finished by this record), scan shift, physical checks
+     - -13.3 (sign-off)
+     - -13.3
+     - pass (sign-off)
+     - -
+     - -
+     - -
+     - -
+     - `top-closure.rst`_
+   * - b0-top-t17
+     - cnm
+     - 86a03b7
+     - B0 round 1 on t17-eco at 850 MHz (flavour swaps only, no routing); sign-off run of ``cnm_b0`` (-j 4, groups finished by this record)
+     - -29.5 (-32.6 sign-off)
+     - -38.1
+     - +9.0
+     - -
+     - -
+     - 262 changed
+     - -
+     - `b0-eco.rst`_
+   * - mut-top-6301802
+     - cnm
+     - 6301802
+     - ``signoff run --only mutants`` with the bench's new ecc and wrap cases: 28 of 30, 19 of 20 in control
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mut-port-6301802
+     - cnm_port
+     - 6301802
+     - ``signoff run --only mutants`` with the same bench: 29 of 30, 19 of 20 in control
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
 .. _grant-loop.rst: grant-loop.rst

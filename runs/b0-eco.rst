@@ -49,7 +49,7 @@ Rounds
 
    "cnm_port", "1", "10.4", "0.0", "0", "0.4", "438", "438 (0.72%)", "1.11%"
    "cnm_port", "2", "10.4", "0.0", "0", "0.4", "0", "438 (0.72%)", "1.11%"
-   "cnm", "1", "-47.4", "-129.0", "13", "-15.6", "257", "257 (1.20%)", "4.62%"
+   "cnm", "1", "-29.5", "-38.1", "2", "9.0", "262", "262 (1.29%)", "4.74%"
 
 Partition rounds on p17
 -----------------------
@@ -89,6 +89,21 @@ b0-views``). At 850 MHz it read setup -47.4 ps at SS (TNS -584.2 ps) and hold -1
 worst did not move: ``notify_rx_valid``, which arrives at 55% of the period, into the received counter's clock-gate
 enable, every cell of it already SLVT. No cell changed outline or place, so no net was routed again. 257 cells
 changed against A0 (1.20% of 21,375), and the SLVT share is 4.62%.
+
+Top round 1 on t17
+------------------
+
+The top's current A0 database is t17 after its in-place ECO ("Top closure on the early partition views", section
+"t17"), and the row above is its round 1, written over t15h's. At 850 MHz it read setup -29.5 ps at SS (TNS -242.2 ps)
+and hold +9.0 ps at FF. Four passes swapped 217, 43, 1 and 1 cells one flavour faster; TNS fell to -38.1 ps on 2
+endpoints, and the worst did not move: ``notify_tx_ready`` into ``u_top_registers.sent_delayed``, the register of the
+sent event, which unit placement left at the west end of the spine. No cell changed outline or place, so no net was
+routed again. 262 cells changed against A0 (1.29% of 20,250), and the SLVT share is 4.74%.
+
+The sign-off run of ``cnm_b0`` on it (t17's B0 round 1, 4 jobs, in the groups finished by this record) reads setup
+-32.6 ps at SS on 2 endpoints, the same 6 slew misses at SS as A0, and passes the frozen check against t17-eco, the
+partition's LEF, equivalence, lvs and the rest of the groups finished. Round 1 on t15h read -47.4 ps (TNS -129.0 ps,
+13 endpoints, 257 cells).
 
 Rounds on the earlier A0 databases
 ==================================

@@ -440,11 +440,8 @@ partition's, and the floorplan figures pass (partition utilization 64.4%, aspect
 31 port-path registers lie beyond 61 ps of the mean, up to +255.8 ps at SS (the arbiter's ``expire_before_group``
 and ``sent_before_group``, then the register port's core side at +87 ps).
 
-.. figure:: cnm_final.png
-
-   t15h after its ECO (``make top-picture``): the suppression table (red) packs the spine's height from about x = 300
-   to 390 um; the register port (green) is at the west edge and the link counters of the top registers (purple) at
-   the east edge.
+t15h's picture is replaced by t17's in ``cnm_final.png`` (below); t15h's suppression table packed the spine's height
+from about x = 300 to 390 um, as t17's does.
 
 
 t17: counters off the link handshakes, slew at global routing and late leaves
@@ -544,6 +541,55 @@ sessions on the finished global route (``estimate_parasitics -global_routing``, 
    * - SS, pins over the slew limit
      - 38
      - 0
+
+Detailed routing, ECO and sign-off of t17
+------------------------------------------
+
+Detailed routing on 10 threads ended with no violation after eight passes (12,344, 2,741, 2,011, 154, 3, 1, 1 and
+0) in 2 h 09 min, against 2 h 34 min on 9 threads for t15h; the wire is 432,552 um with 269,364 vias. t17 then
+became the main build's ``base`` variant of the top (t15h's ``base`` and ``eco`` are kept as ``base-t15h`` and
+``eco-t15h``), and ``make top-eco`` ran the in-place ECO on p17's final views::
+
+    [INFO FLW-0980] Routed database: setup SS WNS -78.7 ps TNS -1685.9 ps, FF WNS 148.2 ps; hold FF 8.0 ps, SS 22.3 ps.
+    [INFO FLW-0980] Setup swap round 1 (799 cells faster): setup SS WNS -14.9 ps TNS -14.9 ps, FF WNS 150.8 ps; hold FF 8.0 ps, SS 22.3 ps.
+    [INFO FLW-0980] Setup swap round 2 (17 cells faster): setup SS WNS -10.1 ps TNS -10.1 ps, FF WNS 152.4 ps; hold FF 8.0 ps, SS 22.3 ps.
+    [INFO FLW-0980] After hold repair by threshold voltage (1 cells slower): setup SS WNS -10.1 ps TNS -10.1 ps, FF WNS 152.4 ps; hold FF 9.0 ps, SS 29.8 ps.
+
+The routed setup read 49.6 ps worse than the global route's -29.1 ps, so the correlation between global and
+detailed routing is still open. The whole sign-off run of ``signoff/cnm.toml`` on it (10 jobs,
+``--record``) reads, in the groups finished at the time of this record:
+
+- slack: hold passes at every corner and mode. Setup misses at SS by -13.3 ps on one endpoint, ``notify_tx_ready``
+  into ``u_top_registers.sent_delayed``; the next endpoint has +19.8 ps. The new event register is named outside the
+  link counters' patterns in ``unit_places.tcl``, so it was held with the register block at the west end, 350 ps of
+  spine wire over seven buffers from the port, on a leaf clocked 124 ps before the reference register. The patterns
+  now take both event registers (86a03b7); the in-place ECO cannot move a cell::
+
+      1.5001 v notify_tx_ready (in)          1.5198 v input391/Y (BUFx12f)     1.5667 v _19086_/Y (AND3x4)
+      1.6140 ... 1.8438 v wire13971 ... wire13921 (7 buffers)                 1.8719 v sent_delayed/D   slack -0.0133
+
+- electrical: 6 pins over the slew limit at SS, by at most 16 ps (336 ps at ``_11350_/A1``), none at TT or FF,
+  against 94 up to 693 ps in t15h. The global route read none over 320 ps with the repair's 20% margin, so the
+  margin is now 30% (69c54ce).
+- clocks: the port-register skew and the clock-pin slew pass.
+- macros: the partition's LEF in the layout is p17's final one, and the check passes.
+- placement, size, design, grid, structure, equivalence, parasitics, crossings, corners, constraints, exceptions, sdc,
+  power, coverage, rtl, the bench, routing, IR drop, lvs and gate-level simulation pass.
+
+``signoff/pending`` keeps the setup and slew rows with these figures and drops those of the port-register skew and
+the partition's LEF.
+
+The scan shift simulation of every chain passes on t17-eco (53 chains, 1,824 shifts, none wrong). Flat timing with
+all eight partitions reads setup -8.6 ps at SS in the functional mode (``u_receive_router.read_pointer`` at the east
+end into ``u_port0``'s cut queue at the west end) and hold +9.6 ps; the shift mode at SS holds +11.0 ps. Every driver
+with a load is annotated (32 drivers of load-less nets, the partitions' own).
+
+.. figure:: cnm_final.png
+
+   t17 after its ECO (``make top-picture``): the suppression table (red) packs the spine's height from about x = 290
+   to 380 um; the register port (green) is at the west edge and the link counters of the top registers (purple) at
+   the east edge.
+
 
 Views for the top's layout
 ==========================

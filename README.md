@@ -7,7 +7,7 @@ as congested, through a SEC-DED protected rate window per group and traffic clas
 partitions (`cnm_port`, each with two `fakeram7_256x32`) around a top spine (`cnm`), in ASAP7 with
 OpenROAD-flow-scripts, for 820 MHz at the base revision (A0) and 850 MHz after a timing ECO (B0).
 
-![Top of the reworked RTL after routing and the ECO (run t15h-eco): eight partitions (grey) in two rows around the
+![Top of the reworked RTL after routing and the ECO (run t17-eco): eight partitions (grey) in two rows around the
 spine; suppression table red, top registers purple, register port green, builder yellow, receive router
 cyan](runs/cnm_final.png)
 
@@ -36,14 +36,16 @@ The partition is also signed off at B0: two ECO rounds at 850 MHz on p17's route
 says SIGNOFF PASS for `cnm_port_b0` with its frozen check against p17 (`runs/b0-eco.rst`, `runs/signoff.csv`): setup
 +10.4 ps and hold +0.4 ps at 1,176.5 ps, 29 checks.
 
-The top is not signed off. Its reworked RTL is now routed to GDS: run t15h, laid out on p16-eco's partition views
-with the partition inputs on buffers of their own, the clock wires to far leaves buffered and a hold round on port
-budgets read again at global routing (5fc46c3), routes with no violation in 2 h 34 min, and its in-place ECO on
-p17's views takes the flow's timing from -45.9 to -28.0 ps (`runs/top-closure.rst`). Its whole sign-off run reads
-hold met at every corner and mode, setup -61.3 ps on 7 endpoints at SS (`notify_rx_valid` into the received counter's
-clock-gate enable, all SLVT), 94 pins over the slew limit on long spine nets, three register-port flops over the
-port-register skew bar, and the partition's LEF of the layout differing from p17's final one in its obstructions;
-`signoff/pending` lists these. The next top is laid out on p17's views.
+The top is not signed off. Its latest layout, run t17 (commit 888e035 with d189a86, laid out on p17's final views),
+counts sent and received notifications one cycle after their link handshakes, so that no clock-gate enable hangs
+on a late link input, repairs slew at global routing after every timing repair, and moves late leaves of the
+register tree to earlier tree nets. It routes with no violation in 2 h 09 min on 10 threads, and its in-place ECO
+takes the flow's timing from -78.7 to -10.1 ps (`runs/top-closure.rst`). Its whole sign-off run (t17-eco) reads
+setup -13.3 ps at SS on one endpoint, `notify_tx_ready` into the new register of the sent event, which unit placement
+left at the west end of the spine (now held by the link pins, not yet laid out), and 6 pins up to 16 ps over the
+slew limit at SS; hold, the port-register skew, the partition's LEF, lvs, equivalence, routing and IR drop pass.
+`signoff/pending` lists both misses. Against t15h's run the setup miss fell from -61.3 ps on 7 endpoints, and the
+slew misses from 94 pins up to 693 ps.
 
 ![Partition of the reworked RTL after routing and the ECO (run p17-eco): window engine red, occupancy tracker blue,
 detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
@@ -52,7 +54,8 @@ detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
 
 Each figure names its run: a CI run on a clean clone (`make ci`) of commit eb180ed (20 minutes), d12ec67 (41 minutes,
 beside two layout runs), c1b4fa6 (27 minutes, beside a layout run and a sign-off run), 9f38508 (25 minutes, beside a
-layout run) or 99750eb (24 minutes, beside the top's detailed routing), or a run of the table in `runs/README.rst`, which gives that run's commit.
+layout run), 99750eb (24 minutes, beside the top's detailed routing) or 36e18d9 (37 minutes, beside the top's
+detailed routing and a drc run), or a run of the table in `runs/README.rst`, which gives that run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,8 +65,8 @@ layout run) or 99750eb (24 minutes, beside the top's detailed routing), or a run
 | Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
 | Coverage, partition: lines, branches | 90%, 90% | 100% (846 of 846), 99.7% (352 of 353) | CI run at eb180ed |
 | Coverage, top: lines, branches | 90%, 90% | 100% (1,123 of 1,123), 99.8% (450 of 451) | CI run at eb180ed |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | CI run at 9f38508 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (27 of 30 at c1b4fa6, before the wrap run's interval-1 case) | CI run at 9f38508 |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (17 of 20 in CI at 9f38508) | mut-port-6301802 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (17 of 20 in CI at 9f38508 and at 36e18d9) | mut-top-6301802 |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
 | Partition cells | about 24,000 (estimate) | 60,458 routed, with 5,462 flops and the two SRAMs | p17-eco |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
@@ -90,21 +93,31 @@ layout run) or 99750eb (24 minutes, beside the top's detailed routing), or a run
 | Top detailed routing | no violation | 0 after five passes (23 in t6-route, 215 in t5-route) | t7-route |
 | Top of the reworked RTL at global route, early partition views | no overflow, setup and hold not negative | no overflow, -47.3 ps (SS), +4.3 ps (FF) | t10-grt |
 | Top of the reworked RTL at global route, p16-eco's views, table off the grant cycle | no overflow, setup and hold not negative | no overflow, -92.2 ps (SS), -41.5 ps (FF, shift) | t13-grt |
-| Top of the reworked RTL at global route, partition inputs buffered, far-leaf wires buffered, hold round | no overflow, setup and hold not negative | no overflow, -77.7 ps (SS), -6.5 ps (FF, func), -13.7 ps (FF, shift) | t15h-grt |
-| Top of the reworked RTL, detailed routing | no violation | 0, in 2 h 34 min on 9 threads | t15h-route |
-| Top of the reworked RTL, setup at SS (sign-off) | not negative | -61.3 ps, 7 endpoints (-45.9 ps routed, flow timing) | t15h-eco |
-| Top of the reworked RTL, hold (sign-off) | not negative | pass at every corner and mode | t15h-eco |
-| Top of the reworked RTL, slew at SS (sign-off) | 320 ps | 94 pins over, worst 693 ps | t15h-eco |
-| Top of the reworked RTL, clock-pin slew at TT and port-register skew (sign-off) | 60 ps, 60.975 ps | pass; 108 ps on 3 register-port flops | t15h-eco |
-| Top of the reworked RTL, lvs, equivalence, routing, IR drop (sign-off) | pass | pass | t15h-eco |
-| Top of the reworked RTL, flat timing at SS, functional (`make phys-flat-timing`) | not negative, every driver annotated | setup -60.5 ps, hold +18.4 ps; fails with 35 drivers unannotated | t15h-eco with p17-eco |
+| Top t15h at global route, partition inputs buffered, far-leaf wires buffered, hold round | no overflow, setup and hold not negative | no overflow, -77.7 ps (SS), -6.5 ps (FF, func), -13.7 ps (FF, shift) | t15h-grt |
+| Top t15h, detailed routing | no violation | 0, in 2 h 34 min on 9 threads | t15h-route |
+| Top t15h, setup at SS (sign-off) | not negative | -61.3 ps, 7 endpoints (-45.9 ps routed, flow timing) | t15h-eco |
+| Top t15h, hold (sign-off) | not negative | pass at every corner and mode | t15h-eco |
+| Top t15h, slew at SS (sign-off) | 320 ps | 94 pins over, worst 693 ps | t15h-eco |
+| Top t15h, clock-pin slew at TT and port-register skew (sign-off) | 60 ps, 60.975 ps | pass; 108 ps on 3 register-port flops | t15h-eco |
+| Top t15h, lvs, equivalence, routing, IR drop (sign-off) | pass | pass | t15h-eco |
+| Top t15h, flat timing at SS, functional (`make phys-flat-timing`) | not negative, every driver annotated | setup -60.5 ps, hold +18.4 ps; fails with 35 drivers unannotated | t15h-eco with p17-eco |
+| Top t17 at global route (counters off the link handshakes, slew repair and late leaves) | no overflow, setup and hold not negative | no overflow, -29.1 ps (SS), +11.9 ps (FF, func), -3.4 ps (FF, shift); no pin over the slew limit | t17-grt |
+| Top t17, detailed routing | no violation | 0, in 2 h 09 min on 10 threads | t17-route |
+| Top t17, setup at SS (sign-off) | not negative | -13.3 ps, 1 endpoint (-78.7 ps routed, flow timing; next endpoint +19.8 ps) | t17-eco |
+| Top t17, hold, port-register skew, partition LEF (sign-off) | not negative, 60.975 ps, as the final LEF | pass | t17-eco |
+| Top t17, slew at SS (sign-off) | 320 ps | 6 pins over, worst 336 ps (none at TT and FF) | t17-eco |
+| Top t17, lvs, equivalence, routing, IR drop, gate-level simulation (sign-off) | pass | pass | t17-eco |
+| Top t17, flat timing at SS (`make phys-flat-timing`) | not negative, every driver annotated | functional setup -8.6 ps, hold +9.6 ps; shift hold +11.0 ps; every driver with a load annotated | t17-eco with p17-eco |
+| Top t17, scan shift (`make scan-shift-top`) | every chain shifts | 53 chains, 1,824 shifts, 0 wrong | t17-eco with p17-eco |
+| Top B0 round 1 on t17 at 850 MHz, flavours only | not negative | -29.5 ps, TNS -38.1 ps; 262 cells (1.29%), SLVT 4.74% | b0-top-t17 |
+| Top B0 on t17, setup at SS (sign-off of `cnm_b0`) | not negative | -32.6 ps on 2 endpoints; frozen, equivalence and lvs pass | b0-top-t17 |
 | Top of the frozen RTL, setup at SS, routed (sign-off) | not negative | -60.9 ps, 10 endpoints (-108.6 ps before the ECO) | t7-eco, t7-signoff |
 | Top of the frozen RTL, hold, routed (sign-off) | not negative | -28.5 ps at FF, 4 endpoints; -17.7 ps at SS | t7-eco, t7-signoff |
 | Top of the frozen RTL, drc and lvs (sign-off) | pass | pass (drc on 271 of 1,352 windows that the command draws) | t7-signoff |
 | Top of the frozen RTL, IR drop (sign-off) | at most 2% | 0.45% (3.2 mV) | t7-signoff |
 | Power, whole block, frozen RTL (sign-off, bench workload) | - | 103.5 mW, of which 100.2 mW in the eight partitions | t7-signoff |
 | Flat timing, both levels, frozen RTL (`make phys-flat-timing`) | not negative | setup -331.8 ps (SS) and -14.5 ps (FF); hold -94.4 ps (SS) and -56.2 ps (FF) | t7-eco with e2-in-place |
-| Top B0 round 1 at 850 MHz, flavours only | not negative | -47.4 ps, TNS -129.0 ps; 257 cells (1.20%), SLVT 4.62% | b0-top-t15h |
+| Top B0 round 1 on t15h at 850 MHz, flavours only | not negative | -47.4 ps, TNS -129.0 ps; 257 cells (1.20%), SLVT 4.62% | b0-top-t15h |
 | Grant loop flat across both levels at placement, SS, 1,176.5 ps (`make loop-placed`) | not negative, no SLVT cell | +19.1 ps, 0 SLVT cells (-196.6 ps and 36 on the frozen RTL) | lp-t8 (lp-t7) |
 | Cells on paths failing at 1,176.5 ps, routed A0 of the frozen RTL (`make b0-room`) | near 3% raises the A0 margin | 0.86% (partition), 2.09% (top) | room-a0 |
 | CI time (`make ci` on a clean clone) | about 20 minutes | 20 minutes (41 minutes beside two layout runs at d12ec67) | CI run at eb180ed |
@@ -149,50 +162,47 @@ Closed:
   netlist, SPEF, the SDC of each sign-off mode and the scan chain order, in `build/handoff/A0` and
   `build/handoff/B0`), tried on the frozen RTL's databases, and the integration notes in `doc/integration.rst`.
 - Whole sign-off runs recorded in `runs/signoff.csv`: the partition of the reworked RTL says SIGNOFF PASS at A0
-  (p17-eco) and at B0 (b0-port-p17); the top's first whole run on the reworked RTL (t15h-eco) is open, above.
+  (p17-eco) and at B0 (b0-port-p17); the top's runs on the reworked RTL (t15h-eco, cut off in its drc group, and
+  t17-eco) are open, above.
 - The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
   scan shift simulation of every chain, the ECO's wire check, the top grid's clearance from the partition pins, flat
   timing of the top with eight partitions, SLVT share, floorplan figures, clock insertion and skew across levels and
-  clock-pin slew (`make phys-checks`). `make signoff` builds both levels to GDS through their ECOs and runs the
-  sign-off command and all of these.
+  clock-pin slew (`make phys-checks`), and the equivalence proofs of two surviving mutants (`make equiv-mutants`,
+  run outside CI). `make signoff` builds both levels to GDS through their ECOs and runs the sign-off command and all
+  of these but the proofs.
 - The room for B0 on the routed A0 levels of the frozen RTL (`make b0-room`, `runs/b0-room.rst`): 0.86% of the
   partition's cells and 2.09% of the top's lie on paths that fail at 1,176.5 ps, under the 3% at which the A0 repair
   margin would have to rise.
 
 Open:
-- Top of the reworked RTL (`signoff/pending`, run t15h-eco): setup -61.3 ps at SS, where `notify_rx_valid` arrives at
-  55% of the period and feeds the received counter's clock-gate enable through SLVT cells while the gate is clocked
-  232 ps before the mean register; 94 pins over the slew limit on spine nets of 100 to 200 um that the repair at
-  global routing left on small drivers; three register-port flops 108 ps from the port registers' mean; and the
-  layout made on p16-eco's partition LEF, which differs from p17's in its obstructions, so the top is to be laid out
-  again on p17's views. The flow's two-corner sessions take another reference register for the port budgets than
-  one-corner sessions do (the ECO read -28.0 ps where sign-off reads -61.3 ps; hold at the partition inputs read
-  about 20 ps better at global routing), so the flow's port paths need a margin or sessions of one corner. The
-  suppression table still packs the spine's height over about 90 um.
-- Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`) fails on
-  setup (-60.5 ps at SS, a scan input and an event input into partitions) and on its own rule: 35 drivers have no
-  parasitics in the extractions, each a buffer whose net has no load left (four clock buffers in each partition copy
-  and three in the top; how they lost their loads was not traced), which the extraction leaves out. Load-less buffers are to
-  be removed by the flow, or left out of that count by the check. Hold is met flat at SS (+18.4 ps) and FF (+1.1
-  ps, functional mode). The clock-tree check and the scan shift simulation of the reworked top were not run at this
-  commit.
+- Top of the reworked RTL (`signoff/pending`, run t17-eco): setup -13.3 ps at SS on one endpoint, `notify_tx_ready`
+  into the register of the sent event, which unit placement left at the west end of the spine; and 6 pins up to
+  16 ps over the slew limit at SS, where the repair at global routing read none over at a 20% margin. The flow now
+  holds both event registers by the link pins and repairs to a 30% margin (86a03b7, 69c54ce); no layout has run with
+  them. Routed setup still reads about 50 ps worse than global routing (-78.7 against -29.1 ps in t17), and the
+  in-place ECO closes the gap with flavour swaps (816 cells). The suppression table's word gates are the latest leaves
+  of the register tree (about 70 ps after the mean at the tree stage); they stay behind their gates, and the late-leaf
+  step does not move them. The drc and mutants groups of t17's sign-off run had not finished at this commit.
+- Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`) reads setup
+  -8.6 ps at SS in the functional mode (the receive router at the east end into `u_port0`'s cut queue at the west
+  end), and hold +9.6 ps at SS (t17-eco with p17-eco). Every driver with a load is annotated; the check counts drivers
+  of load-less nets apart (the partitions' four `clkbuf_3_5__f_*` in each copy, left in p17).
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.
-- Surviving mutants: at the top, `~insert_here` stuck at 1 in the cut table's `compute_next` (moves one
-  `lookup_ready` low cycle earlier) and the lost reset of the cut queue's `ready_seen` (an equivalence check of the
-  queue with and without that reset passed in SymbiYosys, outside the repository); in the partition,
-  `vc_threshold_update` stuck at 1, believed equivalent but not proved. Control survivors at both levels (lookup and
-  update passes that lose their kill, an age bit cleared by any insert, an early cut-write done) have been read but
-  have no test yet. The top's third survivor in CI at c1b4fa6 (27 of 30), bit 14 of the table's new stamp compare
-  held at 0, is caught since the wrap run's interval-1 case (7a91545; CI at 9f38508, 28 of 30). The benches' runs
-  took 46 s at the top and 43 s at the partition in CI at 99750eb (38.5 s and 42 s at 9f38508), over the 40 s at
-  which the command notes that gate-level simulation and mutants run slower; both mutant bars still pass there.
-- B0 of the top: round 1 on t15h-eco at 850 MHz (`make b0-top`, on the B0 partition's views) swapped 257 cells
-  (1.20%, SLVT 4.62%) and took TNS from -584.2 to -129.0 ps, with -47.4 ps left on `notify_rx_valid` into the
-  received counter's clock-gate enable, all SLVT already (`runs/b0-eco.rst`). Its sign-off run (`cnm_b0`) reads
-  setup -80.7 ps on 21 endpoints, hold met, and the frozen check against A0 passing, with the same slew misses as
-  A0. B0 of the top, its flat timing at 850 MHz, and the hand-off views and release on the final databases are
-  open.
+- Surviving mutants: at the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
+  cycle earlier and moves only the cut write and its `lookup_ready` low cycle, whose timing the specification leaves
+  free, so no bench case can catch it; in the partition, the early cut-write done is of the same kind. The lost reset
+  of the cut queue's `ready_seen` and `entry_write` stuck at 1 are proved equivalent (`make equiv-mutants`, SymbiYosys,
+  seen to fail on copies where each mutant shows). `vc_threshold_update` stuck at 1 is believed equivalent but not
+  proved: its proof needs a reset first and did not finish. The lost kills of the lookup and update passes and the age
+  bit cleared by any insert are now caught by the ecc and wrap runs. The bench's lookup race depends on a start delay
+  set to the register path's present latency and has no check that it met the write; the kill of a COMPUTE slot in
+  its issue cycle (`rtl/cnm_cut_table.v`, line 215) is still not reached.
+- B0 of the top: round 1 on t17-eco at 850 MHz (`make b0-top`, on the B0 partition's views) swapped 262 cells
+  (1.29%, SLVT 4.74%) and took TNS from -242.2 to -38.1 ps, with -29.5 ps left on the same sent-event register as
+  A0 (`runs/b0-eco.rst`). Its sign-off run (`cnm_b0`, groups finished by this commit) reads setup -32.6 ps on 2
+  endpoints and the same slew misses as A0; the frozen check against A0, equivalence and lvs pass. B0 of the top,
+  its flat timing at 850 MHz, and the hand-off views and release on the final databases are open.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
 - Detailed routing is the longest stage: 3 h 05 min for the partition on 8 threads (p16; p17 3 h 14 min on 10
   threads beside other runs; 3 h 21 min for p12), and

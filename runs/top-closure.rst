@@ -574,15 +574,21 @@ detailed routing is still open. The whole sign-off run of ``signoff/cnm.toml`` o
 - clocks: the port-register skew and the clock-pin slew pass.
 - macros: the partition's LEF in the layout is p17's final one, and the check passes.
 - placement, size, design, grid, structure, equivalence, parasitics, crossings, corners, constraints, exceptions, sdc,
-  power, coverage, rtl, the bench, routing, IR drop, lvs and gate-level simulation pass.
+  power, coverage, rtl, the bench, routing, IR drop, lvs, gate-level simulation and mutants pass; drc was still
+  running at this record.
 
 ``signoff/pending`` keeps the setup and slew rows with these figures and drops those of the port-register skew and
 the partition's LEF.
 
 The scan shift simulation of every chain passes on t17-eco (53 chains, 1,824 shifts, none wrong). Flat timing with
 all eight partitions reads setup -8.6 ps at SS in the functional mode (``u_receive_router.read_pointer`` at the east
-end into ``u_port0``'s cut queue at the west end) and hold +9.6 ps; the shift mode at SS holds +11.0 ps. Every driver
-with a load is annotated (32 drivers of load-less nets, the partitions' own).
+end into ``u_port0``'s cut queue at the west end) and hold +9.6 ps; the shift mode at SS holds +11.0 ps. At FF,
+hold misses by -4.5 ps in the functional mode and -1.6 ps in the shift mode, on top inputs into ``u_port4``
+(``deq4_event[11]`` into the occupancy tracker's VC select, ``lookup4_valid``, ``enq4_event[1]``), which sign-off on
+the partition's views passes. Every driver with a load is annotated (32 drivers of load-less nets, the partitions'
+own). The clock-tree check passes: the 3,918 port-path registers lie within -32.9 ps (SS) and +39.7 ps (FF) of their
+mean, against +255.8 ps in t15h, and the top's registers span 733.6 to 843.9 ps at SS. SLVT is 4.57% of the top's
+cells. The sign-off run's mutants group passed too, with the bench of 6301802 (28 of 30, 19 of 20 in control).
 
 .. figure:: cnm_final.png
 

@@ -43,7 +43,8 @@ register tree to earlier tree nets. It routes with no violation in 2 h 09 min on
 takes the flow's timing from -78.7 to -10.1 ps (`runs/top-closure.rst`). Its whole sign-off run (t17-eco) reads
 setup -13.3 ps at SS on one endpoint, `notify_tx_ready` into the new register of the sent event, which unit placement
 left at the west end of the spine (now held by the link pins, not yet laid out), and 6 pins up to 16 ps over the
-slew limit at SS; hold, the port-register skew, the partition's LEF, lvs, equivalence, routing and IR drop pass.
+slew limit at SS; hold, the port-register skew, the partition's LEF, lvs, equivalence, routing, IR drop,
+gate-level simulation and mutants pass, and its drc group was still running at this commit.
 `signoff/pending` lists both misses. Against t15h's run the setup miss fell from -61.3 ps on 7 endpoints, and the
 slew misses from 94 pins up to 693 ps.
 
@@ -107,7 +108,9 @@ detailed routing and a drc run), or a run of the table in `runs/README.rst`, whi
 | Top t17, hold, port-register skew, partition LEF (sign-off) | not negative, 60.975 ps, as the final LEF | pass | t17-eco |
 | Top t17, slew at SS (sign-off) | 320 ps | 6 pins over, worst 336 ps (none at TT and FF) | t17-eco |
 | Top t17, lvs, equivalence, routing, IR drop, gate-level simulation (sign-off) | pass | pass | t17-eco |
-| Top t17, flat timing at SS (`make phys-flat-timing`) | not negative, every driver annotated | functional setup -8.6 ps, hold +9.6 ps; shift hold +11.0 ps; every driver with a load annotated | t17-eco with p17-eco |
+| Top t17, flat timing (`make phys-flat-timing`) | not negative, every driver annotated | SS functional: setup -8.6 ps, hold +9.6 ps; FF: hold -4.5 ps (functional), -1.6 ps (shift); every driver with a load annotated | t17-eco with p17-eco |
+| Top t17, clock insertion of port-path registers (`make phys-clock-tree`) | within 61 ps of the mean | -32.9 ps (SS), +39.7 ps (FF): pass | t17-eco with p17-eco |
+| Top t17, SLVT share (`make phys-vt-share`) | at most 28% | 4.57% of cells | t17-eco |
 | Top t17, scan shift (`make scan-shift-top`) | every chain shifts | 53 chains, 1,824 shifts, 0 wrong | t17-eco with p17-eco |
 | Top B0 round 1 on t17 at 850 MHz, flavours only | not negative | -29.5 ps, TNS -38.1 ps; 262 cells (1.29%), SLVT 4.74% | b0-top-t17 |
 | Top B0 on t17, setup at SS (sign-off of `cnm_b0`) | not negative | -32.6 ps on 2 endpoints; frozen, equivalence and lvs pass | b0-top-t17 |
@@ -182,10 +185,12 @@ Open:
   them. Routed setup still reads about 50 ps worse than global routing (-78.7 against -29.1 ps in t17), and the
   in-place ECO closes the gap with flavour swaps (816 cells). The suppression table's word gates are the latest leaves
   of the register tree (about 70 ps after the mean at the tree stage); they stay behind their gates, and the late-leaf
-  step does not move them. The drc and mutants groups of t17's sign-off run had not finished at this commit.
+  step does not move them. The drc group of t17's sign-off run had not finished at this commit; every other group has.
 - Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`) reads setup
   -8.6 ps at SS in the functional mode (the receive router at the east end into `u_port0`'s cut queue at the west
-  end), and hold +9.6 ps at SS (t17-eco with p17-eco). Every driver with a load is annotated; the check counts drivers
+  end), and hold -4.5 ps at FF in the functional mode and -1.6 ps in the shift mode on top inputs into `u_port4`,
+  which the partition's views time a few ps more kindly than the flat netlists (t17-eco with p17-eco). The clock-tree
+  check passes on t17 (port-path registers within 39.7 ps of the mean). Every driver with a load is annotated; the check counts drivers
   of load-less nets apart (the partitions' four `clkbuf_3_5__f_*` in each copy, left in p17).
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.

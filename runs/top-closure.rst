@@ -590,6 +590,10 @@ own). The clock-tree check passes: the 3,918 port-path registers lie within -32.
 mean, against +255.8 ps in t15h, and the top's registers span 733.6 to 843.9 ps at SS. SLVT is 4.57% of the top's
 cells. The sign-off run's mutants group passed too, with the bench of 6301802 (28 of 30, 19 of 20 in control).
 
+t18 lays the top out again with both fixes of this record (69c54ce: the event registers held with the link counters,
+and the 30% slew margin at global routing). Its placement puts ``sent_delayed`` and ``received_delayed`` at x = 478
+to 481 um, by the link pins; it was still in global routing at this record.
+
 .. figure:: cnm_final.png
 
    t17 after its ECO (``make top-picture``): the suppression table (red) packs the spine's height from about x = 290

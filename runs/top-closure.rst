@@ -592,7 +592,10 @@ cells. The sign-off run's mutants group passed too, with the bench of 6301802 (2
 
 t18 lays the top out again with both fixes of this record (69c54ce: the event registers held with the link counters,
 and the 30% slew margin at global routing). Its placement puts ``sent_delayed`` and ``received_delayed`` at x = 478
-to 481 um, by the link pins; it was still in global routing at this record.
+to 481 um, by the link pins. One-corner sessions on its global route read setup -21.8 ps at SS on 23 endpoints
+(t17: -29.1 ps on 80), but hold -14.2 ps at FF in the functional mode on 166 endpoints (t17: +11.9 ps), at the
+receive router's entries and the partitions' event inputs, where the flow's two-corner session read +10.3 ps. Its
+detailed routing started on 10 threads without a change, and its hold is to be judged after the ECO.
 
 .. figure:: cnm_final.png
 

@@ -1,22 +1,22 @@
 name,figure,value
-cnm,bench_cycles,11802
+cnm,bench_cycles,11770
 cnm,bench_lookup_latency_cycles,6
 cnm,bench_lookup_rate_pct,100
 cnm,bench_notify_latency_cycles,12
 cnm,bench_notify_rate_pct,100
-cnm,cell_area_um2,3372.98
+cnm,cell_area_um2,3495.21
 cnm,core_area_um2,130368
 cnm,die_area_um2,130920
-cnm,excepted_endpoints,328
-cnm,exceptions,10
-cnm,hold_slack_ns,-0.02847
-cnm,max_delays_ns,11.2195
+cnm,excepted_endpoints,1016
+cnm,exceptions,11
+cnm,hold_slack_ns,0.007435
+cnm,max_delays_ns,16.8293
 cnm,period_ns,1.2195
-cnm,power_mw,103.472
-cnm,setup_slack_ns,-0.06086
-cnm,synth_cells,14437
-cnm,timed_endpoints,14918
-cnm,wire_length_um,344313
+cnm,power_mw,104.737
+cnm,setup_slack_ns,-0.013272
+cnm,synth_cells,11701
+cnm,timed_endpoints,15214
+cnm,wire_length_um,432553
 cnm_port,bench_cycles,11770
 cnm_port,bench_lookup_latency_cycles,6
 cnm_port,bench_lookup_rate_pct,100

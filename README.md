@@ -44,7 +44,8 @@ takes the flow's timing from -78.7 to -10.1 ps (`runs/top-closure.rst`). Its who
 setup -13.3 ps at SS on one endpoint, `notify_tx_ready` into the new register of the sent event, which unit placement
 left at the west end of the spine (now held by the link pins, not yet laid out), and 6 pins up to 16 ps over the
 slew limit at SS; hold, the port-register skew, the partition's LEF, lvs, equivalence, routing, IR drop,
-gate-level simulation and mutants pass, and its drc group was still running at this commit.
+gate-level simulation, mutants and drc (271 windows) pass. The run reads the partition's last sign-off report as
+stale, since the partition's bench runs through the top's changed RTL, and that whole run is being repeated.
 `signoff/pending` lists both misses. Against t15h's run the setup miss fell from -61.3 ps on 7 endpoints, and the
 slew misses from 94 pins up to 693 ps.
 
@@ -185,7 +186,8 @@ Open:
   them. Routed setup still reads about 50 ps worse than global routing (-78.7 against -29.1 ps in t17), and the
   in-place ECO closes the gap with flavour swaps (816 cells). The suppression table's word gates are the latest leaves
   of the register tree (about 70 ps after the mean at the tree stage); they stay behind their gates, and the late-leaf
-  step does not move them. The drc group of t17's sign-off run had not finished at this commit; every other group has.
+  step does not move them. The partition's whole sign-off run is to be repeated on the current sources, which its bench reaches through the
+  top (the levels check of t17's run).
 - Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`) reads setup
   -8.6 ps at SS in the functional mode (the receive router at the east end into `u_port0`'s cut queue at the west
   end), and hold -4.5 ps at FF in the functional mode and -1.6 ps in the shift mode on top inputs into `u_port4`,

@@ -575,7 +575,7 @@ detailed routing is still open. The whole sign-off run of ``signoff/cnm.toml`` o
 - macros: the partition's LEF in the layout is p17's final one, and the check passes.
 - placement, size, design, grid, structure, equivalence, parasitics, crossings, corners, constraints, exceptions, sdc,
   power, coverage, rtl, the bench, routing, IR drop, lvs, gate-level simulation, mutants and drc (271 of 1,352
-  windows, 1 h 37 min) pass.
+  windows) pass; the whole run took 1 h 37 min on 10 jobs.
 - levels: the partition's sign-off report (p17-eco) is stale, since the partition's bench runs through the top's RTL,
   which changed at 888e035. The partition's whole run is being repeated on the current sources.
 

@@ -21,6 +21,13 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Hold margin at the partitions
+# Flat timing of the routed top (t17) read hold at partition inputs fed from top inputs up to 4.5 ps worse at FF
+# than the top read it on the partitions' views, so the flow asks 6 ps more hold at the partitions' clock pins
+# than elsewhere. Sign-off keeps the 8 ps.
+if {$mode eq "flow" && [llength [get_lib_cells -quiet */cnm_port]] > 0} {
+    set_clock_uncertainty -hold 14 [get_pins u_port*/clk]
+}
 
 # Scan enable
 if {$mode eq "func"} {
@@ -54,34 +61,78 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
+# Flow budgets at every corner
+# With several corners loaded, at_mean_arrival names the one register nearest the mean at every corner, and each
+# budget hangs on that register's arrival, which can sit some picoseconds off one corner's mean. Sign-off loads one
+# corner at a time and takes that corner's mean. In the flow, which loads both corners, each budget is moved by the
+# reference's offsets from the means, so that it is nowhere looser than sign-off's: inputs arrive later for setup
+# and earlier for hold, and outputs are required earlier for setup and later for hold. The offsets are {early late}
+# in ps: the reference's most negative offset (or 0) and its most positive one (or 0).
+set core_offsets {0 0}
+set register_offsets {0 0}
+proc reference_offsets {words} {
+    if {[llength $words] < 4} {
+        return {0 0}
+    }
+    set clock [lindex $words 1]
+    set pin [lindex $words 3]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set early 0.0
+    set late 0.0
+    dict for {corner time} [dict get $rising $name] {
+        set offset [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+        set early [expr {min($early, $offset)}]
+        set late [expr {max($late, $offset)}]
+    }
+    puts [format "cnm.sdc: %s budgets against %s, offsets from the corners' means %.1f and %.1f ps" \
+        $clock [sta::get_full_name $pin] $early $late]
+    return [list $early $late]
+}
+if {$mode eq "flow"} {
+    set core_offsets [reference_offsets $core_clock]
+    set register_offsets [reference_offsets $register_clock]
+}
+# A budget moved by the offsets of its clock: budget input|output max|min VALUE OFFSETS
+proc budget {direction side value offsets} {
+    lassign $offsets early late
+    switch $direction,$side {
+        input,max { return [expr {$value - $early}] }
+        input,min { return [expr {$value - $late}] }
+        output,max { return [expr {$value + $late}] }
+        output,min { return [expr {$value + $early}] }
+    }
+    error "cnm.sdc: no budget side $direction,$side"
+}
+
 # Shared-buffer events
 set event_inputs [get_ports {enq*_valid enq*_event[*] deq*_valid deq*_event[*]}]
-set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $event_inputs
-set_input_delay {*}$core_clock -min 0 $event_inputs
+set_input_delay {*}$core_clock -max [budget input max [expr {0.40 * $core_period}] $core_offsets] $event_inputs
+set_input_delay {*}$core_clock -min [budget input min 0 $core_offsets] $event_inputs
 
 # Injection lookups
 set lookup_inputs [get_ports {lookup?_valid lookup?_head[*]}]
 set lookup_outputs [get_ports {lookup?_ready lookup?_resp_valid lookup?_admit}]
-set_input_delay {*}$core_clock -max [expr {0.45 * $core_period}] $lookup_inputs
-set_input_delay {*}$core_clock -min 0 $lookup_inputs
-set_output_delay {*}$core_clock -max [expr {0.45 * $core_period}] $lookup_outputs
-set_output_delay {*}$core_clock -min 0 $lookup_outputs
+set_input_delay {*}$core_clock -max [budget input max [expr {0.45 * $core_period}] $core_offsets] $lookup_inputs
+set_input_delay {*}$core_clock -min [budget input min 0 $core_offsets] $lookup_inputs
+set_output_delay {*}$core_clock -max [budget output max [expr {0.45 * $core_period}] $core_offsets] $lookup_outputs
+set_output_delay {*}$core_clock -min [budget output min 0 $core_offsets] $lookup_outputs
 
 # Notification links
 set link_inputs [get_ports {notify_tx_ready notify_rx_valid notify_rx_data[*]}]
 set link_outputs [get_ports {notify_tx_valid notify_tx_data[*] notify_rx_ready}]
-set_input_delay {*}$core_clock -max [expr {0.55 * $core_period}] $link_inputs
-set_input_delay {*}$core_clock -min 0 $link_inputs
-set_output_delay {*}$core_clock -max [expr {0.55 * $core_period}] $link_outputs
-set_output_delay {*}$core_clock -min 0 $link_outputs
+set_input_delay {*}$core_clock -max [budget input max [expr {0.55 * $core_period}] $core_offsets] $link_inputs
+set_input_delay {*}$core_clock -min [budget input min 0 $core_offsets] $link_inputs
+set_output_delay {*}$core_clock -max [budget output max [expr {0.55 * $core_period}] $core_offsets] $link_outputs
+set_output_delay {*}$core_clock -min [budget output min 0 $core_offsets] $link_outputs
 
 # Register port
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$register_clock -max 4000 $register_inputs
-set_input_delay {*}$register_clock -min 0 $register_inputs
-set_output_delay {*}$register_clock -max 4000 $register_outputs
-set_output_delay {*}$register_clock -min 0 $register_outputs
+set_input_delay {*}$register_clock -max [budget input max 4000 $register_offsets] $register_inputs
+set_input_delay {*}$register_clock -min [budget input min 0 $register_offsets] $register_inputs
+set_output_delay {*}$register_clock -max [budget output max 4000 $register_offsets] $register_outputs
+set_output_delay {*}$register_clock -min [budget output min 0 $register_offsets] $register_outputs
 
 # Configuration bus
 # The partition takes the bus at 50% of the period by its own input delay, but its view times the bus against the
@@ -104,14 +155,14 @@ set register_scan_in [get_ports "scan_in\[$register_chain\]"]
 set register_scan_out [get_ports "scan_out\[$register_chain\]"]
 set core_scan_inputs [get_ports -filter "name != scan_in\[$register_chain\]" {scan_en scan_in[*]}]
 set core_scan_outputs [get_ports -filter "name != scan_out\[$register_chain\]" {scan_out[*]}]
-set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_scan_inputs
-set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_scan_outputs
-set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$register_clock -max [expr {0.40 * $register_period}] $register_scan_in
-set_input_delay {*}$register_clock -min 0 $register_scan_in
-set_output_delay {*}$register_clock -max [expr {0.40 * $register_period}] $register_scan_out
-set_output_delay {*}$register_clock -min 0 $register_scan_out
+set_input_delay {*}$core_clock -max [budget input max [expr {0.40 * $core_period}] $core_offsets] $core_scan_inputs
+set_input_delay {*}$core_clock -min [budget input min 0 $core_offsets] $core_scan_inputs
+set_output_delay {*}$core_clock -max [budget output max [expr {0.40 * $core_period}] $core_offsets] $core_scan_outputs
+set_output_delay {*}$core_clock -min [budget output min 0 $core_offsets] $core_scan_outputs
+set_input_delay {*}$register_clock -max [budget input max [expr {0.40 * $register_period}] $register_offsets] $register_scan_in
+set_input_delay {*}$register_clock -min [budget input min 0 $register_offsets] $register_scan_in
+set_output_delay {*}$register_clock -max [budget output max [expr {0.40 * $register_period}] $register_offsets] $register_scan_out
+set_output_delay {*}$register_clock -min [budget output min 0 $register_offsets] $register_scan_out
 
 # Scan enable in the flow
 if {$mode eq "flow"} {

@@ -8,6 +8,9 @@ TOP_LOGS          = $(WORK_HOME)/logs/asap7/cnm/$(FLOW_VARIANT)
 PORT_VIEWS       ?= $(CURDIR)/build/cnm_port/views
 PORT_VIEW_SOURCE ?= $(PORT_FINAL)/6_final.odb
 PORT_VIEW_SPEF   ?= $(PORT_FINAL)/6_final.spef
+# Early views from the partition's global route: PORT_VIEW_SOURCE at its
+# 5_1_grt.odb, PORT_VIEW_SPEF empty and PORT_VIEW_ROUTES = 1
+PORT_VIEW_ROUTES ?= 0
 PORT_VIEW_FILES   = $(addprefix $(PORT_VIEWS)/,cnm_port.lef cnm_port_slow.lib cnm_port_fast.lib cnm_port_typical.lib)
 
 # Views for the top's layout
@@ -23,7 +26,7 @@ TOP_LAYOUT_VIEW_FILES  = $(addprefix $(TOP_LAYOUT_VIEWS)/,cnm_port.lef cnm_port_
 TOP_VIEWS             ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(PORT_VIEWS),$(TOP_LAYOUT_VIEWS))
 top_orfs               = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(TOP_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
 
-.PHONY: pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
+.PHONY: top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(MAKE) --no-print-directory partition-eco
@@ -35,7 +38,8 @@ $(PORT_VIEW_SOURCE):
 $(PORT_VIEWS)/cnm_port_%.lib: $(PORT_VIEW_SOURCE)
 	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm/partition_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  CNM_VIEW_SOURCE=$(PORT_VIEW_SOURCE) CNM_VIEW_SPEF=$(PORT_VIEW_SPEF) CNM_PORT_VIEWS=$(PORT_VIEWS) CNM_PORT_SDC=$(PORT_SDC))
+	  CNM_VIEW_SOURCE=$(PORT_VIEW_SOURCE) CNM_VIEW_SPEF=$(PORT_VIEW_SPEF) CNM_VIEW_ROUTES=$(PORT_VIEW_ROUTES) \
+	  CNM_PORT_VIEWS=$(PORT_VIEWS) CNM_PORT_SDC=$(PORT_SDC))
 
 $(PORT_VIEWS)/cnm_port.lef: $(PORT_VIEWS)/cnm_port_slow.lib
 	test -f $@
@@ -81,6 +85,21 @@ top-eco-run:
 # saved global route, for a global route that ran before the round was in it
 top-hold-round:
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm/hold_round_run.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_round)
+
+# The top's timing one corner and mode a session, as sign-off loads them, on
+# a saved stage of the variant with its parasitics (corner_timing.tcl):
+# CORNER_STAGE is 5_1_grt (the global route's estimate) or 6_final.
+CORNER_STAGE ?= 5_1_grt
+CORNER_RUNS   = slow-func fast-func fast-shift slow-shift
+corner_report = $(TOP_REPORTS)/corner_$(CORNER_STAGE)_$(1).rpt
+top-corner-timing: $(addprefix top-corner-,$(CORNER_RUNS))
+	@for run in $(CORNER_RUNS); do head -3 $(TOP_REPORTS)/corner_$(CORNER_STAGE)_$$run.rpt | paste -sd ' '; done
+
+top-corner-%:
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm/corner_timing.tcl RUN_LOG_NAME_STEM=corner_$(CORNER_STAGE)_$* \
+	  CORNERS=$(word 1,$(subst -, ,$*)) SIGNOFF_MODE=$(word 2,$(subst -, ,$*)) \
+	  CNM_TIMING_ODB=$(TOP_RESULTS)/$(CORNER_STAGE).odb CNM_TIMING_SPEF=$(TOP_RESULTS)/$(CORNER_STAGE).spef \
+	  CNM_TIMING_REPORT=$(call corner_report,$*))
 
 # One stage again from the saved database before it, e.g. top-do-cts
 top-do-%:

@@ -14,6 +14,16 @@ if { $::env(CNM_VIEW_SPEF) != "" } {
   set ::clock_tree_built 1
   read_sdc $::env(CNM_PORT_SDC)
   read_spef $::env(CNM_VIEW_SPEF)
+} elseif { [info exists ::env(CNM_VIEW_ROUTES)] && $::env(CNM_VIEW_ROUTES) } {
+  # Early views from the partition's global routing database: its tree is
+  # built, and the nets are routed again globally with the partition's
+  # layer use, since the saved database holds no routes to estimate from.
+  set ::clock_tree_built 1
+  read_sdc $::env(CNM_PORT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(CNM_COMMON)/../cnm_port/global_route.tcl
+  global_route
+  estimate_parasitics -global_routing
 } else {
   read_sdc $::env(CNM_PORT_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

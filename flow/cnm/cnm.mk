@@ -26,7 +26,7 @@ TOP_LAYOUT_VIEW_FILES  = $(addprefix $(TOP_LAYOUT_VIEWS)/,cnm_port.lef cnm_port_
 TOP_VIEWS             ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(PORT_VIEWS),$(TOP_LAYOUT_VIEWS))
 top_orfs               = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(TOP_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
 
-.PHONY: top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
+.PHONY: top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(MAKE) --no-print-directory partition-eco
@@ -58,6 +58,9 @@ top-place: $(TOP_LAYOUT_VIEW_FILES)
 
 top-cts: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,cts)
+
+top-global-route: $(TOP_LAYOUT_VIEW_FILES)
+	$(call top_orfs,$(TOP_RESULTS)/5_1_grt.odb)
 
 top-route: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,route)

@@ -62,10 +62,22 @@ top-cts: $(TOP_LAYOUT_VIEW_FILES)
 top-global-route: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,$(TOP_RESULTS)/5_1_grt.odb)
 
+# The hold round runs once more in a fresh session before detailed routing.
+# At the end of t19's global routing stage, its own session read hold at
+# +11.7 ps where a fresh session of the saved database read -4.0 ps on 199
+# endpoints (the receive router's entries from the link inputs). The stamp
+# keeps the round from running twice on one global route.
+TOP_HOLD_STAMP = $(TOP_RESULTS)/5_1_grt.hold-round.done
+
 top-route: $(TOP_LAYOUT_VIEW_FILES)
+	$(call top_orfs,$(TOP_RESULTS)/5_1_grt.odb)
+	if [ ! -f $(TOP_HOLD_STAMP) ] || [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_HOLD_STAMP) ]; then \
+	  $(MAKE) --no-print-directory top-hold-round && touch $(TOP_HOLD_STAMP); \
+	fi
 	$(call top_orfs,route)
 
 top-final: $(TOP_LAYOUT_VIEW_FILES)
+	$(MAKE) --no-print-directory top-route
 	$(call top_orfs,finish)
 
 # Timing ECO on the routed top, as for the partition (flow/common/eco.tcl)

@@ -1,24 +1,26 @@
-# One corner and one mode of a saved top database, loaded as sign-off loads
-# them: the corner's Liberty alone (CORNERS names it), the SDC in the
-# sign-off mode (SIGNOFF_MODE) with the tree built, and the parasitics of
-# the database's stage (CNM_TIMING_SPEF: the global route's estimate or the
-# extraction). The flow's own sessions load both corners, and their port
-# budgets hang on one reference register for both (constraints/cnm.sdc).
-# Writes the worst setup and hold, failing endpoint counts and the worst
-# paths to CNM_TIMING_REPORT.
+# Timing of a saved top stage at one corner and mode, as sign-off loads it
+
+# The flow's sessions load both corners, and their budgets hang on one
+# reference register, so each corner is read here in a session of its own.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CNM_TIMING_ODB)
-if { ![file exists $::env(CNM_TIMING_SPEF)] } {
-  error "corner_timing: no parasitics file $::env(CNM_TIMING_SPEF)"
+
+# A stage with several corners writes one parasitics file for each
+set corner $::env(CORNERS)
+set spef $::env(CNM_TIMING_SPEF)
+if { [file exists [file rootname $spef]_$corner.spef] } {
+  set spef [file rootname $spef]_$corner.spef
+}
+if { ![file exists $spef] } {
+  error "corner_timing: no parasitics file $spef"
 }
 set ::clock_tree_built 1
 read_sdc $::env(CNM_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(CNM_TIMING_SPEF)
+read_spef $spef
 
-set corner $::env(CORNERS)
 set mode $::env(SIGNOFF_MODE)
 set file_name $::env(CNM_TIMING_REPORT)
 set report [open $file_name w]

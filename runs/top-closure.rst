@@ -609,6 +609,59 @@ detailed routing started on 10 threads without a change, and its hold is to be j
    the east edge.
 
 
+t19: early views from the partition's global route, budgets at every corner
+===========================================================================
+
+The build area was empty, so the partition was built again from its committed flow (``make NUM_CORES=10
+partition-final``, the flow of p17), and the top was laid out beside it on early views of that partition, written
+from its global-route database (``PORT_VIEW_SOURCE`` at ``5_1_grt.odb``, ``PORT_VIEW_SPEF`` empty,
+``PORT_VIEW_ROUTES=1``). The view script then takes the built tree as propagated, routes the partition globally
+again with its own layer adjustments and times it on those routes. The early LEF blocks M1 to M5 over the whole
+partition. The partition's detailed routing so far repeats p17's passes exactly (26,385 and 6,673 violations after
+the first two).
+
+t19 is t18's flow (both event registers by the link pins, 30% slew margin at global routing) with three changes:
+
+- Budgets at every corner (a3b5314). With both corners loaded, ``at_mean_arrival`` names one reference register for
+  both, and a budget hangs on that register's arrival, which can sit off one corner's mean. In the flow mode the
+  SDC now moves each budget by the reference's offsets, so that no budget is looser than sign-off's at either
+  corner. The offsets were small in t19: -1.5 to +1.6 ps at the tree, -0.2 to +0.2 ps at global routing.
+- 6 ps more hold at the partitions' clock pins in the flow mode (a3b5314), for the flat hold misses of t17 on
+  partition inputs that the views passed.
+- A hold round in a fresh session before detailed routing (e59d49c). The global routing stage's own session read
+  hold at +11.7 ps at its end. One-corner sessions of the saved database (``make top-corner-timing``) read -7.1 ps at
+  FF in the functional mode on 20 endpoints, and a two-corner session started afresh on the same parasitics read
+  -4.8 ps. The misses are the link inputs into the receive router's entries, whose gated leaves are clocked about 73
+  ps after the reference register. The hold round on the saved database (``make top-hold-round``) read -4.0 ps on
+  199 endpoints and added 179 hold buffers. ``make top-route`` now runs that round once on each global route.
+
+.. list-table:: t19 at global routing, one corner a session
+   :header-rows: 1
+
+   * - Database
+     - SS func setup (ps)
+     - FF func hold (ps)
+     - FF shift hold (ps)
+     - SS shift hold (ps)
+   * - end of the global routing stage
+     - -49.5 (3 endpoints, TNS -90.6)
+     - -7.1 (20 endpoints)
+     - +11.2
+     - +28.5
+   * - after the fresh hold round
+     - -49.5 (5 endpoints, TNS -128.3)
+     - +7.6
+     - +11.2
+     - +29.5
+
+The setup miss is a configuration read from ``u_port7`` (east) into the register port's read data at the west
+end. Its cells zigzag along the spine: from the partition pin at x = 479 um west to an AND2 at 159 um, east to an
+AO32 at 493 um, west again to the OR5 and OA21 at 153 um and to the register at 72 um, about 1,000 ps of buffered
+wire, all SLVT. The AO32 merges the partition's read data with the top registers' own, whose link counters sit at
+the east end. The path came out at global routing only, and detailed routing started on 5 threads beside the
+partition's on 10.
+
+
 Views for the top's layout
 ==========================
 

@@ -233,7 +233,11 @@ again from its saved database. The ECO writes the flow variant `eco`, which sign
 each routed A0 level at the B0 period and counts the cells on its failing paths. `make handoff` writes the hand-off
 views of both revisions from the databases that `make signoff` builds (integration notes, section Hand-off views).
 `TOP_LAYOUT_VIEWS` names partition views for the top's layout stages, so that the top can be laid out before the
-partition is final; its ECO and sign-off always read the final views.
+partition is final; its ECO and sign-off always read the final views. Early views come from the partition's global
+route with `make partition-views PORT_VIEW_SOURCE=.../5_1_grt.odb PORT_VIEW_SPEF= PORT_VIEW_ROUTES=1
+PORT_VIEWS=...`. `make top-global-route` stops the top at its saved global route, `make top-corner-timing` times a
+saved stage one corner and mode a session as sign-off does (`CORNER_STAGE=5_1_grt` or `6_final`), and `make
+top-route` runs the hold round once more in a fresh session before detailed routing.
 
 Tools: the machine's `signoff` command is the project's sign-off and only its SIGNOFF PASS signs the design off. The
 flow needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, OpenSTA, Verilator 5, Icarus

@@ -2849,6 +2849,8 @@ module cnm_tb;
     entry_write_race(10, 1, 0);
     entry_write_meets_refill();
     cut_table_capacity();
+    entry_write_meets_compute();
+    cut_table_capacity(2);
 
     // Entry writes meeting reads of a double error. The written windows stay below full over the
     // ages that the ports' ticks give them here, so that the sweep leaves them marked.
@@ -3112,37 +3114,146 @@ module cnm_tb;
   endtask
 
   // Eight cuts waiting for their reads, which a bank's table holds without forcing a read. A slot
-  // that an entry write kills in the cycle its read returns must come free for this.
-  task automatic cut_table_capacity();
+  // that an entry write kills in the cycle its read returns, or in the cycle its computation is
+  // issued, must come free for this.
+  task automatic cut_table_capacity(input int class_id = 1);
     logic [31:0] value;
 
-    // Eight marked entries of bank 1 in every port, from cuts that need no read
+    // Eight marked entries of the bank in every port, from cuts that need no read
     for (int g = 0; g < 8; g++) begin
-      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 81 + g, 1, 0, 0));
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 81 + g, class_id, 0, 0));
     end
     while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
     wait_cycles(40);
     set_all_ports(FORCED_READS, 0);
 
-    // Lookups of other entries keep bank 1 busy, so eight more cuts wait in its table for their reads
-    for (int p = 0; p < PORTS; p++) only_lookups(p, 100, 127, 1);
+    // Lookups of other entries keep the bank busy, so eight more cuts wait in its table for their reads
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 100, 127, class_id);
     wait_cycles(10);
     for (int g = 0; g < 8; g++) begin
-      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 81 + g, 1, 0, 0));
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, 81 + g, class_id, 0, 0));
     end
     while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
     wait_cycles(40);
     for (int p = 0; p < PORTS; p++) begin
       port_read(p, FORCED_READS, value);
-      if (value != 0) fail($sformatf("port %0d forced %0d reads with eight cuts waiting in the cut table of bank 1, which holds eight", p, value));
+      if (value != 0) fail($sformatf("port %0d forced %0d reads with eight cuts waiting in the cut table of bank %0d, which holds eight", p, value, class_id & 1));
     end
 
     // Lookups of the eight entries then serve the reads
-    for (int p = 0; p < PORTS; p++) only_lookups(p, 81, 88, 1);
+    for (int p = 0; p < PORTS; p++) only_lookups(p, 81, 88, class_id);
     wait_cycles(100);
     lookup_on = '0;
     wait_cycles(20);
-    for (int g = 81; g < 89; g += 7) expect_window(6, {g[6:0], 2'd1}, "cut served by a lookup's read");
+    for (int g = 81; g < 89; g += 7) expect_window(6, {g[6:0], 2'(class_id)}, "cut served by a lookup's read");
+  endtask
+
+  // An entry write by register that kills a cut of its entry in the cycle the cut is issued for its
+  // computation. A cut of entry (111, 2) waits in bank 0's table for its read while lookups keep
+  // the bank busy. Two cuts of the written entry follow: the first needs no read and is written,
+  // and the second takes that word by forwarding and waits only for its issue. Once lookup_ready
+  // shows the first write, the port's lookups stop, so the read of entry (111, 2) takes the second
+  // cycle after that write and the second cut is issued in the third. If the entry write's bank
+  // cycle is that third cycle, lookup_ready falls three cycles after it fell for the first write,
+  // and the port must drop the cut and keep the written word. The request rises in the high phase
+  // of clk, which fixes the cycle in which the write reaches the ports. Each trial sends the pairs
+  // two cycles earlier with port 0 one place further back, so port 0 meets the write in every
+  // trial and the others elsewhere.
+  localparam int COMPUTE_KILL_TRIALS = 3;
+  localparam int COMPUTE_KILL_DELAY = 11;
+
+  task automatic entry_write_meets_compute();
+    int waiting = {7'd111, 2'd2};
+    logic [31:0] unused;
+
+    // The waiting entry marked in every port
+    for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, waiting >> 2, waiting & 3, 0, 0));
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(40);
+
+    for (int trial = 0; trial < COMPUTE_KILL_TRIALS; trial++) begin
+      int e = {7'(112 + trial), 2'd2};
+      longint stamp;
+      longint request_cycle;
+      longint first_low [PORTS];
+      longint second_low [PORTS];
+
+      // A cut of the waiting entry held for its read
+      for (int p = 0; p < PORTS; p++) only_lookups(p, 100, 127, 0);
+      wait_cycles(10);
+      for (int p = 0; p < PORTS; p++) rx_queue.push_back(rx_word(p, waiting >> 2, waiting & 3, 0, 0));
+      while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+      stamp = tick_low(0, cyc);
+      for (int p = 1; p < PORTS; p++) begin
+        if (tick_low(p, cyc) < stamp) stamp = tick_low(p, cyc);
+      end
+      set_all_ports(ENTRY_ADDR, e);
+      set_all_ports(ENTRY_DATA, {6'd0, 12'd4095, 14'(stamp)});
+
+      // The entry write, and two cuts of its entry for each port
+      do @(negedge reg_clk); while (!clk);
+      raw_request(1'b1, BROADCAST + ENTRY_COMMAND, 1);
+      request_cycle = cyc;
+      for (int p = 0; p < PORTS; p++) begin
+        first_low[p] = -1;
+        second_low[p] = -1;
+      end
+      while (cyc < request_cycle + COMPUTE_KILL_DELAY - 2 * trial) @(negedge clk);
+      for (int i = 0; i < PORTS; i++) begin
+        rx_queue.push_back(rx_word((i + PORTS - trial) % PORTS, e >> 2, e & 3, 0, 0));
+        rx_queue.push_back(rx_word((i + PORTS - trial) % PORTS, e >> 2, e & 3, 0, 0));
+      end
+
+      // Each port's lookups stop in the second cycle after lookup_ready first falls
+      while (cyc < request_cycle + 80) begin
+        @(negedge clk);
+        for (int p = 0; p < PORTS; p++) begin
+          if (first_low[p] >= 0 && cyc == first_low[p] + 1) lookup_on[p] = 1'b0;
+          if (!lookup_ready[p] && first_low[p] < 0) begin
+            first_low[p] = cyc;
+          end else if (!lookup_ready[p] && second_low[p] < 0 && cyc > first_low[p]) begin
+            second_low[p] = cyc;
+          end
+        end
+      end
+      raw_finish(unused);
+      lookup_on = '0;
+      wait_cycles(30);
+      if (second_low[0] != first_low[0] + 3) begin
+        fail($sformatf("port 0 saw lookup_ready low %0d and %0d cycles after the entry write's request, so the write's bank cycle missed the cut's issue (trial %0d)",
+                       first_low[0] - request_cycle, second_low[0] - request_cycle, trial));
+      end
+
+      // The written word, or the written word with the second cut or with both cuts applied at their
+      // arrival ticks, the last cut's tick stored
+      read_entry_all(e);
+      for (int p = 0; p < PORTS; p++) begin
+        longint arrival = stamp + ((longint'(entry_seen[p][13:0]) - stamp) & 16383);
+        int once = cut_window(4095, cfg_shift[p], cfg_floor[p]);
+        bit hit = second_low[p] == first_low[p] + 3;
+        bit twice = 1'b0;
+        for (longint first = tick_low(p, request_cycle); first <= arrival; first++) begin
+          if (entry_seen[p][25:14] == cut_window(restored(once, arrival - first, cfg_step[p]), cfg_shift[p], cfg_floor[p])) twice = 1'b1;
+        end
+        if (verbose) $display("bench: trial %0d port %0d lookup_ready low at %0d and %0d after the request, entry 0x%08h",
+                              trial, p, first_low[p] - request_cycle, second_low[p] - request_cycle, entry_seen[p]);
+        if (entry_seen[p][27:0] == {2'b00, 12'd4095, 14'(stamp)}) begin
+          arrival = stamp;
+        end else if (hit) begin
+          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after an entry write met the issue of a cut to it, expected the written word 0x%07h (trial %0d)",
+                         p, e, entry_seen[p], {12'd4095, 14'(stamp)}, trial));
+        end else if (entry_seen[p][27:26] != 2'b01 || (entry_seen[p][25:14] != once && !twice) || arrival < tick_low(p, request_cycle) || arrival > tick_high(p, cyc)) begin
+          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after an entry write met two cuts, expected the written word, or window %0d or the second cut of it at the last cut's arrival (trial %0d)",
+                         p, e, entry_seen[p], once, trial));
+        end
+        keep_old_entry(p, e, cyc);
+        entry_marked[p][e] = entry_seen[p][26];
+        entry_low[p][e] = entry_seen[p][25:14];
+        entry_high[p][e] = entry_seen[p][25:14];
+        entry_time_low[p][e] = arrival;
+        entry_time_high[p][e] = arrival;
+      end
+    end
   endtask
 
   // Two groups expiring in one cycle

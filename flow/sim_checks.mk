@@ -80,16 +80,19 @@ scan-shift-fails:
 	! grep -q '^chain [35]:' $(SIM_WORK)/scan-fails/scan_shift.out
 	@echo "scan_shift found the misordered, the crossed and the cut chain, as it must"
 
-# Proofs that two surviving mutants change no output that the design uses
+# Proofs that three surviving mutants change no output that the design uses
 equiv-mutants:
 	python3 scripts/equiv_mutants.py --work $(SIM_WORK)/equiv
 
-# Each proof must fail on a copy of the RTL in which its mutant shows
+# Each proof must fail on a copy of the RTL in which its mutant shows. With a
+# VC high threshold of 0 after reset, the extra compares that the mutant
+# allows set the VC flags where the RTL leaves them clear.
 equiv-mutants-fails:
 	rm -rf $(SIM_WORK)/equiv-fails
 	mkdir -p $(SIM_WORK)/equiv-fails
 	cp -r rtl $(SIM_WORK)/equiv-fails/rtl
 	sed -i "/^            info_valid <= 1'b0;$$/d" $(SIM_WORK)/equiv-fails/rtl/cnm_cut_queue.v
 	sed -i 's/entry_request <= write_entry_command;/entry_request <= write_entry_command | entry_request;/' $(SIM_WORK)/equiv-fails/rtl/cnm_port_registers.v
+	sed -i "s/vc_high <= 16'h0800;/vc_high <= 16'h0000;/" $(SIM_WORK)/equiv-fails/rtl/cnm_port_registers.v
 	! python3 scripts/equiv_mutants.py --rtl $(SIM_WORK)/equiv-fails/rtl --work $(SIM_WORK)/equiv-fails > $(SIM_WORK)/equiv-fails/result.txt
-	test $$(grep -c 'SymbiYosys says FAIL' $(SIM_WORK)/equiv-fails/result.txt) -eq 2
+	test $$(grep -c 'SymbiYosys says FAIL' $(SIM_WORK)/equiv-fails/result.txt) -eq 3

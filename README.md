@@ -65,8 +65,8 @@ detailed routing and a drc run), or a run of the table in `runs/README.rst`, whi
 | Head to admit or hold (`bench_lookup_latency_cycles`) | at most 7 cycles | 6 | CI run at eb180ed |
 | Lookup rate (`bench_lookup_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
 | Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
-| Coverage, partition: lines, branches | 90%, 90% | 100% (846 of 846), 99.7% (352 of 353) | CI run at eb180ed |
-| Coverage, top: lines, branches | 90%, 90% | 100% (1,123 of 1,123), 99.8% (450 of 451) | CI run at eb180ed |
+| Coverage, partition: lines, branches | 90%, 90% | 100% (846 of 846), 100% (353 of 353) | `signoff run --only bench,coverage` at 7c8cea8 |
+| Coverage, top: lines, branches | 90%, 90% | 100% (1,130 of 1,130), 100% (453 of 453) | `signoff run --only bench,coverage` at 7c8cea8 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (17 of 20 in CI at 9f38508) | mut-port-6301802 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (17 of 20 in CI at 9f38508 and at 36e18d9) | mut-top-6301802 |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
@@ -171,7 +171,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
   scan shift simulation of every chain, the ECO's wire check, the top grid's clearance from the partition pins, flat
   timing of the top with eight partitions, SLVT share, floorplan figures, clock insertion and skew across levels and
-  clock-pin slew (`make phys-checks`), and the equivalence proofs of two surviving mutants (`make equiv-mutants`,
+  clock-pin slew (`make phys-checks`), and the equivalence proofs of three surviving mutants (`make equiv-mutants`,
   run outside CI). `make signoff` builds both levels to GDS through their ECOs and runs the sign-off command and all
   of these but the proofs.
 - The room for B0 on the routed A0 levels of the frozen RTL (`make b0-room`, `runs/b0-room.rst`): 0.86% of the
@@ -198,13 +198,17 @@ Open:
   routed wire are not yet in the figure.
 - Surviving mutants: at the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
   cycle earlier and moves only the cut write and its `lookup_ready` low cycle, whose timing the specification leaves
-  free, so no bench case can catch it; in the partition, the early cut-write done is of the same kind. The lost reset
-  of the cut queue's `ready_seen` and `entry_write` stuck at 1 are proved equivalent (`make equiv-mutants`, SymbiYosys,
-  seen to fail on copies where each mutant shows). `vc_threshold_update` stuck at 1 is believed equivalent but not
-  proved: its proof needs a reset first and did not finish. The lost kills of the lookup and update passes and the age
-  bit cleared by any insert are now caught by the ecc and wrap runs. The bench's lookup race depends on a start delay
-  set to the register path's present latency and has no check that it met the write; the kill of a COMPUTE slot in
-  its issue cycle (`rtl/cnm_cut_table.v`, line 215) is still not reached.
+  free, so no bench case can catch it; in the partition, the early cut-write done (`perform_kind == KIND_CUT` stuck
+  at 1) is of the same kind. Three survivors are proved equivalent by `make equiv-mutants` (SymbiYosys), each seen
+  to fail on a copy of the RTL where its mutant shows: the lost reset of the cut queue's `ready_seen` and
+  `entry_write` stuck at 1 by miters from the all-zero state, and `write_vc_low` stuck at 1 in the logic of
+  `vc_threshold_update`, which only opens the clock gate of the tracker's VC bank where the RTL keeps it closed. Its
+  proof shows on the RTL, after two edges of reset, that every VC counter and flag then loads its present value
+  (k-induction on z3, about 20 s). Sign-off's mutant check cannot prove it from the zero state and still counts it as
+  a survivor. The ecc run now reaches the kill of a COMPUTE slot in its issue cycle (cut table, line 215) in port 0,
+  where the written word must stand and bank 0 must still hold eight waiting cuts; it fails on a copy of the RTL that
+  ignores that kill. The bench's lookup race still depends on a start delay set to the register path's present
+  latency and has no check that it met the write.
 - B0 of the top: round 1 on t17-eco at 850 MHz (`make b0-top`, on the B0 partition's views) swapped 262 cells
   (1.29%, SLVT 4.74%) and took TNS from -242.2 to -38.1 ps, with -29.5 ps left on the same sent-event register as
   A0 (`runs/b0-eco.rst`). Its sign-off run (`cnm_b0`, groups finished by this commit) reads setup -32.6 ps on 2

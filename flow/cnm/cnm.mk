@@ -26,7 +26,7 @@ TOP_LAYOUT_VIEW_FILES  = $(addprefix $(TOP_LAYOUT_VIEWS)/,cnm_port.lef cnm_port_
 TOP_VIEWS             ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(PORT_VIEWS),$(TOP_LAYOUT_VIEWS))
 top_orfs               = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(TOP_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
 
-.PHONY: top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
+.PHONY: early-lef-check early-lef-check-fails top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(MAKE) --no-print-directory partition-eco
@@ -119,6 +119,20 @@ top-corner-%:
 # One stage again from the saved database before it, e.g. top-do-cts
 top-do-%:
 	$(call top_orfs,do-$*)
+
+# A top routed on early views: its wiring against what the final LEF blocks
+# beyond the early one, on the final GDS, and the check's failure on a copy
+# with one top wire put there
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+EARLY_LEF_CHECK = $(PYTHON_KLAYOUT) $(CURDIR)/scripts/early_lef_check.py
+early-lef-check:
+	$(EARLY_LEF_CHECK) $(TOP_FINAL)/6_final.gds $(TOP_LAYOUT_VIEWS)/cnm_port.lef $(PORT_VIEWS)/cnm_port.lef cnm_port
+
+early-lef-check-fails:
+	$(EARLY_LEF_CHECK) $(TOP_FINAL)/6_final.gds $(TOP_LAYOUT_VIEWS)/cnm_port.lef $(PORT_VIEWS)/cnm_port.lef cnm_port \
+	  --spoil $(TOP_FINAL)/early_lef_spoiled.gds
+	! $(EARLY_LEF_CHECK) $(TOP_FINAL)/early_lef_spoiled.gds $(TOP_LAYOUT_VIEWS)/cnm_port.lef $(PORT_VIEWS)/cnm_port.lef cnm_port
+	@echo "the early LEF check failed on the top with one wire where the final LEF blocks, as it must"
 
 # Small picture of the final top, cells coloured by unit
 top-picture:

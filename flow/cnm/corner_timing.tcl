@@ -16,6 +16,9 @@ if { [file exists [file rootname $spef]_$corner.spef] } {
 if { ![file exists $spef] } {
   error "corner_timing: no parasitics file $spef"
 }
+# The parasitics go ahead of the SDC, whose budgets follow the mean clock
+# arrival, and again after it, as sign-off reads them
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(CNM_SDC_FILE)
 set_propagated_clock [all_clocks]

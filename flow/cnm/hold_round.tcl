@@ -10,6 +10,9 @@
 # ps in shift mode. The SDC is read again here, so that the budgets follow
 # today's mean, and hold is repaired once more on them.
 set ::clock_tree_built 1
+# The budgets are measured on the routes' parasitics, as sign-off measures
+# them on the extraction
+estimate_parasitics -global_routing
 source $::env(CNM_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -81,7 +81,11 @@ top-final: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,finish)
 
 # Timing ECO on the routed top, as for the partition (flow/common/eco.tcl)
-TOP_ECO_SOURCE ?= $(WORK_HOME)/results/asap7/cnm/base/6_final.odb
+# A top laid out on early views first takes the final LEF, once its wiring
+# is seen to stay out of what the final LEF blocks beyond the early one.
+TOP_ROUTED      = $(WORK_HOME)/results/asap7/cnm/base/6_final.odb
+TOP_FINAL_LEF   = $(TOP_ROUTED:.odb=_lef.odb)
+TOP_ECO_SOURCE ?= $(if $(filter $(PORT_VIEWS),$(TOP_LAYOUT_VIEWS)),$(TOP_ROUTED),$(TOP_FINAL_LEF))
 TOP_FINAL       = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
 
 top-eco: $(TOP_FINAL)/6_final.gds
@@ -89,8 +93,14 @@ top-eco: $(TOP_FINAL)/6_final.gds
 $(TOP_FINAL)/6_final.gds: $(TOP_ECO_SOURCE) flow/common/eco.tcl $(PORT_VIEW_FILES)
 	$(call eco_stage,$(TOP_ECO_SOURCE),$(TOP_FINAL),top)
 
-$(TOP_ECO_SOURCE):
+$(TOP_ROUTED):
 	$(MAKE) --no-print-directory FLOW_VARIANT=base top-final
+
+$(TOP_FINAL_LEF): $(TOP_ROUTED) $(PORT_VIEWS)/cnm_port.lef scripts/take_final_lef.py
+	$(EARLY_LEF_CHECK) $(TOP_ROUTED:.odb=.gds) $(TOP_LAYOUT_VIEWS)/cnm_port.lef $(PORT_VIEWS)/cnm_port.lef cnm_port
+	$(OPENROAD) -no_splash -exit -python $(CURDIR)/scripts/take_final_lef.py $< $@ $(PORT_VIEWS)/cnm_port.lef cnm_port
+	cp $(TOP_ROUTED:.odb=.spef) $(@:.odb=.spef)
+	cp $(TOP_ROUTED:.odb=.sdc) $(@:.odb=.sdc)
 
 top-eco-run:
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \

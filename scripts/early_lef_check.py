@@ -3,8 +3,11 @@
 usage: python early_lef_check.py TOP_GDS EARLY_LEF FINAL_LEF MASTER [--spoil OUT_GDS]
 
 The router kept out of what the early LEF blocks. The final LEF must have the
-same size and pins, and the top's own shapes must stay out of whatever it
-blocks beyond the early one, in every placed copy.
+same size and pins. Where it blocks more than the early one, the top's own
+shapes must keep SPACING_UM from the partition's own shapes on the same layer
+in every placed copy. A LEF blockage is the bounding box of the partition's
+shapes on a layer, so top shapes inside it but clear of every shape are listed
+and do not fail.
 """
 import re
 import sys
@@ -13,6 +16,9 @@ import klayout.db as kdb
 
 # Routing layers of the kit's GDS map (drawing and pin datatypes)
 GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
+
+# Kept from the partition's shapes, well above the deck's metal spacing
+SPACING_UM = 0.1
 
 
 def fail(message):
@@ -57,6 +63,7 @@ def region(boxes, dbu):
 
 
 top_gds, early_lef, final_lef, name = sys.argv[1:5]
+# The partition's own shapes come from its cell in the top's GDS, merged from its final GDS
 spoiled = sys.argv[6] if len(sys.argv) > 6 and sys.argv[5] == "--spoil" else None
 early_size, early_pins, early_boxes = read_macro(early_lef, name)
 final_size, final_pins, final_boxes = read_macro(final_lef, name)
@@ -82,11 +89,13 @@ if not copies:
 
 checked = 0
 conflicts = 0
+listed = 0
 for layer_name, number in GDS_LAYERS.items():
     added = region(final_boxes.get(layer_name, []), dbu) - region(early_boxes.get(layer_name, []), dbu)
     if added.is_empty():
         continue
     top_shapes = kdb.Region()
+    own_shapes = kdb.Region()
     for datatype in (0, 251):
         index = layout.find_layer(number, datatype)
         if index is None:
@@ -94,6 +103,7 @@ for layer_name, number in GDS_LAYERS.items():
         shapes = top.begin_shapes_rec(index)
         shapes.unselect_cells([master.cell_index()])
         top_shapes += kdb.Region(shapes)
+        own_shapes += kdb.Region(master.begin_shapes_rec(index))
     if spoiled:
         # A top wire in the first newly blocked area of the first copy, for the check's own failure
         blocked = added.transformed(copies[0].cplx_trans)
@@ -106,16 +116,24 @@ for layer_name, number in GDS_LAYERS.items():
         blocked = added.transformed(instance.cplx_trans)
         checked += 1
         overlap = top_shapes & blocked
-        if not overlap.is_empty():
+        if overlap.is_empty():
+            continue
+        near = overlap.sized(int(round(SPACING_UM / dbu))) & own_shapes.transformed(instance.cplx_trans)
+        box = overlap.bbox().to_dtype(dbu)
+        print(f"early_lef_check: {layer_name} shapes of the top in the newly blocked area of a copy at "
+              f"{instance.dcplx_trans.disp}: {overlap.count()}, within {box}, "
+              f"{'within' if not near.is_empty() else 'clear of'} {SPACING_UM} um of the partition's shapes")
+        if not near.is_empty():
             conflicts += overlap.count()
-            box = overlap.bbox().to_dtype(dbu)
-            print(f"early_lef_check: {layer_name} shapes of the top in the newly blocked area of a copy at "
-                  f"{instance.dcplx_trans.disp}: {overlap.count()}, within {box}")
+        else:
+            listed += overlap.count()
 
 if checked == 0:
     print(f"early_lef_check: PASS the final LEF blocks nothing beyond the early one ({len(copies)} copies)")
 elif conflicts:
-    fail(f"{conflicts} shapes of the top lie where the final LEF blocks and the early one did not")
+    fail(f"{conflicts} shapes of the top lie within {SPACING_UM} um of partition shapes where the final LEF blocks "
+         f"and the early one did not")
 else:
-    print(f"early_lef_check: PASS no top shape in the {checked} areas that the final LEF newly blocks "
-          f"({len(copies)} copies, same size and pins)")
+    print(f"early_lef_check: PASS no top shape within {SPACING_UM} um of a partition shape in the {checked} areas "
+          f"that the final LEF newly blocks ({len(copies)} copies, same size and pins); {listed} top shapes lie "
+          f"inside those areas clear of every partition shape")

@@ -65,7 +65,7 @@ ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN  ?= 8
 ECO_CLOCK_SLEW   ?= 45
 ECO_MODE         ?= in_place
-ECO_ARGS = CNM_ECO_MODE=$(ECO_MODE) CNM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CNM_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+ECO_ARGS = CNM_ECO_PARASITICS_FIRST=1 CNM_ECO_MODE=$(ECO_MODE) CNM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CNM_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   CNM_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) CNM_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L $(ECO_EXTRA)
 
 partition-eco: $(PORT_FINAL)/6_final.gds
@@ -85,9 +85,12 @@ $(PORT_FINAL)/6_final.gds: $(PORT_ECO_SOURCE) flow/common/eco.tcl
 $(PORT_ECO_SOURCE):
 	$(MAKE) --no-print-directory FLOW_VARIANT=base partition-final
 
+# The partition's ECO reads its SDC ahead of the extraction, the order in
+# which p17 was signed off. With the extraction first, 16 of its cells took
+# other flavours and its own hold read -0.4 ps at FF (run p17r, eco-spef).
 partition-eco-run:
 	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  CNM_ECO_SOURCE=$(PORT_ECO_SOURCE) CNM_ECO_RESULTS=$(PORT_RESULTS) $(ECO_ARGS))
+	  CNM_ECO_SOURCE=$(PORT_ECO_SOURCE) CNM_ECO_RESULTS=$(PORT_RESULTS) $(ECO_ARGS) CNM_ECO_PARASITICS_FIRST=0)
 
 # A check's script on a broken copy must stop OpenROAD with the check's own
 # message: $(call openroad_must_fail,SCRIPT_STEM,MESSAGE_ID)

@@ -6,11 +6,6 @@ source $::env(CNM_COMMON)/eco_checks.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CNM_B0_SOURCE)
 set ::clock_tree_built 1
-
-# The extraction goes ahead of the SDC too, whose port budgets follow the mean clock arrival
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $::env(CNM_B0_SOURCE)].spef
-}
 read_sdc $::env(CNM_B0_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 apply_signoff_derates

@@ -12,11 +12,6 @@ foreach input [list $database $spef $::env(CNM_B0_SDC)] {
 }
 read_db $database
 set ::clock_tree_built 1
-
-# The extraction goes ahead of the SDC too, whose port budgets follow the mean clock arrival
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
 read_sdc $::env(CNM_B0_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 apply_signoff_derates

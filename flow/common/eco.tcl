@@ -28,9 +28,11 @@ set ::clock_tree_built 1
 # The SDC measures the mean clock arrival for the port budgets, so the
 # extraction is read ahead of it, as sign-off reads it. Read before the
 # parasitics, the top's budgets in t19 hung on a register 20 ps off the
-# extracted mean at SS.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $::env(CNM_ECO_SOURCE)].spef
+# extracted mean at SS. CNM_ECO_PARASITICS_FIRST = 0 keeps the older order.
+if { $::env(CNM_ECO_PARASITICS_FIRST) } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(CNM_ECO_SOURCE)].spef
+  }
 }
 read_sdc $::env(CNM_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -26,7 +26,7 @@ TOP_LAYOUT_VIEW_FILES  = $(addprefix $(TOP_LAYOUT_VIEWS)/,cnm_port.lef cnm_port_
 TOP_VIEWS             ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(PORT_VIEWS),$(TOP_LAYOUT_VIEWS))
 top_orfs               = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(TOP_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
 
-.PHONY: early-lef-check early-lef-check-fails top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
+.PHONY: top-reroute top-reroute-run early-lef-check early-lef-check-fails top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(MAKE) --no-print-directory partition-eco
@@ -105,6 +105,28 @@ $(TOP_FINAL_LEF): $(TOP_ROUTED) $(PORT_VIEWS)/cnm_port.lef scripts/take_final_le
 top-eco-run:
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  CNM_ECO_SOURCE=$(TOP_ECO_SOURCE) CNM_ECO_RESULTS=$(TOP_RESULTS) $(ECO_ARGS))
+
+# Nets routed again on the top's ECO database, as a variant of its own
+# (REROUTE_VARIANT) with the stock final report and GDS: the wires of the nets
+# in REROUTE_NETS go, every other net is held as fixed wiring, and the router
+# routes only those (eco/route_changed.tcl).
+REROUTE_VARIANT ?= eco-route
+REROUTE_NETS    ?=
+REROUTE_RESULTS  = $(WORK_HOME)/results/asap7/cnm/$(REROUTE_VARIANT)
+top-reroute:
+	test -n "$(REROUTE_NETS)"
+	mkdir -p $(REROUTE_RESULTS)
+	printf '%s\n' $(REROUTE_NETS) > $(REROUTE_RESULTS)/b0_reroute.txt
+	cp $(TOP_FINAL)/6_final.sdc $(REROUTE_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) top-reroute-run \
+	  CNM_REROUTE_SOURCE=$(TOP_FINAL)/6_final.odb
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) top-do-6_report top-do-gds
+
+top-reroute-run:
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm/reroute_prepare.tcl RUN_LOG_NAME_STEM=reroute_prepare \
+	  CNM_REROUTE_SOURCE=$(CNM_REROUTE_SOURCE) CNM_B0_PLACED_ODB=$(TOP_RESULTS)/b0_placed.odb)
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=reroute \
+	  $(call b0_route_env,$(TOP_RESULTS)))
 
 # The hold round of global routing (hold_round.tcl) alone, on the variant's
 # saved global route, for a global route that ran before the round was in it

@@ -118,9 +118,10 @@ top-reroute:
 	mkdir -p $(REROUTE_RESULTS)
 	printf '%s\n' $(REROUTE_NETS) > $(REROUTE_RESULTS)/b0_reroute.txt
 	cp $(TOP_FINAL)/6_final.sdc $(REROUTE_RESULTS)/6_1_fill.sdc
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) top-reroute-run \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) PORT_FINAL=$(PORT_FINAL) top-reroute-run \
 	  CNM_REROUTE_SOURCE=$(TOP_FINAL)/6_final.odb
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) top-do-6_report top-do-gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) PORT_FINAL=$(PORT_FINAL) \
+	  top-do-6_report top-do-gds
 
 top-reroute-run:
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm/reroute_prepare.tcl RUN_LOG_NAME_STEM=reroute_prepare \

@@ -3,11 +3,10 @@
 usage: python early_lef_check.py TOP_GDS EARLY_LEF FINAL_LEF MASTER [--spoil OUT_GDS]
 
 The router kept out of what the early LEF blocks. The final LEF must have the
-same size and pins. Where it blocks more than the early one, the top's own
-shapes must keep SPACING_UM from the partition's own shapes on the same layer
-in every placed copy. A LEF blockage is the bounding box of the partition's
-shapes on a layer, so top shapes inside it but clear of every shape are listed
-and do not fail.
+same size and pins, and the top's own shapes must stay out of whatever it
+blocks beyond the early one, in every placed copy. Sign-off's routing check
+takes a top shape inside a blockage for a short, even where it is clear of
+every shape of the partition, so each is listed with its distance class.
 """
 import re
 import sys
@@ -17,7 +16,7 @@ import klayout.db as kdb
 # Routing layers of the kit's GDS map (drawing and pin datatypes)
 GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 
-# Kept from the partition's shapes, well above the deck's metal spacing
+# Distance from the partition's shapes that the listing reports
 SPACING_UM = 0.1
 
 
@@ -89,7 +88,6 @@ if not copies:
 
 checked = 0
 conflicts = 0
-listed = 0
 for layer_name, number in GDS_LAYERS.items():
     added = region(final_boxes.get(layer_name, []), dbu) - region(early_boxes.get(layer_name, []), dbu)
     if added.is_empty():
@@ -123,17 +121,12 @@ for layer_name, number in GDS_LAYERS.items():
         print(f"early_lef_check: {layer_name} shapes of the top in the newly blocked area of a copy at "
               f"{instance.dcplx_trans.disp}: {overlap.count()}, within {box}, "
               f"{'within' if not near.is_empty() else 'clear of'} {SPACING_UM} um of the partition's shapes")
-        if not near.is_empty():
-            conflicts += overlap.count()
-        else:
-            listed += overlap.count()
+        conflicts += overlap.count()
 
 if checked == 0:
     print(f"early_lef_check: PASS the final LEF blocks nothing beyond the early one ({len(copies)} copies)")
 elif conflicts:
-    fail(f"{conflicts} shapes of the top lie within {SPACING_UM} um of partition shapes where the final LEF blocks "
-         f"and the early one did not")
+    fail(f"{conflicts} shapes of the top lie where the final LEF blocks and the early one did not")
 else:
-    print(f"early_lef_check: PASS no top shape within {SPACING_UM} um of a partition shape in the {checked} areas "
-          f"that the final LEF newly blocks ({len(copies)} copies, same size and pins); {listed} top shapes lie "
-          f"inside those areas clear of every partition shape")
+    print(f"early_lef_check: PASS no top shape in the {checked} areas that the final LEF newly blocks "
+          f"({len(copies)} copies, same size and pins)")

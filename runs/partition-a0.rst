@@ -139,6 +139,28 @@ bench workload, 7,539.5 um² of cells) are in ``runs/signoff.csv``, and ``signof
 Hold in the partition is thin (+0.4 ps at FF). Flat timing can read hold inside a block a few picoseconds worse than
 the block's own run does, so the top's flat timing may show misses in the partition that its own run does not.
 
+p17 built again
+===============
+
+The build area was empty, so the partition was built again from the committed flow on 10 threads (``make
+NUM_CORES=10 FLOW_VARIANT=base partition-final``, then ``make partition-eco partition-views``). Synthesis to GDS took
+2 h 41 min, of which detailed routing took 2 h 08 min, with the top's layout running beside it on 5 threads. The run
+repeats p17 exactly: detailed routing read 26,385, 6,673, 5,841, 497, 48, 21, 12 and 12 violations, then 0, and the
+ECO swapped 787, 53 and 1 cells to faster flavours and 19 to slower ones, for +20.7 ps and +0.4 ps in its own
+timing. The B0 rounds on it wrote the same rows of ``runs/b0-eco.rst`` as before (438 cells, +10.4 ps).
+
+The whole sign-off runs were repeated on the current sources (``-j 5``, ``--record``), which the partition's bench
+reaches through the top's RTL and whose bench now holds the ecc run's COMPUTE-slot case:
+
+    SIGNOFF PASS cnm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cnm_port_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Their figures in ``runs/signoff.csv`` are those of the earlier runs.
+
+The ECO script now reads the extraction ahead of the SDC for the top, as sign-off does (``runs/top-closure.rst``,
+t19). A trial of that order on the partition (variant ``eco-spef``) gave 16 cells other flavours and its own hold
+-0.4 ps at FF, so the partition's ECO keeps the order with which it was signed off (``CNM_ECO_PARASITICS_FIRST=0``).
+
 Not checked
 ===========
 

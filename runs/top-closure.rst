@@ -633,7 +633,10 @@ t19 is t18's flow (both event registers by the link pins, 30% slew margin at glo
   FF in the functional mode on 20 endpoints, and a two-corner session started afresh on the same parasitics read
   -4.8 ps. The misses are the link inputs into the receive router's entries, whose gated leaves are clocked about 73
   ps after the reference register. The hold round on the saved database (``make top-hold-round``) read -4.0 ps on
-  199 endpoints and added 179 hold buffers. ``make top-route`` now runs that round once on each global route.
+  199 endpoints and added 179 hold buffers. ``make top-route`` now runs that round once on each global route. These
+  fresh sessions, though, read the SDC before any parasitics, so their reference register was chosen on wireless
+  timing (see below); the comparison therefore does not show the stage's own reading wrong, and the round's buffers
+  may be partly surplus.
 
 .. list-table:: t19 at global routing, one corner a session
    :header-rows: 1
@@ -660,6 +663,60 @@ AO32 at 493 um, west again to the OR5 and OA21 at 153 um and to the register at 
 wire, all SLVT. The AO32 merges the partition's read data with the top registers' own, whose link counters sit at
 the east end. The path came out at global routing only, and detailed routing started on 5 threads beside the
 partition's on 10.
+
+
+Detailed routing, ECO and sign-off of t19
+-----------------------------------------
+
+Detailed routing on 5 threads, beside the partition's on 10, ended with no violation after eight passes (11,303,
+3,007, 2,052, 87, 14, 10, 10 and 0) in 2 h 04 min; the wire is 430,141 um with 265,831 vias. The in-place ECO on
+the partition's final views then read the routed database at -42.1 ps (t17: -78.7 ps) and ended at +14.9 ps, but
+one-corner sessions of its result read -8.8 ps at SS, and sign-off (a whole run, stopped once its slack group had
+reported) -29.4 ps on 6 endpoints, ``scan_in[18]`` into ``u_port3/scan_in[0]``. Three causes were found:
+
+- The 6 ps of extra hold at the partitions' clock pins (a3b5314) was set as a pin uncertainty, which replaces the
+  clock's, so in the flow mode the partitions' inputs had no setup uncertainty at all (a required time of 1,775.1
+  against 1,740.1 ps on that path). The flow mode now sets both (f154575).
+- The SDC measures the mean clock arrival when it is read. The ECO read it before the extraction, so the reference
+  register was chosen on timing without wires, and the budgets hung on a register whose arrival at SS is 20.6 ps
+  from the extracted mean (input arrival 1,332.0 against 1,352.6 ps). Sign-off reads the extraction first. The ECO
+  of the top, the hold round and the one-corner sessions now do too (f154575, 686a47b).
+- The partition's final LEF blocks M1 to M5 from x = 0.241 um, the early one from 0.432 um, since a blockage is the
+  bounding box of the partition's shapes on its layer and detailed routing put wires nearer its west edge. Sign-off's
+  macros check compares the layout's abstract with the final LEF and failed on those 11 boxes. The ECO now takes the
+  final LEF into the database first (``scripts/take_final_lef.py``: size and pins must match, every copy takes the
+  final master) behind a check that the top's wiring stays out of what the final LEF newly blocks
+  (``scripts/early_lef_check.py``, seen to fail on a copy with one top wire there).
+
+The second ECO, with these fixes and the final LEF taken in, read the routed database at -61.1 ps and ended at
++14.9 ps after 1,046 swaps to faster flavours and 4 to slower ones; one-corner sessions read it as sign-off does:
+
+.. list-table:: t19 after the ECO with the extraction read first, one corner a session
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS func
+     - +14.9
+     - +23.7
+   * - FF func
+     - +248.5
+     - +8.4
+   * - FF shift
+     - -
+     - +11.8
+   * - SS shift
+     - -
+     - +23.7
+
+Sign-off's routing check, which the first run reached, finds one M4 spacing and end-of-line keep-out miss between
+VDD and ``_00122_`` at (338.584, 125.031) um that detailed routing did not report. ``make top-reroute`` routes named
+nets again with every other net held as fixed wiring: with ``_00122_`` alone the miss is gone (the router needed two
+passes), but the check then reads a short between ``u_port0`` and ``net9091`` on M2 and M3 at (4.63, 144.76) um, one
+of the six top shapes that lie inside the final LEF's new blockage at that partition's corner. They are 0.1 um or
+more from any shape of the partition, but sign-off takes any shape inside a blockage for a short, so the early LEF
+check now fails on them. ``_00122_`` and ``net9091`` together are being routed again (variant ``eco-route2``).
 
 
 Views for the top's layout

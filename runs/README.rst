@@ -803,6 +803,54 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - 262 changed
      - -
      - `b0-eco.rst`_
+   * - p17r
+     - cnm_port
+     - 686a47b (flow of 8e6f16a)
+     - p17 built again on 10 threads (2 h 41 min to GDS, detailed routing 2 h 08 min, the same passes), its ECO, views one corner a session, whole sign-off runs of ``cnm_port`` and ``cnm_port_b0`` on the current sources
+     - +19.3 (sign-off)
+     - 0
+     - +0.4
+     - -
+     - 0
+     - 60,458
+     - -
+     - `partition-a0.rst`_
+   * - t19-grt
+     - cnm
+     - a3b5314 and e59d49c on p17r's early views
+     - synthesis to global routing on 5 threads, early views from the partition's global route; one-corner sessions after the fresh hold round (SDC read before the parasitics)
+     - -49.5
+     - -128.3
+     - +7.6 (functional), +11.2 (shift)
+     - 0
+     - -
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t19-route
+     - cnm
+     - e59d49c
+     - detailed routing on 5 threads (2 h 04 min, passes 11,303, 3,007, 2,052, 87, 14, 10, 10, 0), fill, final report on p17r's final views
+     - -42.1
+     - -451.5
+     - +5.2
+     - 0
+     - 0
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t19-eco
+     - cnm
+     - f154575 (ECO), 7ae9516 (sign-off)
+     - the final LEF taken in, in-place ECO with the extraction read first (1,046 setup and 4 hold swaps); one-corner sessions; whole sign-off run (``-j 8``)
+     - +14.9
+     - 0
+     - +8.4
+     - -
+     - 4 (sign-off)
+     - -
+     - -
+     - `top-closure.rst`_
    * - mut-top-6301802
      - cnm
      - 6301802

@@ -7,7 +7,7 @@ as congested, through a SEC-DED protected rate window per group and traffic clas
 partitions (`cnm_port`, each with two `fakeram7_256x32`) around a top spine (`cnm`), in ASAP7 with
 OpenROAD-flow-scripts, for 820 MHz at the base revision (A0) and 850 MHz after a timing ECO (B0).
 
-![Top of the reworked RTL after routing and the ECO (run t17-eco): eight partitions (grey) in two rows around the
+![Top of the reworked RTL after routing and the ECO (run t19-eco): eight partitions (grey) in two rows around the
 spine; suppression table red, top registers purple, register port green, builder yellow, receive router
 cyan](runs/cnm_final.png)
 
@@ -28,26 +28,28 @@ at SS with no SLVT cell on it (run lp-t8: +19.1 ps, against -196.6 ps and 36 SLV
 
 The partition of the reworked RTL is signed off at A0: run p17 (flow of de17152, with port buffers on the scan
 outputs; its ECO at the flow's 20 ps margin, 8e6f16a) is routed to GDS with no violation, and its whole sign-off run
-says SIGNOFF PASS for `cnm_port` (`runs/partition-a0.rst`, `runs/signoff.csv`): setup +19.3 ps and hold +0.4 ps; 28 checks
-pass, drc, lvs, equivalence, IR drop, power, gate-level simulation, the bench and mutants among them.
+says SIGNOFF PASS for `cnm_port` (`runs/partition-a0.rst`, `runs/signoff.csv`): setup +19.3 ps and hold +0.4 ps; 28
+checks pass, drc, lvs, equivalence, IR drop, power, gate-level simulation, the bench and mutants among them. The
+partition was built again from the committed flow on an empty build area (run p17r, 2 h 41 min to GDS on 10
+threads), which repeated p17's routing passes and ECO swaps exactly, and its whole runs on the current sources say
+SIGNOFF PASS again at A0 and at B0.
 
 The partition is also signed off at B0: two ECO rounds at 850 MHz on p17's routed database swap 438 cells' flavours
 (0.72% of 60,458; no cell moves, so no net is routed again), and the whole sign-off run of `signoff/cnm_port_b0.toml`
 says SIGNOFF PASS for `cnm_port_b0` with its frozen check against p17 (`runs/b0-eco.rst`, `runs/signoff.csv`): setup
 +10.4 ps and hold +0.4 ps at 1,176.5 ps, 29 checks.
 
-The top is not signed off. Its latest layout, run t17 (commit 888e035 with d189a86, laid out on p17's final views),
-counts sent and received notifications one cycle after their link handshakes, so that no clock-gate enable hangs
-on a late link input, repairs slew at global routing after every timing repair, and moves late leaves of the
-register tree to earlier tree nets. It routes with no violation in 2 h 09 min on 10 threads, and its in-place ECO
-takes the flow's timing from -78.7 to -10.1 ps (`runs/top-closure.rst`). Its whole sign-off run (t17-eco) reads
-setup -13.3 ps at SS on one endpoint, `notify_tx_ready` into the new register of the sent event, which unit placement
-left at the west end of the spine (now held by the link pins, not yet laid out), and 6 pins up to 16 ps over the
-slew limit at SS; hold, the port-register skew, the partition's LEF, lvs, equivalence, routing, IR drop,
-gate-level simulation, mutants and drc (271 windows) pass. The run reads the partition's last sign-off report as
-stale, since the partition's bench runs through the top's changed RTL, and that whole run is being repeated.
-`signoff/pending` lists both misses. Against t15h's run the setup miss fell from -61.3 ps on 7 endpoints, and the
-slew misses from 94 pins up to 693 ps.
+The top is not signed off. Its latest layout, run t19 (t17's flow with both event registers by the link pins and
+a 30% slew margin, 86a03b7 and 69c54ce), was laid out on early views of p17r written from its global route while
+the partition was still being routed, and takes the final views at its ECO (`runs/top-closure.rst`). It routes with
+no violation in 2 h 04 min on 5 threads. Its in-place ECO, which now reads the extraction before the SDC as sign-off
+does and first takes the partition's final LEF into the database, goes from -61.1 to +14.9 ps, and one-corner
+sessions read +14.9 ps at SS and hold +8.4 ps at FF. Its whole sign-off run (t19-eco) passes slack, electrical
+(no slew miss), clocks, macros, exceptions, lvs, equivalence, IR drop, gate-level simulation, the bench and
+mutants, and reads 4 routing misses that detailed routing did not report: one M4 spacing miss at a VDD strap, and
+a top via of `net9091` inside the final LEF's blockage at `u_port0`'s corner, which the early LEF left open.
+`signoff/pending` lists them. Both nets are routed again on the ECO database by `make top-reroute` (variant
+eco-route2), not yet signed off.
 
 ![Partition of the reworked RTL after routing and the ECO (run p17-eco): window engine red, occupancy tracker blue,
 detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
@@ -113,6 +115,11 @@ detailed routing and a drc run), or a run of the table in `runs/README.rst`, whi
 | Top t17, clock insertion of port-path registers (`make phys-clock-tree`) | within 61 ps of the mean | -32.9 ps (SS), +39.7 ps (FF): pass | t17-eco with p17-eco |
 | Top t17, SLVT share (`make phys-vt-share`) | at most 28% | 4.57% of cells | t17-eco |
 | Top t17, scan shift (`make scan-shift-top`) | every chain shifts | 53 chains, 1,824 shifts, 0 wrong | t17-eco with p17-eco |
+| Top t19 at global route, early views of p17r | no overflow, setup and hold not negative | no overflow, -49.5 ps (SS), +7.6 ps (FF, func), +11.2 ps (FF, shift), one corner a session | t19-grt |
+| Top t19, detailed routing | no violation | 0, in 2 h 04 min on 5 threads | t19-route |
+| Top t19, setup at SS and hold at FF after the ECO (one corner a session, extraction) | not negative | +14.9 ps, +8.4 ps (-61.1 ps routed) | t19-eco |
+| Top t19, slack, electrical, clocks, macros, lvs, equivalence, IR drop, gate-level simulation (sign-off) | pass | pass | t19-eco |
+| Top t19, routing (sign-off) | no miss | 4 misses on 2 nets (pending), both nets routed again in eco-route2 | t19-eco |
 | Top B0 round 1 on t17 at 850 MHz, flavours only | not negative | -29.5 ps, TNS -38.1 ps; 262 cells (1.29%), SLVT 4.74% | b0-top-t17 |
 | Top B0 on t17, setup at SS (sign-off of `cnm_b0`) | not negative | -32.6 ps on 2 endpoints; frozen, equivalence and lvs pass | b0-top-t17 |
 | Top of the frozen RTL, setup at SS, routed (sign-off) | not negative | -60.9 ps, 10 endpoints (-108.6 ps before the ECO) | t7-eco, t7-signoff |
@@ -161,13 +168,17 @@ Closed:
   the top's repair and checks see the slew at partition pins.
 - An ECO stage on the routed database of either level (`make partition-eco`, `make top-eco`, `flow/common/eco.tcl`)
   that swaps cell flavours in place (`runs/partition-eco.rst`), now aiming 20 ps above zero, since sign-off read the
-  partition's grant path 12 ps slower than the ECO did.
+  partition's grant path 12 ps slower than the ECO did. At the top it reads the extraction before the SDC, as
+  sign-off does, so that the port budgets hang on the extracted mean clock arrival, and a top laid out on early
+  views first takes the partition's final LEF, behind a check of its wiring against what that LEF newly blocks.
+- One-corner timing of any saved top stage as sign-off loads it (`make top-corner-timing`), and routing of named nets
+  again on a routed top with every other wire held (`make top-reroute`).
 - Hand-off views of both revisions at both levels (`make handoff`: routed database, GDS, LEF, Liberty at SS, FF and TT,
   netlist, SPEF, the SDC of each sign-off mode and the scan chain order, in `build/handoff/A0` and
   `build/handoff/B0`), tried on the frozen RTL's databases, and the integration notes in `doc/integration.rst`.
 - Whole sign-off runs recorded in `runs/signoff.csv`: the partition of the reworked RTL says SIGNOFF PASS at A0
-  (p17-eco) and at B0 (b0-port-p17); the top's runs on the reworked RTL (t15h-eco, cut off in its drc group, and
-  t17-eco) are open, above.
+  (p17-eco, again on the current sources as p17r) and at B0 (b0-port-p17, again as p17r); the top's runs on the
+  reworked RTL (t15h-eco, cut off in its drc group, t17-eco and t19-eco) are open, above.
 - The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
   scan shift simulation of every chain, the ECO's wire check, the top grid's clearance from the partition pins, flat
   timing of the top with eight partitions, SLVT share, floorplan figures, clock insertion and skew across levels and
@@ -179,15 +190,16 @@ Closed:
   margin would have to rise.
 
 Open:
-- Top of the reworked RTL (`signoff/pending`, run t17-eco): setup -13.3 ps at SS on one endpoint, `notify_tx_ready`
-  into the register of the sent event, which unit placement left at the west end of the spine; and 6 pins up to
-  16 ps over the slew limit at SS, where the repair at global routing read none over at a 20% margin. The flow now
-  holds both event registers by the link pins and repairs to a 30% margin (86a03b7, 69c54ce); no layout has run with
-  them. Routed setup still reads about 50 ps worse than global routing (-78.7 against -29.1 ps in t17), and the
-  in-place ECO closes the gap with flavour swaps (816 cells). The suppression table's word gates are the latest leaves
-  of the register tree (about 70 ps after the mean at the tree stage); they stay behind their gates, and the late-leaf
-  step does not move them. The partition's whole sign-off run is to be repeated on the current sources, which its bench reaches through the
-  top (the levels check of t17's run).
+- Top of the reworked RTL (`signoff/pending`, run t19-eco): sign-off's routing check reads 4 misses on two nets,
+  an M4 spacing and end-of-line keep-out miss between VDD and `_00122_`, and shorts on M2 and M3 between `u_port0`
+  and a via of `net9091` that lies inside the final LEF's blockage at the partition's corner. The first is one that
+  detailed routing did not report; the second comes from laying the top out on early views, whose LEF blocked the
+  partition from x = 0.432 um where the final one blocks from 0.241 um. `make top-reroute` routed both nets again
+  (variant eco-route2, 0 violations in the router); that database has no sign-off run yet. The early-view path of the
+  flow stops at the early LEF check on such shapes, and the nets that it names must be routed again by hand
+  (`make top-reroute REROUTE_NETS=...`) before the ECO; nothing chains the two yet. The hold round's fresh session
+  before detailed routing (e59d49c) was judged on sessions that read the SDC before the parasitics, so its 179 hold
+  buffers in t19 may be partly surplus. The B0 rounds still read the SDC before the extraction.
 - Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`) reads setup
   -8.6 ps at SS in the functional mode (the receive router at the east end into `u_port0`'s cut queue at the west
   end), and hold -4.5 ps at FF in the functional mode and -1.6 ps in the shift mode on top inputs into `u_port4`,

@@ -851,6 +851,18 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `top-closure.rst`_
+   * - t19-reroute
+     - cnm
+     - 3db4b59
+     - ``make top-reroute`` of ``_00122_`` and ``net9091`` on t19-eco (variant eco-route2, now ``eco``), every other net held; sign-off's routing check alone (trial name)
+     - +14.9 (t19-eco)
+     - 0
+     - -
+     - -
+     - 0 (routing check)
+     - -
+     - -
+     - `top-closure.rst`_
    * - mut-top-6301802
      - cnm
      - 6301802

@@ -710,13 +710,51 @@ The second ECO, with these fixes and the final LEF taken in, read the routed dat
      - -
      - +23.7
 
-Sign-off's routing check, which the first run reached, finds one M4 spacing and end-of-line keep-out miss between
-VDD and ``_00122_`` at (338.584, 125.031) um that detailed routing did not report. ``make top-reroute`` routes named
-nets again with every other net held as fixed wiring: with ``_00122_`` alone the miss is gone (the router needed two
-passes), but the check then reads a short between ``u_port0`` and ``net9091`` on M2 and M3 at (4.63, 144.76) um, one
-of the six top shapes that lie inside the final LEF's new blockage at that partition's corner. They are 0.1 um or
-more from any shape of the partition, but sign-off takes any shape inside a blockage for a short, so the early LEF
-check now fails on them. ``_00122_`` and ``net9091`` together are being routed again (variant ``eco-route2``).
+The whole sign-off run of that database (``-j 8``, ``--record``, 52 min) says SIGNOFF FAIL: 27 checks pass, slack
+(30 of 30), electrical (no pin over a slew or load limit), clocks, macros, exceptions, lvs, equivalence, IR drop,
+power, gate-level simulation, the bench, coverage, mutants and levels among them, the last now on the partition's
+fresh report. Two groups miss at one spot:
+
+- routing (open on a pending row): an M4 spacing and end-of-line keep-out miss between VDD and ``_00122_`` at
+  (338.584, 125.031) um, which detailed routing did not report, and shorts on M2 and M3 between ``u_port0`` and
+  ``net9091`` at (4.63, 144.76) um. The second is a top via inside the final LEF's new blockage at that partition's
+  corner, one of the six top shapes there; they are 0.1 um or more from any shape of the partition, but sign-off
+  takes any shape inside a blockage for a short, so the early LEF check now fails on them.
+- drc: M4.S.1, two markers at (338.58, 125.04) um, the same spot as the first routing miss (271 of 1,352 windows).
+
+``make top-reroute`` routes named nets again with every other net held as fixed wiring. ``_00122_`` alone cleared
+its miss in two router passes, but left the short; ``_00122_`` and ``net9091`` together (variant ``eco-route2``)
+routed with no violation, and sign-off's routing check alone on that database passes under a trial name. That
+database is now the ECO variant, and its whole sign-off run is in progress at this record.
+
+The own checks ran on the database before the reroute, which differs only in those two nets' wires:
+
+.. list-table:: Own checks on t19-eco with p17r's partitions
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift (``make scan-shift-top``)
+     - pass: 53 chains, 1,824 shifts, none wrong
+   * - Clock tree (``make phys-clock-tree``)
+     - pass: port-path registers -33.6 ps (SS) and +34.9 ps (FF) from their mean, bar 61 ps
+   * - SLVT share
+     - 5.39% of the top's cells, 0.93% of the partition's
+   * - Floorplan figures
+     - pass
+   * - Flat timing, SS func
+     - fail: setup -17.1 ps (TNS -299.9 ps), the suppression table's ``broadcast_group`` into ``u_port4``'s
+       ``suppressed_copy`` registers; hold +14.3 ps
+   * - Flat timing, FF func
+     - fail: hold -7.4 ps (TNS -73.4 ps), ``notify_rx_data[40]`` into the receive router's ``u_entry0``
+   * - Flat timing, shift
+     - pass: hold +17.0 ps (SS) and +4.5 ps (FF)
+
+Sign-off on the partition views passes both flat misses. The setup miss is a register-to-register path into a
+partition, where the view's setup time at the pin and the flat netlist disagree by about 30 ps (t17: -8.6 ps on a
+path of the same kind). The hold miss is a top-only path from a top input; the flat session measures its budget
+against the mean arrival of all 46,772 registers, the partitions' included, where sign-off at the top measures it
+against the top's own, so the two budgets differ. Neither cause has been worked out further.
 
 
 Views for the top's layout

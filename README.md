@@ -44,12 +44,13 @@ a 30% slew margin, 86a03b7 and 69c54ce), was laid out on early views of p17r wri
 the partition was still being routed, and takes the final views at its ECO (`runs/top-closure.rst`). It routes with
 no violation in 2 h 04 min on 5 threads. Its in-place ECO, which now reads the extraction before the SDC as sign-off
 does and first takes the partition's final LEF into the database, goes from -61.1 to +14.9 ps, and one-corner
-sessions read +14.9 ps at SS and hold +8.4 ps at FF. Its whole sign-off run (t19-eco) passes slack, electrical
-(no slew miss), clocks, macros, exceptions, lvs, equivalence, IR drop, gate-level simulation, the bench and
-mutants, and reads 4 routing misses that detailed routing did not report: one M4 spacing miss at a VDD strap, and
-a top via of `net9091` inside the final LEF's blockage at `u_port0`'s corner, which the early LEF left open.
-`signoff/pending` lists them. Both nets are routed again on the ECO database by `make top-reroute` (variant
-eco-route2), not yet signed off.
+sessions read +14.9 ps at SS and hold +8.4 ps at FF. Its whole sign-off run (t19-eco) says SIGNOFF FAIL with 27
+checks passing, slack, electrical (no slew miss), clocks, macros, exceptions, levels, lvs, equivalence, IR drop,
+gate-level simulation, the bench and mutants among them. It misses at two spots: an M4 spacing miss at a VDD strap
+that detailed routing did not report (routing and drc), and a top via of `net9091` inside the final LEF's
+blockage at `u_port0`'s corner, which the early LEF left open (routing). `make top-reroute` routed both nets again
+(variant eco-route2), and sign-off's routing check alone passes on the result, which is now the ECO variant; its
+whole sign-off run had not finished at this commit.
 
 ![Partition of the reworked RTL after routing and the ECO (run p17-eco): window engine red, occupancy tracker blue,
 detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
@@ -59,7 +60,9 @@ detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
 Each figure names its run: a CI run on a clean clone (`make ci`) of commit eb180ed (20 minutes), d12ec67 (41 minutes,
 beside two layout runs), c1b4fa6 (27 minutes, beside a layout run and a sign-off run), 9f38508 (25 minutes, beside a
 layout run), 99750eb (24 minutes, beside the top's detailed routing) or 36e18d9 (37 minutes, beside the top's
-detailed routing and a drc run), or a run of the table in `runs/README.rst`, which gives that run's commit.
+detailed routing and a drc run), a3b5314 (14 minutes, beside the partition's placement) or 1282e04 (20 minutes,
+beside the top's sign-off run and the physical checks), or a run of the table in `runs/README.rst`, which gives
+that run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -119,7 +122,10 @@ detailed routing and a drc run), or a run of the table in `runs/README.rst`, whi
 | Top t19, detailed routing | no violation | 0, in 2 h 04 min on 5 threads | t19-route |
 | Top t19, setup at SS and hold at FF after the ECO (one corner a session, extraction) | not negative | +14.9 ps, +8.4 ps (-61.1 ps routed) | t19-eco |
 | Top t19, slack, electrical, clocks, macros, lvs, equivalence, IR drop, gate-level simulation (sign-off) | pass | pass | t19-eco |
-| Top t19, routing (sign-off) | no miss | 4 misses on 2 nets (pending), both nets routed again in eco-route2 | t19-eco |
+| Top t19, routing and drc (sign-off) | no miss | 4 routing misses on 2 nets, 2 drc markers at the same spot; both nets routed again (eco-route2), whose routing check alone passes | t19-eco |
+| Top t19, flat timing (`make phys-flat-timing`) | not negative, every driver annotated | SS func setup -17.1 ps, FF func hold -7.4 ps, shift passes; every driver with a load annotated | t19-eco with p17r |
+| Top t19, clock insertion of port-path registers (`make phys-clock-tree`) | within 61 ps of the mean | -33.6 ps (SS), +34.9 ps (FF): pass | t19-eco with p17r |
+| Top t19, SLVT share and scan shift | at most 28%, every chain shifts | 5.39% of cells; 53 chains, 1,824 shifts, 0 wrong | t19-eco |
 | Top B0 round 1 on t17 at 850 MHz, flavours only | not negative | -29.5 ps, TNS -38.1 ps; 262 cells (1.29%), SLVT 4.74% | b0-top-t17 |
 | Top B0 on t17, setup at SS (sign-off of `cnm_b0`) | not negative | -32.6 ps on 2 endpoints; frozen, equivalence and lvs pass | b0-top-t17 |
 | Top of the frozen RTL, setup at SS, routed (sign-off) | not negative | -60.9 ps, 10 endpoints (-108.6 ps before the ECO) | t7-eco, t7-signoff |
@@ -190,22 +196,24 @@ Closed:
   margin would have to rise.
 
 Open:
-- Top of the reworked RTL (`signoff/pending`, run t19-eco): sign-off's routing check reads 4 misses on two nets,
-  an M4 spacing and end-of-line keep-out miss between VDD and `_00122_`, and shorts on M2 and M3 between `u_port0`
-  and a via of `net9091` that lies inside the final LEF's blockage at the partition's corner. The first is one that
-  detailed routing did not report; the second comes from laying the top out on early views, whose LEF blocked the
-  partition from x = 0.432 um where the final one blocks from 0.241 um. `make top-reroute` routed both nets again
-  (variant eco-route2, 0 violations in the router); that database has no sign-off run yet. The early-view path of the
-  flow stops at the early LEF check on such shapes, and the nets that it names must be routed again by hand
-  (`make top-reroute REROUTE_NETS=...`) before the ECO; nothing chains the two yet. The hold round's fresh session
-  before detailed routing (e59d49c) was judged on sessions that read the SDC before the parasitics, so its 179 hold
-  buffers in t19 may be partly surplus. The B0 rounds still read the SDC before the extraction.
-- Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`) reads setup
-  -8.6 ps at SS in the functional mode (the receive router at the east end into `u_port0`'s cut queue at the west
-  end), and hold -4.5 ps at FF in the functional mode and -1.6 ps in the shift mode on top inputs into `u_port4`,
-  which the partition's views time a few ps more kindly than the flat netlists (t17-eco with p17-eco). The clock-tree
-  check passes on t17 (port-path registers within 39.7 ps of the mean). Every driver with a load is annotated; the check counts drivers
-  of load-less nets apart (the partitions' four `clkbuf_3_5__f_*` in each copy, left in p17).
+- Top of the reworked RTL (run t19-eco): the whole sign-off run misses at two spots, an M4 spacing miss between VDD and
+  `_00122_` that detailed routing did not report (routing, drc), and shorts on M2 and M3 between `u_port0` and a via
+  of `net9091` that lies inside the final LEF's blockage at the partition's corner. The second comes from laying the
+  top out on early views, whose LEF blocked the partition from x = 0.432 um where the final one blocks from
+  0.241 um. `make top-reroute` routed both nets again (variant eco-route2, 0 violations in the router, routing check
+  clean), and that database has no finished whole sign-off run yet. The early-view path of the flow stops at the
+  early LEF check on such shapes, and the nets must then be routed again by hand (`make top-reroute
+  REROUTE_NETS=...`) before the ECO; nothing chains the two yet, since the check reports shapes and not their nets. The
+  hold round's fresh session before detailed routing (e59d49c) was judged on sessions that read the SDC before the
+  parasitics, so its 179 hold buffers in t19 may be partly surplus. The B0 rounds still read the SDC before the
+  extraction.
+- Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`, t19-eco
+  with p17r) reads setup -17.1 ps at SS in the functional mode, the suppression table's broadcast into `u_port4`'s
+  suppressed copies, which the partition views time about 30 ps more kindly than the flat netlist, and hold -7.4 ps
+  at FF on a top input into the receive router, whose budget the flat session measures against the mean of all
+  46,772 registers, the partitions' included, and sign-off against the top's own. Both modes' shift timing passes.
+  The clock-tree check passes (port-path registers within 34.9 ps of the mean). Every driver with a load is
+  annotated; the check counts drivers of load-less nets apart (the partitions' four `clkbuf_3_5__f_*` in each copy).
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.
 - Surviving mutants: at the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one

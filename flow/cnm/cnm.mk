@@ -81,12 +81,18 @@ top-final: $(TOP_LAYOUT_VIEW_FILES)
 	$(call top_orfs,finish)
 
 # Timing ECO on the routed top, as for the partition (flow/common/eco.tcl)
-# A top laid out on early views first takes the final LEF, once its wiring
-# is seen to stay out of what the final LEF blocks beyond the early one.
-TOP_ROUTED      = $(WORK_HOME)/results/asap7/cnm/base/6_final.odb
-TOP_FINAL_LEF   = $(TOP_ROUTED:.odb=_lef.odb)
-TOP_ECO_SOURCE ?= $(if $(filter $(PORT_VIEWS),$(TOP_LAYOUT_VIEWS)),$(TOP_ROUTED),$(TOP_FINAL_LEF))
-TOP_FINAL       = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
+# A top laid out on early views first takes the final LEF. The top nets with
+# wiring where the final LEF blocks beyond the early one (t19: net9091, a via
+# at u_port0's corner, which sign-off's routing check read as a short) are
+# then routed again with every other net held (variant final-lef; with no such
+# net it holds copies), and the early LEF check must pass on the result.
+TOP_ROUTED        = $(WORK_HOME)/results/asap7/cnm/base/6_final.odb
+TOP_FINAL_LEF     = $(TOP_ROUTED:.odb=_lef.odb)
+TOP_LEF_NETS      = $(TOP_ROUTED:.odb=_lef_nets.txt)
+LEF_ROUTE_VARIANT = final-lef
+TOP_LEF_ROUTED    = $(WORK_HOME)/results/asap7/cnm/$(LEF_ROUTE_VARIANT)/6_final.odb
+TOP_ECO_SOURCE   ?= $(if $(filter $(PORT_VIEWS),$(TOP_LAYOUT_VIEWS)),$(TOP_ROUTED),$(TOP_LEF_ROUTED))
+TOP_FINAL         = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
 
 top-eco: $(TOP_FINAL)/6_final.gds
 
@@ -97,29 +103,39 @@ $(TOP_ROUTED):
 	$(MAKE) --no-print-directory FLOW_VARIANT=base top-final
 
 $(TOP_FINAL_LEF): $(TOP_ROUTED) $(PORT_VIEWS)/cnm_port.lef scripts/take_final_lef.py
-	$(EARLY_LEF_CHECK) $(TOP_ROUTED:.odb=.gds) $(TOP_LAYOUT_VIEWS)/cnm_port.lef $(PORT_VIEWS)/cnm_port.lef cnm_port
-	$(OPENROAD) -no_splash -exit -python $(CURDIR)/scripts/take_final_lef.py $< $@ $(PORT_VIEWS)/cnm_port.lef cnm_port
+	$(OPENROAD) -no_splash -exit -python $(CURDIR)/scripts/take_final_lef.py $< $@ $(PORT_VIEWS)/cnm_port.lef cnm_port $(TOP_LEF_NETS)
 	cp $(TOP_ROUTED:.odb=.spef) $(@:.odb=.spef)
 	cp $(TOP_ROUTED:.odb=.sdc) $(@:.odb=.sdc)
+
+$(TOP_LEF_ROUTED): $(TOP_FINAL_LEF) flow/cnm/reroute_prepare.tcl eco/route_changed.tcl scripts/early_lef_check.py
+	if [ -s $(TOP_LEF_NETS) ]; then \
+	  $(MAKE) --no-print-directory top-reroute REROUTE_VARIANT=$(LEF_ROUTE_VARIANT) REROUTE_SOURCE=$(TOP_FINAL_LEF) \
+	    REROUTE_NETS="$$(tr "\n" " " < $(TOP_LEF_NETS))"; \
+	else \
+	  mkdir -p $(@D) && cp $(TOP_ROUTED:.odb=.gds) $(@:.odb=.gds) && cp $(TOP_FINAL_LEF:.odb=.spef) $(@:.odb=.spef) && \
+	  cp $(TOP_FINAL_LEF:.odb=.sdc) $(@:.odb=.sdc) && cp $(TOP_FINAL_LEF) $@; \
+	fi
+	$(EARLY_LEF_CHECK) $(@:.odb=.gds) $(TOP_LAYOUT_VIEWS)/cnm_port.lef $(PORT_VIEWS)/cnm_port.lef cnm_port
 
 top-eco-run:
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  CNM_ECO_SOURCE=$(TOP_ECO_SOURCE) CNM_ECO_RESULTS=$(TOP_RESULTS) $(ECO_ARGS))
 
-# Nets routed again on the top's ECO database, as a variant of its own
-# (REROUTE_VARIANT) with the stock final report and GDS: the wires of the nets
-# in REROUTE_NETS go, every other net is held as fixed wiring, and the router
-# routes only those (eco/route_changed.tcl).
+# Nets routed again on a routed top (REROUTE_SOURCE, the ECO database unless
+# named), as a variant of its own (REROUTE_VARIANT) with the stock final
+# report and GDS: the wires of the nets in REROUTE_NETS go, every other net is
+# held as fixed wiring, and the router routes only those (eco/route_changed.tcl).
 REROUTE_VARIANT ?= eco-route
 REROUTE_NETS    ?=
+REROUTE_SOURCE  ?= $(TOP_FINAL)/6_final.odb
 REROUTE_RESULTS  = $(WORK_HOME)/results/asap7/cnm/$(REROUTE_VARIANT)
 top-reroute:
 	test -n "$(REROUTE_NETS)"
 	mkdir -p $(REROUTE_RESULTS)
 	printf '%s\n' $(REROUTE_NETS) > $(REROUTE_RESULTS)/b0_reroute.txt
-	cp $(TOP_FINAL)/6_final.sdc $(REROUTE_RESULTS)/6_1_fill.sdc
+	cp $(REROUTE_SOURCE:.odb=.sdc) $(REROUTE_RESULTS)/6_1_fill.sdc
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) PORT_FINAL=$(PORT_FINAL) top-reroute-run \
-	  CNM_REROUTE_SOURCE=$(TOP_FINAL)/6_final.odb
+	  CNM_REROUTE_SOURCE=$(REROUTE_SOURCE)
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) PORT_FINAL=$(PORT_FINAL) \
 	  top-do-6_report top-do-gds
 

@@ -6,11 +6,22 @@ source $::env(CNM_COMMON)/eco_checks.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CNM_B0_SOURCE)
 set ::clock_tree_built 1
+# The SDC measures the mean clock arrival for the port budgets, so at the top
+# the extraction is read ahead of it, as sign-off and the A0 ECO read it
+# (CNM_B0_PARASITICS_FIRST = 1). The partition keeps the older order, in
+# which its B0 rounds were signed off.
+if { $::env(CNM_B0_PARASITICS_FIRST) } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(CNM_B0_SOURCE)].spef
+  }
+}
 read_sdc $::env(CNM_B0_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 apply_signoff_derates
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $::env(CNM_B0_SOURCE)].spef
+if { !$::env(CNM_B0_PARASITICS_FIRST) } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(CNM_B0_SOURCE)].spef
+  }
 }
 
 set block [ord::get_db_block]

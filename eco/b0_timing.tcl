@@ -12,11 +12,19 @@ foreach input [list $database $spef $::env(CNM_B0_SDC)] {
 }
 read_db $database
 set ::clock_tree_built 1
+# Extraction ahead of the SDC at the top, as in the round (b0_round.tcl)
+if { $::env(CNM_B0_PARASITICS_FIRST) } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
 read_sdc $::env(CNM_B0_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 apply_signoff_derates
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+if { !$::env(CNM_B0_PARASITICS_FIRST) } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 set setup [sta::worst_slack -max -corner slow]

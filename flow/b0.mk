@@ -85,7 +85,9 @@ b0_round_env = CNM_B0_SOURCE=$(call b0_source,$(1))/6_final.odb CNM_B0_PREVIOUS_
   CNM_B0_VT_PASSES=$(B0_VT_PASSES) CNM_B0_SIZE_PASSES=$(if $(filter $(B0_ROUND),$(4)),$(B0_SIZE_PASSES),0) \
   CNM_B0_SIZE_ENDPOINTS=$(B0_SIZE_ENDPOINTS) \
   CNM_B0_BUFFER_SLEW_PS=$(if $(filter $(B0_ROUND),$(3)),$(B0_BUFFER_SLEW_PS),0) CNM_B0_BUFFER_CELL=$(B0_BUFFER_CELL) \
-  $(if $(B0_DRY_RUN),CNM_B0_DRY_RUN=1)
+  CNM_B0_PARASITICS_FIRST=$(call b0_parasitics_first,$(1)) $(if $(B0_DRY_RUN),CNM_B0_DRY_RUN=1)
+# The top reads its extraction ahead of the SDC, the partition after it
+b0_parasitics_first = $(if $(filter cnm,$(1)),1,0)
 b0_route_env = CNM_B0_PLACED_ODB=$(1)/b0_placed.odb CNM_B0_REROUTE_LIST=$(1)/b0_reroute.txt CNM_B0_RESULTS=$(1) \
   CNM_B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) CNM_B0_ROUTE_VIOLATIONS=$(B0_ROUTE_VIOLATIONS)
 
@@ -200,7 +202,8 @@ b0_level_orfs = $(if $(filter cnm,$(B0_LEVEL)),top_orfs,port_orfs)
 b0-record:
 	$(call $(b0_level_orfs),run RUN_SCRIPT=$(CURDIR)/eco/b0_timing.tcl RUN_LOG_NAME_STEM=b0_timing FLOW_VARIANT=b0-$(B0_ROUND) \
 	  CNM_B0_DATABASE=$(call b0_results,$(B0_LEVEL),$(B0_ROUND))/6_final.odb CNM_B0_SDC=$(b0_level_sdc) \
-	  CNM_B0_FIGURES=$(call b0_results,$(B0_LEVEL),$(B0_ROUND))/b0_timing.txt) $(if $(filter cnm,$(B0_LEVEL)),$(B0_TOP_LEVEL)) > /dev/null
+	  CNM_B0_FIGURES=$(call b0_results,$(B0_LEVEL),$(B0_ROUND))/b0_timing.txt \
+	  CNM_B0_PARASITICS_FIRST=$(call b0_parasitics_first,$(B0_LEVEL))) $(if $(filter cnm,$(B0_LEVEL)),$(B0_TOP_LEVEL)) > /dev/null
 	$(B0_PYTHON) $(CURDIR)/eco/change_share.py $(B0_LEVEL) $(call b0_source,$(B0_LEVEL))/6_final.odb \
 	  $(call b0_results,$(B0_LEVEL),$(B0_ROUND))/6_final.odb 100 > $(call b0_results,$(B0_LEVEL),$(B0_ROUND))/b0_round_share.txt 2>&1
 	$(B0_PYTHON) $(CURDIR)/eco/change_share.py $(B0_LEVEL) $(B0_BUILD)/a0/$(B0_LEVEL)/6_final.odb \

@@ -30,10 +30,96 @@ if { $::env(CNM_VIEW_SPEF) != "" } {
   estimate_parasitics -placement
 }
 
+# Input slew of the checks
+# write_timing_model gives each input's setup and hold one scalar value, found
+# with the slew that the session sets at the input (none without drivers). A
+# slow slew from the spine then goes unseen (30 ps on broadcast_group into
+# u_port4 in t19's flat timing), so setup is found at CNM_VIEW_INPUT_SLEW ps;
+# hold keeps a sharp edge, which is the earlier arrival.
+if { [info exists ::env(CNM_VIEW_INPUT_SLEW)] && $::env(CNM_VIEW_INPUT_SLEW) != "" } {
+  set_input_transition -max $::env(CNM_VIEW_INPUT_SLEW) [all_inputs -no_clocks]
+  set_input_transition -min 0 [all_inputs -no_clocks]
+}
+
+# Worst setup and hold margin of each input and edge into a register,
+# counted from its arrival
+proc input_margins { } {
+  set margins {}
+  set checks [all_registers -data_pins]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set path_end [find_timing_paths -path_delay $side -${edge}_from $port -to $checks]
+        if { $path_end == {} } {
+          continue
+        }
+        set slack [get_property $path_end slack]
+        set start [get_property [lindex [get_property $path_end points] 0] arrival]
+        dict set margins $name,$edge,$side [expr { $side == "max" ? -($slack + $start) : $start - $slack }]
+      }
+    }
+  }
+  return $margins
+}
+
 set corner $::env(CORNERS)
 file mkdir $::env(CNM_PORT_VIEWS)
 set view_file $::env(CNM_PORT_VIEWS)/cnm_port_$corner.lib
 write_timing_model -library_name cnm_port_$corner $view_file
+
+# Derated checks
+# write_timing_model ignores set_timing_derate, and the top derates only the
+# view's delay arcs, never its checks. Each setup and hold value therefore
+# moves by the derates' share of its input's worst margin in this session.
+set derated_checks [expr { [info exists ::env(CNM_VIEW_DERATE_CHECKS)] && $::env(CNM_VIEW_DERATE_CHECKS) }]
+if { $derated_checks } {
+  set derated [input_margins]
+  unset_timing_derate
+  set underated [input_margins]
+  source $::env(CNM_COMMON)/reports.tcl
+  apply_signoff_derates
+
+  set file [open $view_file]
+  set lines [split [read $file] "\n"]
+  close $file
+  set patched {}
+  set pin ""
+  set side ""
+  set moved 0
+  set largest 0
+  foreach line $lines {
+    if { [regexp {^\s*pin\("(.*)"\) \{} $line -> pin] } {
+      set side ""
+    } elseif { [regexp {timing_type : (setup|hold)_(rising|falling);} $line -> check] } {
+      set side [expr { $check == "setup" ? "max" : "min" }]
+    } elseif { [regexp {timing_type :} $line] } {
+      set side ""
+    } elseif { $side != "" && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line -> edge template] } {
+      if { $template != "scalar" } {
+        utl::error FLW 994 "partition_views: $pin has a $template check table, where a scalar was expected."
+      }
+      set key $pin,$edge,$side
+    } elseif { [info exists key] && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail] } {
+      if { ![dict exists $derated $key] || ![dict exists $underated $key] } {
+        utl::error FLW 995 "partition_views: no timed path for the $key check of the view."
+      }
+      set shift [expr { [dict get $derated $key] - [dict get $underated $key] }]
+      set line [format "%s%.5f%s" $head [expr { $value + $shift }] $tail]
+      set largest [expr { max($largest, abs($shift)) }]
+      incr moved
+      unset key
+    }
+    lappend patched $line
+  }
+  if { $moved == 0 } {
+    utl::error FLW 996 "partition_views: no check value of the view was derated."
+  }
+  set file [open $view_file w]
+  puts -nonewline $file [join $patched "\n"]
+  close $file
+  utl::info FLW 997 [format "partition_views: %d check values derated, the largest by %.1f ps." $moved $largest]
+}
 
 # Pin limits
 # write_timing_model writes no slew or load limit, so the top's repair and

@@ -126,6 +126,7 @@ define handoff_top
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner CORNERS=$$corner \
 	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(call handoff_port_views,$(1))/cnm_port_typical.lib' \
 	    HANDOFF_VIEW_SCRIPT=$(CURDIR)/flow/cnm/partition_views.tcl HANDOFF_VIEWS=$(HANDOFF_HOME)/$(1)/cnm.partial \
+	    'CNM_VIEW_INPUT_SLEWS=$(PORT_VIEW_INPUT_SLEWS)' CNM_VIEW_DERATE_CHECKS=1 \
 	    CNM_VIEW_SOURCE=$(2)/6_final.odb CNM_VIEW_SPEF=$(2)/6_final.spef CNM_PORT_SDC=$(3),$(1)) > /dev/null || \
 	    $(call handoff_fail,$(call handoff_log,cnm,$(1))/handoff_views_$$corner.log,$(HANDOFF_HOME)/$(1)/cnm.partial); \
 	done

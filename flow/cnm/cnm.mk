@@ -34,14 +34,13 @@ $(PORT_VIEW_SOURCE):
 # Partition views
 # Each corner is written in a session of its own, since with several corners
 # loaded the fast view gets the slow clock-to-output. The LEF comes with the
-# slow view. Setup checks are found at a 150 ps input slew, about what the
-# spine's repeaters give, and every check carries the partition's own derates
-# (partition_views.tcl).
-PORT_VIEW_INPUT_SLEW ?= 150
+# slow view. Every check is a table over the input slews below, up to the
+# slew limit, and carries the partition's own derates (partition_views.tcl).
+PORT_VIEW_INPUT_SLEWS ?= 0 150 320
 $(PORT_VIEWS)/cnm_port_%.lib: $(PORT_VIEW_SOURCE) flow/cnm/partition_views.tcl
 	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm/partition_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  CNM_VIEW_INPUT_SLEW=$(PORT_VIEW_INPUT_SLEW) CNM_VIEW_DERATE_CHECKS=1 \
+	  'CNM_VIEW_INPUT_SLEWS=$(PORT_VIEW_INPUT_SLEWS)' CNM_VIEW_DERATE_CHECKS=1 \
 	  CNM_VIEW_SOURCE=$(PORT_VIEW_SOURCE) CNM_VIEW_SPEF=$(PORT_VIEW_SPEF) CNM_VIEW_ROUTES=$(PORT_VIEW_ROUTES) \
 	  CNM_PORT_VIEWS=$(PORT_VIEWS) CNM_PORT_SDC=$(PORT_SDC))
 

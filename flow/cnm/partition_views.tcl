@@ -30,27 +30,28 @@ if { $::env(CNM_VIEW_SPEF) != "" } {
   estimate_parasitics -placement
 }
 
-# Input slew of the checks
-# write_timing_model gives each input's setup and hold one scalar value, found
-# with the slew that the session sets at the input (none without drivers). A
-# slow slew from the spine then goes unseen (30 ps on broadcast_group into
-# u_port4 in t19's flat timing), so setup is found at CNM_VIEW_INPUT_SLEW ps;
-# hold keeps a sharp edge, which is the earlier arrival.
-if { [info exists ::env(CNM_VIEW_INPUT_SLEW)] && $::env(CNM_VIEW_INPUT_SLEW) != "" } {
-  set_input_transition -max $::env(CNM_VIEW_INPUT_SLEW) [all_inputs -no_clocks]
-  set_input_transition -min 0 [all_inputs -no_clocks]
-}
-
-# Worst setup and hold margin of each input and edge into a register,
-# counted from its arrival
+# Worst setup and hold margin of each input and edge into a check (a register,
+# a memory or a partition view), counted from its arrival
 proc input_margins { } {
   set margins {}
-  set checks [all_registers -data_pins]
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
       foreach side {max min} {
-        set path_end [find_timing_paths -path_delay $side -${edge}_from $port -to $checks]
+        # Paths to output ports are delay arcs, which the top derates itself
+        set path_end {}
+        foreach count {1 100 10000} {
+          foreach candidate [find_timing_paths -path_delay $side -${edge}_from $port \
+                               -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+            if { ![get_property [get_property $candidate endpoint] is_port] } {
+              set path_end $candidate
+              break
+            }
+          }
+          if { $path_end != {} } {
+            break
+          }
+        }
         if { $path_end == {} } {
           continue
         }
@@ -63,31 +64,15 @@ proc input_margins { } {
   return $margins
 }
 
-set corner $::env(CORNERS)
-file mkdir $::env(CNM_PORT_VIEWS)
-set view_file $::env(CNM_PORT_VIEWS)/cnm_port_$corner.lib
-write_timing_model -library_name cnm_port_$corner $view_file
-
-# Derated checks
-# write_timing_model ignores set_timing_derate, and the top derates only the
-# view's delay arcs, never its checks. Each setup and hold value therefore
-# moves by the derates' share of its input's worst margin in this session.
-set derated_checks [expr { [info exists ::env(CNM_VIEW_DERATE_CHECKS)] && $::env(CNM_VIEW_DERATE_CHECKS) }]
-if { $derated_checks } {
-  set derated [input_margins]
-  unset_timing_derate
-  set underated [input_margins]
-  source $::env(CNM_COMMON)/reports.tcl
-  apply_signoff_derates
-
+# Check values of a written view, by pin, edge and side (max for setup, min
+# for hold), each moved by the derates' share of its margin when asked
+proc view_checks { view_file derated underated } {
   set file [open $view_file]
   set lines [split [read $file] "\n"]
   close $file
-  set patched {}
+  set values {}
   set pin ""
   set side ""
-  set moved 0
-  set largest 0
   foreach line $lines {
     if { [regexp {^\s*pin\("(.*)"\) \{} $line -> pin] } {
       set side ""
@@ -100,25 +85,99 @@ if { $derated_checks } {
         utl::error FLW 994 "partition_views: $pin has a $template check table, where a scalar was expected."
       }
       set key $pin,$edge,$side
-    } elseif { [info exists key] && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail] } {
-      if { ![dict exists $derated $key] || ![dict exists $underated $key] } {
-        utl::error FLW 995 "partition_views: no timed path for the $key check of the view."
+    } elseif { [info exists key] && [regexp {^\s*values\("([-0-9.eE+]+)"\);} $line -> value] } {
+      if { $derated != {} } {
+        if { ![dict exists $derated $key] || ![dict exists $underated $key] } {
+          utl::error FLW 995 "partition_views: no timed path for the $key check of the view."
+        }
+        set value [expr { $value + [dict get $derated $key] - [dict get $underated $key] }]
       }
-      set shift [expr { [dict get $derated $key] - [dict get $underated $key] }]
-      set line [format "%s%.5f%s" $head [expr { $value + $shift }] $tail]
-      set largest [expr { max($largest, abs($shift)) }]
-      incr moved
+      dict set values $key $value
+      unset key
+    }
+  }
+  return $values
+}
+
+# Checks over the input slew
+# write_timing_model gives each input's setup and hold one scalar value, found
+# with the slew that the session sets at the input (none without drivers), and
+# ignores set_timing_derate, while the top derates only the view's delay arcs.
+# A slow slew from the spine and the partition's own variation then go unseen
+# (30 ps on broadcast_group into u_port4 in t19's flat timing). The view is
+# therefore written once for each slew in CNM_VIEW_INPUT_SLEWS, each check
+# value moves by the derates' share of its input's worst margin at that slew,
+# and the checks become tables over the constrained pin's slew.
+set corner $::env(CORNERS)
+file mkdir $::env(CNM_PORT_VIEWS)
+set view_file $::env(CNM_PORT_VIEWS)/cnm_port_$corner.lib
+set slews [expr { [info exists ::env(CNM_VIEW_INPUT_SLEWS)] ? $::env(CNM_VIEW_INPUT_SLEWS) : {} }]
+set derated_checks [expr { [info exists ::env(CNM_VIEW_DERATE_CHECKS)] && $::env(CNM_VIEW_DERATE_CHECKS) }]
+if { $slews == {} } {
+  write_timing_model -library_name cnm_port_$corner $view_file
+} else {
+  source $::env(CNM_COMMON)/reports.tcl
+  set tables {}
+  foreach slew $slews {
+    set_input_transition $slew [all_inputs -no_clocks]
+    write_timing_model -library_name cnm_port_$corner $view_file
+    set derated {}
+    set underated {}
+    if { $derated_checks } {
+      set derated [input_margins]
+      unset_timing_derate
+      set underated [input_margins]
+      apply_signoff_derates
+    }
+    dict for {key value} [view_checks $view_file $derated $underated] {
+      dict lappend tables $key $value
+    }
+  }
+
+  # The last view keeps its arcs and takes the tables
+  set file [open $view_file]
+  set lines [split [read $file] "\n"]
+  close $file
+  set index [join $slews ", "]
+  set patched {}
+  set pin ""
+  set side ""
+  set template_written 0
+  set count 0
+  foreach line $lines {
+    if { !$template_written && [regexp {^(\s*)lu_table_template\(} $line -> indent] } {
+      lappend patched "${indent}lu_table_template(input_slew) \{" \
+        "$indent  variable_1 : constrained_pin_transition;" "$indent  index_1(\"$index\");" "$indent\}"
+      set template_written 1
+    }
+    if { [regexp {^\s*pin\("(.*)"\) \{} $line -> pin] } {
+      set side ""
+    } elseif { [regexp {timing_type : (setup|hold)_(rising|falling);} $line -> check] } {
+      set side [expr { $check == "setup" ? "max" : "min" }]
+    } elseif { [regexp {timing_type :} $line] } {
+      set side ""
+    } elseif { $side != "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge rest] } {
+      set key $pin,$edge,$side
+      set line "$indent${edge}_constraint(input_slew)$rest"
+    } elseif { [info exists key] && [regexp {^(\s*)values\("[-0-9.eE+]+"\);(.*)$} $line -> indent rest] } {
+      set row [lmap value [dict get $tables $key] { format %.5f $value }]
+      if { [llength $row] != [llength $slews] } {
+        utl::error FLW 996 "partition_views: the $key check has [llength $row] values for [llength $slews] slews."
+      }
+      lappend patched "${indent}index_1(\"$index\");"
+      set line "${indent}values(\"[join $row {, }]\");$rest"
+      incr count
       unset key
     }
     lappend patched $line
   }
-  if { $moved == 0 } {
-    utl::error FLW 996 "partition_views: no check value of the view was derated."
+  if { !$template_written || $count != [dict size $tables] } {
+    utl::error FLW 996 "partition_views: $count of [dict size $tables] checks written as tables."
   }
   set file [open $view_file w]
   puts -nonewline $file [join $patched "\n"]
   close $file
-  utl::info FLW 997 [format "partition_views: %d check values derated, the largest by %.1f ps." $moved $largest]
+  utl::info FLW 997 "partition_views: $count checks tabled over input slews of $index ps[expr { $derated_checks ? ", derated" : "" }]."
 }
 
 # Pin limits

@@ -36,11 +36,17 @@ $(PORT_VIEW_SOURCE):
 # loaded the fast view gets the slow clock-to-output. The LEF comes with the
 # slow view. Every check is a table over the input slews below, up to the
 # slew limit, and carries the partition's own derates (partition_views.tcl).
-PORT_VIEW_INPUT_SLEWS ?= 0 150 320
+# The clock port takes the slew that the top's tree gives it at each corner
+# (t20 after the tree: 44.7 to 45.2 ps at SS, 26.1 to 30.2 ps at TT and 20.2 to
+# 20.5 ps at FF).
+PORT_VIEW_INPUT_SLEWS       ?= 0 40 80 150 230 320
+PORT_VIEW_CLOCK_SLEW_slow    ?= 45
+PORT_VIEW_CLOCK_SLEW_fast    ?= 20
+PORT_VIEW_CLOCK_SLEW_typical ?= 30
 $(PORT_VIEWS)/cnm_port_%.lib: $(PORT_VIEW_SOURCE) flow/cnm/partition_views.tcl
 	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/cnm/partition_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  'CNM_VIEW_INPUT_SLEWS=$(PORT_VIEW_INPUT_SLEWS)' CNM_VIEW_DERATE_CHECKS=1 \
+	  'CNM_VIEW_INPUT_SLEWS=$(PORT_VIEW_INPUT_SLEWS)' CNM_VIEW_CLOCK_SLEW=$(PORT_VIEW_CLOCK_SLEW_$*) CNM_VIEW_DERATE_CHECKS=1 \
 	  CNM_VIEW_SOURCE=$(PORT_VIEW_SOURCE) CNM_VIEW_SPEF=$(PORT_VIEW_SPEF) CNM_VIEW_ROUTES=$(PORT_VIEW_ROUTES) \
 	  CNM_PORT_VIEWS=$(PORT_VIEWS) CNM_PORT_SDC=$(PORT_SDC))
 

@@ -108,6 +108,14 @@ proc view_checks { view_file derated underated } {
 # therefore written once for each slew in CNM_VIEW_INPUT_SLEWS, each check
 # value moves by the derates' share of its input's worst margin at that slew,
 # and the checks become tables over the constrained pin's slew.
+# Clock ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+
 set corner $::env(CORNERS)
 file mkdir $::env(CNM_PORT_VIEWS)
 set view_file $::env(CNM_PORT_VIEWS)/cnm_port_$corner.lib
@@ -117,6 +125,15 @@ if { $slews == {} } {
   write_timing_model -library_name cnm_port_$corner $view_file
 } else {
   source $::env(CNM_COMMON)/reports.tcl
+
+  # Clock slew
+  # The clock-to-output arcs and the partition's own tree latency in the
+  # checks are found at the clock port's slew. Written at 0 ps, they were 10
+  # ps early against the top's 30 ps, which hid hold at the partition inputs.
+  if { [info exists ::env(CNM_VIEW_CLOCK_SLEW)] && $::env(CNM_VIEW_CLOCK_SLEW) != "" } {
+    set_input_transition $::env(CNM_VIEW_CLOCK_SLEW) [get_ports [dict keys $clock_ports]]
+  }
+
   set tables {}
   foreach slew $slews {
     set_input_transition $slew [all_inputs -no_clocks]
@@ -139,6 +156,7 @@ if { $slews == {} } {
   set lines [split [read $file] "\n"]
   close $file
   set index [join $slews ", "]
+  unset -nocomplain key
   set patched {}
   set pin ""
   set side ""
@@ -186,12 +204,6 @@ if { $slews == {} } {
 # Each input takes the slew limit of the cells that it drives, and each output
 # the slew and load limits of its port driver, at this corner. The load limit
 # goes on outputs only, since the timer checks it on driving pins alone.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_ports [get_full_name $source] 1
-  }
-}
 set limits {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if { [$bterm getSigType] != "SIGNAL" } {

@@ -21,15 +21,6 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-# Hold margin at the partitions
-# Flat timing of the routed top (t17) read hold at partition inputs fed from top inputs up to 4.5 ps worse at FF
-# than the top read it on the partitions' views, so the flow asks 6 ps more hold at the partitions' clock pins
-# than elsewhere. Sign-off keeps the 8 ps. An uncertainty on a pin replaces the clock's, so the setup
-# uncertainty is given there again.
-if {$mode eq "flow" && [llength [get_lib_cells -quiet */cnm_port]] > 0} {
-    set_clock_uncertainty -setup 35 [get_pins u_port*/clk]
-    set_clock_uncertainty -hold 14 [get_pins u_port*/clk]
-}
 
 # Scan enable
 if {$mode eq "func"} {

@@ -577,7 +577,8 @@ reset would acknowledge the first access after it (design review case S5).
 Words 0x000 to 0x0FF are top registers. Words 0x100 x (p + 1) to 0x100 x (p + 1) + 0xFF are port p's, and words 0x900
 to 0x9FF write the same register in all eight ports. Reads of 0x900 to 0xFFF return 0 without an access on the
 configuration bus. The top drives each partition's configuration bus and waits for every answer before the next
-access. ``reg_ack`` is ANDed with the register domain's reset, and the core side's read-data register has no reset, so
+access. Each partition's answer (``cfg_rvalid`` and ``cfg_rdata``) passes one register stage in the spine before it
+reaches the core side, so an access to a partition takes one cycle more than the partition's own answer. ``reg_ack`` is ANDed with the register domain's reset, and the core side's read-data register has no reset, so
 read data that the register side is about to take stays stable through a core reset.
 
 Resets and reset pipeline
@@ -986,6 +987,12 @@ described under Suppressed bit of the request, Arbiter and suppression table and
 G1 to G3 cover it. It adds the partition ports ``req_suppressed``, ``sent_valid`` and ``sent_group``. The partition's
 synthesis statistics went from 54,428 to 53,819 cells and from 5,298 to 5,462 flops, and the fixed core holds it at 55.7% (run
 p13), so the outline above stands.
+
+The partitions' answers on the configuration bus were then given a register stage in the spine, because a read from
+the east end did not reach the register port at the west end in one cycle: from ``u_port7``'s clock pin through its
+clock-to-output of 435 ps and about 1,100 ps of spine wire and merge logic, the path missed by 49.5 ps at global
+routing in t19 and by 160.0 ps in t20. The stage adds 264 flops to the top and one cycle to each partition access,
+which the core side absorbs by waiting for every answer. No partition port changes.
 
 Size estimate
 =============

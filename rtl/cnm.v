@@ -571,6 +571,19 @@ module cnm (
         .event_expire      (expire_valid)
     );
 
+    // Partition answers
+    // Each partition's answer takes one register stage in the spine before the
+    // register port, since a read from the east end cannot cross the spine to
+    // it in one cycle. The core side waits for every answer, so the stage only
+    // adds a cycle to the access.
+    reg [7:0]   answer_valid;
+    reg [255:0] answer_data;
+
+    always @(posedge clk) begin
+        answer_valid <= cfg_rvalid;
+        answer_data  <= cfg_rdata;
+    end
+
     cnm_register_port u_register_port (
         .reg_clk           (reg_clk),
         .reg_rst_n         (reg_side_rst_n),
@@ -593,8 +606,8 @@ module cnm (
         .cfg_write         (cfg_write),
         .cfg_addr          (cfg_addr),
         .cfg_wdata         (cfg_wdata),
-        .cfg_rvalid        (cfg_rvalid),
-        .cfg_rdata         (cfg_rdata)
+        .cfg_rvalid        (answer_valid),
+        .cfg_rdata         (answer_data)
     );
 
 endmodule

@@ -18,6 +18,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 utl::info FLW 930 [format "Port budgets read again: setup %.1f ps, hold %.1f ps." \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# A fresh session that reads no hold miss leaves the database as it is. The
+# round's slew repair, legalization and mirroring alone took t21's setup from
+# -39.4 to -62.1 ps at the end of its global routing, with no hold to mend.
+if { [info exists ::cnm_fresh_hold_round] && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0 } {
+  utl::info FLW 932 "No hold miss in a fresh session, so the hold round leaves the database as it is."
+  return
+}
 repair_timing_helper -hold
 repair_design_grt
 global_route -start_incremental

@@ -863,6 +863,42 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `top-closure.rst`_
+   * - p17s
+     - cnm_port
+     - 70bdba3 (flow of 8e6f16a)
+     - p17 built again on 10 threads (1 h 44 min to GDS, detailed routing 1 h 21 min, the same passes), its ECO (the same swaps), final views with tabled and derated checks, B0 rounds, whole sign-off runs of ``cnm_port`` and ``cnm_port_b0``
+     - +20.7 (ECO)
+     - 0
+     - +0.4 (ECO)
+     - -
+     - 0
+     - 60,458
+     - -
+     - `partition-a0.rst`_
+   * - t20-grt
+     - cnm
+     - eb000b6
+     - synthesis to global routing on 5 threads, early views of p17s with derated checks at a 150 ps slew; fresh hold round; one corner a session; detailed routing stopped after five minutes
+     - -160.0
+     - -1,040.1
+     - -9.2
+     - 0
+     - -
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t21-grt
+     - cnm
+     - 95d3b9b
+     - synthesis to global routing on 5 threads, the answer stage in the spine, early views of p17s with tabled and derated checks and the tree's clock slew; one corner a session
+     - -56.3
+     - -1,984.1
+     - +9.7 (functional), +11.2 (shift)
+     - 0
+     - -
+     - -
+     - -
+     - `top-closure.rst`_
    * - mut-top-6301802
      - cnm
      - 6301802

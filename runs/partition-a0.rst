@@ -132,6 +132,11 @@ and ``eco-p16``), and the whole run was repeated with ``signoff/cnm_port.toml --
     PASS  mutants      2 of 2 items passed, 2076 s
     SIGNOFF PASS cnm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+and the B0 rounds wrote the same rows of ``runs/b0-eco.rst`` again, whose whole run of ``cnm_port_b0`` (``-j 6``,
+31 min) says::
+
+    SIGNOFF PASS cnm_port_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 The run took 35 minutes on ``-j 8``, partly beside a top run. drc ran on 36 of the die's 143 windows, IR drop read
 0.34% (2.4 mV), and the mutants 29 of 30 caught (17 of 20 in control). Its figures (setup +19.3 ps, hold +0.4 ps, power 12.6 mW on the
 bench workload, 7,539.5 um² of cells) are in ``runs/signoff.csv``, and ``signoff/pending`` holds no partition row.
@@ -156,6 +161,15 @@ reaches through the top's RTL and whose bench now holds the ecc run's COMPUTE-sl
     SIGNOFF PASS cnm_port_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Their figures in ``runs/signoff.csv`` are those of the earlier runs.
+
+The machine was replaced once more, and the partition was built a third time from the committed flow (p17s, ``make
+NUM_CORES=10 FLOW_VARIANT=base partition-final``, then ``make NUM_CORES=10 partition-eco``). With the top's layout
+on 5 threads beside it for most of the time, synthesis to GDS took 1 h 44 min, of which detailed routing took
+1 h 21 min; its passes, the ECO's swaps (787, 53, 1 and 19) and its own timing (+20.7 ps, +0.4 ps) repeat p17's. The
+B0 rounds (``make b0-partition``) took 12 min. The whole sign-off run of ``cnm_port`` (``-j 6``, ``--record``, 21
+min) at 95d3b9b, whose bench reaches the partition through the top's RTL with the new answer stage, says::
+
+    SIGNOFF PASS cnm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The ECO script now reads the extraction ahead of the SDC for the top, as sign-off does (``runs/top-closure.rst``,
 t19). A trial of that order on the partition (variant ``eco-spef``) gave 16 cells other flavours and its own hold

@@ -725,7 +725,10 @@ fresh report. Two groups miss at one spot:
 ``make top-reroute`` routes named nets again with every other net held as fixed wiring. ``_00122_`` alone cleared
 its miss in two router passes, but left the short; ``_00122_`` and ``net9091`` together (variant ``eco-route2``)
 routed with no violation, and sign-off's routing check alone on that database passes under a trial name. That
-database is now the ECO variant, and its whole sign-off run is in progress at this record.
+database is now the ECO variant. Its whole sign-off run (``-j 12``) had passed every group that it had reported
+(slack, electrical, exceptions, lvs, power, routing, gate-level simulation and IR drop among them), with drc,
+mutants, levels and goals still running, when the machine was shut down; the run and the build area were lost
+with it, so that database has no whole sign-off verdict.
 
 The own checks ran on the database before the reroute, which differs only in those two nets' wires:
 
@@ -755,6 +758,54 @@ partition, where the view's setup time at the pin and the flat netlist disagree 
 path of the same kind). The hold miss is a top-only path from a top input; the flat session measures its budget
 against the mean arrival of all 46,772 registers, the partitions' included, where sign-off at the top measures it
 against the top's own, so the two budgets differ. Neither cause has been worked out further.
+
+
+t20: views with the partition's derates, and the answer stage
+=============================================================
+
+The machine was replaced again, and the build area was empty. The partition was built again from its committed flow
+(``make NUM_CORES=10 partition-final``), and its detailed routing repeated p17's passes (26,385, 6,673 and 5,841
+violations after the first three). The top t20 is t19's flow on early views from that partition's global route,
+written after the first change to the view writer (eb000b6: derated checks, setup found at a 150 ps input slew, see
+``partition-views.rst``), with the pin uncertainty and SDC order fixed after t19 (f154575, 686a47b).
+
+t20 at global routing did not converge, and its detailed routing was stopped five minutes in:
+
+.. list-table:: t20 at global routing
+   :header-rows: 1
+
+   * - Session
+     - SS func setup (ps)
+     - FF func hold (ps)
+   * - global routing stage, repair rounds 1 and 2
+     - -87.0, then -95.3
+     - -20.7, then -20.9 (both corners loaded)
+   * - after the stage's hold round
+     - -120.0
+     - -14.7 (both corners loaded)
+   * - fresh hold round (11 endpoints left, RSZ-0064)
+     - -161.8
+     - -14.7 (both corners loaded)
+   * - one corner a session, after the fresh round
+     - -160.0 (31 endpoints, TNS -1,040.1)
+     - -9.2 (2 endpoints)
+
+The worst setup path is t19's: a read from ``u_port7`` into the register port's read data at the west end, now
+1,120 ps from the partition pin to the register (435.4 ps of clock-to-output before it), through the AND2, AO32, OR5
+and OA21 that merge the answers with the top registers' read data, all SLVT. Each hold round made the worst setup
+worse (-95.3, -120.0, -161.8 ps); which of the rounds' buffers sit on the path was not traced. The two hold misses are top inputs that feed a partition pin through one input buffer
+(``deq5_event[0]`` into ``u_port5``: 16 ps of data path against a hold check of 120.2 ps at a partition clock 102 ps
+ahead of the reference register), which the rounds could not buffer. Setup through those pins was read at a 150 ps
+slew whatever the pin's own slew, so their setup side had no room for the buffer.
+
+Three changes followed, for t21:
+
+- The views' checks are tables over the input slew, with the clock port at the top tree's slew (b4fa8f8, 70bdba3),
+  so that a sharp pin is no longer timed at 150 ps.
+- Each partition's answer on the configuration bus takes a register stage in the spine (95d3b9b). The access takes
+  one cycle more; the top's bench (15 runs) and coverage pass on it.
+- The 6 ps of extra hold at the partitions' clock pins in the flow mode goes (95d3b9b), since the views now carry the
+  partition's own variation and clock slew, which that margin stood for.
 
 
 Views for the top's layout

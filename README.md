@@ -19,7 +19,9 @@ its grant loop was then reworked before A0 closure, as the specification's secti
 request, the arbiter and the grant-loop budget describe: each partition now sends its request's suppressed bit from
 its own copy of the suppression table, the top corrects it with four group compares instead of a 128-to-1 select,
 and `req_grant` loads only the request flops (commits 93c380e and 34e48d5, with the qualified-bit assertion of
-f9dae0f). The die outline given at freeze is unchanged and locked: die 511.488 x 255.960 um, partition 121.824 x
+f9dae0f). Each partition's answer on the configuration bus then took a register stage in the spine (95d3b9b), since
+a read from the east end did not reach the register port at the west end in one cycle; an access to a partition takes
+one cycle more. The die outline given at freeze is unchanged and locked: die 511.488 x 255.960 um, partition 121.824 x
 106.920 um, spine 502.85 x 33.48 um.
 
 On the reworked RTL, flat timing of the grant loop across both levels at placement meets the B0 period of 1,176.5 ps
@@ -30,9 +32,10 @@ The partition of the reworked RTL is signed off at A0: run p17 (flow of de17152,
 outputs; its ECO at the flow's 20 ps margin, 8e6f16a) is routed to GDS with no violation, and its whole sign-off run
 says SIGNOFF PASS for `cnm_port` (`runs/partition-a0.rst`, `runs/signoff.csv`): setup +19.3 ps and hold +0.4 ps; 28
 checks pass, drc, lvs, equivalence, IR drop, power, gate-level simulation, the bench and mutants among them. The
-partition was built again from the committed flow on an empty build area (run p17r, 2 h 41 min to GDS on 10
-threads), which repeated p17's routing passes and ECO swaps exactly, and its whole runs on the current sources say
-SIGNOFF PASS again at A0 and at B0.
+partition was built again from the committed flow on an empty build area twice (runs p17r, 2 h 41 min to GDS on 10
+threads, and p17s, 1 h 44 min), each repeating p17's routing passes and ECO swaps exactly, and its whole runs on the
+current sources say SIGNOFF PASS again (p17s at 95d3b9b, whose bench reaches the partition through the top's RTL
+with the answer stage).
 
 The partition is also signed off at B0: two ECO rounds at 850 MHz on p17's routed database swap 438 cells' flavours
 (0.72% of 60,458; no cell moves, so no net is routed again), and the whole sign-off run of `signoff/cnm_port_b0.toml`
@@ -151,8 +154,9 @@ that run's commit.
 Closed:
 - The specification, interface, integration notes and review table in `doc/`, and a reference model in `model/` with
   its tests.
-- The RTL of both levels at full size, frozen at c31a58c and changed once after freeze for the grant-loop rework
-  (the specification's section Change after freeze). The rework's rule is in the specification and the reference
+- The RTL of both levels at full size, frozen at c31a58c and changed after freeze for the grant-loop rework and for
+  a register stage on the partitions' answers in the spine (the specification's section Change after freeze). The
+  top's bench and coverage pass on the second change (`signoff run --only bench,coverage`, 15 of 15 and 3 of 3). The rework's rule is in the specification and the reference
   model, the review's cases G1 to G3 are in `doc/design_review.rst` with the bench case or run that covers each, and
   the top's RTL asserts in every cycle that each pending request's corrected suppressed bit equals the table's bit
   (seen to fail on a copy whose arbiter lacks one of its compares).
@@ -171,7 +175,11 @@ Closed:
   and a whole sign-off run of `cnm_port_b0` with SIGNOFF PASS, its frozen check against p17 passing
   (`runs/b0-eco.rst`).
 - Partition views with the slew limit of every pin and the load limit of every output, one corner a session, so that
-  the top's repair and checks see the slew at partition pins.
+  the top's repair and checks see the slew at partition pins. Their setup and hold checks are tables over the input
+  slew (0 to 320 ps), carry the partition's own derates, and are found with the clock slew that the top's tree gives
+  the partition at each corner. `write_timing_model` writes each check as one scalar at a sharp edge and ignores the
+  derates, and on a small experiment such views read paths into the partition up to 76 ps kinder than flat timing;
+  with the change the two agree within 1.4 ps from 28 to 389 ps at the pin (`runs/partition-views.rst`).
 - An ECO stage on the routed database of either level (`make partition-eco`, `make top-eco`, `flow/common/eco.tcl`)
   that swaps cell flavours in place (`runs/partition-eco.rst`), now aiming 20 ps above zero, since sign-off read the
   partition's grant path 12 ps slower than the ECO did. At the top it reads the extraction before the SDC, as
@@ -257,7 +265,9 @@ again from its saved database. The ECO writes the flow variant `eco`, which sign
 each routed A0 level at the B0 period and counts the cells on its failing paths. `make handoff` writes the hand-off
 views of both revisions from the databases that `make signoff` builds (integration notes, section Hand-off views).
 `TOP_LAYOUT_VIEWS` names partition views for the top's layout stages, so that the top can be laid out before the
-partition is final; its ECO and sign-off always read the final views. Early views come from the partition's global
+partition is final; its ECO and sign-off always read the final views. Such a top first takes the final LEF, the top
+nets with wiring where the final LEF blocks beyond the early one are routed again with every other net held
+(variant `final-lef`), and the early LEF check must pass before the ECO. Early views come from the partition's global
 route with `make partition-views PORT_VIEW_SOURCE=.../5_1_grt.odb PORT_VIEW_SPEF= PORT_VIEW_ROUTES=1
 PORT_VIEWS=...`. `make top-global-route` stops the top at its saved global route, `make top-corner-timing` times a
 saved stage one corner and mode a session as sign-off does (`CORNER_STAGE=5_1_grt` or `6_final`), and `make

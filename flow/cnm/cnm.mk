@@ -143,6 +143,7 @@ top-reroute:
 	mkdir -p $(REROUTE_RESULTS)
 	printf '%s\n' $(REROUTE_NETS) > $(REROUTE_RESULTS)/b0_reroute.txt
 	cp $(REROUTE_SOURCE:.odb=.sdc) $(REROUTE_RESULTS)/6_1_fill.sdc
+	cp $(REROUTE_SOURCE:.odb=.sdc) $(REROUTE_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) PORT_FINAL=$(PORT_FINAL) top-reroute-run \
 	  CNM_REROUTE_SOURCE=$(REROUTE_SOURCE)
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(REROUTE_VARIANT) ECO_VARIANT=$(REROUTE_VARIANT) PORT_FINAL=$(PORT_FINAL) \

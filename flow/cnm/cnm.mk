@@ -26,7 +26,7 @@ TOP_LAYOUT_VIEW_FILES  = $(addprefix $(TOP_LAYOUT_VIEWS)/,cnm_port.lef cnm_port_
 TOP_VIEWS             ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(PORT_VIEWS),$(TOP_LAYOUT_VIEWS))
 top_orfs               = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(TOP_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
 
-.PHONY: top-reroute top-reroute-run early-lef-check early-lef-check-fails top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
+.PHONY: top-eco-stage top-reroute top-reroute-run early-lef-check early-lef-check-fails top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(MAKE) --no-print-directory partition-eco
@@ -103,10 +103,30 @@ TOP_LEF_ROUTED    = $(WORK_HOME)/results/asap7/cnm/$(LEF_ROUTE_VARIANT)/6_final.
 TOP_ECO_SOURCE   ?= $(if $(filter $(PORT_VIEWS),$(TOP_LAYOUT_VIEWS)),$(TOP_ROUTED),$(TOP_LEF_ROUTED))
 TOP_FINAL         = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
 
+# The top's ECO runs in two steps. Flavour swaps in place come first
+# (variant eco-inplace). A patch in the reroute mode of the same script then
+# mends what no swap can, with margins small enough that it touches only
+# those endpoints, and routes their nets again (t21: two larger buffers for a
+# scan input's setup and 20 hold buffers, among them one on the only data path
+# of an answer register).
+TOP_INPLACE_VARIANT ?= eco-inplace
+TOP_INPLACE          = $(WORK_HOME)/results/asap7/cnm/$(TOP_INPLACE_VARIANT)
+TOP_PATCH_ARGS      ?= ECO_MODE=reroute ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_CLOCK_SLEW=1000
+
 top-eco: $(TOP_FINAL)/6_final.gds
 
-$(TOP_FINAL)/6_final.gds: $(TOP_ECO_SOURCE) flow/common/eco.tcl $(PORT_VIEW_FILES)
-	$(call eco_stage,$(TOP_ECO_SOURCE),$(TOP_FINAL),top)
+$(TOP_INPLACE)/6_final.gds: $(TOP_ECO_SOURCE) flow/common/eco.tcl $(PORT_VIEW_FILES)
+	$(MAKE) --no-print-directory ECO_VARIANT=$(TOP_INPLACE_VARIANT) PORT_FINAL=$(PORT_FINAL) \
+	  TOP_ECO_SOURCE=$(TOP_ECO_SOURCE) top-eco-stage
+
+ifneq ($(ECO_VARIANT),$(TOP_INPLACE_VARIANT))
+$(TOP_FINAL)/6_final.gds: $(TOP_INPLACE)/6_final.gds
+	$(MAKE) --no-print-directory PORT_FINAL=$(PORT_FINAL) TOP_ECO_SOURCE=$(TOP_INPLACE)/6_final.odb \
+	  $(TOP_PATCH_ARGS) top-eco-stage
+endif
+
+top-eco-stage:
+	$(call eco_stage,$(TOP_ECO_SOURCE),$(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT),top)
 
 $(TOP_ROUTED):
 	$(MAKE) --no-print-directory FLOW_VARIANT=base top-final

@@ -106,12 +106,12 @@ TOP_FINAL         = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
 # The top's ECO runs in two steps. Flavour swaps in place come first
 # (variant eco-inplace). A patch in the reroute mode of the same script then
 # mends what no swap can, with margins small enough that it touches only
-# those endpoints, and routes their nets again (t21: two larger buffers for a
-# scan input's setup and 20 hold buffers, among them one on the only data path
-# of an answer register).
+# those endpoints, and routes their nets and their neighbours' again with
+# every other net held (t21: two larger buffers for a scan input's setup and 20
+# hold buffers, among them one on the only data path of an answer register).
 TOP_INPLACE_VARIANT ?= eco-inplace
 TOP_INPLACE          = $(WORK_HOME)/results/asap7/cnm/$(TOP_INPLACE_VARIANT)
-TOP_PATCH_ARGS      ?= ECO_MODE=reroute ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_CLOCK_SLEW=1000
+TOP_PATCH_ARGS      ?= ECO_MODE=reroute ECO_ROUTE=held ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_CLOCK_SLEW=1000
 
 top-eco: $(TOP_FINAL)/6_final.gds
 
@@ -149,6 +149,8 @@ $(TOP_LEF_ROUTED): $(TOP_FINAL_LEF) flow/cnm/reroute_prepare.tcl eco/route_chang
 top-eco-run:
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  CNM_ECO_SOURCE=$(TOP_ECO_SOURCE) CNM_ECO_RESULTS=$(TOP_RESULTS) $(ECO_ARGS))
+	$(if $(filter held,$(ECO_ROUTE)),$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route $(call b0_route_env,$(TOP_RESULTS))))
 
 # Nets routed again on a routed top (REROUTE_SOURCE, the ECO database unless
 # named), as a variant of its own (REROUTE_VARIANT) with the stock final

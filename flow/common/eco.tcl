@@ -327,6 +327,7 @@ global_connect
 
 # Nets whose pins were added, removed, resized or moved lose their wires
 set after [net_signatures $block]
+set rerouted [dict create]
 set rewired 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -337,6 +338,7 @@ foreach net [$block getNets] {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set rerouted $name 1
     incr rewired
   }
 }
@@ -396,11 +398,26 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
+      dict set rerouted [$net getName] 1
       incr neighbours
     }
   }
 }
 utl::info FLW 978 "Nets of cells beside changed cells routed again: $neighbours."
+
+# With CNM_ECO_ROUTE = held, the nets are routed by eco/route_changed.tcl in
+# a session of its own, with every other net held as fixed wiring. On t21 the
+# full detailed route here took 16 minutes for 70% of its first pass and
+# stopped on a pin without an access point (DRT-1231).
+if { [info exists ::env(CNM_ECO_ROUTE)] && $::env(CNM_ECO_ROUTE) == "held" } {
+  set file [open $results/b0_reroute.txt w]
+  puts $file [join [lsort [dict keys $rerouted]] "\n"]
+  close $file
+  write_db $results/b0_placed.odb
+  file copy -force [file rootname $::env(CNM_ECO_SOURCE)].sdc $results/6_1_fill.sdc
+  utl::info FLW 979 "[dict size $rerouted] nets written for routing with the others held."
+  exit
+}
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]

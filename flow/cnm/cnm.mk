@@ -26,7 +26,7 @@ TOP_LAYOUT_VIEW_FILES  = $(addprefix $(TOP_LAYOUT_VIEWS)/,cnm_port.lef cnm_port_
 TOP_VIEWS             ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(PORT_VIEWS),$(TOP_LAYOUT_VIEWS))
 top_orfs               = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(TOP_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
 
-.PHONY: top-eco-stage top-reroute top-reroute-run early-lef-check early-lef-check-fails top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
+.PHONY: top-eco-stage top-eco-route top-reroute top-reroute-run early-lef-check early-lef-check-fails top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(MAKE) --no-print-directory partition-eco
@@ -149,8 +149,16 @@ $(TOP_LEF_ROUTED): $(TOP_FINAL_LEF) flow/cnm/reroute_prepare.tcl eco/route_chang
 top-eco-run:
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  CNM_ECO_SOURCE=$(TOP_ECO_SOURCE) CNM_ECO_RESULTS=$(TOP_RESULTS) $(ECO_ARGS))
-	$(if $(filter held,$(ECO_ROUTE)),$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_route $(call b0_route_env,$(TOP_RESULTS))))
+	$(if $(filter held,$(ECO_ROUTE)),$(MAKE) --no-print-directory top-eco-route)
+
+# Routing of the patch's nets with the others held. Held nets that the router
+# names in violations join the list, and the route runs again (FLW-0967).
+top-eco-route:
+	for try in 1 2 3; do \
+	  $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$try \
+	    $(call b0_route_env,$(TOP_RESULTS))) && break; \
+	  grep -q FLW-0967 $(TOP_LOGS)/6_0_eco_route_$$try.log && [ $$try -lt 3 ] || exit 1; \
+	done
 
 # Nets routed again on a routed top (REROUTE_SOURCE, the ECO database unless
 # named), as a variant of its own (REROUTE_VARIANT) with the stock final

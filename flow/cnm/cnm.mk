@@ -107,11 +107,13 @@ TOP_FINAL         = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
 # (variant eco-inplace). A patch in the reroute mode of the same script then
 # mends what no swap can, with margins small enough that it touches only
 # those endpoints, and routes their nets and their neighbours' again with
-# every other net held (t21: two larger buffers for a scan input's setup and 20
-# hold buffers, among them one on the only data path of an answer register).
+# every other net held (t21: two larger buffers for a scan input's setup and
+# hold buffers on the answer registers, whose only data path lies in the
+# partition). A 4 ps hold margin left those registers at -0.7 ps once routed,
+# so the patch asks 10 ps.
 TOP_INPLACE_VARIANT ?= eco-inplace
 TOP_INPLACE          = $(WORK_HOME)/results/asap7/cnm/$(TOP_INPLACE_VARIANT)
-TOP_PATCH_ARGS      ?= ECO_MODE=reroute ECO_ROUTE=held ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_CLOCK_SLEW=1000
+TOP_PATCH_ARGS      ?= ECO_MODE=reroute ECO_ROUTE=held ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW=1000
 
 top-eco: $(TOP_FINAL)/6_final.gds
 

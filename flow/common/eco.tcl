@@ -394,9 +394,11 @@ foreach inst [$block getInsts] {
   if { !$near } {
     continue
   }
+  # Clock nets keep their wires: routed again beside t21's hold buffers, the
+  # answer registers' leaf net reached 65.5 ps at their clock pins at TT
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
       dict set rerouted [$net getName] 1
       incr neighbours

@@ -899,6 +899,42 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `top-closure.rst`_
+   * - t21-route
+     - cnm
+     - d8e2f98
+     - the fresh hold round (no miss, database left as it is), detailed routing on 8 threads (52 min, passes 11,869, 2,825, 2,180, 144, 11, 3, 3, 0), fill, final report; final LEF taken and ``net7786`` routed again (``final-lef``), early LEF check and sign-off's routing check pass
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t21-eco
+     - cnm
+     - 5ef5512
+     - in-place ECO on p17s's final views (1,042 swaps), one corner a session; whole sign-off run (``-j 12``): SIGNOFF FAIL, 28 checks pass, slack fails
+     - -11.1 (sign-off)
+     - -11.1
+     - -2.7 (sign-off)
+     - -
+     - 0 (sign-off)
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t21-patch
+     - cnm
+     - d78afd6
+     - the ECO's patch step on t21-eco in one step (reroute mode, 5 ps setup and 10 ps hold margins, 2 resized, 65 hold buffers, 506 nets routed with the others held); one corner a session; whole sign-off run (``-j 14``); flat timing at SS
+     - +4.7
+     - 0
+     - +9.7
+     - -
+     - 77 (sign-off routing)
+     - -
+     - -
+     - `top-closure.rst`_
    * - mut-top-6301802
      - cnm
      - 6301802

@@ -7,7 +7,7 @@ as congested, through a SEC-DED protected rate window per group and traffic clas
 partitions (`cnm_port`, each with two `fakeram7_256x32`) around a top spine (`cnm`), in ASAP7 with
 OpenROAD-flow-scripts, for 820 MHz at the base revision (A0) and 850 MHz after a timing ECO (B0).
 
-![Top of the reworked RTL after routing and the ECO (run t19-eco): eight partitions (grey) in two rows around the
+![Top of the reworked RTL after routing and the ECO (run t21-patch): eight partitions (grey) in two rows around the
 spine; suppression table red, top registers purple, register port green, builder yellow, receive router
 cyan](runs/cnm_final.png)
 
@@ -42,18 +42,23 @@ The partition is also signed off at B0: two ECO rounds at 850 MHz on p17's route
 says SIGNOFF PASS for `cnm_port_b0` with its frozen check against p17 (`runs/b0-eco.rst`, `runs/signoff.csv`): setup
 +10.4 ps and hold +0.4 ps at 1,176.5 ps, 29 checks.
 
-The top is not signed off. Its latest layout, run t19 (t17's flow with both event registers by the link pins and
-a 30% slew margin, 86a03b7 and 69c54ce), was laid out on early views of p17r written from its global route while
-the partition was still being routed, and takes the final views at its ECO (`runs/top-closure.rst`). It routes with
-no violation in 2 h 04 min on 5 threads. Its in-place ECO, which now reads the extraction before the SDC as sign-off
-does and first takes the partition's final LEF into the database, goes from -61.1 to +14.9 ps, and one-corner
-sessions read +14.9 ps at SS and hold +8.4 ps at FF. Its whole sign-off run (t19-eco) says SIGNOFF FAIL with 27
-checks passing, slack, electrical (no slew miss), clocks, macros, exceptions, levels, lvs, equivalence, IR drop,
-gate-level simulation, the bench and mutants among them. It misses at two spots: an M4 spacing miss at a VDD strap
-that detailed routing did not report (routing and drc), and a top via of `net9091` inside the final LEF's
-blockage at `u_port0`'s corner, which the early LEF left open (routing). `make top-reroute` routed both nets again
-(variant eco-route2), and sign-off's routing check alone passes on the result, which is now the ECO variant; its
-whole sign-off run had not finished at this commit.
+The top is not signed off yet. Its latest layout, run t21, was laid out on early views of p17s written from the
+partition's global route, with the partition views' checks tabled over the input slew and carrying the partition's
+own derates, and with the answer stage in the spine (`runs/top-closure.rst`, `runs/partition-views.rst`). It routes
+with no violation in 52 min on 8 threads. Taking the final LEF found one top net where the final LEF blocks beyond
+the early one, which the flow routed again before the ECO. The in-place ECO went from -41.0 to -7.2 ps, and its
+whole sign-off run (t21-eco) says SIGNOFF FAIL with 28 checks passing, routing, drc, lvs, equivalence, electrical,
+clocks, macros, levels, IR drop, gate-level simulation, the bench and mutants among them, and only slack missing: a
+scan input into `u_port7` in the functional mode (setup -11.1 ps) and the new answer register of `u_port7` (hold
+-2.7 ps at FF).
+
+The ECO now has a second step, a patch in the reroute mode of the same script for what no swap mends. In one step
+at a 10 ps hold margin it resized 2 buffers, added 65 hold buffers and routed 506 nets again with every other net
+held. One corner a session then read setup +4.7 ps at SS and hold +9.7 ps at FF. The whole sign-off run of that
+database (t21-patch) passes slack and clocks and 25 other checks, but fails routing and drc at 77 corner-spacing
+and end-of-line spots on M2 to M4 around the patch's nets, which the router, routing among held nets, did not
+report. Flat timing of t21 with all eight partitions now passes setup at SS (+23.1 ps, against -17.1 ps in t19 on
+the old views), and reads hold at -3.5 ps at SS on answer registers fed straight from a partition output.
 
 ![Partition of the reworked RTL after routing and the ECO (run p17-eco): window engine red, occupancy tracker blue,
 detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
@@ -63,8 +68,9 @@ detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
 Each figure names its run: a CI run on a clean clone (`make ci`) of commit eb180ed (20 minutes), d12ec67 (41 minutes,
 beside two layout runs), c1b4fa6 (27 minutes, beside a layout run and a sign-off run), 9f38508 (25 minutes, beside a
 layout run), 99750eb (24 minutes, beside the top's detailed routing) or 36e18d9 (37 minutes, beside the top's
-detailed routing and a drc run), a3b5314 (14 minutes, beside the partition's placement) or 1282e04 (20 minutes,
-beside the top's sign-off run and the physical checks), or a run of the table in `runs/README.rst`, which gives
+detailed routing and a drc run), a3b5314 (14 minutes, beside the partition's placement), 1282e04 (20 minutes,
+beside the top's sign-off run and the physical checks) or d8e2f98 (30 minutes, beside the top's detailed routing
+and a sign-off run), or a run of the table in `runs/README.rst`, which gives
 that run's commit.
 
 | Target | Limit | Measured | Run |
@@ -129,6 +135,15 @@ that run's commit.
 | Top t19, flat timing (`make phys-flat-timing`) | not negative, every driver annotated | SS func setup -17.1 ps, FF func hold -7.4 ps, shift passes; every driver with a load annotated | t19-eco with p17r |
 | Top t19, clock insertion of port-path registers (`make phys-clock-tree`) | within 61 ps of the mean | -33.6 ps (SS), +34.9 ps (FF): pass | t19-eco with p17r |
 | Top t19, SLVT share and scan shift | at most 28%, every chain shifts | 5.39% of cells; 53 chains, 1,824 shifts, 0 wrong | t19-eco |
+| Top t20 at global routing, early views of p17s with derated checks at a 150 ps slew | no overflow, setup and hold not negative | no overflow, -160.0 ps (SS), -9.2 ps (FF); stopped | t20-grt |
+| Top t21 at global routing, answer stage, tabled views | no overflow, setup and hold not negative | no overflow, -56.3 ps (SS), +9.7 ps (FF, func), +11.2 ps (FF, shift) | t21-grt |
+| Top t21, detailed routing | no violation | 0, in 52 min on 8 threads | t21-route |
+| Top t21, setup and hold after the in-place ECO (sign-off) | not negative | -11.1 ps (SS, 1 endpoint), -2.7 ps (FF, 1 endpoint) | t21-eco |
+| Top t21, every other check of the whole sign-off run | pass | 28 pass: routing, drc, lvs, equivalence, electrical, clocks, macros, levels, IR drop, gate-level simulation, bench, mutants | t21-eco |
+| Top t21, setup at SS and hold at FF after the ECO patch (one corner a session) | not negative | +4.7 ps, +9.7 ps | t21-patch |
+| Top t21 after the patch, slack and clocks (sign-off) | pass | pass (30 of 30, 16 of 16) | t21-patch |
+| Top t21 after the patch, routing (sign-off) | no miss | 77 spacing misses around the patch's nets | t21-patch |
+| Top t21, flat timing at SS (`make phys-flat-timing`) | not negative | setup +23.1 ps (func), hold -3.5 ps (func and shift) | t21-patch with p17s |
 | Top B0 round 1 on t17 at 850 MHz, flavours only | not negative | -29.5 ps, TNS -38.1 ps; 262 cells (1.29%), SLVT 4.74% | b0-top-t17 |
 | Top B0 on t17, setup at SS (sign-off of `cnm_b0`) | not negative | -32.6 ps on 2 endpoints; frozen, equivalence and lvs pass | b0-top-t17 |
 | Top of the frozen RTL, setup at SS, routed (sign-off) | not negative | -60.9 ps, 10 endpoints (-108.6 ps before the ECO) | t7-eco, t7-signoff |
@@ -192,7 +207,7 @@ Closed:
   `build/handoff/B0`), tried on the frozen RTL's databases, and the integration notes in `doc/integration.rst`.
 - Whole sign-off runs recorded in `runs/signoff.csv`: the partition of the reworked RTL says SIGNOFF PASS at A0
   (p17-eco, again on the current sources as p17r) and at B0 (b0-port-p17, again as p17r); the top's runs on the
-  reworked RTL (t15h-eco, cut off in its drc group, t17-eco and t19-eco) are open, above.
+  reworked RTL (t15h-eco, cut off in its drc group, t17-eco, t19-eco, t21-eco and t21-patch) are open, above.
 - The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
   scan shift simulation of every chain, the ECO's wire check, the top grid's clearance from the partition pins, flat
   timing of the top with eight partitions, SLVT share, floorplan figures, clock insertion and skew across levels and
@@ -204,24 +219,22 @@ Closed:
   margin would have to rise.
 
 Open:
-- Top of the reworked RTL (run t19-eco): the whole sign-off run misses at two spots, an M4 spacing miss between VDD and
-  `_00122_` that detailed routing did not report (routing, drc), and shorts on M2 and M3 between `u_port0` and a via
-  of `net9091` that lies inside the final LEF's blockage at the partition's corner. The second comes from laying the
-  top out on early views, whose LEF blocked the partition from x = 0.432 um where the final one blocks from
-  0.241 um. `make top-reroute` routed both nets again (variant eco-route2, 0 violations in the router, routing check
-  clean), and that database has no finished whole sign-off run yet. The early-view path of the flow stops at the
-  early LEF check on such shapes, and the nets must then be routed again by hand (`make top-reroute
-  REROUTE_NETS=...`) before the ECO; nothing chains the two yet, since the check reports shapes and not their nets. The
-  hold round's fresh session before detailed routing (e59d49c) was judged on sessions that read the SDC before the
-  parasitics, so its 179 hold buffers in t19 may be partly surplus. The B0 rounds still read the SDC before the
-  extraction.
-- Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`, t19-eco
-  with p17r) reads setup -17.1 ps at SS in the functional mode, the suppression table's broadcast into `u_port4`'s
-  suppressed copies, which the partition views time about 30 ps more kindly than the flat netlist, and hold -7.4 ps
-  at FF on a top input into the receive router, whose budget the flat session measures against the mean of all
-  46,772 registers, the partitions' included, and sign-off against the top's own. Both modes' shift timing passes.
-  The clock-tree check passes (port-path registers within 34.9 ps of the mean). Every driver with a load is
-  annotated; the check counts drivers of load-less nets apart (the partitions' four `clkbuf_3_5__f_*` in each copy).
+- Top of the reworked RTL (run t21, `signoff/pending`): the ECO patch's routing misses sign-off's spacing rules
+  at 77 spots, since its nets were routed among held special wiring; they need a detailed route with the held nets as
+  ordinary wiring, which has not been run. The in-place ECO's database alone passes routing and every check but slack
+  (-11.1 ps setup on `scan_in[44]` into `u_port7`, -2.7 ps hold on `u_port7`'s answer register). The patch ran three
+  times on t21 (4 ps, then 10 ps on that result, then 10 ps in one step with clock nets left alone); a build from
+  scratch has not run it. The
+  early-view path now routes again the top nets that lie where the final LEF newly blocks before the ECO (t21:
+  `net7786`). t19's M4 spacing miss at a VDD strap, which detailed routing did not report, did not recur in t21, and
+  nothing in the flow would catch such a miss before sign-off. The B0 rounds of the top now read the extraction
+  ahead of the SDC, but have not been run on t21.
+- Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`, t21 with
+  p17s): setup passes at SS (+23.1 ps in the functional mode), and hold reads -3.5 ps at SS in both modes on answer
+  registers fed straight from a partition output (`answer_data[169]` from `u_port5`), where sign-off on the views
+  reads +18.5 ps. The views' delay arcs are likely one value for early and late timing; this is not yet checked. The
+  FF sessions had not finished at this commit. The flat session measures the top's port budgets against the mean of
+  all registers, the partitions' included, and sign-off against the top's own.
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.
 - Surviving mutants: at the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
@@ -243,10 +256,10 @@ Open:
   endpoints and the same slew misses as A0; the frozen check against A0, equivalence and lvs pass. B0 of the top,
   its flat timing at 850 MHz, and the hand-off views and release on the final databases are open.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
-- Detailed routing is the longest stage: 3 h 05 min for the partition on 8 threads (p16; p17 3 h 14 min on 10
-  threads beside other runs; 3 h 21 min for p12), and
-  over 3 h for the top on 5 threads (t10, stopped in its fourth pass). The partition's first pass still finds most of
-  its end-of-line keep-outs on M2 (9,624 of 11,759).
+- Detailed routing is the longest stage: 1 h 21 min for the partition on 10 threads with little else running (p17s;
+  2 h 08 min in p17r and 3 h 14 min in p17 beside other runs), and 52 min for the top on 8 threads (t21; 2 h 04 min
+  on 5 threads in t19). The partition's first pass still finds most of its end-of-line keep-outs on M2 (9,624 of
+  11,759 in p16).
 
 ## Building and testing
 

@@ -69,8 +69,8 @@ Each figure names its run: a CI run on a clean clone (`make ci`) of commit eb180
 beside two layout runs), c1b4fa6 (27 minutes, beside a layout run and a sign-off run), 9f38508 (25 minutes, beside a
 layout run), 99750eb (24 minutes, beside the top's detailed routing) or 36e18d9 (37 minutes, beside the top's
 detailed routing and a drc run), a3b5314 (14 minutes, beside the partition's placement), 1282e04 (20 minutes,
-beside the top's sign-off run and the physical checks) or d8e2f98 (30 minutes, beside the top's detailed routing
-and a sign-off run), or a run of the table in `runs/README.rst`, which gives
+beside the top's sign-off run and the physical checks), d8e2f98 (30 minutes, beside the top's detailed routing
+and a sign-off run) or d78afd6 (27 minutes, beside the top's sign-off run and flat timing), or a run of the table in `runs/README.rst`, which gives
 that run's commit.
 
 | Target | Limit | Measured | Run |

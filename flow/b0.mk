@@ -32,6 +32,11 @@ B0_TOP_BUFFER_ROUNDS  ?= 2
 B0_ROUTE_ITERATIONS ?= 10
 B0_ROUTE_VIOLATIONS ?= 0
 B0_ROUTE_TRIES      ?= 3
+# Routed nets within this many um of a changed net stay ordinary wiring while
+# the changed nets are routed (eco/route_changed.tcl); the others are held.
+# The partition's B0 routed clean with every net held.
+B0_ROUTE_NEAR_PORT  ?= 0
+B0_ROUTE_NEAR_TOP   ?= 3
 
 # Sub-makes read the project Makefile, which includes this file
 B0_MAKE ?= $(MAKE) --no-print-directory
@@ -89,7 +94,8 @@ b0_round_env = CNM_B0_SOURCE=$(call b0_source,$(1))/6_final.odb CNM_B0_PREVIOUS_
 # The top reads its extraction ahead of the SDC, the partition after it
 b0_parasitics_first = $(if $(filter cnm,$(1)),1,0)
 b0_route_env = CNM_B0_PLACED_ODB=$(1)/b0_placed.odb CNM_B0_REROUTE_LIST=$(1)/b0_reroute.txt CNM_B0_RESULTS=$(1) \
-  CNM_B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) CNM_B0_ROUTE_VIOLATIONS=$(B0_ROUTE_VIOLATIONS)
+  CNM_B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) CNM_B0_ROUTE_VIOLATIONS=$(B0_ROUTE_VIOLATIONS) \
+  CNM_B0_ROUTE_NEAR=$(or $(2),0)
 
 # One round of a level:
 # $(call b0_round,DESIGN,LEVEL,SDC,ORFS_CALL,LEVEL_VARIABLES,BUFFER_ROUNDS,SIZE_ROUNDS)
@@ -107,7 +113,7 @@ define b0_round
 	  start=$$(date +%s); \
 	  for try in $$(seq $(B0_ROUTE_TRIES)); do \
 	    $(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=b0_route_$$try \
-	      $(call b0_route_env,$(call b0_results,$(1),$(B0_ROUND)))) && break; \
+	      $(call b0_route_env,$(call b0_results,$(1),$(B0_ROUND)),$(if $(filter cnm,$(1)),$(B0_ROUTE_NEAR_TOP),$(B0_ROUTE_NEAR_PORT)))) && break; \
 	    grep -q FLW-0967 $(WORK_HOME)/logs/asap7/$(1)/b0-$(B0_ROUND)/b0_route_$$try.log && [ $$try -lt $(B0_ROUTE_TRIES) ] || exit 1; \
 	  done; \
 	  echo "b0 $(2) round $(B0_ROUND): routing in $$try tries, $$(( $$(date +%s) - start )) s"; \

@@ -158,7 +158,7 @@ top-eco-run:
 top-eco-route:
 	for try in 1 2 3; do \
 	  $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$try \
-	    $(call b0_route_env,$(TOP_RESULTS))) && break; \
+	    $(call b0_route_env,$(TOP_RESULTS),$(B0_ROUTE_NEAR_TOP))) && break; \
 	  grep -q FLW-0967 $(TOP_LOGS)/6_0_eco_route_$$try.log && [ $$try -lt 3 ] || exit 1; \
 	done
 

@@ -108,6 +108,59 @@ proc near_bins { block rerouted near_um } {
   return $bins
 }
 
+# Guides of a routed net from its own wire, on the global router's grid
+# The global router leaves a net that has a wire alone, and the detailed
+# router finds no access point for the pins of a net without guides
+# (DRT-1231), so each near net gets guides that cover its wire: a segment's
+# gcells on its layer, and a via's gcell on both of its layers.
+proc guides_from_wires { block nets } {
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr { [lindex $xs 1] - [lindex $xs 0] }]
+  set step_y [expr { [lindex $ys 1] - [lindex $ys 0] }]
+  set die [$block getDieArea]
+  set tech [[ord::get_db] getTech]
+  set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set count 0
+  foreach net $nets {
+    $net clearGuides
+    set boxes [dict create]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while { [$iterator getNextPath $path] } {
+      while { [$iterator getNextShape $path_shape] } {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set layers {}
+        if { [$shape isVia] } {
+          set via [expr { [$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia] }]
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$shape getTechLayer]]
+        }
+        set x0 [expr { max([$die xMin], ([$shape xMin] / $step_x) * $step_x) }]
+        set y0 [expr { max([$die yMin], ([$shape yMin] / $step_y) * $step_y) }]
+        set x1 [expr { min([$die xMax], (([$shape xMax] + $step_x - 1) / $step_x) * $step_x) }]
+        set y1 [expr { min([$die yMax], (([$shape yMax] + $step_y - 1) / $step_y) * $step_y) }]
+        foreach layer $layers {
+          if { [$layer getRoutingLevel] < $lowest } {
+            continue
+          }
+          dict set boxes [list [$layer getName] $x0 $y0 $x1 $y1] $layer
+        }
+      }
+    }
+    dict for {key layer} $boxes {
+      lassign $key name x0 y0 x1 y1
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      incr count
+    }
+  }
+  utl::info FLW 970 "$count guides made from the wires of [llength $nets] near nets."
+}
+
 proc hold_routed_nets { block rerouted near_um bins } {
   set held {}
   set near 0
@@ -128,6 +181,7 @@ proc hold_routed_nets { block rerouted near_um bins } {
       }
       if { $is_near } {
         incr near
+        lappend ::near_nets $net
         continue
       }
     }
@@ -251,6 +305,7 @@ set wires_before [wire_signatures $block]
 set near_um [expr { [info exists ::env(CNM_B0_ROUTE_NEAR)] ? $::env(CNM_B0_ROUTE_NEAR) : 0 }]
 # The near zone is found from the changed nets' wires before they go
 set bins [dict create]
+set ::near_nets {}
 if { $near_um > 0 } {
   set bins [near_bins $block $rerouted $near_um]
   utl::info FLW 969 "[dict size $bins] bins of $::near_bin_um um lie within $near_um um of the changed nets."
@@ -267,6 +322,7 @@ dict for {name value} $rerouted {
 set held [hold_routed_nets $block $rerouted $near_um $bins]
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/b0_congestion.rpt
+guides_from_wires $block $::near_nets
 set drc_report $::env(REPORTS_DIR)/b0_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(CNM_B0_ROUTE_ITERATIONS)

@@ -23,6 +23,8 @@ B0_SIZE_PASSES      ?= 2
 B0_SIZE_ENDPOINTS   ?= 300
 B0_BUFFER_SLEW_PS   ?= 50
 B0_BUFFER_CELL      ?= BUFx4f
+# Early derate of the partition views' arcs in the top's rounds (constraints/cnm.sdc), unset by default
+B0_VIEW_EARLY_DERATE ?=
 
 # Rounds of each level that give larger drives, and that add buffers
 B0_PORT_SIZE_ROUNDS   ?= 1 2
@@ -32,11 +34,6 @@ B0_TOP_BUFFER_ROUNDS  ?= 2
 B0_ROUTE_ITERATIONS ?= 10
 B0_ROUTE_VIOLATIONS ?= 0
 B0_ROUTE_TRIES      ?= 3
-# Routed nets within this many um of a changed net stay ordinary wiring while
-# the changed nets are routed (eco/route_changed.tcl); the others are held.
-# The partition's B0 routed clean with every net held.
-B0_ROUTE_NEAR_PORT  ?= 0
-B0_ROUTE_NEAR_TOP   ?= 3
 
 # Sub-makes read the project Makefile, which includes this file
 B0_MAKE ?= $(MAKE) --no-print-directory
@@ -86,6 +83,7 @@ B0_TOP_LEVEL   = PORT_VIEWS=$(B0_VIEWS) PORT_FINAL=$(B0_PORT_FINAL)
 b0_round_env = CNM_B0_SOURCE=$(call b0_source,$(1))/6_final.odb CNM_B0_PREVIOUS_CHANGES=$(call b0_changes,$(1)) \
   CNM_B0_RESULTS=$(call b0_results,$(1),$(B0_ROUND)) CNM_B0_SDC=$(2) CNM_B0_ROUND=$(B0_ROUND) \
   CNM_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) CNM_B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
+  CNM_VIEW_EARLY_DERATE=$(if $(filter cnm,$(1)),$(B0_VIEW_EARLY_DERATE)) \
   CNM_B0_CHANGE_LIMIT_PCT=$(B0_CHANGE_LIMIT_PCT) CNM_B0_SLVT_CAP_PCT=$(B0_SLVT_CAP_PCT) \
   CNM_B0_VT_PASSES=$(B0_VT_PASSES) CNM_B0_SIZE_PASSES=$(if $(filter $(B0_ROUND),$(4)),$(B0_SIZE_PASSES),0) \
   CNM_B0_SIZE_ENDPOINTS=$(B0_SIZE_ENDPOINTS) \
@@ -94,8 +92,7 @@ b0_round_env = CNM_B0_SOURCE=$(call b0_source,$(1))/6_final.odb CNM_B0_PREVIOUS_
 # The top reads its extraction ahead of the SDC, the partition after it
 b0_parasitics_first = $(if $(filter cnm,$(1)),1,0)
 b0_route_env = CNM_B0_PLACED_ODB=$(1)/b0_placed.odb CNM_B0_REROUTE_LIST=$(1)/b0_reroute.txt CNM_B0_RESULTS=$(1) \
-  CNM_B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) CNM_B0_ROUTE_VIOLATIONS=$(B0_ROUTE_VIOLATIONS) \
-  CNM_B0_ROUTE_NEAR=$(or $(2),0)
+  CNM_B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) CNM_B0_ROUTE_VIOLATIONS=$(B0_ROUTE_VIOLATIONS)
 
 # One round of a level:
 # $(call b0_round,DESIGN,LEVEL,SDC,ORFS_CALL,LEVEL_VARIABLES,BUFFER_ROUNDS,SIZE_ROUNDS)
@@ -113,10 +110,12 @@ define b0_round
 	  start=$$(date +%s); \
 	  for try in $$(seq $(B0_ROUTE_TRIES)); do \
 	    $(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=b0_route_$$try \
-	      $(call b0_route_env,$(call b0_results,$(1),$(B0_ROUND)),$(if $(filter cnm,$(1)),$(B0_ROUTE_NEAR_TOP),$(B0_ROUTE_NEAR_PORT)))) && break; \
+	      $(call b0_route_env,$(call b0_results,$(1),$(B0_ROUND)))) && break; \
 	    grep -q FLW-0967 $(WORK_HOME)/logs/asap7/$(1)/b0-$(B0_ROUND)/b0_route_$$try.log && [ $$try -lt $(B0_ROUTE_TRIES) ] || exit 1; \
 	  done; \
 	  echo "b0 $(2) round $(B0_ROUND): routing in $$try tries, $$(( $$(date +%s) - start )) s"; \
+	  $(if $(and $(filter cnm,$(1)),$(filter 1,$(TOP_ROUTE_CLEANUP))),start=$$(date +%s); $(B0_MAKE) FLOW_VARIANT=b0-$(B0_ROUND) $(5) top-route-cleanup || exit 1; \
+	    echo "b0 $(2) round $(B0_ROUND): whole route $$(( $$(date +%s) - start )) s";) \
 	fi
 	test -n "$(B0_DRY_RUN)" || { start=$$(date +%s); \
 	  $(B0_MAKE) FLOW_VARIANT=b0-$(B0_ROUND) $(5) $(2)-do-6_report $(2)-do-gds && \

@@ -26,7 +26,7 @@ TOP_LAYOUT_VIEW_FILES  = $(addprefix $(TOP_LAYOUT_VIEWS)/,cnm_port.lef cnm_port_
 TOP_VIEWS             ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(PORT_VIEWS),$(TOP_LAYOUT_VIEWS))
 top_orfs               = $(call orfs,$(TOP_CONFIG),SDC_FILE=$(TOP_SDC) CNM_PORT_VIEWS=$(TOP_VIEWS) CNM_PORT_GDS=$(PORT_FINAL)/6_final.gds $(1))
 
-.PHONY: top-eco-stage top-eco-route top-reroute top-reroute-run early-lef-check early-lef-check-fails top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
+.PHONY: top-eco-stage top-eco-route top-route-cleanup top-reroute top-reroute-run early-lef-check early-lef-check-fails top-global-route top-corner-timing pin-clearance-fails top-eco top-eco-run top-hold-round partition-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clean
 
 $(PORT_VIEW_SOURCE):
 	$(MAKE) --no-print-directory partition-eco
@@ -109,11 +109,16 @@ TOP_FINAL         = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
 # those endpoints, and routes their nets and their neighbours' again with
 # every other net held (t21: two larger buffers for a scan input's setup and
 # hold buffers on the answer registers, whose only data path lies in the
-# partition). A 4 ps hold margin left those registers at -0.7 ps once routed,
-# so the patch asks 10 ps.
+# partition). A 4 ps hold margin left those registers at -0.7 ps once routed.
+# At 10 ps, with the nets of cells within 0.5 um of a changed cell routed
+# again too, the patch routed 506 nets among the held ones and stood at 77
+# spacing misses that the router did not report (t21-patch). The patch
+# therefore asks 6 ps and routes only the changed nets (t21-patch6: 72, and 5
+# held nets that the router named).
 TOP_INPLACE_VARIANT ?= eco-inplace
 TOP_INPLACE          = $(WORK_HOME)/results/asap7/cnm/$(TOP_INPLACE_VARIANT)
-TOP_PATCH_ARGS      ?= ECO_MODE=reroute ECO_ROUTE=held ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW=1000
+TOP_PATCH_ARGS      ?= ECO_MODE=reroute ECO_ROUTE=held ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=1000 \
+  ECO_NEIGHBOUR_UM=0
 
 top-eco: $(TOP_FINAL)/6_final.gds
 
@@ -121,10 +126,29 @@ $(TOP_INPLACE)/6_final.gds: $(TOP_ECO_SOURCE) flow/common/eco.tcl $(PORT_VIEW_FI
 	$(MAKE) --no-print-directory ECO_VARIANT=$(TOP_INPLACE_VARIANT) PORT_FINAL=$(PORT_FINAL) \
 	  TOP_ECO_SOURCE=$(TOP_ECO_SOURCE) top-eco-stage
 
-ifneq ($(ECO_VARIANT),$(TOP_INPLACE_VARIANT))
-$(TOP_FINAL)/6_final.gds: $(TOP_INPLACE)/6_final.gds
-	$(MAKE) --no-print-directory PORT_FINAL=$(PORT_FINAL) TOP_ECO_SOURCE=$(TOP_INPLACE)/6_final.odb \
-	  $(TOP_PATCH_ARGS) top-eco-stage
+# The patch step writes the variant eco-patch. The held-net route is not held
+# to every spacing rule against the held wires, so the nets that sign-off's
+# routing check named on the patch (TOP_PATCH_NETS, one per line, # for
+# comments) are then routed again together, with the others held, into the
+# ECO variant (top-reroute). With no net listed, the ECO variant holds copies.
+TOP_PATCH_VARIANT ?= eco-patch
+TOP_PATCH          = $(WORK_HOME)/results/asap7/cnm/$(TOP_PATCH_VARIANT)
+TOP_PATCH_NETS    ?= eco/top_patch_nets.txt
+top_patch_nets     = $(shell grep -v '^\#' $(TOP_PATCH_NETS) | sed 's/\\/\\\\/g')
+
+ifeq ($(filter $(TOP_INPLACE_VARIANT) $(TOP_PATCH_VARIANT),$(ECO_VARIANT)),)
+$(TOP_PATCH)/6_final.gds: $(TOP_INPLACE)/6_final.gds
+	$(MAKE) --no-print-directory ECO_VARIANT=$(TOP_PATCH_VARIANT) PORT_FINAL=$(PORT_FINAL) \
+	  TOP_ECO_SOURCE=$(TOP_INPLACE)/6_final.odb $(TOP_PATCH_ARGS) top-eco-stage
+
+$(TOP_FINAL)/6_final.gds: $(TOP_PATCH)/6_final.gds $(TOP_PATCH_NETS)
+	if [ -n "$(strip $(top_patch_nets))" ]; then \
+	  $(MAKE) --no-print-directory PORT_FINAL=$(PORT_FINAL) top-reroute REROUTE_VARIANT=$(ECO_VARIANT) \
+	    REROUTE_SOURCE=$(TOP_PATCH)/6_final.odb REROUTE_NETS='$(top_patch_nets)'; \
+	else \
+	  mkdir -p $(@D) && for f in 6_final.odb 6_final.gds 6_final.spef 6_final.sdc 6_final.v 6_final.def; do \
+	    cp $(TOP_PATCH)/$$f $(@D)/$$f; done; \
+	fi
 endif
 
 top-eco-stage:
@@ -158,8 +182,31 @@ top-eco-run:
 top-eco-route:
 	for try in 1 2 3; do \
 	  $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$try \
-	    $(call b0_route_env,$(TOP_RESULTS),$(B0_ROUTE_NEAR_TOP))) && break; \
+	    $(call b0_route_env,$(TOP_RESULTS))) && break; \
 	  grep -q FLW-0967 $(TOP_LOGS)/6_0_eco_route_$$try.log && [ $$try -lt 3 ] || exit 1; \
+	done
+	$(if $(filter 1,$(TOP_ROUTE_CLEANUP)),$(MAKE) --no-print-directory top-route-cleanup)
+
+# A detailed route of the whole top with every net ordinary wiring, after the
+# held-net route, which the router does not check against every rule
+# (eco/route_cleanup.tcl)
+# A try that stops on a pin without an access point names the pin's net for
+# a fresh route in the next try (FLW-0974).
+# CLEANUP_FRESH_NETS names nets for a fresh route from the first try, and
+# TOP_ROUTE_CLEANUP = 0 leaves the whole route out.
+TOP_ROUTE_CLEANUP  ?= 0
+CLEANUP_ITERATIONS ?= 10
+CLEANUP_TRIES      ?= 4
+CLEANUP_FRESH_NETS ?=
+top-route-cleanup:
+	printf '%s\n' $(CLEANUP_FRESH_NETS) > $(TOP_RESULTS)/cleanup_fresh.txt
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/cleanup_source.odb
+	for try in $$(seq $(CLEANUP_TRIES)); do \
+	  $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_cleanup.tcl RUN_LOG_NAME_STEM=6_0_eco_cleanup_$$try \
+	    CNM_CLEANUP_SOURCE=$(TOP_RESULTS)/cleanup_source.odb CNM_CLEANUP_RESULTS=$(TOP_RESULTS) \
+	    CNM_CLEANUP_FRESH=$(TOP_RESULTS)/cleanup_fresh.txt CNM_CLEANUP_LOG=$(TOP_LOGS)/6_0_eco_cleanup_$$try.log \
+	    CNM_CLEANUP_ITERATIONS=$(CLEANUP_ITERATIONS)) && break; \
+	  grep -q FLW-0974 $(TOP_LOGS)/6_0_eco_cleanup_$$try.log && [ $$try -lt $(CLEANUP_TRIES) ] || exit 1; \
 	done
 
 # Nets routed again on a routed top (REROUTE_SOURCE, the ECO database unless

@@ -49,8 +49,38 @@ set_max_transition 320 [current_design]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Early clock-to-output of the partitions in the flow
+# A partition view holds one clock-to-output value per arc, from the partition's late timing, and the top takes it
+# for early timing too. The partition's own early timing, with its pins' smaller capacitance, is 4.3% shorter at SS
+# (403.6 ps against 421.7 ps to cfg_rdata[9] of p17s) and 3.6% at FF (231.9 against 240.7), which left flat hold at
+# the answer registers 3.5 ps short at SS while the views read +18.5 ps (t21). The ECO's patch step and the B0
+# rounds therefore time the partitions' arcs early at CNM_VIEW_EARLY_DERATE (0.91, that is 0.95 x 0.957), so that
+# their hold repair counts that share. The layout stages and the in-place step, whose databases t21 was built with,
+# leave it out, and sign-off reads the views as they are.
+if {$mode eq "flow" && [info exists ::env(CNM_VIEW_EARLY_DERATE)] && $::env(CNM_VIEW_EARLY_DERATE) ne ""} {
+    set_timing_derate -early -cell_delay $::env(CNM_VIEW_EARLY_DERATE) [get_cells -filter "ref_name == cnm_port" *]
+}
+
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
+# In a flat session with the partitions' netlists, the mean counts only the top's own registers, as it does where
+# the partitions are views: the session names the partition instances in ::cnm_flat_partitions. With the partitions'
+# registers in the mean, flat timing hung the budgets on a register of u_port7 and read hold 3.8 ps short at FF on
+# notify_rx_data[44] (t21).
+if {[info exists ::cnm_flat_partitions] && [info commands ::clock_arrival::latencies_all] eq ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+        set found {}
+        dict for {clock pins} [latencies_all $skip] {
+            dict for {pin corners} $pins {
+                if {[lindex [split [sta::get_full_name $pin] /] 0] ni $::cnm_flat_partitions} {
+                    dict set found $clock $pin $corners
+                }
+            }
+        }
+        return $found
+    }
+}
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 

@@ -57,6 +57,8 @@ set propagated [expr {$::env(PHYS_CLOCKS) eq "propagated"}]
 if {$propagated} {
     set ::clock_tree_built 1
 }
+# The SDC's port budgets follow the top's own registers, as where the partitions are views
+set ::cnm_flat_partitions [lmap partition $partitions {get_full_name $partition}]
 source $::env(PHYS_SDC)
 if {$propagated} {
     foreach clock [all_clocks] {

@@ -3,52 +3,19 @@
 # The detailed router on the whole routed partition took 17 to 19 GB and an
 # hour a pass, however few nets had lost their wires. Every net that keeps
 # its wire is therefore held as special wiring while the changed nets are
-# routed, so that the router sees it as fixed metal, and is released after.
+# routed (held_nets.tcl).
+source [file dirname [info script]]/held_nets.tcl
 proc hold_routed_nets { block rerouted } {
-  set held {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
+  set nets {}
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getWire] == "NULL" || [dict exists $rerouted [$net getName]] } {
       continue
     }
-    set swire [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin [$net getWire]
-    while { [$iterator getNextPath $path] } {
-      while { [$iterator getNextShape $path_shape] } {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if { [$shape isVia] } {
-          lassign [$shape getViaXY] x y
-          if { [$shape getTechVia] != "NULL" } {
-            odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
-          } else {
-            odb::dbSBox_create $swire [$shape getVia] $x $y NONE
-          }
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    # The router reads the guides of every net in the database, and it
-    # deleted the wires of special nets, so the wire is detached until the
-    # route is done
-    $net clearGuides
-    set wire [$net getWire]
-    $wire detach
-    $net setSpecial
-    lappend held $net $swire $wire
+    lappend nets $net
   }
+  set held [hold_nets $nets]
   utl::info FLW 960 "Held [expr { [llength $held] / 3 }] routed nets as fixed wiring."
   return $held
-}
-
-proc release_held_nets { held } {
-  foreach {net swire wire} $held {
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-  }
 }
 
 # Wire entries and length of each routed net, to show at the end that every

@@ -102,33 +102,33 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-# Nets routed afresh
-# The router stopped on t21 at a pin without an access point (DRT-1231), the
-# scan enable of a flop that no ECO had touched, whose net kept its wire. The
-# net named in such a stop loses its wire and is routed afresh in the next
-# try, a session of its own (FLW-0974).
-set fresh {}
-if { [file exists $::env(CNM_CLEANUP_FRESH)] } {
-  set file [open $::env(CNM_CLEANUP_FRESH)]
-  set fresh [lsort -unique [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""]]
+# Nets held
+# The router stopped on t21 at pins without an access point (DRT-1231): the
+# scan enables of two flops and the data pin of a third, none of which an ECO
+# had touched, each a pin whose wire entered the router's box from its margin
+# in the passes that keep the wires. The net named in such a stop is held as
+# special wiring, whose pins the router leaves alone, in the next try, a
+# session of its own (FLW-0974).
+source [file dirname [info script]]/held_nets.tcl
+set hold_names {}
+if { [file exists $::env(CNM_CLEANUP_HOLD)] } {
+  set file [open $::env(CNM_CLEANUP_HOLD)]
+  set hold_names [lsort -unique [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""]]
   close $file
 }
-foreach name $fresh {
+set hold {}
+foreach name $hold_names {
   set net [$block findNet $name]
-  if { $net == "NULL" } {
-    utl::error FLW 975 "No net $name in the database."
+  if { $net == "NULL" || [$net getWire] == "NULL" } {
+    utl::error FLW 975 "No routed net $name in the database."
   }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-if { $fresh != {} } {
-  # The global router routes only the nets without wires
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_report_file $::env(REPORTS_DIR)/cleanup_congestion.rpt
-  utl::info FLW 976 "[llength $fresh] nets routed afresh: [join $fresh {, }]."
+  lappend hold $net
 }
 guides_from_wires $block
+set held [hold_nets $hold]
+if { $hold != {} } {
+  utl::info FLW 976 "[llength $hold] nets held: [join $hold_names {, }]."
+}
 set drc_report $::env(REPORTS_DIR)/cleanup_route_drc.rpt
 file delete $drc_report
 if { [catch { detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(CNM_CLEANUP_ITERATIONS) } message] } {
@@ -152,11 +152,12 @@ if { [catch { detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter
   if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
     error "DRT-1231 on $pin, which has no net in the database"
   }
-  set file [open $::env(CNM_CLEANUP_FRESH) a]
+  set file [open $::env(CNM_CLEANUP_HOLD) a]
   puts $file [[$iterm getNet] getName]
   close $file
-  utl::error FLW 974 "The route stopped on $pin without an access point; its net [[$iterm getNet] getName] is routed afresh in the next try."
+  utl::error FLW 974 "The route stopped on $pin without an access point; its net [[$iterm getNet] getName] is held in the next try."
 }
+release_held_nets $held
 
 set violations 0
 if { [file exists $drc_report] } {

@@ -19,6 +19,8 @@ B0_HOLD_MARGIN      ?= 8
 B0_CHANGE_LIMIT_PCT ?= 4
 B0_SLVT_CAP_PCT     ?= 20
 B0_VT_PASSES        ?= 4
+# The top's fifth pass took t21-patch6's last endpoint, the sent counter's carry, from -2.9 to +5.3 ps
+B0_TOP_VT_PASSES    ?= 8
 B0_SIZE_PASSES      ?= 2
 B0_SIZE_ENDPOINTS   ?= 300
 B0_BUFFER_SLEW_PS   ?= 50
@@ -85,7 +87,7 @@ b0_round_env = CNM_B0_SOURCE=$(call b0_source,$(1))/6_final.odb CNM_B0_PREVIOUS_
   CNM_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) CNM_B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
   CNM_VIEW_EARLY_DERATE=$(if $(filter cnm,$(1)),$(B0_VIEW_EARLY_DERATE)) \
   CNM_B0_CHANGE_LIMIT_PCT=$(B0_CHANGE_LIMIT_PCT) CNM_B0_SLVT_CAP_PCT=$(B0_SLVT_CAP_PCT) \
-  CNM_B0_VT_PASSES=$(B0_VT_PASSES) CNM_B0_SIZE_PASSES=$(if $(filter $(B0_ROUND),$(4)),$(B0_SIZE_PASSES),0) \
+  CNM_B0_VT_PASSES=$(if $(filter cnm,$(1)),$(B0_TOP_VT_PASSES),$(B0_VT_PASSES)) CNM_B0_SIZE_PASSES=$(if $(filter $(B0_ROUND),$(4)),$(B0_SIZE_PASSES),0) \
   CNM_B0_SIZE_ENDPOINTS=$(B0_SIZE_ENDPOINTS) \
   CNM_B0_BUFFER_SLEW_PS=$(if $(filter $(B0_ROUND),$(3)),$(B0_BUFFER_SLEW_PS),0) CNM_B0_BUFFER_CELL=$(B0_BUFFER_CELL) \
   CNM_B0_PARASITICS_FIRST=$(call b0_parasitics_first,$(1)) $(if $(B0_DRY_RUN),CNM_B0_DRY_RUN=1)

@@ -126,29 +126,10 @@ $(TOP_INPLACE)/6_final.gds: $(TOP_ECO_SOURCE) flow/common/eco.tcl $(PORT_VIEW_FI
 	$(MAKE) --no-print-directory ECO_VARIANT=$(TOP_INPLACE_VARIANT) PORT_FINAL=$(PORT_FINAL) \
 	  TOP_ECO_SOURCE=$(TOP_ECO_SOURCE) top-eco-stage
 
-# The patch step writes the variant eco-patch. The held-net route is not held
-# to every spacing rule against the held wires, so the nets that sign-off's
-# routing check named on the patch (TOP_PATCH_NETS, one per line, # for
-# comments) are then routed again together, with the others held, into the
-# ECO variant (top-reroute). With no net listed, the ECO variant holds copies.
-TOP_PATCH_VARIANT ?= eco-patch
-TOP_PATCH          = $(WORK_HOME)/results/asap7/cnm/$(TOP_PATCH_VARIANT)
-TOP_PATCH_NETS    ?= eco/top_patch_nets.txt
-top_patch_nets     = $(shell grep -v '^\#' $(TOP_PATCH_NETS) | sed 's/\\/\\\\/g')
-
-ifeq ($(filter $(TOP_INPLACE_VARIANT) $(TOP_PATCH_VARIANT),$(ECO_VARIANT)),)
-$(TOP_PATCH)/6_final.gds: $(TOP_INPLACE)/6_final.gds
-	$(MAKE) --no-print-directory ECO_VARIANT=$(TOP_PATCH_VARIANT) PORT_FINAL=$(PORT_FINAL) \
-	  TOP_ECO_SOURCE=$(TOP_INPLACE)/6_final.odb $(TOP_PATCH_ARGS) top-eco-stage
-
-$(TOP_FINAL)/6_final.gds: $(TOP_PATCH)/6_final.gds $(TOP_PATCH_NETS)
-	if [ -n "$(strip $(top_patch_nets))" ]; then \
-	  $(MAKE) --no-print-directory PORT_FINAL=$(PORT_FINAL) top-reroute REROUTE_VARIANT=$(ECO_VARIANT) \
-	    REROUTE_SOURCE=$(TOP_PATCH)/6_final.odb REROUTE_NETS='$(top_patch_nets)'; \
-	else \
-	  mkdir -p $(@D) && for f in 6_final.odb 6_final.gds 6_final.spef 6_final.sdc 6_final.v 6_final.def; do \
-	    cp $(TOP_PATCH)/$$f $(@D)/$$f; done; \
-	fi
+ifneq ($(ECO_VARIANT),$(TOP_INPLACE_VARIANT))
+$(TOP_FINAL)/6_final.gds: $(TOP_INPLACE)/6_final.gds
+	$(MAKE) --no-print-directory PORT_FINAL=$(PORT_FINAL) TOP_ECO_SOURCE=$(TOP_INPLACE)/6_final.odb \
+	  $(TOP_PATCH_ARGS) top-eco-stage
 endif
 
 top-eco-stage:
@@ -190,21 +171,21 @@ top-eco-route:
 # A detailed route of the whole top with every net ordinary wiring, after the
 # held-net route, which the router does not check against every rule
 # (eco/route_cleanup.tcl)
-# A try that stops on a pin without an access point names the pin's net for
-# a fresh route in the next try (FLW-0974).
-# CLEANUP_FRESH_NETS names nets for a fresh route from the first try, and
+# A try that stops on a pin without an access point names the pin's net, to
+# be held in the next try (FLW-0974).
+# CLEANUP_HOLD_NETS names nets held from the first try, and
 # TOP_ROUTE_CLEANUP = 0 leaves the whole route out.
 TOP_ROUTE_CLEANUP  ?= 0
 CLEANUP_ITERATIONS ?= 10
 CLEANUP_TRIES      ?= 4
-CLEANUP_FRESH_NETS ?=
+CLEANUP_HOLD_NETS  ?=
 top-route-cleanup:
-	printf '%s\n' $(CLEANUP_FRESH_NETS) > $(TOP_RESULTS)/cleanup_fresh.txt
+	printf '%s\n' $(CLEANUP_HOLD_NETS) > $(TOP_RESULTS)/cleanup_hold.txt
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/cleanup_source.odb
 	for try in $$(seq $(CLEANUP_TRIES)); do \
 	  $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_cleanup.tcl RUN_LOG_NAME_STEM=6_0_eco_cleanup_$$try \
 	    CNM_CLEANUP_SOURCE=$(TOP_RESULTS)/cleanup_source.odb CNM_CLEANUP_RESULTS=$(TOP_RESULTS) \
-	    CNM_CLEANUP_FRESH=$(TOP_RESULTS)/cleanup_fresh.txt CNM_CLEANUP_LOG=$(TOP_LOGS)/6_0_eco_cleanup_$$try.log \
+	    CNM_CLEANUP_HOLD=$(TOP_RESULTS)/cleanup_hold.txt CNM_CLEANUP_LOG=$(TOP_LOGS)/6_0_eco_cleanup_$$try.log \
 	    CNM_CLEANUP_ITERATIONS=$(CLEANUP_ITERATIONS)) && break; \
 	  grep -q FLW-0974 $(TOP_LOGS)/6_0_eco_cleanup_$$try.log && [ $$try -lt $(CLEANUP_TRIES) ] || exit 1; \
 	done

@@ -102,32 +102,54 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-# Nets held
+# Nets held or routed afresh
 # The router stopped on t21 at pins without an access point (DRT-1231): the
-# scan enables of two flops and the data pin of a third, none of which an ECO
-# had touched, each a pin whose wire entered the router's box from its margin
-# in the passes that keep the wires. The net named in such a stop is held as
-# special wiring, whose pins the router leaves alone, in the next try, a
-# session of its own (FLW-0974).
+# scan enables of two flops, the data pin of a third and a partition input,
+# none of which an ECO had touched, each a pin whose wire entered the
+# router's box from its margin in the passes that keep the wires. The net
+# named in such a stop goes on the list CNM_CLEANUP_HOLD for the next try, a
+# session of its own (FLW-0974). With CNM_CLEANUP_MODE = hold the listed nets
+# are held as special wiring, whose pins the router leaves alone; the router
+# then does not hold their neighbours to every rule against them (t21-patch6c:
+# one corner-spacing miss beside a held net). With fresh they lose their wires
+# and are routed afresh as ordinary wiring.
 source [file dirname [info script]]/held_nets.tcl
-set hold_names {}
+set mode [expr { [info exists ::env(CNM_CLEANUP_MODE)] ? $::env(CNM_CLEANUP_MODE) : "hold" }]
+if { $mode ni {hold fresh} } {
+  utl::error FLW 977 "CNM_CLEANUP_MODE is $mode, not hold or fresh."
+}
+set listed_names {}
 if { [file exists $::env(CNM_CLEANUP_HOLD)] } {
   set file [open $::env(CNM_CLEANUP_HOLD)]
-  set hold_names [lsort -unique [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""]]
+  set listed_names [lsort -unique [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""]]
   close $file
 }
-set hold {}
-foreach name $hold_names {
+set listed {}
+foreach name $listed_names {
   set net [$block findNet $name]
   if { $net == "NULL" || [$net getWire] == "NULL" } {
     utl::error FLW 975 "No routed net $name in the database."
   }
-  lappend hold $net
+  lappend listed $net
 }
-guides_from_wires $block
-set held [hold_nets $hold]
-if { $hold != {} } {
-  utl::info FLW 976 "[llength $hold] nets held: [join $hold_names {, }]."
+set held {}
+if { $mode == "fresh" } {
+  foreach net $listed {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if { $listed != {} } {
+    # The global router routes only the nets without wires
+    source $::env(FASTROUTE_TCL)
+    global_route -congestion_report_file $::env(REPORTS_DIR)/cleanup_congestion.rpt
+    utl::info FLW 976 "[llength $listed] nets routed afresh: [join $listed_names {, }]."
+  }
+  guides_from_wires $block
+} else {
+  guides_from_wires $block
+  set held [hold_nets $listed]
+  if { $listed != {} } {
+    utl::info FLW 976 "[llength $listed] nets held: [join $listed_names {, }]."
+  }
 }
 set drc_report $::env(REPORTS_DIR)/cleanup_route_drc.rpt
 file delete $drc_report
@@ -155,7 +177,7 @@ if { [catch { detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter
   set file [open $::env(CNM_CLEANUP_HOLD) a]
   puts $file [[$iterm getNet] getName]
   close $file
-  utl::error FLW 974 "The route stopped on $pin without an access point; its net [[$iterm getNet] getName] is held in the next try."
+  utl::error FLW 974 "The route stopped on $pin without an access point; its net [[$iterm getNet] getName] is listed for the next try ($mode)."
 }
 release_held_nets $held
 

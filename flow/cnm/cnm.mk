@@ -179,6 +179,7 @@ TOP_ROUTE_CLEANUP  ?= 0
 CLEANUP_ITERATIONS ?= 10
 CLEANUP_TRIES      ?= 4
 CLEANUP_HOLD_NETS  ?=
+CLEANUP_MODE       ?= hold
 top-route-cleanup:
 	printf '%s\n' $(CLEANUP_HOLD_NETS) > $(TOP_RESULTS)/cleanup_hold.txt
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/cleanup_source.odb
@@ -186,7 +187,7 @@ top-route-cleanup:
 	  $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_cleanup.tcl RUN_LOG_NAME_STEM=6_0_eco_cleanup_$$try \
 	    CNM_CLEANUP_SOURCE=$(TOP_RESULTS)/cleanup_source.odb CNM_CLEANUP_RESULTS=$(TOP_RESULTS) \
 	    CNM_CLEANUP_HOLD=$(TOP_RESULTS)/cleanup_hold.txt CNM_CLEANUP_LOG=$(TOP_LOGS)/6_0_eco_cleanup_$$try.log \
-	    CNM_CLEANUP_ITERATIONS=$(CLEANUP_ITERATIONS)) && break; \
+	    CNM_CLEANUP_ITERATIONS=$(CLEANUP_ITERATIONS) CNM_CLEANUP_MODE=$(CLEANUP_MODE)) && break; \
 	  grep -q FLW-0974 $(TOP_LOGS)/6_0_eco_cleanup_$$try.log && [ $$try -lt $(CLEANUP_TRIES) ] || exit 1; \
 	done
 

@@ -1,4 +1,4 @@
-# Nets held as special wiring while others are routed (route_changed.tcl, route_cleanup.tcl)
+# Procedures shared by the ECO routes (route_changed.tcl, route_cleanup.tcl)
 
 # A held net's wire becomes special wiring, so that the router sees it as
 # fixed metal, and is released after the route. The router reads the guides
@@ -42,4 +42,48 @@ proc release_held_nets { held } {
     $net clearSpecial
     $wire attach $net
   }
+}
+
+# Stored pin access points
+# The router crashed writing its access points back over those of an earlier
+# route once cells had changed master, so the stored ones are cleared.
+proc clear_access_points { block } {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for { set index 0 } { $index < [llength [$mpin getPinAccess]] } { incr index } {
+            $mpin clearPinAccess $index
+          }
+        }
+      }
+    }
+  }
+}
+
+# Fill and supplies, after a route
+proc fill_and_connect { block } {
+  filler_placement $::env(FILL_CELLS)
+  if { [llength [$block getGlobalConnects]] == 0 } {
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  }
+  global_connect
+  check_placement -verbose
+}
+
+# Violations in the router's report, none when it wrote no report
+proc violation_count { report } {
+  if { ![file exists $report] } {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
 }

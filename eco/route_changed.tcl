@@ -60,25 +60,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CNM_B0_PLACED_ODB)
 set block [ord::get_db_block]
 
-# Stored pin access points
-# The router crashed writing its access points back over those of the A0
-# route once cells had changed master, so the stored ones are cleared.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for { set index 0 } { $index < [llength [$mpin getPinAccess]] } { incr index } {
-          $mpin clearPinAccess $index
-        }
-      }
-    }
-  }
-}
+# Stored pin access points (held_nets.tcl)
+clear_access_points $block
 
 set rerouted [dict create]
 set file [open $::env(CNM_B0_REROUTE_LIST)]
@@ -113,12 +96,7 @@ file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(CNM_B0_ROUTE_ITERATIONS)
 release_held_nets $held
 
-set violations 0
-if { [file exists $drc_report] } {
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
+set violations [violation_count $drc_report]
 utl::info FLW 961 "Changed nets routed, $violations violations left."
 if { $violations > $::env(CNM_B0_ROUTE_VIOLATIONS) } {
   set added {}
@@ -158,11 +136,5 @@ if { $violations > $::env(CNM_B0_ROUTE_VIOLATIONS) } {
 }
 
 # Fill and supplies
-filler_placement $::env(FILL_CELLS)
-if { [llength [$block getGlobalConnects]] == 0 } {
-  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-}
-global_connect
-check_placement -verbose
+fill_and_connect $block
 write_db $::env(CNM_B0_RESULTS)/6_1_fill.odb

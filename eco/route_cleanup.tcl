@@ -15,6 +15,7 @@
 # (DRT-1231). With no net held, every pin gets its access points.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/held_nets.tcl
 read_db $::env(CNM_CLEANUP_SOURCE)
 set block [ord::get_db_block]
 
@@ -82,25 +83,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "$fillers fill cells taken out."
 
-# Stored pin access points
-# The router crashed writing its access points back over those of an earlier
-# route once cells had changed master (route_changed.tcl), so they are cleared.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for { set index 0 } { $index < [llength [$mpin getPinAccess]] } { incr index } {
-          $mpin clearPinAccess $index
-        }
-      }
-    }
-  }
-}
+# Stored pin access points (held_nets.tcl)
+clear_access_points $block
 
 # Nets held or routed afresh
 # The router stopped on t21 at pins without an access point (DRT-1231): the
@@ -113,7 +97,6 @@ foreach lib [[ord::get_db] getLibs] {
 # then does not hold their neighbours to every rule against them (t21-patch6c:
 # one corner-spacing miss beside a held net). With fresh they lose their wires
 # and are routed afresh as ordinary wiring.
-source [file dirname [info script]]/held_nets.tcl
 set mode [expr { [info exists ::env(CNM_CLEANUP_MODE)] ? $::env(CNM_CLEANUP_MODE) : "hold" }]
 if { $mode ni {hold fresh} } {
   utl::error FLW 977 "CNM_CLEANUP_MODE is $mode, not hold or fresh."
@@ -181,22 +164,11 @@ if { [catch { detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter
 }
 release_held_nets $held
 
-set violations 0
-if { [file exists $drc_report] } {
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
+set violations [violation_count $drc_report]
 utl::info FLW 972 "Whole route done, $violations violations left."
 if { $violations > 0 } {
   utl::error FLW 973 "$violations routing violations left after the whole route ($drc_report)."
 }
 
-filler_placement $::env(FILL_CELLS)
-if { [llength [$block getGlobalConnects]] == 0 } {
-  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-}
-global_connect
-check_placement -verbose
+fill_and_connect $block
 write_db $::env(CNM_CLEANUP_RESULTS)/6_1_fill.odb

@@ -935,6 +935,90 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - `top-closure.rst`_
+   * - t21-nearnets
+     - cnm
+     - 2b9d438, f0b4659
+     - t21-patch's 506 nets routed again with the nets within 3 um of them as ordinary wiring (19,135) and the rest held (2,416), without and then with guides made from their wires; both stopped at 40% of the first pass on a pin without an access point (DRT-1231)
+     - -
+     - -
+     - -
+     - -
+     - stopped
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t21-clean
+     - cnm
+     - 2343f4b, 0543a7b
+     - whole-top detailed route of t21-patch with every net ordinary wiring (``eco/route_cleanup.tcl``, 7 threads): 823 violations in the first pass; stopped on pins without an access point in the first pass, then in the third with that net routed afresh; stopped
+     - -
+     - -
+     - -
+     - -
+     - 823 (router, first pass)
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t21-patch2
+     - cnm
+     - 2343f4b, 0543a7b
+     - patch step on t21-eco at a 10 ps hold margin with the partition arcs derated early at 0.91 (818 nets routed with the others held, 0 violations in the router), then the whole-top route, which stopped on pins without an access point in its first and third passes; stopped in its third try
+     - +8.8 (ECO's own)
+     - 0
+     - +10.0 (ECO's own)
+     - -
+     - stopped
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t21-patch6
+     - cnm
+     - 0543a7b (flow of 602da9f)
+     - patch step on t21-eco at a 6 ps hold margin, changed nets only (2 resized, 35 hold buffers, 72 nets, 77 routed with 5 held nets that the router named, 0 violations); whole sign-off run of ``cnm_trial.toml`` (``-j 8``, stopped in drc after 48 min); the ECO variant ``eco`` of this commit
+     - +20.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - -
+     - 4 (sign-off routing)
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t21-patch6r
+     - cnm
+     - 0543a7b
+     - the 7 nets of t21-patch6's 4 routing misses routed again together with the others held (``make top-reroute``); sign-off ``--only routing,slack,clocks``
+     - +14.8 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - -
+     - 9 (sign-off routing)
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t21-patch6c
+     - cnm
+     - 2330c73
+     - whole-top detailed route of t21-patch6 with every net ordinary but four held where the router stopped (``make top-route-cleanup``, 8 threads, second try, 55 min): 703 violations in the first three passes, 0 at the end; sign-off ``--only routing,slack,clocks,drc,lvs``
+     - +19.3 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - -
+     - 1 (sign-off routing, beside a held net)
+     - -
+     - -
+     - `top-closure.rst`_
+   * - b0-top-t21
+     - cnm
+     - 602da9f
+     - B0 round 1 on t21-patch6 at 850 MHz on the B0 partition's views (flavour swaps only, 8 passes, no routing); 4 passes left -2.9 ps on the sent counter (sign-off ``--only slack,frozen`` agreed, -2.9 ps)
+     - +5.3
+     - 0
+     - +6.3
+     - -
+     - -
+     - 88 changed
+     - -
+     - `b0-eco.rst`_
    * - mut-top-6301802
      - cnm
      - 6301802

@@ -49,7 +49,7 @@ Rounds
 
    "cnm_port", "1", "10.4", "0.0", "0", "0.4", "438", "438 (0.72%)", "1.11%"
    "cnm_port", "2", "10.4", "0.0", "0", "0.4", "0", "438 (0.72%)", "1.11%"
-   "cnm", "1", "-29.5", "-38.1", "2", "9.0", "262", "262 (1.29%)", "4.74%"
+   "cnm", "1", "5.3", "0.0", "0", "6.3", "88", "88 (0.42%)", "4.99%"
 
 Partition rounds on p17
 -----------------------
@@ -105,18 +105,32 @@ The sign-off run of ``cnm_b0`` on it (t17's B0 round 1, 4 jobs, in the groups fi
 partition's LEF, equivalence, lvs and the rest of the groups finished. Round 1 on t15h read -47.4 ps (TNS -129.0 ps,
 13 endpoints, 257 cells).
 
+Top round 1 on t21-patch6
+-------------------------
+
+The top's A0 database is now t21-patch6, the ECO variant ``eco`` ("Top closure on the early partition views",
+section "The patch at a smaller margin"), and the row above is its round 1, written over t17's (t17's row is the last of the
+table of earlier rounds below). At 850 MHz it read setup -18.2 ps at SS (TNS -64.2 ps) and hold -3.0 ps at FF in the
+round's own session. Four passes swapped 76, 8, 2 and 2 cells one flavour faster and left -2.9 ps on 2 endpoints,
+the sent counter's carry into ``u_top_registers.u_sent_counter.value[31]``; sign-off of that result
+(``--only slack,frozen``) read the same -2.9 ps, and the frozen check passed. A fifth pass swapped one more cell and
+took the worst slack to +5.3 ps, and the top's rounds now take up to 8 passes (``B0_TOP_VT_PASSES``). No cell changed
+outline or place, so no net was routed again. 88 cells changed against A0 (0.42% of 21,137), and the SLVT share is
+4.99%. Since no wire moved, the A0 database's 4 routing misses stand in B0 as well.
+
 Rounds on the earlier A0 databases
 ==================================
 
-These rounds ran on the partition and top of the frozen RTL, before the grant-loop rework; their databases are
-superseded.
+These rounds ran on the partition and top of the frozen RTL, before the grant-loop rework, except the last row,
+the top's round 1 on t17 of the reworked RTL; their databases are superseded.
 
-.. csv-table:: Earlier ECO rounds at 850 MHz, on the A0 databases before the grant-loop rework
+.. csv-table:: Earlier ECO rounds at 850 MHz, on superseded A0 databases
    :header: "Level", "Round", "Setup WNS at SS (ps)", "Setup TNS at SS (ps)", "Failing endpoints", "Hold WNS at FF (ps)", "Changed in the round", "Changed since A0", "SLVT share"
 
    "cnm_port", "1", "-45.6", "-851.8", "54", "8.4", "204", "204 (0.34%)", "1.10%"
    "cnm_port", "2", "-38.8", "-833.9", "54", "8.4", "3", "207 (0.34%)", "1.10%"
    "cnm", "1", "-104.6", "-884.4", "35", "-35.7", "213", "213 (0.91%)", "4.92%"
+   "cnm (t17)", "1", "-29.5", "-38.1", "2", "9.0", "262", "262 (1.29%)", "4.74%"
 
 The partition's A0 database (``make partition-eco`` of the main build, 60,600 cells with the two SRAMs) timed with
 the same script at 850 MHz read setup -45.6 ps at SS (TNS -1,429.3 ps, 90 endpoints) and hold +8.4 ps at FF. Of

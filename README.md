@@ -7,7 +7,7 @@ as congested, through a SEC-DED protected rate window per group and traffic clas
 partitions (`cnm_port`, each with two `fakeram7_256x32`) around a top spine (`cnm`), in ASAP7 with
 OpenROAD-flow-scripts, for 820 MHz at the base revision (A0) and 850 MHz after a timing ECO (B0).
 
-![Top of the reworked RTL after routing and the ECO (run t21-patch): eight partitions (grey) in two rows around the
+![Top of the reworked RTL after routing and the ECO (run t21-patch6): eight partitions (grey) in two rows around the
 spine; suppression table red, top registers purple, register port green, builder yellow, receive router
 cyan](runs/cnm_final.png)
 
@@ -46,19 +46,26 @@ The top is not signed off yet. Its latest layout, run t21, was laid out on early
 partition's global route, with the partition views' checks tabled over the input slew and carrying the partition's
 own derates, and with the answer stage in the spine (`runs/top-closure.rst`, `runs/partition-views.rst`). It routes
 with no violation in 52 min on 8 threads. Taking the final LEF found one top net where the final LEF blocks beyond
-the early one, which the flow routed again before the ECO. The in-place ECO went from -41.0 to -7.2 ps, and its
-whole sign-off run (t21-eco) says SIGNOFF FAIL with 28 checks passing, routing, drc, lvs, equivalence, electrical,
-clocks, macros, levels, IR drop, gate-level simulation, the bench and mutants among them, and only slack missing: a
-scan input into `u_port7` in the functional mode (setup -11.1 ps) and the new answer register of `u_port7` (hold
--2.7 ps at FF).
+the early one, which the flow routed again before the ECO. The in-place ECO went from -41.0 to -7.2 ps (t21-eco,
+whose whole sign-off run failed only slack).
 
-The ECO now has a second step, a patch in the reroute mode of the same script for what no swap mends. In one step
-at a 10 ps hold margin it resized 2 buffers, added 65 hold buffers and routed 506 nets again with every other net
-held. One corner a session then read setup +4.7 ps at SS and hold +9.7 ps at FF. The whole sign-off run of that
-database (t21-patch) passes slack and clocks and 25 other checks, but fails routing and drc at 77 corner-spacing
-and end-of-line spots on M2 to M4 around the patch's nets, which the router, routing among held nets, did not
-report. Flat timing of t21 with all eight partitions now passes setup at SS (+23.1 ps, against -17.1 ps in t19 on
-the old views), and reads hold at -3.5 ps at SS on answer registers fed straight from a partition output.
+The ECO's second step, a patch in the reroute mode of the same script, now asks a 6 ps hold margin and routes only
+the nets that it changes, with every other net held: it resized 2 buffers and added 35 hold buffers, and routed 77
+nets with no violation in the router (t21-patch6, the ECO variant `eco`). Its whole sign-off run passes slack (setup
++20.2 ps at SS, hold +6.3 ps at FF), clocks, lvs, equivalence, electrical, IR drop, power, gate-level simulation, the
+bench, coverage and mutants, and fails routing at 4 corner-spacing spots on M2 and M3 between patch nets and held
+ones, which the router does not hold to that rule while the others are held (t21-patch at a 10 ps margin stood at 77
+such spots); its drc group had not finished when the run was stopped. Routing the seven nets of those spots again
+moved the misses to their next neighbours (9 spots). A detailed route of the whole top with every net ordinary
+wiring stops on pins whose wire enters the router's box from its margin (DRT-1231); with the four nets of such pins
+held it routed clean in the router, and sign-off's routing check then read 1 miss, beside a held net (t21-patch6c). Flat timing of t21-patch6 with
+all eight partitions passes setup at SS (+9.9 ps) and reads hold -8.0 ps at SS on answer registers fed straight from
+a partition output: a view's clock-to-output arc is the partition's late value, and its early one is 3.6 to 4.3%
+shorter, which sign-off on the views does not see.
+
+B0 of the top: one round at 850 MHz on t21-patch6 and the B0 partition's views swapped 88 cells' flavours (0.42% of
+21,137, SLVT 4.99%) and took setup at SS from -18.2 to +5.3 ps with no cell moved (`runs/b0-eco.rst`, run
+b0-top-t21). Since no wire moved, the A0 routing misses stand in B0 too.
 
 ![Partition of the reworked RTL after routing and the ECO (run p17-eco): window engine red, occupancy tracker blue,
 detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
@@ -70,8 +77,9 @@ beside two layout runs), c1b4fa6 (27 minutes, beside a layout run and a sign-off
 layout run), 99750eb (24 minutes, beside the top's detailed routing) or 36e18d9 (37 minutes, beside the top's
 detailed routing and a drc run), a3b5314 (14 minutes, beside the partition's placement), 1282e04 (20 minutes,
 beside the top's sign-off run and the physical checks), d8e2f98 (30 minutes, beside the top's detailed routing
-and a sign-off run) or d78afd6 (27 minutes, beside the top's sign-off run and flat timing), or a run of the table in `runs/README.rst`, which gives
-that run's commit.
+and a sign-off run), d78afd6 (27 minutes, beside the top's sign-off run and flat timing) or 602da9f (27 minutes,
+beside a whole-top detailed route and a sign-off run), or a run of the table in `runs/README.rst`, which gives that
+run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -144,6 +152,11 @@ that run's commit.
 | Top t21 after the patch, slack and clocks (sign-off) | pass | pass (30 of 30, 16 of 16) | t21-patch |
 | Top t21 after the patch, routing (sign-off) | no miss | 77 spacing misses around the patch's nets | t21-patch |
 | Top t21, flat timing at SS (`make phys-flat-timing`) | not negative | setup +23.1 ps (func), hold -3.5 ps (func and shift) | t21-patch with p17s |
+| Top t21 after the patch at a 6 ps margin, changed nets only: slack (sign-off) | not negative | setup +20.2 ps (SS), hold +6.3 ps (FF), 30 of 30 | t21-patch6 |
+| Top t21-patch6, clocks, lvs, equivalence, electrical, IR drop, power, gate-level simulation, bench, coverage, mutants (sign-off) | pass | pass | t21-patch6 |
+| Top t21-patch6, routing (sign-off) | no miss | 4 corner-spacing misses on M2 and M3; 9 after routing their seven nets again | t21-patch6, t21-patch6r |
+| Top t21-patch6, flat timing (`make phys-flat-timing`) | not negative | SS: setup +9.9 ps, hold -8.0 ps; FF: setup +228.3 ps, hold -4.1 ps; the holds on answer registers, both modes | t21-patch6 with p17s |
+| Top B0 round 1 on t21-patch6 at 850 MHz, flavours only | not negative, at most 4% changed, SLVT at most 28% | +5.3 ps (SS), +6.3 ps (FF); 88 cells (0.42%), SLVT 4.99% | b0-top-t21 |
 | Top B0 round 1 on t17 at 850 MHz, flavours only | not negative | -29.5 ps, TNS -38.1 ps; 262 cells (1.29%), SLVT 4.74% | b0-top-t17 |
 | Top B0 on t17, setup at SS (sign-off of `cnm_b0`) | not negative | -32.6 ps on 2 endpoints; frozen, equivalence and lvs pass | b0-top-t17 |
 | Top of the frozen RTL, setup at SS, routed (sign-off) | not negative | -60.9 ps, 10 endpoints (-108.6 ps before the ECO) | t7-eco, t7-signoff |
@@ -207,7 +220,8 @@ Closed:
   `build/handoff/B0`), tried on the frozen RTL's databases, and the integration notes in `doc/integration.rst`.
 - Whole sign-off runs recorded in `runs/signoff.csv`: the partition of the reworked RTL says SIGNOFF PASS at A0
   (p17-eco, again on the current sources as p17r) and at B0 (b0-port-p17, again as p17r); the top's runs on the
-  reworked RTL (t15h-eco, cut off in its drc group, t17-eco, t19-eco, t21-eco and t21-patch) are open, above.
+  reworked RTL (t15h-eco, cut off in its drc group, t17-eco, t19-eco, t21-eco and t21-patch) are open, above, and
+  t21-patch6's run of the trial configuration is recorded in `runs/top-closure.rst` only.
 - The project's own checks, each seen to fail on a bad input: the four-state reset check (`make xcheck`, in CI), the
   scan shift simulation of every chain, the ECO's wire check, the top grid's clearance from the partition pins, flat
   timing of the top with eight partitions, SLVT share, floorplan figures, clock insertion and skew across levels and
@@ -219,22 +233,24 @@ Closed:
   margin would have to rise.
 
 Open:
-- Top of the reworked RTL (run t21, `signoff/pending`): the ECO patch's routing misses sign-off's spacing rules
-  at 77 spots, since its nets were routed among held special wiring; they need a detailed route with the held nets as
-  ordinary wiring, which has not been run. The in-place ECO's database alone passes routing and every check but slack
-  (-11.1 ps setup on `scan_in[44]` into `u_port7`, -2.7 ps hold on `u_port7`'s answer register). The patch ran three
-  times on t21 (4 ps, then 10 ps on that result, then 10 ps in one step with clock nets left alone); a build from
-  scratch has not run it. The
-  early-view path now routes again the top nets that lie where the final LEF newly blocks before the ECO (t21:
-  `net7786`). t19's M4 spacing miss at a VDD strap, which detailed routing did not report, did not recur in t21, and
-  nothing in the flow would catch such a miss before sign-off. The B0 rounds of the top now read the extraction
-  ahead of the SDC, but have not been run on t21.
-- Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`, t21 with
-  p17s): setup passes at SS (+23.1 ps in the functional mode), and hold reads -3.5 ps at SS in both modes on answer
-  registers fed straight from a partition output (`answer_data[169]` from `u_port5`), where sign-off on the views
-  reads +18.5 ps. The views' delay arcs are likely one value for early and late timing; this is not yet checked. The
-  FF sessions had not finished at this commit. The flat session measures the top's port budgets against the mean of
-  all registers, the partitions' included, and sign-off against the top's own.
+- Top of the reworked RTL (run t21-patch6, `signoff/pending`): routing misses sign-off's corner spacing at 4 spots
+  between patch nets and held ones, since the patch's nets are routed among held special wiring, which the router
+  does not hold to that rule. Routing the named nets again moved the misses (9 spots). The whole-top route with
+  every net ordinary (`make top-route-cleanup`, `eco/route_cleanup.tcl`) stops on pins without an access point in
+  its passes that keep the wires; with the four nets of those pins held it routed to 0 violations in 55 min, and
+  sign-off then read slack, clocks and lvs passing and 1 corner-spacing miss, beside one of the held nets (run
+  t21-patch6c, its drc group unfinished at this commit). The same route with those nets routed afresh instead
+  (`CLEANUP_MODE = fresh`) was started at this commit. `TOP_ROUTE_CLEANUP` is 0, so the ECO variant `eco` is
+  t21-patch6. The in-place ECO's database alone passes routing and drc but misses slack. A build from scratch has
+  not run the 6 ps patch step; it ran once, on t21-eco.
+- Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`,
+  t21-patch6 with p17s): setup passes at SS (+9.9 ps, functional), and hold reads -8.0 ps at SS on answer registers
+  fed straight from a partition output (`answer_data[190]` from `u_port5`). A view's clock-to-output arc is the
+  partition's late value; its early value is 3.6 to 4.3% shorter (403.6 against 421.7 ps at SS), which sign-off on
+  the views does not see. The patch step can derate the arcs early (`ECO_VIEW_EARLY_DERATE = 0.91`): at a 10 ps
+  margin that routed 818 nets (t21-patch2) and was not carried to a clean route. The flat session now takes the port
+  budgets from the top's own registers, as sign-off does, and the FF input miss on `notify_rx_data[44]` is gone; at
+  FF hold reads -4.1 ps, on answer registers too.
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.
 - Surviving mutants: at the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
@@ -250,11 +266,11 @@ Open:
   where the written word must stand and bank 0 must still hold eight waiting cuts; it fails on a copy of the RTL that
   ignores that kill. The bench's lookup race still depends on a start delay set to the register path's present
   latency and has no check that it met the write.
-- B0 of the top: round 1 on t17-eco at 850 MHz (`make b0-top`, on the B0 partition's views) swapped 262 cells
-  (1.29%, SLVT 4.74%) and took TNS from -242.2 to -38.1 ps, with -29.5 ps left on the same sent-event register as
-  A0 (`runs/b0-eco.rst`). Its sign-off run (`cnm_b0`, groups finished by this commit) reads setup -32.6 ps on 2
-  endpoints and the same slew misses as A0; the frozen check against A0, equivalence and lvs pass. B0 of the top,
-  its flat timing at 850 MHz, and the hand-off views and release on the final databases are open.
+- B0 of the top: round 1 on t21-patch6 at 850 MHz (`make b0-top`, on the B0 partition's views) swapped 88 cells
+  (0.42%, SLVT 4.99%) and took setup at SS from -18.2 to +5.3 ps with no wire moved (`runs/b0-eco.rst`). The A0
+  routing misses stand in B0, so `cnm_b0` cannot pass before A0 routes clean; its whole sign-off run is in
+  `runs/b0-eco.rst` as far as it ran. B0 flat timing at 850 MHz, the hand-off views on the final databases and
+  release 1.0 are open.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
 - Detailed routing is the longest stage: 1 h 21 min for the partition on 10 threads with little else running (p17s;
   2 h 08 min in p17r and 3 h 14 min in p17 beside other runs), and 52 min for the top on 8 threads (t21; 2 h 04 min

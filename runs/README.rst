@@ -974,7 +974,7 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
    * - t21-patch6
      - cnm
      - 0543a7b (flow of 602da9f)
-     - patch step on t21-eco at a 6 ps hold margin, changed nets only (2 resized, 35 hold buffers, 72 nets, 77 routed with 5 held nets that the router named, 0 violations); whole sign-off run of ``cnm_trial.toml`` (``-j 8``, stopped in drc after 48 min); the ECO variant ``eco`` of this commit
+     - patch step on t21-eco at a 6 ps hold margin, changed nets only (2 resized, 35 hold buffers, 72 nets, 77 routed with 5 held nets that the router named, 0 violations); whole sign-off run of a copy of ``signoff/cnm.toml`` that names the variant (``-j 8``, stopped in drc after 48 min); the ECO variant ``eco`` of this commit
      - +20.2 (sign-off)
      - 0
      - +6.3 (sign-off)
@@ -1004,6 +1004,18 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - +6.1 (sign-off)
      - -
      - 1 (sign-off routing, beside a held net)
+     - -
+     - -
+     - `top-closure.rst`_
+   * - t21-patch6cr
+     - cnm
+     - 673eac5
+     - ``net5870`` of t21-patch6c's routing miss routed again alone with every other net held (``make top-reroute``); sign-off ``--only routing``
+     - -
+     - -
+     - -
+     - -
+     - 2 (sign-off routing, the same spot against the held ``net5635`` and one more)
      - -
      - -
      - `top-closure.rst`_

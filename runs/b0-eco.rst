@@ -118,6 +118,12 @@ took the worst slack to +5.3 ps, and the top's rounds now take up to 8 passes (`
 outline or place, so no net was routed again. 88 cells changed against A0 (0.42% of 21,137), and the SLVT share is
 4.99%. Since no wire moved, the A0 database's 4 routing misses stand in B0 as well.
 
+The whole sign-off run of ``signoff/cnm_b0.toml`` on it (``-j 5``, ``--record``; drc, the last group, had not
+finished after 80 minutes when this record was written, so the run has no verdict line or csv row) passed slack
+(30 of 30: setup +14.3 ps at SS at 1,176.5 ps, hold +6.3 ps at FF), frozen (4 of 4, against t21-patch6),
+equivalence, lvs, clocks, electrical, corners, power, IR drop, gate-level simulation, the bench (15 of 15), coverage
+and mutants, and failed routing at the A0 database's 4 corner-spacing spots.
+
 Rounds on the earlier A0 databases
 ==================================
 

@@ -65,7 +65,10 @@ shorter, which sign-off on the views does not see.
 
 B0 of the top: one round at 850 MHz on t21-patch6 and the B0 partition's views swapped 88 cells' flavours (0.42% of
 21,137, SLVT 4.99%) and took setup at SS from -18.2 to +5.3 ps with no cell moved (`runs/b0-eco.rst`, run
-b0-top-t21). Since no wire moved, the A0 routing misses stand in B0 too.
+b0-top-t21). Its whole sign-off run of `cnm_b0` passes slack at 1,176.5 ps (setup +14.3 ps at SS, hold +6.3 ps
+at FF), the frozen check against A0, equivalence, lvs, clocks, power, IR drop, gate-level simulation, the bench,
+coverage and mutants; since no wire moved, it fails routing at the A0 database's 4 spots, and its drc group had not
+finished at this commit.
 
 ![Partition of the reworked RTL after routing and the ECO (run p17-eco): window engine red, occupancy tracker blue,
 detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
@@ -157,6 +160,7 @@ run's commit.
 | Top t21-patch6, routing (sign-off) | no miss | 4 corner-spacing misses on M2 and M3; 9 after routing their seven nets again | t21-patch6, t21-patch6r |
 | Top t21-patch6, flat timing (`make phys-flat-timing`) | not negative | SS: setup +9.9 ps, hold -8.0 ps; FF: setup +228.3 ps, hold -4.1 ps; the holds on answer registers, both modes | t21-patch6 with p17s |
 | Top B0 round 1 on t21-patch6 at 850 MHz, flavours only | not negative, at most 4% changed, SLVT at most 28% | +5.3 ps (SS), +6.3 ps (FF); 88 cells (0.42%), SLVT 4.99% | b0-top-t21 |
+| Top B0 on t21-patch6, sign-off of `cnm_b0` (drc unfinished) | SIGNOFF PASS | slack (+14.3 ps SS, +6.3 ps FF), frozen, equivalence, lvs, clocks, power, IR drop, gate-level simulation, bench, coverage, mutants pass; routing fails at A0's 4 spots | b0-top-t21 |
 | Top B0 round 1 on t17 at 850 MHz, flavours only | not negative | -29.5 ps, TNS -38.1 ps; 262 cells (1.29%), SLVT 4.74% | b0-top-t17 |
 | Top B0 on t17, setup at SS (sign-off of `cnm_b0`) | not negative | -32.6 ps on 2 endpoints; frozen, equivalence and lvs pass | b0-top-t17 |
 | Top of the frozen RTL, setup at SS, routed (sign-off) | not negative | -60.9 ps, 10 endpoints (-108.6 ps before the ECO) | t7-eco, t7-signoff |
@@ -239,7 +243,8 @@ Open:
   every net ordinary (`make top-route-cleanup`, `eco/route_cleanup.tcl`) stops on pins without an access point in
   its passes that keep the wires; with the four nets of those pins held it routed to 0 violations in 55 min, and
   sign-off then read slack, clocks and lvs passing and 1 corner-spacing miss, beside one of the held nets (run
-  t21-patch6c, its drc group unfinished at this commit). The same route with those nets routed afresh instead
+  t21-patch6c, its drc group unfinished at this commit); routing the other net of that spot again alone kept the
+  spot and added one (t21-patch6cr). The same whole route with those four nets routed afresh instead
   (`CLEANUP_MODE = fresh`) was started at this commit. `TOP_ROUTE_CLEANUP` is 0, so the ECO variant `eco` is
   t21-patch6. The in-place ECO's database alone passes routing and drc but misses slack. A build from scratch has
   not run the 6 ps patch step; it ran once, on t21-eco.
@@ -267,9 +272,9 @@ Open:
   ignores that kill. The bench's lookup race still depends on a start delay set to the register path's present
   latency and has no check that it met the write.
 - B0 of the top: round 1 on t21-patch6 at 850 MHz (`make b0-top`, on the B0 partition's views) swapped 88 cells
-  (0.42%, SLVT 4.99%) and took setup at SS from -18.2 to +5.3 ps with no wire moved (`runs/b0-eco.rst`). The A0
-  routing misses stand in B0, so `cnm_b0` cannot pass before A0 routes clean; its whole sign-off run is in
-  `runs/b0-eco.rst` as far as it ran. B0 flat timing at 850 MHz, the hand-off views on the final databases and
+  (0.42%, SLVT 4.99%) and took setup at SS from -18.2 to +5.3 ps with no wire moved (`runs/b0-eco.rst`). Its
+  `cnm_b0` run passes every finished group but routing, whose misses are A0's, so `cnm_b0` cannot pass before A0
+  routes clean; its drc group had not finished. B0 flat timing at 850 MHz, the hand-off views on the final databases and
   release 1.0 are open.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
 - Detailed routing is the longest stage: 1 h 21 min for the partition on 10 threads with little else running (p17s;

@@ -194,8 +194,16 @@ class WindowEngine:
         self.old[entry] = False
         self.counters["cuts"] += 1
 
-    def _apply_cut(self, window, timestamp, arrival):
-        return cut(restored(window, age(arrival, timestamp), self.step), self.shift, self.floor)
+    def _apply_cut(self, window, timestamp, arrival, live):
+        """Window and timestamp after a cut that arrived at tick `arrival`."""
+        # A live word stamped after the arrival was written while the cut waited. It is cut as it stands and keeps
+        # its timestamp, because a restore to the earlier arrival tick would count almost a whole wrap of age.
+        if live and 1 <= (timestamp - arrival) % TICK_MODULUS <= TICK_MODULUS // 2:
+            return cut(window, self.shift, self.floor), timestamp
+        return cut(restored(window, age(arrival, timestamp), self.step), self.shift, self.floor), arrival
+
+    def _live(self, entry, status):
+        return self.marked[entry] and status != UNCORRECTABLE
 
     def resolve(self, entry):
         """Read the entry and write every cut pending on it, in order of arrival."""
@@ -203,9 +211,10 @@ class WindowEngine:
         if not cuts:
             return
         window, timestamp, status = self._stored_window(entry)
+        live = self._live(entry, status)
         for arrival, _ in cuts:
-            window = self._apply_cut(window, timestamp, arrival)
-            timestamp = arrival
+            window, timestamp = self._apply_cut(window, timestamp, arrival, live)
+            live = True
             self.marked[entry] = True
             self._write(entry, window, timestamp)
 
@@ -219,11 +228,12 @@ class WindowEngine:
         """Window that a lookup answers with at the current tick."""
         entry = entry_index(group, traffic_class)
         window, timestamp, status = self._stored_window(entry)
+        live = self._live(entry, status)
         if status == UNCORRECTABLE and entry not in self.pending:
             self._scrub(entry)
         for arrival, _ in self.pending.get(entry, []):
-            window = self._apply_cut(window, timestamp, arrival)
-            timestamp = arrival
+            window, timestamp = self._apply_cut(window, timestamp, arrival, live)
+            live = True
         return restored(window, age(self.tick, timestamp), self.step)
 
     def sweep(self, entry):
@@ -304,11 +314,12 @@ class Port:
         self.latest_group = [0] * group_counters
         self.latest_vc = [0] * group_counters
         self.notified = [False] * group_counters
+        self.notified_group = [0] * group_counters
         self.vc_saturated = False
         self.group_saturated = False
         self.counter_errors = 0
         self.grants = 0
-        self.granted = []
+        self.granted = {}
         self.grant_registered = {}
 
     def counter_of(self, group):
@@ -334,8 +345,9 @@ class Port:
         """Apply one cycle's events (14-bit words or None) and an expiry broadcast (a group or None).
 
         expire_group is the expiry that the partition applies at this edge, the one on expire_valid in the cycle
-        before. It cancels the notified set of a counter of that group granted in the cycle that this edge ends or
-        in the cycle before.
+        before. It clears the notified bit of a counter whose notification named that group, whatever the counter's
+        latest group, and cancels the set of a grant of that group made in the cycle that this edge ends or in the
+        cycle before.
         """
         vc_delta = [0] * 8
         group_delta = {}
@@ -375,12 +387,10 @@ class Port:
                 self.counter_errors += 1
             self.group_count[counter] = value
 
-        # Grants registered at the previous edge set their bits now; an expiry at either edge cancels the set
+        # Grants registered at the previous edge set their bits now
         setting = self.grant_registered
-        expired = [expire_group is not None and self.latest_group[counter] == expire_group
-                   for counter in range(self.group_counters)]
-        self.grant_registered = {counter: expired[counter] for counter in self.granted}
-        self.granted = []
+        self.grant_registered = {counter: (group, group == expire_group) for counter, group in self.granted.items()}
+        self.granted = {}
 
         for counter in range(self.group_counters):
             state = self._congested(self.group_count[counter], self.group_high, self.group_low,
@@ -388,10 +398,13 @@ class Port:
             if not state:
                 self.notified[counter] = False
             self.group_congested[counter] = state
-            if expired[counter]:
+            if counter in setting:
+                group, cancelled = setting[counter]
+                if state and not cancelled and group != expire_group:
+                    self.notified[counter] = True
+                    self.notified_group[counter] = group
+            elif self.notified_group[counter] == expire_group:
                 self.notified[counter] = False
-            elif state and counter in setting and not setting[counter]:
-                self.notified[counter] = True
 
     def hottest(self):
         best = None
@@ -420,7 +433,8 @@ class Port:
                 | (count << 14) | (level << 26))
 
     def grant(self, counter):
-        self.granted.append(counter)
+        """Grant the presented request, which names the counter's latest group."""
+        self.granted[counter] = self.latest_group[counter]
         self.grants += 1
 
 

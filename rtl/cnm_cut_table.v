@@ -24,6 +24,7 @@ module cnm_cut_table (
 
     input  wire [7:0]  head_address,
     output wire        head_match,
+    output wire        head_read,
     input  wire        insert_valid,
     input  wire        insert_forward,
     input  wire [13:0] insert_time,
@@ -307,6 +308,7 @@ module cnm_cut_table (
     assign lookup_word = word[26*lookup_index +: 26];
 
     assign head_match = |head_hit;
+    assign head_read = |(head_hit & is_read);
     assign sweep_match = |sweep_hit;
 
     // Candidates for the next cycle. The read candidate leaves out the read issued in this cycle, the

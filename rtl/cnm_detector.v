@@ -101,28 +101,46 @@ module cnm_detector #(
     wire [STAGE_GROUPS-1:0] req_stage_group = request[CHOICE_WIDTH-2 -: STAGE_GROUPS];
     wire [2:0]              req_slot        = request[32:30];
 
-    // Counters hit by the expiry applied at this edge, and the presented one
-    reg [GROUP_COUNTERS-1:0] expire_hit;
+    // Presented request's group code
+    wire [8:0] req_counter = counter_of_group(request[25:19]);
+    wire [1:0] req_code    = req_counter[8:7];
+
+    // Registered grant's counter and group code. An expiry of its group
+    // applied at the grant edge is kept with it, since it must cancel the set
+    // at the next edge.
+    reg [GROUP_COUNTERS-1:0] expire_counter_hit;
     reg [GROUP_COUNTERS-1:0] request_select;
+    reg [GROUP_COUNTERS-1:0] granted_select;
+    reg [1:0]                granted_code;
+    reg                      grant_cancel;
 
     always @(*) begin
         for (i = 0; i < GROUP_COUNTERS; i = i + 1) begin
-            expire_hit[i]     = expire_high_r[i / 8] & expire_low_r[i % 8] & (group_latest_code[2*i +: 2] == expire_code_r);
-            request_select[i] = req_stage_group[i / 8] & (req_slot == i[2:0]);
+            expire_counter_hit[i] = expire_high_r[i / 8] & expire_low_r[i % 8];
+            request_select[i]     = req_stage_group[i / 8] & (req_slot == i[2:0]);
         end
     end
 
-    // Registered grant's counter. An expiry of its group applied at the grant
-    // edge is kept with it, since it must cancel the set at the next edge.
-    reg [GROUP_COUNTERS-1:0] granted_select;
-    reg                      grant_cancel;
-
     always @(posedge clk) begin
         granted_select <= request_select;
-        grant_cancel   <= |(expire_hit & request_select);
+        granted_code   <= req_code;
+        grant_cancel   <= |(expire_counter_hit & request_select) & (req_code == expire_code_r);
     end
 
     wire [GROUP_COUNTERS-1:0] grant_setting = {GROUP_COUNTERS{grant_event & ~grant_cancel}} & granted_select;
+
+    // Counters cleared by the expiry applied at this edge. A notified counter
+    // is matched on the code of the group that it was notified for, because
+    // its latest group may have changed since.
+    reg [2*GROUP_COUNTERS-1:0] notified_code;
+    reg [GROUP_COUNTERS-1:0]   expire_hit;
+    wire                       expire_granted = granted_code == expire_code_r;
+
+    always @(*) begin
+        for (i = 0; i < GROUP_COUNTERS; i = i + 1) begin
+            expire_hit[i] = expire_counter_hit[i] & (grant_setting[i] ? expire_granted : (notified_code[2*i +: 2] == expire_code_r));
+        end
+    end
 
     // Notified bits, set one edge after the grant edge. An expiry applied at
     // this edge clears the bit and so cancels a set at the same edge.
@@ -133,6 +151,14 @@ module cnm_detector #(
             notified_r <= {GROUP_COUNTERS{1'b0}};
         end else begin
             notified_r <= group_congested & ~expire_hit & (notified_r | grant_setting);
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < GROUP_COUNTERS; i = i + 1) begin
+            if (grant_setting[i]) begin
+                notified_code[2*i +: 2] <= granted_code;
+            end
         end
     end
 

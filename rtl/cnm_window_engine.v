@@ -232,6 +232,8 @@ module cnm_window_engine (
     wire [25:0] table1_lookup_word;
     wire        table0_head_match;
     wire        table1_head_match;
+    wire        table0_head_read;
+    wire        table1_head_read;
     wire        table0_sweep_match;
     wire        table1_sweep_match;
     wire        table0_read_valid;
@@ -308,6 +310,7 @@ module cnm_window_engine (
         .lookup_word        (table0_lookup_word),
         .head_address       (queue_entry[8:1]),
         .head_match         (table0_head_match),
+        .head_read          (table0_head_read),
         .insert_valid       (insert & ~insert_bank),
         .insert_forward     (insert_forward),
         .insert_time        (queue_tick),
@@ -363,6 +366,7 @@ module cnm_window_engine (
         .lookup_word        (table1_lookup_word),
         .head_address       (queue_entry[8:1]),
         .head_match         (table1_head_match),
+        .head_read          (table1_head_read),
         .insert_valid       (insert & insert_bank),
         .insert_forward     (insert_forward),
         .insert_time        (queue_tick),
@@ -479,8 +483,10 @@ module cnm_window_engine (
     assign entry_write_in_flight = (plan_valid & (plan_kind == KIND_ENTRY_WRITE)) | entry_write_done;
     assign forced0_in_flight = (plan_valid & (plan_kind == KIND_FORCED) & ~plan_entry[0]) | (perform_valid & (perform_kind == KIND_FORCED) & ~perform_entry[0]);
     assign forced1_in_flight = (plan_valid & (plan_kind == KIND_FORCED) & plan_entry[0]) | (perform_valid & (perform_kind == KIND_FORCED) & perform_entry[0]);
-    assign force0 = table0_any_read & ((table0_full & queue_valid & ~insert_bank) | table0_aged_read) & ~forced0_in_flight;
-    assign force1 = table1_any_read & ((table1_full & queue_valid & insert_bank) | table1_aged_read) & ~forced1_in_flight;
+    // A read is forced when the head of the cut queue waits for a full table of its bank or for its own
+    // entry's slot, because lookups in every cycle would leave the bank no idle cycle to read in.
+    assign force0 = table0_any_read & ((queue_valid & ~insert_bank & (table0_full | table0_head_read)) | table0_aged_read) & ~forced0_in_flight;
+    assign force1 = table1_any_read & ((queue_valid & insert_bank & (table1_full | table1_head_read)) | table1_aged_read) & ~forced1_in_flight;
 
     assign entry_go = init_done & entry_pending;
     assign scrub_go = init_done & ~entry_go & scrub_valid & ~scrub_cancel;

@@ -110,6 +110,7 @@ module cnm_window_pipe #(
     reg         decode_cut;
     reg [13:0]  decode_reference;
     reg [13:0]  decode_cut_age;
+    reg [13:0]  decode_now;
     reg [11:0]  decode_sample;
     reg         decode_killed;
     wire        decode_clock;
@@ -152,13 +153,19 @@ module cnm_window_pipe #(
         decode_cut <= issue_stage_cut;
         decode_reference <= issue_stage_reference;
         decode_cut_age <= issue_stage_now - issue_stage_reference;
+        decode_now <= issue_stage_now;
         decode_sample <= issue_stage_sample;
         decode_tag <= issue_stage_tag;
         decode_killed <= issue_stage_hit;
     end
 
-    // Age stage
+    // Age stage. A cut meets a live word stamped after its own tick when the
+    // entry was written while the cut waited. The age is then negative, and the
+    // cut is applied to the word as written, at the word's timestamp.
     wire [13:0] age;
+    wire        word_later;
+    wire [13:0] word_cut_age;
+    wire [13:0] cut_age;
     wire [11:0] cut_restore;
     wire        decode_hit;
     reg         age_valid;
@@ -177,12 +184,15 @@ module cnm_window_pipe #(
     wire        age_clock;
 
     assign age = decode_reference - decode_word[13:0];
+    assign word_later = decode_cut & ~decode_full & age[13];
+    assign word_cut_age = decode_now - decode_word[13:0];
+    assign cut_age = word_later ? word_cut_age : decode_cut_age;
     assign decode_hit = write_valid & (write_entry == decode_entry);
 
     cnm_restore u_cut_restore (
         .window  (12'd0),
         .step    (restore_step),
-        .age     (decode_cut_age[11:0]),
+        .age     (cut_age[11:0]),
         .restored(cut_restore)
     );
 
@@ -205,13 +215,13 @@ module cnm_window_pipe #(
         age_entry <= decode_entry;
         age_tag <= decode_tag;
         age_window <= decode_word[25:14];
-        age_ticks <= age[11:0];
-        age_full <= decode_full | (age[13:12] != 2'd0);
+        age_ticks <= word_later ? 12'd0 : age[11:0];
+        age_full <= decode_full | (~word_later & (age[13:12] != 2'd0));
         age_cut <= decode_cut;
-        age_reference <= decode_reference;
+        age_reference <= word_later ? decode_word[13:0] : decode_reference;
         age_sample <= decode_sample;
         age_cut_restore <= cut_restore;
-        age_cut_restore_full <= decode_cut_age[13:12] != 2'd0;
+        age_cut_restore_full <= cut_age[13:12] != 2'd0;
         age_uncorrectable <= decode_uncorrectable;
         age_killed <= decode_killed | decode_hit;
     end

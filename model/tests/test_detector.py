@@ -1,4 +1,4 @@
-from cnm_model import Port, make_event, split_req_info, vc_class
+from cnm_model import Port, SuppressionArbiter, make_event, split_notification, split_req_info, vc_class
 
 
 def fill(port, vc, group, flits):
@@ -153,3 +153,71 @@ def test_expiry_of_another_group_on_the_counter_does_not_cancel():
     port.cycle(expire_group=7 + port.group_counters)
     port.cycle()
     assert port.notified[7]
+
+
+def shared_counter_port():
+    port = Port(group_counters=48)
+    fill(port, 0, 5, 600)
+    assert port.request()[0] == 5
+    port.grant(5)
+    port.cycle()
+    port.cycle(enqueue=make_event(0, 53, 1))
+    assert port.notified[5] and port.latest_group[5] == 53 and port.group_congested[5]
+    return port
+
+
+def test_expiry_of_the_notified_group_clears_a_shared_counter():
+    port = shared_counter_port()
+    port.cycle(expire_group=5)
+    assert not port.notified[5]
+    counter, info = port.request()
+    assert counter == 5 and split_req_info(info)["group"] == 53
+
+
+def test_expiry_of_another_group_of_a_shared_counter_leaves_the_bit():
+    port = shared_counter_port()
+    port.cycle(expire_group=53)
+    assert port.notified[5] and port.request() is None
+    port.cycle(expire_group=5)
+    assert not port.notified[5]
+
+
+def test_grant_edge_expiry_matches_the_granted_group():
+    for expiry_group, notified in ((5, False), (53, True)):
+        port = Port(group_counters=48)
+        fill(port, 0, 5, 600)
+        port.grant(5)
+        port.cycle(enqueue=make_event(0, 53, 1), expire_group=expiry_group)
+        port.cycle()
+        assert port.notified[5] == notified
+
+
+def test_set_edge_expiry_matches_the_granted_group():
+    for expiry_group, notified in ((5, False), (53, True)):
+        port = Port(group_counters=48)
+        fill(port, 0, 5, 600)
+        port.grant(5)
+        port.cycle(enqueue=make_event(0, 53, 1))
+        port.cycle(expire_group=expiry_group)
+        assert port.notified[5] == notified
+
+
+def test_lasting_congestion_on_a_shared_counter_is_reported_every_interval():
+    interval = 30
+    port = Port(group_counters=48)
+    arbiter = SuppressionArbiter(interval=interval)
+    fill(port, 0, 5, 600)
+    expire_pins = None
+    sent = []
+    for cycle in range(4 * (interval + 3) + 1):
+        request = port.request()
+        requests = {0: request[1]} if request else {}
+        grants, notification, broadcast = arbiter.cycle(requests)
+        if 0 in grants:
+            port.grant(request[0])
+        if notification is not None:
+            sent.append((cycle, split_notification(notification)["group"]))
+        port.cycle(enqueue=make_event(0, 53, 1) if cycle == 5 else None, expire_group=expire_pins)
+        expire_pins = broadcast
+    assert port.group_congested[5]
+    assert sent == [(0, 5)] + [(repeat * (interval + 3), 53) for repeat in range(1, 5)]

@@ -153,3 +153,68 @@ def test_entry_write_and_read():
     assert engine.read_entry(entry) == pack_word(1000, 7) | (1 << 26)
     engine.write_entry(entry, pack_word(4095, 9))
     assert engine.read_entry(entry) == pack_word(4095, 9)
+
+
+def waiting_cut(stamp_ahead, window=1000, inject_mask=0):
+    """A cut arriving at tick 200 meets a word stamped stamp_ahead ticks later, written while the cut waits."""
+    engine = WindowEngine(step=16, shift=1, floor=0)
+    engine.advance_ticks(200)
+    engine.accept_cut(5, 0)
+    engine.inject_mask = inject_mask
+    engine.write_entry(entry_index(5, 0), pack_word(window, 200 + stamp_ahead))
+    return engine
+
+
+def stored_word(engine):
+    return engine.read_entry(entry_index(5, 0)) & ((1 << 26) - 1)
+
+
+def test_cut_on_a_later_word_keeps_its_timestamp():
+    engine = WindowEngine(step=16, shift=1, floor=0)
+    engine.advance_ticks(200)
+    engine.accept_cut(5, 0)
+    engine.advance_ticks(25)
+    engine.write_entry(entry_index(5, 0), pack_word(1000, 225))
+    assert engine.window(5, 0) == 500
+    engine.resolve_all()
+    assert engine.window(5, 0) == 500
+    assert stored_word(engine) == pack_word(500, 225)
+    engine.advance_ticks(10)
+    assert engine.window(5, 0) == 660
+
+
+def test_cut_on_a_word_8192_ticks_later_is_not_restored():
+    engine = waiting_cut(8192)
+    engine.resolve_all()
+    assert stored_word(engine) == pack_word(500, 200 + 8192)
+
+
+def test_cut_on_a_word_8193_ticks_later_takes_it_as_old():
+    engine = waiting_cut(8193)
+    engine.resolve_all()
+    assert stored_word(engine) == pack_word(2048, 200)
+
+
+def test_cut_on_a_later_word_that_is_not_live_is_unchanged():
+    unmarked = waiting_cut(25, window=WINDOW_FULL)
+    uncorrectable = waiting_cut(25, inject_mask=(1 << 20) | (1 << 30))
+    assert not unmarked.marked[entry_index(5, 0)] and uncorrectable.marked[entry_index(5, 0)]
+    for engine in (unmarked, uncorrectable):
+        engine.resolve_all()
+        assert engine.read_entry(entry_index(5, 0)) == pack_word(2048, 200) | (1 << 26)
+    assert uncorrectable.counters["ecc_uncorrectable"] == 1
+
+
+def test_cuts_around_a_register_write_keep_their_order():
+    engine = WindowEngine(step=16, shift=1, floor=0)
+    engine.advance_ticks(200)
+    engine.accept_cut(5, 0)
+    engine.advance_ticks(10)
+    engine.accept_cut(5, 0)
+    engine.advance_ticks(15)
+    engine.write_entry(entry_index(5, 0), pack_word(1000, 225))
+    engine.advance_ticks(5)
+    engine.accept_cut(5, 0)
+    assert engine.window(5, 0) == 165
+    engine.resolve_all()
+    assert stored_word(engine) == pack_word(165, 230)

@@ -96,10 +96,12 @@ clear_access_points $block
 # are held as special wiring, whose pins the router leaves alone; the router
 # then does not hold their neighbours to every rule against them (t21-patch6c:
 # one corner-spacing miss beside a held net). With fresh they lose their wires
-# and are routed afresh as ordinary wiring.
+# and are routed afresh as ordinary wiring. With all, every net loses its wire
+# after its guides are made from it, so that no wire enters a worker's box and
+# no try stops on a pin.
 set mode [expr { [info exists ::env(CNM_CLEANUP_MODE)] ? $::env(CNM_CLEANUP_MODE) : "hold" }]
-if { $mode ni {hold fresh} } {
-  utl::error FLW 977 "CNM_CLEANUP_MODE is $mode, not hold or fresh."
+if { $mode ni {hold fresh all} } {
+  utl::error FLW 977 "CNM_CLEANUP_MODE is $mode, not hold, fresh or all."
 }
 set listed_names {}
 if { [file exists $::env(CNM_CLEANUP_HOLD)] } {
@@ -116,7 +118,17 @@ foreach name $listed_names {
   lappend listed $net
 }
 set held {}
-if { $mode == "fresh" } {
+if { $mode == "all" } {
+  guides_from_wires $block
+  set cleared 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 976 "$cleared nets lose their wires and keep their guides."
+} elseif { $mode == "fresh" } {
   foreach net $listed {
     odb::dbWire_destroy [$net getWire]
   }

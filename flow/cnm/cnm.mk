@@ -171,15 +171,17 @@ top-eco-route:
 # A detailed route of the whole top with every net ordinary wiring, after the
 # held-net route, which the router does not check against every rule
 # (eco/route_cleanup.tcl)
-# A try that stops on a pin without an access point names the pin's net, to
-# be held in the next try (FLW-0974).
-# CLEANUP_HOLD_NETS names nets held from the first try, and
+# With CLEANUP_MODE = all every net is routed again from guides made of its
+# wire. The modes that keep the wires (hold, fresh) stop on pins whose wire
+# enters a worker's box from its margin (DRT-1231): such a try names the pin's
+# net, to be held or routed afresh in the next try (FLW-0974), and
+# CLEANUP_HOLD_NETS names nets listed from the first try.
 # TOP_ROUTE_CLEANUP = 0 leaves the whole route out.
-TOP_ROUTE_CLEANUP  ?= 0
-CLEANUP_ITERATIONS ?= 10
+TOP_ROUTE_CLEANUP  ?= 1
+CLEANUP_ITERATIONS ?= 20
 CLEANUP_TRIES      ?= 4
 CLEANUP_HOLD_NETS  ?=
-CLEANUP_MODE       ?= hold
+CLEANUP_MODE       ?= all
 top-route-cleanup:
 	printf '%s\n' $(CLEANUP_HOLD_NETS) > $(TOP_RESULTS)/cleanup_hold.txt
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/cleanup_source.odb

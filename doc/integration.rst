@@ -147,9 +147,9 @@ domain. Every register resets synchronously, which means each clock must run whi
      - A0
      - B0
    * - ``rst_n``
-     - 8 ``clk`` cycles
-     - 9.76 ns
-     - 9.41 ns
+     - 8 ``clk`` cycles and 30 ns, whichever is longer
+     - 30 ns
+     - 30 ns
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - 40 ns
@@ -346,5 +346,5 @@ ECO touches at most 4% of the instances of each level.
      - the A0 configurations of both levels
      - configurations of their own with the same limits and a frozen table on the A0 database
 
-Software and test see no difference between the revisions, and the minimum reset lengths stay the same in cycles. The
+Software and test see no difference between the revisions, and the minimum reset lengths are the same in ns. The
 rounds of the ECO and their figures are in the run record *B0 timing ECO at 850 MHz*.

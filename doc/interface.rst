@@ -440,7 +440,7 @@ Request
 the grant takes the value of its own cycle.
 
 A group counter that has taken no enqueue since reset names group 0 and VC 0. It can only be congested with
-GROUP_HIGH at 0, and an expiry broadcast of group 0 does not clear its notified bit.
+GROUP_HIGH at 0, and the notified bit of such a counter i is cleared by the expiry of group i.
 
 Notification
 ------------
@@ -524,8 +524,9 @@ the specification. It advances once for each accepted lookup of that port, and t
 
 The window is the one defined in the specification, as it stands in cycle c + 1, in which the lookup reads its bank.
 The lookup takes the tick, the maps, the cut table and the stored word of that cycle. It restores the word to that
-tick, applies every cut then in the cut table at the cut's arrival tick, and takes the written value of a write to
-the entry that is in flight.
+tick, applies every cut then in the cut table at the cut's arrival tick, and takes the written value of a cut's write
+to the entry that is in flight. Of the lookups of an entry that is written by register, those accepted before the
+write's ``lookup_ready`` low cycle answer with the old word and later ones with the written word.
 
 A cut accepted on ``cut_*`` in cycle k enters its bank's cut table at the end of cycle k + 2 at the earliest. Lookups
 accepted from cycle k + 2 on see it, and lookups accepted earlier do not. At the top, a notification accepted on
@@ -553,14 +554,18 @@ the top's time (STATUS) in the grant cycle.
 A group sent in the cycle whose time is T is suppressed from the next cycle on. With interval I (SUPPRESS_INTERVAL, 0
 read as 1) it expires at time T + I. When no other expired group waits, it is broadcast on ``expire_valid`` and
 ``expire_group`` in the cycle whose time is T + I + 2, and from that cycle it is no longer suppressed. The group is
-therefore suppressed for I + 1 cycles after its grant cycle. A port clears the notified bit of each counter whose
-latest group is the broadcast group at the end of the cycle after ``expire_valid``. Time and expiry are 16-bit values
-that wrap.
+therefore suppressed for I + 1 cycles after its grant cycle. Time and expiry are 16-bit values that wrap.
 
 A grant of a port's request in cycle c, sent or dropped, sets the notified bit of the counter that the request names
-at the end of cycle c + 1, unless ``expire_valid`` names that counter's latest group in cycle c - 1 or c, in which
-case the bit stays clear. The counter is not presented again from cycle c + 1 on while the bit is set. GROUP_COUNT
-shows the bit from cycle c + 2.
+at the end of cycle c + 1, unless ``expire_valid`` names the request's group in cycle c - 1 or c, in which case the
+bit stays clear. The bit is set only if the counter is congested in cycle c + 1, and a counter that has left
+congestion by then is presented again when it re-enters. The counter is not presented again from cycle c + 1 on while
+the bit is set. GROUP_COUNT shows the bit from cycle c + 2.
+
+A port clears the notified bit at the end of the cycle after ``expire_valid`` names the group that set it, even when
+the counter's latest group has changed since, and the counter is then presented again with its latest group. An
+expiry of another group of the same counter leaves the bit set. The bit is also cleared at the edge after the counter
+leaves congestion, so for one cycle GROUP_COUNT can show a count below GROUP_LOW, congested 0 and notified 1.
 
 Suppression broadcasts
 ----------------------
@@ -577,14 +582,16 @@ of every cycle k the bit that ``expire_group`` names is cleared when ``expire_va
 ``req_pending`` is high. At the top, the arbiter completes it with the groups broadcast in cycles c - 1 and c, so the
 request is qualified by the suppressed bit of its group exactly as SUPPRESSED reads in cycle c.
 
-The receive buffer holds two notifications, and its head is offered to the partition named by bits [63:61].
+The receive buffer holds two notifications, and its head is offered to the partition named by bits [63:61]. A port
+stalls the link only while its cut queue is full, and then only briefly, because reads are forced for the cut at the
+head of its queue (see Where requests meet).
 
 Top registers
 =============
 
-Register-port word addresses. Unmapped words read 0 and ignore writes. Reads of 0x900 to 0xFFF return 0 without an
-access to the partitions. RC marks a 32-bit event counter that wraps, whose read returns its value and whose write of
-any value clears it.
+Register-port word addresses. Unmapped words, and bits outside the listed fields, read 0 and ignore writes. Reads of
+0x900 to 0xFFF return 0 without an access to the partitions. RC marks a 32-bit event counter that wraps, whose read
+returns its value and whose write of any value clears it.
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +640,7 @@ any value clears it.
      - EXPIRE_BROADCASTS
      - RC
      - 0
-     - expiry broadcasts sent
+     - expiry broadcasts, counted at the end of the cycle in which ``expire_valid`` is high
    * - 0x020 to 0x023
      - SUPPRESSED[k]
      - RO
@@ -663,8 +670,8 @@ any value clears it.
 Partition registers
 ===================
 
-Local addresses on the configuration bus (``cfg_addr``). Unmapped words read 0 and ignore writes, and both are
-answered.
+Local addresses on the configuration bus (``cfg_addr``). Unmapped words, and bits outside the listed fields, read 0
+and ignore writes, and every access is answered.
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +710,9 @@ answered.
      - RESTORE_CONFIG
      - RW
      - 0x00FF0010
-     - [7:0] step per tick, 0 acting as 1; [31:16] prescale, one tick every prescale + 1 cycles
+     - [7:0] step per tick, 0 acting as 1; [31:16] prescale, one tick every prescale + 1 cycles. A write does not
+       restart the count. The tick advances once the running count reaches the new prescale, at once when it is
+       already there or past it.
    * - 0x06
      - ECC_INJECT
      - RW
@@ -726,14 +735,15 @@ answered.
      - RW
      - 0
      - written: [25:0] word for an entry write (window [25:14], timestamp [13:0]). After an entry read: [25:0]
-       corrected stored word, [26] entry marked below full, [27] word uncorrectable. A write of ENTRY_DATA stores
-       [25:0], and [27:26] then read 0 until the next entry read.
+       corrected stored word, or the stored data bits uncorrected when [27] is set, [26] entry marked below full,
+       [27] word uncorrectable. A write of ENTRY_DATA stores [25:0], and [27:26] then read 0 until the next entry
+       read.
    * - 0x0A
      - ENTRY_COMMAND
      - WO
      -
      - [0] = 1 writes ENTRY_DATA[25:0] to the entry, [0] = 0 reads the entry into ENTRY_DATA; answered after the bank
-       cycle
+       cycle. Reads 0.
    * - 0x0B
      - TIMESTAMP
      - RO
@@ -763,7 +773,7 @@ answered.
      - FORCED_READS
      - RC
      - 0
-     - read cycles forced by a full or aged cut table (see Where requests meet)
+     - read cycles forced for the cut table (see Where requests meet)
    * - 0x14
      - CUTS
      - RC
@@ -832,8 +842,8 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - Outcome
    * - lookup and cut on one entry
      - The lookup sees every cut that is in the cut table in cycle c + 1, applied at its arrival tick and restored to
-       the lookup's tick, and takes the value of a write to the entry in flight. A cut accepted on ``cut_*`` in cycle k
-       is seen at the earliest by lookups accepted from cycle k + 2 (see Lookups).
+       the lookup's tick, and takes the value of a cut's write to the entry in flight. A cut accepted on ``cut_*`` in
+       cycle k is seen at the earliest by lookups accepted from cycle k + 2 (see Lookups).
    * - lookup and sweep or ageing on one entry
      - No effect on the answer. The sweep and ageing unmark only entries whose restored window is already 4,095.
    * - two cuts on one entry
@@ -844,8 +854,10 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - cut waiting in the cut table
      - Lookups of the entry see it. It is written after a read in an idle cycle of its bank, after a lookup of the
        same entry, or after a forced read. A read is forced when the bank's table is full while the cut at the head
-       of the queue waits for that bank, or when a cut has waited across two quarter boundaries, that is when bits
-       [13:12] of the tick less those of its arrival tick reach 2.
+       of the queue waits for that bank, when the head waits for a cut of its own entry that still needs its read, or
+       when a cut has waited across two quarter boundaries, that is when bits [13:12] of the tick less those of its
+       arrival tick reach 2. Forced reads take the waiting cuts in slot order, so the head's entry is read after at
+       most eight.
    * - bank cycles of several kinds in one cycle
      - One bank cycle is taken per cycle over both banks, in the order register entry access, scrub write, cut write,
        forced read. Each holds ``lookup_ready`` low for one cycle.
@@ -864,11 +876,12 @@ The table gives the outcome wherever two requests meet on one address or resourc
        ``expire_valid`` names the group and can be sent from that cycle on.
    * - two groups expiring in one cycle
      - Both stay suppressed. They are broadcast one per cycle, each time the lowest-numbered expired group after the
-       last group broadcast, wrapping, starting from group 0 after reset.
+       last group broadcast, wrapping, starting at group 0 itself after reset.
    * - grant and expiry on one counter
-     - When ``req_grant`` for a counter comes in the cycle in which ``expire_valid`` names the counter's latest group,
-       or in the cycle after it, the expiry wins and the notified bit is clear afterwards. When ``expire_valid`` comes
-       in the cycle after the grant, the bit is set at the end of that cycle and cleared at the end of the next.
+     - When ``req_grant`` for a counter comes in the cycle in which ``expire_valid`` names the granted request's
+       group, or in the cycle after it, the expiry wins and the notified bit is clear afterwards. When
+       ``expire_valid`` names that group in the cycle after the grant, the bit is set at the end of that cycle and
+       cleared at the end of the next. An expiry of another group of the counter does neither.
    * - grant while ``notify_tx_ready`` is low
      - No notification is sent while the output buffer's registered occupancy is 4. Suppressed requests are still
        dropped.
@@ -891,8 +904,13 @@ The table gives the outcome wherever two requests meet on one address or resourc
        write. Expiry times already set are kept.
    * - entry write by register and a cut on that entry
      - A cut to the entry still waiting in the cut table is dropped, and the written word replaces its result. A cut
-       that enters the table after the write, including one waiting at the head of the cut queue, is applied to the
-       written word.
+       that enters the table after the write, including one waiting in the cut queue, is applied to the written word.
+       A cut of the entry at the head of the queue waits while the write's bank cycle is decided and planned, two
+       cycles, and enters the table in the write's bank cycle with the written word when its bank's table has a free
+       slot. A cut that takes a live word (the
+       written word in the write's bank cycle, or the stored word of a marked entry) stamped 1 to 8,192 ticks
+       (modulo 16,384) after its arrival tick is applied to that word's window with no restore, and the result keeps
+       the word's timestamp.
    * - entry read by register and a cut waiting on that entry
      - The read returns the stored word, which holds the cut only if the cut was written first. The order is free.
    * - broadcast write (0x900 + a) and per-port state
@@ -954,12 +972,16 @@ Minimum lengths
      - Minimum low time
      - Reason
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles and 3 ``reg_clk`` cycles (30 ns), whichever is longer
      - The pin may be missed at the first edge (1 cycle). The reset then passes four registers without a reset of
        their own, two synchronizer stages, the spine stage and the partition or top stage, which hold any value at
        power-up. Eight cycles fill that path with reset (4) and hold every core register in reset for at least one
        edge with the whole path asserted (1), including the clock-gated groups, whose gates open in reset. The other
-       two cycles are margin.
+       two cycles are margin. The register side may be finishing an access whose acknowledge the reset cleared. From
+       the edge at which its synchronizer catches the acknowledge to the fall of its request takes up to two
+       ``reg_clk`` cycles, and the core must not leave reset while that request can still be seen high, or it would
+       perform the access again and could reload its read-data register as ``reg_rdata`` loads. The third cycle
+       covers the missed ``clk`` edge and margin.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - The pin may be missed at the first edge (1 cycle), the two-stage synchronizer must fill with reset (2), and

@@ -91,8 +91,7 @@ up to four counters can count in one cycle. Both follow the clamp by three cycle
 Each group counter also stores the group and the VC of its latest enqueue. They name the group, the VC and the traffic
 class of a notification. The class of a VC is its upper two bits (VC 0 and 1 are class 0, VC 6 and 7 are class 3).
 Counter i only ever holds groups i, i + 48 and i + 96, so the group is stored as a two-bit code, 1 + group div 48, with
-0 for a counter that has taken no enqueue since reset. Such a counter names group 0 and VC 0, and an expiry broadcast
-of group 0 does not match it.
+0 for a counter that has taken no enqueue since reset. Such a counter names group 0 and VC 0.
 
 .. list-table:: Tracker pipeline
    :header-rows: 1
@@ -118,11 +117,15 @@ low threshold:
 The flag is computed from the counter's next value, so it is registered in the same edge as the count. A write of a
 threshold makes every counter compare again at the edge after the write, with or without an event.
 
-Each group counter has a notified bit. When the presented request is granted (``req_grant`` high, whether the top
-sends or drops it), the bit of the counter that the request names is set one edge after the grant edge, from a
-registered copy of the grant, because ``req_grant`` loads only the request flops (see Grant-loop budget). The bit is
-cleared when the counter leaves congestion, and at the end of the cycle after ``expire_valid`` names the group stored
-in that counter.
+Each group counter has a notified bit, and beside it the code of the group that set it. When the presented request
+is granted (``req_grant`` high, whether the top sends or drops it), the bit of the counter that the request names is
+set one edge after the grant edge, from a registered copy of the grant, because ``req_grant`` loads only the request
+flops (see Grant-loop budget), and the code of the request's group is stored with it. The bit is cleared at the edge
+after the counter leaves congestion, and at the end of the cycle after ``expire_valid`` names the group that set it,
+whatever the counter's latest group is by then. An expiry of another group of the same counter leaves the bit alone,
+so a lasting congestion on a shared counter is reported again after every suppression interval, with the counter's
+latest group. A counter i that has taken no enqueue since reset requests group 0 but stores the code of group i, so
+the expiry of group i clears its bit.
 
 The hottest counter is the congested, not yet notified group counter with the largest count, ties going to the lowest
 counter index. It is found by a two-stage maximum tree. The first stage keeps the best three counters of each slice of
@@ -139,13 +142,13 @@ between the two results. Three candidates per slice leave one after both exclusi
 while the notified bit is not yet set, the first stage takes the counter of the registered grant as notified, so the
 stage that it loads at the next edge no longer holds it.
 
-An expiry of the counter's group cancels the delayed set when the partition applies it at the grant edge or at the
-edge after it, so that a grant and an expiry together leave the bit clear. With the grant in cycle c, these are the
+An expiry of the granted request's group cancels the delayed set when the partition applies it at the grant edge or at
+the edge after it, so that a grant and an expiry together leave the bit clear. With the grant in cycle c, these are the
 expiries whose ``expire_valid`` is high in cycle c - 1 or in cycle c itself. An expiry whose ``expire_valid`` is high
 in cycle c + 1 clears the bit at the edge after the set, and one in cycle c - 2 or earlier comes before the grant and
 leaves the bit set.
 
-.. list-table:: Grant of a counter in cycle c and expiry of its group
+.. list-table:: Grant of a counter in cycle c and expiry of the granted group
    :header-rows: 1
 
    * - ``expire_valid`` names the group in cycle
@@ -167,7 +170,10 @@ leaves the bit set.
 ``req_info`` carries the stored group, the class and VC of the latest enqueue on the chosen counter, the counter value,
 a severity and the level of that VC. Severity bit 0 is set when the count is at or above the group high threshold (it
 is clear in the hysteresis band), and bit 1 when the VC of the latest enqueue is congested. The VC level is bits
-[15:10] of that VC's counter.
+[15:10] of that VC's counter. The group, class, VC, count and severity bit 0 are the values that the first maximum
+stage registered, one edge before the request flop, and bit 0 compares the count with GROUP_HIGH as it stood at the
+counter edge. The VC level and severity bit 1 are read from the VC counter and its flag in the cycle that ends with
+the request edge.
 
 .. list-table:: Detector pipeline, continuing the tracker's
    :header-rows: 1
@@ -215,10 +221,13 @@ two ``fakeram7_256x32`` banks. Entry e = {group, class} lies in bank class[0] at
 word holds 26 data bits (window in [25:14], 12 bits, and timestamp in [13:0]) and 6 check bits in [31:26].
 
 Each partition keeps its own 14-bit tick counter, which advances once every prescale + 1 cycles (RESTORE_CONFIG). The
-age of a word is (now - timestamp) mod 2^14 ticks.
+prescaler counts from the edge at which the core leaves reset, not from the end of initialization, so the tick first
+reaches 1 at edge max(prescale, 1) + 5 of the reset table (edge 260 at the reset prescale). The age of a word is
+(now - timestamp) mod 2^14 ticks.
 
 A 512-bit map marks the entries whose window is below 4,095. An unmarked entry reads as window 4,095 whatever its
-stored word, so an entry at full needs neither a read nor a write.
+stored word, so restoring an entry to full needs neither a read nor a write. Every cut is written, also one whose
+result is 4,095, and counts in UPDATE_WRITES.
 
 Window arithmetic
 ~~~~~~~~~~~~~~~~~
@@ -234,13 +243,17 @@ With step = max(RESTORE_CONFIG.step, 1), shift = max(CUT_CONFIG.shift, 1) and fl
 The restore is a catch-up. It adds one step for every whole tick that has passed since the word's timestamp, so a
 restore done late gives the same window as one done on time, and no write is needed for it. A cut is applied at its
 arrival tick t, the tick current in the cycle after its acceptance on ``cut_*``, when it is written into the cut queue.
-The queue and the cut table carry that tick with the cut, so the result does not depend on how long
-the cut waits in the table for its read and write. For a stored word (w, ts) the new word is
-(cut(restored(w, t - ts)), t). The entry becomes marked when the new window is below 4,095, and so does any entry
-written with such a window. A cut to an unmarked entry uses w = 4,095 and needs no read. Register values are read when
-a computation is made, so a change of step or shift applies to every later computation, including ages that began
-before the change. Shift, floor and step are registered once inside the engine, so a change reaches the arithmetic
-one cycle after the register write.
+The queue and the cut table carry that tick with the cut, so the result does not depend on how long the cut waits in
+the table for its read and write. For a stored word (w, ts) the new word is (cut(restored(w, t - ts)), t). A live word
+(a marked entry's, or the written word that a cut takes in the write's bank cycle) whose timestamp is later than t by 1
+to 8,192 ticks modulo 2^14 gives (cut(w), ts) instead, with no restore. This happens to a cut that waited in the cut
+queue while its entry was written by register or scrubbed, and a lookup that folds in such a cut answers from cut(w)
+restored from ts. A cut therefore never raises the window that the entry shows and never stores a timestamp older than
+the word's. The entry becomes marked when the new window is below 4,095, and so does any entry written with such a
+window. A cut to an unmarked entry uses w = 4,095 and needs no read. Register values are read when a computation is
+made, so a change of step or shift applies to every later computation, including ages that began before the change.
+Shift, floor and step are registered once inside the engine, so a change reaches the arithmetic one cycle after the
+register write.
 
 Worked example (design review case S4): step 100 and shift 1. An entry reads 2,000 at tick 100, when a
 cut arrives, and the bank stays busy until tick 110. The cut gives 1,000 at tick 100, which is restored to 2,000 at tick
@@ -253,8 +266,10 @@ Ageing
 A second 512-bit map, ``old``, bounds the age of every marked entry, so the 14-bit age never wraps. At each quarter
 boundary of the tick (the tick advances to a value whose bits [11:0] are 0), every entry that is marked and old is
 unmarked, and then ``old`` takes the value of the map. AGED_EVENTS counts the boundaries at which at least one entry
-was unmarked this way. A write of an entry (cut or register) clears its old bit, and so does the acceptance of a cut
-to the entry. A write or an acceptance in the cycle of a boundary leaves the old bit clear.
+was unmarked this way. A write of an entry (cut or register) clears its old bit, and so does the entry of a cut into
+the cut table. A write, or a cut's entry into the table, in the cycle of a boundary does not keep an old marked entry
+from being aged at that boundary (it counts in AGED_EVENTS). A write then sets the mark from its own window, and the
+old bit is left clear.
 
 An entry is therefore unmarked by ageing between 4,096 and 8,192 ticks after its last write. Since step is at least 1,
 its restored window is 4,095 by then, so ageing changes no window. A marked entry is never older than 8,192 ticks,
@@ -281,26 +296,34 @@ then reads the stored word, as a lookup would.
 Because the tick is taken on arrival, a cut that waits in the queue behind another on the same entry, or behind a full
 table, gives the same window as one applied at once (in the example of case S4, 2,000 at tick 110).
 
-Each update takes exactly one bank cycle, its write. Its read uses a cycle in which the bank is idle, or the word that a
-lookup of the same entry has just read. Only two events force a read cycle: a full table in a bank while the cut at the
-head of the queue waits for that bank and a slot still needs its read, and a table entry that has waited across two
-quarter boundaries (bits [13:12] of the tick less those of its arrival tick at 2 or more). A forced read holds
-``lookup_ready`` low for one cycle and counts in FORCED_READS. Every update write (cut, scrub, entry write by register)
-holds ``lookup_ready`` low for its cycle, one signal for both banks, and counts in UPDATE_WRITES. At most one bank
-cycle of these kinds is taken per cycle over both banks, in the order register entry access, scrub write, cut write,
-forced read. Bank cycles are decided two cycles ahead, so that ``lookup_ready`` stays a flop.
+Each update takes exactly one bank cycle, its write. Its read uses a cycle in which the bank is idle, or the word that
+a lookup of the same entry has just read. Three events force a read cycle while a slot of the bank still needs its
+read: a full table in the bank while the cut at the head of the queue waits for that bank, a slot of the head's own
+entry waiting for its read, and a slot that has waited across two quarter boundaries (bits [13:12] of the tick less
+those of its arrival tick at 2 or more). Forced reads go to the waiting slots in slot order, one bank cycle at a time,
+so the head's slot is read after at most eight of them. A forced read holds ``lookup_ready`` low for one cycle and
+counts in FORCED_READS. Every update write (cut, scrub, entry write by register) holds ``lookup_ready`` low for its
+cycle, one signal for both banks, and counts in UPDATE_WRITES. At most one bank cycle of these kinds is taken per cycle
+over both banks, in the order register entry access, scrub write, cut write, forced read. Bank cycles are decided two
+cycles ahead, so that ``lookup_ready`` stays a flop.
+
+With the bank otherwise idle, a notification accepted on ``notify_rx`` in cycle r with the receive buffer
+and the cut queue empty holds ``lookup_ready`` low for its cut's write in cycle r + 6 when the entry is unmarked. When
+it needs a read, the read takes the first idle cycle of its bank from cycle r + 5 on, and ``lookup_ready`` is low for
+the write seven cycles after that read (r + 12 with the bank idle).
 
 An entry write by register drops a cut to that entry still waiting in the table, and its timestamp is taken as given.
 A cut that waits at the head of the queue for that entry then starts from the written word.
 
 Writes to one entry are serialized. A lookup checks the cut table. A lookup of an entry with a cut waiting answers with
-the cut applied at its arrival tick and restored to now, and a lookup that meets a write in flight takes the written
-value. A lookup therefore answers with every cut that has entered the table and every restore that is due.
+the cut applied at its arrival tick and restored to now, and a lookup that meets a cut's write in flight takes the
+written value. A lookup therefore answers with every cut that has entered the table and every restore that is due.
 
 Sweep
 ~~~~~
 
-A pointer walks the entries, taking at most one every other cycle and skipping an entry whose bank is busy. It reads
+A pointer walks the entries, taking at most one every other cycle and skipping an entry whose bank is busy. While the
+banks are idle the pointer moves every other cycle, so every entry is visited within 1,024 cycles. It reads
 only marked entries with no cut waiting, computes the restored window, and unmarks the entry when it is 4,095 (RESTORES
 counts these and nothing else). The sweep writes nothing, and it keeps the number of marked entries low, so that more
 cuts find their entry unmarked and need no read. A bank that lookups read in every cycle is never swept, and ageing
@@ -517,18 +540,18 @@ grant cycle.
 The winner's group becomes suppressed at the end of the grant cycle, with expiry = time + max(interval, 1) modulo 2^16.
 A second port holding the same group is therefore seen as suppressed from the next cycle, and the group is sent once
 per interval. When time equals a suppressed group's expiry, the group becomes expired but stays suppressed. One expired
-group per cycle is chosen, the lowest-numbered expired group after the last one broadcast (from group 0 after reset),
-and broadcast on ``expire_valid`` and ``expire_group`` (registered). Its suppressed and expired bits clear at the edge
-that raises ``expire_valid``. A group granted at time T is thus broadcast at time T + interval + 2 when no other
-expired group waits, and is suppressed for interval + 1 cycles after its grant cycle. The expiry is stamped one cycle
-ahead, so a new interval applies to grants from the second cycle after the register write.
+group per cycle is chosen, the lowest-numbered expired group after the last one broadcast (starting at group 0 itself
+after reset), and broadcast on ``expire_valid`` and ``expire_group`` (registered). Its suppressed and expired bits
+clear at the edge that raises ``expire_valid``. A group granted at time T is thus broadcast at time T + interval + 2
+when no other expired group waits, and is suppressed for interval + 1 cycles after its grant cycle. The expiry is
+stamped one cycle ahead, so a new interval applies to grants from the second cycle after the register write.
 
 The table takes each set one cycle late, from the registered ``sent_valid`` and ``sent_group``, so that neither the
 decode to 128 groups nor the expiry words' clock-gate enables follow the arbitration in the grant cycle. It makes that
 cycle up, so that every bit reads as above: the suppressed bit of a group is its register ORed with the late set, and in
 the cycle before a group's expiry word is written, the group is compared with time through the registered stamp that
-the word is about to take. The ports clear the
-notified bits of the counters that store that group, so a lasting congestion is reported again after every interval.
+the word is about to take. Each port clears the notified bits that a group set when the group's expiry is broadcast
+(see Detector), so a lasting congestion is reported again after every interval.
 
 Worked example (design review case S3): interval 1,000, group 3 granted at time 0. Software writes 500, and group 9 is
 granted at time 500. Both expire at time 1,000. Group 3 is broadcast first and group 9 one cycle later, and each stays
@@ -555,7 +578,8 @@ Receive router
 
 Notifications from ``notify_rx_valid`` and ``notify_rx_data`` enter a two-entry buffer with a registered
 ``notify_rx_ready``. The head is routed by its target-port field to that partition's cut interface and popped when that
-``cut_ready`` is high. A busy port stalls the link only when its cut queue is full. The buffer keeps only the target
+``cut_ready`` is high. A busy port stalls the link only when its cut queue is full, and then only briefly, because
+reads are forced for the cut at the head of the queue (see Cut table and bank use). The buffer keeps only the target
 port and the cut fields of each notification. NOTIFY_RECEIVED counts accepted notifications one cycle after the
 acceptance, for the same reason as NOTIFY_SENT (the event comes from ``notify_rx_valid``), and RX_LAST_LOW and
 RX_LAST_HIGH keep the whole of the last one. ``notify_rx_ready`` is a flop ANDed with the top's reset, so it falls in
@@ -633,8 +657,8 @@ Latency and throughput
      - input register, bank read, correction, age, restore, compare into the output register: 6 cycles
    * - lookups
      - one per port per cycle outside update writes
-     - update reads use idle bank cycles or a lookup's own read. Only update writes, and reads forced by a full or aged
-       cut table, hold ``lookup_ready``.
+     - update reads use idle bank cycles or a lookup's own read. Only update writes, and reads forced for the cut table,
+       hold ``lookup_ready``.
    * - notifications
      - one per cycle for the tile
      - one grant per cycle, suppression checked in the grant cycle, a suppressed request cleared without a slot, and

@@ -434,7 +434,10 @@ class Port:
 
     def grant(self, counter):
         """Grant the presented request, which names the counter's latest group."""
-        self.granted[counter] = self.latest_group[counter]
+        # The bit keeps the named group's code, which for a counter with no enqueue since reset (group 0 named)
+        # is the code of the counter's own lowest group
+        latest = self.latest_group[counter]
+        self.granted[counter] = counter + self.group_counters * (latest // self.group_counters)
         self.grants += 1
 
 

@@ -53,7 +53,7 @@ reason = "register port reset, asserted asynchronously and released through the 
 scheme = "qualified"
 from = ["u_register_port.u_core_side.u_read_data.data"]
 to = ["u_register_port.u_reg_side.u_read_data.data"]
-reason = "read data, held by the core side from before its acknowledge rises until the request falls, loaded on the synchronized acknowledge"
+reason = "read data, held by the core side from before its acknowledge rises until the request falls, loaded on the synchronized acknowledge; a core reset does not change it, since the register has no reset and a core reset of the specified minimum length (30 ns) ends only after that request has fallen"
 
 [[crossing]]
 scheme = "qualified"

@@ -114,11 +114,14 @@ TOP_FINAL         = $(WORK_HOME)/results/asap7/cnm/$(ECO_VARIANT)
 # again too, the patch routed 506 nets among the held ones and stood at 77
 # spacing misses that the router did not report (t21-patch). The patch
 # therefore asks 6 ps and routes only the changed nets (t21-patch6: 72, and 5
-# held nets that the router named).
+# held nets that the router named). The whole-top route after it
+# (top-route-cleanup) holds every net to every rule, so the patch also times
+# the partitions' arcs early at the derate of constraints/cnm.sdc, which the
+# flat hold at the answer registers needs (t21-patch6: -8.0 ps at SS without).
 TOP_INPLACE_VARIANT ?= eco-inplace
 TOP_INPLACE          = $(WORK_HOME)/results/asap7/cnm/$(TOP_INPLACE_VARIANT)
 TOP_PATCH_ARGS      ?= ECO_MODE=reroute ECO_ROUTE=held ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=1000 \
-  ECO_NEIGHBOUR_UM=0
+  ECO_NEIGHBOUR_UM=0 ECO_VIEW_EARLY_DERATE=0.91
 
 top-eco: $(TOP_FINAL)/6_final.gds
 

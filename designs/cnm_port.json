@@ -76,7 +76,8 @@
       "+test=registers",
       "+test=hysteresis",
       "+test=ecc",
-      "+test=loop"
+      "+test=loop",
+      "+test=cuts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -579,7 +579,10 @@ Receive router
 Notifications from ``notify_rx_valid`` and ``notify_rx_data`` enter a two-entry buffer with a registered
 ``notify_rx_ready``. The head is routed by its target-port field to that partition's cut interface and popped when that
 ``cut_ready`` is high. A busy port stalls the link only when its cut queue is full, and then only briefly, because
-reads are forced for the cut at the head of the queue (see Cut table and bank use). The buffer keeps only the target
+reads are forced for the cut at the head of the queue (see Cut table and bank use). For example, with a lookup on the
+bank in every cycle and a tick every cycle, two cuts to one marked entry and six to other entries of the port, then one
+to another port, offered one a cycle, hold ``notify_rx_ready`` low for at most 14 cycles in a row, and all nine are
+taken within 24 cycles of the first offer (the testbench reads 10 and 18). The buffer keeps only the target
 port and the cut fields of each notification. NOTIFY_RECEIVED counts accepted notifications one cycle after the
 acceptance, for the same reason as NOTIFY_SENT (the event comes from ``notify_rx_valid``), and RX_LAST_LOW and
 RX_LAST_HIGH keep the whole of the last one. ``notify_rx_ready`` is a flop ANDed with the top's reset, so it falls in

@@ -20,8 +20,10 @@ module cnm_tb;
   localparam int NOTIFY_BOUND = 12;
   localparam int LOOKUP_BOUND = 7;
 
-  // Minimum reset lengths of the specification
-  localparam int CORE_RESET_CYCLES = 8;
+  // Minimum reset lengths of the specification. rst_n is held for 8 clk cycles and for 30 ns (three
+  // reg_clk cycles), whichever is longer, so 25 cycles at 1.2195 ns.
+  localparam int CORE_RESET_MIN_CYCLES = 8;
+  localparam real CORE_RESET_MIN_NS = 30.0;
   localparam int REG_RESET_CYCLES = 4;
 
   // Register addresses
@@ -352,8 +354,18 @@ module cnm_tb;
 
   // Receive side
   int rx_accepted = 0;
+  longint rx_accept_edge = -1;
   logic [63:0] rx_last = '0;
   logic [15:0] last_cut [PORTS];
+
+  // Receive link watch: first offer, last acceptance and the longest run of notify_rx_ready low
+  bit link_watch = 1'b0;
+  int link_count = 0;
+  int link_taken = 0;
+  longint link_first_offer = -1;
+  longint link_last_accept = -1;
+  int link_low_run = 0;
+  int link_low_longest = 0;
 
   // Reset tracking
   bit core_reset_seen = 1'b0;
@@ -946,9 +958,23 @@ module cnm_tb;
       int target = notify_rx_data[63:61];
       int entry = {notify_rx_data[54:48], notify_rx_data[47:46]};
       rx_accepted++;
+      rx_accept_edge = k;
       rx_last = notify_rx_data;
       last_cut[target] = {notify_rx_data[40:36], notify_rx_data[45:44], notify_rx_data[47:46], notify_rx_data[54:48]};
       model_cut(target, entry, k);
+    end
+
+    // Receive link watch
+    if (link_watch) begin
+      if (link_first_offer < 0 && notify_rx_valid) link_first_offer = k;
+      if (link_first_offer >= 0 && link_taken < link_count) begin
+        link_low_run = notify_rx_ready ? 0 : link_low_run + 1;
+        if (link_low_run > link_low_longest) link_low_longest = link_low_run;
+      end
+      if (rx_taken && !core_in_reset) begin
+        link_taken++;
+        link_last_accept = k;
+      end
     end
   endtask
 
@@ -983,6 +1009,7 @@ module cnm_tb;
   typedef struct {
     int enq_left;
     logic [9:0] enq_target;
+    bit enq_empty;
     int deq_left;
     logic [9:0] deq_target;
     bit trigger;
@@ -1055,7 +1082,7 @@ module cnm_tb;
         automatic step_t item = script[p].pop_front();
         automatic int enq_flits = item.enq_left > 15 ? 15 : item.enq_left;
         automatic int deq_flits = item.deq_left > 15 ? 15 : item.deq_left;
-        enq = enq_flits > 0;
+        enq = enq_flits > 0 || item.enq_empty;
         enq_word = {item.enq_target, enq_flits[3:0]};
         deq = deq_flits > 0;
         deq_word = {item.deq_target, deq_flits[3:0]};
@@ -1366,6 +1393,15 @@ module cnm_tb;
     write_register(TOP_TILE_ID, value);
   endtask
 
+  // Minimum core reset in clk cycles. The period is read here too, because the first reset starts at time 0.
+  function automatic int core_reset_cycles();
+    int cycles = CORE_RESET_MIN_CYCLES;
+    real period = clk_period_ns;
+    void'($value$plusargs("period_ns=%f", period));
+    while (real'(cycles) * period < CORE_RESET_MIN_NS) cycles++;
+    return cycles;
+  endfunction
+
   // Resets
   task automatic wait_cycles(input int n);
     repeat (n) @(negedge clk);
@@ -1438,6 +1474,7 @@ module cnm_tb;
     step_t item;
     item.enq_left = enq_flits;
     item.enq_target = {enq_vc[2:0], enq_group[6:0]};
+    item.enq_empty = 1'b0;
     item.deq_left = deq_flits;
     item.deq_target = {deq_vc[2:0], deq_group[6:0]};
     item.trigger = trigger;
@@ -1452,6 +1489,19 @@ module cnm_tb;
   // Enqueue sampled exactly at edge at_edge, with its notification latency measured
   function automatic void push_enq_at(int p, int vc, int group, int flits, longint at_edge);
     push_script(p, vc, group, flits, 0, 0, 0, 1'b1, at_edge);
+  endfunction
+
+  // Enqueue of zero flits sampled at edge at_edge: it changes no counter but names the latest enqueue
+  function automatic void push_empty_enq_at(int p, int vc, int group, longint at_edge);
+    step_t item;
+    item.enq_left = 0;
+    item.enq_target = {vc[2:0], group[6:0]};
+    item.enq_empty = 1'b1;
+    item.deq_left = 0;
+    item.deq_target = '0;
+    item.trigger = 1'b0;
+    item.at_edge = at_edge;
+    script[p].push_back(item);
   endfunction
 
   function automatic void push_deq(int p, int vc, int group, int flits);
@@ -2197,12 +2247,53 @@ module cnm_tb;
     read_expect(port_address(p, GROUP_COUNT_BASE + c), expected, what);
   endtask
 
+  // Group and group + GROUP_COUNTERS share a counter. The counter is notified for group, then a
+  // zero-flit enqueue of the other group makes that its latest group while group is suppressed. The
+  // expiry of group clears the bit, so the lasting congestion is reported again with the latest group:
+  // broadcast in cycle T + interval + 2, bit clear at the end of the next cycle, and the two maximum
+  // stages put the request up for its grant in cycle T + interval + 6.
+  task automatic shared_counter_expiry(input int p, input int group, input int interval);
+    int shared = group + group_counters;
+    int start;
+    longint grant;
+    string what = $sformatf("port %0d counter %0d notified for group %0d, then naming group %0d", p, counter_of(group), group, shared);
+    wait_expiries();
+    set_all_ports(GROUP_HIGH, 10);
+    set_all_ports(GROUP_LOW, 5);
+    set_interval(interval);
+
+    start = notes.size();
+    push_enq(p, 2, group, 12, 1'b1);
+    wait_notes(start + 1, 100);
+    expect_note(start, p, group, what);
+    grant = notes[start].grant;
+    push_empty_enq_at(p, 5, shared, cyc + 3);
+
+    // Three intervals at most, so that a counter left notified shows as a miss
+    while (notes.size() < start + 2 && cyc < grant + 3 * (interval + 6)) @(negedge clk);
+    if (notes.size() < start + 2) begin
+      fail($sformatf("%s: no notification in the %0d cycles after the grant of group %0d in cycle %0d, so its expiry left the counter notified",
+                     what, 3 * (interval + 6), group, grant));
+    end else begin
+      expect_note(start + 1, p, shared, what);
+      check_equal($sformatf("%s: count of the second notification", what), notes[start + 1].count, 12);
+      check_equal($sformatf("%s: class of the second notification", what), notes[start + 1].class_id, 2);
+      if (notes[start + 1].grant != grant + interval + 6) begin
+        fail($sformatf("%s: second grant in cycle %0d, expected cycle %0d (interval %0d after the first grant in cycle %0d, plus 6)",
+                       what, notes[start + 1].grant, grant + interval + 6, interval, grant));
+      end
+    end
+    drain_counters();
+    wait_expiries();
+  endtask
+
   // Thresholds, hysteresis, severity, shared counters and saturation
   task automatic test_hysteresis();
     logic [31:0] value;
     int start;
     int shared;
     probe_group_counters();
+    shared_counter_expiry(3, 20, 50);
     set_all_ports(GROUP_HIGH, 100);
     set_all_ports(GROUP_LOW, 60);
     set_all_ports(VC_HIGH, 300);
@@ -2289,14 +2380,17 @@ module cnm_tb;
     push_enq(2, 1, 5, 1);
     wait_scripts();
     expect_group(2, 5, 1'b1, "shared counter after an enqueue of the other group");
-    while (cyc < notes[start].grant + 800 + 100) @(negedge clk);
-    expect_no_notes(start + 1, 10, "expiry of a group no longer stored in the counter");
+
+    // The expiry of the notified group clears the bit although the counter now stores group 5
+    wait_notes(start + 2, 800 + 100);
+    expect_note(start + 1, 2, 5, "shared counter after the expiry of the group it was notified for");
+    if (notes.size() > start + 1) check_equal("class of the shared counter's latest group after the expiry", notes[start + 1].class_id, 0);
     push_deq(2, 2, 5, 50);
     wait_scripts();
-    push_enq(2, 1, 5, 50);
-    wait_notes(start + 2, 100);
-    expect_note(start + 1, 2, 5, "shared counter after leaving congestion");
-    check_equal("class after leaving congestion", notes[start + 1].class_id, 0);
+    push_enq(2, 6, shared, 50);
+    wait_notes(start + 3, 100);
+    expect_note(start + 2, 2, shared, "shared counter after leaving congestion");
+    if (notes.size() > start + 2) check_equal("class after leaving congestion", notes[start + 2].class_id, 3);
 
     // Group counter saturation at full scale and at zero, and a VC counter at zero
     push_enq(4, 0, 12, 4095);
@@ -2417,7 +2511,7 @@ module cnm_tb;
     set_all_ports(GROUP_HIGH, threshold);
     wait_cycles(20);
     start = notes.size();
-    pulse_core_reset(CORE_RESET_CYCLES);
+    pulse_core_reset(core_reset_cycles());
     wait (!core_in_reset);
     wait_cycles(300);
     expect_no_notes(start, 1, "requests held back across a core reset");
@@ -3877,6 +3971,195 @@ module cnm_tb;
   endtask
 
 
+  // Cuts of entry (21, 2) against entry writes by register. Lookups of entry (120, 0) keep bank 0,
+  // which holds both, busy in every cycle, so no cut is read in an idle cycle. With a tick every four
+  // cycles, a cut's arrival tick is well before the tick of a write that follows it.
+  localparam int RACE_ENTRY = {7'd21, 2'd2};
+  localparam int RACE_BUSY_GROUP = 120;
+
+  function automatic longint tick_from(longint reference, logic [13:0] stamp);
+    return reference + ((longint'(stamp) - reference) & 16383);
+  endfunction
+
+  // Two cuts two cycles apart: the first waits in the table for a read, and the second at the head of
+  // the queue forces that read, so both are written at once. A later entry write replaces the result.
+  task automatic cut_meets_entry_write(input int p);
+    int e = RACE_ENTRY;
+    logic [31:0] value;
+    longint first_tick;
+    longint written;
+    longint accepted [2];
+    longint stamp;
+    bit found;
+    set_port_register(p, CUT_CONFIG, 32'h0000_0001);
+    set_port_register(p, RESTORE_CONFIG, 32'h0003_0001);
+    sync_tick(p);
+    first_tick = tick_low(p, cyc);
+    write_entry(p, e, 3000, first_tick);
+    only_lookups(p, RACE_BUSY_GROUP, RACE_BUSY_GROUP, 0);
+    wait_cycles(10);
+    set_port_register(p, FORCED_READS, 0);
+    set_port_register(p, UPDATE_WRITES, 0);
+
+    for (int i = 0; i < 2; i++) begin
+      rx_queue.push_back(rx_word(p, e >> 2, e & 3, 0, 0));
+      while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+      accepted[i] = rx_accept_edge;
+    end
+    if (verbose) $display("bench: cuts of entry 0x%0h accepted at edges %0d and %0d", e, accepted[0], accepted[1]);
+
+    // Both cuts applied at their arrival ticks, the second to the written result of the first
+    wait_cycles(40);
+    read_entry(p, e, value);
+    stamp = tick_from(first_tick, value[13:0]);
+    found = 1'b0;
+    for (longint arrival = tick_low(p, accepted[0]); arrival <= stamp; arrival++) begin
+      int once = cut_window(restored(3000, arrival - first_tick, 1), 1, 0);
+      if (value[25:14] == cut_window(restored(once, stamp - arrival, 1), 1, 0)) found = 1'b1;
+    end
+    if (value[27:26] != 2'b01 || stamp < tick_low(p, accepted[1]) || stamp > tick_high(p, accepted[1] + 8) || !found) begin
+      fail($sformatf("port %0d entry 0x%0h reads 0x%08h with lookups of another entry in every cycle, expected both cuts of window %0d written at their arrival ticks (ticks %0d to %0d)",
+                     p, e, value, 3000, tick_low(p, accepted[0]), tick_high(p, accepted[1] + 8)));
+    end
+    read_expect(port_address(p, FORCED_READS), 1, "FORCED_READS after a cut at the head of the queue met its entry's slot waiting for a read");
+    read_expect(port_address(p, UPDATE_WRITES), 2, "UPDATE_WRITES after two cuts of one entry");
+
+    // The entry write replaces the result. The written word stands: never a larger window, never an older tick.
+    written = tick_low(p, cyc);
+    write_entry(p, e, 1000, written);
+    lookup_on[p] = 1'b0;
+    wait_cycles(30);
+    read_entry(p, e, value);
+    if (value[27:0] !== {2'b01, 12'd1000, 14'(written)}) begin
+      fail($sformatf("port %0d entry 0x%0h reads window %0d at tick %0d after its cuts and then an entry write of window 1000 at tick %0d, expected the written word",
+                     p, e, value[25:14], tick_from(written - 8192, value[13:0]), written));
+    end
+  endtask
+
+  // A cut waits behind the head of the cut queue while its entry is written by register, then enters
+  // the table and is applied to the written word, whose timestamp is later than the cut's arrival
+  // tick: the window is cut without a restore and keeps the written timestamp. The head is the second
+  // cut of the entry in slot 7 of a full table, so it waits for eight forced reads in slot order.
+  localparam int QUEUE_WRITE_DELAY = 16;
+
+  task automatic cut_behind_head_meets_entry_write(input int p);
+    int e = RACE_ENTRY;
+    logic [31:0] value;
+    logic [31:0] unused;
+    longint start_cycle;
+    longint accepted;
+    longint written;
+
+    // Eight marked entries of bank 0, from cuts that need no read
+    lookup_on[p] = 1'b0;
+    for (int g = 81; g < 89; g++) rx_queue.push_back(rx_word(p, g, 0, 0, 0));
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(40);
+
+    // Eight more cuts wait in the table for their reads
+    only_lookups(p, RACE_BUSY_GROUP, RACE_BUSY_GROUP, 0);
+    wait_cycles(10);
+    set_port_register(p, FORCED_READS, 0);
+    for (int g = 81; g < 89; g++) rx_queue.push_back(rx_word(p, g, 0, 0, 0));
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    wait_cycles(20);
+
+    // The written timestamp is the tick at which the write lands, after the cut's arrival
+    set_port_register(p, ENTRY_ADDR, e);
+    start_cycle = cyc + 150;
+    written = tick_high(p, start_cycle + QUEUE_WRITE_DELAY + 8);
+    set_port_register(p, ENTRY_DATA, {6'd0, 12'd1000, 14'(written)});
+    while (cyc < start_cycle) @(negedge clk);
+    rx_queue.push_back(rx_word(p, 88, 0, 0, 0));
+    rx_queue.push_back(rx_word(p, e >> 2, e & 3, 0, 0));
+    @(negedge reg_clk);
+    raw_request(1'b1, port_address(p, ENTRY_COMMAND), 1);
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    accepted = rx_accept_edge;
+    raw_finish(unused);
+    if (verbose) $display("bench: cut of entry 0x%0h accepted at edge %0d, tick %0d to %0d, entry written at tick %0d", e, accepted,
+                          tick_low(p, accepted), tick_high(p, accepted + 8), written);
+    if (tick_high(p, accepted + 8) >= written) begin
+      fail($sformatf("port %0d: the cut of entry 0x%0h accepted at edge %0d may arrive at tick %0d, not before the written tick %0d",
+                     p, e, accepted, tick_high(p, accepted + 8), written));
+    end
+    keep_old_entry(p, e, cyc + 200);
+    entry_low[p][e] = cut_window(1000, 1, 0);
+    entry_high[p][e] = 1000;
+    entry_time_low[p][e] = written;
+    entry_time_high[p][e] = written;
+    wait_cycles(60);
+    read_expect(port_address(p, FORCED_READS), 8, "FORCED_READS with the head of the queue waiting for slot 7 of a full table");
+
+    // The lookups stop, so the cut is read in an idle cycle
+    lookup_on[p] = 1'b0;
+    wait_cycles(40);
+    read_entry(p, e, value);
+    if (value[27:0] !== {2'b01, 12'(cut_window(1000, 1, 0)), 14'(written)}) begin
+      fail($sformatf("port %0d entry 0x%0h reads window %0d at tick %0d after a cut that arrived before tick %0d waited in the queue while the entry was written with window 1000 at tick %0d, expected window %0d at tick %0d",
+                     p, e, value[25:14], tick_from(written - 8192, value[13:0]), tick_high(p, accepted + 8) + 1, written,
+                     cut_window(1000, 1, 0), written));
+    end
+    entry_low[p][e] = value[25:14];
+    entry_high[p][e] = value[25:14];
+  endtask
+
+  // Two cuts of a marked entry, six cuts of other entries of the port and one cut for another port, one
+  // offered a cycle, while lookups keep the entry's bank busy in every cycle. The second cut of the
+  // entry waits at the head of the queue for the first one's read, and the link stalls behind it.
+  localparam int LINK_SPAN_BOUND = 24;
+  localparam int LINK_LOW_BOUND = 14;
+
+  task automatic receive_link_held(input int p, input int q);
+    int e = {7'd15, 2'd1};
+    logic [31:0] value;
+    longint start_cycle;
+    set_port_register(p, RESTORE_CONFIG, 32'h0000_0001);
+    sync_tick(p);
+    write_entry(p, e, 1000, tick_low(p, cyc));
+    only_lookups(p, 110, 110, 1);
+    wait_cycles(10);
+    set_port_register(p, FORCED_READS, 0);
+
+    link_count = 9;
+    link_taken = 0;
+    link_first_offer = -1;
+    link_last_accept = -1;
+    link_low_run = 0;
+    link_low_longest = 0;
+    link_watch = 1'b1;
+    rx_queue.push_back(rx_word(p, e >> 2, e & 3, 0, 0));
+    rx_queue.push_back(rx_word(p, e >> 2, e & 3, 0, 0));
+    for (int g = 16; g < 22; g++) rx_queue.push_back(rx_word(p, g, 1, 0, 0));
+    rx_queue.push_back(rx_word(q, e >> 2, e & 3, 0, 0));
+    start_cycle = cyc;
+    while (link_taken < link_count && cyc < start_cycle + 10000) @(negedge clk);
+    link_watch = 1'b0;
+    if (link_taken < link_count) begin
+      fail($sformatf("receive link: %0d of %0d notifications taken in 10000 cycles", link_taken, link_count));
+    end else begin
+      $display("bench: nine notifications taken %0d cycles after the first offer, notify_rx_ready low for %0d cycles at most",
+               link_last_accept - link_first_offer, link_low_longest);
+      if (link_last_accept - link_first_offer > LINK_SPAN_BOUND || link_low_longest > LINK_LOW_BOUND) begin
+        fail($sformatf("receive link held by one entry: the ninth notification was taken %0d cycles after the first offer (bound %0d), notify_rx_ready low for %0d cycles in a row (bound %0d)",
+                       link_last_accept - link_first_offer, LINK_SPAN_BOUND, link_low_longest, LINK_LOW_BOUND));
+      end
+    end
+    wait_cycles(40);
+    lookup_on[p] = 1'b0;
+    wait_cycles(20);
+    port_read(p, FORCED_READS, value);
+    $display("bench: port %0d FORCED_READS %0d after the receive link case", p, value);
+    check_equal("FORCED_READS after the receive link case", value, 1);
+  endtask
+
+  task automatic test_cuts();
+    cut_meets_entry_write(2);
+    cut_behind_head_meets_entry_write(2);
+    receive_link_held(5, 6);
+  endtask
+
+
   // Register port pins driven directly, for transfers that a reset cuts
   realtime ack_time = 0;
 
@@ -3917,7 +4200,7 @@ module cnm_tb;
     reg_req = 1'b0;
     if (core_too) begin
       fork
-        pulse_core_reset(CORE_RESET_CYCLES);
+        pulse_core_reset(core_reset_cycles());
       join_none
     end
     repeat (REG_RESET_CYCLES) @(negedge reg_clk);
@@ -3951,13 +4234,13 @@ module cnm_tb;
         reg_rst_n = 1'b1;
       end
     join_none
-    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    repeat (core_reset_cycles()) @(negedge clk);
     rst_n = 1'b1;
     wait_init();
 
     // Core reset with traffic offered from its first cycle and enqueues in the first counted cycle
     set_port_register(1, VC_HIGH, 16'h0999);
-    pulse_core_reset(CORE_RESET_CYCLES);
+    pulse_core_reset(core_reset_cycles());
     only_lookups(2, 0, 127, -1);
     rx_queue.push_back(rx_word(4, 60, 1, 2, 12'h5A5));
     fork
@@ -3989,7 +4272,7 @@ module cnm_tb;
     pick_hot_groups();
     random_events = '1;
     wait_cycles(600);
-    pulse_core_reset(CORE_RESET_CYCLES);
+    pulse_core_reset(core_reset_cycles());
     wait_cycles(300);
     read_expect(TOP_TILE_ID, 0, "TILE_ID after a core reset");
     set_tile(4);
@@ -4022,7 +4305,7 @@ module cnm_tb;
         begin
           while (cyc < request_cycle + offset) @(negedge clk);
           fall_time = $realtime;
-          pulse_core_reset(CORE_RESET_CYCLES);
+          pulse_core_reset(core_reset_cycles());
           rise_time = $realtime;
         end
         raw_finish(seen);
@@ -4045,7 +4328,7 @@ module cnm_tb;
     end
 
     // Register-port reset while the core waits on SRAM initialization
-    pulse_core_reset(CORE_RESET_CYCLES);
+    pulse_core_reset(core_reset_cycles());
     wait (!core_in_reset);
     set_port_register(1, VC_HIGH, 16'h0ABC);
     set_port_register(0, ENTRY_ADDR, {7'd7, 2'd0});
@@ -4120,6 +4403,7 @@ module cnm_tb;
         "ecc": test_ecc();
         "wrap": test_wrap();
         "loop": test_loop();
+        "cuts": test_cuts();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end

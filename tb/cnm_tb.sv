@@ -2287,6 +2287,99 @@ module cnm_tb;
     wait_expiries();
   endtask
 
+  // Every counter of each listed port under a lasting congestion. Equal counts reach the threshold at one
+  // edge, so counter c is granted for group c (code 1) in cycle T + c, and a zero-flit enqueue then makes
+  // group c + GROUP_COUNTERS (code 2) its latest group. The expiries come one a cycle and nothing else
+  // requests, so the expiry of group c brings counter c back with group c + GROUP_COUNTERS in cycle
+  // T + c + interval + 6, and the expiry of that group brings it back once more, interval + 6 later.
+  // The interval leaves room for the enqueues before the first expiry and for the dequeues before a
+  // fourth round.
+  task automatic every_counter_expiry(input int ports [], input int interval);
+    int count = 4;
+    wait_expiries();
+    set_all_ports(GROUP_LOW, 4095);
+    set_all_ports(GROUP_HIGH, 4095);
+    set_interval(interval);
+
+    // Counts below the threshold in every listed port
+    foreach (ports[n]) begin
+      for (int c = 0; c < group_counters; c++) begin
+        push_enq(ports[n], 2, c, count);
+      end
+    end
+    wait_scripts();
+
+    foreach (ports[n]) begin
+      int p;
+      int start;
+      int second [$];
+      longint first;
+      longint last;
+      p = ports[n];
+      start = notes.size();
+      second.delete();
+
+      // First round, one grant a cycle in counter order
+      set_port_register(p, GROUP_HIGH, count);
+      wait_notes(start + group_counters, 400);
+      first = notes[start].grant;
+      for (int c = 0; c < group_counters; c++) begin
+        expect_note(start + c, p, c, $sformatf("port %0d lasting congestion, first round", p));
+        if (start + c < notes.size() && notes[start + c].grant != first + c) begin
+          fail($sformatf("port %0d lasting congestion: group %0d granted in cycle %0d, expected cycle %0d", p, c,
+                         notes[start + c].grant, first + c));
+        end
+      end
+      for (int c = 0; c < group_counters; c++) begin
+        push_empty_enq_at(p, 5, c + group_counters, cyc + 2);
+      end
+
+      // Second and third rounds
+      last = first + group_counters - 1 + 2 * (interval + 6);
+      while (cyc < last + 4) @(negedge clk);
+      for (int c = 0; c < group_counters; c++) begin
+        int shared;
+        int index;
+        longint expected;
+        shared = c + group_counters;
+        index = find_note(start + group_counters, p, shared);
+        expected = first + c + interval + 6;
+        second.push_back(index);
+        if (index < 0) begin
+          fail($sformatf("port %0d counter %0d, notified for group %0d (code 1) in cycle %0d: not reported again after its expiry, expected group %0d granted in cycle %0d",
+                         p, c, c, first + c, shared, expected));
+        end else if (notes[index].grant != expected) begin
+          fail($sformatf("port %0d counter %0d, notified for group %0d (code 1) in cycle %0d: reported again in cycle %0d, expected cycle %0d",
+                         p, c, c, first + c, notes[index].grant, expected));
+        end
+      end
+      for (int c = 0; c < group_counters; c++) begin
+        int shared;
+        int index;
+        longint expected;
+        if (second[c] < 0) continue;
+        shared = c + group_counters;
+        index = find_note(second[c] + 1, p, shared);
+        expected = notes[second[c]].grant + interval + 6;
+        if (index < 0) begin
+          fail($sformatf("port %0d counter %0d, notified for group %0d (code 2) in cycle %0d: not reported again after its expiry, expected cycle %0d",
+                         p, c, shared, notes[second[c]].grant, expected));
+        end else if (notes[index].grant != expected) begin
+          fail($sformatf("port %0d counter %0d, notified for group %0d (code 2) in cycle %0d: reported again in cycle %0d, expected cycle %0d",
+                         p, c, shared, notes[second[c]].grant, notes[index].grant, expected));
+        end
+      end
+
+      // Dequeues end the congestion before a fourth round
+      for (int c = 0; c < group_counters; c++) begin
+        push_deq(p, 2, c + group_counters, count);
+      end
+      wait_scripts();
+      expect_no_notes(start + 3 * group_counters, 4, $sformatf("port %0d lasting congestion, three rounds", p));
+    end
+    wait_expiries();
+  endtask
+
   // Thresholds, hysteresis, severity, shared counters and saturation
   task automatic test_hysteresis();
     logic [31:0] value;
@@ -2294,6 +2387,7 @@ module cnm_tb;
     int shared;
     probe_group_counters();
     shared_counter_expiry(3, 20, 50);
+    every_counter_expiry('{0, 7}, 80);
     set_all_ports(GROUP_HIGH, 100);
     set_all_ports(GROUP_LOW, 60);
     set_all_ports(VC_HIGH, 300);

@@ -198,8 +198,23 @@ proc vt_setup_repair { margin rounds } {
 
 # Hold: cells on a failing path at the fast corner one flavour slower, from
 # the endpoint back, each kept only if setup at the slow corner gets no worse:
-# neither its total negative slack nor its worst slack below the margin
+# neither its total negative slack nor its worst slack below the margin. A
+# round takes each cell one flavour, so the rounds repeat while an endpoint
+# fails and a cell changed (p18: one round left the req_grant input's
+# SLVT buffer one flavour short, at -5.3 ps).
 proc vt_hold_repair { margin setup_margin } {
+  set total 0
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set swapped [vt_hold_round $margin $setup_margin]
+    incr total $swapped
+    if { $swapped == 0 || [sta::worst_slack -min -corner fast] >= $margin } {
+      break
+    }
+  }
+  eco_report "After hold repair by threshold voltage ($total cells slower)"
+}
+
+proc vt_hold_round { margin setup_margin } {
   set total 0
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
@@ -230,7 +245,7 @@ proc vt_hold_repair { margin setup_margin } {
       }
     }
   }
-  eco_report "After hold repair by threshold voltage ($total cells slower)"
+  return $total
 }
 
 read_eco_parasitics [file rootname $::env(CNM_ECO_SOURCE)].spef

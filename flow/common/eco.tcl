@@ -198,10 +198,12 @@ proc vt_setup_repair { margin rounds } {
 
 # Hold: cells on a failing path at the fast corner one flavour slower, from
 # the endpoint back, each kept only if setup at the slow corner gets no worse:
-# neither its total negative slack nor its worst slack below the margin. A
-# round takes each cell one flavour, so the rounds repeat while an endpoint
-# fails and a cell changed (p18: one round left the req_grant input's
-# SLVT buffer one flavour short, at -5.3 ps).
+# neither its total negative slack nor its worst slack below the floor given
+# (CNM_ECO_HOLD_SETUP_FLOOR, the setup margin unless set). A round takes each
+# cell one flavour, so the rounds repeat while an endpoint fails and a cell
+# changed. On p18 the req_grant input's buffers, whose setup paths sat 0.7 ps
+# above the worst, could not slow down with the floor at the setup margin,
+# and one request flop kept -2.6 ps of hold at FF.
 proc vt_hold_repair { margin setup_margin } {
   set total 0
   for { set round 1 } { $round <= 3 } { incr round } {
@@ -258,7 +260,11 @@ if { $::env(CNM_ECO_MODE) == "in_place" } {
     dict set masters_before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
   }
   vt_setup_repair $::env(CNM_ECO_SETUP_MARGIN) 6
-  vt_hold_repair $::env(CNM_ECO_HOLD_MARGIN) $::env(CNM_ECO_SETUP_MARGIN)
+  set setup_floor $::env(CNM_ECO_SETUP_MARGIN)
+  if { [info exists ::env(CNM_ECO_HOLD_SETUP_FLOOR)] && $::env(CNM_ECO_HOLD_SETUP_FLOOR) ne "" } {
+    set setup_floor $::env(CNM_ECO_HOLD_SETUP_FLOOR)
+  }
+  vt_hold_repair $::env(CNM_ECO_HOLD_MARGIN) $setup_floor
   report_clock_sink_slew
 
   # Nothing but masters may have changed, and each only to a twin

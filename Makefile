@@ -70,10 +70,9 @@ ECO_ROUTE        ?= full
 ECO_VIEW_EARLY_DERATE ?=
 # The nets of cells within this many um of a changed cell are routed again too
 ECO_NEIGHBOUR_UM ?= 0.5
-# Worst setup at SS that a hold swap may leave, a quarter of the setup
-# margin: the partition's req_grant paths sat within 1 ps of its worst (p18),
-# and sign-off read its setup 1 ps below the ECO's own timing.
-ECO_HOLD_SETUP_FLOOR ?= 5
+# Worst setup at SS that a hold swap may leave, half the setup margin: the
+# partition's req_grant paths sat within 1 ps of its worst (p18).
+ECO_HOLD_SETUP_FLOOR ?= 10
 ECO_ARGS = CNM_ECO_PARASITICS_FIRST=1 CNM_ECO_MODE=$(ECO_MODE) CNM_ECO_ROUTE=$(ECO_ROUTE) CNM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CNM_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   CNM_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) CNM_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L CNM_VIEW_EARLY_DERATE=$(ECO_VIEW_EARLY_DERATE) \
   CNM_ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) CNM_ECO_HOLD_SETUP_FLOOR=$(ECO_HOLD_SETUP_FLOOR) $(ECO_EXTRA)

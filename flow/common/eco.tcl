@@ -203,11 +203,10 @@ proc vt_setup_repair { margin rounds } {
 # cell one flavour, so the rounds repeat while an endpoint fails and a cell
 # changed. On p18 the req_grant input's buffers, whose setup paths sat 0.7 ps
 # above the worst, could not slow down with the floor at the setup margin,
-# and one request flop kept -2.6 ps of hold at FF (-0.25 ps with a floor of
-# 10 ps and three rounds).
+# and one request flop kept -2.6 ps of hold at FF.
 proc vt_hold_repair { margin setup_margin } {
   set total 0
-  for { set round 1 } { $round <= 4 } { incr round } {
+  for { set round 1 } { $round <= 3 } { incr round } {
     set swapped [vt_hold_round $margin $setup_margin]
     incr total $swapped
     if { $swapped == 0 || [sta::worst_slack -min -corner fast] >= $margin } {

@@ -1055,6 +1055,55 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - -
      - -
      - -
+   * - p18
+     - cnm_port
+     - 9e24154
+     - the RTL of the three rules from an empty build area on 8 threads, beside the top and CI: detailed routing 2 h 53 min, 0 violations in pass 32
+     - -111.0 (routed, flow timing)
+     - -4,322.1
+     - -6.0
+     - 0
+     - 0
+     - 60,993
+     - -
+     - `rules-relayout.rst`_
+   * - p18-eco
+     - cnm_port
+     - 3dd8c0f and 1cac8b3
+     - in-place ECO, 1,471 swaps, hold repair in three rounds down to 10 ps of setup; one corner a session: setup +9.2 ps (SS), hold -0.25 ps (FF) on ``req_grant`` into ``request_low[28]``
+     - +9.2
+     - 0
+     - -0.25
+     - -
+     - -
+     - 60,993
+     - -
+     - `rules-relayout.rst`_
+   * - t22-grt
+     - cnm
+     - 9e24154
+     - synthesis to global routing on 6 threads, early views of p18 from its global route, fresh hold round (no miss)
+     - -94.8
+     - -
+     - +5.3
+     - 0
+     - -
+     - -
+     - -
+     - `rules-relayout.rst`_
+   * - t22-route
+     - cnm
+     - 9e24154
+     - detailed routing on 7 threads beside p18's (1 h 20 min, passes 12,277, 2,836, 2,279, 82, 15, 7, 7, 0), fill, final report
+     - -93.7 (flow timing)
+     - -1,609.8
+     - -13.8 (flow timing)
+     - -
+     - 0
+     - 26,027 with taps
+     - -
+     - `rules-relayout.rst`_
+
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
 .. _grant-loop.rst: grant-loop.rst
@@ -1069,3 +1118,4 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
 .. _partition-closure.rst: partition-closure.rst
 .. _partition-a0.rst: partition-a0.rst
 .. _top-closure.rst: top-closure.rst
+.. _rules-relayout.rst: rules-relayout.rst

@@ -14,7 +14,26 @@ cyan](runs/cnm_final.png)
 The top after placement is in `runs/cnm_placed.png`. The port partition after placement, with the window engine in red, the occupancy tracker in blue, the detector in
 green, the registers in yellow and the two SRAMs in grey, is in `runs/cnm_port_placed.png`.
 
-The design is not signed off. The RTL was frozen at commit c31a58c (see the specification's RTL freeze section), and
+The design is not signed off. Commit 9e24154 changed three rules of the partition's RTL after every layout run named
+below but p18 and t22: a counter's notified bit keeps the code of the group that set it, so that a shared counter's
+lasting congestion is reported again after each interval; a cut that meets a word written after its arrival tick is
+applied to that word at its timestamp; and a read is forced for the head of the cut queue waiting on its own entry
+(specification, sections Detector, Window arithmetic, Cut table and bank use; `runs/rules-relayout.rst`). The spine
+and the ports are unchanged. The figures of runs before p18 and t22 are of the RTL of ea6fe64 and earlier, and both
+levels are laid out again on the current RTL, and neither is signed off on it yet. The partition p18 routes with no
+violation (2 h 53 min on 8 threads). After its in-place ECO, sign-off of `cnm_port` (run p18-eco, at 1cac8b3) fails
+hold at FF by 0.25 ps on one endpoint (`req_grant` into the request register, whose every cell but the input buffer is
+already in its slowest flavour) and the slew limit at SS on 46 pins (worst 341.7 ps against 320 ps); placement, grid,
+size, structure, design, lvs, crossings, equivalence, macros, parasitics, power and corners pass. Both misses need a
+patch with new cells, which the partition's ECO does not yet take. The B0 rounds on p18-eco reach +11.1 ps at 1,176.5
+ps in their own timing with 1,105 cells changed (1.81%). The top t22 on early views of p18 routes with no violation
+(1 h 20 min on 7 threads); its in-place ECO on p18's final views leaves -7.8 ps of setup at SS on `scan_in[20]` into
+`u_port3`, which its patch did not mend, and the early LEF check fails on 94 M5 shapes of the top in the final LEF's
+newly blocked strip along the east edge of the two eastern partitions (clear of the partitions' own shapes by 0.1 um),
+so the ECO was run past that check on the command line. The whole-top route after the patch was running at this
+commit (`runs/rules-relayout.rst`).
+
+The RTL was frozen at commit c31a58c (see the specification's RTL freeze section), and
 its grant loop was then reworked before A0 closure, as the specification's sections on the suppressed bit of the
 request, the arbiter and the grant-loop budget describe: each partition now sends its request's suppressed bit from
 its own copy of the suppression table, the top corrects it with four group compares instead of a 128-to-1 select,
@@ -28,7 +47,7 @@ On the reworked RTL, flat timing of the grant loop across both levels at placeme
 at SS with no SLVT cell on it (run lp-t8: +19.1 ps, against -196.6 ps and 36 SLVT cells on the frozen RTL;
 `runs/grant-loop-rework.rst`).
 
-The partition of the reworked RTL is signed off at A0: run p17 (flow of de17152, with port buffers on the scan
+On the RTL before 9e24154, the partition of the reworked RTL was signed off at A0: run p17 (flow of de17152, with port buffers on the scan
 outputs; its ECO at the flow's 20 ps margin, 8e6f16a) is routed to GDS with no violation, and its whole sign-off run
 says SIGNOFF PASS for `cnm_port` (`runs/partition-a0.rst`, `runs/signoff.csv`): setup +19.3 ps and hold +0.4 ps; 28
 checks pass, drc, lvs, equivalence, IR drop, power, gate-level simulation, the bench and mutants among them. The
@@ -37,12 +56,12 @@ threads, and p17s, 1 h 44 min), each repeating p17's routing passes and ECO swap
 current sources say SIGNOFF PASS again (p17s at 95d3b9b, whose bench reaches the partition through the top's RTL
 with the answer stage).
 
-The partition is also signed off at B0: two ECO rounds at 850 MHz on p17's routed database swap 438 cells' flavours
+That partition was also signed off at B0: two ECO rounds at 850 MHz on p17's routed database swap 438 cells' flavours
 (0.72% of 60,458; no cell moves, so no net is routed again), and the whole sign-off run of `signoff/cnm_port_b0.toml`
 says SIGNOFF PASS for `cnm_port_b0` with its frozen check against p17 (`runs/b0-eco.rst`, `runs/signoff.csv`): setup
 +10.4 ps and hold +0.4 ps at 1,176.5 ps, 29 checks.
 
-The top is not signed off yet. Its latest layout, run t21, was laid out on early views of p17s written from the
+The top was not signed off on that RTL. Its latest layout there, run t21, was laid out on early views of p17s written from the
 partition's global route, with the partition views' checks tabled over the input slew and carrying the partition's
 own derates, and with the answer stage in the spine (`runs/top-closure.rst`, `runs/partition-views.rst`). It routes
 with no violation in 52 min on 8 threads. Taking the final LEF found one top net where the final LEF blocks beyond
@@ -80,20 +99,21 @@ beside two layout runs), c1b4fa6 (27 minutes, beside a layout run and a sign-off
 layout run), 99750eb (24 minutes, beside the top's detailed routing) or 36e18d9 (37 minutes, beside the top's
 detailed routing and a drc run), a3b5314 (14 minutes, beside the partition's placement), 1282e04 (20 minutes,
 beside the top's sign-off run and the physical checks), d8e2f98 (30 minutes, beside the top's detailed routing
-and a sign-off run), d78afd6 (27 minutes, beside the top's sign-off run and flat timing) or 602da9f (27 minutes,
-beside a whole-top detailed route and a sign-off run), or a run of the table in `runs/README.rst`, which gives that
+and a sign-off run), d78afd6 (27 minutes, beside the top's sign-off run and flat timing), 602da9f (27 minutes,
+beside a whole-top detailed route and a sign-off run) or a1d070d (35 minutes, beside the layout of p18 and t22), or a run of the table in `runs/README.rst`, which gives that
 run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueue to notification (`bench_notify_latency_cycles`) | at most 12 cycles | 12 | CI run at eb180ed, both levels |
-| Head to admit or hold (`bench_lookup_latency_cycles`) | at most 7 cycles | 6 | CI run at eb180ed |
-| Lookup rate (`bench_lookup_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
-| Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at eb180ed |
-| Coverage, partition: lines, branches | 90%, 90% | 100% (846 of 846), 100% (353 of 353) | `signoff run --only bench,coverage` at 7c8cea8 |
-| Coverage, top: lines, branches | 90%, 90% | 100% (1,130 of 1,130), 100% (453 of 453) | `signoff run --only bench,coverage` at 7c8cea8 |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (17 of 20 in CI at 9f38508) | mut-port-6301802 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (17 of 20 in CI at 9f38508 and at 36e18d9) | mut-top-6301802 |
+| Enqueue to notification (`bench_notify_latency_cycles`) | at most 12 cycles | 12 | CI run at a1d070d, both levels |
+| Head to admit or hold (`bench_lookup_latency_cycles`) | at most 7 cycles | 6 | CI run at a1d070d |
+| Lookup rate (`bench_lookup_rate_pct`) | at least 100 | 100 | CI run at a1d070d |
+| Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at a1d070d |
+| Receive link with one entry's second cut behind a lookup stream (bench run `cuts`) | nine notifications within 24 cycles, ready low at most 14 in a row | 18, 10 (7,759 and 7,751 before 9e24154) | CI run at a1d070d |
+| Coverage, partition: lines, branches | 90%, 90% | 100% (856 of 856), 100% (361 of 361) | CI run at a1d070d |
+| Coverage, top: lines, branches | 90%, 90% | 100% (1,143 of 1,143), 100% (461 of 461) | CI run at a1d070d |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | CI run at a1d070d |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | CI run at a1d070d |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
 | Partition cells | about 24,000 (estimate) | 60,458 routed, with 5,462 flops and the two SRAMs | p17-eco |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
@@ -179,7 +199,7 @@ run's commit.
 | Channels and margins (`make phys-floorplan-figures`) | 5 um channels, 4 um margins, 2:1 | all within their bars (aspect 1.998) | t7-eco |
 | SLVT share, partition and top (`make phys-vt-share`) | at most 28% | 1.04% and 4.51% of cells, routed | e2-in-place, t7-eco |
 | Partition utilization at the floorplan | 56% | 55.9% | p12-cts floorplan |
-| Core clock, A0 and B0 | 820 and 850 MHz, signed off | partition signed off at 820 MHz (A0) and 850 MHz (B0); top not | p17-eco, b0-port-p17 |
+| Core clock, A0 and B0 | 820 and 850 MHz, signed off | current RTL: neither level; RTL before 9e24154: partition at 820 MHz (A0) and 850 MHz (B0), top not | p18-eco; p17-eco, b0-port-p17 |
 
 ## What is closed and what is open
 
@@ -192,18 +212,19 @@ Closed:
   model, the review's cases G1 to G3 are in `doc/design_review.rst` with the bench case or run that covers each, and
   the top's RTL asserts in every cycle that each pending request's corrected suppressed bit equals the table's bit
   (seen to fail on a copy whose arbiter lacks one of its compares).
-- A self-checking bench of eleven runs that passes at both levels, with 100% line coverage and the mutant bars met at
+- A self-checking bench of twelve runs that passes at both levels (the run `cuts` and two cases of `hysteresis`
+  cover the rules of 9e24154 and fail on the RTL before it), with core resets at the new minimum of 30 ns, with 100% line coverage and the mutant bars met at
   both. The run `+test=loop`, now run at both levels, covers G1 and G2 and sweeps every group through every port's own
   copy of the suppression state, set through both of its lookups and then cleared (it fails on copies of the RTL
   whose port 3 copy never sets or never clears group 88, or whose port 3 or port 0 copy never sets).
 - Flat timing of the grant loop across both levels at placement meets the B0 period with no SLVT cell on it
   (`make loop-placed`, run lp-t8, +19.1 ps; seen to fail on the frozen RTL's placements, -196.6 ps and 36 SLVT cells).
-- Constraints for both levels and both modes; the partition flow through clock tree, routing with no violation, fill,
+- Constraints for both levels and both modes; on the RTL before 9e24154, the partition flow through clock tree, routing with no violation, fill,
   GDS and the in-place ECO, on the reworked RTL with port buffers on the scan outputs (run p17,
   `runs/partition-a0.rst`). Its whole sign-off run says SIGNOFF PASS for `cnm_port`, and no partition row is left in
   `signoff/pending`. The partition's loop budgets are shares of the period less the 35 ps uncertainty (review case
   G3).
-- B0 of the partition: two ECO rounds at 850 MHz on p17 (`make b0-partition`, flavour swaps to a 10 ps setup margin)
+- B0 of the partition on the RTL before 9e24154: two ECO rounds at 850 MHz on p17 (`make b0-partition`, flavour swaps to a 10 ps setup margin)
   and a whole sign-off run of `cnm_port_b0` with SIGNOFF PASS, its frozen check against p17 passing
   (`runs/b0-eco.rst`).
 - Partition views with the slew limit of every pin and the load limit of every output, one corner a session, so that
@@ -237,7 +258,13 @@ Closed:
   margin would have to rise.
 
 Open:
-- Top of the reworked RTL (run t21-patch6, `signoff/pending`): routing misses sign-off's corner spacing at 4 spots
+- Both levels on the current RTL (p18, t22, `runs/rules-relayout.rst`): the partition's hold miss of 0.25 ps at FF
+  and its 46 slew misses at SS need a patch step with new cells after the in-place ECO, which the partition's flow
+  does not have yet; the top's setup miss on `scan_in[20]` after its patch, the early LEF check's 94 M5 shapes at
+  the eastern partitions, the whole-top route after the patch, and then sign-off of `cnm` and of both B0
+  configurations, B0 flat timing, a whole `make signoff` run and release 1.0 are open. No level is signed off on the
+  current RTL.
+- Top of the RTL before 9e24154 (run t21-patch6, `signoff/pending`): routing misses sign-off's corner spacing at 4 spots
   between patch nets and held ones, since the patch's nets are routed among held special wiring, which the router
   does not hold to that rule. Routing the named nets again moved the misses (9 spots). The whole-top route with
   every net ordinary (`make top-route-cleanup`, `eco/route_cleanup.tcl`) stops on pins without an access point in
@@ -258,7 +285,9 @@ Open:
   FF hold reads -4.1 ps, on answer registers too.
 - The grant loop at 850 MHz is met at placement only; the tree's skew between the partitions and the arbiter and the
   routed wire are not yet in the figure.
-- Surviving mutants: at the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
+- Surviving mutants: in the CI run at a1d070d the partition's draw kept bit 1 of the expiry code stuck at 1 in one
+  counter's notified-code compare. The `hysteresis` run now renotifies every counter of ports 0 and 7 (acb9c09) and
+  fails on copies with that mutant at counters 0, 23 and 47, but the mutant check has not run again since. At the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
   cycle earlier and moves only the cut write and its `lookup_ready` low cycle, whose timing the specification leaves
   free, so no bench case can catch it; in the partition, the early cut-write done (`perform_kind == KIND_CUT` stuck
   at 1) is of the same kind. Three survivors are proved equivalent by `make equiv-mutants` (SymbiYosys), each seen
@@ -290,9 +319,11 @@ than the layout side; and the partition through global placement, then its check
 failure on a broken copy, `signoff run --early` at both levels and the top's synthesis on the placed partition's views,
 side by side.
 
-`make signoff` builds everything from a clean checkout (partition to GDS, its ECO, its views one corner a session,
-the top to GDS, its ECO, the top's feed points), runs `signoff run` at both levels with `--record`, and then the own
-checks. Stages can be run one at a time: `make partition-place partition-cts partition-route partition-final
+`make signoff` builds everything from a clean checkout: A0 of the partition to GDS, its ECO and its views one corner a
+session, the top to GDS, its ECO steps and its feed points, then the B0 rounds of the partition on its A0 ECO
+database, the B0 partition's views and the top's B0 round on them. It runs `signoff run --record` on `cnm_port`,
+`cnm`, `cnm_port_b0` and `cnm_b0` in that order, then the own checks with `b0-checks` among them, and fails at the end
+if any verdict or check failed. It has not yet run whole on the current sources. Stages can be run one at a time: `make partition-place partition-cts partition-route partition-final
 partition-eco partition-views`, the same with `top-`, and `partition-do-STAGE` or `top-do-STAGE` to run one ORFS stage
 again from its saved database. The ECO writes the flow variant `eco`, which sign-off and the own checks read.
 `make loop-placed` times the grant loop flat across both placed levels at the B0 period, and `make b0-room` times

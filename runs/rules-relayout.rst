@@ -143,4 +143,7 @@ line, so that its steps could be judged; sign-off's drc and routing checks have 
 
 The in-place ECO on p18's final views (820 swaps) left setup at -7.8 ps at SS on ``scan_in[20]`` into ``u_port3`` and
 hold at -5.7 ps at FF. The patch (reroute mode, partition arcs derated early at 0.91) mended hold (+6.1 ps at FF) but
-not that setup path, and wrote 266 nets for routing with the others held; the whole-top route in mode ``all`` follows.
+not that setup path, and wrote 266 nets for routing with the others held. That route took two tries (the first named
+held nets, which the second routed too) and ended with 295 nets routed again and 0 violations in the router. The
+whole-top route in mode ``all`` then made guides from the wires of 22,019 nets, took every wire away and started
+routing; it had not ended at the last commit of this record.

@@ -37,7 +37,8 @@ CI on a clean clone of a1d070d passed in 35 minutes beside the two layout runs b
 the mutant bars are met with 28 of 30 and 19 of 20 at each level. One partition survivor was new, bit 1 of the expiry
 code stuck at 1 in one counter's notified-code compare, since only one counter had been seen renotified. The
 ``hysteresis`` run now holds all 48 counters of ports 0 and 7 congested over three intervals (acb9c09), and it fails on
-copies with that mutant at counters 0, 23 and 47. The mutant check itself has not run again since.
+copies with that mutant at counters 0, 23 and 47, and the partition's mutant check in the sign-off run of p18-eco
+below catches it.
 
 Partition p18
 =============
@@ -108,8 +109,9 @@ Sign-off of p18-eco (``signoff run signoff/cnm_port.toml -j 4 --record`` at 1cac
     FAIL  slack        34 of 36 items passed
             fail hold/func/FF: -0.000252 ns (at least 0), req_grant to u_detector.u_request_register/request_low[28]$_DFF_P_/D; 1 of 11356 endpoints miss
 
-Placement, grid, size, structure, design, lvs, crossings, equivalence, macros, parasitics, power and corners passed
-by then; the run's later groups are in ``runs/signoff.csv`` where it finished. p17's ECO had left no pin over the slew
+The other 26 checks pass, drc (36 of 143 windows), routing, lvs, equivalence, IR drop, gate-level simulation, the
+bench (15 of 15), coverage and mutants (29 of 30, 19 of 20, the notified-code mutant now caught) among them; the
+verdict is SIGNOFF FAIL and its figures are in ``runs/signoff.csv`` (setup +9.2 ps, 12.8 mW). p17's ECO had left no pin over the slew
 limit. The in-place ECO repairs neither slew nor a hold path whose cells are all in their slowest flavours, so p18
 needs a patch step with new cells (a hold buffer on the ``req_grant`` branch into ``request_low[28]``, and repair of
 the slow nets), whose routing the partition's flow does not have yet.

@@ -24,7 +24,8 @@ levels are laid out again on the current RTL, and neither is signed off on it ye
 violation (2 h 53 min on 8 threads). After its in-place ECO, sign-off of `cnm_port` (run p18-eco, at 1cac8b3) fails
 hold at FF by 0.25 ps on one endpoint (`req_grant` into the request register, whose every cell but the input buffer is
 already in its slowest flavour) and the slew limit at SS on 46 pins (worst 341.7 ps against 320 ps); placement, grid,
-size, structure, design, lvs, crossings, equivalence, macros, parasitics, power and corners pass. Both misses need a
+size, structure, design, lvs, crossings, equivalence, macros, parasitics, power, corners, IR drop, clocks, routing,
+drc, gate-level simulation, the bench, coverage and mutants pass (SIGNOFF FAIL, 26 checks passing; `runs/signoff.csv`). Both misses need a
 patch with new cells, which the partition's ECO does not yet take. The B0 rounds on p18-eco reach +11.1 ps at 1,176.5
 ps in their own timing with 1,105 cells changed (1.81%). The top t22 on early views of p18 routes with no violation
 (1 h 20 min on 7 threads); its in-place ECO on p18's final views leaves -7.8 ps of setup at SS on `scan_in[20]` into
@@ -287,7 +288,8 @@ Open:
   routed wire are not yet in the figure.
 - Surviving mutants: in the CI run at a1d070d the partition's draw kept bit 1 of the expiry code stuck at 1 in one
   counter's notified-code compare. The `hysteresis` run now renotifies every counter of ports 0 and 7 (acb9c09) and
-  fails on copies with that mutant at counters 0, 23 and 47, but the mutant check has not run again since. At the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
+  fails on copies with that mutant at counters 0, 23 and 47, and the partition's mutant check in the sign-off run of
+  p18-eco (at 1cac8b3) catches it: 29 of 30, 19 of 20. At the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
   cycle earlier and moves only the cut write and its `lookup_ready` low cycle, whose timing the specification leaves
   free, so no bench case can catch it; in the partition, the early cut-write done (`perform_kind == KIND_CUT` stuck
   at 1) is of the same kind. Three survivors are proved equivalent by `make equiv-mutants` (SymbiYosys), each seen

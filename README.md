@@ -101,7 +101,7 @@ layout run), 99750eb (24 minutes, beside the top's detailed routing) or 36e18d9 
 detailed routing and a drc run), a3b5314 (14 minutes, beside the partition's placement), 1282e04 (20 minutes,
 beside the top's sign-off run and the physical checks), d8e2f98 (30 minutes, beside the top's detailed routing
 and a sign-off run), d78afd6 (27 minutes, beside the top's sign-off run and flat timing), 602da9f (27 minutes,
-beside a whole-top detailed route and a sign-off run) or a1d070d (35 minutes, beside the layout of p18 and t22), or a run of the table in `runs/README.rst`, which gives that
+beside a whole-top detailed route and a sign-off run), a1d070d (35 minutes, beside the layout of p18 and t22) or 28e4398 (35 minutes, beside sign-off and the top's ECO), or a run of the table in `runs/README.rst`, which gives that
 run's commit.
 
 | Target | Limit | Measured | Run |

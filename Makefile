@@ -25,7 +25,7 @@ PORT_REPORTS   = $(WORK_HOME)/reports/asap7/cnm_port/$(FLOW_VARIANT)
 PORT_LOGS      = $(WORK_HOME)/logs/asap7/cnm_port/$(FLOW_VARIANT)
 port_orfs      = $(call orfs,$(PORT_CONFIG),SDC_FILE=$(PORT_SDC) $(1))
 
-.PHONY: eco-wire-check-fails partition-eco partition-eco-run partition-synth partition-floorplan partition-global-place partition-place partition-cts partition-route partition-final \
+.PHONY: eco-wire-check-fails partition-eco partition-eco-stage partition-eco-route partition-eco-run partition-synth partition-floorplan partition-global-place partition-place partition-cts partition-route partition-final \
         partition-timing partition-checks partition-picture partition-clean ci-partition check-floorplan check-floorplan-fails help
 
 partition-synth:
@@ -73,9 +73,23 @@ ECO_NEIGHBOUR_UM ?= 0.5
 # Worst setup at SS that a hold swap may leave, half the setup margin: the
 # partition's req_grant paths sat within 1 ps of its worst (p18).
 ECO_HOLD_SETUP_FLOOR ?= 10
-ECO_ARGS = CNM_ECO_PARASITICS_FIRST=1 CNM_ECO_MODE=$(ECO_MODE) CNM_ECO_ROUTE=$(ECO_ROUTE) CNM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CNM_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+# Slew repair's margin below the limit in percent, in the reroute mode
+ECO_SLEW_MARGIN ?=
+ECO_ARGS = CNM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CNM_ECO_PARASITICS_FIRST=1 CNM_ECO_MODE=$(ECO_MODE) CNM_ECO_ROUTE=$(ECO_ROUTE) CNM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CNM_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   CNM_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) CNM_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L CNM_VIEW_EARLY_DERATE=$(ECO_VIEW_EARLY_DERATE) \
   CNM_ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) CNM_ECO_HOLD_SETUP_FLOOR=$(ECO_HOLD_SETUP_FLOOR) $(ECO_EXTRA)
+
+# The partition's ECO runs in two steps, as the top's does. Flavour swaps in
+# place come first (variant eco-inplace). A patch in the reroute mode then
+# adds what no swap can: slew repair (p18's in-place ECO left 46 pins over the
+# limit at SS) and hold buffers (req_grant into request_low[28], whose cells
+# were all in their slowest flavours), with small margins so that it touches
+# only those. Its nets, and those with wires left or right of the core, are
+# routed with every other net held, inside the core (eco/route_changed.tcl).
+PORT_INPLACE_VARIANT ?= eco-inplace
+PORT_INPLACE          = $(WORK_HOME)/results/asap7/cnm_port/$(PORT_INPLACE_VARIANT)
+PORT_PATCH_ARGS      ?= ECO_MODE=reroute ECO_ROUTE=held ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_CLOCK_SLEW=1000 \
+  ECO_NEIGHBOUR_UM=0 ECO_SLEW_MARGIN=5
 
 partition-eco: $(PORT_FINAL)/6_final.gds
 
@@ -88,8 +102,16 @@ define eco_stage
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(3)-do-6_report $(3)-do-gds
 endef
 
-$(PORT_FINAL)/6_final.gds: $(PORT_ECO_SOURCE) flow/common/eco.tcl
-	$(call eco_stage,$(PORT_ECO_SOURCE),$(PORT_FINAL),partition)
+$(PORT_INPLACE)/6_final.gds: $(PORT_ECO_SOURCE) flow/common/eco.tcl
+	$(MAKE) --no-print-directory ECO_VARIANT=$(PORT_INPLACE_VARIANT) PORT_ECO_SOURCE=$(PORT_ECO_SOURCE) partition-eco-stage
+
+ifneq ($(ECO_VARIANT),$(PORT_INPLACE_VARIANT))
+$(PORT_FINAL)/6_final.gds: $(PORT_INPLACE)/6_final.gds eco/route_changed.tcl eco/held_nets.tcl
+	$(MAKE) --no-print-directory PORT_ECO_SOURCE=$(PORT_INPLACE)/6_final.odb $(PORT_PATCH_ARGS) partition-eco-stage
+endif
+
+partition-eco-stage:
+	$(call eco_stage,$(PORT_ECO_SOURCE),$(WORK_HOME)/results/asap7/cnm_port/$(ECO_VARIANT),partition)
 
 $(PORT_ECO_SOURCE):
 	$(MAKE) --no-print-directory FLOW_VARIANT=base partition-final
@@ -100,6 +122,17 @@ $(PORT_ECO_SOURCE):
 partition-eco-run:
 	$(call port_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  CNM_ECO_SOURCE=$(PORT_ECO_SOURCE) CNM_ECO_RESULTS=$(PORT_RESULTS) $(ECO_ARGS) CNM_ECO_PARASITICS_FIRST=0)
+	$(if $(filter held,$(ECO_ROUTE)),$(MAKE) --no-print-directory partition-eco-route)
+
+# Routing of the patch's nets with the others held and every wire inside the
+# core. Held nets that the router names in violations join the list, and the
+# route runs again (FLW-0967).
+partition-eco-route:
+	for try in 1 2 3; do \
+	  $(call port_orfs,run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$try \
+	    $(call b0_route_env,$(PORT_RESULTS)) CNM_ROUTE_KEEPOUT=core) && break; \
+	  grep -q FLW-0967 $(PORT_LOGS)/6_0_eco_route_$$try.log && [ $$try -lt 3 ] || exit 1; \
+	done
 
 # A check's script on a broken copy must stop OpenROAD with the check's own
 # message: $(call openroad_must_fail,SCRIPT_STEM,MESSAGE_ID)

@@ -78,6 +78,19 @@ utl::info FLW 963 "Nets to route: [dict size $rerouted]."
 # The held nets that the router names in its violations are then added to the
 # list, and the session fails with FLW-0967 so that the route runs again from
 # the round's database with them.
+# With CNM_ROUTE_KEEPOUT = core, nets with wires left or right of the core
+# are routed again, inside it (core_keepout_boxes)
+set keepout_boxes {}
+if { [info exists ::env(CNM_ROUTE_KEEPOUT)] && $::env(CNM_ROUTE_KEEPOUT) == "core" } {
+  set keepout_boxes [core_keepout_boxes $block]
+  set outside [nets_in_boxes $block $keepout_boxes]
+  foreach net $outside {
+    dict set rerouted [$net getName] 1
+  }
+  utl::info FLW 956 "[llength $outside] nets with wires outside the core join the nets to route."
+}
+set keepouts [create_keepouts $block $keepout_boxes]
+
 set wires_before [wire_signatures $block]
 dict for {name value} $rerouted {
   set net [$block findNet $name]
@@ -95,6 +108,7 @@ set drc_report $::env(REPORTS_DIR)/b0_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(CNM_B0_ROUTE_ITERATIONS)
 release_held_nets $held
+remove_keepouts $block $keepouts $keepout_boxes
 
 set violations [violation_count $drc_report]
 utl::info FLW 961 "Changed nets routed, $violations violations left."

@@ -112,7 +112,7 @@ define b0_round
 	  start=$$(date +%s); \
 	  for try in $$(seq $(B0_ROUTE_TRIES)); do \
 	    $(call $(4),run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=b0_route_$$try \
-	      $(call b0_route_env,$(call b0_results,$(1),$(B0_ROUND)))) && break; \
+	      $(call b0_route_env,$(call b0_results,$(1),$(B0_ROUND))) $(if $(filter cnm_port,$(1)),CNM_ROUTE_KEEPOUT=core)) && break; \
 	    grep -q FLW-0967 $(WORK_HOME)/logs/asap7/$(1)/b0-$(B0_ROUND)/b0_route_$$try.log && [ $$try -lt $(B0_ROUTE_TRIES) ] || exit 1; \
 	  done; \
 	  echo "b0 $(2) round $(B0_ROUND): routing in $$try tries, $$(( $$(date +%s) - start )) s"; \

@@ -8,12 +8,14 @@
 # in_place  Threshold-voltage swaps only, between flavours of one cell whose
 #           outline and pins are equal, so that no wire changes: setup paths
 #           get faster flavours, hold paths slower ones where the setup slack
-#           through the cell allows. This is the flow's mode.
+#           through the cell allows. The first step of each level.
 # reroute   Clock-pin slew, slew and load, setup and hold repair with new and
 #           resized cells, legalization of only those, and incremental global
-#           and detailed routing of the nets whose pins changed. Its detailed
-#           route did not converge on the partition (runs/partition-eco.rst),
-#           so the flow does not use it.
+#           and detailed routing of the nets whose pins changed, the patch
+#           step of each level after its in-place ECO. Its full detailed route
+#           did not converge on the partition (runs/partition-eco.rst), so
+#           both levels route the patch's nets with the others held
+#           (CNM_ECO_ROUTE = held, eco/route_changed.tcl).
 #
 # With CNM_ECO_DRY_RUN = 1 it stops after the repair and writes nothing but
 # the log.
@@ -310,7 +312,14 @@ eco_report "After clock pin slew repair"
 
 # Slew and load first, then setup at the slow corner, then hold, whose
 # buffers the setup repair would otherwise count against it.
-log_cmd repair_design -verbose
+# CNM_ECO_SLEW_MARGIN (percent) aims the slew repair below the limit:
+# sign-off read 46 pins of p18's in-place ECO over it at SS (worst 341.7 ps
+# for 320)
+set design_args {}
+if { [info exists ::env(CNM_ECO_SLEW_MARGIN)] && $::env(CNM_ECO_SLEW_MARGIN) ne "" } {
+  lappend design_args -slew_margin $::env(CNM_ECO_SLEW_MARGIN)
+}
+log_cmd repair_design -verbose {*}$design_args
 eco_report "After slew and load repair"
 log_cmd repair_timing -setup -setup_margin $::env(CNM_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 eco_report "After setup repair"

@@ -5,6 +5,7 @@
 # its wire is therefore held as special wiring while the changed nets are
 # routed (held_nets.tcl).
 source [file dirname [info script]]/held_nets.tcl
+source [file dirname [info script]]/../flow/common/core_keepout.tcl
 proc hold_routed_nets { block rerouted } {
   set nets {}
   foreach net [$block getNets] {
@@ -89,7 +90,7 @@ if { [info exists ::env(CNM_ROUTE_KEEPOUT)] && $::env(CNM_ROUTE_KEEPOUT) == "cor
   }
   utl::info FLW 956 "[llength $outside] nets with wires outside the core join the nets to route."
 }
-set keepouts [create_keepouts $block $keepout_boxes]
+create_keepouts $block $keepout_boxes
 
 set wires_before [wire_signatures $block]
 dict for {name value} $rerouted {
@@ -108,7 +109,7 @@ set drc_report $::env(REPORTS_DIR)/b0_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(CNM_B0_ROUTE_ITERATIONS)
 release_held_nets $held
-remove_keepouts $block $keepouts $keepout_boxes
+remove_keepouts $block $keepout_boxes
 
 set violations [violation_count $drc_report]
 utl::info FLW 961 "Changed nets routed, $violations violations left."

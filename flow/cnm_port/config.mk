@@ -105,6 +105,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(CNM_PORT_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CNM_PORT_DIR)/global_route_repair.tcl
 export CNM_ROUTE_SLEW_MARGIN = 15
 export CNM_ROUTE_CAP_MARGIN  = 15
+# Detailed routing's end takes away the obstructions that global routing put
+# left and right of the core (route_done.tcl)
+export POST_DETAIL_ROUTE_TCL = $(CNM_PORT_DIR)/route_done.tcl
 
 # Shared hook code
 export CNM_COMMON

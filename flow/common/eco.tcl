@@ -316,6 +316,13 @@ eco_report "After clock pin slew repair"
 # sign-off read 46 pins of p18's in-place ECO over it at SS (worst 341.7 ps
 # for 320)
 set design_args {}
+# CNM_ECO_MAX_SLEW (ps) holds every pin to the slew limit, as sign-off does:
+# the Liberty views limit only output pins, and p18's 46 pins over the limit
+# were inputs at the far ends of long nets
+if { [info exists ::env(CNM_ECO_MAX_SLEW)] && $::env(CNM_ECO_MAX_SLEW) ne "" } {
+  set_max_transition $::env(CNM_ECO_MAX_SLEW) [current_design]
+  utl::info FLW 954 "Slew limit $::env(CNM_ECO_MAX_SLEW) ps on every pin: [sta::max_slew_violation_count] pins over."
+}
 if { [info exists ::env(CNM_ECO_SLEW_MARGIN)] && $::env(CNM_ECO_SLEW_MARGIN) ne "" } {
   lappend design_args -slew_margin $::env(CNM_ECO_SLEW_MARGIN)
 }

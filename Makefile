@@ -91,7 +91,7 @@ ECO_ARGS = CNM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CNM_ECO_MAX_SLEW=$(ECO_MAX_SLE
 # routed with every other net held, inside the core (eco/route_changed.tcl).
 PORT_INPLACE_VARIANT ?= eco-inplace
 PORT_INPLACE          = $(WORK_HOME)/results/asap7/cnm_port/$(PORT_INPLACE_VARIANT)
-PORT_PATCH_ARGS      ?= ECO_MODE=reroute ECO_ROUTE=held ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_CLOCK_SLEW=1000 \
+PORT_PATCH_ARGS      ?= ECO_MODE=reroute ECO_ROUTE=held ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=1000 \
   ECO_NEIGHBOUR_UM=0 ECO_SLEW_MARGIN=5
 
 partition-eco: $(PORT_FINAL)/6_final.gds

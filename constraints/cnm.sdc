@@ -187,6 +187,15 @@ set_input_delay {*}$register_clock -min [budget input min 0 $register_offsets] $
 set_output_delay {*}$register_clock -max [budget output max [expr {0.40 * $register_period}] $register_offsets] $register_scan_out
 set_output_delay {*}$register_clock -min [budget output min 0 $register_offsets] $register_scan_out
 
+# Scan inputs in functional mode
+if {$mode eq "func"} {
+    # Functional mode holds scan_en at 0, so no flop takes scan data: the scan inputs' setup at the functional clock
+    # checks nothing that the block does. Their setup is timed at the shift clock in shift mode, and their hold check
+    # stays in both modes. Every testbench run drives the scan inputs at random with scan_en low and checks every
+    # result against the reference model.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # Scan enable in the flow
 if {$mode eq "flow"} {
     # scan_en is left free in the flow only for hold repair on shift paths. It switches with the 10 ns shift

@@ -203,6 +203,10 @@ inside the block and every output leaves from a flop, and no path runs from an i
 ``rst_n`` and ``reg_rst_n`` at any time, and inside the block each is bounded to one period of its own clock from the
 pin to its synchronizer.
 
+In the functional mode ``scan_en`` is held low, so no flop takes scan data, and the scan inputs have a setup exception
+there (false path for setup only, their hold check kept). Their setup is timed in shift mode at 40% of 10 ns. The
+testbench drives the scan inputs at random in every run with ``scan_en`` low.
+
 Registers
 =========
 

@@ -115,6 +115,24 @@ module cnm_tb;
   logic [52:0] scan_in = '0;
   wire [52:0] scan_out;
 
+  // Scan data changes at random in every run while scan_en stays low, so that every check of a run also shows that
+  // the functional mode takes no scan data (the functional mode's setup exception on the scan inputs in the
+  // constraints). The core chains change after the falling edge of clk and the register port's chain after that of
+  // reg_clk. A generator of its own leaves the runs' other random draws as they were.
+  logic [63:0] scan_random = 64'h9e37_79b9_7f4a_7c15;
+  always @(negedge clk) begin
+    if (scan_en !== 1'b0) begin
+      fail("scan_en is not low in a functional run");
+    end
+    scan_random = scan_random ^ (scan_random << 13);
+    scan_random = scan_random ^ (scan_random >> 7);
+    scan_random = scan_random ^ (scan_random << 17);
+    scan_in[51:0] = scan_random[51:0];
+  end
+  always @(negedge reg_clk) begin
+    scan_in[52] = scan_random[63];
+  end
+
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       enq_event[p] = '0;

@@ -92,7 +92,7 @@ model test or flow run that covers each case.
      - high
      - Fixed in the design. A second map marks entries as old at each quarter of the tick range, and a marked entry
        that is still old at the next quarter is unmarked without a read. Since the step is at least 1 it is full by
-       then, and no marked entry is older than 8,192 ticks.
+       then, and no marked entry's word is older than 16,383 ticks.
      - ``+test=wrap`` (one tick per cycle past the tick wrap, bank 0 kept busy so that ageing alone unmarks it); model
        test of the case
    * - S2
@@ -119,8 +119,8 @@ model test or flow run that covers each case.
        1,500. Several cuts to one entry would also need dependent computations inside one lookup.
      - medium
      - Fixed in the design. Each cut takes its arrival tick into the cut queue and carries it into the cut table,
-       and is applied at that tick. An entry has one slot in the table, and a second cut waits at the head of the
-       cut queue until the first is written, then takes the written word and is applied at its own arrival tick.
+       and is applied at that tick. A second cut of an entry is parked in the table behind the first, takes the
+       first one's written word and is applied at its own arrival tick.
      - ``+test=window`` (successive cuts of one entry and two cuts waiting behind each other, against the bench's
        model); model test of the case
    * - S5

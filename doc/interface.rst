@@ -529,12 +529,13 @@ to the entry that is in flight. Of the lookups of an entry that is written by re
 write's ``lookup_ready`` low cycle answer with the old word and later ones with the written word.
 
 A cut accepted on ``cut_*`` in cycle k enters its bank's cut table at the end of cycle k + 2 at the earliest. Lookups
-accepted from cycle k + 2 on see it, and lookups accepted earlier do not. At the top, a notification accepted on
-``notify_rx`` in cycle r, with the receive buffer empty, is offered on ``cut_*`` in cycle r + 1. A cut enters the table
-later when cuts ahead of it wait in the cut queue, when its entry already has a slot in the table or a write in flight,
-when its bank's table is full, or for one cycle when a register entry read is about to take the bank. The queue is in
-order, so a cut that waits at its head holds back every cut behind it. The arrival tick of a cut is the tick of the
-cycle after its acceptance on ``cut_*``, however long it then waits.
+accepted from cycle k + 2 on see it, and lookups accepted earlier do not, except for a cut parked behind another of
+its entry (see Where requests meet). At the top, a notification accepted on ``notify_rx`` in cycle r, with the receive
+buffer empty, is offered on ``cut_*`` in cycle r + 1. A cut enters the table later when cuts ahead of it wait in the
+cut queue, when its bank's table is full, for two cycles while a write of its entry is decided and planned, or for one
+cycle when a register entry read is about to take the bank. The queue is in order, so a cut that waits at its head
+holds back every cut behind it. The arrival tick of a cut is the tick of the cycle after its acceptance on ``cut_*``,
+however long it then waits.
 
 ``lookup_ready`` is low in reset and during SRAM initialization. After that it is low for exactly one cycle for each
 bank cycle taken by an update write, a forced read or a register entry access, and high in every other cycle. At most
@@ -841,23 +842,21 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - Requests
      - Outcome
    * - lookup and cut on one entry
-     - The lookup sees every cut that is in the cut table in cycle c + 1, applied at its arrival tick and restored to
-       the lookup's tick, and takes the value of a cut's write to the entry in flight. A cut accepted on ``cut_*`` in
+     - The lookup sees every cut that is in the cut table in cycle c + 1 and not parked, applied at its arrival tick
+       and restored to the lookup's tick, and takes the value of a cut's write to the entry in flight. A cut accepted on ``cut_*`` in
        cycle k is seen at the earliest by lookups accepted from cycle k + 2 (see Lookups).
    * - lookup and sweep or ageing on one entry
      - No effect on the answer. The sweep and ageing unmark only entries whose restored window is already 4,095.
    * - two cuts on one entry
-     - Applied in order of acceptance, the second to the written result of the first. The second waits at the head of
-       the cut queue until the first has been written, holding back every cut behind it, and ``cut_ready`` falls once
-       the queue is full. Its arrival tick is still the tick after its acceptance, so the wait does not change the
-       result.
+     - Applied in order of acceptance, the second to the written result of the first. The second enters the cut table
+       and is parked behind the first, which it leaves no room to overtake, and lookups see it once the first has
+       been written. One read of the entry serves both, and the cuts behind them are not held back. Its arrival tick
+       is still the tick after its acceptance, so the wait does not change the result.
    * - cut waiting in the cut table
      - Lookups of the entry see it. It is written after a read in an idle cycle of its bank, after a lookup of the
        same entry, or after a forced read. A read is forced when the bank's table is full while the cut at the head
-       of the queue waits for that bank, when the head waits for a cut of its own entry that still needs its read, or
-       when a cut has waited across two quarter boundaries, that is when bits [13:12] of the tick less those of its
-       arrival tick reach 2. Forced reads take the waiting cuts in slot order, so the head's entry is read after at
-       most eight.
+       of the queue waits for that bank, or when a cut has waited across two quarter boundaries, that is when bits
+       [13:12] of the tick less those of its arrival tick reach 2. Forced reads take the waiting cuts in slot order.
    * - bank cycles of several kinds in one cycle
      - One bank cycle is taken per cycle over both banks, in the order register entry access, scrub write, cut write,
        forced read. Each holds ``lookup_ready`` low for one cycle.
@@ -903,14 +902,14 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - A new interval applies to grants from the second cycle after the write, and a new TILE_ID to grants after the
        write. Expiry times already set are kept.
    * - entry write by register and a cut on that entry
-     - A cut to the entry still waiting in the cut table is dropped, and the written word replaces its result. A cut
-       that enters the table after the write, including one waiting in the cut queue, is applied to the written word.
+     - Every cut to the entry still waiting in the cut table, parked or not, is dropped, and the written word
+       replaces its result. A cut that enters the table after the write, including one waiting in the cut queue, is applied to the written word.
        A cut of the entry at the head of the queue waits while the write's bank cycle is decided and planned, two
        cycles, and enters the table in the write's bank cycle with the written word when its bank's table has a free
-       slot. A cut that takes a live word (the
-       written word in the write's bank cycle, or the stored word of a marked entry) stamped 1 to 8,192 ticks
-       (modulo 16,384) after its arrival tick is applied to that word's window with no restore, and the result keeps
-       the word's timestamp.
+       slot. A cut accepted before the write's bank cycle that then takes the written word live (by forwarding, or as
+       the stored word of a marked entry) stamped 1 to 8,192 ticks (modulo 16,384) after its arrival tick is applied
+       to that word's window with no restore, and the result keeps the word's timestamp. Any other cut restores the
+       word it takes to its arrival tick, so software writes a timestamp no later than the current tick.
    * - entry read by register and a cut waiting on that entry
      - The read returns the stored word, which holds the cut only if the cut was written first. The order is free.
    * - broadcast write (0x900 + a) and per-port state

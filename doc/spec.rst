@@ -244,12 +244,17 @@ The restore is a catch-up. It adds one step for every whole tick that has passed
 restore done late gives the same window as one done on time, and no write is needed for it. A cut is applied at its
 arrival tick t, the tick current in the cycle after its acceptance on ``cut_*``, when it is written into the cut queue.
 The queue and the cut table carry that tick with the cut, so the result does not depend on how long the cut waits in
-the table for its read and write. For a stored word (w, ts) the new word is (cut(restored(w, t - ts)), t). A live word
-(a marked entry's, or the written word that a cut takes in the write's bank cycle) whose timestamp is later than t by 1
-to 8,192 ticks modulo 2^14 gives (cut(w), ts) instead, with no restore. This happens to a cut that waited in the cut
-queue while its entry was written by register or scrubbed, and a lookup that folds in such a cut answers from cut(w)
-restored from ts. A cut therefore never raises the window that the entry shows and never stores a timestamp older than
-the word's. The entry becomes marked when the new window is below 4,095, and so does any entry written with such a
+the table for its read and write. For a stored word (w, ts) the new word is (cut(restored(w, t - ts)), t), the age
+t - ts being taken modulo 2^14 and an age of 4,096 ticks or more restoring to 4,095.
+
+Only a word written after the cut can be stamped later than t. The engine therefore marks a cut whose entry is written
+by register, or scrubbed, in a cycle after the cut's acceptance, while the cut waits in the cut queue or in the table
+for its read. When such a cut meets the written word live (the entry is marked, or the cut takes the word by forwarding
+in the write's bank cycle) and the word's timestamp is later than t by 1 to 8,192 ticks modulo 2^14, the new word is
+(cut(w), ts), with no restore, and a lookup that folds in the cut answers from cut(w) restored from ts. Every other cut
+takes the general rule, whatever the timestamps. A word that an earlier cut wrote carries that cut's arrival tick, up
+to 16,383 ticks before a later cut's (see Ageing), and the later cut restores it to 4,095 before cutting. A cut
+therefore never raises the window that the entry shows and never stores a timestamp older than the word's. The entry becomes marked when the new window is below 4,095, and so does any entry written with such a
 window. A cut to an unmarked entry uses w = 4,095 and needs no read. Register values are read when a computation is
 made, so a change of step or shift applies to every later computation, including ages that began before the change.
 Shift, floor and step are registered once inside the engine, so a change reaches the arithmetic one cycle after the
@@ -271,9 +276,11 @@ the cut table. A write, or a cut's entry into the table, in the cycle of a bound
 from being aged at that boundary (it counts in AGED_EVENTS). A write then sets the mark from its own window, and the
 old bit is left clear.
 
-An entry is therefore unmarked by ageing between 4,096 and 8,192 ticks after its last write. Since step is at least 1,
-its restored window is 4,095 by then, so ageing changes no window. A marked entry is never older than 8,192 ticks,
-well inside the 16,384 of the tick counter.
+An entry is therefore unmarked by ageing between 4,096 and 8,192 ticks after its last write. A cut's write stamps the
+word with the cut's arrival tick, and a cut whose read is forced by age (see Cut table and bank use) is written a few
+cycles after the second boundary after its arrival. Its entry is then unmarked at the fourth boundary after the
+arrival, so a marked entry's word is at most 16,383 ticks old and its 14-bit age never wraps. Since step is at least 1, every word that ageing unmarks has restored
+to 4,095, so ageing changes no window.
 
 Worked example (design review case S1): step 1. Entry (group 5, class 0) is cut from 4,095 to 2,048 at tick 0, and
 lookups of group 6, class 0 then keep bank 0 busy in every cycle. The window is 2,048 + 2,047 = 4,095 from tick 2,047.
@@ -286,23 +293,27 @@ Cut table and bank use
 Cuts arrive on ``cut_valid`` and ``cut_ready`` into a four-entry cut queue, which holds the entry and the arrival tick
 of each cut. The queue is in order. Its head enters the cut table of its bank, which has eight entries, each with the entry
 address, the arrival tick and, once known, the post-cut word. A cut accepted in cycle k reaches the head and enters the
-table at the end of cycle k + 2 at the earliest. The head waits while its bank's table is full, while its entry has a
-slot in the table or a write in flight, and for one cycle when a register entry read is about to take the bank, and
-the cuts behind it wait with it. An entry has at most one slot in the table. A second cut to an entry therefore waits
-at the head of the queue until the first has been written, and then takes the written word by forwarding, so cuts to
-one entry are applied in order of arrival. A write that carries an ECC_INJECT error is not forwarded. The waiting cut
-then reads the stored word, as a lookup would.
+table at the end of cycle k + 2 at the earliest. The head waits while its bank's table is full, for the two cycles in
+which a write of its entry is decided and planned, and for one cycle when a register entry read is about to take the
+bank, and the cuts behind it wait with it.
 
-Because the tick is taken on arrival, a cut that waits in the queue behind another on the same entry, or behind a full
-table, gives the same window as one applied at once (in the example of case S4, 2,000 at tick 110).
+A cut whose entry already has a slot in the table is parked behind the entry's youngest slot. It takes the word that
+the slot ahead of it writes, by forwarding in that write's bank cycle, and is then computed and written in turn, so
+cuts to one entry are applied in order of arrival and one read serves them all. A cut that reaches the head in the
+bank cycle of its entry's last write takes that word by forwarding as it enters. A write that carries an ECC_INJECT
+error is not forwarded, and the cut behind it then reads the stored word, as a lookup would. Lookups do not see a
+parked cut until the slot ahead of it has been written.
+
+Because the tick is taken on arrival, a cut that waits behind another on the same entry, or behind a full table, gives
+the same window as one applied at once (in the example of case S4, 2,000 at tick 110).
 
 Each update takes exactly one bank cycle, its write. Its read uses a cycle in which the bank is idle, or the word that
-a lookup of the same entry has just read. Three events force a read cycle while a slot of the bank still needs its
-read: a full table in the bank while the cut at the head of the queue waits for that bank, a slot of the head's own
-entry waiting for its read, and a slot that has waited across two quarter boundaries (bits [13:12] of the tick less
-those of its arrival tick at 2 or more). Forced reads go to the waiting slots in slot order, one bank cycle at a time,
-so the head's slot is read after at most eight of them. A forced read holds ``lookup_ready`` low for one cycle and
-counts in FORCED_READS. Every update write (cut, scrub, entry write by register) holds ``lookup_ready`` low for its
+a lookup of the same entry has just read. Two events force a read cycle while a slot of the bank still needs its read:
+a full table in the bank while the cut at the head of the queue waits for that bank, and a slot that has waited across
+two quarter boundaries (bits [13:12] of the tick less those of its arrival tick at 2 or more). Forced reads go to the
+waiting slots in slot order, one bank cycle at a time. A forced read holds ``lookup_ready`` low for one cycle and
+counts in FORCED_READS. A second cut to an entry whose first still waits for its read forces nothing, so a port whose
+bank the lookups read in every cycle keeps its lookup rate. Every update write (cut, scrub, entry write by register) holds ``lookup_ready`` low for its
 cycle, one signal for both banks, and counts in UPDATE_WRITES. At most one bank cycle of these kinds is taken per cycle
 over both banks, in the order register entry access, scrub write, cut write, forced read. Bank cycles are decided two
 cycles ahead, so that ``lookup_ready`` stays a flop.
@@ -312,12 +323,13 @@ and the cut queue empty holds ``lookup_ready`` low for its cut's write in cycle 
 it needs a read, the read takes the first idle cycle of its bank from cycle r + 5 on, and ``lookup_ready`` is low for
 the write seven cycles after that read (r + 12 with the bank idle).
 
-An entry write by register drops a cut to that entry still waiting in the table, and its timestamp is taken as given.
-A cut that waits at the head of the queue for that entry then starts from the written word.
+An entry write by register drops every cut to that entry still waiting in the table, parked or not, and its timestamp
+is taken as given. A cut to that entry still in the queue then starts from the written word.
 
 Writes to one entry are serialized. A lookup checks the cut table. A lookup of an entry with a cut waiting answers with
 the cut applied at its arrival tick and restored to now, and a lookup that meets a cut's write in flight takes the
-written value. A lookup therefore answers with every cut that has entered the table and every restore that is due.
+written value. A lookup therefore answers with every cut that has entered the table and is not parked, and with every restore that
+is due.
 
 Sweep
 ~~~~~
@@ -578,11 +590,11 @@ Receive router
 
 Notifications from ``notify_rx_valid`` and ``notify_rx_data`` enter a two-entry buffer with a registered
 ``notify_rx_ready``. The head is routed by its target-port field to that partition's cut interface and popped when that
-``cut_ready`` is high. A busy port stalls the link only when its cut queue is full, and then only briefly, because
-reads are forced for the cut at the head of the queue (see Cut table and bank use). For example, with a lookup on the
-bank in every cycle and a tick every cycle, two cuts to one marked entry and six to other entries of the port, then one
-to another port, offered one a cycle, hold ``notify_rx_ready`` low for at most 14 cycles in a row, and all nine are
-taken within 24 cycles of the first offer (the testbench reads 10 and 18). The buffer keeps only the target
+``cut_ready`` is high. A busy port stalls the link only when its cut queue is full. Since a second cut to an entry is
+parked in the cut table rather than held at the head of the queue (see Cut table and bank use), that takes a full
+table. For example, with a lookup on the bank in every cycle and a tick every cycle, two cuts to one marked entry and
+six to other entries of the port, then one to another port, offered one a cycle, hold ``notify_rx_ready`` low for at
+most 14 cycles in a row, and all nine are taken within 24 cycles of the first offer, with no forced read. The buffer keeps only the target
 port and the cut fields of each notification. NOTIFY_RECEIVED counts accepted notifications one cycle after the
 acceptance, for the same reason as NOTIFY_SENT (the event comes from ``notify_rx_valid``), and RX_LAST_LOW and
 RX_LAST_HIGH keep the whole of the last one. ``notify_rx_ready`` is a flop ANDed with the top's reset, so it falls in

@@ -10,6 +10,8 @@ module cnm_cut_queue (
     input  wire        scan_en,
     input  wire        enable,
     input  wire [13:0] now,
+    input  wire        written_valid,
+    input  wire [8:0]  written_entry,
 
     input  wire        cut_valid,
     input  wire [15:0] cut_info,
@@ -18,6 +20,7 @@ module cnm_cut_queue (
     output wire        head_valid,
     output wire [8:0]  head_entry,
     output wire [13:0] head_tick,
+    output wire        head_later,
     input  wire        pop,
 
     output reg  [15:0] last_cut,
@@ -29,6 +32,7 @@ module cnm_cut_queue (
     reg [15:0] info;
     wire [35:0] entries;
     wire [55:0] ticks;
+    wire [3:0] later;
     reg [1:0]  read_pointer;
     reg [1:0]  write_pointer;
     reg [2:0]  count;
@@ -62,6 +66,8 @@ module cnm_cut_queue (
             wire      entry_clock;
             reg [8:0] stored;
             reg [13:0] arrival;
+            reg        newer;
+            wire       store;
 
             cnm_clock_gate u_gate (
                 .clk      (clk),
@@ -77,8 +83,20 @@ module cnm_cut_queue (
                 arrival <= now;
             end
 
+            // An entry write or scrub after the cut's acceptance leaves a word newer than the cut
+            assign store = push && write_pointer == i;
+
+            always @(posedge clk) begin
+                if (store) begin
+                    newer <= written_valid & (written_entry == push_entry);
+                end else if (written_valid & (written_entry == stored)) begin
+                    newer <= 1'b1;
+                end
+            end
+
             assign entries[9*i +: 9] = stored;
             assign ticks[14*i +: 14] = arrival;
+            assign later[i] = newer;
         end
     endgenerate
 
@@ -106,5 +124,6 @@ module cnm_cut_queue (
     assign head_valid = count != 3'd0;
     assign head_entry = entries[9*read_pointer +: 9];
     assign head_tick = ticks[14*read_pointer +: 14];
+    assign head_later = later[read_pointer];
 
 endmodule

@@ -3,7 +3,8 @@
 // Each of the eight slots holds one cut until its post-cut word is written. A cut to an unmarked,
 // so full, entry knows its post-cut word after a one-cycle map check, and a cut to a marked entry
 // waits for a read by a lookup of the same entry, an idle bank cycle or a forced cycle. A cut that
-// follows a write of its entry starts from the written word. A slot whose pass is overtaken by an
+// follows a write of its entry starts from the written word, and a second cut of an entry is parked
+// behind the entry's youngest slot until that slot's write. A slot whose pass is overtaken by an
 // entry write is dropped when the pass returns, so that a late result never lands in a reused slot.
 
 module cnm_cut_table (
@@ -21,12 +22,15 @@ module cnm_cut_table (
     output wire [2:0]  lookup_slot,
     output wire [13:0] lookup_time,
     output wire [25:0] lookup_word,
+    output wire        lookup_later,
 
     input  wire [7:0]  head_address,
     output wire        head_match,
-    output wire        head_read,
+    output wire        head_tail_writing,
     input  wire        insert_valid,
     input  wire        insert_forward,
+    input  wire        insert_park,
+    input  wire        insert_later,
     input  wire [13:0] insert_time,
     input  wire [25:0] insert_word,
     input  wire        check_marked,
@@ -38,6 +42,7 @@ module cnm_cut_table (
     output reg  [2:0]  read_slot,
     output reg  [7:0]  read_address,
     output reg  [13:0] read_time,
+    output reg         read_later,
     input  wire        issue_read,
 
     output reg         compute_valid,
@@ -45,6 +50,7 @@ module cnm_cut_table (
     output wire [7:0]  compute_address,
     output wire [13:0] compute_time,
     output wire [25:0] compute_word,
+    output wire        compute_later,
     input  wire        issue_compute,
 
     input  wire        lookup_result_valid,
@@ -61,6 +67,9 @@ module cnm_cut_table (
     input  wire        write_start,
     input  wire        write_done,
     input  wire [2:0]  write_done_slot,
+    input  wire        write_done_injected,
+    input  wire        scrub_valid,
+    input  wire [7:0]  scrub_address,
     input  wire        kill_plan,
     input  wire [7:0]  kill_address,
     input  wire        kill_valid,
@@ -70,16 +79,17 @@ module cnm_cut_table (
     output wire        aged_read
 );
 
-    localparam [2:0] FREE = 3'd0;
-    localparam [2:0] CHECK = 3'd1;
-    localparam [2:0] READ = 3'd2;
-    localparam [2:0] COMPUTE = 3'd3;
-    localparam [2:0] BUSY = 3'd4;
-    localparam [2:0] WRITE = 3'd5;
-    localparam [2:0] WRITING = 3'd6;
-    localparam [2:0] DROP = 3'd7;
+    localparam [3:0] FREE = 4'd0;
+    localparam [3:0] CHECK = 4'd1;
+    localparam [3:0] READ = 4'd2;
+    localparam [3:0] COMPUTE = 4'd3;
+    localparam [3:0] BUSY = 4'd4;
+    localparam [3:0] WRITE = 4'd5;
+    localparam [3:0] WRITING = 4'd6;
+    localparam [3:0] DROP = 4'd7;
+    localparam [3:0] PARKED = 4'd8;
 
-    wire [23:0]  state;
+    wire [31:0]  state;
     wire [63:0]  address;
     wire [111:0] time_tick;
     wire [207:0] word;
@@ -88,6 +98,10 @@ module cnm_cut_table (
     wire [7:0]   is_write;
     wire [7:0]   lookup_match;
     wire [7:0]   head_hit;
+    wire [7:0]   tail_hit;
+    wire [7:0]   is_writing;
+    wire [7:0]   later;
+    reg  [2:0]   tail_index;
     wire [7:0]   sweep_hit;
     wire [7:0]   aged;
     wire [7:0]   read_next;
@@ -126,10 +140,22 @@ module cnm_cut_table (
     always @(*) begin
         read_address = 8'd0;
         read_time = 14'd0;
+        read_later = 1'b0;
         for (k = 0; k < 8; k = k + 1) begin
             if (read_onehot[k]) begin
                 read_address = read_address | address[8*k +: 8];
                 read_time = read_time | time_tick[14*k +: 14];
+                read_later = read_later | later[k];
+            end
+        end
+    end
+
+    // The head's entry has at most one youngest slot
+    always @(*) begin
+        tail_index = 3'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+            if (tail_hit[k]) begin
+                tail_index = tail_index | k[2:0];
             end
         end
     end
@@ -159,8 +185,13 @@ module cnm_cut_table (
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_slot
-            wire [2:0] current;
+            wire [3:0] current;
             wire       visible;
+            wire       active;
+            wire       park_here;
+            wire       behind_here;
+            wire       wake_here;
+            wire       scrub_here;
             wire       insert_here;
             wire       claim_here;
             wire       read_here;
@@ -171,8 +202,11 @@ module cnm_cut_table (
             wire       kill_here;
             wire       load_word;
             wire       slot_clock;
-            reg  [2:0] next;
-            reg  [2:0] slot_state;
+            reg  [3:0] next;
+            reg  [3:0] slot_state;
+            reg        slot_tail;
+            reg  [2:0] slot_leader;
+            reg        slot_later;
             reg  [7:0] slot_address;
             reg  [13:0] slot_time;
             reg  [25:0] slot_word;
@@ -180,7 +214,12 @@ module cnm_cut_table (
 
             assign current = slot_state;
             assign visible = (current != FREE) & (current != DROP);
+            assign active = visible & (current != PARKED);
             assign insert_here = insert_valid & insert_pick[i];
+            assign park_here = insert_here & insert_park;
+            assign behind_here = insert_valid & insert_park & tail_hit[i];
+            assign wake_here = (current == PARKED) & write_done & (write_done_slot == slot_leader);
+            assign scrub_here = scrub_valid & (slot_address == scrub_address) & ((current == CHECK) | (current == READ) | (current == PARKED));
             assign claim_here = lookup_enable & lookup_match[i] & (current == READ);
             assign read_here = issue_read & read_onehot[i];
             assign compute_here = issue_compute & (compute_slot == i);
@@ -193,8 +232,17 @@ module cnm_cut_table (
                 next = current;
                 case (current)
                     FREE: begin
-                        if (insert_here) begin
+                        if (park_here) begin
+                            next = PARKED;
+                        end else if (insert_here) begin
                             next = insert_forward ? COMPUTE : CHECK;
+                        end
+                    end
+                    PARKED: begin
+                        if (kill_here) begin
+                            next = FREE;
+                        end else if (wake_here) begin
+                            next = write_done_injected ? READ : COMPUTE;
                         end
                     end
                     CHECK: begin
@@ -259,8 +307,25 @@ module cnm_cut_table (
                 kill_match <= kill_plan & (slot_address == kill_address) & ~insert_here;
             end
 
+            // Youngest slot of the entry, the slot a parked cut waits for, and a write of the entry
+            // after the cut's acceptance, which the cut then meets as a newer word
+            always @(posedge clk) begin
+                if (insert_here) begin
+                    slot_tail <= 1'b1;
+                    slot_leader <= tail_index;
+                    slot_later <= insert_later;
+                end else begin
+                    if (behind_here) begin
+                        slot_tail <= 1'b0;
+                    end
+                    if (scrub_here) begin
+                        slot_later <= 1'b1;
+                    end
+                end
+            end
+
             // Slot data
-            assign load_word = insert_here | (current == CHECK) | (result_here & (current == BUSY));
+            assign load_word = insert_here | (current == CHECK) | wake_here | (result_here & (current == BUSY));
 
             cnm_clock_gate u_gate (
                 .clk      (clk),
@@ -274,6 +339,8 @@ module cnm_cut_table (
                     slot_address <= head_address;
                     slot_time <= insert_time;
                     slot_word <= insert_word;
+                end else if (wake_here) begin
+                    slot_word <= insert_word;
                 end else if (current == CHECK) begin
                     slot_word <= {cut_full_window, slot_time};
                 end else if (lookup_result_valid & (lookup_result_slot == i)) begin
@@ -283,18 +350,22 @@ module cnm_cut_table (
                 end
             end
 
-            assign state[3*i +: 3] = current;
+            assign state[4*i +: 4] = current;
             assign address[8*i +: 8] = slot_address;
             assign time_tick[14*i +: 14] = slot_time;
             assign word[26*i +: 26] = slot_word;
             assign is_free[i] = current == FREE;
             assign is_read[i] = current == READ;
             assign is_write[i] = current == WRITE;
-            assign lookup_match[i] = visible & (slot_address == lookup_address);
+            assign is_writing[i] = current == WRITING;
+            assign later[i] = slot_later;
+            assign lookup_match[i] = active & (slot_address == lookup_address);
             assign head_hit[i] = visible & (slot_address == head_address);
+            assign tail_hit[i] = head_hit[i] & slot_tail;
             assign sweep_hit[i] = visible & (slot_address == sweep_address);
             assign aged[i] = (current == READ) & ((now[13:12] - slot_time[13:12]) >= 2'd2);
-            assign read_next[i] = ((current == CHECK) & check_marked & ~kill_here) | ((current == READ) & ~kill_here & ~claim_here);
+            assign read_next[i] = ((current == CHECK) & check_marked & ~kill_here) | ((current == READ) & ~kill_here & ~claim_here) |
+                                  (wake_here & write_done_injected & ~kill_here);
             assign compute_next[i] = (next == COMPUTE) & ~insert_here;
         end
     endgenerate
@@ -302,13 +373,14 @@ module cnm_cut_table (
     // Lookup port
     assign lookup_hit = |lookup_match;
     assign lookup_slot = lookup_index;
-    assign lookup_known = (state[3*lookup_index +: 3] == WRITE) | (state[3*lookup_index +: 3] == WRITING);
-    assign lookup_claim = lookup_enable & lookup_hit & (state[3*lookup_index +: 3] == READ);
+    assign lookup_known = (state[4*lookup_index +: 4] == WRITE) | (state[4*lookup_index +: 4] == WRITING);
+    assign lookup_claim = lookup_enable & lookup_hit & (state[4*lookup_index +: 4] == READ);
     assign lookup_time = time_tick[14*lookup_index +: 14];
     assign lookup_word = word[26*lookup_index +: 26];
+    assign lookup_later = later[lookup_index];
 
     assign head_match = |head_hit;
-    assign head_read = |(head_hit & is_read);
+    assign head_tail_writing = |(tail_hit & is_writing);
     assign sweep_match = |sweep_hit;
 
     // Candidates for the next cycle. The read candidate leaves out the read issued in this cycle, the
@@ -336,6 +408,7 @@ module cnm_cut_table (
     assign compute_address = address[8*compute_slot +: 8];
     assign compute_time = time_tick[14*compute_slot +: 14];
     assign compute_word = word[26*compute_slot +: 26];
+    assign compute_later = later[compute_slot];
 
     // Write candidate
     assign write_valid = |is_write;

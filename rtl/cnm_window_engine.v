@@ -140,8 +140,13 @@ module cnm_window_engine (
     wire        queue_valid;
     wire [8:0]  queue_entry;
     wire [13:0] queue_tick;
+    wire        queue_later;
     wire        insert;
     wire        insert_forward;
+    wire        insert_park;
+    wire        insert_later;
+    wire        written_valid;
+    wire        scrub_done;
     reg         plan_valid;
     reg  [2:0]  plan_kind;
     reg  [8:0]  plan_entry;
@@ -204,12 +209,15 @@ module cnm_window_engine (
         .scan_en   (scan_en),
         .enable    (init_done),
         .now       (tick),
+        .written_valid(written_valid),
+        .written_entry(perform_entry),
         .cut_valid (cut_valid),
         .cut_info  (cut_info),
         .cut_ready (cut_ready),
         .head_valid(queue_valid),
         .head_entry(queue_entry),
         .head_tick (queue_tick),
+        .head_later(queue_later),
         .pop       (insert),
         .last_cut  (last_cut),
         .event_cut (event_cut)
@@ -232,8 +240,14 @@ module cnm_window_engine (
     wire [25:0] table1_lookup_word;
     wire        table0_head_match;
     wire        table1_head_match;
-    wire        table0_head_read;
-    wire        table1_head_read;
+    wire        table0_head_tail_writing;
+    wire        table1_head_tail_writing;
+    wire        table0_lookup_later;
+    wire        table1_lookup_later;
+    wire        table0_read_later;
+    wire        table1_read_later;
+    wire        table0_compute_later;
+    wire        table1_compute_later;
     wire        table0_sweep_match;
     wire        table1_sweep_match;
     wire        table0_read_valid;
@@ -308,11 +322,14 @@ module cnm_window_engine (
         .lookup_slot        (table0_lookup_slot),
         .lookup_time        (table0_lookup_time),
         .lookup_word        (table0_lookup_word),
+        .lookup_later       (table0_lookup_later),
         .head_address       (queue_entry[8:1]),
         .head_match         (table0_head_match),
-        .head_read          (table0_head_read),
+        .head_tail_writing  (table0_head_tail_writing),
         .insert_valid       (insert & ~insert_bank),
         .insert_forward     (insert_forward),
+        .insert_park        (insert_park),
+        .insert_later       (insert_later),
         .insert_time        (queue_tick),
         .insert_word        (perform_word),
         .check_marked       (aux_marked),
@@ -322,12 +339,14 @@ module cnm_window_engine (
         .read_slot          (table0_read_slot),
         .read_address       (table0_read_address),
         .read_time          (table0_read_time),
+        .read_later         (table0_read_later),
         .issue_read         (read0_go),
         .compute_valid      (table0_compute_valid),
         .compute_slot       (table0_compute_slot),
         .compute_address    (table0_compute_address),
         .compute_time       (table0_compute_time),
         .compute_word       (table0_compute_word),
+        .compute_later      (table0_compute_later),
         .issue_compute      (compute0_go),
         .lookup_result_valid(lookup_result_valid & ~lookup_result_bank),
         .lookup_result_slot (lookup_result_slot),
@@ -342,6 +361,9 @@ module cnm_window_engine (
         .write_start        (cut_write_go & ~cut_write_bank),
         .write_done         (cut_write_done & ~perform_entry[0]),
         .write_done_slot    (perform_slot),
+        .write_done_injected(perform_injected),
+        .scrub_valid        (scrub_done & ~perform_entry[0]),
+        .scrub_address      (perform_entry[8:1]),
         .kill_plan          (plan_valid & (plan_kind == KIND_ENTRY_WRITE) & ~plan_entry[0]),
         .kill_address       (plan_entry[8:1]),
         .kill_valid         (entry_write_done),
@@ -364,11 +386,14 @@ module cnm_window_engine (
         .lookup_slot        (table1_lookup_slot),
         .lookup_time        (table1_lookup_time),
         .lookup_word        (table1_lookup_word),
+        .lookup_later       (table1_lookup_later),
         .head_address       (queue_entry[8:1]),
         .head_match         (table1_head_match),
-        .head_read          (table1_head_read),
+        .head_tail_writing  (table1_head_tail_writing),
         .insert_valid       (insert & insert_bank),
         .insert_forward     (insert_forward),
+        .insert_park        (insert_park),
+        .insert_later       (insert_later),
         .insert_time        (queue_tick),
         .insert_word        (perform_word),
         .check_marked       (aux_marked),
@@ -378,12 +403,14 @@ module cnm_window_engine (
         .read_slot          (table1_read_slot),
         .read_address       (table1_read_address),
         .read_time          (table1_read_time),
+        .read_later         (table1_read_later),
         .issue_read         (read1_go),
         .compute_valid      (table1_compute_valid),
         .compute_slot       (table1_compute_slot),
         .compute_address    (table1_compute_address),
         .compute_time       (table1_compute_time),
         .compute_word       (table1_compute_word),
+        .compute_later      (table1_compute_later),
         .issue_compute      (compute1_go),
         .lookup_result_valid(lookup_result_valid & lookup_result_bank),
         .lookup_result_slot (lookup_result_slot),
@@ -398,6 +425,9 @@ module cnm_window_engine (
         .write_start        (cut_write_go & cut_write_bank),
         .write_done         (cut_write_done & perform_entry[0]),
         .write_done_slot    (perform_slot),
+        .write_done_injected(perform_injected),
+        .scrub_valid        (scrub_done & perform_entry[0]),
+        .scrub_address      (perform_entry[8:1]),
         .kill_plan          (plan_valid & (plan_kind == KIND_ENTRY_WRITE) & plan_entry[0]),
         .kill_address       (plan_entry[8:1]),
         .kill_valid         (entry_write_done),
@@ -483,10 +513,8 @@ module cnm_window_engine (
     assign entry_write_in_flight = (plan_valid & (plan_kind == KIND_ENTRY_WRITE)) | entry_write_done;
     assign forced0_in_flight = (plan_valid & (plan_kind == KIND_FORCED) & ~plan_entry[0]) | (perform_valid & (perform_kind == KIND_FORCED) & ~perform_entry[0]);
     assign forced1_in_flight = (plan_valid & (plan_kind == KIND_FORCED) & plan_entry[0]) | (perform_valid & (perform_kind == KIND_FORCED) & perform_entry[0]);
-    // A read is forced when the head of the cut queue waits for a full table of its bank or for its own
-    // entry's slot, because lookups in every cycle would leave the bank no idle cycle to read in.
-    assign force0 = table0_any_read & ((queue_valid & ~insert_bank & (table0_full | table0_head_read)) | table0_aged_read) & ~forced0_in_flight;
-    assign force1 = table1_any_read & ((queue_valid & insert_bank & (table1_full | table1_head_read)) | table1_aged_read) & ~forced1_in_flight;
+    assign force0 = table0_any_read & ((table0_full & queue_valid & ~insert_bank) | table0_aged_read) & ~forced0_in_flight;
+    assign force1 = table1_any_read & ((table1_full & queue_valid & insert_bank) | table1_aged_read) & ~forced1_in_flight;
 
     assign entry_go = init_done & entry_pending;
     assign scrub_go = init_done & ~entry_go & scrub_valid & ~scrub_cancel;
@@ -613,24 +641,32 @@ module cnm_window_engine (
 
     // Cut insertion from the queue head
     wire        head_match;
+    wire        head_tail_writing;
     wire        head_plan_hit;
     wire        head_perform_hit;
     wire        head_entry_write;
 
     assign head_match = insert_bank ? table1_head_match : table0_head_match;
+    assign head_tail_writing = insert_bank ? table1_head_tail_writing : table0_head_tail_writing;
     assign head_plan_hit = plan_write & (plan_entry == queue_entry);
     assign head_perform_hit = perform_write & (perform_entry == queue_entry);
     assign head_entry_write = entry_go & entry_pending_write & (entry_pending_address == queue_entry);
-    assign insert_forward = head_perform_hit;
-    // No cut enters in the cycle before an entry read, whose map port its check shares. A write with an
-    // injected error is not forwarded, so that the cut starts from the stored word as lookups do.
-    assign insert = init_done & queue_valid & ~(plan_valid & (plan_kind == KIND_ENTRY_READ)) & ~(insert_bank ? table1_full : table0_full) & ~head_plan_hit & ~head_entry_write & (head_perform_hit ? (~perform_injected & ((perform_kind != KIND_SCRUB) | ~head_match)) : ~head_match);
+    // A cut whose entry has a slot parks behind it, unless the slot's write or an entry write is taking
+    // place, whose word it then takes by forwarding. No cut enters in the cycle before an entry read, whose
+    // map port its check shares. A write with an injected error is not forwarded, so that the cut starts
+    // from the stored word as lookups do.
+    assign insert_park = head_match & ~(head_perform_hit & (perform_is_entry_write | head_tail_writing));
+    assign insert_forward = head_perform_hit & ~insert_park;
+    assign insert_later = queue_later | (head_perform_hit & (perform_kind != KIND_CUT));
+    assign insert = init_done & queue_valid & ~(plan_valid & (plan_kind == KIND_ENTRY_READ)) & ~(insert_bank ? table1_full : table0_full) & ~head_plan_hit & ~head_entry_write & (insert_park | ~head_perform_hit | ~perform_injected);
+    assign written_valid = perform_valid & (perform_is_entry_write | (perform_kind == KIND_SCRUB));
+    assign scrub_done = perform_valid & (perform_kind == KIND_SCRUB);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             check_valid <= 1'b0;
         end else begin
-            check_valid <= insert & ~insert_forward;
+            check_valid <= insert & ~insert_forward & ~insert_park;
         end
     end
 
@@ -645,6 +681,7 @@ module cnm_window_engine (
     wire [2:0]  lookup_slot;
     wire [13:0] lookup_time;
     wire [25:0] lookup_word;
+    wire        lookup_later;
     wire        lookup_pending_cut;
     wire        lookup_decode_corrected;
     wire        lookup_decode_uncorrectable;
@@ -660,6 +697,7 @@ module cnm_window_engine (
     assign lookup_slot = head[0] ? table1_lookup_slot : table0_lookup_slot;
     assign lookup_time = head[0] ? table1_lookup_time : table0_lookup_time;
     assign lookup_word = head[0] ? table1_lookup_word : table0_lookup_word;
+    assign lookup_later = head[0] ? table1_lookup_later : table0_lookup_later;
     assign lookup_pending_cut = lookup_hit & ~lookup_known;
 
     cnm_window_pipe #(
@@ -677,6 +715,7 @@ module cnm_window_engine (
         .issue_word           (lookup_word),
         .issue_marked         (lookup_marked),
         .issue_cut            (lookup_pending_cut),
+        .issue_later          (lookup_later),
         .issue_reference      (lookup_pending_cut ? lookup_time : tick),
         .issue_now            (tick),
         .issue_sample         (sample),
@@ -726,6 +765,7 @@ module cnm_window_engine (
     reg  [25:0] update_word;
     reg         update_marked;
     reg         update_cut;
+    reg         update_later;
     reg  [13:0] update_reference;
     reg  [4:0]  update_tag;
     wire        update_decode_valid;
@@ -760,6 +800,7 @@ module cnm_window_engine (
         update_word = table0_compute_word;
         update_marked = 1'b1;
         update_cut = 1'b1;
+        update_later = 1'b0;
         if (entry_read_now) begin
             update_entry = perform_entry;
             update_marked = aux_marked;
@@ -769,21 +810,25 @@ module cnm_window_engine (
         end else if (read0_go) begin
             update_entry = {table0_read_address, 1'b0};
             update_reference = table0_read_time;
+            update_later = table0_read_later;
             update_tag = {PASS_CUT, table0_read_slot};
         end else if (read1_go) begin
             update_entry = {table1_read_address, 1'b1};
             update_reference = table1_read_time;
+            update_later = table1_read_later;
             update_tag = {PASS_CUT, table1_read_slot};
         end else if (compute0_go) begin
             update_entry = {table0_compute_address, 1'b0};
             update_use_word = 1'b1;
             update_reference = table0_compute_time;
+            update_later = table0_compute_later;
             update_tag = {PASS_CUT, table0_compute_slot};
         end else if (compute1_go) begin
             update_entry = {table1_compute_address, 1'b1};
             update_use_word = 1'b1;
             update_word = table1_compute_word;
             update_reference = table1_compute_time;
+            update_later = table1_compute_later;
             update_tag = {PASS_CUT, table1_compute_slot};
         end else begin
             update_valid = sweep_go;
@@ -809,6 +854,7 @@ module cnm_window_engine (
         .issue_word           (update_word),
         .issue_marked         (update_marked),
         .issue_cut            (update_cut),
+        .issue_later          (update_later),
         .issue_reference      (update_reference),
         .issue_now            (update_reference),
         .issue_sample         (12'd0),

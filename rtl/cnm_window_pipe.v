@@ -24,6 +24,7 @@ module cnm_window_pipe #(
     input  wire [25:0]          issue_word,
     input  wire                 issue_marked,
     input  wire                 issue_cut,
+    input  wire                 issue_later,
     input  wire [13:0]          issue_reference,
     input  wire [13:0]          issue_now,
     input  wire [11:0]          issue_sample,
@@ -66,6 +67,7 @@ module cnm_window_pipe #(
     reg [25:0]          issue_stage_word;
     reg                 issue_stage_marked;
     reg                 issue_stage_cut;
+    reg                 issue_stage_later;
     reg [13:0]          issue_stage_reference;
     reg [13:0]          issue_stage_now;
     reg [11:0]          issue_stage_sample;
@@ -93,6 +95,7 @@ module cnm_window_pipe #(
         issue_stage_word <= issue_word;
         issue_stage_marked <= issue_marked;
         issue_stage_cut <= issue_cut;
+        issue_stage_later <= issue_later;
         issue_stage_reference <= issue_reference;
         issue_stage_now <= issue_now;
         issue_stage_sample <= issue_sample;
@@ -108,6 +111,7 @@ module cnm_window_pipe #(
     wire        issue_stage_hit;
     reg         decode_full;
     reg         decode_cut;
+    reg         decode_later;
     reg [13:0]  decode_reference;
     reg [13:0]  decode_cut_age;
     reg [13:0]  decode_now;
@@ -151,6 +155,7 @@ module cnm_window_pipe #(
         decode_marked <= issue_stage_marked;
         decode_full <= ~issue_stage_use_word & (~issue_stage_marked | read_uncorrectable);
         decode_cut <= issue_stage_cut;
+        decode_later <= issue_stage_later;
         decode_reference <= issue_stage_reference;
         decode_cut_age <= issue_stage_now - issue_stage_reference;
         decode_now <= issue_stage_now;
@@ -159,9 +164,9 @@ module cnm_window_pipe #(
         decode_killed <= issue_stage_hit;
     end
 
-    // Age stage. A cut meets a live word stamped after its own tick when the
-    // entry was written while the cut waited. The age is then negative, and the
-    // cut is applied to the word as written, at the word's timestamp.
+    // Age stage. A cut whose entry was written by register or scrubbed after its
+    // acceptance can meet a live word stamped after its own tick. The age is then
+    // negative, so the cut is applied to the word as written, at its timestamp.
     wire [13:0] age;
     wire        word_later;
     wire [13:0] word_cut_age;
@@ -184,7 +189,7 @@ module cnm_window_pipe #(
     wire        age_clock;
 
     assign age = decode_reference - decode_word[13:0];
-    assign word_later = decode_cut & ~decode_full & age[13];
+    assign word_later = decode_cut & ~decode_full & decode_later & age[13];
     assign word_cut_age = decode_now - decode_word[13:0];
     assign cut_age = word_later ? word_cut_age : decode_cut_age;
     assign decode_hit = write_valid & (write_entry == decode_entry);

@@ -93,6 +93,18 @@ def entry_location(entry):
     return traffic_class & 1, (group << 1) | (traffic_class >> 1)
 
 
+class PendingCut:
+    """A cut waiting for its read, with its arrival tick and the boundaries that it has waited across.
+
+    meets_newer_word is set when the entry is written by register or scrubbed while the cut waits.
+    """
+
+    def __init__(self, arrival):
+        self.arrival = arrival
+        self.boundaries = 0
+        self.meets_newer_word = False
+
+
 class WindowEngine:
     """Window table of one partition: banks as codewords, map, old map, pending cuts and counters.
 
@@ -149,9 +161,14 @@ class WindowEngine:
         window, timestamp = unpack_word(data)
         return window, timestamp, status
 
+    def _flag_waiting_cuts(self, entry):
+        for pending_cut in self.pending.get(entry, []):
+            pending_cut.meets_newer_word = True
+
     def _scrub(self, entry):
         self.marked[entry] = False
         self._write(entry, WINDOW_FULL, self.tick)
+        self._flag_waiting_cuts(entry)
 
     # Time
 
@@ -169,13 +186,16 @@ class WindowEngine:
                 self._quarter_boundary()
 
     def _quarter_boundary(self):
-        # A cut that has waited across two boundaries forces its read
+        # A cut that has waited across two boundaries forces its read. The read is taken before the ageing and the
+        # write after it, as the design writes some cycles after the boundary, so the entry stays marked until the
+        # second boundary after the write.
+        forced = {}
         for entry in list(self.pending):
             cuts = self.pending[entry]
-            cuts[0][1] += 1
-            if cuts[0][1] >= 2:
+            cuts[0].boundaries += 1
+            if cuts[0].boundaries >= 2:
                 self.counters["forced_reads"] += 1
-                self.resolve(entry)
+                forced[entry] = self._cut_results(entry)
 
         aged = False
         for entry in range(ENTRIES):
@@ -186,37 +206,51 @@ class WindowEngine:
         if aged:
             self.counters["aged_events"] += 1
 
+        for entry, results in forced.items():
+            self._write_cuts(entry, results)
+
     # Cuts
 
     def accept_cut(self, group, traffic_class):
         entry = entry_index(group, traffic_class)
-        self.pending.setdefault(entry, []).append([self.tick, 0])
+        self.pending.setdefault(entry, []).append(PendingCut(self.tick))
         self.old[entry] = False
         self.counters["cuts"] += 1
 
-    def _apply_cut(self, window, timestamp, arrival, live):
-        """Window and timestamp after a cut that arrived at tick `arrival`."""
-        # A live word stamped after the arrival was written while the cut waited. It is cut as it stands and keeps
-        # its timestamp, because a restore to the earlier arrival tick would count almost a whole wrap of age.
-        if live and 1 <= (timestamp - arrival) % TICK_MODULUS <= TICK_MODULUS // 2:
+    def _apply_cut(self, window, timestamp, pending_cut, live):
+        """Window and timestamp after a pending cut."""
+        # A live word written while the cut waited is cut as it stands and keeps its timestamp. Order decides this,
+        # because the written timestamp can be on either side of the arrival tick.
+        if live and pending_cut.meets_newer_word:
             return cut(window, self.shift, self.floor), timestamp
+        arrival = pending_cut.arrival
         return cut(restored(window, age(arrival, timestamp), self.step), self.shift, self.floor), arrival
 
     def _live(self, entry, status):
         return self.marked[entry] and status != UNCORRECTABLE
 
-    def resolve(self, entry):
-        """Read the entry and write every cut pending on it, in order of arrival."""
+    def _cut_results(self, entry):
+        """Read the entry and return the words that its pending cuts write, in order of arrival."""
         cuts = self.pending.pop(entry, [])
         if not cuts:
-            return
+            return []
         window, timestamp, status = self._stored_window(entry)
         live = self._live(entry, status)
-        for arrival, _ in cuts:
-            window, timestamp = self._apply_cut(window, timestamp, arrival, live)
+        results = []
+        for pending_cut in cuts:
+            window, timestamp = self._apply_cut(window, timestamp, pending_cut, live)
             live = True
+            results.append((window, timestamp))
+        return results
+
+    def _write_cuts(self, entry, results):
+        for window, timestamp in results:
             self.marked[entry] = True
             self._write(entry, window, timestamp)
+
+    def resolve(self, entry):
+        """Read the entry once and write every cut pending on it, in order of arrival."""
+        self._write_cuts(entry, self._cut_results(entry))
 
     def resolve_all(self):
         for entry in list(self.pending):
@@ -231,8 +265,8 @@ class WindowEngine:
         live = self._live(entry, status)
         if status == UNCORRECTABLE and entry not in self.pending:
             self._scrub(entry)
-        for arrival, _ in self.pending.get(entry, []):
-            window, timestamp = self._apply_cut(window, timestamp, arrival, live)
+        for pending_cut in self.pending.get(entry, []):
+            window, timestamp = self._apply_cut(window, timestamp, pending_cut, live)
             live = True
         return restored(window, age(self.tick, timestamp), self.step)
 
@@ -251,6 +285,7 @@ class WindowEngine:
         window, timestamp = unpack_word(data)
         self.marked[entry] = window < WINDOW_FULL
         self._write(entry, window, timestamp)
+        self._flag_waiting_cuts(entry)
 
     def read_entry(self, entry):
         """ENTRY_DATA after an entry read: corrected word, marked bit and uncorrectable bit."""

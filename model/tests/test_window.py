@@ -189,10 +189,38 @@ def test_cut_on_a_word_8192_ticks_later_is_not_restored():
     assert stored_word(engine) == pack_word(500, 200 + 8192)
 
 
-def test_cut_on_a_word_8193_ticks_later_takes_it_as_old():
+def test_cut_on_a_word_8193_ticks_later_is_not_restored():
     engine = waiting_cut(8193)
     engine.resolve_all()
-    assert stored_word(engine) == pack_word(2048, 200)
+    assert stored_word(engine) == pack_word(500, 200 + 8193)
+
+
+def test_cut_on_an_older_written_word_keeps_its_timestamp():
+    engine = WindowEngine(step=16, shift=1, floor=0)
+    engine.advance_ticks(200)
+    engine.accept_cut(5, 0)
+    engine.advance_ticks(10)
+    engine.write_entry(entry_index(5, 0), pack_word(1000, 150))
+    assert engine.window(5, 0) == 500 + 16 * 60
+    engine.resolve_all()
+    assert stored_word(engine) == pack_word(500, 150)
+
+
+def test_cuts_around_an_older_register_write_keep_their_own_rule():
+    engine = WindowEngine(step=16, shift=1, floor=0)
+    engine.advance_ticks(200)
+    engine.accept_cut(5, 0)
+    engine.advance_ticks(10)
+    engine.accept_cut(5, 0)
+    engine.advance_ticks(5)
+    engine.write_entry(entry_index(5, 0), pack_word(1000, 150))
+    engine.advance_ticks(5)
+    engine.accept_cut(5, 0)
+
+    # 1000 to 500 and 250 at tick 150, then 250 + 16 * 70 = 1370 cut at tick 220
+    assert engine.window(5, 0) == 685
+    engine.resolve_all()
+    assert stored_word(engine) == pack_word(685, 220)
 
 
 def test_cut_on_a_later_word_that_is_not_live_is_unchanged():
@@ -218,3 +246,39 @@ def test_cuts_around_a_register_write_keep_their_order():
     assert engine.window(5, 0) == 165
     engine.resolve_all()
     assert stored_word(engine) == pack_word(165, 230)
+
+
+def test_cut_on_a_word_written_by_a_forced_cut_restores_it():
+    engine = WindowEngine(step=1, shift=1, floor=0)
+    entry = entry_index(5, 0)
+    engine.advance_ticks(70)
+    engine.write_entry(entry, pack_word(1000, 70))
+    engine.advance_ticks(268)
+    first = engine.tick
+    engine.accept_cut(5, 0)
+
+    # First cut read at the second quarter boundary
+    engine.advance_ticks(8191 - first)
+    assert entry in engine.pending
+    engine.advance_ticks(1)
+    assert engine.counters["forced_reads"] == 1
+    assert stored_word(engine) == pack_word(cut(restored(1000, 268, 1), 1, 0), first)
+
+    # Second cut 500 ticks into the third quarter, read by a lookup
+    engine.advance_ticks(3 * 4096 + 500 - 8192)
+    second = engine.tick
+    assert second - first == 12450
+    assert engine.marked[entry]
+    engine.accept_cut(5, 0)
+    engine.advance_ticks(3)
+    assert engine.window(5, 0) == 2051
+    engine.resolve_all()
+    assert stored_word(engine) == pack_word(2048, second)
+
+    for ticks in (500, 1000, 2047):
+        engine.advance_ticks(second + ticks - engine.tick)
+        assert engine.window(5, 0) == min(WINDOW_FULL, 2048 + ticks)
+
+    engine.advance_ticks(first + 16384 - second - 2047)
+    assert engine.tick == first
+    assert engine.window(5, 0) == WINDOW_FULL

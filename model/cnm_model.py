@@ -219,11 +219,12 @@ class WindowEngine:
 
     def _apply_cut(self, window, timestamp, pending_cut, live):
         """Window and timestamp after a pending cut."""
-        # A live word written while the cut waited is cut as it stands and keeps its timestamp. Order decides this,
-        # because the written timestamp can be on either side of the arrival tick.
-        if live and pending_cut.meets_newer_word:
-            return cut(window, self.shift, self.floor), timestamp
+        # A live word written while the cut waited can be stamped after the arrival tick. It is then cut as it stands
+        # and keeps its timestamp. Only such a word is compared this way, because a word that a cut wrote can be up
+        # to 16,383 ticks older than a later cut's arrival.
         arrival = pending_cut.arrival
+        if live and pending_cut.meets_newer_word and 1 <= (timestamp - arrival) % TICK_MODULUS <= TICK_MODULUS // 2:
+            return cut(window, self.shift, self.floor), timestamp
         return cut(restored(window, age(arrival, timestamp), self.step), self.shift, self.floor), arrival
 
     def _live(self, entry, status):

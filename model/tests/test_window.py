@@ -189,21 +189,23 @@ def test_cut_on_a_word_8192_ticks_later_is_not_restored():
     assert stored_word(engine) == pack_word(500, 200 + 8192)
 
 
-def test_cut_on_a_word_8193_ticks_later_is_not_restored():
+def test_cut_on_a_word_8193_ticks_later_takes_it_as_old():
     engine = waiting_cut(8193)
     engine.resolve_all()
-    assert stored_word(engine) == pack_word(500, 200 + 8193)
+    assert stored_word(engine) == pack_word(2048, 200)
 
 
-def test_cut_on_an_older_written_word_keeps_its_timestamp():
+def test_cut_on_an_older_written_word_restores_it_to_the_arrival():
     engine = WindowEngine(step=16, shift=1, floor=0)
     engine.advance_ticks(200)
     engine.accept_cut(5, 0)
     engine.advance_ticks(10)
     engine.write_entry(entry_index(5, 0), pack_word(1000, 150))
-    assert engine.window(5, 0) == 500 + 16 * 60
+
+    # 1000 + 16 * 50 = 1800 cut to 900 at tick 200
+    assert engine.window(5, 0) == 900 + 16 * 10
     engine.resolve_all()
-    assert stored_word(engine) == pack_word(500, 150)
+    assert stored_word(engine) == pack_word(900, 200)
 
 
 def test_cuts_around_an_older_register_write_keep_their_own_rule():
@@ -217,10 +219,10 @@ def test_cuts_around_an_older_register_write_keep_their_own_rule():
     engine.advance_ticks(5)
     engine.accept_cut(5, 0)
 
-    # 1000 to 500 and 250 at tick 150, then 250 + 16 * 70 = 1370 cut at tick 220
-    assert engine.window(5, 0) == 685
+    # 1800 cut to 900 at tick 200, 1060 to 530 at tick 210 and 690 to 345 at tick 220
+    assert engine.window(5, 0) == 345
     engine.resolve_all()
-    assert stored_word(engine) == pack_word(685, 220)
+    assert stored_word(engine) == pack_word(345, 220)
 
 
 def test_cut_on_a_later_word_that_is_not_live_is_unchanged():

@@ -4093,8 +4093,9 @@ module cnm_tb;
     return reference + ((longint'(stamp) - reference) & 16383);
   endfunction
 
-  // Two cuts two cycles apart: the first waits in the table for a read, and the second at the head of
-  // the queue forces that read, so both are written at once. A later entry write replaces the result.
+  // Two cuts two cycles apart: the first waits in the table for a read, and the second is parked behind
+  // it, so neither forces a read while the lookups run. Once they stop, one read in an idle cycle serves
+  // both. A later entry write replaces the result.
   task automatic cut_meets_entry_write(input int p);
     int e = RACE_ENTRY;
     logic [31:0] value;
@@ -4122,6 +4123,8 @@ module cnm_tb;
 
     // Both cuts applied at their arrival ticks, the second to the written result of the first
     wait_cycles(40);
+    lookup_on[p] = 1'b0;
+    wait_cycles(40);
     read_entry(p, e, value);
     stamp = tick_from(first_tick, value[13:0]);
     found = 1'b0;
@@ -4130,13 +4133,14 @@ module cnm_tb;
       if (value[25:14] == cut_window(restored(once, stamp - arrival, 1), 1, 0)) found = 1'b1;
     end
     if (value[27:26] != 2'b01 || stamp < tick_low(p, accepted[1]) || stamp > tick_high(p, accepted[1] + 8) || !found) begin
-      fail($sformatf("port %0d entry 0x%0h reads 0x%08h with lookups of another entry in every cycle, expected both cuts of window %0d written at their arrival ticks (ticks %0d to %0d)",
+      fail($sformatf("port %0d entry 0x%0h reads 0x%08h after the lookups of another entry stopped, expected both cuts of window %0d written at their arrival ticks (ticks %0d to %0d)",
                      p, e, value, 3000, tick_low(p, accepted[0]), tick_high(p, accepted[1] + 8)));
     end
-    read_expect(port_address(p, FORCED_READS), 1, "FORCED_READS after a cut at the head of the queue met its entry's slot waiting for a read");
+    read_expect(port_address(p, FORCED_READS), 0, "FORCED_READS after a second cut of an entry met the first waiting for its read");
     read_expect(port_address(p, UPDATE_WRITES), 2, "UPDATE_WRITES after two cuts of one entry");
 
     // The entry write replaces the result. The written word stands: never a larger window, never an older tick.
+    only_lookups(p, RACE_BUSY_GROUP, RACE_BUSY_GROUP, 0);
     written = tick_low(p, cyc);
     write_entry(p, e, 1000, written);
     lookup_on[p] = 1'b0;
@@ -4151,14 +4155,17 @@ module cnm_tb;
   // A cut waits behind the head of the cut queue while its entry is written by register, then enters
   // the table and is applied to the written word, whose timestamp is later than the cut's arrival
   // tick: the window is cut without a restore and keeps the written timestamp. The head is the second
-  // cut of the entry in slot 7 of a full table, so it waits for eight forced reads in slot order.
-  localparam int QUEUE_WRITE_DELAY = 16;
+  // cut of the entry in slot 7 of a full table, so it waits for a free slot, which reads forced in slot
+  // order make. The wait is short, so the cuts are offered at a fixed delay after the write's request.
+  localparam int QUEUE_WRITE_DELAY = 20;
+  localparam int QUEUE_CUT_DELAY = 9;
 
   task automatic cut_behind_head_meets_entry_write(input int p);
     int e = RACE_ENTRY;
     logic [31:0] value;
     logic [31:0] unused;
     longint start_cycle;
+    longint request_cycle;
     longint accepted;
     longint written;
 
@@ -4182,10 +4189,12 @@ module cnm_tb;
     written = tick_high(p, start_cycle + QUEUE_WRITE_DELAY + 8);
     set_port_register(p, ENTRY_DATA, {6'd0, 12'd1000, 14'(written)});
     while (cyc < start_cycle) @(negedge clk);
-    rx_queue.push_back(rx_word(p, 88, 0, 0, 0));
-    rx_queue.push_back(rx_word(p, e >> 2, e & 3, 0, 0));
     @(negedge reg_clk);
     raw_request(1'b1, port_address(p, ENTRY_COMMAND), 1);
+    request_cycle = cyc;
+    while (cyc < request_cycle + QUEUE_CUT_DELAY) @(negedge clk);
+    rx_queue.push_back(rx_word(p, 88, 0, 0, 0));
+    rx_queue.push_back(rx_word(p, e >> 2, e & 3, 0, 0));
     while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
     accepted = rx_accept_edge;
     raw_finish(unused);
@@ -4201,7 +4210,11 @@ module cnm_tb;
     entry_time_low[p][e] = written;
     entry_time_high[p][e] = written;
     wait_cycles(60);
-    read_expect(port_address(p, FORCED_READS), 8, "FORCED_READS with the head of the queue waiting for slot 7 of a full table");
+    port_read(p, FORCED_READS, value);
+    if (verbose) $display("bench: port %0d FORCED_READS %0d with the head of the queue waiting for a full table", p, value);
+    if (value == 0 || value > 8) begin
+      fail($sformatf("port %0d forced %0d reads with the head of the queue waiting for a full table of eight cuts", p, value));
+    end
 
     // The lookups stop, so the cut is read in an idle cycle
     lookup_on[p] = 1'b0;
@@ -4218,7 +4231,8 @@ module cnm_tb;
 
   // Two cuts of a marked entry, six cuts of other entries of the port and one cut for another port, one
   // offered a cycle, while lookups keep the entry's bank busy in every cycle. The second cut of the
-  // entry waits at the head of the queue for the first one's read, and the link stalls behind it.
+  // entry is parked behind the first in the table, so it forces no read, and the first one's read
+  // waits for an idle cycle after the lookups stop.
   localparam int LINK_SPAN_BOUND = 24;
   localparam int LINK_LOW_BOUND = 14;
 
@@ -4262,13 +4276,193 @@ module cnm_tb;
     wait_cycles(20);
     port_read(p, FORCED_READS, value);
     $display("bench: port %0d FORCED_READS %0d after the receive link case", p, value);
-    check_equal("FORCED_READS after the receive link case", value, 1);
+    check_equal("FORCED_READS after the receive link case", value, 0);
+  endtask
+
+  // Two cuts of a marked entry of bank 1 while lookups of other entries read the bank in every cycle. The
+  // first waits in the table for its read and the second is parked behind it, so no read is forced and
+  // the port keeps its whole lookup rate. Once the lookups stop, one read in an idle cycle serves both.
+  localparam int PARKED_ENTRY = {7'd60, 2'd1};
+  localparam int PARKED_CUT_GAP = 20;
+
+  task automatic second_cut_no_forced_read(input int p);
+    int e = PARKED_ENTRY;
+    logic [31:0] value;
+    longint written;
+    longint accepted [2];
+    longint stamp;
+    longint writes;
+    longint forced;
+    int rate;
+    bit found;
+    set_port_register(p, CUT_CONFIG, 32'h0000_0001);
+    set_port_register(p, RESTORE_CONFIG, 32'h0003_0001);
+    sync_tick(p);
+    written = tick_low(p, cyc);
+    write_entry(p, e, 3000, written);
+    only_lookups(p, 100, 127, 1);
+    wait_cycles(10);
+    set_port_register(p, FORCED_READS, 0);
+    set_port_register(p, UPDATE_WRITES, 0);
+
+    // Lookup rate over the two cuts
+    offered_cycles[p] = 0;
+    accepted_in_window[p] = 0;
+    ready_low_in_window[p] = 0;
+    measure_lookups = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      rx_queue.push_back(rx_word(p, e >> 2, e & 3, 0, 0));
+      while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+      accepted[i] = rx_accept_edge;
+      wait_cycles(i == 0 ? PARKED_CUT_GAP : 100);
+    end
+    measure_lookups = 1'b0;
+    port_read(p, UPDATE_WRITES, value);
+    writes = value;
+    port_read(p, FORCED_READS, value);
+    forced = value;
+    rate = int'(accepted_in_window[p] * 100 / (offered_cycles[p] - writes));
+    $display("bench: port %0d accepted %0d of %0d offered lookups over two cuts of one entry, %0d update writes, %0d forced reads, lookup rate %0d%%",
+             p, accepted_in_window[p], offered_cycles[p], writes, forced, rate);
+    if (rate < 100 || forced != 0) begin
+      fail($sformatf("port %0d: a second cut of an entry whose first cut waits for its read gave lookup rate %0d%% (goal 100) and %0d forced reads (expected 0)",
+                     p, rate, forced));
+    end
+
+    // Both cuts written after one read in an idle cycle, the second to the result of the first
+    lookup_on[p] = 1'b0;
+    wait_cycles(40);
+    read_expect(port_address(p, UPDATE_WRITES), 2, "UPDATE_WRITES after two cuts of one entry and the lookups stopped");
+    read_expect(port_address(p, FORCED_READS), 0, "FORCED_READS after two cuts of one entry and the lookups stopped");
+    read_entry(p, e, value);
+    stamp = tick_from(written, value[13:0]);
+    found = 1'b0;
+    for (longint arrival = tick_low(p, accepted[0]); arrival <= stamp; arrival++) begin
+      int once = cut_window(restored(3000, arrival - written, 1), 1, 0);
+      if (value[25:14] == cut_window(restored(once, stamp - arrival, 1), 1, 0)) found = 1'b1;
+    end
+    if (value[27:26] != 2'b01 || stamp < tick_low(p, accepted[1]) || stamp > tick_high(p, accepted[1] + 8) || !found) begin
+      fail($sformatf("port %0d entry 0x%0h reads 0x%08h, expected both cuts of window %0d written at their arrival ticks (ticks %0d to %0d)",
+                     p, e, value, 3000, tick_low(p, accepted[0]), tick_high(p, accepted[1] + 8)));
+    end
+  endtask
+
+  // A second cut of an entry whose word the first cut wrote more than 8,192 ticks before. The stored
+  // timestamp is the first cut's arrival tick, so the second cut restores the word over its real age, to
+  // full here, and stores its own arrival tick. Taking the modular difference instead would make the
+  // word look written after the cut. Lookups of another entry of bank 0 keep the bank busy in every
+  // cycle until the second cut, and lookups of the entry after it, so the first cut is read only when its
+  // age forces the read and the sweep never visits the entry.
+  localparam int OLD_WORD_ENTRY = {7'd40, 2'd0};
+  localparam int OLD_WORD_OFFSET = 500;
+  localparam int OLD_WORD_SPAN = 16384;
+
+  task automatic cut_on_old_word(input int p);
+    int e = OLD_WORD_ENTRY;
+    logic [31:0] value;
+    longint written;
+    longint accepted [2];
+    longint arrival [2];
+    longint quarter;
+    int first_window;
+    int second_window;
+    int answered;
+    int admitted;
+    int held;
+
+    // A tick every cycle, step 1, shift 1 and floor 0
+    set_port_register(p, CUT_CONFIG, 32'h0000_0001);
+    set_port_register(p, RESTORE_CONFIG, 32'h0000_0001);
+    sync_tick(p);
+
+    // Early in a quarter, so that the first cut arrives well inside it
+    while (tick_low(p, cyc) >> 12 != tick_high(p, cyc) >> 12 || (tick_low(p, cyc) & 4095) < 100 || (tick_high(p, cyc) & 4095) > 2500) begin
+      @(negedge clk);
+    end
+    written = tick_low(p, cyc);
+    write_entry(p, e, 1000, written);
+    only_lookups(p, RACE_BUSY_GROUP, RACE_BUSY_GROUP, 0);
+    set_port_register(p, FORCED_READS, 0);
+
+    // First cut, read when it has waited across two quarter boundaries
+    rx_queue.push_back(rx_word(p, e >> 2, e & 3, 0, 0));
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    accepted[0] = rx_accept_edge;
+    quarter = tick_low(p, accepted[0]) >> 12;
+    while (tick_low(p, cyc) < 4096 * (quarter + 2) + 100) @(negedge clk);
+    read_entry(p, e, value);
+    arrival[0] = tick_from(written, value[13:0]);
+    first_window = cut_window(restored(1000, arrival[0] - written, 1), 1, 0);
+    if (value[27:0] !== {2'b01, 12'(first_window), value[13:0]} || arrival[0] < tick_low(p, accepted[0]) || arrival[0] > tick_high(p, accepted[0] + 8)) begin
+      fail($sformatf("port %0d entry 0x%0h reads window %0d at tick %0d (0x%08h) after the second quarter boundary, expected window %0d at the first cut's arrival, ticks %0d to %0d",
+                     p, e, value[25:14], arrival[0], value, first_window, tick_low(p, accepted[0]), tick_high(p, accepted[0] + 8)));
+      arrival[0] = tick_high(p, accepted[0] + 8);
+    end else begin
+      entry_low[p][e] = first_window;
+      entry_high[p][e] = first_window;
+      entry_time_low[p][e] = arrival[0];
+      entry_time_high[p][e] = arrival[0];
+    end
+    read_expect(port_address(p, FORCED_READS), 1, "FORCED_READS after a cut waited across two quarter boundaries");
+
+    // Second cut 500 ticks into the third quarter after the first, then lookups of the entry itself
+    while (tick_low(p, cyc) < 4096 * (quarter + 3) + OLD_WORD_OFFSET) @(negedge clk);
+    rx_queue.push_back(rx_word(p, e >> 2, e & 3, 0, 0));
+    while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
+    accepted[1] = rx_accept_edge;
+    second_window = cut_window(restored(first_window, tick_low(p, accepted[1]) - arrival[0], 1), 1, 0);
+    if (verbose) $display("bench: cuts of entry 0x%0h accepted at edges %0d and %0d, ticks %0d and %0d to %0d", e, accepted[0], accepted[1],
+                          arrival[0], tick_low(p, accepted[1]), tick_high(p, accepted[1] + 8));
+    wait_cycles(10);
+    only_lookups(p, e >> 2, e >> 2, e & 3);
+
+    // Right after the cut the window is near 2,048, so about half the lookups are held
+    wait_cycles(LOOKUP_BOUND + 2);
+    answered = lookups_answered[p];
+    admitted = admits_seen[p];
+    wait_cycles(200);
+    answered = lookups_answered[p] - answered;
+    admitted = admits_seen[p] - admitted;
+    held = answered - admitted;
+    $display("bench: port %0d held %0d of %0d lookups of entry 0x%0h in the 200 cycles after its second cut", p, held, answered, e);
+    if (answered == 0 || held == 0) begin
+      fail($sformatf("port %0d admitted all %0d lookups of entry 0x%0h after a cut to window %0d", p, answered, e, second_window));
+    end
+
+    read_entry(p, e, value);
+    arrival[1] = tick_from(written, value[13:0]);
+    if (value[27:0] !== {2'b01, 12'(second_window), value[13:0]} || arrival[1] < tick_low(p, accepted[1]) || arrival[1] > tick_high(p, accepted[1] + 8)) begin
+      fail($sformatf("port %0d entry 0x%0h reads window %0d at tick %0d (0x%08h) after a cut %0d ticks after the cut that wrote it, expected window %0d at the second arrival, ticks %0d to %0d",
+                     p, e, value[25:14], arrival[1], value, tick_low(p, accepted[1]) - arrival[0], second_window,
+                     tick_low(p, accepted[1]), tick_high(p, accepted[1] + 8)));
+      arrival[1] = tick_low(p, accepted[1]);
+    end else begin
+      entry_time_low[p][e] = arrival[1];
+      entry_time_high[p][e] = arrival[1];
+    end
+
+    // The window is full long before the first arrival is 16,384 ticks old, so every lookup is admitted
+    while (tick_low(p, cyc) < arrival[0] + OLD_WORD_SPAN) @(negedge clk);
+    answered = lookups_answered[p];
+    admitted = admits_seen[p];
+    wait_cycles(300);
+    answered = lookups_answered[p] - answered;
+    admitted = admits_seen[p] - admitted;
+    $display("bench: port %0d admitted %0d of %0d lookups of entry 0x%0h from 16,384 ticks after its first cut", p, admitted, answered, e);
+    if (answered == 0 || admitted != answered) begin
+      fail($sformatf("port %0d admitted %0d of %0d lookups of entry 0x%0h, %0d ticks after its first cut and %0d after its second, expected all",
+                     p, admitted, answered, e, tick_low(p, cyc) - arrival[0], tick_low(p, cyc) - arrival[1]));
+    end
+    lookup_on[p] = 1'b0;
+    wait_cycles(20);
   endtask
 
   task automatic test_cuts();
     cut_meets_entry_write(2);
     cut_behind_head_meets_entry_write(2);
     receive_link_held(5, 6);
+    second_cut_no_forced_read(1);
+    cut_on_old_word(3);
   endtask
 
 

@@ -11,9 +11,3 @@ set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.10
-
-# Wires stay inside the core, under routing obstructions left and right of it
-# that the detailed route's end takes away again (route_done.tcl,
-# core_keepout.tcl)
-source $::env(CNM_COMMON)/core_keepout.tcl
-create_keepouts [ord::get_db_block] [core_keepout_boxes [ord::get_db_block]]

@@ -1103,7 +1103,42 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
      - 26,027 with taps
      - -
      - `rules-relayout.rst`_
-
+   * - p18-patch
+     - cnm_port
+     - a0ef99b, e019b26; sign-off at 4973c2a
+     - patch on p18-eco: slew limit 320 ps on every pin, 1 buffer for slew and 1 for hold, 14 nets routed held inside the core; sign-off: setup -13.3 ps (SS, ``req_grant``), 24 routing and 6 drc corner-spacing spots, slew and hold pass
+     - -13.3 (sign-off)
+     - -13.3
+     - +8.9 (sign-off)
+     - -
+     - 6 (sign-off)
+     - 60,995
+     - -
+     - `rules-relayout.rst`_
+   * - t22-patch
+     - cnm
+     - 4973c2a
+     - final LEF of p18-patch (early LEF check passes), in-place ECO (821 swaps), patch (13 resized, 81 hold buffers), held route in two tries, whole-top route in mode all 1 h 02 min on 8 threads to 0 violations; no sign-off run
+     - -7.8 (own timing, ``scan_in[20]``)
+     - -8.3
+     - +6.1 (own timing)
+     - -
+     - 0 (router)
+     - -
+     - -
+     - `rules-relayout.rst`_
+   * - p20
+     - cnm_port
+     - 6481f53 (RTL of 9407fb3) with 02875e9's route stage
+     - the RTL of the two cut-path mends from an empty build area on 8 threads; global routing failed on 4 overflows with the core keep-outs made before it, and routed with none once they were made after it; detailed routing running
+     - +2.6 (clock tree)
+     - -
+     - +14.1 (clock tree)
+     - 0
+     - -
+     - -
+     - -
+     - `cut-path-relayout.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
 .. _grant-loop.rst: grant-loop.rst
@@ -1119,3 +1154,4 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
 .. _partition-a0.rst: partition-a0.rst
 .. _top-closure.rst: top-closure.rst
 .. _rules-relayout.rst: rules-relayout.rst
+.. _cut-path-relayout.rst: cut-path-relayout.rst

@@ -147,5 +147,40 @@ The in-place ECO on p18's final views (820 swaps) left setup at -7.8 ps at SS on
 hold at -5.7 ps at FF. The patch (reroute mode, partition arcs derated early at 0.91) mended hold (+6.1 ps at FF) but
 not that setup path, and wrote 266 nets for routing with the others held. That route took two tries (the first named
 held nets, which the second routed too) and ended with 295 nets routed again and 0 violations in the router. The
-whole-top route in mode ``all`` then made guides from the wires of 22,019 nets, took every wire away and started
-routing; it had not ended at the last commit of this record.
+whole-top route in mode ``all`` then made guides from the wires of 22,019 nets, took every wire away and routed the
+top again in 1 h 02 min on 8 threads to 0 violations, the first whole-top route after a patch to end clean. No
+sign-off run read that database (run t22-patch on p18-patch's views, below), since the RTL changed again
+(``runs/cut-path-relayout.rst``).
+
+Partition patch p18-patch
+=========================
+
+The partition's ECO then took the top's two steps (f9cdaa5, a0ef99b, e019b26): the in-place swaps of p18-eco, then a
+patch in the reroute mode with a slew limit of 320 ps on every pin (the Liberty views limit only outputs, and the 46
+misses were input pins), a 5% slew margin, a 6 ps hold margin and a 5 ps setup margin. It repaired one net's slew
+with one buffer and added one hold buffer, and its own timing read +7.2 ps setup at SS and +7.8 ps hold at FF. Its
+4 nets, and 10 nets whose wires ran in the strip west of the core, were routed with every other net held and every
+wire kept inside the core, in two tries, to 0 violations. The final LEF then blocked from the core's edge again, and
+the top's early LEF check passed on it.
+
+Sign-off of p18-patch (``signoff run signoff/cnm_port.toml -j 4 --record`` at 4973c2a, 57 min) read::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.013301 ns (at least 0), req_grant to u_detector.u_request_register/pending_low$_SDFF_PN1_/D; 1 of 11356 endpoints miss
+    FAIL  routing      5 of 9 items passed
+            fail rules/Corner_Spacing/M3: 16 in .../routing/violations.txt: _000656_ and _008585_ at 5.679 58.260 um, ...
+    FAIL  drc          3 of 5 items passed
+            fail rule/M3.S.6: 5 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (44.31, 77.56) in cnm_port, ...
+
+Slew and hold pass, and so do the other 25 checks (lvs, equivalence, electrical, IR drop, gate-level simulation, the
+bench, coverage and mutants among them). Sign-off read the grant path 20 ps slower than the patch's own timing, as
+it had read p16's 12 ps slower, so a 5 ps setup margin is not enough there. The held route left 24 corner-spacing
+and end-of-line spots on M2 and M3 beside patch nets (net15357 in most), the misses that the top's held routes
+showed before. Its figures are not in ``runs/signoff.csv``: the worktree that recorded them was lost with its
+session.
+
+The top t22-patch on p18-patch's views took the final LEF with no newly blocked box and passed the early LEF check.
+Its in-place ECO (821 swaps) left -7.8 ps on ``scan_in[20]`` into ``u_port3`` and -5.7 ps of hold at FF, and its
+patch resized 13 cells and added 81 hold buffers (hold +6.1 ps at FF, setup still -7.8 ps on that path, which the
+top's constraints no longer time in the functional mode since 4973c2a). The held route needed two tries (36
+violations, whose 29 held nets joined the second), and the whole-top route then ended at 0 violations as above.

@@ -22,7 +22,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
 # Wires stay inside the core, under routing obstructions left and right of it
 # that the detailed route's end takes away again (route_done.tcl,
 # core_keepout.tcl). They are made after global routing, which counted no
-# horizontal track in the first column of cells, 0.57 um wide and three
-# quarters under the west strip, and failed on one net's pin there (p20).
+# horizontal track in the first column of its routing cells, 0.57 um wide and
+# three quarters under the west strip, and failed on one net's pin there (p20).
 source $::env(CNM_COMMON)/core_keepout.tcl
 create_keepouts [ord::get_db_block] [core_keepout_boxes [ord::get_db_block]]

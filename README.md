@@ -14,25 +14,25 @@ cyan](runs/cnm_final.png)
 The top after placement is in `runs/cnm_placed.png`. The port partition after placement, with the window engine in red, the occupancy tracker in blue, the detector in
 green, the registers in yellow and the two SRAMs in grey, is in `runs/cnm_port_placed.png`.
 
-The design is not signed off. Commit 9e24154 changed three rules of the partition's RTL after every layout run named
-below but p18 and t22: a counter's notified bit keeps the code of the group that set it, so that a shared counter's
-lasting congestion is reported again after each interval; a cut that meets a word written after its arrival tick is
-applied to that word at its timestamp; and a read is forced for the head of the cut queue waiting on its own entry
-(specification, sections Detector, Window arithmetic, Cut table and bank use; `runs/rules-relayout.rst`). The spine
-and the ports are unchanged. The figures of runs before p18 and t22 are of the RTL of ea6fe64 and earlier, and both
-levels are laid out again on the current RTL, and neither is signed off on it yet. The partition p18 routes with no
-violation (2 h 53 min on 8 threads). After its in-place ECO, sign-off of `cnm_port` (run p18-eco, at 1cac8b3) fails
-hold at FF by 0.25 ps on one endpoint (`req_grant` into the request register, whose every cell but the input buffer is
-already in its slowest flavour) and the slew limit at SS on 46 pins (worst 341.7 ps against 320 ps); placement, grid,
-size, structure, design, lvs, crossings, equivalence, macros, parasitics, power, corners, IR drop, clocks, routing,
-drc, gate-level simulation, the bench, coverage and mutants pass (SIGNOFF FAIL, 26 checks passing; `runs/signoff.csv`). Both misses need a
-patch with new cells, which the partition's ECO does not yet take. The B0 rounds on p18-eco reach +11.1 ps at 1,176.5
-ps in their own timing with 1,105 cells changed (1.81%). The top t22 on early views of p18 routes with no violation
-(1 h 20 min on 7 threads); its in-place ECO on p18's final views leaves -7.8 ps of setup at SS on `scan_in[20]` into
-`u_port3`, which its patch did not mend, and the early LEF check fails on 94 M5 shapes of the top in the final LEF's
-newly blocked strip along the east edge of the two eastern partitions (clear of the partitions' own shapes by 0.1 um),
-so the ECO was run past that check on the command line. The whole-top route after the patch was running at this
-commit (`runs/rules-relayout.rst`).
+The design is not signed off. Commits 9e24154 and 9407fb3 changed rules of the partition's RTL after every layout
+run named below but p20: a counter's notified bit keeps the code of the group that set it, so that a shared counter's
+lasting congestion is reported again after each interval; a cut whose entry is written by register or scrubbed after
+its acceptance, and which meets that word stamped after its own tick, is applied to the word at its timestamp; and a
+second cut of an entry is parked in the cut table behind the first, so that one read serves both and neither the
+receive link nor a lookup cycle is spent on it (specification, sections Detector, Window arithmetic, Ageing, Cut
+table and bank use; `runs/rules-relayout.rst`, `runs/cut-path-relayout.rst`). The spine and the ports are unchanged.
+The figures of runs before p18 and t22 are of the RTL of ea6fe64 and earlier, those of p18 and t22 of 9e24154.
+
+On 9e24154, the partition p18 with its in-place ECO and a patch (p18-patch) passed hold and slew in its whole
+sign-off run and failed setup at SS by 13.3 ps on `req_grant` (the patch's own timing read +7.2 ps), and routing and
+drc at 24 and 6 corner-spacing spots beside the patch's nets, which were routed with every other net held (SIGNOFF
+FAIL, 25 checks passing; `runs/rules-relayout.rst`). The top t22 on p18's early views took p18-patch's final LEF,
+passed the early LEF check, and after its in-place ECO and patch routed whole again to 0 violations; no sign-off run
+read it.
+
+On 9407fb3 the partition is laid out again (p20, from synthesis; `runs/cut-path-relayout.rst`): it routes globally
+with no overflow and was in detailed routing at this commit. The top is to take p20's final views by an ECO of t22's
+routed database, since its netlist is unchanged. No level is signed off on the current RTL.
 
 The RTL was frozen at commit c31a58c (see the specification's RTL freeze section), and
 its grant loop was then reworked before A0 closure, as the specification's sections on the suppressed bit of the
@@ -200,7 +200,7 @@ run's commit.
 | Channels and margins (`make phys-floorplan-figures`) | 5 um channels, 4 um margins, 2:1 | all within their bars (aspect 1.998) | t7-eco |
 | SLVT share, partition and top (`make phys-vt-share`) | at most 28% | 1.04% and 4.51% of cells, routed | e2-in-place, t7-eco |
 | Partition utilization at the floorplan | 56% | 55.9% | p12-cts floorplan |
-| Core clock, A0 and B0 | 820 and 850 MHz, signed off | current RTL: neither level; RTL before 9e24154: partition at 820 MHz (A0) and 850 MHz (B0), top not | p18-eco; p17-eco, b0-port-p17 |
+| Core clock, A0 and B0 | 820 and 850 MHz, signed off | current RTL: neither level; RTL before 9e24154: partition at 820 MHz (A0) and 850 MHz (B0), top not | p17-eco, b0-port-p17 |
 
 ## What is closed and what is open
 
@@ -214,7 +214,7 @@ Closed:
   the top's RTL asserts in every cycle that each pending request's corrected suppressed bit equals the table's bit
   (seen to fail on a copy whose arbiter lacks one of its compares).
 - A self-checking bench of twelve runs that passes at both levels (the run `cuts` and two cases of `hysteresis`
-  cover the rules of 9e24154 and fail on the RTL before it), with core resets at the new minimum of 30 ns, with 100% line coverage and the mutant bars met at
+  cover the rules of 9e24154 and 9407fb3 and fail on the RTL before each), with core resets at the new minimum of 30 ns, with 100% line coverage and the mutant bars met at
   both. The run `+test=loop`, now run at both levels, covers G1 and G2 and sweeps every group through every port's own
   copy of the suppression state, set through both of its lookups and then cleared (it fails on copies of the RTL
   whose port 3 copy never sets or never clears group 88, or whose port 3 or port 0 copy never sets).
@@ -259,12 +259,14 @@ Closed:
   margin would have to rise.
 
 Open:
-- Both levels on the current RTL (p18, t22, `runs/rules-relayout.rst`): the partition's hold miss of 0.25 ps at FF
-  and its 46 slew misses at SS need a patch step with new cells after the in-place ECO, which the partition's flow
-  does not have yet; the top's setup miss on `scan_in[20]` after its patch, the early LEF check's 94 M5 shapes at
-  the eastern partitions, the whole-top route after the patch, and then sign-off of `cnm` and of both B0
-  configurations, B0 flat timing, a whole `make signoff` run and release 1.0 are open. No level is signed off on the
-  current RTL.
+- Both levels on the current RTL (9407fb3): the partition p20 is being laid out from synthesis, and its ECO, its
+  views, the top's ECO on t22 with those views, the whole sign-off runs of `cnm_port` and `cnm`, the B0 rounds and
+  sign-off of `cnm_port_b0` and `cnm_b0`, B0 flat timing, a whole `make signoff` run and release 1.0 are open
+  (`runs/cut-path-relayout.rst`). The partition's patch step reads 20 ps kinder on `req_grant` than sign-off does
+  and leaves corner-spacing misses beside its held-route nets (p18-patch, `runs/rules-relayout.rst`), so p20 is to
+  be judged after its in-place ECO before a patch is taken.
+- The obstructions that keep the partition's routing inside the core are made after global routing (02875e9); p20 is
+  the first run of the base flow with them, and its detailed routing had not ended at this commit.
 - Top of the RTL before 9e24154 (run t21-patch6, `signoff/pending`): routing misses sign-off's corner spacing at 4 spots
   between patch nets and held ones, since the patch's nets are routed among held special wiring, which the router
   does not hold to that rule. Routing the named nets again moved the misses (9 spots). The whole-top route with

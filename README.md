@@ -101,20 +101,21 @@ layout run), 99750eb (24 minutes, beside the top's detailed routing) or 36e18d9 
 detailed routing and a drc run), a3b5314 (14 minutes, beside the partition's placement), 1282e04 (20 minutes,
 beside the top's sign-off run and the physical checks), d8e2f98 (30 minutes, beside the top's detailed routing
 and a sign-off run), d78afd6 (27 minutes, beside the top's sign-off run and flat timing), 602da9f (27 minutes,
-beside a whole-top detailed route and a sign-off run), a1d070d (35 minutes, beside the layout of p18 and t22) or 28e4398 (35 minutes, beside sign-off and the top's ECO), or a run of the table in `runs/README.rst`, which gives that
+beside a whole-top detailed route and a sign-off run), a1d070d (35 minutes, beside the layout of p18 and t22), 28e4398 (35 minutes, beside sign-off and the top's ECO) or 02875e9 (30 minutes, beside the partition's detailed routing, with 7 of the 15 cores for the function runs), or a run of the table in `runs/README.rst`, which gives that
 run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueue to notification (`bench_notify_latency_cycles`) | at most 12 cycles | 12 | CI run at a1d070d, both levels |
-| Head to admit or hold (`bench_lookup_latency_cycles`) | at most 7 cycles | 6 | CI run at a1d070d |
-| Lookup rate (`bench_lookup_rate_pct`) | at least 100 | 100 | CI run at a1d070d |
-| Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at a1d070d |
-| Receive link with one entry's second cut behind a lookup stream (bench run `cuts`) | nine notifications within 24 cycles, ready low at most 14 in a row | 18, 10 (7,759 and 7,751 before 9e24154) | CI run at a1d070d |
-| Coverage, partition: lines, branches | 90%, 90% | 100% (856 of 856), 100% (361 of 361) | CI run at a1d070d |
-| Coverage, top: lines, branches | 90%, 90% | 100% (1,143 of 1,143), 100% (461 of 461) | CI run at a1d070d |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | CI run at a1d070d |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | CI run at a1d070d |
+| Enqueue to notification (`bench_notify_latency_cycles`) | at most 12 cycles | 12 | CI run at 02875e9, both levels |
+| Head to admit or hold (`bench_lookup_latency_cycles`) | at most 7 cycles | 6 | CI run at 02875e9 |
+| Lookup rate (`bench_lookup_rate_pct`) | at least 100 | 100 | CI run at 02875e9 |
+| Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at 02875e9 |
+| Receive link with one entry's second cut behind a lookup stream (bench run `cuts`) | nine notifications within 24 cycles, ready low at most 14 in a row | 8, 0, no forced read (18, 10 and one forced read before 9407fb3; 7,759 and 7,751 before 9e24154) | CI run at 02875e9 |
+| Lookup rate of a port whose bank the lookups read in every cycle, with two cuts to one waiting entry (bench run `cuts`) | at least 100 | 100, no forced read (99, one forced read, before 9407fb3) | CI run at 02875e9 |
+| Coverage, partition: lines, branches | 90%, 90% | 99.6% (892 of 896), 99.5% (382 of 384) | CI run at 02875e9 |
+| Coverage, top: lines, branches | 90%, 90% | 99.7% (1,179 of 1,183), 99.6% (482 of 484) | CI run at 02875e9 |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI run at 02875e9 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI run at 02875e9 |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
 | Partition cells | about 24,000 (estimate) | 60,458 routed, with 5,462 flops and the two SRAMs | p17-eco |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
@@ -291,7 +292,12 @@ Open:
 - Surviving mutants: in the CI run at a1d070d the partition's draw kept bit 1 of the expiry code stuck at 1 in one
   counter's notified-code compare. The `hysteresis` run now renotifies every counter of ports 0 and 7 (acb9c09) and
   fails on copies with that mutant at counters 0, 23 and 47, and the partition's mutant check in the sign-off run of
-  p18-eco (at 1cac8b3) catches it: 29 of 30, 19 of 20. At the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
+  p18-eco (at 1cac8b3) catches it: 29 of 30, 19 of 20. In the CI run at 02875e9 the logic of 9407fb3 left four
+  survivors: the re-initialization of a cut queue entry's newer-word flag when a cut is stored (stuck off), slot 3's
+  flag leaking into another slot's read in bank 0, the wake of a parked cut in slot 6 of bank 0 (stuck off), and a
+  parked slot taken as active by lookups in slot 7 of bank 1; coverage misses two lines of the cut table, the kill of
+  a cut waiting for its read by an entry write and the flag set by a scrub while a cut waits. Bench cases for them
+  were being written at this commit. At the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
   cycle earlier and moves only the cut write and its `lookup_ready` low cycle, whose timing the specification leaves
   free, so no bench case can catch it; in the partition, the early cut-write done (`perform_kind == KIND_CUT` stuck
   at 1) is of the same kind. Three survivors are proved equivalent by `make equiv-mutants` (SymbiYosys), each seen

@@ -22,6 +22,13 @@ if { $::env(CNM_VIEW_SPEF) != "" } {
   read_sdc $::env(CNM_PORT_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   source $::env(CNM_COMMON)/../cnm_port/global_route.tcl
+
+  # The database carries the core keep-outs for detailed routing, made after
+  # its own global route. With them the first column of routing cells has no
+  # horizontal track and global routing fails, so they go first.
+  source $::env(CNM_COMMON)/core_keepout.tcl
+  set block [ord::get_db_block]
+  remove_keepouts $block [core_keepout_boxes $block]
   global_route
   estimate_parasitics -global_routing
 } else {

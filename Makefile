@@ -108,9 +108,22 @@ endef
 $(PORT_INPLACE)/6_final.gds: $(PORT_ECO_SOURCE) flow/common/eco.tcl
 	$(MAKE) --no-print-directory ECO_VARIANT=$(PORT_INPLACE_VARIANT) PORT_ECO_SOURCE=$(PORT_ECO_SOURCE) partition-eco-stage
 
+# The patch runs only where the in-place ECO leaves a miss. p21's in-place ECO
+# passed slack, electrical and routing in sign-off, so by default the ECO
+# variant is a copy of it and no net is routed again.
+PORT_PATCH ?= 0
+PORT_FINAL_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def
+
 ifneq ($(ECO_VARIANT),$(PORT_INPLACE_VARIANT))
+ifeq ($(PORT_PATCH),1)
 $(PORT_FINAL)/6_final.gds: $(PORT_INPLACE)/6_final.gds eco/route_changed.tcl eco/held_nets.tcl
 	$(MAKE) --no-print-directory PORT_ECO_SOURCE=$(PORT_INPLACE)/6_final.odb $(PORT_PATCH_ARGS) partition-eco-stage
+else
+$(PORT_FINAL)/6_final.gds: $(PORT_INPLACE)/6_final.gds
+	mkdir -p $(PORT_FINAL)
+	cd $(PORT_INPLACE) && cp $(filter-out 6_final.gds,$(PORT_FINAL_FILES)) $(PORT_FINAL)/
+	cp $< $@
+endif
 endif
 
 partition-eco-stage:

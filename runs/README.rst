@@ -1130,13 +1130,37 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
    * - p20
      - cnm_port
      - 6481f53 (RTL of 9407fb3) with 02875e9's route stage
-     - the RTL of the two cut-path mends from an empty build area on 8 threads; global routing failed on 4 overflows with the core keep-outs made before it, and routed with none once they were made after it; detailed routing running
+     - the RTL of the two cut-path mends from an empty build area on 8 threads; global routing failed on 4 overflows with the core keep-outs made before it, and routed with none once they were made after it; its detailed routing ended with its build area, unfinished
      - +2.6 (clock tree)
      - -
      - +14.1 (clock tree)
      - 0
      - -
      - -
+     - -
+     - `cut-path-relayout.rst`_
+   * - p21-eco
+     - cnm_port
+     - d43fb88 (RTL of 9407fb3); ECO and sign-off at f49bced
+     - p20 again from an empty build area on 8 threads (identical to global route), detailed routing 1 h 49 min to 0 violations, in-place ECO (1,563 swaps, no patch); whole sign-off run: SIGNOFF PASS, 28 checks
+     - +19.7 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 61,389
+     - 7,718.2
+     - `cut-path-relayout.rst`_
+   * - b0-port-p21
+     - cnm_port
+     - f49bced
+     - B0 rounds on p21-eco at 850 MHz (1,464 swaps, 2.38%, SLVT 2.31%); whole sign-off run of ``cnm_port_b0``: SIGNOFF PASS, 29 checks, frozen against p21-eco
+     - +10.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - -
+     - 0 (sign-off)
+     - 61,389
      - -
      - `cut-path-relayout.rst`_
 .. _first-synthesis.rst: first-synthesis.rst

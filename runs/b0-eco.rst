@@ -47,9 +47,13 @@ Rounds
 .. csv-table:: ECO rounds at 850 MHz, each timed on its own extraction
    :header: "Level", "Round", "Setup WNS at SS (ps)", "Setup TNS at SS (ps)", "Failing endpoints", "Hold WNS at FF (ps)", "Changed in the round", "Changed since A0", "SLVT share"
 
-   "cnm_port", "1", "10.4", "0.0", "0", "0.4", "438", "438 (0.72%)", "1.11%"
-   "cnm_port", "2", "10.4", "0.0", "0", "0.4", "0", "438 (0.72%)", "1.11%"
+   "cnm_port", "1", "10.8", "0.0", "0", "8.2", "1464", "1464 (2.38%)", "2.31%"
+   "cnm_port", "2", "10.8", "0.0", "0", "8.2", "0", "1464 (2.38%)", "2.31%"
    "cnm", "1", "5.3", "0.0", "0", "6.3", "88", "88 (0.42%)", "4.99%"
+
+The partition rows are the rounds on p21-eco, the RTL of 9407fb3, written over those on p17 that the next section
+describes (record "The cut path's two mends", section "Partition p21 and top t23"). The top row is round 1 on
+t21-patch6.
 
 Partition rounds on p17
 -----------------------

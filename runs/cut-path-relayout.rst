@@ -79,3 +79,69 @@ now made after global routing (02875e9), and the stage routed with no overflow.
 
 The worst placed path runs from the cut queue's read pointer through the head's compare with the table into a
 slot's word, the logic that parking added.
+
+Partition p21 and top t23
+=========================
+
+The build area of p20 and of every earlier run was gone, so both levels were laid out again from an empty build area
+on the RTL of 9407fb3. p21 is ``make NUM_CORES=8 partition-final`` at d43fb88. It repeats p20 exactly up to global
+routing (placement +0.2 ps, 61,378 cells, no overflow, 448,951 um), which is expected at a fixed thread count.
+Detailed routing on 8 threads, beside the top, took 1 h 49 min with 27,466, 7,230, 6,232, 691, 155, 35, 14, 14 and 0
+violations.
+
+The top's early views are written from p21's global route. That database now carries the core keep-outs, which the
+views' own global route met as an overflow in the west column (GRT-0116), so the views take them off first
+(391a65a). t23 is ``make NUM_CORES=7 top-route`` on those views. It reads setup -90.3 ps at SS in the flow's timing
+at global route, on ``scan_in`` inputs into the partitions, and hold +5.7 ps. Detailed routing took 1 h 06 min on 7
+threads with 12,783, 2,878, 2,393, 121, 8, 7, 1 and 0 violations.
+
+.. list-table:: p21 and t23 after routing and their ECOs (own timing, SS setup and FF hold)
+   :header-rows: 1
+
+   * - Step
+     - p21 setup (ps)
+     - p21 hold (ps)
+     - t23 setup (ps)
+     - t23 hold (ps)
+   * - Routed
+     - -82.0
+     - +3.6
+     - -58.2
+     - -10.5
+   * - In-place ECO
+     - +19.4 (1,563 swaps)
+     - +8.2
+     - -23.1 (1,084 swaps)
+     - -10.5
+   * - Patch (top only)
+     - -
+     - -
+     - -19.8 (3 resized)
+     - +6.0 (75 hold buffers)
+
+The flow times the ``scan_in`` inputs against the functional clock, so that the shift paths get hold repair, and
+the top's worst setup after its patch is ``scan_in[44]`` into ``u_port7/scan_in[2]`` through 345 ps of repeated
+wire from the die edge. Sign-off times those inputs only at the 10 ns shift clock (a false setup path in functional
+mode), so this miss is the flow's own.
+
+Sign-off's slack, electrical and routing groups pass on p21's in-place ECO alone (setup +19.7 ps, hold +8.2 ps), so
+the partition's patch step, whose held routes left corner-spacing misses in p18, now runs only when asked
+(``PORT_PATCH = 1``, f49bced), and the ECO variant is a copy of the in-place result. Its whole sign-off run
+(``signoff run signoff/cnm_port.toml -j 4 --record`` at f49bced, 58 min beside the top's routing) says::
+
+    PASS  slack        36 of 36 items passed, 1067 s
+    PASS  drc          3 of 3 items passed, 3028 s
+    PASS  mutants      2 of 2 items passed, 3480 s
+    SIGNOFF PASS cnm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +19.7 ps at SS, hold +8.2 ps at FF, IR drop 0.36% (2.5 mV), 13.0 mW on the bench workload, 27 of 30 and
+19 of 20 mutants caught, and 99.6% of lines and 99.5% of branches covered. The three survivors are those of the CI run at
+02875e9: the newer-word flag of a cut queue entry not restarted when a cut is stored, slot 3's flag in a read of
+bank 0, and ``write_vc_low`` stuck at 1, which ``make equiv-mutants`` proves equivalent.
+
+The partition's B0 rounds on p21-eco (``make b0-partition``) swapped 1,464 cells in round 1 (2.38% of 61,389, SLVT
+2.31%) and nothing in round 2, for setup +10.8 ps at SS and hold +8.2 ps at FF at 1,176.5 ps in their own timing.
+Their whole sign-off run (``signoff run signoff/cnm_port_b0.toml -j 4 --record``, 65 min beside the top's routing
+and the A0 run) says SIGNOFF PASS for ``cnm_port_b0`` with 29 checks, the frozen check against p21-eco among them
+(no change of logic, pins, outline or clock tree), setup +10.8 ps at SS and hold +8.2 ps at FF at 1,176.5 ps, IR drop
+0.38% (2.6 mV) and 13.3 mW on the bench workload at 1.1765 ns.

@@ -187,12 +187,14 @@ set_input_delay {*}$register_clock -min [budget input min 0 $register_offsets] $
 set_output_delay {*}$register_clock -max [budget output max [expr {0.40 * $register_period}] $register_offsets] $register_scan_out
 set_output_delay {*}$register_clock -min [budget output min 0 $register_offsets] $register_scan_out
 
-# Scan inputs in functional mode
-if {$mode eq "func"} {
+# Scan inputs in functional mode and in the flow
+if {$mode in {func flow}} {
     # Functional mode holds scan_en at 0, so no flop takes scan data: the scan inputs' setup at the functional clock
     # checks nothing that the block does. Their setup is timed at the shift clock in shift mode, and their hold check
-    # stays in both modes. Every testbench run drives the scan inputs at random with scan_en low and checks every
-    # result against the reference model.
+    # stays in every mode. Every testbench run drives the scan inputs at random with scan_en low and checks every
+    # result against the reference model. The flow takes the same exception, since at the functional period the
+    # repeated wire from the die edge to a far partition cannot meet it (t23: scan_in[44] into u_port7, -19.8 ps
+    # after the patch and -46.7 ps at 850 MHz), and the ECOs then spent their passes there.
     set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 

@@ -49,11 +49,11 @@ Rounds
 
    "cnm_port", "1", "10.8", "0.0", "0", "8.2", "1464", "1464 (2.38%)", "2.31%"
    "cnm_port", "2", "10.8", "0.0", "0", "8.2", "0", "1464 (2.38%)", "2.31%"
-   "cnm", "1", "5.3", "0.0", "0", "6.3", "88", "88 (0.42%)", "4.99%"
+   "cnm", "1", "-1.0", "-1.0", "1", "8.7", "88", "88 (0.41%)", "5.63%"
 
 The partition rows are the rounds on p21-eco, the RTL of 9407fb3, written over those on p17 that the next section
 describes (record "The cut path's two mends", section "Partition p21 and top t23"). The top row is round 1 on
-t21-patch6.
+t23-eco, with the flow's setup exception on the scan inputs, written over that on t21-patch6.
 
 Partition rounds on p17
 -----------------------

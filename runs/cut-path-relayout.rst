@@ -145,3 +145,29 @@ Their whole sign-off run (``signoff run signoff/cnm_port_b0.toml -j 4 --record``
 and the A0 run) says SIGNOFF PASS for ``cnm_port_b0`` with 29 checks, the frozen check against p21-eco among them
 (no change of logic, pins, outline or clock tree), setup +10.8 ps at SS and hold +8.2 ps at FF at 1,176.5 ps, IR drop
 0.38% (2.6 mV) and 13.3 mW on the bench workload at 1.1765 ns.
+
+The top t23 took p21's final LEF (``make top-eco``): it blocks nothing beyond the early one, so no net was routed
+again, and the early LEF check passes. After the in-place ECO and the patch, whose 319 nets routed among held wiring
+to 0 violations, the whole-top route (``top-route-cleanup``, mode all) took 1 h 11 min on 7 threads with 9,637,
+2,153, 1,723, 115, 9, 8, 8 and 0 violations. Its whole sign-off run (``signoff run signoff/cnm.toml -j 8 --record``,
+started at 5b5069d) read::
+
+    PASS  slack        30 of 30 items passed, 66 s
+    FAIL  crossings    6 of 7 items passed, 75 s
+            fail unlisted/func: 48 crossings with no [[crossing]] entry: scan_in[47] (asynchronous) to u_port7.scan_in[5] (clk).
+    FAIL  routing      6 of 7 items passed, 735 s
+            fail pending/*: nothing fails under the pending row cnm:routing: remove the row
+
+with setup +19.3 ps at SS and hold +6.7 ps at FF in functional mode, and lvs, equivalence, rtl, clocks, electrical,
+IR drop, power, gate-level simulation, the bench and coverage passing. The scan inputs' setup exception of the
+functional mode, added at 4973c2a after the last sign-off run of a top, makes them asynchronous to the crossing
+check, and at the top they reach the partition views' scan pins directly. ``signoff/cnm.toml`` and
+``signoff/cnm_b0.toml`` now list them as static in functional mode, and ``--only crossings`` on t23-eco then passes
+(8 of 8). The routing row of ``signoff/pending`` is gone, since routing has no miss. The run's drc group had not
+finished when this record was written.
+
+The flow timed the same scan inputs against the functional clock, and the patch could not take ``scan_in[44]`` into
+``u_port7/scan_in[2]`` above -19.8 ps. The B0 round on t23-eco at 850 MHz then read -46.7 ps on that path, spent its
+six flavour passes on the scan inputs, and left ``u_top_registers.u_sent_counter.value[31]`` at -0.95 ps. The flow
+mode now takes the exception too. Round 1 again then swapped 88 cells (0.41%) and reads -1.0 ps at SS on one endpoint
+and hold +8.7 ps at FF in its own timing. It has had no sign-off run.

@@ -61,6 +61,13 @@ from = ["u_register_port.u_reg_side.u_request_data.data"]
 to = ["u_register_port.u_core_side.u_access.data"]
 reason = "address and write data, frozen by the register side during a transfer, captured on the synchronized request"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan inputs into the partitions' scan pins in functional mode, which holds scan_en low so that no flop takes scan data; the constraints make their setup a false path in that mode, so they count as asynchronous here (the testbench drives them at random in every run with scan_en low)"
+
 # Scan ports in the functional mode, the project's own: the share that shift mode locks
 [[timing.port]]
 name = "scan_*"

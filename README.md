@@ -7,32 +7,39 @@ as congested, through a SEC-DED protected rate window per group and traffic clas
 partitions (`cnm_port`, each with two `fakeram7_256x32`) around a top spine (`cnm`), in ASAP7 with
 OpenROAD-flow-scripts, for 820 MHz at the base revision (A0) and 850 MHz after a timing ECO (B0).
 
-![Top of the reworked RTL after routing and the ECO (run t21-patch6): eight partitions (grey) in two rows around the
+![Top of the reworked RTL after routing and the ECO (run t23-eco): eight partitions (grey) in two rows around the
 spine; suppression table red, top registers purple, register port green, builder yellow, receive router
 cyan](runs/cnm_final.png)
 
 The top after placement is in `runs/cnm_placed.png`. The port partition after placement, with the window engine in red, the occupancy tracker in blue, the detector in
 green, the registers in yellow and the two SRAMs in grey, is in `runs/cnm_port_placed.png`.
 
-The design is not signed off. Commits 9e24154 and 9407fb3 changed rules of the partition's RTL after every layout
-run named below but p20: a counter's notified bit keeps the code of the group that set it, so that a shared counter's
-lasting congestion is reported again after each interval; a cut whose entry is written by register or scrubbed after
-its acceptance, and which meets that word stamped after its own tick, is applied to the word at its timestamp; and a
-second cut of an entry is parked in the cut table behind the first, so that one read serves both and neither the
-receive link nor a lookup cycle is spent on it (specification, sections Detector, Window arithmetic, Ageing, Cut
-table and bank use; `runs/rules-relayout.rst`, `runs/cut-path-relayout.rst`). The spine and the ports are unchanged.
-The figures of runs before p18 and t22 are of the RTL of ea6fe64 and earlier, those of p18 and t22 of 9e24154.
+On the current RTL (9407fb3) the partition is signed off at A0 and at B0, and the top is laid out through its ECO
+with its whole sign-off run open. Commits 9e24154 and 9407fb3 changed rules of the partition's RTL: a counter's
+notified bit keeps the code of the group that set it, so that a shared counter's lasting congestion is reported again
+after each interval; a cut whose entry is written by register or scrubbed after its acceptance, and which meets that
+word stamped after its own tick, is applied to the word at its timestamp; and a second cut of an entry is parked in
+the cut table behind the first, so that one read serves both and neither the receive link nor a lookup cycle is spent
+on it (specification, sections Detector, Window arithmetic, Ageing, Cut table and bank use). The spine and the ports
+are unchanged. The figures of runs before p18 and t22 are of the RTL of ea6fe64 and earlier, those of p18 and t22 of
+9e24154, and those of p21 and t23 of 9407fb3 (`runs/rules-relayout.rst`, `runs/cut-path-relayout.rst`).
 
-On 9e24154, the partition p18 with its in-place ECO and a patch (p18-patch) passed hold and slew in its whole
-sign-off run and failed setup at SS by 13.3 ps on `req_grant` (the patch's own timing read +7.2 ps), and routing and
-drc at 24 and 6 corner-spacing spots beside the patch's nets, which were routed with every other net held (SIGNOFF
-FAIL, 25 checks passing; `runs/rules-relayout.rst`). The top t22 on p18's early views took p18-patch's final LEF,
-passed the early LEF check, and after its in-place ECO and patch routed whole again to 0 violations; no sign-off run
-read it.
+The partition p21 was laid out from an empty build area at d43fb88 and routed in 1 h 49 min on 8 threads to 0
+violations. Its in-place ECO alone (1,563 flavour swaps, no patch, f49bced) passes its whole sign-off run: SIGNOFF PASS
+for `cnm_port`, 28 checks, setup +19.7 ps at SS and hold +8.2 ps at FF. Its B0 rounds at 850 MHz swapped 1,464 cells
+(2.38%, SLVT 2.31%), and the whole run of `cnm_port_b0` says SIGNOFF PASS, 29 checks, setup +10.8 ps at 1,176.5 ps,
+frozen against p21-eco (`runs/signoff.csv`).
 
-On 9407fb3 the partition is laid out again (p20, from synthesis; `runs/cut-path-relayout.rst`): it routes globally
-with no overflow and was in detailed routing at this commit. The top is to take p20's final views by an ECO of t22's
-routed database, since its netlist is unchanged. No level is signed off on the current RTL.
+The top t23 was laid out on early views of p21's global route. p21's final LEF blocks nothing beyond the early one,
+and after the in-place ECO (1,084 swaps), the patch (3 resized cells, 75 hold buffers) and a whole-top route in 1 h 11
+min to 0 violations, its whole sign-off run of `cnm` at 5b5069d passes slack (setup +19.3 ps at SS, hold +6.7 ps at
+FF), clocks, electrical, lvs, equivalence, rtl, IR drop, power, gate-level simulation, the bench and coverage, and
+routing but for its own pending row, which this commit removes. It failed crossings on the 48 scan inputs into the
+partitions, which the constraints make asynchronous in functional mode since 4973c2a; `signoff/cnm.toml` now lists
+them as static in that mode, and the crossings check passes with the entry on t23-eco. Its drc, mutants and level
+groups had not finished at this commit. The top's B0 round on t23-eco reads -1.0 ps at SS on one endpoint in its own
+timing at 850 MHz (88 swaps, 0.41%) and has had no sign-off run. Flat timing across the eight placements has not run
+on the current RTL.
 
 The RTL was frozen at commit c31a58c (see the specification's RTL freeze section), and
 its grant loop was then reworked before A0 closure, as the specification's sections on the suppressed bit of the
@@ -90,7 +97,7 @@ at FF), the frozen check against A0, equivalence, lvs, clocks, power, IR drop, g
 coverage and mutants; since no wire moved, it fails routing at the A0 database's 4 spots, and its drc group had not
 finished at this commit.
 
-![Partition of the reworked RTL after routing and the ECO (run p17-eco): window engine red, occupancy tracker blue,
+![Partition of the reworked RTL after routing and the in-place ECO (run p21-eco): window engine red, occupancy tracker blue,
 detector green, registers yellow, SRAMs grey](runs/cnm_port_final.png)
 
 ## Targets and results
@@ -117,23 +124,26 @@ run's commit.
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI run at 02875e9 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI run at 02875e9 |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
-| Partition cells | about 24,000 (estimate) | 60,458 routed, with 5,462 flops and the two SRAMs | p17-eco |
+| Partition cells | about 24,000 (estimate) | 61,389 routed, with the two SRAMs | p21-eco |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
-| Partition routing | no violation | 0, in 3 h 14 min on 10 threads (p16: 3 h 05 min on 8) | p17 |
-| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS | p17-eco |
-| Partition lvs and equivalence (sign-off) | pass | pass | p17-eco |
-| Partition setup at SS, routed (sign-off) | not negative | +19.3 ps (-121.3 ps before the ECO, flow timing) | p17-eco |
-| Partition hold, routed (sign-off) | not negative | +0.4 ps | p17-eco |
-| Partition clock-pin slew at TT and port-register skew (sign-off) | 60 ps, 60.975 ps | pass (142 ps and 61.06 ps on the frozen RTL) | p17-eco |
-| Partition slew and load at SS (sign-off) | 320 ps, 23.04 fF | pass (54 and 5 pins over on the frozen RTL) | p17-eco |
-| Partition port buffers (sign-off) | every port buffered | pass (6 `scan_out` ports without one in p16-eco) | p17-eco |
-| Partition drc (sign-off) | pass | pass (36 of 143 windows that the command draws) | p17-eco |
-| Partition IR drop (sign-off) | at most 1% | 0.34% (2.4 mV) | p17-eco |
-| Partition power (sign-off, bench workload) | - | 12.6 mW | p17-eco |
-| Partition B0 sign-off at 850 MHz, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen against p17 | b0-port-p17 |
-| Partition B0 setup at SS and hold at FF (sign-off) | not negative | +10.4 ps, +0.4 ps | b0-port-p17 |
-| Partition B0 cells changed against A0, SLVT share | at most 4%, at most 28% | 438 of 60,458 (0.72%), 1.11% | b0-port-p17 |
-| Partition B0 IR drop and power (sign-off, workload at 1.1765 ns) | at most 1% | 0.36%, 12.9 mW | b0-port-p17 |
+| Partition routing | no violation | 0, in 1 h 49 min on 8 threads beside the top | p21 |
+| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | p21-eco |
+| Partition lvs and equivalence (sign-off) | pass | pass | p21-eco |
+| Partition setup at SS, routed (sign-off) | not negative | +19.7 ps (-82.0 ps before the ECO, flow timing) | p21-eco |
+| Partition hold, routed (sign-off) | not negative | +8.2 ps | p21-eco |
+| Partition clock-pin slew at TT and port-register skew (sign-off) | 60 ps, 60.975 ps | pass | p21-eco |
+| Partition slew and load at SS (sign-off) | 320 ps, 23.04 fF | pass | p21-eco |
+| Partition port buffers (sign-off) | every port buffered | pass | p21-eco |
+| Partition drc (sign-off) | pass | pass (36 of 143 windows that the command draws) | p21-eco |
+| Partition IR drop (sign-off) | at most 1% | 0.36% (2.5 mV) | p21-eco |
+| Partition power (sign-off, bench workload) | - | 13.0 mW | p21-eco |
+| Partition B0 sign-off at 850 MHz, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen against p21-eco | b0-port-p21 |
+| Partition B0 setup at SS and hold at FF (sign-off) | not negative | +10.8 ps, +8.2 ps | b0-port-p21 |
+| Partition B0 cells changed against A0, SLVT share | at most 4%, at most 28% | 1,464 of 61,389 (2.38%), 2.31% | b0-port-p21 |
+| Partition B0 IR drop and power (sign-off, workload at 1.1765 ns) | at most 1% | 0.38%, 13.3 mW | b0-port-p21 |
+| Top t23 on the current RTL, detailed routing and the ECO's whole-top route | no violation | 0 in 1 h 06 min on 7 threads, then 0 in 1 h 11 min | t23, t23-eco |
+| Top t23, setup at SS and hold at FF (sign-off) | not negative | +19.3 ps, +6.7 ps | t23-eco |
+| Top t23, routing, lvs, equivalence, clocks, electrical, IR drop (sign-off) | pass | pass | t23-eco |
 | Top setup at SS after placement | WNS no worse than -61 ps | +1.2 ps (grant loop +1.2 ps) | t5-place |
 | Top setup at SS and hold at FF after the clock tree | not negative | -31.5 ps (partition scan inputs, flow timing), +23.1 ps | t5-cts |
 | Top setup at SS after placement, on the current grid | WNS no worse than -61 ps | +0.7 ps | t7-place |
@@ -201,7 +211,7 @@ run's commit.
 | Channels and margins (`make phys-floorplan-figures`) | 5 um channels, 4 um margins, 2:1 | all within their bars (aspect 1.998) | t7-eco |
 | SLVT share, partition and top (`make phys-vt-share`) | at most 28% | 1.04% and 4.51% of cells, routed | e2-in-place, t7-eco |
 | Partition utilization at the floorplan | 56% | 55.9% | p12-cts floorplan |
-| Core clock, A0 and B0 | 820 and 850 MHz, signed off | current RTL: neither level; RTL before 9e24154: partition at 820 MHz (A0) and 850 MHz (B0), top not | p17-eco, b0-port-p17 |
+| Core clock, A0 and B0 | 820 and 850 MHz, signed off | current RTL: partition at 820 MHz (A0) and 850 MHz (B0); top not yet | p21-eco, b0-port-p21 |
 
 ## What is closed and what is open
 
@@ -260,25 +270,19 @@ Closed:
   margin would have to rise.
 
 Open:
-- Both levels on the current RTL (9407fb3): the partition p20 is being laid out from synthesis, and its ECO, its
-  views, the top's ECO on t22 with those views, the whole sign-off runs of `cnm_port` and `cnm`, the B0 rounds and
-  sign-off of `cnm_port_b0` and `cnm_b0`, B0 flat timing, a whole `make signoff` run and release 1.0 are open
-  (`runs/cut-path-relayout.rst`). The partition's patch step reads 20 ps kinder on `req_grant` than sign-off does
-  and leaves corner-spacing misses beside its held-route nets (p18-patch, `runs/rules-relayout.rst`), so p20 is to
-  be judged after its in-place ECO before a patch is taken.
-- The obstructions that keep the partition's routing inside the core are made after global routing (02875e9); p20 is
-  the first run of the base flow with them, and its detailed routing had not ended at this commit.
-- Top of the RTL before 9e24154 (run t21-patch6, `signoff/pending`): routing misses sign-off's corner spacing at 4 spots
-  between patch nets and held ones, since the patch's nets are routed among held special wiring, which the router
-  does not hold to that rule. Routing the named nets again moved the misses (9 spots). The whole-top route with
-  every net ordinary (`make top-route-cleanup`, `eco/route_cleanup.tcl`) stops on pins without an access point in
-  its passes that keep the wires; with the four nets of those pins held it routed to 0 violations in 55 min, and
-  sign-off then read slack, clocks and lvs passing and 1 corner-spacing miss, beside one of the held nets (run
-  t21-patch6c, its drc group unfinished at this commit); routing the other net of that spot again alone kept the
-  spot and added one (t21-patch6cr). The same whole route with those four nets routed afresh instead
-  (`CLEANUP_MODE = fresh`) was started at this commit. `TOP_ROUTE_CLEANUP` is 0, so the ECO variant `eco` is
-  t21-patch6. The in-place ECO's database alone passes routing and drc but misses slack. A build from scratch has
-  not run the 6 ps patch step; it ran once, on t21-eco.
+- The top on the current RTL (t23-eco, `signoff/pending`): its whole sign-off run with the scan inputs' crossing
+  entry, and its drc group, which no run on the reworked top has finished; the B0 top's sign-off run of `cnm_b0`
+  (its round reads -1.0 ps at SS in its own timing, so a second round with larger drives may be needed); B0 flat
+  timing, a whole `make signoff` run and release 1.0.
+- The flow now takes the scan inputs' setup exception of the functional mode too, since at the functional period the
+  wire from the die edge to a far partition cannot meet it and the ECOs spent their passes there (t23: -19.8 ps after
+  the patch on `u_port7/scan_in[2]`, a path that sign-off times only at the shift clock). t23's layout stages and A0
+  ECO ran before this change; its B0 round ran after it.
+- The partition's patch step (`PORT_PATCH = 1`) reads 20 ps kinder on `req_grant` than sign-off does and leaves
+  corner-spacing misses beside its held-route nets (p18-patch, `runs/rules-relayout.rst`); p21's in-place ECO needed
+  none. The top's patch nets are routed among held wiring and then the whole top is routed again
+  (`TOP_ROUTE_CLEANUP = 1`), which took t22 and t23 to 0 violations and left t23-eco with no routing miss in
+  sign-off.
 - Flat timing of the reworked top with all eight partitions (`make phys-flat-timing`, `signoff/pending`,
   t21-patch6 with p17s): setup passes at SS (+9.9 ps, functional), and hold reads -8.0 ps at SS on answer registers
   fed straight from a partition output (`answer_data[190]` from `u_port5`). A view's clock-to-output arc is the

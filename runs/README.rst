@@ -1166,12 +1166,12 @@ Hold is at FF. Area is standard-cell area without taps and fill. A dash means th
    * - t23-eco
      - cnm
      - d43fb88, 391a65a (early views); ECO at f49bced; sign-off at 5b5069d
-     - on p21's early views, detailed routing 1 h 06 min on 7 threads to 0; final LEF of p21-eco (nothing newly blocked), in-place ECO (1,084 swaps), patch (3 resized, 75 hold buffers), whole-top route 1 h 11 min to 0; sign-off: slack, lvs, equivalence, clocks pass, crossings fails on 48 scan inputs (now listed), drc unfinished
-     - +19.3 (sign-off)
+     - on p21's early views, detailed routing 1 h 06 min on 7 threads to 0; final LEF of p21-eco (nothing newly blocked), in-place ECO (1,084 swaps), patch (3 resized, 75 hold buffers), whole-top route 1 h 11 min to 0; sign-off: SIGNOFF FAIL, slack, drc, lvs, equivalence, clocks pass, crossings fails on 48 scan inputs (now listed), routing and drc on their stale pending rows
+     - +15.1 (sign-off)
      - 0
      - +6.7 (sign-off)
      - 0
-     - -
+     - 0 (sign-off)
      - -
      - -
      - `cut-path-relayout.rst`_

@@ -158,13 +158,15 @@ started at 5b5069d) read::
     FAIL  routing      6 of 7 items passed, 735 s
             fail pending/*: nothing fails under the pending row cnm:routing: remove the row
 
-with setup +19.3 ps at SS and hold +6.7 ps at FF in functional mode, and lvs, equivalence, rtl, clocks, electrical,
-IR drop, power, gate-level simulation, the bench and coverage passing. The scan inputs' setup exception of the
+with setup +15.1 ps at SS and hold +6.7 ps at FF, and drc (271 of 1,352 windows, 46 min), lvs, equivalence, rtl,
+clocks, electrical, IR drop, power, gate-level simulation, the bench, coverage, mutants and the level check passing.
+drc failed only as routing did, on its pending row, and the verdict was SIGNOFF FAIL on three groups. The run's
+figures are in ``runs/signoff.csv``. The scan inputs' setup exception of the
 functional mode, added at 4973c2a after the last sign-off run of a top, makes them asynchronous to the crossing
 check, and at the top they reach the partition views' scan pins directly. ``signoff/cnm.toml`` and
 ``signoff/cnm_b0.toml`` now list them as static in functional mode, and ``--only crossings`` on t23-eco then passes
-(8 of 8). The routing row of ``signoff/pending`` is gone, since routing has no miss. The run's drc group had not
-finished when this record was written.
+(8 of 8). The routing and drc rows of ``signoff/pending`` are gone, since neither has a miss. No whole run has read
+t23-eco with the entry yet.
 
 The flow timed the same scan inputs against the functional clock, and the patch could not take ``scan_in[44]`` into
 ``u_port7/scan_in[2]`` above -19.8 ps. The B0 round on t23-eco at 850 MHz then read -46.7 ps on that path, spent its

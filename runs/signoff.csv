@@ -4,19 +4,19 @@ cnm,bench_lookup_latency_cycles,6
 cnm,bench_lookup_rate_pct,100
 cnm,bench_notify_latency_cycles,12
 cnm,bench_notify_rate_pct,100
-cnm,cell_area_um2,3636.86
+cnm,cell_area_um2,3661.66
 cnm,core_area_um2,130368
 cnm,die_area_um2,130920
-cnm,excepted_endpoints,1016
-cnm,exceptions,11
-cnm,hold_slack_ns,0.009736
+cnm,excepted_endpoints,1069
+cnm,exceptions,12
+cnm,hold_slack_ns,0.006663
 cnm,max_delays_ns,16.8293
 cnm,period_ns,1.2195
-cnm,power_mw,105.458
-cnm,setup_slack_ns,0.00474
+cnm,power_mw,108.908
+cnm,setup_slack_ns,0.01508
 cnm,synth_cells,11738
-cnm,timed_endpoints,16270
-cnm,wire_length_um,437690
+cnm,timed_endpoints,16217
+cnm,wire_length_um,447467
 cnm_port,bench_cycles,11770
 cnm_port,bench_lookup_latency_cycles,6
 cnm_port,bench_lookup_rate_pct,100

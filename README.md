@@ -32,12 +32,14 @@ frozen against p21-eco (`runs/signoff.csv`).
 
 The top t23 was laid out on early views of p21's global route. p21's final LEF blocks nothing beyond the early one,
 and after the in-place ECO (1,084 swaps), the patch (3 resized cells, 75 hold buffers) and a whole-top route in 1 h 11
-min to 0 violations, its whole sign-off run of `cnm` at 5b5069d passes slack (setup +19.3 ps at SS, hold +6.7 ps at
-FF), clocks, electrical, lvs, equivalence, rtl, IR drop, power, gate-level simulation, the bench and coverage, and
-routing but for its own pending row, which this commit removes. It failed crossings on the 48 scan inputs into the
-partitions, which the constraints make asynchronous in functional mode since 4973c2a; `signoff/cnm.toml` now lists
-them as static in that mode, and the crossings check passes with the entry on t23-eco. Its drc, mutants and level
-groups had not finished at this commit. The top's B0 round on t23-eco reads -1.0 ps at SS on one endpoint in its own
+min to 0 violations, its whole sign-off run of `cnm` at 5b5069d passes slack (setup +15.1 ps at SS, hold +6.7 ps
+at FF), drc (the first drc group of the reworked top to finish, 271 of 1,352 windows), routing, lvs, equivalence,
+rtl, clocks, electrical, IR drop, power, gate-level simulation, the bench, coverage, mutants and the level check. It
+said SIGNOFF FAIL on three groups: crossings, on the 48 scan inputs into the partitions, which the constraints make
+asynchronous in functional mode since 4973c2a, and routing and drc, whose only miss was that their pending rows
+found nothing to hold. `signoff/cnm.toml` now lists the scan inputs as static in that mode, and the crossings check
+passes with the entry on t23-eco; the two rows are removed. No whole run has yet read t23-eco with the entry, so the
+top is not signed off. The top's B0 round on t23-eco reads -1.0 ps at SS on one endpoint in its own
 timing at 850 MHz (88 swaps, 0.41%) and has had no sign-off run. Flat timing across the eight placements has not run
 on the current RTL.
 
@@ -142,8 +144,8 @@ run's commit.
 | Partition B0 cells changed against A0, SLVT share | at most 4%, at most 28% | 1,464 of 61,389 (2.38%), 2.31% | b0-port-p21 |
 | Partition B0 IR drop and power (sign-off, workload at 1.1765 ns) | at most 1% | 0.38%, 13.3 mW | b0-port-p21 |
 | Top t23 on the current RTL, detailed routing and the ECO's whole-top route | no violation | 0 in 1 h 06 min on 7 threads, then 0 in 1 h 11 min | t23, t23-eco |
-| Top t23, setup at SS and hold at FF (sign-off) | not negative | +19.3 ps, +6.7 ps | t23-eco |
-| Top t23, routing, lvs, equivalence, clocks, electrical, IR drop (sign-off) | pass | pass | t23-eco |
+| Top t23, setup at SS and hold at FF (sign-off) | not negative | +15.1 ps, +6.7 ps | t23-eco |
+| Top t23, routing, drc, lvs, equivalence, clocks, electrical, IR drop (sign-off) | pass | pass (drc on 271 of 1,352 windows that the command draws) | t23-eco |
 | Top setup at SS after placement | WNS no worse than -61 ps | +1.2 ps (grant loop +1.2 ps) | t5-place |
 | Top setup at SS and hold at FF after the clock tree | not negative | -31.5 ps (partition scan inputs, flow timing), +23.1 ps | t5-cts |
 | Top setup at SS after placement, on the current grid | WNS no worse than -61 ps | +0.7 ps | t7-place |
@@ -270,8 +272,7 @@ Closed:
   margin would have to rise.
 
 Open:
-- The top on the current RTL (t23-eco, `signoff/pending`): its whole sign-off run with the scan inputs' crossing
-  entry, and its drc group, which no run on the reworked top has finished; the B0 top's sign-off run of `cnm_b0`
+- The top on the current RTL (t23-eco): a whole sign-off run with the scan inputs' crossing entry; the B0 top's sign-off run of `cnm_b0`
   (its round reads -1.0 ps at SS in its own timing, so a second round with larger drives may be needed); B0 flat
   timing, a whole `make signoff` run and release 1.0.
 - The flow now takes the scan inputs' setup exception of the functional mode too, since at the functional period the

@@ -2847,37 +2847,47 @@ module cnm_tb;
     window_every_port();
   endtask
 
-  // Exact cut words in bank 1: one under the floor after its restore, one restored to full over a long age
+  // Exact cut words in bank 1. At step 32, one under the floor after its restore and one restored to full over
+  // a long age. At step 255 every partial product enters the restore, and the words stay below full over the
+  // written ages and one or two ticks more. At ages 9 to 11, window 1,160 has a bit under a 1 of the product
+  // of step bit 7 and a 0 of that of bit 6, so its restore needs the carry of the window with the product of
+  // bit 7 in the first carry-save stage; each of the other three needs a carry of every stage.
   task automatic window_every_port();
-    int entries [2] = '{ {7'd90, 2'd1}, {7'd91, 2'd3} };
-    int window_in [2] = '{ 160, 3000 };
-    int age_in [2] = '{ 5, 4040 };
+    exact_cuts_every_port(32, '{ {7'd90, 2'd1}, {7'd91, 2'd3} }, '{ 160, 3000 }, '{ 5, 4040 });
+    exact_cuts_every_port(255, '{ {7'd92, 2'd1}, {7'd93, 2'd3}, {7'd94, 2'd1}, {7'd95, 2'd3} },
+                          '{ 1160, 506, 42, 1376 }, '{ 9, 11, 13, 5 });
+    pending_cuts_every_port();
+  endtask
+
+  // Entries written at given ages and cut once in every port, then read back: each word must be the cut of
+  // the written window restored at the given step over the age at the cut's arrival tick, with floor 100
+  task automatic exact_cuts_every_port(input int step, input int entries [$], input int window_in [$],
+                                       input int age_in [$]);
     longint start_tick [PORTS];
-    longint written_tick [2];
+    longint written_tick [$];
     set_all_ports(CUT_CONFIG, {4'd0, 12'd100, 12'd0, 4'd1});
-    set_all_ports(RESTORE_CONFIG, {16'd65535, 8'd0, 8'd32});
+    set_all_ports(RESTORE_CONFIG, {16'd65535, 8'd0, 8'(step)});
     for (int p = 0; p < PORTS; p++) sync_tick(p);
-    for (int i = 0; i < 2; i++) begin
-      written_tick[i] = tick_low(0, cyc) - age_in[i];
+    for (int i = 0; i < entries.size(); i++) begin
+      written_tick.push_back(tick_low(0, cyc) - age_in[i]);
       write_entry_all(entries[i], window_in[i], written_tick[i]);
     end
     for (int p = 0; p < PORTS; p++) begin
       start_tick[p] = tick_low(p, cyc);
-      rx_queue.push_back(rx_word(p, 90, 1, 0, 0));
-      rx_queue.push_back(rx_word(p, 91, 3, 0, 0));
+      for (int i = 0; i < entries.size(); i++) rx_queue.push_back(rx_word(p, entries[i] >> 2, entries[i] & 3, 0, 0));
     end
     while (rx_queue.size() > 0 || notify_rx_valid) @(negedge clk);
     wait_cycles(40);
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < entries.size(); i++) begin
       read_entry_all(entries[i]);
       for (int p = 0; p < PORTS; p++) begin
         longint arrival = (start_tick[p] & ~64'h3fff) | entry_seen[p][13:0];
         int expected;
         if (arrival < start_tick[p] - 8192) arrival += 16384;
-        expected = cut_window(restored(window_in[i], (arrival - written_tick[i]) & 16383, 32), 1, 100);
+        expected = cut_window(restored(window_in[i], (arrival - written_tick[i]) & 16383, step), 1, 100);
         if (arrival < tick_low(p, cyc - 1000) || arrival > tick_high(p, cyc) || entry_seen[p][27:14] != {2'b01, 12'(expected)}) begin
-          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after a cut, expected window %0d (floor 100) at the arrival tick",
-                         p, entries[i], entry_seen[p], expected));
+          fail($sformatf("port %0d entry 0x%0h reads 0x%08h after a cut at step %0d, expected window %0d (floor 100) at the arrival tick",
+                         p, entries[i], entry_seen[p], step, expected));
         end
         entry_low[p][entries[i]] = expected;
         entry_high[p][entries[i]] = expected;
@@ -2885,8 +2895,10 @@ module cnm_tb;
         entry_time_high[p][entries[i]] = arrival;
       end
     end
+  endtask
 
-    // Pending cuts restored by 255 a tick: every lookup of them admits
+  // Pending cuts restored by 255 a tick: every lookup of them admits
+  task automatic pending_cuts_every_port();
     set_all_ports(RESTORE_CONFIG, {16'd0, 8'd0, 8'd255});
     set_all_ports(CUT_CONFIG, {4'd0, 12'd0, 12'd0, 4'd1});
     for (int p = 0; p < PORTS; p++) begin

@@ -230,7 +230,11 @@ Closed:
   cover the rules of 9e24154 and 9407fb3 and fail on the RTL before each), with core resets at the new minimum of 30 ns, with 100% line coverage and the mutant bars met at
   both. The run `+test=loop`, now run at both levels, covers G1 and G2 and sweeps every group through every port's own
   copy of the suppression state, set through both of its lookups and then cleared (it fails on copies of the RTL
-  whose port 3 copy never sets or never clears group 88, or whose port 3 or port 0 copy never sets).
+  whose port 3 copy never sets or never clears group 88, or whose port 3 or port 0 copy never sets). The run `window`
+  reads back exact cut words at step 32 and at step 255, where every partial product enters the restore and the
+  four words need carries of each carry-save stage of its reduction; it fails on a copy of `cnm_restore` whose first
+  stage takes the carry of the window with the product of step bit 7 from one bit above that product, which the
+  bench without the step-255 words passes.
 - Flat timing of the grant loop across both levels at placement meets the B0 period with no SLVT cell on it
   (`make loop-placed`, run lp-t8, +19.1 ps; seen to fail on the frozen RTL's placements, -196.6 ps and 36 SLVT cells).
 - Constraints for both levels and both modes; on the RTL before 9e24154, the partition flow through clock tree, routing with no violation, fill,
@@ -301,8 +305,8 @@ Open:
   survivors: the re-initialization of a cut queue entry's newer-word flag when a cut is stored (stuck off), slot 3's
   flag leaking into another slot's read in bank 0, the wake of a parked cut in slot 6 of bank 0 (stuck off), and a
   parked slot taken as active by lookups in slot 7 of bank 1; coverage misses two lines of the cut table, the kill of
-  a cut waiting for its read by an entry write and the flag set by a scrub while a cut waits. Bench cases for them
-  were being written at this commit. At the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
+  a cut waiting for its read by an entry write and the flag set by a scrub while a cut waits. No bench case of this
+  commit is aimed at them. At the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
   cycle earlier and moves only the cut write and its `lookup_ready` low cycle, whose timing the specification leaves
   free, so no bench case can catch it; in the partition, the early cut-write done (`perform_kind == KIND_CUT` stuck
   at 1) is of the same kind. Three survivors are proved equivalent by `make equiv-mutants` (SymbiYosys), each seen
@@ -320,6 +324,9 @@ Open:
   `cnm_b0` run passes every finished group but routing, whose misses are A0's, so `cnm_b0` cannot pass before A0
   routes clean; its drc group had not finished. B0 flat timing at 850 MHz, the hand-off views on the final databases and
   release 1.0 are open.
+- The bench check's note gives 49 to 57 s for the twelve runs together on this machine (in runs of this commit and of
+  6616fe6, beside other work), over the 40 s it asks for to keep gate-level simulation and mutants short; the step-255
+  words add 0.8 s to the run `window` alone.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
 - Detailed routing is the longest stage: 1 h 21 min for the partition on 10 threads with little else running (p17s;
   2 h 08 min in p17r and 3 h 14 min in p17 beside other runs), and 52 min for the top on 8 threads (t21; 2 h 04 min

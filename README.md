@@ -121,10 +121,10 @@ run's commit.
 | Notification rate (`bench_notify_rate_pct`) | at least 100 | 100 | CI run at 02875e9 |
 | Receive link with one entry's second cut behind a lookup stream (bench run `cuts`) | nine notifications within 24 cycles, ready low at most 14 in a row | 8, 0, no forced read (18, 10 and one forced read before 9407fb3; 7,759 and 7,751 before 9e24154) | CI run at 02875e9 |
 | Lookup rate of a port whose bank the lookups read in every cycle, with two cuts to one waiting entry (bench run `cuts`) | at least 100 | 100, no forced read (99, one forced read, before 9407fb3) | CI run at 02875e9 |
-| Coverage, partition: lines, branches | 90%, 90% | 99.6% (892 of 896), 99.5% (382 of 384) | CI run at 02875e9 |
-| Coverage, top: lines, branches | 90%, 90% | 99.7% (1,179 of 1,183), 99.6% (482 of 484) | CI run at 02875e9 |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI run at 02875e9 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI run at 02875e9 |
+| Coverage, partition: lines, branches | 90%, 90% | 99.6% (892 of 896), 99.5% (382 of 384) | CI runs at 02875e9 and 08ee18c |
+| Coverage, top: lines, branches | 90%, 90% | 99.7% (1,179 of 1,183), 99.6% (482 of 484) | CI runs at 02875e9 and 08ee18c |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI runs at 02875e9 and 08ee18c |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI runs at 02875e9 and 08ee18c |
 | Four-state reset check (`make xcheck`) | no unknown control output after reset | passes; fails on a copy without one reset | CI run at eb180ed |
 | Partition cells | about 24,000 (estimate) | 61,389 routed, with the two SRAMs | p21-eco |
 | Die | 2:1 | 511.5 x 256.0 um | specification, RTL freeze |
@@ -227,8 +227,8 @@ Closed:
   the top's RTL asserts in every cycle that each pending request's corrected suppressed bit equals the table's bit
   (seen to fail on a copy whose arbiter lacks one of its compares).
 - A self-checking bench of twelve runs that passes at both levels (the run `cuts` and two cases of `hysteresis`
-  cover the rules of 9e24154 and 9407fb3 and fail on the RTL before each), with core resets at the new minimum of 30 ns, with 100% line coverage and the mutant bars met at
-  both. The run `+test=loop`, now run at both levels, covers G1 and G2 and sweeps every group through every port's own
+  cover the rules of 9e24154 and 9407fb3 and fail on the RTL before each), with core resets at the new minimum of 30 ns, with 99.7% line coverage at the top and 99.6% in the partition
+  (four lines of the cut table missed) and the mutant bars met at both. The run `+test=loop`, now run at both levels, covers G1 and G2 and sweeps every group through every port's own
   copy of the suppression state, set through both of its lookups and then cleared (it fails on copies of the RTL
   whose port 3 copy never sets or never clears group 88, or whose port 3 or port 0 copy never sets). The run `window`
   reads back exact cut words at step 32 and at step 255, where every partial product enters the restore and the
@@ -304,7 +304,7 @@ Open:
   p18-eco (at 1cac8b3) catches it: 29 of 30, 19 of 20. In the CI run at 02875e9 the logic of 9407fb3 left four
   survivors: the re-initialization of a cut queue entry's newer-word flag when a cut is stored (stuck off), slot 3's
   flag leaking into another slot's read in bank 0, the wake of a parked cut in slot 6 of bank 0 (stuck off), and a
-  parked slot taken as active by lookups in slot 7 of bank 1; coverage misses two lines of the cut table, the kill of
+  parked slot taken as active by lookups in slot 7 of bank 1; coverage misses two branches (four lines) of the cut table, the kill of
   a cut waiting for its read by an entry write and the flag set by a scrub while a cut waits. No bench case of this
   commit is aimed at them. At the top, `~insert_here` stuck at 1 in the cut table's `compute_next` offers a compute one
   cycle earlier and moves only the cut write and its `lookup_ready` low cycle, whose timing the specification leaves
@@ -324,8 +324,8 @@ Open:
   `cnm_b0` run passes every finished group but routing, whose misses are A0's, so `cnm_b0` cannot pass before A0
   routes clean; its drc group had not finished. B0 flat timing at 850 MHz, the hand-off views on the final databases and
   release 1.0 are open.
-- The bench check's note gives 49 to 57 s for the twelve runs together on this machine (in runs of this commit and of
-  6616fe6, beside other work), over the 40 s it asks for to keep gate-level simulation and mutants short; the step-255
+- The bench check's note gives 49 to 65 s for the twelve runs together on this machine (in runs at 6616fe6 and
+  852f1ba beside other work, and 62 s and 65 s in the CI run at 08ee18c), over the 40 s it asks for to keep gate-level simulation and mutants short; the step-255
   words add 0.8 s to the run `window` alone.
 - The partition is more than twice its cell estimate, so the die is about 512 x 256 um instead of 343 x 172 um.
 - Detailed routing is the longest stage: 1 h 21 min for the partition on 10 threads with little else running (p17s;
